@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a
+second set of cases was raised against the plan later. Each row gives the case that failed, its severity, the fix
+that the design carries, and the test or run that covers it. Bench runs are named by their plusargs, as listed in
+:doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Three Onlys of one flow in consecutive cycles read the tail two cycles before the first write advanced it,
+       so all three wrote one slot. At 15 entries a 16th and a 17th Last both passed the full check.
+     - serious
+     - The enqueue reads head and tail from the flops in the cycle of its macro write, and the tail advances at
+       that edge.
+     - test=messages; pipeline model
+   * - DR-2
+     - ACKs of flows f, g, f in consecutive cycles. The third read f's ACK context at the edge of the first's write
+       and got the old word, so its stale and MSN checks used a context one ACK old.
+     - serious
+     - The ACK context read bypasses both words in flight, matched by flow, the younger first.
+     - test=acks; pipeline model
+   * - DR-3
+     - An ACK right behind another of its flow compared its window at the old head, so it took one cycle more
+       than ceil(k/4) and broke the latency budget.
+     - serious
+     - Every entry's covered bit is registered, and the mask stage rotates them by the forwarded head.
+     - test=rate, test=latency; pipeline model
+   * - DR-4
+     - A record that passed through the record FIFO, behind a holding ACK or a table access, reached the output
+       10 or 11 cycles after its ACK entered the descriptor register.
+     - serious
+     - The record FIFO is bypassed when empty, and a table access takes its cycle as a bubble ahead of the
+       descriptor register.
+     - test=latency
+   * - DR-5
+     - A lane pair lost alignment without notice when one lane dropped a word, and later descriptors joined halves
+       of two packets.
+     - serious
+     - PRBS7 bit per descriptor with a window per lane, pairing only on equal windows, discard of the lane that
+       is behind, overload discards of whole pairs in core_clk.
+     - test=lanes
+   * - DR-6
+     - A reset at one end of a crossing: a write reported done without effect, a phantom request after the APB
+       reset, or a stale lane write pointer after rst_n with the lane clock stopped.
+     - serious
+     - Four-phase APB handshake that either reset returns to idle, PSLVERR while the core is in reset,
+       asynchronous-reset lane synchronizer and lane-ready flop.
+     - test=resets; four-state reset simulation
+   * - DR-7
+     - Per-flow state was never cleared, so a flow moved to another QP kept old entries that the new QP's ACKs
+       never covered, and every flow started from random macro contents.
+     - serious
+     - Per-flow valid bits in flops, cleared by reset and by table writes naming the flow, with a stated order
+       for moving a flow.
+     - test=messages; gate-level runs from random memory contents
+   * - DR-8
+     - A go-back-N resend from a First or an Only was queued a second time and gave two records.
+     - serious
+     - Every request packet behind the expected PSN is a retransmission and is ignored.
+     - test=messages; message model
+   * - DR-9
+     - The assembler word needed 65 bits.
+     - minor
+     - A packet count of zero means no open message.
+     - assembler word layout in :doc:`microarchitecture`
+   * - DR-10
+     - The lane slack formula left out uncertainty, setup and hold times and OCV.
+     - minor
+     - Derived in :doc:`constraints`.
+     - per-lane capture report at SS and FF
+   * - DR-11
+     - Utilization was undefined and gave 53% only when taken over the die.
+     - minor
+     - Defined as synthesized cell area plus macro area over the core less the keep-out, and the core is sized
+       from it.
+     - floorplan check in CI
+   * - R2-1
+     - Lanes of one direction left reset one word apart while the parser was sending. Each PRBS sequence was
+       unbroken, so every descriptor joined two packets and nothing was counted.
+     - serious
+     - Pairing compares seven-bit PRBS windows of the two heads and discards from the lane that is behind, so the
+       first descriptor after a reset is aligned.
+     - test=lanes
+   * - R2-2
+     - One valid bit covered the assembler word and the ACK context. An ACK first set it, and the next request
+       compared its PSN with a random expected PSN and was ignored.
+     - serious
+     - One valid bit for each macro, each set only by its own write.
+     - test=messages; gate-level runs from random memory contents
+   * - R2-3
+     - With a full queue, an ACK right behind one that retired eight entries had all 16 covered bits set and
+       retired the first eight again.
+     - serious
+     - Each ACK carries its five-bit tail snapshot, and the retire mask ends there.
+     - test=acks; pipeline model
+   * - R2-4
+     - With one fixed hash, 128 QPs landed on about 101 distinct table addresses, so about 27 flows could not be
+       watched.
+     - serious
+     - A bucket hash selects one of 64 software seeds that moves the table address. QPs that differ only in their
+       low 14 bits never collide.
+     - test=tables
+   * - R2-5
+     - A message whose Last was lost before the tap never gave a record, because the resend of the Last was
+       behind the advanced expected PSN.
+     - serious
+     - The flow holds its expected PSN at a gap and ignores later packets until the resend. A marker in the queue
+       releases the hold when an ACK shows that the responder got the missing packet.
+     - test=messages; message model
+   * - R2-6
+     - A response-table access waited for as long as rec_ready stayed low, so the control fabric could deadlock.
+     - serious
+     - The access is cancelled after 64 cycles with PSLVERR and no effect, and software retries.
+     - test=tables
+
+Faults that no reviewer could show either way were left to measurement on the built design: core insertion delay
+and skew with 46 macro clock pins, the SLVT share, the balance of the scan chains and the CI time. Their figures are
+in the runs table.

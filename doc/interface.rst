@@ -1,0 +1,487 @@
+Interface
+=========
+
+The engine takes packet descriptors of one monitored 400G RoCEv2 link on four source-synchronous lanes, follows
+the messages of up to ``FLOWS`` watched reliable-connection flows, and writes one 64-bit latency record for every
+message that an acknowledgement completes. This page gives everything that is seen at the ports and registers.
+Times are in core_clk cycles unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 
+     - core clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core and lane reset, active low
+   * - ``fa0_clk``, ``fa1_clk``
+     - in
+     - 
+     - forwarded clocks of the request lanes, 800 MHz, data on both edges
+   * - ``fa0_data[31:0]``, ``fa0_frame``
+     - in
+     - fa0_clk
+     - request lane 0, descriptor bits 63:0
+   * - ``fa1_data[31:0]``, ``fa1_frame``
+     - in
+     - fa1_clk
+     - request lane 1, descriptor bits 127:64
+   * - ``fb0_clk``, ``fb0_data[31:0]``, ``fb0_frame``
+     - in
+     - fb0_clk
+     - response lane 0, as fa0
+   * - ``fb1_clk``, ``fb1_data[31:0]``, ``fb1_frame``
+     - in
+     - fb1_clk
+     - response lane 1, as fa1
+   * - ``rec_valid``
+     - out
+     - core_clk
+     - a transfer of up to four records is offered
+   * - ``rec_ready``
+     - in
+     - core_clk
+     - the sink takes the transfer at this edge
+   * - ``rec_mask[3:0]``
+     - out
+     - core_clk
+     - bit i set when record i of the transfer is valid
+   * - ``rec_data[255:0]``
+     - out
+     - core_clk
+     - record i in bits 64i+63 to 64i
+   * - ``apb_clk``
+     - in
+     - 
+     - APB clock, 100 MHz
+   * - ``apb_rst_n``
+     - in
+     - async
+     - APB bridge reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB3 control
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - byte address (bits 1:0 ignored) and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_clk
+     - APB3 response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - scan shift enable and test mode, both low in operation
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - in, out
+     - 
+     - scan chains (13)
+
+Descriptors and lanes
+---------------------
+
+A descriptor has 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:96
+     - timestamp, in the parser's time units
+   * - 95:72
+     - destination QP
+   * - 71:48
+     - PSN
+   * - 47:40
+     - BTH opcode
+   * - 39
+     - AckReq
+   * - 38:31
+     - AETH syndrome
+   * - 30:7
+     - MSN
+   * - 6:0
+     - reserved, ignored
+
+Each lane carries one 64-bit half of a descriptor in one clock period of its forwarded clock, in two beats.
+Beat A is launched after the rising edge and is sampled at the following falling edge. Beat B is launched after
+the falling edge and is sampled at the next rising edge. Data change between 281 ps and 344 ps after the edge
+that launches them, so each beat is centred on the edge that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - beat A data
+     - beat B data
+   * - 0 (``fa0``, ``fb0``)
+     - descriptor bits 31:0
+     - descriptor bits 63:32
+   * - 1 (``fa1``, ``fb1``)
+     - descriptor bits 95:64
+     - descriptor bits 127:96
+
+The frame bit in beat A marks a valid word. In beat B of a valid word it carries one bit of a PRBS7 sequence,
+b(n) = b(n-6) xor b(n-7), which advances once per descriptor of the direction and is the same on both lanes of
+the direction. The sender may start the sequence in any nonzero state. A word whose beat A frame bit is low is
+idle and is not stored. A lane delivers at most one word per forwarded-clock period.
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+Each lane keeps the last seven PRBS bits of the words it has delivered as a window, the newest bit in bit 0. The
+window of a word is the one that ends with that word's own bit. The first six words after a lane leaves reset only
+fill the window and are discarded. From the eighth word on, the lane predicts each word's bit from the window of
+the word before it and counts a sequence error (``SEQ_ERR``) when it differs.
+
+The pairing stage of a direction joins the words at the heads of its two lane FIFOs into a descriptor only when
+their windows are equal. When lane 1's window equals lane 0's window advanced by d words, for d from 1 to 15,
+lane 0 is behind and its head word is discarded. In the mirror case lane 1's head is discarded. With no match
+within 15 words, both heads are discarded. Every cycle with such a discard counts one pairing error
+(``RQ_PAIR_ERR``, ``RS_PAIR_ERR``). Two lanes that leave reset at different words are aligned before their first
+descriptor. A direction that lost or gained a word on one lane is realigned once the windows no longer hold the
+slip, seven words later. Until then, because each word carries a single PRBS bit, a window that holds the slip can
+agree with the other lane's by chance, and a few descriptors can be joined from two different packets. The pairing
+error count shows every such event. An offset of more than 15 words follows only a stopped lane clock and is
+cleared by the lane reset bit.
+
+Overload
+~~~~~~~~
+
+Each lane FIFO holds 16 words. When either lane FIFO of a direction holds 10 words or more as seen by the core,
+the pairing stage discards, in each cycle in which the descriptor register can't take a descriptor, the oldest
+pair, or the head of the only non-empty lane, until both are below 10. It counts each discarded word in the
+lane's ``DROPS`` counter. Both halves of a descriptor are
+therefore dropped together. If a FIFO is full when a word arrives, the word is lost and the lane's ``OVERFLOW``
+counter counts the event when the next word is delivered. The request direction never holds, so only the response
+direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
+
+Classification
+--------------
+
+The destination QP is looked up in the direction's index table. The entry address is formed from the QP and a
+seed chosen by software.
+
+.. code-block:: text
+
+   bucket  = QP[13:8] ^ QP[19:14] ^ {2'b00, QP[23:20]}            6 bits
+   address = QP[7:0] ^ QP[15:8] ^ QP[23:16] ^ SEED[bucket]        8 bits
+
+An entry is ``{valid, flow[6:0], QP[23:0]}`` in bits 31, 30:24 and 23:0. A lookup hits when the entry is valid,
+its QP equals the descriptor's and its flow is below ``FLOWS``. Any other lookup, and every lookup while the
+direction's enable bit in ``CTRL`` is clear, is a miss and is counted in ``RQ_MISS`` or ``RS_MISS``. Two QPs of
+one direction with equal bucket and equal address before the seed can't be watched together. QPs that differ only
+in bits 13:0 never collide so. For any other set, software picks the seeds bucket by bucket, largest bucket first,
+so that all its QPs land on distinct addresses.
+
+Opcodes are decoded only for the RC transport (opcode bits 7:5 equal to zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - direction
+     - kind
+   * - 0x00, 0x06
+     - request
+     - First (SEND, RDMA WRITE)
+   * - 0x01, 0x07
+     - request
+     - Middle
+   * - 0x02, 0x03, 0x08, 0x09
+     - request
+     - Last (with and without immediate)
+   * - 0x04, 0x05, 0x0A, 0x0B
+     - request
+     - Only (with and without immediate)
+   * - 0x11, syndrome bits 6:5 = 00
+     - response
+     - ACK, covers its PSN
+   * - 0x11, syndrome bits 6:5 = 01
+     - response
+     - RNR NAK, covers its PSN less one
+   * - 0x11, syndrome bits 6:5 = 11
+     - response
+     - NAK, covers its PSN less one
+
+A hit with any other opcode, or with syndrome bits 6:5 equal to 10, is ignored and counted in ``RQ_OTHER`` or
+``RS_OTHER``. All PSN comparisons are in 24-bit serial order: a is behind b when (b - a) mod 2^24 lies in
+1 to 2^23 - 1.
+
+Messages
+--------
+
+Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag) and a hold state.
+After reset, and after a request-table write that names the flow, the flow is empty: it has no E and no open
+message. Request packets are handled in arrival order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - action
+   * - flow empty, First or Only
+     - E becomes PSN + 1. A First opens a message with its timestamp and a count of one. An Only queues a
+       message of one packet.
+   * - flow empty, Middle or Last
+     - ignored, counted in ``IGNORED``
+   * - PSN behind E
+     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent by go-back-N or after a
+       timeout is never queued twice and keeps the first transmission's timestamp.
+   * - PSN ahead of E, not held
+     - the flow holds at E. The open message, or the next one if none is open, gets its gap flag. A marker
+       carrying E and the hold number is queued. Counted in ``GAPS``. The packet is ignored.
+   * - PSN ahead of E, held
+     - ignored, counted in ``IGNORED``
+   * - PSN equal to E
+     - the hold ends. E becomes PSN + 1. A First opens a message, a Middle adds one to the count (saturating at
+       127), a Last queues the message with the count plus one, an Only queues a message of one packet. A First
+       or Only while a message is open abandons that message (``ABANDONED``). A Middle or Last with no open
+       message is ignored (``IGNORED``).
+
+A queued message holds its last PSN, first timestamp, packet count and gap flag, and is counted in
+``MESSAGES``. When the flow's queue already holds 16 entries, the message or marker is dropped and counted in
+``QFULL``.
+
+A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
+still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
+resynchronizes. It abandons the open message (``ABANDONED``), ignores Middles and Lasts (``IGNORED``) and starts
+again at the next First or Only, whatever its PSN. A marker whose hold has already ended does nothing.
+
+Acknowledgements
+----------------
+
+Each flow keeps an ACK context, the last covered PSN and the last MSN, which is empty after reset and after a
+response-table write that names the flow. An ACK, NAK or RNR NAK of the flow is counted in ``ACKS`` or ``NAKS``
+and covers PSN c (its PSN, or its PSN less one for the NAK kinds).
+
+If the context is not empty and c is behind the context's last covered PSN, the acknowledgement is stale. It is
+counted in ``STALE`` and changes nothing. Otherwise every queued entry from the head whose last PSN is at or
+behind c is retired, oldest first, up to four in each cycle, so an acknowledgement that retires k entries takes
+ceil(k/4) cycles and holds the response direction behind it for that time. Entries queued after the
+acknowledgement's own lookup are not retired by it. The context then takes c and the MSN. When the context was not
+empty and the MSN advanced by a number other than the count of messages retired, ``MSN_ERR`` counts it.
+
+Every retired message gives one record, in retirement order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:32
+     - latency: the acknowledgement's timestamp less the message's first timestamp, modulo 2^32
+   * - 31:25
+     - flow
+   * - 24:18
+     - packet count, saturating at 127
+   * - 17
+     - gap flag: a packet of the message was missed and the flow held
+   * - 16:15
+     - kind of the acknowledgement: 1 ACK, 2 NAK, 3 RNR NAK
+   * - 14:0
+     - last PSN, bits 14:0
+
+Records and output
+------------------
+
+The records of one retirement cycle form one transfer, record 0 first, with ``rec_mask`` marking those present
+and zeros in the others. A transfer is taken at a rising edge of core_clk with ``rec_valid`` and ``rec_ready``
+both high. ``rec_valid``, ``rec_mask`` and ``rec_data`` stay unchanged while ``rec_valid`` is high and
+``rec_ready`` is low. Transfers leave in the order of the acknowledgements that made them. A record FIFO of 64
+transfers absorbs back-pressure, and ``STALL`` counts the cycles with ``rec_valid`` high and ``rec_ready`` low.
+When the FIFO is full, retirement holds, and the response direction fills its lane FIFOs up to the overload
+threshold.
+
+A descriptor enters the descriptor register at most one lane clock period plus five core cycles after the rising
+lane clock edge that samples beat B of the later of its two words, when its direction is not held. The first
+transfer of an acknowledgement is offered at most 9 cycles after the acknowledgement's descriptor enters the
+descriptor register, with ``rec_ready`` high and the records of earlier acknowledgements taken, even
+behind an acknowledgement that retires 12 messages or an index-table access.
+
+Registers
+---------
+
+Registers are 32 bits wide, at byte addresses. Fields not listed read as zero and ignore writes. An access to an
+address not listed ends with ``apb_pslverr`` high and no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - address
+     - name
+     - access
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D434C31
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 request lookup enable, bit 1 response lookup enable, bit 2 request lane reset, bit 3 response lane
+       reset, bit 8 counter clear (writing 1 clears every counter, reads as 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bits 3:0 lane ready for fa0, fa1, fb0, fb1; bit 4 request lanes aligned; bit 5 response lanes aligned
+   * - 0x00C
+     - ``PARAM``
+     - RO
+     - ``FLOWS``
+   * - 0x040 + 4n
+     - counters
+     - RO
+     - 32-bit event counters, table below, wrapping at 2^32
+   * - 0x100 + 4i
+     - ``RQ_SEED[i]``
+     - RW
+     - request seed i (bits 7:0), i from 0 to 63
+   * - 0x200 + 4i
+     - ``RS_SEED[i]``
+     - RW
+     - response seed i (bits 7:0)
+   * - 0x400 + 4i
+     - ``RQ_TABLE[i]``
+     - RW
+     - request index-table entry i, i from 0 to 255
+   * - 0x800 + 4i
+     - ``RS_TABLE[i]``
+     - RW
+     - response index-table entry i
+
+``CTRL``, the seeds and the counters are cleared by rst_n. The index tables are not reset, so software writes
+every entry, or every entry it uses and the rest invalid, before it sets a lookup enable. A lane reset bit holds
+both lanes of its direction in reset and flushes both FIFOs while it is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - n
+     - name
+     - counts
+   * - 0-3
+     - ``WORDS``
+     - words delivered by lanes fa0, fa1, fb0, fb1 to the core
+   * - 4-7
+     - ``SEQ_ERR``
+     - PRBS sequence errors, per lane
+   * - 8-11
+     - ``DROPS``
+     - words discarded above the overload threshold, per lane
+   * - 12-15
+     - ``OVERFLOW``
+     - lane FIFO overflow events, per lane
+   * - 16, 17
+     - ``RQ_PAIR_ERR``, ``RS_PAIR_ERR``
+     - words discarded to realign a direction's lanes
+   * - 18, 19
+     - ``RQ_MISS``, ``RS_MISS``
+     - descriptors that missed the index table
+   * - 20, 21
+     - ``RQ_OTHER``, ``RS_OTHER``
+     - descriptors that hit with an opcode not handled
+   * - 22
+     - ``MESSAGES``
+     - messages queued
+   * - 23
+     - ``GAPS``
+     - holds entered
+   * - 24
+     - ``RETRANS``
+     - request packets behind the expected PSN
+   * - 25
+     - ``IGNORED``
+     - other request packets ignored
+   * - 26
+     - ``ABANDONED``
+     - open messages abandoned
+   * - 27
+     - ``QFULL``
+     - messages and markers dropped at a full queue
+   * - 28
+     - ``ACKS``
+     - ACKs
+   * - 29
+     - ``NAKS``
+     - NAKs and RNR NAKs
+   * - 30
+     - ``STALE``
+     - stale acknowledgements
+   * - 31
+     - ``MSN_ERR``
+     - MSN advances that differ from the messages retired
+   * - 32
+     - ``RECORDS``
+     - records sent
+   * - 33
+     - ``STALL``
+     - cycles with rec_valid high and rec_ready low
+
+An event in the same cycle as a counter clear is not counted. A counter read returns its value in the core cycle
+in which the access is performed.
+
+APB accesses
+~~~~~~~~~~~~
+
+The bridge runs in apb_clk and passes each access to the core by a four-phase handshake. The access phase lasts
+several apb_clk cycles (``apb_pready`` low). Register and seed accesses take effect in the core cycle in which they
+are performed. An index-table access waits for a cycle in which its direction's descriptor register is empty, or
+forces one by holding the lanes for one cycle after 16 cycles of waiting, so no descriptor waits for it. Lookups
+before that cycle use the old entry and lookups after it the new one. A request-table write clears the state of
+the flow named in the written entry (bits 30:24, whatever the valid bit), and a response-table write clears that
+flow's ACK context and empties its queue without records, each in the same cycle. Seeds take effect for the next
+lookup.
+
+A response-table access that finds no cycle within 64 cycles, because retirement is held by ``rec_ready``, is
+cancelled. It ends with ``apb_pslverr`` high and no effect, and software retries it.
+
+To move flow f from QP A to QP B, software writes the request entry of A invalid with flow f, then the response
+entry of A invalid with flow f, then the request entry of B, then the response entry of B. Messages of A still
+queued at the second write give no record.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Resets the core and all four lanes. Lane FIFOs are emptied and their words lost, every flow becomes empty
+       with an empty queue and ACK context, counters, seeds and ``CTRL`` clear. ``rec_valid`` is low from the
+       second core_clk edge after rst_n falls until the reset ends, and records not yet taken are lost. An
+       APB access in progress, or started while the core is in reset, ends with ``apb_pslverr`` high and no
+       effect. After rst_n rises, accesses that start within four apb_clk cycles may still end so. A lane
+       whose clock is stopped during the reset stays empty until its clock runs again.
+   * - ``apb_rst_n``
+     - Resets the bridge alone. An access in progress is abandoned by the master. Its write takes effect if the
+       core had already received it and not otherwise, and software can't tell which. The core and lanes go on
+       undisturbed. An access that starts in the first apb_clk cycle after apb_rst_n rises completes normally.
+   * - lane reset bit
+     - Holds both lanes of the direction in reset and empties both FIFOs. Descriptors in the core go on. After
+       the bit clears, each lane discards its first six words and the two are realigned.
+
+Each lane leaves reset on its own clock, at most three of its cycles after the reset ends, and the core sees it
+ready (``STATUS``) at most three core cycles later. Words that arrive before then are not stored.

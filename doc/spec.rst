@@ -1,0 +1,200 @@
+Message completion latency engine
+=================================
+
+``mcl_engine`` measures, for each RDMA message of up to 128 watched reliable-connection flows, the time from the
+first request packet seen at the monitor's tap to the acknowledgement that completes it. A parser chiplet
+timestamps and parses every header of one 400G RoCEv2 link and sends one 128-bit descriptor per packet on four
+source-synchronous lanes, two for the request direction and two for the response direction. The engine takes one
+request and one response descriptor per core cycle and writes 64-bit latency records to the telemetry DMA on the
+east edge. The monitor chip carries eight engines, one per link.
+
+The block is built flat in ASAP7 at 1.0625 GHz with 24 macros. Its ports, registers and behaviour are given in
+:doc:`interface`, its units and pipeline in :doc:`microarchitecture`, and its timing constraints in
+:doc:`constraints`. The protocol models are described in :doc:`models`, the design review in
+:doc:`design_review`, and what chip integration needs in :doc:`integration`.
+
+Size
+----
+
+``FLOWS`` sets the number of watched flows, planned at 128 and accepted from 96 to 128. It sizes the per-flow
+flops (pointers, valid, hold and epoch bits). The macros are 128 words deep whatever its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - size (um)
+   * - fakeregfile_128x64
+     - 18
+     - assembler word (1), queue slots (16), ACK context (1)
+     - 8.36 x 33.6
+   * - fakeregfile_64x64
+     - 4
+     - record FIFO, one record lane each
+     - 8.36 x 28.0
+   * - fakeram7_256x32
+     - 2
+     - index tables, one per direction
+     - 8.36 x 42.0
+
+The macros cover 6,695 um2. The standard cells were estimated at 47,000 and 8,500 um2 before synthesis.
+The figures measured at each synthesis are kept in the runs table.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+     - reaches
+   * - ``core_clk``
+     - chip PLL, south pin
+     - 0.941 ns
+     - 10 ns
+     - every core flop and all 46 macro clock pins
+   * - ``fa0_clk``, ``fa1_clk``
+     - forwarded with the request lanes
+     - 1.25 ns, both edges
+     - 10 ns
+     - its own lane's capture flops and FIFO
+   * - ``fb0_clk``, ``fb1_clk``
+     - forwarded with the response lanes
+     - 1.25 ns, both edges
+     - 10 ns
+     - as above
+   * - ``apb_clk``
+     - control fabric
+     - 10 ns
+     - 10 ns
+     - the APB bridge
+
+The lane clocks are asynchronous to core_clk, and the two clocks of a direction are mesochronous. apb_clk is
+asynchronous to all. The core tree is held to 80 ps of skew and 350 ps of insertion delay. Each lane has a tree of
+its own inside its placement region, with the capture flops on its first branch, at most 150 ps of insertion and
+at most 25 ps of spread between capture flops.
+
+Every crossing follows the brute-force synchronization scheme of the reference on GALS design methods (section
+2.5, Design Methods): control passes two-flop synchronizers on the receiving clock, and data are held stable
+while the synchronized control says they are valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - lane FIFO write pointer into core_clk, read pointer into the lane clock
+     - Gray code, one mcl_sync2 per bit
+   * - lane FIFO words into core_clk
+     - held in the lane's entry flops, read only below the synchronized write pointer
+   * - lane-ready level into core_clk
+     - mcl_sync2
+   * - APB request and acknowledge levels, core-ready level
+     - mcl_sync2, four-phase handshake
+   * - APB address, write data and read data
+     - held while the request or acknowledge level is up
+   * - rst_n, apb_rst_n, lane reset bits
+     - asynchronous assertion, two-flop synchronous release per clock
+
+Each domain resets through its own synchronizer. rst_n resets the core and every lane, apb_rst_n the bridge
+alone, and a lane reset bit both lanes of one direction. The lane reset synchronizers and the lane-ready flops use
+asynchronous-reset flops, so a lane whose clock is stopped still reads as empty in the core. All other flops have
+synchronous resets, because the kit's scan flops have no asynchronous reset. What each reset does at the ports is
+given in :doc:`interface`.
+
+Floorplan
+---------
+
+The outline is 3:2 with the west and east edges short. Utilization is defined here as the synthesized
+standard-cell area plus the macro area, over the core area less the keep-out, and the core is sized for 53%. The
+project's floorplan check measures it at the floorplan and on the final layout. With the first estimate of
+8,500 um2 of cells, 15,195 um2 over 0.53 gives 28,670 um2, and the keep-out (one 24th of the core) raises the core
+to 29,920 um2, so about 212 by 141 um.
+
+The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It
+holds the chip's process monitor next to the lane PHY, so it has a placement blockage and routing blockages on M1
+to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (x from the west, um)
+     - contents
+   * - 0 to 36, above the keep-out
+     - the four lane captures and lane FIFOs, 27 um of edge each, fa0 at the north, then fa1, fb0, fb1
+   * - 36 to 72
+     - pairing, classifiers, index tables (request north, response south), assembler macro (north), ACK context
+       macro (south), APB bridge and registers near the north edge
+   * - 72 to 150
+     - queue banks as four columns of four macros, their pins facing channels that hold the bank reads, window
+       register and compare units
+   * - 150 to 212
+     - latency selection and records register, record FIFO column, output register at the east edge
+
+Each lane's clock pin sits in the middle of its own data and frame pins. APB is on the north edge, records on the
+east, core_clk, rst_n and scan on the south. Macro pins are on one long edge (M4), so each column is placed, on the
+grid, in the orientation that turns its pins toward its logic. Signals are routed on M1 to M7.
+
+The west edge above the keep-out is about 106 um for 4 x 34 lane pins, one pin every 0.78 um, which the M4 and M6
+tracks of that edge take easily. The queue columns are 4 x 33.6 = 134.4 um tall and fit the 141 um core.
+
+Power
+-----
+
+The macros dominate the static current: 18 x 3 mW and 6 x 2 mW, 66 mW in all, by the figures the specification
+gives for the drop analysis. The grid has M1 and M2 rails under the rows, M5 and M6 straps that are denser over
+the macro columns, and block power pins on the top supply layer. The static drop is held to 3% of the supply on
+each rail. This block is one level of the chip, so its share is what its own analysis shows and the chip adds its
+own grid's drop on top.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10% on the macros, whose views are
+typical only. Hold is timed at SS and FF. Uncertainty is 28 ps for core_clk, 25 ps for the lanes and 200 ps for
+apb_clk in setup, and 10 ps in hold.
+
+A macro read takes about 240 ps after the derate. The critical core paths are the queue read through the compare
+units into the window register, the assembler read-modify-write into the macro write port, and the retire mask
+loop from the registered covered bits through the rotation by the head, the run length and the head write. Each is
+one stage with no other work, and each stage's estimate is kept with its unit's timing in the runs.
+
+rec_ready arrives 470 ps into the cycle and drives only the enables of the output register and its skid
+register. The output register sits at the east edge. The APB ports have 4.5 ns budgets on a 10 ns clock.
+
+The lane capture budget is derived in :doc:`constraints`. The per-lane targets are capture-flop clock spread of
+25 ps or less, bit-to-bit spread of pin-to-capture delay of 40 ps or less, forwarded-clock insertion of 150 ps or
+less, and setup and hold slack of 60 ps or more at both corners. The PHY trains its phase at its own pins and never
+sees the engine's delays.
+
+Latency and throughput
+----------------------
+
+The request direction never holds. The response direction holds for ceil(k/4) cycles behind an acknowledgement
+that retires k entries. An acknowledgement reaches the output register at edge 6 after it enters the descriptor
+register when the record FIFO is empty, so three cycles of the 9-cycle budget remain for holds of
+acknowledgements ahead of it (one that retires 12 entries) or for an index-table access, which takes its cycle as
+a bubble ahead of the descriptor register. Through a non-empty FIFO the output register loads at edge 8.
+
+Scan
+----
+
+Shift runs at 100 MHz on every clock pin with scan_en and test_mode high. The 13 chains stay inside one domain:
+eight in core_clk, one per lane clock with its falling-edge flops first, and one in apb_clk. The reset
+synchronizer flops and lane-ready flops are left out, and no chain ends on a synchronizer's first stage. Clock
+gates take scan_en on their test enable. The project's scan script swaps the flops after the floorplan and stitches
+the chains by location after global placement.
+
+Verification
+------------
+
+The testbench is self-checking and compares every record and counter with a transaction-level reference model
+written from :doc:`interface`. Its runs and what each covers are listed in :doc:`verification`. Sign-off is the
+installed ``signoff`` command with the configuration in ``signoff/``. The project's own scripts cover what it
+does not measure: the per-lane capture report, core clock skew and insertion, Vt mix, utilization and the
+floorplan rules, a scan shift simulation through every chain, and a four-state reset simulation.
