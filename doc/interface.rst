@@ -166,7 +166,8 @@ Each lane FIFO holds 16 words. When either lane FIFO of a direction holds 10 wor
 the pairing stage discards, in each cycle in which the descriptor register can't take a descriptor, the oldest
 pair, or the head of the only non-empty lane, until both are below 10. It counts each discarded word in the
 lane's ``DROPS`` counter. Both halves of a descriptor are
-therefore dropped together. If a FIFO is full when a word arrives, the word is lost and the lane's ``OVERFLOW``
+therefore dropped together. While the lanes are being realigned, a lane at or above the threshold whose head is
+not discarded for the realignment loses its head as an overload drop. If a FIFO is full when a word arrives, the word is lost and the lane's ``OVERFLOW``
 counter counts the event when the next word is delivered. The request direction never holds, so only the response
 direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
 
@@ -220,7 +221,8 @@ Opcodes are decoded only for the RC transport (opcode bits 7:5 equal to zero).
 
 A hit with any other opcode, or with syndrome bits 6:5 equal to 10, is ignored and counted in ``RQ_OTHER`` or
 ``RS_OTHER``. All PSN comparisons are in 24-bit serial order: a is behind b when (b - a) mod 2^24 lies in
-1 to 2^23 - 1.
+1 to 2^23 - 1, and ahead of b when it lies in 2^23 + 1 to 2^24 - 1. A request PSN exactly 2^23 away from the
+expected PSN is handled as behind it.
 
 Messages
 --------
@@ -260,8 +262,9 @@ A queued message holds its last PSN, first timestamp, packet count and gap flag,
 
 A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
 still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
-resynchronizes. It abandons the open message (``ABANDONED``), ignores Middles and Lasts (``IGNORED``) and starts
-again at the next First or Only, whatever its PSN. A marker whose hold has already ended does nothing.
+resynchronizes. It ignores Middles and Lasts (``IGNORED``) and starts again at the next First or Only, whatever its
+PSN. That packet abandons the open message, if there is one (``ABANDONED``). A marker whose hold has already ended
+does nothing.
 
 Acknowledgements
 ----------------
@@ -472,8 +475,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - Resets the core and all four lanes. Lane FIFOs are emptied and their words lost, every flow becomes empty
        with an empty queue and ACK context, counters, seeds and ``CTRL`` clear. ``rec_valid`` is low from the
        second core_clk edge after rst_n falls until the reset ends, and records not yet taken are lost. An
-       APB access in progress, or started while the core is in reset, ends with ``apb_pslverr`` high and no
-       effect. After rst_n rises, accesses that start within four apb_clk cycles may still end so. A lane
+       APB access started while the core is in reset ends with ``apb_pslverr`` high and no effect. One in
+       progress when rst_n falls ends either normally, having taken effect, or with ``apb_pslverr``, and an
+       index-table write that ends so may or may not have taken effect. After rst_n rises, accesses that start
+       within four apb_clk cycles may still end with ``apb_pslverr`` and no effect. A lane
        whose clock is stopped during the reset stays empty until its clock runs again.
    * - ``apb_rst_n``
      - Resets the bridge alone. An access in progress is abandoned by the master. Its write takes effect if the

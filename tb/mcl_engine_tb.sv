@@ -1,0 +1,2045 @@
+`timescale 1ns/1ps
+
+module mcl_engine_tb;
+
+  import mcl_bench::*;
+
+  logic core_clk;
+  logic rst_n;
+  wire fa0_clk;
+  wire fa1_clk;
+  wire fb0_clk;
+  wire fb1_clk;
+  wire [31:0] fa0_data;
+  wire [31:0] fa1_data;
+  wire [31:0] fb0_data;
+  wire [31:0] fb1_data;
+  wire fa0_frame;
+  wire fa1_frame;
+  wire fb0_frame;
+  wire fb1_frame;
+  wire rec_valid;
+  logic rec_ready;
+  wire [3:0] rec_mask;
+  wire [255:0] rec_data;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [12:0] scan_in;
+  wire [12:0] scan_out;
+
+  mcl_lane_driver u_fa0 (.clk(fa0_clk), .data(fa0_data), .frame(fa0_frame));
+  mcl_lane_driver u_fa1 (.clk(fa1_clk), .data(fa1_data), .frame(fa1_frame));
+  mcl_lane_driver u_fb0 (.clk(fb0_clk), .data(fb0_data), .frame(fb0_frame));
+  mcl_lane_driver u_fb1 (.clk(fb1_clk), .data(fb1_data), .frame(fb1_frame));
+
+  mcl_model u_model ();
+
+  mcl_engine dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .fa0_clk(fa0_clk),
+    .fa0_data(fa0_data),
+    .fa0_frame(fa0_frame),
+    .fa1_clk(fa1_clk),
+    .fa1_data(fa1_data),
+    .fa1_frame(fa1_frame),
+    .fb0_clk(fb0_clk),
+    .fb0_data(fb0_data),
+    .fb0_frame(fb0_frame),
+    .fb1_clk(fb1_clk),
+    .fb1_data(fb1_data),
+    .fb1_frame(fb1_frame),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_mask(rec_mask),
+    .rec_data(rec_data),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test = "workload";
+  int seed = 1;
+  int core_period_ps = 941;
+  int lane_period_ps = 1250;
+  int errors = 0;
+
+  function automatic void fail(string reason);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL %0.3f ns: %s", $realtime, reason);
+  endfunction
+
+  function automatic real core_ns();
+    return core_period_ps / 1000.0;
+  endfunction
+
+  function automatic real lane_ns();
+    return lane_period_ps / 1000.0;
+  endfunction
+
+  // clocks
+
+  bit core_clock_on = 0;
+  longint cycle = 0;
+  longint start_cycle = 0;
+
+  initial begin
+    core_clk = 0;
+    apb_clk = 0;
+  end
+
+  always begin
+    wait (core_clock_on);
+    #((core_period_ps / 2) / 1000.0);
+    core_clk = 1;
+    #((core_period_ps - core_period_ps / 2) / 1000.0);
+    core_clk = 0;
+  end
+
+  always #5 apb_clk = ~apb_clk;
+
+  always @(posedge core_clk) cycle++;
+
+  task automatic start_lanes(int period_ps);
+    int phase_a = $urandom_range(0, period_ps - 1);
+    int phase_b = $urandom_range(0, period_ps - 1);
+    lane_period_ps = period_ps;
+    // mesochronous pairs: one period, a fixed offset between the two lanes
+    fork
+      u_fa0.start(period_ps, phase_a);
+      u_fa1.start(period_ps, phase_a + $urandom_range(100, period_ps - 100));
+      u_fb0.start(period_ps, phase_b);
+      u_fb1.start(period_ps, phase_b + $urandom_range(100, period_ps - 100));
+    join_none
+  endtask
+
+  // record sink
+
+  int ready_low_percent = 0;
+  int ready_burst_max = 16;
+  bit ready_hold_low = 0;
+  int burst_left = 0;
+
+  always @(posedge core_clk) begin
+    #0.2;
+    if (ready_hold_low) rec_ready = 0;
+    else if (burst_left > 0) begin
+      burst_left--;
+      rec_ready = 0;
+    end else if (ready_low_percent > 0 && $urandom_range(0, 99) < ready_low_percent) begin
+      burst_left = $urandom_range(0, ready_burst_max - 1);
+      rec_ready = 0;
+    end else rec_ready = 1;
+  end
+
+  bit monitor_on = 0;
+  bit held_pending = 0;
+  logic [3:0] held_mask = 0;
+  logic [255:0] held_data = 0;
+  bit offered = 0;
+  real offer_ns = 0.0;
+  real last_sample_ns = 0.0;
+  int reset_edges = 0;
+  int stall_count = 0;
+  int taken_records = 0;
+  int taken_transfers = 0;
+  int extra_of [int];
+  real latency_worst_cycles = 0.0;
+  int latency_checked = 0;
+
+  function automatic string record_text(bit [63:0] r);
+    return $sformatf("{latency %0d flow %0d count %0d gap %0d kind %0d psn 0x%04x}", r[63:32], r[31:25],
+                     r[24:18], r[17], r[16:15], r[14:0]);
+  endfunction
+
+  function automatic string transfer_text(transfer t);
+    string s = "";
+    if (t == null) return "none";
+    for (int i = 0; i < t.records; i++) s = {s, " ", record_text(t.data[i])};
+    return s;
+  endfunction
+
+  function automatic bit same(transfer t, bit [63:0] got [$]);
+    if (got.size() != t.records) return 0;
+    foreach (got[i]) if (got[i] != t.data[i]) return 0;
+    return 1;
+  endfunction
+
+  // the later of the two rising lane edges that sample beat B of an acknowledgement's words
+  function automatic real ack_edge_ns(int tag);
+    real first = u_fb0.launch_time(tag);
+    real second = u_fb1.launch_time(tag);
+    return (first > second ? first : second) + lane_ns();
+  endfunction
+
+  function automatic void take_transfer();
+    bit [63:0] got [$];
+    transfer t;
+    string text = "";
+    for (int i = 0; i < 4; i++) begin
+      if (rec_mask[i]) begin
+        got.push_back(rec_data[64 * i +: 64]);
+        text = {text, " ", record_text(rec_data[64 * i +: 64])};
+      end else if (rec_data[64 * i +: 64] != 0) fail($sformatf("record slot %0d outside rec_mask 0x%x is not zero", i, rec_mask));
+    end
+    taken_transfers++;
+    taken_records += got.size();
+    if (got.size() == 0) fail("transfer offered with an empty rec_mask");
+    while (u_model.expected.size() > 1 && u_model.expected[0].optional && !same(u_model.expected[0], got))
+      void'(u_model.expected.pop_front());
+    if (u_model.expected.size() == 0) begin
+      fail($sformatf("unexpected transfer:%s", text));
+      return;
+    end
+    t = u_model.expected.pop_front();
+    if (!same(t, got)) begin
+      fail($sformatf("transfer mismatch: seen%s, model expects%s", text, transfer_text(t)));
+      return;
+    end
+    if (t.first && extra_of.exists(t.ack)) begin
+      real latency = offer_ns - ack_edge_ns(t.ack);
+      real bound = lane_ns() + (14 + extra_of[t.ack]) * core_ns();
+      real cycles = latency / core_ns();
+      latency_checked++;
+      if (cycles > latency_worst_cycles) latency_worst_cycles = cycles;
+      if (latency > bound + 0.001)
+        fail($sformatf("acknowledgement offered %0.3f ns after its lane edge, bound %0.3f ns (one lane period and %0d core cycles)",
+                       latency, bound, 14 + extra_of[t.ack]));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : monitor
+    if (!monitor_on) begin
+    end else if (!rst_n) begin
+      // rec_valid must be low from the second edge after rst_n falls
+      reset_edges++;
+      if (reset_edges >= 3 && rec_valid) fail("rec_valid high while rst_n is low");
+      held_pending = 0;
+      offered = 0;
+      stall_count = 0;
+    end else begin
+      reset_edges = 0;
+      if (held_pending && !(rec_valid && rec_mask == held_mask && rec_data == held_data))
+        fail("rec_valid, rec_mask or rec_data changed while rec_ready was low");
+      if (rec_valid && !offered) offer_ns = last_sample_ns;
+      if (rec_valid && rec_ready) begin
+        take_transfer();
+        offered = 0;
+      end else offered = rec_valid;
+      if (rec_valid && !rec_ready) stall_count++;
+      held_pending = rec_valid && !rec_ready;
+      held_mask = rec_mask;
+      held_data = rec_data;
+    end
+    last_sample_ns = $realtime;
+  end
+
+  // lane senders
+
+  lane_traffic traffic;
+  bit exact [2] = '{default: 0};
+  bit [6:0] prbs [2] = '{default: 0};
+  int next_tag = 1;
+  int launched [2] = '{default: 0};
+  longint timestamp_base = 0;
+
+  function automatic bit [31:0] timestamp_now();
+    return 32'(timestamp_base + longint'($realtime * 10.0));
+  endfunction
+
+  function automatic void push_lane(int l, bit [63:0] half, bit prbs_bit, int tag);
+    case (l)
+      0: u_fa0.push(half, prbs_bit, tag);
+      1: u_fa1.push(half, prbs_bit, tag);
+      2: u_fb0.push(half, prbs_bit, tag);
+      default: u_fb1.push(half, prbs_bit, tag);
+    endcase
+  endfunction
+
+  function automatic int lane_words(int l);
+    case (l)
+      0: return u_fa0.words;
+      1: return u_fa1.words;
+      2: return u_fb0.words;
+      default: return u_fb1.words;
+    endcase
+  endfunction
+
+  function automatic void launch(int d, send_item item);
+    bit b;
+    item.tag = next_tag++;
+    if (item.stamp) item.descriptor[127:96] = timestamp_now();
+    b = prbs[d][6] ^ prbs[d][5];
+    prbs[d] = {prbs[d][5:0], b};
+    for (int l = 0; l < 2; l++) begin
+      bit [63:0] half = l ? item.descriptor[127:64] : item.descriptor[63:0];
+      bit lane_bit = b ^ (item.flip_lane == l || item.flip_lane == 2);
+      int copies = item.lose_lane == l ? 0 : (item.extra_lane == l ? 2 : 1);
+      for (int c = 0; c < copies; c++) begin
+        push_lane(2 * d + l, half, lane_bit, item.tag);
+        if (exact[d]) u_model.lane_word(2 * d + l, half, lane_bit, item.tag, item.droppable);
+      end
+    end
+    if (item.extra_cycles >= 0) extra_of[item.tag] = item.extra_cycles;
+    launched[d]++;
+  endfunction
+
+  function automatic void tick(int d);
+    send_item item = traffic.next(d);
+    if (item != null) launch(d, item);
+  endfunction
+
+  always @(posedge fa0_clk) tick(0);
+  always @(posedge fb0_clk) tick(1);
+
+  task automatic drain(int d);
+    while (traffic.script[d].size() > 0) #1;
+    #(2 * lane_ns());
+  endtask
+
+  // both directions sent, and enough time for every descriptor to pass the engine
+  task automatic settle();
+    drain(0);
+    drain(1);
+    #(traffic.ack_margin_ns + 10);
+  endtask
+
+  task automatic wait_records(int timeout_ns = 20000);
+    real deadline = $realtime + timeout_ns;
+    while (u_model.expected.size() > 0 && $realtime < deadline) #5;
+    if (u_model.expected.size() > 0) begin
+      fail($sformatf("%0d transfers never offered, the next:%s", u_model.expected.size(), transfer_text(u_model.expected[0])));
+      u_model.expected.delete();
+    end
+  endtask
+
+  task automatic quiesce();
+    traffic.mode[0] = SCRIPT;
+    traffic.mode[1] = SCRIPT;
+    traffic.fillers[0] = 0;
+    traffic.fillers[1] = 0;
+    settle();
+    wait_records();
+    #20;
+  endtask
+
+  // APB master
+
+  apb_request apb_queue [$];
+  apb_request apb_last;
+
+  // One master process serves every access in order. Accesses are posted to it, and their
+  // standard checks run when they complete, so that loops of accesses stay small.
+  initial begin : apb_master
+    apb_request r;
+    int waited;
+    real start;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_queue.size() > 0) begin
+        r = apb_queue.pop_front();
+        #1;
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = r.write;
+        apb_paddr = r.address;
+        apb_pwdata = r.wdata;
+        start = $realtime;
+        @(posedge apb_clk);
+        #1;
+        apb_penable = 1;
+        waited = 0;
+        forever begin
+          @(posedge apb_clk);
+          if (!apb_rst_n) begin
+            r.abandoned = 1;
+            break;
+          end
+          if (apb_pready) break;
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("APB %s of 0x%03x not completed after 400 apb_clk cycles", r.write ? "write" : "read", r.address));
+            r.abandoned = 1;
+            break;
+          end
+        end
+        r.rdata = apb_prdata;
+        r.error = apb_pslverr;
+        r.duration_ns = $realtime - start;
+        #1;
+        apb_psel = 0;
+        apb_penable = 0;
+        if (r.check) finish_access(r);
+        r.done = 1;
+      end
+    end
+  end
+
+  // apb_pslverr only for unmapped addresses; writes update the model, reads are compared with it
+  function automatic void finish_access(apb_request r);
+    bit [31:0] expect_value;
+    if (r.abandoned) return;
+    if (r.error != !u_model.mapped(r.address))
+      fail($sformatf("APB %s of 0x%03x: apb_pslverr %0d, expected %0d", r.write ? "write" : "read", r.address, r.error,
+                     !u_model.mapped(r.address)));
+    else if (!r.error && r.write) begin
+      u_model.register_write(r.address, r.wdata);
+      if (r.address[11:2] == 10'h001 && r.wdata[8]) stall_count = 0;
+    end else if (!r.error && u_model.read_value(r.address, expect_value) && r.rdata != expect_value)
+      fail($sformatf("APB read of 0x%03x returned 0x%08x, expected 0x%08x", r.address, r.rdata, expect_value));
+  endfunction
+
+  function automatic apb_request post(bit write, bit [11:0] address, bit [31:0] wdata, bit check);
+    apb_request r = new;
+    r.write = write;
+    r.address = address;
+    r.wdata = wdata;
+    r.check = check;
+    apb_queue.push_back(r);
+    apb_last = r;
+    return r;
+  endfunction
+
+  task automatic apb_wait(apb_request r);
+    while (!r.done) @(posedge apb_clk);
+  endtask
+
+  task automatic apb_sync();
+    if (apb_last != null) apb_wait(apb_last);
+  endtask
+
+  task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
+                              output bit error, output bit abandoned, output real duration_ns);
+    apb_request r = post(write, address, wdata, 0);
+    apb_wait(r);
+    rdata = r.rdata;
+    error = r.error;
+    abandoned = r.abandoned;
+    duration_ns = r.duration_ns;
+  endtask
+
+  function automatic void post_write(bit [11:0] address, bit [31:0] value);
+    void'(post(1, address, value, 1));
+  endfunction
+
+  function automatic void check_register(bit [11:0] address);
+    void'(post(0, address, 0, 1));
+  endfunction
+
+  task automatic write_register(bit [11:0] address, bit [31:0] value);
+    apb_wait(post(1, address, value, 1));
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] value);
+    apb_request r = post(0, address, 0, 1);
+    apb_wait(r);
+    value = r.rdata;
+  endtask
+
+  task automatic check_status(bit [5:0] expect_value, bit [5:0] care, string where);
+    bit [31:0] value;
+    read_register(12'h008, value);
+    if ((value[5:0] & care) != (expect_value & care) || value[31:6] != 0)
+      fail($sformatf("%s: STATUS 0x%02x, expected 0x%02x in bits 0x%02x", where, value, expect_value, care));
+  endtask
+
+  longint counter_value [COUNTERS] = '{default: 0};
+  bit counter_skip [COUNTERS] = '{default: 0};
+
+  task automatic read_counters();
+    apb_request r [COUNTERS];
+    for (int n = 0; n < COUNTERS; n++) r[n] = post(0, 12'h040 + 12'(4 * n), 0, 1);
+    apb_wait(r[COUNTERS - 1]);
+    for (int n = 0; n < COUNTERS; n++) counter_value[n] = r[n].rdata;
+  endtask
+
+  string check_where;
+  int checks_asked = 0;
+  int checks_done = 0;
+
+  // every counter read and compared with the model; one process does it for all callers
+  initial begin : counter_check
+    forever begin
+      wait (checks_asked != checks_done);
+      u_model.count_low[STALL] = stall_count;
+      u_model.count_high[STALL] = stall_count;
+      read_counters();
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (!counter_skip[n] && !u_model.counter_matches(n, counter_value[n])) begin
+          if (u_model.count_low[n] == u_model.count_high[n])
+            fail($sformatf("%s: %s = %0d, model %0d", check_where, counter_name(n), counter_value[n], u_model.count_low[n]));
+          else
+            fail($sformatf("%s: %s = %0d, model %0d to %0d", check_where, counter_name(n), counter_value[n],
+                           u_model.count_low[n], u_model.count_high[n]));
+        end
+        counter_skip[n] = 0;
+      end
+      while (u_model.problems.size() > 0) fail(u_model.problems.pop_front());
+      checks_done++;
+    end
+  end
+
+  task automatic check_counters(string where);
+    check_where = where;
+    checks_asked++;
+    wait (checks_done == checks_asked);
+  endtask
+
+  task automatic clear_counters();
+    write_register(12'h004, {23'd0, 1'b1, 4'd0, u_model.control});
+  endtask
+
+  // software setup
+
+  bit [23:0] request_qps [$];
+  bit [23:0] response_qps [$];
+  bit [7:0] seeds [2][64];
+
+  function automatic bit [7:0] address_of(int d, bit [23:0] qp);
+    return plain_hash(qp) ^ u_model.seed[d][bucket_of(qp)];
+  endfunction
+
+  task automatic choose_qps(int count, bit colliding);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      bit [7:0] rq_seeds [64];
+      bit [7:0] rs_seeds [64];
+      if (colliding) begin
+        colliding_qps(count, request_qps);
+        colliding_qps(count, response_qps);
+      end else begin
+        request_qps.delete();
+        response_qps.delete();
+        for (int f = 0; f < count; f++) request_qps.push_back(fresh_qp(request_qps));
+        for (int f = 0; f < count; f++) response_qps.push_back(fresh_qp(response_qps));
+      end
+      if (seed_search(request_qps, rq_seeds) && seed_search(response_qps, rs_seeds)) begin
+        seeds[0] = rq_seeds;
+        seeds[1] = rs_seeds;
+        return;
+      end
+    end
+    fail("bench: seed search found no seeds for the QP set");
+  endtask
+
+  // seeds, the entries of the watched QPs and of the filler QPs, then the enables
+  task automatic setup(int count, bit colliding = 0, bit every_entry = 0);
+    bit written [2][256];
+    check_register(12'h000);
+    check_register(12'h00C);
+    choose_qps(count, colliding);
+    traffic.agent.delete();
+    for (int f = 0; f < count; f++) begin
+      flow_agent a = new(f, request_qps[f], response_qps[f]);
+      traffic.agent.push_back(a);
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 64; b++)
+        if (seeds[d][b] != 0) post_write((d ? 12'h200 : 12'h100) + 12'(4 * b), {24'd0, seeds[d][b]});
+      for (int a = 0; a < 256; a++) written[d][a] = 0;
+      for (int f = 0; f < count; f++) begin
+        bit [23:0] qp = d ? response_qps[f] : request_qps[f];
+        bit [7:0] a = table_address(qp, seeds[d]);
+        post_write((d ? 12'h800 : 12'h400) + 12'(4 * a), {1'b1, 7'(f), qp});
+        written[d][a] = 1;
+      end
+      traffic.filler_qp[d].delete();
+      for (int i = 0; i < 4; i++) begin
+        bit [23:0] taken [$];
+        if (d) taken = response_qps;
+        else taken = request_qps;
+        foreach (traffic.filler_qp[d][j]) taken.push_back(traffic.filler_qp[d][j]);
+        traffic.filler_qp[d].push_back(fresh_qp(taken));
+      end
+      for (int a = 0; a < 256; a++) begin
+        bit needed = every_entry;
+        foreach (traffic.filler_qp[d][i]) if (table_address(traffic.filler_qp[d][i], seeds[d]) == a) needed = 1;
+        if (needed && !written[d][a]) begin
+          post_write((d ? 12'h800 : 12'h400) + 12'(4 * a), {1'b0, 7'($urandom_range(count, 127)), 24'($urandom)});
+          written[d][a] = 1;
+        end
+      end
+    end
+    write_register(12'h004, 32'h3);
+  endtask
+
+  // the first six words of every lane only fill the windows
+  task automatic warm_up();
+    traffic.fillers[0] = 1;
+    traffic.fillers[1] = 1;
+    #(12 * lane_ns());
+    traffic.fillers[0] = 0;
+    traffic.fillers[1] = 0;
+    settle();
+    check_status(6'h3F, 6'h3F, "after the first words");
+  endtask
+
+  task automatic bring_up(int period_ps);
+    start_lanes(period_ps);
+    rst_n = 0;
+    apb_rst_n = 0;
+    #(40 + $urandom_range(0, 1000) / 1000.0);
+    rst_n = 1;
+    #(3.3);
+    apb_rst_n = 1;
+    monitor_on = 1;
+    start_cycle = cycle;
+    #30;
+    check_status(6'h0F, 6'h0F, "after reset");
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    bring_up(1250);
+    setup(64);
+    warm_up();
+    ready_low_percent = 2;
+    ready_burst_max = 24;
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    $display("workload: traffic from %0.0f ns", $realtime);
+    #5000;
+    quiesce();
+    $display("workload: traffic until %0.0f ns", $realtime);
+    ready_low_percent = 0;
+  endtask
+
+  task automatic run_rate();
+    int rate_lane_ps = core_period_ps * 101 / 100 < 950 ? 950 : core_period_ps * 101 / 100;
+    int sent;
+    longint lost;
+    bring_up(rate_lane_ps);
+    setup(64);
+    warm_up();
+    clear_counters();
+    sent = -(launched[0] + launched[1]);
+    traffic.timed_acks = 0;
+    traffic.max_ack_messages = 4;
+    traffic.mode[0] = RATE;
+    traffic.mode[1] = RATE;
+    #3000;
+    traffic.mode[0] = SCRIPT;
+    traffic.mode[1] = SCRIPT;
+    sent += launched[0] + launched[1];
+    quiesce();
+    check_counters("rate");
+    lost = 0;
+    for (int d = 0; d < 2; d++) begin
+      longint drops = counter_value[DROPS + 2 * d] > counter_value[DROPS + 2 * d + 1] ?
+                      counter_value[DROPS + 2 * d] : counter_value[DROPS + 2 * d + 1];
+      longint overflow = counter_value[OVERFLOW + 2 * d] > counter_value[OVERFLOW + 2 * d + 1] ?
+                         counter_value[OVERFLOW + 2 * d] : counter_value[OVERFLOW + 2 * d + 1];
+      lost += drops + overflow + counter_value[RQ_PAIR_ERR + d];
+    end
+    if (errors > 0 && lost == 0) lost = 1;
+    $display("rate: %0d descriptors sent, %0d lost or unmatched, %0d timed acknowledgements, worst %0.2f core cycles",
+             sent, lost, traffic.timed_acks, latency_worst_cycles);
+    $display("FIGURE rate_pct %0d", sent > 0 ? (100 * (sent - lost)) / sent : 0);
+    if (lost > 0) fail("descriptors lost at one descriptor per lane cycle");
+    if (latency_checked < 100) fail("rate: too few acknowledgements timed");
+  endtask
+
+  task automatic run_latency();
+    int f;
+    int g;
+    bring_up(1250);
+    setup(16);
+    warm_up();
+
+    // an acknowledgement behind one that retires twelve messages
+    for (int trial = 0; trial < 4; trial++) begin
+      f = 2 * trial;
+      g = 2 * trial + 1;
+      for (int i = 0; i < 12; i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+      for (int i = 0; i < 2; i++) traffic.rq(g, ONLY, traffic.agent[g].next_psn + 24'(i));
+      settle();
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 11, traffic.agent[f].msn + 12, 0);
+      // the twelve retire in three cycles; two of them may hold the second ahead of its descriptor register
+      traffic.rs(g, ACK, traffic.agent[g].next_psn + 1, traffic.agent[g].msn + 2, 2);
+      traffic.agent[f].next_psn += 12;
+      traffic.agent[f].msn += 12;
+      traffic.agent[g].next_psn += 2;
+      traffic.agent[g].msn += 2;
+      settle();
+      wait_records();
+      #($urandom_range(0, 1250) / 1000.0);
+    end
+
+    // acknowledgements behind table accesses: one response-table write in a stream of
+    // single-message acknowledgements, which may take its slot by holding the lanes a cycle
+    for (int f2 = 8; f2 < 16; f2++)
+      for (int i = 0; i < 10; i++) traffic.rq(f2, ONLY, traffic.agent[f2].next_psn + 24'(i));
+    settle();
+    for (int i = 0; i < 10; i++)
+      for (int f2 = 8; f2 < 16; f2++) begin
+        traffic.rs(f2, ACK, traffic.agent[f2].next_psn, traffic.agent[f2].msn + 1, 1);
+        traffic.agent[f2].next_psn++;
+        traffic.agent[f2].msn++;
+      end
+    #(6 * lane_ns());
+    write_register(12'h800 + 12'(4 * free_address(1, 0)), {1'b0, 7'd100, 24'h123456});
+    write_register(12'h400 + 12'(4 * free_address(0, 0)), {1'b0, 7'd101, 24'h654321});
+    write_register(12'h800 + 12'(4 * free_address(1, 1)), {1'b0, 7'd102, 24'h0ABCDE});
+    settle();
+    wait_records();
+    $display("latency: %0d acknowledgements timed, worst %0.2f core cycles from the lane edge", latency_checked,
+             latency_worst_cycles);
+    if (latency_checked != 88) fail($sformatf("latency: %0d acknowledgements timed, expected 88", latency_checked));
+  endtask
+
+  // -- resets
+
+  int words_mark [4] = '{default: 0};
+  int words_floor [4] = '{default: 0};
+  longint base [COUNTERS] = '{default: 0};
+
+  function automatic void mark_words();
+    for (int l = 0; l < 4; l++) words_mark[l] = lane_words(l);
+  endfunction
+
+  function automatic void mark_floor();
+    for (int l = 0; l < 4; l++) words_floor[l] = lane_words(l);
+  endfunction
+
+  // the counters of a direction while its lanes are held in reset
+  task automatic read_base(int d);
+    int numbers [6] = '{WORDS + 2 * d, WORDS + 2 * d + 1, SEQ_ERR + 2 * d, SEQ_ERR + 2 * d + 1, RQ_PAIR_ERR + d, RQ_MISS + d};
+    apb_request r [6];
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 1);
+    apb_wait(r[5]);
+    foreach (numbers[i]) base[numbers[i]] = r[i].rdata;
+  endtask
+
+  function automatic int free_address(int d, int n);
+    for (int a = 0; a < 256; a++) begin
+      if (!u_model.table_written[d][a] || !u_model.table_entry[d][a][31]) begin
+        bit filler = 0;
+        foreach (traffic.filler_qp[d][i]) if (address_of(d, traffic.filler_qp[d][i]) == a) filler = 1;
+        if (!filler) begin
+          if (n == 0) return a;
+          n--;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // a direction whose lanes left reset while traffic.fillers ran: both lanes hold the tail of one
+  // word sequence, so the pairing discards the difference and every later pair is a miss
+  task automatic check_realigned(int d, string where);
+    longint w [2];
+    longint difference;
+    longint paired;
+    longint pair_errors = counter_value[RQ_PAIR_ERR + d] - base[RQ_PAIR_ERR + d];
+    longint misses = counter_value[RQ_MISS + d] - base[RQ_MISS + d];
+    for (int i = 0; i < 2; i++) begin
+      int l = 2 * d + i;
+      int high = lane_words(l) - words_mark[l];
+      int low = lane_words(l) - words_floor[l];
+      longint sequence_errors = counter_value[SEQ_ERR + l] - base[SEQ_ERR + l];
+      w[i] = counter_value[WORDS + l] - base[WORDS + l];
+      if (w[i] > high || w[i] < low)
+        fail($sformatf("%s: %s rose by %0d, expected %0d to %0d", where, counter_name(WORDS + l), w[i], low, high));
+      if (sequence_errors > 1)
+        fail($sformatf("%s: %s rose by %0d after a clean restart", where, counter_name(SEQ_ERR + l), sequence_errors));
+    end
+    difference = w[0] > w[1] ? w[0] - w[1] : w[1] - w[0];
+    paired = (w[0] < w[1] ? w[0] : w[1]) - 6;
+    if (pair_errors != difference)
+      fail($sformatf("%s: %s rose by %0d, lanes delivered %0d and %0d words", where, counter_name(RQ_PAIR_ERR + d),
+                     pair_errors, w[0], w[1]));
+    if (misses != paired)
+      fail($sformatf("%s: %s rose by %0d, expected %0d pairs", where, counter_name(RQ_MISS + d), misses, paired));
+    $display("%s: lanes %0d and %0d delivered %0d and %0d words, %0d pairing errors", where, 2 * d, 2 * d + 1,
+             w[0], w[1], pair_errors);
+  endtask
+
+  function automatic void skip_direction(int d);
+    counter_skip[WORDS + 2 * d] = 1;
+    counter_skip[WORDS + 2 * d + 1] = 1;
+    counter_skip[SEQ_ERR + 2 * d] = 1;
+    counter_skip[SEQ_ERR + 2 * d + 1] = 1;
+    counter_skip[RQ_PAIR_ERR + d] = 1;
+    counter_skip[RQ_MISS + d] = 1;
+  endfunction
+
+  task automatic resume_exact(int d);
+    u_model.lanes_aligned(d, prbs[d]);
+    exact[d] = 1;
+  endtask
+
+  function automatic void lose_records();
+    foreach (u_model.expected[i]) u_model.expected[i].optional = 1;
+  endfunction
+
+  task automatic table_write_racing_reset(bit [11:0] address, bit [31:0] value, int delay_ps, string where);
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    real duration;
+    bit [31:0] old_value;
+    void'(u_model.read_value(address, old_value));
+    fork
+      apb_transfer(1, address, value, rdata, error, abandoned, duration);
+      begin
+        wait (apb_psel);
+        #(delay_ps / 1000.0);
+        rst_n = 0;
+      end
+    join
+    $display("%s: rst_n fell %0.3f ns into a %0.3f ns access", where, delay_ps / 1000.0, duration);
+    check_written(address, value, old_value, error, 1, where);
+  endtask
+
+  bit [11:0] pending_address [$];
+  bit [31:0] pending_value [$];
+  bit [31:0] pending_old [$];
+  bit pending_error [$];
+  bit pending_either [$];
+  string pending_where [$];
+
+  // A write that ended without apb_pslverr must have taken effect, and one that ended with it
+  // must have had none, except a write in flight when rst_n fell: the core may have performed
+  // it already, so it keeps its effect or not. Read back once the core is out of reset.
+  function automatic void check_written(bit [11:0] address, bit [31:0] value, bit [31:0] old_value, bit error,
+                                        bit either, string where);
+    pending_address.push_back(address);
+    pending_value.push_back(value);
+    pending_old.push_back(old_value);
+    pending_error.push_back(error);
+    pending_either.push_back(either);
+    pending_where.push_back(where);
+  endfunction
+
+  task automatic read_back_pending();
+    while (pending_address.size() > 0) begin
+      bit [11:0] address = pending_address.pop_front();
+      bit [31:0] value = pending_value.pop_front();
+      bit [31:0] old_value = pending_old.pop_front();
+      bit error = pending_error.pop_front();
+      bit either = pending_either.pop_front();
+      string where = pending_where.pop_front();
+      bit [31:0] seen;
+      bit read_error;
+      bit abandoned;
+      real duration;
+      apb_transfer(0, address, 0, seen, read_error, abandoned, duration);
+      if (read_error) fail($sformatf("%s: read-back of 0x%03x ended with apb_pslverr", where, address));
+      else if (error && !either && seen != old_value)
+        fail($sformatf("%s: write of 0x%03x ended with apb_pslverr but took effect (0x%08x)", where, address, seen));
+      else if (!error && seen != value)
+        fail($sformatf("%s: write of 0x%03x completed without effect (0x%08x, written 0x%08x)", where, address, seen, value));
+      else if (error && seen != old_value)
+        $display("%s: write of 0x%03x ended with apb_pslverr after the core had performed it", where, address);
+      else $display("%s: write of 0x%03x %s", where, address, error ? "refused with apb_pslverr" : "completed");
+      if (seen == value) u_model.table_write(address >= 12'h800 ? 1 : 0, (address & 12'h3FF) >> 2, value);
+    end
+  endtask
+
+  task automatic core_reset_traffic(bit stop_fa0);
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    real duration;
+    int free_rq = free_address(0, 0);
+
+    // real traffic runs up to the reset; traffic.fillers run through it, the lanes restart
+    if (stop_fa0) begin
+      traffic.mode[0] = SCRIPT;
+      traffic.mode[1] = SCRIPT;
+      traffic.fillers[1] = 1;
+      exact[0] = 0;
+      exact[1] = 0;
+      #20;
+      u_fa0.stop();
+      #(3 * lane_ns());
+    end else begin
+      #800;
+      traffic.mode[0] = SCRIPT;
+      traffic.mode[1] = SCRIPT;
+      traffic.fillers[0] = 1;
+      traffic.fillers[1] = 1;
+      exact[0] = 0;
+      exact[1] = 0;
+    end
+    lose_records();
+
+    // rst_n falls while a table write is in flight, at a random point of its access
+    table_write_racing_reset(12'h400 + 12'(4 * free_rq), {1'b0, 7'd120, 24'($urandom)},
+                             $urandom_range(500, 40000), stop_fa0 ? "rst_n with fa0_clk stopped" : "rst_n in flight");
+    u_model.reset();
+    if (stop_fa0) traffic.fillers[1] = 0;
+
+    // an access started while the core is in reset
+    #($urandom_range(5, 15));
+    apb_transfer(1, 12'h400 + 12'(4 * free_address(0, 1)), 32'h0000_0055, rdata, error, abandoned, duration);
+    if (!error) fail("table write started during core reset ended without apb_pslverr");
+    check_written(12'h400 + 12'(4 * free_address(0, 1)), 32'h0000_0055,
+                  u_model.table_entry[0][free_address(0, 1)], 1, 0, "access during core reset");
+    #($urandom_range(5, 30));
+
+    // an access in the first apb_clk cycle after the reset ends
+    @(posedge apb_clk);
+    #($urandom_range(100, 9000) / 1000.0);
+    rst_n = 1;
+    mark_words();
+    fork
+      begin
+        apb_transfer(1, 12'h400 + 12'(4 * free_address(0, 2)), 32'h0000_00AA, rdata, error, abandoned, duration);
+        check_written(12'h400 + 12'(4 * free_address(0, 2)), 32'h0000_00AA,
+                      u_model.table_entry[0][free_address(0, 2)], error, 0, "first access after rst_n");
+      end
+      begin
+        #5;
+        mark_floor();
+      end
+    join
+    u_model.expected.delete();
+
+    if (stop_fa0) begin
+      #50;
+      check_status(6'h0E, 6'h0F, "rst_n cycled with fa0_clk stopped");
+      traffic.fillers[0] = 1;
+      traffic.fillers[1] = 1;
+      u_fa0.start(lane_period_ps, $urandom_range(0, lane_period_ps - 1));
+      words_mark[0] = lane_words(0);
+      words_mark[1] = lane_words(1);
+      #5;
+      words_floor[0] = lane_words(0);
+      words_floor[1] = lane_words(1);
+    end
+    #(40 * lane_ns());
+    traffic.fillers[0] = 0;
+    traffic.fillers[1] = 0;
+    settle();
+    check_status(6'h3F, 6'h3F, "after rst_n");
+    read_back_pending();
+    skip_direction(0);
+    skip_direction(1);
+    foreach (base[n]) base[n] = 0;
+    check_counters("after rst_n");
+    check_realigned(0, "after rst_n");
+    check_realigned(1, "after rst_n");
+
+    // software sets the core up again; the index tables kept their entries
+    for (int d = 0; d < 2; d++)
+      for (int b = 0; b < 64; b++)
+        if (seeds[d][b] != 0) write_register((d ? 12'h200 : 12'h100) + 12'(4 * b), {24'd0, seeds[d][b]});
+    write_register(12'h004, 32'h103);
+    resume_exact(0);
+    resume_exact(1);
+    traffic.renew_agents();
+  endtask
+
+  task automatic apb_reset_traffic();
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    real duration;
+    int bucket = -1;
+    bit [7:0] value = 8'($urandom_range(1, 255));
+    for (int b = 0; b < 64 && bucket < 0; b++) begin
+      bit used = 0;
+      foreach (response_qps[i]) if (bucket_of(response_qps[i]) == b) used = 1;
+      foreach (traffic.filler_qp[1][i]) if (bucket_of(traffic.filler_qp[1][i]) == b) used = 1;
+      if (!used) bucket = b;
+    end
+    fork
+      apb_transfer(1, 12'h200 + 12'(4 * bucket), {24'd0, value}, rdata, error, abandoned, duration);
+      begin
+        wait (apb_psel);
+        #($urandom_range(500, 30000) / 1000.0);
+        apb_rst_n = 0;
+      end
+    join
+    if (!abandoned) $display("apb_rst_n: the seed write completed before the reset");
+
+    // no transfer is accepted while the bridge is in reset
+    #2;
+    apb_psel = 1;
+    apb_pwrite = 0;
+    apb_paddr = 12'h000;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1;
+    for (int i = 0; i < 3; i++) begin
+      @(posedge apb_clk);
+      if (apb_pready) fail("apb_pready high while apb_rst_n is low");
+    end
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    #($urandom_range(1000, 9000) / 1000.0);
+    apb_rst_n = 1;
+
+    // the first access after the reset completes normally
+    apb_transfer(0, 12'h000, 0, rdata, error, abandoned, duration);
+    if (error || rdata != ID_VALUE) fail($sformatf("first access after apb_rst_n: ID 0x%08x, apb_pslverr %0d", rdata, error));
+    apb_transfer(0, 12'h200 + 12'(4 * bucket), 0, rdata, error, abandoned, duration);
+    if (error || (rdata != 0 && rdata != {24'd0, value}))
+      fail($sformatf("seed written across apb_rst_n reads 0x%08x (apb_pslverr %0d)", rdata, error));
+    else $display("apb_rst_n: the abandoned seed write %s", rdata == 0 ? "had no effect" : "took effect");
+    u_model.seed[1][bucket] = rdata[7:0];
+  endtask
+
+  task automatic lane_reset_traffic(int d);
+    int other = 1 - d;
+    bit [31:0] status;
+    // the other direction keeps its real traffic throughout
+    traffic.mode[d] = SCRIPT;
+    traffic.fillers[d] = 1;
+    #(20 * lane_ns());
+    exact[d] = 0;
+    write_register(12'h004, {28'd0, u_model.control | 4'(4 << d)});
+
+    // accesses while the lanes are held, a table write among them
+    post_write((d ? 12'h800 : 12'h400) + 12'(4 * free_address(d, 3)), {1'b0, 7'd121, 24'($urandom)});
+    check_register(12'h000);
+    #40;
+    read_base(d);
+    mark_words();
+    write_register(12'h004, {28'd0, u_model.control & ~4'(4 << d)});
+    fork
+      begin
+        read_register(12'h008, status);
+        if (status[2 * other +: 2] != 2'b11) fail($sformatf("STATUS 0x%02x after the lane reset of direction %0d", status, d));
+      end
+      begin
+        #5;
+        mark_floor();
+      end
+    join
+    #(40 * lane_ns());
+    traffic.fillers[d] = 0;
+    quiesce();
+    skip_direction(d);
+    check_counters($sformatf("lane reset %0d", d));
+    check_realigned(d, $sformatf("lane reset %0d", d));
+    clear_counters();
+    resume_exact(d);
+  endtask
+
+  // An access that starts inside a short rst_n pulse ends with apb_pslverr, and the core must not
+  // perform it although it leaves reset while the bridge still holds the request.
+  task automatic short_reset_access();
+    bit [11:0] address = 12'h100 + 12'(4 * $urandom_range(0, 63));
+    apb_request r;
+    real width = $urandom_range(9000, 13000) / 1000.0;
+    @(negedge apb_clk);
+    r = post(1, address, {24'd0, 8'($urandom_range(1, 255))}, 0);
+    @(posedge apb_clk);
+    #0.5;
+    rst_n = 0;
+    #(width);
+    rst_n = 1;
+    apb_wait(r);
+    $display("short rst_n: %0.3f ns pulse, seed write ended %s", width, r.error ? "with apb_pslverr" : "normally");
+    if (!r.error) fail("seed write started inside a short rst_n pulse ended without apb_pslverr");
+    #50;
+    check_register(address);
+    check_status(6'h0F, 6'h0F, "after a short rst_n");
+  endtask
+
+  task automatic run_resets();
+    bring_up(1250);
+    short_reset_access();
+    setup(16);
+    // the index tables are not reset, so the entries that the reset accesses write get known contents first
+    for (int n = 0; n < 3; n++) post_write(12'h400 + 12'(4 * free_address(0, n)), {1'b0, 7'(120 + n), 24'($urandom)});
+    warm_up();
+    ready_low_percent = 3;
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    core_reset_traffic(0);
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    #600;
+    apb_reset_traffic();
+    #400;
+    lane_reset_traffic(0);
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    #400;
+    lane_reset_traffic(1);
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    #400;
+    core_reset_traffic(1);
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
+    #800;
+    quiesce();
+  endtask
+
+  // -- lanes
+
+  // a short exchange that shows the direction is aligned again
+  task automatic real_exchange(int f);
+    traffic.rq(f, ONLY, traffic.agent[f].next_psn);
+    traffic.rq(f, FIRST, traffic.agent[f].next_psn + 1);
+    traffic.rq(f, LAST, traffic.agent[f].next_psn + 2);
+    settle();
+    traffic.rs(f, ACK, traffic.agent[f].next_psn + 2, traffic.agent[f].msn + 2);
+    traffic.agent[f].next_psn += 3;
+    traffic.agent[f].msn += 2;
+  endtask
+
+  // the counters that a lane fault of direction d moves
+  function automatic void fault_counters(int d, ref int numbers [10]);
+    numbers = '{WORDS + 2 * d, WORDS + 2 * d + 1, SEQ_ERR + 2 * d, SEQ_ERR + 2 * d + 1, DROPS + 2 * d, DROPS + 2 * d + 1,
+                OVERFLOW + 2 * d, OVERFLOW + 2 * d + 1, RQ_PAIR_ERR + d, RQ_MISS + d};
+  endfunction
+
+  task automatic snapshot(int numbers [10], output longint values [10]);
+    apb_request r [10];
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 1);
+    apb_wait(r[9]);
+    foreach (numbers[i]) values[i] = r[i].rdata;
+  endtask
+
+  // A fault surrounded by fillers. Without an overflow the lanes deliver exactly the words
+  // sent and the sequence errors follow from them; without a discard above the threshold
+  // as well, the pairing errors and the pairs joined follow from the windows alone.
+  task automatic lane_fault(int d, int lane, int kind);
+    string names [5] = '{"one lost word", "two lost words", "one extra word", "two extra words", "a PRBS error"};
+    string where;
+    int numbers [10];
+    longint opening [10];
+    longint closing [10];
+    longint expect_before [10];
+    longint seen [10];
+    longint expect_delta [10];
+    longint realigned;
+    fault_counters(d, numbers);
+    snapshot(numbers, opening);
+    foreach (numbers[i]) expect_before[i] = u_model.count_low[numbers[i]];
+    u_model.window_discards[d] = 0;
+    u_model.window_joins[d] = 0;
+    u_model.window_words[d] = 0;
+    u_model.pairing_off[d] = 1;
+    traffic.fillers_then(d, 12);
+    case (kind)
+      0: traffic.fault_item(d, lane, 0);
+      1: begin
+        traffic.fault_item(d, lane, 0);
+        traffic.fault_item(d, lane, 0);
+      end
+      2: traffic.fault_item(d, lane, 1);
+      3: begin
+        traffic.fault_item(d, lane, 1);
+        traffic.fillers_then(d, 1);
+        traffic.fault_item(d, lane, 1);
+      end
+      default: traffic.fault_item(d, lane, 2);
+    endcase
+    traffic.fillers_then(d, 60);
+    drain(d);
+    #20;
+    snapshot(numbers, closing);
+    foreach (numbers[i]) begin
+      seen[i] = closing[i] - opening[i];
+      expect_delta[i] = u_model.count_low[numbers[i]] - expect_before[i];
+    end
+    expect_delta[8] = u_model.window_discards[d];
+    expect_delta[9] = u_model.window_joins[d];
+    where = $sformatf("lane %0d, %s", 2 * d + lane, names[kind]);
+    $display("%s: %0d and %0d words, %0d and %0d sequence errors, %0d pairing errors (%0d expected), %0d and %0d above the threshold, %0d and %0d overflows",
+             where, seen[0], seen[1], seen[2], seen[3], seen[8], expect_delta[8], seen[4], seen[5], seen[6], seen[7]);
+    if (seen[6] + seen[7] == 0) begin
+      for (int i = 0; i < 4; i++)
+        if (seen[i] != expect_delta[i])
+          fail($sformatf("%s: %s rose by %0d, expected %0d", where, counter_name(numbers[i]), seen[i], expect_delta[i]));
+      // each pairing error discards one head or both
+      realigned = seen[0] + seen[1] - 2 * seen[9] - seen[4] - seen[5];
+      if (realigned < seen[8] || realigned > 2 * seen[8])
+        fail($sformatf("%s: %0d words delivered, but %0d pairs joined, %0d above the threshold and %0d pairing errors",
+                       where, seen[0] + seen[1], seen[9], seen[4] + seen[5], seen[8]));
+      if (seen[4] + seen[5] == 0) begin
+        for (int i = 8; i < 10; i++)
+          if (seen[i] != expect_delta[i])
+            fail($sformatf("%s: %s rose by %0d, the alignment rule gives %0d", where, counter_name(numbers[i]), seen[i],
+                           expect_delta[i]));
+        if (realigned != u_model.window_words[d])
+          fail($sformatf("%s: %0d words discarded to align, the alignment rule gives %0d", where, realigned,
+                         u_model.window_words[d]));
+      end
+    end
+    u_model.lanes_aligned(d, prbs[d]);
+    u_model.pairing_off[d] = 0;
+  endtask
+
+  task automatic run_lanes();
+    int f = 0;
+    int plan [$];
+    bring_up(1250);
+    setup(24);
+    warm_up();
+
+    // lane 1 runs a word behind lane 0 while the lanes leave reset
+    for (int d = 0; d < 2; d++) begin
+      traffic.fillers[d] = 1;
+      #(5 * lane_ns());
+      if (d) u_fb1.push_idle();
+      else u_fa1.push_idle();
+      lane_reset_traffic(d);
+      real_exchange(f++);
+    end
+    settle();
+    wait_records();
+
+    // one and two lost and extra words on each lane, and PRBS errors, each followed by an exchange
+    quiesce();
+    check_counters("before the lane faults");
+    for (int d = 0; d < 2; d++)
+      for (int lane = 0; lane < 2; lane++)
+        for (int kind = 0; kind < 5; kind++) plan.push_back(10 * d + 5 * lane + kind);
+    foreach (plan[i]) begin
+      lane_fault(plan[i] / 10, (plan[i] / 5) % 2, plan[i] % 5);
+      real_exchange(f % 24);
+      f++;
+    end
+
+    // the same PRBS bit wrong on both lanes keeps the pair aligned
+    for (int d = 0; d < 2; d++) begin
+      send_item item = traffic.filler(d);
+      traffic.fillers_then(d, 10);
+      item.flip_lane = 2;
+      traffic.script[d].push_back(item);
+      traffic.fillers_then(d, 30);
+    end
+    settle();
+    wait_records();
+    for (int d = 0; d < 2; d++) begin
+      int numbers [10];
+      fault_counters(d, numbers);
+      foreach (numbers[i]) counter_skip[numbers[i]] = 1;
+    end
+    check_counters("lane faults");
+    clear_counters();
+    overload();
+  endtask
+
+  // rec_ready held low: sixteen transfers of four records fill the record FIFO, retirement
+  // holds, and acknowledgements that retire nothing pile up in the response lanes
+  task automatic overload();
+    int dropped_counters [3] = '{ACKS, DROPS + 2, DROPS + 3};
+    int dropped;
+    longint acks_before;
+    for (int f = 0; f < 17; f++) begin
+      for (int i = 0; i < 16; i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+    end
+    settle();
+    ready_hold_low = 1;
+    #10;
+    for (int f = 0; f < 17; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 15, traffic.agent[f].msn + 16);
+      traffic.pause(1, 4);
+      traffic.agent[f].next_psn += 16;
+      traffic.agent[f].msn += 16;
+    end
+    for (int i = 0; i < 40; i++) begin
+      send_item item = traffic.ack_item(traffic.agent[20], ACK, traffic.agent[20].next_psn - 1, traffic.agent[20].msn);
+      item.droppable = 1;
+      traffic.script[1].push_back(item);
+    end
+    settle();
+    #200;
+    ready_hold_low = 0;
+    settle();
+    wait_records();
+    counter_skip[ACKS] = 1;
+    counter_skip[DROPS + 2] = 1;
+    counter_skip[DROPS + 3] = 1;
+    check_counters("overload");
+    dropped = counter_value[DROPS + 2];
+    if (dropped == 0 || counter_value[DROPS + 3] != dropped)
+      fail($sformatf("overload: DROPS %0d and %0d, expected equal and above zero", counter_value[DROPS + 2], counter_value[DROPS + 3]));
+    if (counter_value[ACKS] != u_model.count_low[ACKS] + 40 - dropped)
+      fail($sformatf("overload: ACKS %0d, expected %0d with %0d pairs dropped", counter_value[ACKS],
+                     u_model.count_low[ACKS] + 40 - dropped, dropped));
+    $display("overload: %0d response pairs dropped", dropped);
+    foreach (dropped_counters[i]) begin
+      u_model.count_low[dropped_counters[i]] = counter_value[dropped_counters[i]];
+      u_model.count_high[dropped_counters[i]] = counter_value[dropped_counters[i]];
+    end
+  endtask
+
+  // -- messages
+
+  task automatic run_messages();
+    int f;
+    bit [23:0] p;
+    longint qfull_count;
+    bring_up(950);
+    setup(16);
+    warm_up();
+    ready_low_percent = 10;
+    ready_burst_max = 6;
+
+    // back-to-back Only and Last on one flow
+    f = 0;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, ONLY, p + 2);
+    traffic.rq(f, FIRST, p + 3);
+    traffic.rq(f, LAST, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    traffic.rq(f, FIRST, p + 6);
+    traffic.rq(f, MIDDLE, p + 7);
+    traffic.rq(f, LAST, p + 8);
+    traffic.rq(f, ONLY, p + 9);
+    traffic.rq(f, ONLY, p + 10);
+    settle();
+    traffic.rs(f, ACK, p + 10, 8);
+    expect_counter(MESSAGES, 8, "back-to-back Only and Last");
+
+    // a 16th and 17th message at 15 entries
+    for (f = 1; f <= 2; f++) begin
+      p = traffic.agent[f].next_psn;
+      traffic.rq(f, ONLY, p);
+      settle();
+      traffic.rs(f, ACK, p, 1);
+      settle();
+      for (int i = 1; i <= 15; i++) traffic.rq(f, ONLY, p + 24'(i));
+      if (f == 2) traffic.rq(f, FIRST, p + 16);
+      settle();
+      qfull_count = u_model.count_low[QFULL];
+      if (f == 1) begin
+        traffic.rq(f, ONLY, p + 16);
+        traffic.rq(f, ONLY, p + 17);
+      end else begin
+        traffic.rq(f, LAST, p + 17);
+        traffic.rq(f, ONLY, p + 18);
+      end
+      settle();
+      if (u_model.count_low[QFULL] != qfull_count + 1) fail("bench: the 17th message did not meet a full queue");
+      traffic.rs(f, ACK, f == 1 ? p + 17 : p + 18, 18);
+      settle();
+    end
+
+    // go-back-N from a First
+    f = 3;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, MIDDLE, p + 1);
+    traffic.rq(f, LAST, p + 2);
+    traffic.rq(f, ONLY, p + 3);
+    traffic.rq(f, FIRST, p + 4);
+    traffic.rq(f, MIDDLE, p + 5);
+    settle();
+    traffic.rs(f, NAK, p, 0);
+    settle();
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, MIDDLE, p + 1);
+    traffic.rq(f, LAST, p + 2);
+    traffic.rq(f, ONLY, p + 3);
+    traffic.rq(f, FIRST, p + 4);
+    traffic.rq(f, MIDDLE, p + 5);
+    traffic.rq(f, LAST, p + 6);
+    settle();
+    traffic.rs(f, ACK, p + 6, 3);
+
+    // go-back-N from an Only
+    f = 4;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    settle();
+    traffic.rs(f, RNR_NAK, p + 1, 1);
+    settle();
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(f, ONLY, p + 4);
+    settle();
+    traffic.rs(f, NAK, p + 5, 4);
+
+    // a timeout resend
+    f = 5;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, LAST, p + 1);
+    traffic.rq(f, ONLY, p + 2);
+    settle();
+    #100;
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, LAST, p + 1);
+    traffic.rq(f, ONLY, p + 2);
+    settle();
+    traffic.rs(f, ACK, p + 2, 2);
+    settle();
+    expect_counter(RETRANS, 12, "go-back-N and timeout resends");
+
+    // a lost last packet: hold, marker, go-back-N ends the hold, the record has its gap flag
+    f = 6;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, MIDDLE, p + 1);
+    traffic.rq(f, FIRST, p + 3);
+    traffic.rq(f, MIDDLE, p + 4);
+    settle();
+    traffic.rs(f, NAK, p + 2, 0);
+    settle();
+    traffic.rq(f, LAST, p + 2);
+    traffic.rq(f, FIRST, p + 3);
+    traffic.rq(f, MIDDLE, p + 4);
+    traffic.rq(f, LAST, p + 5);
+    settle();
+    traffic.rs(f, ACK, p + 5, 2);
+    settle();
+    expect_counter(GAPS, 1, "lost last packet");
+
+    // a packet that only the monitor missed: the marker resynchronizes the flow
+    f = 7;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(f, ONLY, p + 4);
+    settle();
+    traffic.rs(f, ACK, p + 4, 3);
+    settle();
+    traffic.rq(f, MIDDLE, p + 5);
+    traffic.rq(f, ONLY, p + 6);
+    traffic.rq(f, FIRST, p + 7);
+    traffic.rq(f, LAST, p + 8);
+    settle();
+    traffic.rs(f, ACK, p + 8, 5);
+    settle();
+    expect_counter(ABANDONED, 1, "resynchronization");
+
+    // abandoned messages
+    f = 8;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, MIDDLE, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(f, FIRST, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    traffic.rq(f, MIDDLE, p + 6);
+    settle();
+    traffic.rs(f, ACK, p + 6, 2);
+    settle();
+    expect_counter(ABANDONED, 3, "abandoned messages");
+
+    // a long message saturates its packet count
+    f = 9;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, FIRST, p);
+    for (int i = 1; i < 140; i++) traffic.rq(f, MIDDLE, p + 24'(i));
+    traffic.rq(f, LAST, p + 140);
+    // a request-table write in the middle of a dense request stream takes its slot by holding the lanes
+    #30;
+    write_register(12'h400 + 12'(4 * free_address(0, 0)), {1'b0, 7'd100, 24'($urandom)});
+    settle();
+    traffic.rs(f, ACK, p + 140, 1);
+    settle();
+
+    // a PSN exactly half the serial space from the expected one is a retransmission
+    f = 11;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    traffic.rq(f, ONLY, p + 24'h80_0001);
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 24'h80_0002);
+    traffic.rq(f, LAST, p + 2);
+    settle();
+    traffic.rs(f, ACK, p + 2, 2);
+    settle();
+    expect_counter(RETRANS, 14, "PSN half the serial space away");
+
+    // a flow resynchronized by a marker abandons its open message only at the next First or Only
+    f = 12;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, LAST, p + 3);
+    settle();
+    traffic.rs(f, ACK, p + 3, 2);
+    settle();
+    traffic.rq(f, MIDDLE, p + 4);
+    traffic.rq(f, LAST, p + 5);
+    settle();
+    expect_counter(ABANDONED, 3, "resynchronized flow without a new message");
+
+    // a flow that never saw a First ignores every Middle and Last, here enough to carry IGNORED past 2^13
+    f = 13;
+    for (int i = 0; i < 8300; i++) traffic.rq(f, i % 64 == 63 ? LAST : MIDDLE, 24'($urandom));
+    settle();
+    check_counters("Middles and Lasts of an empty flow");
+
+    remap(10);
+    settle();
+    wait_records();
+  endtask
+
+  function automatic void expect_counter(int n, longint value, string scenario);
+    if (u_model.count_low[n] != value)
+      fail($sformatf("bench: scenario '%s' left the model's %s at %0d, intended %0d", scenario, counter_name(n),
+                     u_model.count_low[n], value));
+  endfunction
+
+  // flow f moves from QP A to QP B in the order the specification gives, with
+  // acknowledgements between the two writes of QP A
+  task automatic remap(int f);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    bit [23:0] old_request = traffic.agent[f].request_qp;
+    bit [23:0] old_response = traffic.agent[f].response_qp;
+    bit [23:0] taken [$];
+    bit [23:0] new_request;
+    bit [23:0] new_response;
+    for (int i = 0; i < 5; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    traffic.rs(f, ACK, p + 1, 2);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, old_request)), {1'b0, 7'(f), old_request});
+    traffic.rq(f, ONLY, p + 5);
+    settle();
+    traffic.rs(f, ACK, p + 2, 3);
+    settle();
+    write_register(12'h800 + 12'(4 * address_of(1, old_response)), {1'b0, 7'(f), old_response});
+    traffic.rs(f, ACK, p + 4, 5);
+    settle();
+
+    do begin
+      taken = request_qps;
+      new_request = fresh_qp(taken);
+    end while (u_model.table_entry[0][address_of(0, new_request)][31] && address_of(0, new_request) != address_of(0, old_request));
+    do begin
+      taken = response_qps;
+      new_response = fresh_qp(taken);
+    end while (u_model.table_entry[1][address_of(1, new_response)][31] && address_of(1, new_response) != address_of(1, old_response));
+    write_register(12'h400 + 12'(4 * address_of(0, new_request)), {1'b1, 7'(f), new_request});
+    write_register(12'h800 + 12'(4 * address_of(1, new_response)), {1'b1, 7'(f), new_response});
+    traffic.agent[f].request_qp = new_request;
+    traffic.agent[f].response_qp = new_response;
+    request_qps[f] = new_request;
+    response_qps[f] = new_response;
+    p = 24'($urandom);
+    traffic.rq(f, MIDDLE, p);
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    settle();
+    traffic.rs(f, ACK, p + 3, 2);
+    settle();
+    traffic.agent[f].next_psn = p + 4;
+    traffic.agent[f].msn = 2;
+  endtask
+
+  // -- acknowledgements
+
+  task automatic run_acks();
+    int f;
+    int g;
+    bit [23:0] p;
+    bit [23:0] q;
+    bring_up(950);
+    setup(16);
+    warm_up();
+    ready_low_percent = 15;
+    ready_burst_max = 8;
+
+    // f, g, f and f, f with stale and duplicate acknowledgements
+    f = 0;
+    g = 1;
+    p = traffic.agent[f].next_psn;
+    q = traffic.agent[g].next_psn;
+    for (int i = 0; i < 12; i++) traffic.rq(f, ONLY, p + 24'(i));
+    for (int i = 0; i < 6; i++) traffic.rq(g, ONLY, q + 24'(i));
+    settle();
+    traffic.rs(f, ACK, p + 1, 2);
+    traffic.rs(g, ACK, q, 1);
+    traffic.rs(f, ACK, p, 2);
+    traffic.rs(f, ACK, p + 1, 2);
+    traffic.rs(g, ACK, q + 2, 3);
+    traffic.rs(f, ACK, p + 3, 4);
+    traffic.rs(g, ACK, q + 1, 4);
+    traffic.rs(f, ACK, p + 3, 4);
+    traffic.rs(f, ACK, p + 4, 5);
+    traffic.rs(f, ACK, p + 8, 9);
+    traffic.rs(g, NAK, q + 5, 5);
+    traffic.rs(f, ACK, p + 11, 12);
+    traffic.rs(f, ACK, p + 9, 12);
+    traffic.rs(g, ACK, q + 5, 6);
+    traffic.rs(f, ACK, p + 11, 12);
+    settle();
+    expect_counter(STALE, 3, "f,g,f and f,f");
+
+    // a full queue, an acknowledgement covering eight and one covering all sixteen right behind it
+    f = 2;
+    p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    for (int i = 1; i <= 16; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    traffic.rs(f, ACK, p + 8, 9);
+    traffic.rs(f, ACK, p + 16, 17);
+    traffic.rs(f, ACK, p + 16, 17);
+    settle();
+    p += 17;
+    for (int i = 0; i < 16; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    traffic.rs(f, ACK, p + 15, 33);
+    traffic.rs(f, ACK, p + 15, 33);
+    settle();
+
+    // same-flow acknowledgements back to back, each holding for a few cycles
+    for (f = 3; f < 7; f++) begin
+      p = traffic.agent[f].next_psn;
+      for (int i = 0; i < 14; i++) traffic.rq(f, ONLY, p + 24'(i));
+    end
+    settle();
+    for (f = 3; f < 7; f++) begin
+      p = traffic.agent[f].next_psn;
+      traffic.rs(f, ACK, p + 4, 5);
+      traffic.rs(f, ACK, p + 5, 6);
+      traffic.rs(f, ACK, p + 12, 13);
+      traffic.rs(f, ACK, p + 13, 14);
+      traffic.pause(1, 4);
+    end
+    #10;
+    write_register(12'h800 + 12'(4 * free_address(1, 0)), {1'b0, 7'd100, 24'($urandom)});
+    settle();
+
+    // NAK and RNR NAK, with stale ones
+    f = 7;
+    p = traffic.agent[f].next_psn;
+    for (int i = 0; i < 6; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    traffic.rs(f, NAK, p + 2, 2);
+    traffic.rs(f, RNR_NAK, p + 1, 2);
+    traffic.rs(f, RNR_NAK, p + 4, 4);
+    traffic.rs(f, NAK, p + 3, 4);
+    traffic.rs(f, NAK, p + 6, 6);
+    settle();
+
+    // MSN mismatches, and an MSN that wraps
+    f = 8;
+    p = traffic.agent[f].next_psn;
+    for (int i = 0; i < 8; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    traffic.rs(f, ACK, p, 24'hFFFFFE);
+    traffic.rs(f, ACK, p + 2, 24'h000000);
+    traffic.rs(f, ACK, p + 3, 24'h000002);
+    traffic.rs(f, ACK, p + 6, 24'h000002);
+    traffic.rs(f, ACK, p + 7, 24'h000003);
+    settle();
+    expect_counter(MSN_ERR, 2, "MSN mismatches");
+
+    // PSNs that wrap
+    f = 9;
+    p = 24'hFFFFFD;
+    traffic.rq(f, ONLY, p);
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(f, ONLY, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    settle();
+    traffic.rs(f, ACK, p + 3, 2);
+    traffic.rs(f, ACK, 24'hFFFFF0, 2);
+    traffic.rs(f, ACK, p + 5, 4);
+    settle();
+
+    // the first acknowledgement of a flow, with nothing queued
+    f = 10;
+    traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, 77);
+    traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, 77);
+    settle();
+    wait_records();
+  endtask
+
+  // -- tables
+
+  task automatic run_tables();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    real duration;
+    int collisions = 0;
+    int f;
+    int h;
+    bring_up(1250);
+    setup(128, 1, 1);
+    for (int i = 0; i < 128; i++)
+      for (int j = i + 1; j < 128; j++) if (plain_hash(request_qps[i]) == plain_hash(request_qps[j])) collisions++;
+    $display("tables: %0d pairs of request QPs share a plain hash", collisions);
+    if (collisions < 64) fail("bench: too few colliding QPs");
+    warm_up();
+
+    // read back a sample of the seeds and entries
+    for (int i = 0; i < 8; i++) begin
+      int b = $urandom_range(0, 63);
+      check_register(12'h100 + 12'(4 * b));
+      check_register(12'h200 + 12'(4 * b));
+      check_register(12'h400 + 12'(4 * $urandom_range(0, 255)));
+      check_register(12'h800 + 12'(4 * $urandom_range(0, 255)));
+    end
+    check_register(12'h004);
+
+    // one message and one acknowledgement on each of the 128 flows
+    for (f = 0; f < 128; f++) begin
+      traffic.rq(f, ONLY, traffic.agent[f].next_psn);
+      traffic.rq(f, FIRST, traffic.agent[f].next_psn + 1);
+    end
+    for (f = 0; f < 128; f++) traffic.rq(f, LAST, traffic.agent[f].next_psn + 2);
+    settle();
+    for (f = 0; f < 128; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 2, 2);
+      traffic.agent[f].next_psn += 3;
+      traffic.agent[f].msn = 2;
+    end
+    settle();
+    wait_records();
+
+    // misses and opcodes that are not handled
+    for (int i = 0; i < 6; i++) begin
+      bit [23:0] qp = request_qps[$urandom_range(0, 127)] ^ 24'h000100;
+      traffic.send_raw(0, make_descriptor(0, qp, 0, SEND_ONLY, 0, 0, 0));
+      qp = response_qps[$urandom_range(0, 127)] ^ 24'h010000;
+      traffic.send_raw(1, make_descriptor(0, qp, 0, ACKNOWLEDGE, 0, SYNDROME_ACK, 0));
+    end
+    foreach (request_qps[i]) if (i < 12) begin
+      bit [7:0] opcodes [6] = '{8'h0C, 8'h0D, 8'h11, 8'h24, 8'h64, 8'h1F};
+      bit [7:0] responses [6] = '{8'h0D, 8'h10, 8'h04, 8'h31, 8'h11, 8'h12};
+      traffic.send_raw(0, make_descriptor(0, request_qps[i], traffic.agent[i].next_psn, opcodes[i % 6], 0, 0, 0));
+      traffic.send_raw(1, make_descriptor(0, response_qps[i], traffic.agent[i].acked, responses[i % 6], 0,
+                                  i % 6 == 4 ? 8'h40 : SYNDROME_ACK, traffic.agent[i].msn));
+    end
+    settle();
+
+    // lookups with an enable bit clear miss
+    write_register(12'h004, 32'h2);
+    traffic.rq(20, ONLY, traffic.agent[20].next_psn);
+    settle();
+    write_register(12'h004, 32'h1);
+    traffic.rs(20, ACK, traffic.agent[20].next_psn, 3);
+    settle();
+    write_register(12'h004, 32'h3);
+    traffic.rq(20, ONLY, traffic.agent[20].next_psn);
+    settle();
+    traffic.rs(20, ACK, traffic.agent[20].next_psn, 3);
+    traffic.agent[20].next_psn++;
+    traffic.agent[20].msn = 3;
+    settle();
+
+    // unmapped addresses, read-only registers and the ignored address bits
+    foreach (unmapped[i]) begin
+      apb_transfer(1, unmapped[i], 32'hFFFF_FFFF, rdata, error, abandoned, duration);
+      if (!error) fail($sformatf("write of unmapped address 0x%03x ended without apb_pslverr", unmapped[i]));
+      apb_transfer(0, unmapped[i], 0, rdata, error, abandoned, duration);
+      if (!error) fail($sformatf("read of unmapped address 0x%03x ended without apb_pslverr", unmapped[i]));
+    end
+    write_register(12'h000, 32'h0);
+    write_register(12'h00C, 32'h0);
+    write_register(12'h008, 32'hFFFF_FFFF);
+    write_register(12'h0C4, 32'h1234);
+    check_register(12'h000);
+    check_register(12'h00C);
+    write_register(12'h004, 32'hFFFF_FE03);
+    check_register(12'h004);
+    write_register(12'h006, 32'h3);
+    check_register(12'h007);
+    h = free_address(0, 0);
+    write_register(12'h400 + 12'(4 * h) + 3, {1'b0, 7'd127, 24'hABCDEF});
+    check_register(12'h400 + 12'(4 * h) + 1);
+    check_register(12'h100);
+    check_register(12'h1FC);
+    check_register(12'h2FC);
+    check_register(12'h7FC);
+    check_register(12'hBFC);
+
+    // a response-table access while retirement is held by rec_ready is cancelled after 64
+    // cycles and has no effect; a request-table access goes on
+    h = 40;
+    for (f = 0; f < 17; f++)
+      for (int i = 0; i < 16; i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+    for (int i = 0; i < 3; i++) traffic.rq(h, ONLY, traffic.agent[h].next_psn + 24'(i));
+    settle();
+    ready_hold_low = 1;
+    #10;
+    // each acknowledgement retires sixteen in four cycles: spaced so that the response lanes
+    // stay below the overload threshold until the record FIFO is full
+    for (f = 0; f < 17; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 15, traffic.agent[f].msn + 16);
+      traffic.pause(1, 4);
+      traffic.agent[f].next_psn += 16;
+      traffic.agent[f].msn += 16;
+    end
+    for (int i = 0; i < 8; i++) traffic.rs(41, ACK, traffic.agent[41].next_psn - 1, traffic.agent[41].msn);
+    settle();
+    #100;
+    begin
+      bit [11:0] address = 12'h800 + 12'(4 * address_of(1, response_qps[h]));
+      apb_transfer(1, address, {1'b1, 7'(h), response_qps[h] ^ 24'h800000}, rdata, error, abandoned, duration);
+      if (!error) fail("response-table write completed while retirement was held");
+      if (duration < 64 * core_ns()) fail($sformatf("response-table write cancelled after %0.1f ns, before 64 cycles", duration));
+      $display("tables: response-table write cancelled after %0.1f ns", duration);
+      apb_transfer(0, address, 0, rdata, error, abandoned, duration);
+      if (!error) fail("response-table read completed while retirement was held");
+      check_register(12'h400 + 12'(4 * address_of(0, request_qps[h])));
+      check_register(12'h004);
+      ready_hold_low = 0;
+      settle();
+      wait_records();
+      check_register(address);
+    end
+    traffic.rs(h, ACK, traffic.agent[h].next_psn + 2, traffic.agent[h].msn + 3);
+    traffic.agent[h].next_psn += 3;
+    traffic.agent[h].msn += 3;
+    settle();
+    wait_records();
+
+    // counters cleared by CTRL bit 8
+    check_counters("tables");
+    write_register(12'h004, 32'h103);
+    check_register(12'h004);
+    check_counters("after the counter clear");
+    for (f = 100; f < 110; f++) traffic.rq(f, ONLY, traffic.agent[f].next_psn);
+    settle();
+    for (f = 100; f < 110; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn, traffic.agent[f].msn + 1);
+      traffic.agent[f].next_psn++;
+      traffic.agent[f].msn++;
+    end
+    settle();
+    wait_records();
+
+    flush_every_flow();
+    resynchronize_every_flow();
+  endtask
+
+  // Every flow has messages queued when software rewrites its two table entries. The queue is
+  // emptied without records and the ACK context forgotten, so an acknowledgement far behind the
+  // old one retires the next message and counts neither a stale ACK nor an MSN error. Flows f
+  // and f ^ 32 queue different numbers of messages, so that their tails differ.
+  task automatic flush_every_flow();
+    bit [23:0] q [128];
+    for (int f = 0; f < 128; f++)
+      for (int i = 0; i < (f[5] ? 3 : 1); i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+    settle();
+    for (int f = 0; f < 128; f++) begin
+      post_write(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+      post_write(12'h800 + 12'(4 * address_of(1, response_qps[f])), {1'b1, 7'(f), response_qps[f]});
+    end
+    apb_sync();
+    for (int f = 0; f < 128; f++) begin
+      q[f] = traffic.agent[f].next_psn - 24'($urandom_range(1000, 100000));
+      traffic.rq(f, ONLY, q[f]);
+    end
+    settle();
+    for (int f = 0; f < 128; f++) begin
+      traffic.agent[f].msn = 24'($urandom);
+      traffic.rs(f, ACK, q[f], traffic.agent[f].msn);
+      traffic.agent[f].next_psn = q[f] + 1;
+    end
+    settle();
+    wait_records();
+    check_counters("queues flushed by table writes");
+  endtask
+
+  // Every flow but the last holds at a lost PSN, and the acknowledgement that covers the marker
+  // resynchronizes it at a First at any PSN. The last flow never holds, and its message is the
+  // last request before the acknowledgements, so each flow's own hold number decides.
+  task automatic resynchronize_every_flow();
+    int z = 127;
+    bit [23:0] p [128];
+    bit [23:0] q [128];
+    for (int f = 0; f < 128; f++) p[f] = traffic.agent[f].next_psn;
+    for (int f = 0; f < z; f++) begin
+      traffic.rq(f, ONLY, p[f]);
+      traffic.rq(f, ONLY, p[f] + 2);
+    end
+    traffic.rq(z, ONLY, p[z]);
+    settle();
+    for (int f = 0; f < z; f++) traffic.rs(f, ACK, p[f] + 1, traffic.agent[f].msn + 1);
+    traffic.rs(z, ACK, p[z], traffic.agent[z].msn + 1);
+    settle();
+    for (int f = 0; f < 128; f++) begin
+      q[f] = f == z ? p[f] + 1 : p[f] + 24'($urandom_range(4, 100000));
+      traffic.rq(f, FIRST, q[f]);
+      traffic.rq(f, LAST, q[f] + 1);
+    end
+    settle();
+    for (int f = 0; f < 128; f++) begin
+      traffic.agent[f].msn += 2;
+      traffic.rs(f, ACK, q[f] + 1, traffic.agent[f].msn);
+      traffic.agent[f].next_psn = q[f] + 2;
+    end
+    settle();
+    wait_records();
+    expect_counter(GAPS, 127, "a hold on every flow but one");
+  endtask
+
+  bit [11:0] unmapped [8] = '{12'h010, 12'h03C, 12'h0C8, 12'h0FC, 12'h300, 12'h3FC, 12'hC00, 12'hFFC};
+
+  // run control
+
+  bit started = 0;
+
+  initial begin
+    string period_text;
+    real period_ns;
+    if ($value$plusargs("test=%s", test)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      period_ns = period_text.atoreal();
+      if (period_ns > 0.1) core_period_ps = int'(period_ns * 1000.0);
+    end
+    void'($urandom(seed));
+    u_model.build();
+    u_model.trace = $test$plusargs("trace");
+    traffic = new;
+    rst_n = 0;
+    apb_rst_n = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    rec_ready = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    exact[0] = 1;
+    exact[1] = 1;
+    prbs[0] = 7'($urandom_range(1, 127));
+    prbs[1] = 7'($urandom_range(1, 127));
+    timestamp_base = longint'(32'hFFFF_FFFF - 32'($urandom_range(0, 40000)));
+    core_clock_on = 1;
+
+    fork
+      begin
+        #200000;
+        fail("watchdog: the run did not end within 200 us");
+        $display("BENCH FAIL %0d checks failed", errors);
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload", "rate", "latency", "resets", "lanes", "messages", "acks", "tables": started = 1;
+      default: begin
+        fail($sformatf("unknown test '%s'", test));
+        finish_run();
+      end
+    endcase
+  end
+
+  // each run in its own process, which keeps the generated code of each small
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "rate") begin
+      run_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "lanes") begin
+      run_lanes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "messages") begin
+      run_messages();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "acks") begin
+      run_acks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "tables") begin
+      run_tables();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    quiesce();
+    check_counters("end of run");
+    check_status(6'h3F, 6'h3F, "end of run");
+    $display("%s: %0d transfers with %0d records taken, %0d stall cycles", test, taken_transfers, taken_records, stall_count);
+    $display("%s: since the last clear %0d messages, %0d ACKs, %0d NAKs, %0d retransmissions, %0d stale, %0d records",
+             test, counter_value[MESSAGES], counter_value[ACKS], counter_value[NAKS], counter_value[RETRANS],
+             counter_value[STALE], counter_value[RECORDS]);
+    if (test == "workload") $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", errors);
+    $finish;
+  endtask
+
+endmodule

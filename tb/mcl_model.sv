@@ -1,0 +1,468 @@
+`timescale 1ns/1ps
+
+module mcl_model;
+
+  import mcl_bench::*;
+
+  class queue_entry;
+    bit marker;
+    bit [23:0] psn;
+    bit [31:0] timestamp;
+    bit [6:0] count;
+    bit gap;
+    bit [1:0] epoch;
+  endclass
+
+  class flow_state;
+    bit active;
+    bit [23:0] expected;
+    bit open;
+    bit [31:0] open_timestamp;
+    bit [6:0] open_count;
+    bit open_gap;
+    bit next_gap;
+    bit held;
+    bit [1:0] epoch;
+    queue_entry entries [$];
+    bit context_valid;
+    bit [23:0] context_psn;
+    bit [23:0] context_msn;
+
+    function void clear_request_side();
+      active = 0;
+      open = 0;
+      open_gap = 0;
+      next_gap = 0;
+      held = 0;
+    endfunction
+
+    function void clear_response_side();
+      context_valid = 0;
+      entries.delete();
+    endfunction
+  endclass
+
+  // words delivered by one lane and waiting for pairing
+  class lane_state;
+    int delivered;
+    bit [6:0] window;
+    bit [63:0] half [$];
+    bit [6:0] half_window [$];
+    int tag [$];
+    bit droppable [$];
+  endclass
+
+  int flows = 128;
+  bit [3:0] control = 0;
+  bit [7:0] seed [2][64];
+  bit [31:0] table_entry [2][256];
+  bit table_written [2][256];
+  flow_state flow [];
+  lane_state lane [4];
+  longint count_low [COUNTERS] = '{default: 0};
+  longint count_high [COUNTERS] = '{default: 0};
+  transfer expected [$];
+  bit uncertain = 0;
+  bit trace = 0;
+
+  // around lane faults the pairs are only counted, since the fillers there carry nothing to check
+  bit pairing_off [2] = '{default: 0};
+  int window_discards [2] = '{default: 0};
+  int window_joins [2] = '{default: 0};
+  int window_words [2] = '{default: 0};
+  int current_tag = 0;
+  string problems [$];
+
+  function automatic void build();
+    foreach (table_written[d, a]) begin
+      table_written[d][a] = 0;
+      table_entry[d][a] = 0;
+    end
+    flow = new [flows];
+    foreach (flow[f]) flow[f] = new;
+    foreach (lane[l]) lane[l] = new;
+    reset();
+  endfunction
+
+  // rst_n: everything but the index tables
+  function automatic void reset();
+    control = 0;
+    foreach (seed[d, i]) seed[d][i] = 0;
+    foreach (flow[f]) begin
+      flow[f].clear_request_side();
+      flow[f].clear_response_side();
+      flow[f].epoch = 0;
+    end
+    foreach (lane[l]) lane_restart(l);
+    clear_counters();
+  endfunction
+
+  function automatic void clear_counters();
+    foreach (count_low[n]) begin
+      count_low[n] = 0;
+      count_high[n] = 0;
+    end
+  endfunction
+
+  function automatic void count(int n, int amount = 1);
+    if (!uncertain) count_low[n] += amount;
+    count_high[n] += amount;
+  endfunction
+
+  function automatic void allow(int n, int amount = 1);
+    count_high[n] += amount;
+  endfunction
+
+  function automatic bit counter_matches(int n, longint value);
+    return value >= count_low[n] && value <= count_high[n];
+  endfunction
+
+  // lanes and pairing
+
+  function automatic void lane_restart(int l);
+    lane[l].delivered = 0;
+    lane[l].half.delete();
+    lane[l].half_window.delete();
+    lane[l].tag.delete();
+    lane[l].droppable.delete();
+  endfunction
+
+  // both lanes of a direction delivered their first words earlier, and their
+  // windows stand at the sender's state
+  function automatic void lanes_aligned(int direction, bit [6:0] window);
+    for (int l = 2 * direction; l < 2 * direction + 2; l++) begin
+      lane_restart(l);
+      lane[l].delivered = 1000;
+      lane[l].window = window;
+    end
+  endfunction
+
+  function automatic void lane_word(int l, bit [63:0] half, bit prbs, int tag, bit droppable);
+    lane_state s = lane[l];
+    bit predicted;
+    count(WORDS + l);
+    s.delivered++;
+    predicted = s.window[6] ^ s.window[5];
+    s.window = {s.window[5:0], prbs};
+    if (s.delivered > 7 && predicted != prbs) count(SEQ_ERR + l);
+    // the check of the seventh word rests on a window bit from before the reset
+    if (s.delivered == 7) allow(SEQ_ERR + l);
+    if (trace) $display("word %0d %0d", l, s.window);
+    if (s.delivered >= 7) begin
+      s.half.push_back(half);
+      s.half_window.push_back(s.window);
+      s.tag.push_back(tag);
+      s.droppable.push_back(droppable);
+    end
+    pair(l / 2);
+  endfunction
+
+  function automatic void drop_head(lane_state s);
+    void'(s.half.pop_front());
+    void'(s.half_window.pop_front());
+    void'(s.tag.pop_front());
+    void'(s.droppable.pop_front());
+  endfunction
+
+  // Equal windows join the heads. Otherwise the lane found behind loses its head, or both
+  // lose theirs when neither window reaches the other within 15 words, and the cycle counts
+  // one pairing error.
+  function automatic void pair(int direction);
+    lane_state zero = lane[2 * direction];
+    lane_state one = lane[2 * direction + 1];
+    while (zero.half.size() > 0 && one.half.size() > 0) begin
+      bit [6:0] w0 = zero.half_window[0];
+      bit [6:0] w1 = one.half_window[0];
+      if (w0 == w1) begin
+        bit [127:0] d = {one.half[0], zero.half[0]};
+        int tag = one.tag[0];
+        bit droppable = one.droppable[0] | zero.droppable[0];
+        drop_head(zero);
+        drop_head(one);
+        if (pairing_off[direction]) window_joins[direction]++;
+        else descriptor(direction, d, tag, droppable);
+      end else begin
+        bit zero_behind = 0;
+        bit one_behind = 0;
+        bit [6:0] x;
+        x = w0;
+        for (int d = 1; d <= 15; d++) begin
+          x = prbs_step(x);
+          if (x == w1) zero_behind = 1;
+        end
+        x = w1;
+        for (int d = 1; d <= 15; d++) begin
+          x = prbs_step(x);
+          if (x == w0) one_behind = 1;
+        end
+        if (zero_behind || !one_behind) begin
+          drop_head(zero);
+          window_words[direction]++;
+        end
+        if (!zero_behind) begin
+          drop_head(one);
+          window_words[direction]++;
+        end
+        if (pairing_off[direction]) window_discards[direction]++;
+        else count(RQ_PAIR_ERR + direction);
+      end
+    end
+  endfunction
+
+  // classification
+
+  function automatic int lookup(int direction, bit [23:0] qp);
+    bit [7:0] address;
+    bit [31:0] entry;
+    address = plain_hash(qp) ^ seed[direction][bucket_of(qp)];
+    if (!control[direction]) return -1;
+    if (!table_written[direction][address]) begin
+      problems.push_back($sformatf("bench: lookup of unwritten %s table entry 0x%02x (QP 0x%06x)",
+                                   direction ? "response" : "request", address, qp));
+      return -1;
+    end
+    entry = table_entry[direction][address];
+    if (entry[31] && entry[23:0] == qp && int'(entry[30:24]) < flows) return int'(entry[30:24]);
+    return -1;
+  endfunction
+
+  function automatic void descriptor(int direction, bit [127:0] d, int tag, bit droppable);
+    int f;
+    bit [7:0] opcode = d[47:40];
+    uncertain = droppable;
+    current_tag = tag;
+    f = lookup(direction, d[95:72]);
+    if (trace)
+      $display("model %0.3f ns: %s flow %0d opcode 0x%02x psn 0x%06x syndrome 0x%02x msn %0d", $realtime,
+               direction ? "response" : "request", f, opcode, d[71:48], d[38:31], d[30:7]);
+    if (f < 0) count(RQ_MISS + direction);
+    else if (direction == 0) begin
+      int kind = -1;
+      if (opcode[7:5] == 0) begin
+        case (opcode[4:0])
+          5'h00, 5'h06: kind = FIRST;
+          5'h01, 5'h07: kind = MIDDLE;
+          5'h02, 5'h03, 5'h08, 5'h09: kind = LAST;
+          5'h04, 5'h05, 5'h0A, 5'h0B: kind = ONLY;
+          default: kind = -1;
+        endcase
+      end
+      if (kind < 0) count(RQ_OTHER);
+      else request(f, kind, d[71:48], d[127:96]);
+    end else begin
+      int kind = -1;
+      if (opcode == 8'h11) begin
+        case (d[37:36])
+          2'b00: kind = ACK;
+          2'b01: kind = RNR_NAK;
+          2'b11: kind = NAK;
+          default: kind = -1;
+        endcase
+      end
+      if (kind < 0) count(RS_OTHER);
+      else acknowledge(f, kind, d[71:48], d[30:7], d[127:96]);
+    end
+    uncertain = 0;
+  endfunction
+
+  // message assembly
+
+  function automatic void enqueue(flow_state s, queue_entry e);
+    if (s.entries.size() >= 16) count(QFULL);
+    else begin
+      s.entries.push_back(e);
+      if (!e.marker) count(MESSAGES);
+    end
+  endfunction
+
+  function automatic queue_entry message(bit [23:0] psn, bit [31:0] timestamp, bit [6:0] count, bit gap);
+    queue_entry e = new;
+    e.marker = 0;
+    e.psn = psn;
+    e.timestamp = timestamp;
+    e.count = count;
+    e.gap = gap;
+    return e;
+  endfunction
+
+  // a flow that is empty, or resynchronizing with its open message still to be abandoned
+  function automatic void request(int f, int kind, bit [23:0] psn, bit [31:0] timestamp);
+    flow_state s = flow[f];
+    bit [23:0] distance = s.expected - psn;
+    if (!s.active) begin
+      if (kind == FIRST || kind == ONLY) begin
+        if (s.open) count(ABANDONED);
+        s.open = 0;
+        s.active = 1;
+        s.held = 0;
+        s.expected = psn + 1;
+        if (kind == FIRST) begin
+          s.open = 1;
+          s.open_timestamp = timestamp;
+          s.open_count = 1;
+          s.open_gap = 0;
+        end else enqueue(s, message(psn, timestamp, 1, 0));
+        s.next_gap = 0;
+      end else count(IGNORED);
+      return;
+    end
+
+    // a PSN half the serial space away counts as behind
+    if (distance != 0 && distance <= 24'h80_0000) begin
+      count(RETRANS);
+      return;
+    end
+
+    if (psn != s.expected) begin
+      if (!s.held) begin
+        queue_entry e = new;
+        s.held = 1;
+        s.epoch++;
+        count(GAPS);
+        if (s.open) s.open_gap = 1;
+        else s.next_gap = 1;
+        e.marker = 1;
+        e.psn = s.expected;
+        e.epoch = s.epoch;
+        enqueue(s, e);
+      end else count(IGNORED);
+      return;
+    end
+
+    s.held = 0;
+    s.expected = psn + 1;
+    case (kind)
+      FIRST: begin
+        if (s.open) count(ABANDONED);
+        s.open = 1;
+        s.open_timestamp = timestamp;
+        s.open_count = 1;
+        s.open_gap = s.next_gap;
+        s.next_gap = 0;
+      end
+      MIDDLE: begin
+        if (s.open) s.open_count = saturate(int'(s.open_count) + 1);
+        else count(IGNORED);
+      end
+      LAST: begin
+        if (s.open) begin
+          enqueue(s, message(psn, s.open_timestamp, saturate(int'(s.open_count) + 1), s.open_gap));
+          s.open = 0;
+        end else count(IGNORED);
+      end
+      default: begin
+        if (s.open) begin
+          count(ABANDONED);
+          s.open = 0;
+        end
+        enqueue(s, message(psn, timestamp, 1, s.next_gap));
+        s.next_gap = 0;
+      end
+    endcase
+  endfunction
+
+  // retirement
+
+  function automatic void acknowledge(int f, int kind, bit [23:0] psn, bit [23:0] msn, bit [31:0] timestamp);
+    flow_state s = flow[f];
+    bit [23:0] covered = kind == ACK ? psn : psn - 1;
+    int retired = 0;
+    int messages = 0;
+    bit first = 1;
+    transfer t = null;
+    count(kind == ACK ? ACKS : NAKS);
+    if (s.context_valid && behind(covered, s.context_psn)) begin
+      count(STALE);
+      return;
+    end
+    while (s.entries.size() > 0 && at_or_behind(s.entries[0].psn, covered)) begin
+      queue_entry e = s.entries.pop_front();
+      if (retired % 4 == 0) begin
+        if (t != null) offer(t, first);
+        t = new;
+        t.ack = current_tag;
+      end
+      retired++;
+      if (e.marker) begin
+        if (s.held && s.epoch == e.epoch) resynchronize(s);
+      end else begin
+        t.data[t.records] = {timestamp - e.timestamp, 7'(f), e.count, e.gap, 2'(kind), e.psn[14:0]};
+        t.records++;
+        messages++;
+        count(RECORDS);
+      end
+    end
+    if (t != null) offer(t, first);
+    if (s.context_valid && msn - s.context_msn != 24'(messages)) count(MSN_ERR);
+    s.context_valid = 1;
+    s.context_psn = covered;
+    s.context_msn = msn;
+  endfunction
+
+  // a retirement cycle that retired only markers gives no transfer
+  function automatic void offer(transfer t, inout bit first);
+    if (t.records == 0) return;
+    t.first = first;
+    first = 0;
+    expected.push_back(t);
+  endfunction
+
+  function automatic void resynchronize(flow_state s);
+    s.active = 0;
+    s.held = 0;
+    s.next_gap = 0;
+  endfunction
+
+  // registers
+
+  function automatic bit mapped(bit [11:0] address);
+    bit [11:0] a = {address[11:2], 2'b00};
+    if (a <= 12'h00C) return 1;
+    if (a >= 12'h040 && a < 12'h040 + 4 * COUNTERS) return 1;
+    if (a >= 12'h100 && a < 12'h300) return 1;
+    if (a >= 12'h400) return a < 12'hC00;
+    return 0;
+  endfunction
+
+  // a write that completed without error
+  function automatic void register_write(bit [11:0] address, bit [31:0] value);
+    bit [11:0] a = {address[11:2], 2'b00};
+    if (a == 12'h004) begin
+      control = value[3:0];
+      if (value[8]) clear_counters();
+    end else if (a >= 12'h100 && a < 12'h200) seed[0][(a - 12'h100) >> 2] = value[7:0];
+    else if (a >= 12'h200 && a < 12'h300) seed[1][(a - 12'h200) >> 2] = value[7:0];
+    else if (a >= 12'h400 && a < 12'h800) table_write(0, (a - 12'h400) >> 2, value);
+    else if (a >= 12'h800 && a < 12'hC00) table_write(1, (a - 12'h800) >> 2, value);
+  endfunction
+
+  function automatic void table_write(int direction, int index, bit [31:0] value);
+    int f = int'(value[30:24]);
+    table_entry[direction][index] = value;
+    table_written[direction][index] = 1;
+    if (f < flows) begin
+      if (direction == 0) flow[f].clear_request_side();
+      else flow[f].clear_response_side();
+    end
+  endfunction
+
+  // the value a read must return, where the model knows it
+  function automatic bit read_value(bit [11:0] address, output bit [31:0] value);
+    bit [11:0] a = {address[11:2], 2'b00};
+    value = 0;
+    if (a == 12'h000) value = ID_VALUE;
+    else if (a == 12'h004) value = {28'd0, control};
+    else if (a == 12'h00C) value = 32'(flows);
+    else if (a >= 12'h100 && a < 12'h200) value = {24'd0, seed[0][(a - 12'h100) >> 2]};
+    else if (a >= 12'h200 && a < 12'h300) value = {24'd0, seed[1][(a - 12'h200) >> 2]};
+    else if (a >= 12'h400 && a < 12'h800) begin
+      value = table_entry[0][(a - 12'h400) >> 2];
+      return table_written[0][(a - 12'h400) >> 2];
+    end else if (a >= 12'h800 && a < 12'hC00) begin
+      value = table_entry[1][(a - 12'h800) >> 2];
+      return table_written[1][(a - 12'h800) >> 2];
+    end else return 0;
+    return 1;
+  endfunction
+
+endmodule
