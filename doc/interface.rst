@@ -394,7 +394,7 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
      - lane FIFO overflow events, per lane
    * - 16, 17
      - ``RQ_PAIR_ERR``, ``RS_PAIR_ERR``
-     - words discarded to realign a direction's lanes
+     - cycles in which words were discarded to realign a direction's lanes
    * - 18, 19
      - ``RQ_MISS``, ``RS_MISS``
      - descriptors that missed the index table
