@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a
-second set of cases was raised against the plan later. Each row gives the case that failed, its severity, the fix
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. A second
+set of cases (R2) was raised against the plan later, and the specification that carried their fixes was reviewed
+again in the same way (R3). Each row gives the case that failed, its severity, the fix
 that the design carries, and the test or run that covers it. Bench runs are named by their plusargs, as listed in
 :doc:`verification`.
 
@@ -121,6 +122,79 @@ that the design carries, and the test or run that covers it. Bench runs are name
      - serious
      - The access is cancelled after 64 cycles with PSLVERR and no effect, and software retries.
      - test=tables
+   * - R3-1
+     - A loss while the flow's queue held 16 entries: the marker was dropped, nothing could release the hold, and
+       the flow gave no record until its PSN wrapped.
+     - serious
+     - A dropped marker resynchronizes the flow at once.
+     - test=messages
+   * - R3-2
+     - Moving a flow wrote the new response entry last, which emptied the queue of the new QP's messages and its
+       marker, and left the hold with nothing to release it.
+     - serious
+     - The response entry of the new QP is written before its request entry, and a response-table write ends a
+       hold of the flow it names.
+     - test=messages
+   * - R3-3
+     - apb_rst_n during a response-table access held by rec_ready: the core answered the old access late, and the
+       first access after the reset ended with PSLVERR without being performed.
+     - serious
+     - The core drops an answer whose request has fallen and performs the new request.
+     - test=resets
+   * - R3-4
+     - Two acknowledgements ahead that retire 16 entries each put a third 12 cycles behind its descriptor, and the
+       documents disagreed on whether an acknowledgement of one entry holds the direction.
+     - minor
+     - An acknowledgement holds for ceil(k/4) - 1 cycles, and the 9-cycle bound is stated for at most three cycles
+       of holds ahead.
+     - test=latency
+   * - R3-5
+     - Five holds of one flow with the acknowledgements stalled: the fifth hold's number equals the first's, and
+       the first marker released the fifth hold early.
+     - minor
+     - None. Two bits name a hold, and the limit is stated in :doc:`interface`.
+     - not tested
+   * - R3-6
+     - After a resynchronization, a go-back-N resend from behind E was taken as a new message and gave a second
+       record.
+     - minor
+     - Resynchronization accepts only a First or Only at or ahead of E.
+     - test=messages
+   * - R3-7
+     - Two buckets of 64 QPs each, all differing only in bits 13:0, had no seeds that placed them, against the
+       claim that such sets always place.
+     - minor
+     - The claim is withdrawn. :doc:`interface` states which sets place and which may not.
+     - not tested
+   * - R3-8
+     - An acknowledgement waiting in the table stage behind a hold read the queue late and retired a message
+       queued after its lookup.
+     - minor
+     - The rule now names the queue read, which happens when the acknowledgement leaves the table stage.
+     - test=acks
+   * - R3-9
+     - rec_valid could stay high until the second core edge after rst_n fell, because the reset takes up to one
+       cycle to reach the flops.
+     - minor
+     - The bound is the third edge.
+     - test=resets
+   * - R3-10
+     - scan_en and test_mode, timed on core_clk, reach lane and APB flops, so the flow timed them against a 1 ps
+       relation and repaired for nothing.
+     - minor
+     - The flow's own constraints cut those cross-clock paths. Sign-off holds both inputs constant in each mode.
+     - placement timing report
+   * - R3-11
+     - Four lane regions of 27 um do not fit the 105.9 um of west edge above the keep-out.
+     - minor
+     - Each lane region takes a quarter of that edge.
+     - floorplan check in CI
+   * - R3-12
+     - The order of a request and an acknowledgement of one flow a few cycles apart, the mask of cycles that retire
+       markers, overload with one lane empty, the entry bound after a backlog, and the aligned bits were open.
+     - minor
+     - Each is now stated in :doc:`interface`.
+     - test=acks, test=lanes
 
 Faults that no reviewer could show either way were left to measurement on the built design: core insertion delay
 and skew with 46 macro clock pins, the SLVT share, the balance of the scan chains and the CI time. Their figures are

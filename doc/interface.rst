@@ -162,14 +162,14 @@ cleared by the lane reset bit.
 Overload
 ~~~~~~~~
 
-Each lane FIFO holds 16 words. When either lane FIFO of a direction holds 10 words or more as seen by the core,
-the pairing stage discards, in each cycle in which the descriptor register can't take a descriptor, the oldest
-pair, or the head of the only non-empty lane, until both are below 10. It counts each discarded word in the
-lane's ``DROPS`` counter. Both halves of a descriptor are
-therefore dropped together. While the lanes are being realigned, a lane at or above the threshold whose head is
-not discarded for the realignment loses its head as an overload drop. If a FIFO is full when a word arrives, the word is lost and the lane's ``OVERFLOW``
-counter counts the event when the next word is delivered. The request direction never holds, so only the response
-direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
+Each lane FIFO holds 16 words. A lane FIFO holding 10 words or more as seen by the core is above the threshold.
+When both lanes of a direction have a word at their heads with equal windows and either lane is above the
+threshold, the pairing stage discards the pair in each cycle in which the descriptor register can't take it, so
+both halves of a descriptor are dropped together. A lane above the threshold whose partner is empty, or whose
+head is kept waiting by a realignment discard on the partner, loses its head in each such cycle. Each discarded
+word counts in the lane's ``DROPS`` counter. If a FIFO is full when a word arrives, the word is lost and the lane's
+``OVERFLOW`` counter counts the event when the next word is delivered. The request direction never holds, so only
+the response direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
 
 Classification
 --------------
@@ -184,10 +184,12 @@ seed chosen by software.
 
 An entry is ``{valid, flow[6:0], QP[23:0]}`` in bits 31, 30:24 and 23:0. A lookup hits when the entry is valid,
 its QP equals the descriptor's and its flow is below ``FLOWS``. Any other lookup, and every lookup while the
-direction's enable bit in ``CTRL`` is clear, is a miss and is counted in ``RQ_MISS`` or ``RS_MISS``. Two QPs of
-one direction with equal bucket and equal address before the seed can't be watched together. QPs that differ only
-in bits 13:0 never collide so. For any other set, software picks the seeds bucket by bucket, largest bucket first,
-so that all its QPs land on distinct addresses.
+direction's enable bit in ``CTRL`` is clear, is a miss and is counted in ``RQ_MISS`` or ``RS_MISS``. Software
+picks the seeds bucket by bucket, largest bucket first, so that all its QPs land on distinct addresses. A seed
+moves a whole bucket by the same offset, so two QPs with equal bucket and equal address before the seed can never
+be watched together in one direction, and a set that puts many QPs in a few buckets may have no placement at all.
+QPs that differ only in bits 13:0 never form such a pair. A set of 128 QPs spread over many buckets, or any run
+of consecutive QPs, places easily, because each bucket then holds few QPs or QPs with distinct low bytes.
 
 Opcodes are decoded only for the RC transport (opcode bits 7:5 equal to zero).
 
@@ -258,13 +260,20 @@ message. Request packets are handled in arrival order.
 
 A queued message holds its last PSN, first timestamp, packet count and gap flag, and is counted in
 ``MESSAGES``. When the flow's queue already holds 16 entries, the message or marker is dropped and counted in
-``QFULL``.
+``QFULL``. A dropped marker could never release its hold, so the flow resynchronizes at once, as below.
 
 A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
 still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
-resynchronizes. It ignores Middles and Lasts (``IGNORED``) and starts again at the next First or Only, whatever its
-PSN. That packet abandons the open message, if there is one (``ABANDONED``). A marker whose hold has already ended
-does nothing.
+resynchronizes. It ignores Middles and Lasts and every packet behind E (``IGNORED`` and ``RETRANS`` as above) and
+starts again at the next First or Only at or ahead of E. That packet abandons the open message, if there is one
+(``ABANDONED``), and starts a message whose gap flag is set. A marker whose hold has already ended does nothing.
+
+A marker names its hold by a two-bit hold number, so a flow that enters a fifth hold while the markers of four
+earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses
+of one flow within one round trip with the acknowledgements stalled.
+
+A response-table write that names the flow empties its queue, markers included, so it also ends a hold. The next
+request at E then continues the flow, and a packet ahead of E starts a new hold.
 
 Acknowledgements
 ----------------
@@ -275,12 +284,16 @@ and covers PSN c (its PSN, or its PSN less one for the NAK kinds).
 
 If the context is not empty and c is behind the context's last covered PSN, the acknowledgement is stale. It is
 counted in ``STALE`` and changes nothing. Otherwise every queued entry from the head whose last PSN is at or
-behind c is retired, oldest first, up to four in each cycle, so an acknowledgement that retires k entries takes
-ceil(k/4) cycles and holds the response direction behind it for that time. Entries queued after the
-acknowledgement's own lookup are not retired by it. The context then takes c and the MSN. When the context was not
-empty and the MSN advanced by a number other than the count of messages retired, ``MSN_ERR`` counts it.
+behind c is retired, oldest first, up to four in each cycle. An acknowledgement that retires k entries therefore
+takes ceil(k/4) cycles, at least one, and holds the response direction behind it for ceil(k/4) - 1 cycles. Entries
+queued after the acknowledgement's queue read are not retired by it. Its queue read happens when it leaves the
+table stage, so one that waits there behind a hold reads the queue late. The context then takes c and the MSN. When the context was not
+empty and the MSN advanced by a number other than the count of messages it retired with a record, ``MSN_ERR``
+counts it.
 
-Every retired message gives one record, in retirement order.
+Every retired message gives one record, in retirement order, unless an earlier acknowledgement had already
+covered it: a message whose last PSN is at or behind the context's last covered PSN when it is retired was queued
+from a resend after its acknowledgement had passed, and it is retired without a record and counted in ``LATE``.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +316,9 @@ Every retired message gives one record, in retirement order.
 Records and output
 ------------------
 
-The records of one retirement cycle form one transfer, record 0 first, with ``rec_mask`` marking those present
-and zeros in the others. A transfer is taken at a rising edge of core_clk with ``rec_valid`` and ``rec_ready``
+The records of one retirement cycle form one transfer, record 0 first and oldest, with ``rec_mask`` marking those
+present and zeros in the others. Records are packed from record 0, so the mask is 0001, 0011, 0111 or 1111, and a
+cycle that retires only markers makes no transfer. A transfer is taken at a rising edge of core_clk with ``rec_valid`` and ``rec_ready``
 both high. ``rec_valid``, ``rec_mask`` and ``rec_data`` stay unchanged while ``rec_valid`` is high and
 ``rec_ready`` is low. Transfers leave in the order of the acknowledgements that made them. A record FIFO of 64
 transfers absorbs back-pressure, and ``STALL`` counts the cycles with ``rec_valid`` high and ``rec_ready`` low.
@@ -312,15 +326,22 @@ When the FIFO is full, retirement holds, and the response direction fills its la
 threshold.
 
 A descriptor enters the descriptor register at most one lane clock period plus five core cycles after the rising
-lane clock edge that samples beat B of the later of its two words, when its direction is not held. The first
-transfer of an acknowledgement is offered at most 9 cycles after the acknowledgement's descriptor enters the
-descriptor register, with ``rec_ready`` high and the records of earlier acknowledgements taken, even
-behind an acknowledgement that retires 12 messages or an index-table access.
+lane clock edge that samples beat B of the later of its two words, when its direction is not held and its lane
+FIFOs held no earlier words. The first transfer of an acknowledgement is offered at most 9 cycles after its
+descriptor enters the descriptor register when ``rec_ready`` is high, the record FIFO is empty, and the
+acknowledgements and index-table access ahead of it in the direction add at most three cycles of holds, such as
+one acknowledgement that retires 12 entries.
+
+A request and an acknowledgement of one flow that reach their descriptor registers within eight core cycles of
+each other may be handled in either order: the enqueue may land before or after the acknowledgement's queue read,
+and a marker retired in that window may release the hold before or after the request is handled. At larger
+distances the earlier one is handled first.
 
 Registers
 ---------
 
-Registers are 32 bits wide, at byte addresses. Fields not listed read as zero and ignore writes. An access to an
+Registers are 32 bits wide, at byte addresses. Fields not listed read as zero and ignore writes, and writes to
+read-only registers are ignored without an error. An access to an
 address not listed ends with ``apb_pslverr`` high and no effect.
 
 .. list-table::
@@ -344,6 +365,7 @@ address not listed ends with ``apb_pslverr`` high and no effect.
      - ``STATUS``
      - RO
      - bits 3:0 lane ready for fa0, fa1, fb0, fb1; bit 4 request lanes aligned; bit 5 response lanes aligned
+       (set when a descriptor is joined, cleared by a realignment discard or when either lane is not ready)
    * - 0x00C
      - ``PARAM``
      - RO
@@ -437,6 +459,9 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
    * - 33
      - ``STALL``
      - cycles with rec_valid high and rec_ready low
+   * - 34
+     - ``LATE``
+     - messages retired without a record because an earlier acknowledgement had covered them
 
 An event in the same cycle as a counter clear is not counted. A counter read returns its value in the core cycle
 in which the access is performed.
@@ -450,15 +475,16 @@ are performed. An index-table access waits for a cycle in which its direction's 
 forces one by holding the lanes for one cycle after 16 cycles of waiting, so no descriptor waits for it. Lookups
 before that cycle use the old entry and lookups after it the new one. A request-table write clears the state of
 the flow named in the written entry (bits 30:24, whatever the valid bit), and a response-table write clears that
-flow's ACK context and empties its queue without records, each in the same cycle. Seeds take effect for the next
-lookup.
+flow's ACK context, empties its queue without records and ends a hold of the flow, each in the cycle it takes.
+Seeds take effect for the next lookup.
 
 A response-table access that finds no cycle within 64 cycles, because retirement is held by ``rec_ready``, is
 cancelled. It ends with ``apb_pslverr`` high and no effect, and software retries it.
 
 To move flow f from QP A to QP B, software writes the request entry of A invalid with flow f, then the response
-entry of A invalid with flow f, then the request entry of B, then the response entry of B. Messages of A still
-queued at the second write give no record.
+entry of A invalid with flow f, then the response entry of B, then the request entry of B. Messages of A still
+queued at the second write give no record. Writing the response entry of B last would empty the queue of
+messages that B had already sent.
 
 Resets
 ------
@@ -474,7 +500,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - Resets the core and all four lanes. Lane FIFOs are emptied and their words lost, every flow becomes empty
        with an empty queue and ACK context, counters, seeds and ``CTRL`` clear. ``rec_valid`` is low from the
-       second core_clk edge after rst_n falls until the reset ends, and records not yet taken are lost. An
+       third core_clk edge after rst_n falls until the reset ends, and records not yet taken are lost. An
        APB access started while the core is in reset ends with ``apb_pslverr`` high and no effect. One in
        progress when rst_n falls ends either normally, having taken effect, or with ``apb_pslverr``, and an
        index-table write that ends so may or may not have taken effect. After rst_n rises, accesses that start

@@ -1,0 +1,38 @@
+# protocol models, run outside CI: make model
+
+model_previous_goal := $(.DEFAULT_GOAL)
+
+MODEL_BUILD := build/model
+MODEL_CHECK := bash model/check.sh $(MODEL_BUILD)
+
+# counterexample searches run on one thread, so that each finds the same shortest trace every time
+MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
+
+.PHONY: model model-message model-pipeline
+
+model: model-message model-pipeline
+
+# message protocol of one flow, then the rules it replaced or amends
+model-message:
+	$(MODEL_CHECK) message message pass
+	$(MODEL_CHECK) message-full message pass SLOTS=1
+	$(MODEL_TRACE) message-plan message "an acknowledged message seen whole has no record" VARIANT=1
+	$(MODEL_TRACE) message-dr8 message "a message gave two records" VARIANT=2
+	$(MODEL_TRACE) message-resync-any message "record timestamp is not the first accepted First or Only" RESYNC_NOT_BEHIND=false
+	$(MODEL_TRACE) message-no-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=false
+	$(MODEL_TRACE) message-interface message "a message gave two records" STALE_ENTRY=false RESYNC_NOT_BEHIND=false CHECK_COMPLETING_ACK=false
+	$(MODEL_CHECK) message-full-drop message "the flow comes back into step" SLOTS=1 FULL_ENDS_HOLD=false
+
+# response and enqueue pipelines, then the rules the review replaced and two readings of the head
+model-pipeline:
+	$(MODEL_CHECK) pipeline pipeline pass
+	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1
+	$(MODEL_TRACE) pipeline-dr1 pipeline "queue holds exactly the reference entries" VARIANT=1
+	$(MODEL_TRACE) pipeline-dr2 pipeline "ACK context read is not the last written context" VARIANT=2
+	$(MODEL_TRACE) pipeline-dr3 pipeline "an ACK stayed in M longer than ceil(k/2) cycles" VARIANT=3 TABLE_WRITES=false
+	$(MODEL_TRACE) pipeline-r2-3 pipeline "retired a slot that holds no entry" VARIANT=4 TABLE_WRITES=false
+	$(MODEL_TRACE) pipeline-r2-2 pipeline "read is not the last written" VARIANT=5
+	$(MODEL_TRACE) pipeline-head-in-m pipeline "retired a slot that holds no entry" VARIANT=6 TABLE_WRITES=false ISSUE_LIMIT=3 SECOND_LIMIT=1
+	$(MODEL_TRACE) pipeline-flush-head pipeline "retired a slot that holds no entry" VARIANT=7
+
+.DEFAULT_GOAL := $(model_previous_goal)
