@@ -80,7 +80,8 @@
       "+test=lanes",
       "+test=messages",
       "+test=acks",
-      "+test=tables"
+      "+test=tables",
+      "+test=overflow +core_ps=2500"
     ]
   },
   "spec": "doc/spec.rst",

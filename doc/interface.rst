@@ -165,8 +165,9 @@ Overload
 Each lane FIFO holds 16 words. A lane FIFO holding 10 words or more as seen by the core is above the threshold.
 When both lanes of a direction have a word at their heads with equal windows and either lane is above the
 threshold, the pairing stage discards the pair in each cycle in which the descriptor register can't take it, so
-both halves of a descriptor are dropped together. A lane above the threshold whose partner is empty, or whose
-head is kept waiting by a realignment discard on the partner, loses its head in each such cycle. Each discarded
+both halves of a descriptor are dropped together. A lane above the threshold whose partner has no word ready to
+pair (empty, or still filling its window after a reset), or whose head is kept waiting by a realignment discard on
+the partner, loses its head in each such cycle. Each discarded
 word counts in the lane's ``DROPS`` counter. If a FIFO is full when a word arrives, the word is lost and the lane's
 ``OVERFLOW`` counter counts the event when the next word is delivered. The request direction never holds, so only
 the response direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
@@ -288,12 +289,12 @@ behind c is retired, oldest first, up to four in each cycle. An acknowledgement 
 takes ceil(k/4) cycles, at least one, and holds the response direction behind it for ceil(k/4) - 1 cycles. Entries
 queued after the acknowledgement's queue read are not retired by it. Its queue read happens when it leaves the
 table stage, so one that waits there behind a hold reads the queue late. The context then takes c and the MSN. When the context was not
-empty and the MSN advanced by a number other than the count of messages it retired with a record, ``MSN_ERR``
-counts it.
+empty and the MSN advanced by a number other than the count of messages retired, ``MSN_ERR`` counts it.
 
-Every retired message gives one record, in retirement order, unless an earlier acknowledgement had already
-covered it: a message whose last PSN is at or behind the context's last covered PSN when it is retired was queued
-from a resend after its acknowledgement had passed, and it is retired without a record and counted in ``LATE``.
+Every retired message gives one record, in retirement order. A message that is queued from a resend after the
+acknowledgement that covered it has passed, which can happen only on a flow that is empty or resynchronizing, is
+retired by the next acknowledgement that covers it, usually the responder's duplicate, and its record measures
+from the resend to that acknowledgement.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +460,6 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
    * - 33
      - ``STALL``
      - cycles with rec_valid high and rec_ready low
-   * - 34
-     - ``LATE``
-     - messages retired without a record because an earlier acknowledgement had covered them
 
 An event in the same cycle as a counter clear is not counted. A counter read returns its value in the core cycle
 in which the access is performed.

@@ -126,6 +126,18 @@ have these fields.
 
 The ACK context word holds the last covered PSN in bits 63:40 and the last MSN in bits 39:16.
 
+Hold state
+----------
+
+Each flow has a held bit, a two-bit hold epoch and a resync bit in flops. A packet ahead of E sets held and
+advances the epoch, and the marker carries the new epoch. A marker report, retired or dropped, whose epoch equals
+that of a held flow sets resync, and the flow then waits for a First or Only at or ahead of E. A release report
+clears held. When it finds the flow held or resynchronizing, it leaves resync set without held, which means that
+the hold has ended but its gap flag still goes to the open or next message, because the assembler word is written
+only when E advances. At one edge the marker reports act before the packet leaving A and the release acts after
+it. A dropped marker takes effect at the second edge after the packet that entered the hold leaves A, so a
+packet of that flow right behind it, one cycle later, is still handled as held.
+
 Interfaces between units
 ------------------------
 
@@ -173,8 +185,12 @@ Signals named ``*_valid`` are single-cycle qualifiers unless stated. Flow number
      - read of all 16 slots (data ``rd_data[1023:0]`` the next cycle, slot s in bits 64s+63:64s), pointer read
        (``head[4:0]``, ``tail[4:0]`` combinational), head write, flush (head takes tail)
    * - retire to assembler
-     - ``marker_valid``, ``marker_flow``, ``marker_epoch[1:0]``
-     - the youngest marker retired in a cycle
+     - ``marker_valid``, ``marker_flow``, ``marker_epoch[1:0]``; ``release_valid``, ``release_flow``
+     - registered one cycle after M: the youngest marker retired in a cycle, and a response-table write slot
+       (``t_clear``) that left M; both flows come from one register
+   * - queue to assembler
+     - ``dropped_valid``, ``dropped_flow``, ``dropped_epoch[1:0]``
+     - a marker dropped at a full queue, registered one cycle after Q
    * - retire to outq
      - ``rr_valid``, ``rr_mask[3:0]``, ``rr_data[255:0]``; back ``rr_ready``
      - the records register, taken when both are high; rr_ready does not depend on rr_valid

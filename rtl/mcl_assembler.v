@@ -15,6 +15,13 @@ module mcl_assembler #(
   input      [6:0]  marker_flow,
   input      [1:0]  marker_epoch,
 
+  input             dropped_valid,
+  input      [6:0]  dropped_flow,
+  input      [1:0]  dropped_epoch,
+
+  input             release_valid,
+  input      [6:0]  release_flow,
+
   output reg        enq_valid,
   output     [6:0]  enq_flow,
   output reg [63:0] enq_entry,
@@ -30,7 +37,8 @@ module mcl_assembler #(
   localparam [1:0] LAST   = 2'd2;
   localparam [1:0] ONLY   = 2'd3;
 
-  // per-flow state
+  // Held with resync waits for a First or Only at or ahead of E. Resync without held is a hold that a
+  // response-table write ended, whose gap flag still goes to the open or next message.
   reg [FLOWS-1:0]   asm_valid;
   reg [FLOWS-1:0]   held;
   reg [2*FLOWS-1:0] epoch;
@@ -85,20 +93,29 @@ module mcl_assembler #(
     .wr_data (new_word)
   );
 
-  // flow state reads at the T flow
+  // flow state as this edge leaves it, which the T flow reads
   wire match_write = w_update & (w_flow == t_flow);
 
+  wire [FLOWS-1:0] held_reported;
+  wire [FLOWS-1:0] resync_reported;
+  wire             w_held_reported;
+  wire             w_resync_reported;
+
   wire       flow_valid  = match_write ? w_valid : asm_valid[t_flow];
-  wire       flow_held   = match_write ? w_held : held[t_flow];
+  wire       flow_held   = match_write ? w_held_reported : held_reported[t_flow];
   wire [1:0] flow_epoch  = match_write ? w_epoch : epoch[{t_flow, 1'b0} +: 2];
-  wire       flow_resync;
+  wire       flow_resync = match_write ? w_resync_reported : resync_reported[t_flow];
 
   // bypass of the A stage at the same edge
   wire same_flow    = r_flow == t_flow;
   wire match_update = update & same_flow;
 
-  // a marker retired at this edge, seen by the packet leaving A
-  wire marker_update = marker_valid & (marker_flow == r_flow) & r_held & (r_epoch == marker_epoch);
+  // A marker reported at this edge acts before the packet leaving A, and a release after it, as on
+  // the flops below.
+  wire marker_retired = marker_valid & (marker_flow == r_flow) & (marker_epoch == r_epoch);
+  wire marker_dropped = dropped_valid & (dropped_flow == r_flow) & (dropped_epoch == r_epoch);
+  wire resync_here    = r_resync | r_held & (marker_retired | marker_dropped);
+  wire release_here   = release_valid & (release_flow == r_flow);
 
   // compare against the expected PSN that a write at this edge leaves
   wire bypass_in_order = t_psn == r_psn_next;
@@ -152,32 +169,38 @@ module mcl_assembler #(
   wire ahead    = ~behind & ~in_order;
 
   // word fields are meaningless while the flow is empty
-  wire start   = r_first | r_only;
-  wire fresh   = r_packet & (~r_valid | r_resync);
-  wire normal  = r_packet & r_valid & ~r_resync;
-  wire is_open = r_valid & (count != 7'd0);
+  wire start     = r_first | r_only;
+  wire resyncing = r_held & resync_here;
+  wire empty     = r_packet & ~r_valid;
+  wire resume    = r_packet & r_valid & resyncing;
+  wire normal    = r_packet & r_valid & ~resyncing;
+  wire is_open   = r_valid & (count != 7'd0);
 
   // next state
-  assign advance = fresh & start | normal & in_order;
+  assign advance = empty & start | resume & start & ~behind | normal & in_order;
 
   wire enter_hold = normal & ahead & ~r_held;
 
+  // The queue entry is chosen without the serial compare, which is too late for 64 selects. The
+  // choice differs from enter_hold only for packets behind E, which enqueue nothing.
+  wire choose_marker = normal & ~r_held & ~in_order;
+
   // the gap flag of a hold joins the word when the hold ends, so the word is written only on advance
-  wire       gap_carried = normal & (gap | r_held);
+  wire       gap_carried = normal & (gap | r_held | r_resync);
   wire [1:0] hold_epoch  = r_epoch + 2'd1;
   wire [6:0] count_next  = (count == 7'd127) ? count : count + 7'd1;
 
   wire [31:0] word_ts    = start ? r_ts : first_ts;
   wire [6:0]  word_count = {6'd0, r_first} | ((r_middle & is_open) ? count_next : 7'd0);
-  wire        word_gap   = ~r_only & gap_carried & (r_middle | ~is_open);
+  wire        word_gap   = ~r_only & (resume | gap_carried & (r_middle | ~is_open));
 
   assign new_word = {r_psn_next, word_ts, word_count, word_gap};
 
   assign update     = r_packet | r_clear;
   assign new_valid  = ~r_clear & (r_valid | advance);
-  assign new_held   = ~r_clear & (enter_hold | r_held & ~advance);
+  assign new_held   = ~r_clear & ~release_here & (enter_hold | r_held & ~advance);
   assign new_epoch  = enter_hold ? hold_epoch : r_epoch;
-  assign new_resync = ~r_clear & r_resync & ~advance | marker_update;
+  assign new_resync = ~r_clear & ~advance & (release_here ? enter_hold | r_held | r_resync : ~enter_hold & resync_here);
 
   always @(posedge clk) begin
     last_word <= new_word;
@@ -195,27 +218,31 @@ module mcl_assembler #(
     w_resync <= new_resync;
   end
 
-  wire [FLOWS-1:0] write_select  = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
-  wire [FLOWS-1:0] marker_select = {{(FLOWS-1){1'b0}}, marker_valid} << marker_flow;
+  wire [FLOWS-1:0] write_select   = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
+  wire [FLOWS-1:0] retired_select = {{(FLOWS-1){1'b0}}, marker_valid} << marker_flow;
+  wire [FLOWS-1:0] dropped_select = {{(FLOWS-1){1'b0}}, dropped_valid} << dropped_flow;
+  wire [FLOWS-1:0] release_select = {{(FLOWS-1){1'b0}}, release_valid} << release_flow;
 
-  // a marker tests held and epoch as they stand before this edge's A update
-  wire             marker_write = w_held & (w_epoch == marker_epoch);
-  wire [FLOWS-1:0] marker_match;
-  wire [FLOWS-1:0] marker_hit;
+  // Markers, then releases, act on the state that this edge leaves, so they are applied both to the
+  // flops and to the W register that overwrites them. Neither copy waits for the W decode.
+  wire w_marker  = w_held & (marker_valid & (marker_flow == w_flow) & (marker_epoch == w_epoch) |
+                             dropped_valid & (dropped_flow == w_flow) & (dropped_epoch == w_epoch));
+  wire w_release = release_valid & (release_flow == w_flow);
+
+  assign w_held_reported   = w_held & ~w_release;
+  assign w_resync_reported = w_release ? w_held | w_resync : w_resync | w_marker;
 
   genvar j;
 
   generate
-    for (j = 0; j < FLOWS; j = j + 1) begin : g_marker
-      assign marker_match[j] = held[j] & (epoch[2*j +: 2] == marker_epoch);
-      assign marker_hit[j]   = marker_select[j] & (write_select[j] ? marker_write : marker_match[j]);
+    for (j = 0; j < FLOWS; j = j + 1) begin : g_flow
+      wire marker_hit = held[j] & (retired_select[j] & (epoch[2*j +: 2] == marker_epoch) |
+                                   dropped_select[j] & (epoch[2*j +: 2] == dropped_epoch));
+
+      assign held_reported[j]   = held[j] & ~release_select[j];
+      assign resync_reported[j] = release_select[j] ? held[j] | resync[j] : resync[j] | marker_hit;
     end
   endgenerate
-
-  // the packet entering A reads the resync bit as this edge writes it
-  wire marker_at_flow = marker_valid & (marker_flow == t_flow) & (match_write ? marker_write : marker_match[t_flow]);
-
-  assign flow_resync = (match_write ? w_resync : resync[t_flow]) | marker_at_flow;
 
   integer i;
 
@@ -226,13 +253,14 @@ module mcl_assembler #(
         held[i]         <= 1'b0;
         epoch[2*i +: 2] <= 2'd0;
         resync[i]       <= 1'b0;
+      end else if (write_select[i]) begin
+        asm_valid[i]    <= w_valid;
+        held[i]         <= w_held_reported;
+        epoch[2*i +: 2] <= w_epoch;
+        resync[i]       <= w_resync_reported;
       end else begin
-        resync[i] <= (write_select[i] ? w_resync : resync[i]) | marker_hit[i];
-        if (write_select[i]) begin
-          asm_valid[i]    <= w_valid;
-          held[i]         <= w_held;
-          epoch[2*i +: 2] <= w_epoch;
-        end
+        held[i]   <= held_reported[i];
+        resync[i] <= resync_reported[i];
       end
     end
   end
@@ -240,7 +268,7 @@ module mcl_assembler #(
   // enqueue register
   wire enqueue_message = advance & (r_only | r_last & is_open);
 
-  wire [63:0] message_entry = r_only ? {r_psn, r_ts, 7'd1, gap_carried & ~is_open} : {r_psn, first_ts, count_next, gap_carried};
+  wire [63:0] message_entry = r_only ? {r_psn, r_ts, 7'd1, resume | gap_carried & ~is_open} : {r_psn, first_ts, count_next, gap_carried};
   wire [63:0] marker_entry  = {expected, 30'd0, hold_epoch, 8'd0};
 
   always @(posedge clk) begin
@@ -249,7 +277,7 @@ module mcl_assembler #(
     else
       enq_valid <= enqueue_message | enter_hold;
     w_flow    <= r_flow;
-    enq_entry <= advance ? message_entry : marker_entry;
+    enq_entry <= choose_marker ? marker_entry : message_entry;
   end
 
   assign enq_flow = w_flow;
@@ -263,8 +291,8 @@ module mcl_assembler #(
       abandoned <= 1'b0;
     end else begin
       gaps      <= enter_hold;
-      retrans   <= normal & behind;
-      ignored   <= fresh & ~start | normal & ahead & r_held | advance & ~start & ~is_open;
+      retrans   <= r_packet & r_valid & behind;
+      ignored   <= empty & ~start | normal & ahead & r_held | advance & ~start & ~is_open | resume & ~start & ~behind;
       abandoned <= advance & start & is_open;
     end
   end

@@ -343,6 +343,11 @@ module mcl_engine #(
   wire        marker_valid;
   wire [6:0]  marker_flow;
   wire [1:0]  marker_epoch;
+  wire        dropped_valid;
+  wire [6:0]  dropped_flow;
+  wire [1:0]  dropped_epoch;
+  wire        release_valid;
+  wire [6:0]  release_flow;
   wire        enq_valid;
   wire [6:0]  enq_flow;
   wire [63:0] enq_entry;
@@ -354,24 +359,29 @@ module mcl_engine #(
   mcl_assembler #(
     .FLOWS (FLOWS)
   ) u_asm (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .t_valid      (rq_t_valid),
-    .t_kind       (rq_t_kind),
-    .t_flow       (rq_t_flow),
-    .t_psn        (rq_t_psn),
-    .t_ts         (rq_t_ts),
-    .t_clear      (rq_t_clear),
-    .marker_valid (marker_valid),
-    .marker_flow  (marker_flow),
-    .marker_epoch (marker_epoch),
-    .enq_valid    (enq_valid),
-    .enq_flow     (enq_flow),
-    .enq_entry    (enq_entry),
-    .gaps         (gaps),
-    .retrans      (retrans),
-    .ignored      (ignored),
-    .abandoned    (abandoned)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .t_valid       (rq_t_valid),
+    .t_kind        (rq_t_kind),
+    .t_flow        (rq_t_flow),
+    .t_psn         (rq_t_psn),
+    .t_ts          (rq_t_ts),
+    .t_clear       (rq_t_clear),
+    .marker_valid  (marker_valid),
+    .marker_flow   (marker_flow),
+    .marker_epoch  (marker_epoch),
+    .dropped_valid (dropped_valid),
+    .dropped_flow  (dropped_flow),
+    .dropped_epoch (dropped_epoch),
+    .release_valid (release_valid),
+    .release_flow  (release_flow),
+    .enq_valid     (enq_valid),
+    .enq_flow      (enq_flow),
+    .enq_entry     (enq_entry),
+    .gaps          (gaps),
+    .retrans       (retrans),
+    .ignored       (ignored),
+    .abandoned     (abandoned)
   );
 
   // outstanding-message queues
@@ -392,24 +402,27 @@ module mcl_engine #(
   mcl_queue #(
     .FLOWS (FLOWS)
   ) u_queue (
-    .clk         (core_clk),
-    .reset       (core_reset),
-    .enq_valid   (enq_valid),
-    .enq_flow    (enq_flow),
-    .enq_entry   (enq_entry),
-    .rd_en       (rd_en),
-    .rd_flow     (rd_flow),
-    .rd_data     (rd_data),
-    .ptr_flow    (ptr_flow),
-    .head        (head),
-    .tail        (tail),
-    .head_we     (head_we),
-    .head_flow   (head_flow),
-    .head_value  (head_value),
-    .flush_valid (flush_valid),
-    .flush_flow  (flush_flow),
-    .messages    (messages),
-    .qfull       (qfull)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .enq_valid     (enq_valid),
+    .enq_flow      (enq_flow),
+    .enq_entry     (enq_entry),
+    .rd_en         (rd_en),
+    .rd_flow       (rd_flow),
+    .rd_data       (rd_data),
+    .ptr_flow      (ptr_flow),
+    .head          (head),
+    .tail          (tail),
+    .head_we       (head_we),
+    .head_flow     (head_flow),
+    .head_value    (head_value),
+    .flush_valid   (flush_valid),
+    .flush_flow    (flush_flow),
+    .dropped_valid (dropped_valid),
+    .dropped_flow  (dropped_flow),
+    .dropped_epoch (dropped_epoch),
+    .messages      (messages),
+    .qfull         (qfull)
   );
 
   // retirement
@@ -425,38 +438,40 @@ module mcl_engine #(
   mcl_retire #(
     .FLOWS (FLOWS)
   ) u_retire (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .t_valid      (rs_t_valid),
-    .t_kind       (rs_t_kind),
-    .t_flow       (rs_t_flow),
-    .t_psn        (rs_t_psn),
-    .t_ts         (rs_t_ts),
-    .t_msn        (rs_t_msn),
-    .t_clear      (rs_t_clear),
-    .hold         (rs_hold),
-    .rd_en        (rd_en),
-    .rd_flow      (rd_flow),
-    .rd_data      (rd_data),
-    .ptr_flow     (ptr_flow),
-    .head         (head),
-    .tail         (tail),
-    .head_we      (head_we),
-    .head_flow    (head_flow),
-    .head_value   (head_value),
-    .flush_valid  (flush_valid),
-    .flush_flow   (flush_flow),
-    .marker_valid (marker_valid),
-    .marker_flow  (marker_flow),
-    .marker_epoch (marker_epoch),
-    .rr_valid     (rr_valid),
-    .rr_mask      (rr_mask),
-    .rr_data      (rr_data),
-    .rr_ready     (rr_ready),
-    .acks         (acks),
-    .naks         (naks),
-    .stale        (stale),
-    .msn_err      (msn_err)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .t_valid       (rs_t_valid),
+    .t_kind        (rs_t_kind),
+    .t_flow        (rs_t_flow),
+    .t_psn         (rs_t_psn),
+    .t_ts          (rs_t_ts),
+    .t_msn         (rs_t_msn),
+    .t_clear       (rs_t_clear),
+    .hold          (rs_hold),
+    .rd_en         (rd_en),
+    .rd_flow       (rd_flow),
+    .rd_data       (rd_data),
+    .ptr_flow      (ptr_flow),
+    .head          (head),
+    .tail          (tail),
+    .head_we       (head_we),
+    .head_flow     (head_flow),
+    .head_value    (head_value),
+    .flush_valid   (flush_valid),
+    .flush_flow    (flush_flow),
+    .marker_valid  (marker_valid),
+    .marker_flow   (marker_flow),
+    .marker_epoch  (marker_epoch),
+    .release_valid (release_valid),
+    .release_flow  (release_flow),
+    .rr_valid      (rr_valid),
+    .rr_mask       (rr_mask),
+    .rr_data       (rr_data),
+    .rr_ready      (rr_ready),
+    .acks          (acks),
+    .naks          (naks),
+    .stale         (stale),
+    .msn_err       (msn_err)
   );
 
   // record output

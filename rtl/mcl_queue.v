@@ -23,6 +23,10 @@ module mcl_queue #(
   input              flush_valid,
   input      [6:0]   flush_flow,
 
+  output reg         dropped_valid,
+  output reg [6:0]   dropped_flow,
+  output reg [1:0]   dropped_epoch,
+
   output reg         messages,
   output reg         qfull
 );
@@ -72,6 +76,7 @@ module mcl_queue #(
   wire [4:0] enq_tail_next = enq_tail + 5'd1;
   wire       enq_fills = (enq_tail_next - enq_head) == 5'd16;
   wire       enq_retired = (head_we && head_flow == enq_flow) || (flush_valid && flush_flow == enq_flow);
+  wire       enq_marker = enq_entry[7:1] == 7'd0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -121,15 +126,22 @@ module mcl_queue #(
     end
   end
 
-  // events
+  // dropped marker report and events
   always @(posedge clk) begin
     if (reset) begin
+      dropped_valid <= 1'b0;
       messages <= 1'b0;
       qfull <= 1'b0;
     end else begin
-      messages <= enq_write & (enq_entry[7:1] != 7'd0);
+      dropped_valid <= enq_valid & enq_full & enq_marker;
+      messages <= enq_write & ~enq_marker;
       qfull <= enq_valid & enq_full;
     end
+  end
+
+  always @(posedge clk) begin
+    dropped_flow <= enq_flow;
+    dropped_epoch <= enq_entry[9:8];
   end
 
   // pointer read for retirement

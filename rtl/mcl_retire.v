@@ -26,8 +26,10 @@ module mcl_retire #(
   output     [6:0]    flush_flow,
 
   output reg          marker_valid,
-  output reg [6:0]    marker_flow,
+  output     [6:0]    marker_flow,
   output reg [1:0]    marker_epoch,
+  output reg          release_valid,
+  output     [6:0]    release_flow,
 
   output reg          rr_valid,
   output reg [3:0]    rr_mask,
@@ -444,16 +446,18 @@ module mcl_retire #(
 
   wire [15:0] unused_context = context_word[15:0];
 
-  // marker report and events
+  // marker and release reports and events
   always @(posedge clk) begin
     if (reset) begin
       marker_valid <= 1'b0;
+      release_valid <= 1'b0;
       acks <= 1'b0;
       naks <= 1'b0;
       stale <= 1'b0;
       msn_err <= 1'b0;
     end else begin
       marker_valid <= m_marker != 4'd0;
+      release_valid <= w_clear;
       acks <= w_valid & ~hold & (w_kind == KIND_ACK);
       naks <= w_valid & ~hold & (w_kind != KIND_ACK);
       stale <= w_valid & w_stale;
@@ -461,9 +465,15 @@ module mcl_retire #(
     end
   end
 
+  // both reports name the flow that was in M
+  reg  [6:0]  report_flow;
+
   always @(posedge clk) begin
-    marker_flow <= w_flow;
+    report_flow <= w_flow;
     marker_epoch <= m_epoch;
   end
+
+  assign marker_flow = report_flow;
+  assign release_flow = report_flow;
 
 endmodule

@@ -191,6 +191,17 @@ package mcl_bench;
     return 1;
   endfunction
 
+  // a QP with the bucket and plain hash of another, so both take one table entry under any seeds
+  function automatic bit [23:0] same_address_qp(bit [23:0] qp);
+    bit [23:0] delta;
+    do begin
+      delta = 24'($urandom);
+      delta[13:8] = delta[19:14] ^ {2'b00, delta[23:20]};
+      delta[7:0] = delta[15:8] ^ delta[23:16];
+    end while (delta == 0 || (qp ^ delta) == 24'hFFFFFF);
+    return qp ^ delta;
+  endfunction
+
   // QPs with distinct (bucket, plain hash) pairs, away from existing ones
   function automatic bit [23:0] fresh_qp(bit [23:0] taken [$]);
     bit [23:0] qp;
@@ -232,6 +243,7 @@ package mcl_bench;
     int lose_lane = -1;
     int extra_lane = -1;
     int flip_lane = -1;
+    bit unmodeled;
     int extra_cycles;
     int tag;
   endclass
@@ -286,6 +298,9 @@ package mcl_bench;
     int ack_messages [$];
     int coalesce;
 
+    // a flow that scripted traffic owns for a while takes no generated traffic
+    bit parked;
+
     function new(int f, bit [23:0] rq, bit [23:0] rs);
       flow = f;
       request_qp = rq;
@@ -306,6 +321,7 @@ package mcl_bench;
     endfunction
 
     function bit can_send(real now, real settle_ns);
+      if (parked) return 0;
       if (resending) return 1;
       if (left > 1) return 1;
       return occupancy(now, settle_ns) < 15;
@@ -350,6 +366,7 @@ package mcl_bench;
 
     function int ackable(real now, real margin_ns);
       int k = 0;
+      if (parked) return 0;
       foreach (done_ns[i]) if (done_ns[i] + margin_ns < now) k++;
       return k;
     endfunction
@@ -468,7 +485,7 @@ package mcl_bench;
     function send_item odd_ack();
       int pick [$];
       flow_agent a;
-      foreach (agent[i]) if (agent[i].acked_valid) pick.push_back(i);
+      foreach (agent[i]) if (agent[i].acked_valid && !agent[i].parked) pick.push_back(i);
       if (pick.size() == 0) return null;
       a = agent[pick[$urandom_range(0, pick.size() - 1)]];
       if ($urandom_range(0, 1)) return ack_item(a, ACK, a.acked, a.msn);
@@ -597,6 +614,14 @@ package mcl_bench;
 
     function void fillers_then(int d, int count);
       for (int i = 0; i < count; i++) script[d].push_back(filler(d));
+    endfunction
+
+    // fillers with idle lane periods between them, for a core slower than the lanes
+    function void sparse_fillers(int d, int count, int gap);
+      for (int i = 0; i < count; i++) begin
+        script[d].push_back(filler(d));
+        pause(d, gap);
+      end
     endfunction
 
     function void fault_item(int d, int lane, int kind);

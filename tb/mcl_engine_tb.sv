@@ -167,6 +167,9 @@ module mcl_engine_tb;
   int extra_of [int];
   real latency_worst_cycles = 0.0;
   int latency_checked = 0;
+  bit logging_transfers = 0;
+  longint transfer_cycles [$];
+  int valid_at_reset = 0;
 
   function automatic string record_text(bit [63:0] r);
     return $sformatf("{latency %0d flow %0d count %0d gap %0d kind %0d psn 0x%04x}", r[63:32], r[31:25],
@@ -205,7 +208,9 @@ module mcl_engine_tb;
     end
     taken_transfers++;
     taken_records += got.size();
+    if (logging_transfers) transfer_cycles.push_back(cycle);
     if (got.size() == 0) fail("transfer offered with an empty rec_mask");
+    else if (rec_mask != 4'(15 >> (4 - got.size()))) fail($sformatf("rec_mask 0x%x is not packed from record 0", rec_mask));
     while (u_model.expected.size() > 1 && u_model.expected[0].optional && !same(u_model.expected[0], got))
       void'(u_model.expected.pop_front());
     if (u_model.expected.size() == 0) begin
@@ -232,9 +237,10 @@ module mcl_engine_tb;
   always @(posedge core_clk) begin : monitor
     if (!monitor_on) begin
     end else if (!rst_n) begin
-      // rec_valid must be low from the second edge after rst_n falls
+      // rec_valid must be low from the third edge after rst_n falls, seen here at the fourth
       reset_edges++;
-      if (reset_edges >= 3 && rec_valid) fail("rec_valid high while rst_n is low");
+      if (reset_edges == 1 && rec_valid) valid_at_reset++;
+      if (reset_edges >= 4 && rec_valid) fail("rec_valid high from the third core_clk edge after rst_n fell");
       held_pending = 0;
       offered = 0;
       stall_count = 0;
@@ -298,7 +304,7 @@ module mcl_engine_tb;
       int copies = item.lose_lane == l ? 0 : (item.extra_lane == l ? 2 : 1);
       for (int c = 0; c < copies; c++) begin
         push_lane(2 * d + l, half, lane_bit, item.tag);
-        if (exact[d]) u_model.lane_word(2 * d + l, half, lane_bit, item.tag, item.droppable);
+        if (exact[d] && !item.unmodeled) u_model.lane_word(2 * d + l, half, lane_bit, item.tag, item.droppable);
       end
     end
     if (item.extra_cycles >= 0) extra_of[item.tag] = item.extra_cycles;
@@ -575,7 +581,7 @@ module mcl_engine_tb;
         bit needed = every_entry;
         foreach (traffic.filler_qp[d][i]) if (table_address(traffic.filler_qp[d][i], seeds[d]) == a) needed = 1;
         if (needed && !written[d][a]) begin
-          post_write((d ? 12'h800 : 12'h400) + 12'(4 * a), {1'b0, 7'($urandom_range(count, 127)), 24'($urandom)});
+          post_write((d ? 12'h800 : 12'h400) + 12'(4 * a), {1'b0, 7'(count < 128 ? $urandom_range(count, 127) : $urandom), 24'($urandom)});
           written[d][a] = 1;
         end
       end
@@ -604,8 +610,25 @@ module mcl_engine_tb;
     apb_rst_n = 1;
     monitor_on = 1;
     start_cycle = cycle;
-    #30;
+    // accesses within four apb_clk cycles of the rise of rst_n may still be refused
+    #50;
     check_status(6'h0F, 6'h0F, "after reset");
+    read_flows();
+  endtask
+
+  // the number of watched flows comes from PARAM, and every use of all flows follows it
+  task automatic read_flows();
+    bit [31:0] value;
+    bit error;
+    bit abandoned;
+    real duration;
+    apb_transfer(0, 12'h00C, 0, value, error, abandoned, duration);
+    if (error || value < 96 || value > 128) begin
+      fail($sformatf("PARAM reads 0x%08x (apb_pslverr %0d), FLOWS must lie in 96 to 128", value, error));
+      value = 128;
+    end
+    u_model.flows = int'(value);
+    $display("%s: FLOWS %0d", test, u_model.flows);
   endtask
 
   // runs
@@ -686,6 +709,27 @@ module mcl_engine_tb;
       #($urandom_range(0, 1250) / 1000.0);
     end
 
+    // an acknowledgement behind three that retire five to eight messages, one hold cycle each
+    for (int trial = 0; trial < 2; trial++) begin
+      int k [3];
+      for (int i = 0; i < 3; i++) begin
+        k[i] = $urandom_range(5, 8);
+        for (int j = 0; j < k[i]; j++) traffic.rq(i, ONLY, traffic.agent[i].next_psn + 24'(j));
+      end
+      traffic.rq(3, ONLY, traffic.agent[3].next_psn);
+      settle();
+      for (int i = 0; i < 4; i++) begin
+        int n = i < 3 ? k[i] : 1;
+        traffic.rs(i, ACK, traffic.agent[i].next_psn + 24'(n - 1), traffic.agent[i].msn + 24'(n), i < 3 ? i : 3);
+        traffic.agent[i].next_psn += 24'(n);
+        traffic.agent[i].msn += 24'(n);
+      end
+      settle();
+      wait_records();
+    end
+
+    hold_cycles();
+
     // acknowledgements behind table accesses: one response-table write in a stream of
     // single-message acknowledgements, which may take its slot by holding the lanes a cycle
     for (int f2 = 8; f2 < 16; f2++)
@@ -705,7 +749,42 @@ module mcl_engine_tb;
     wait_records();
     $display("latency: %0d acknowledgements timed, worst %0.2f core cycles from the lane edge", latency_checked,
              latency_worst_cycles);
-    if (latency_checked != 88) fail($sformatf("latency: %0d acknowledgements timed, expected 88", latency_checked));
+    if (latency_checked != 96) fail($sformatf("latency: %0d acknowledgements timed, expected 96", latency_checked));
+  endtask
+
+  // A burst of acknowledgements that retire five to twelve messages each, one per lane period,
+  // queues up in the response lanes. With no idle cycle between them, an acknowledgement that
+  // retires k messages holds the direction for ceil(k/4) - 1 cycles, and the transfers leave one
+  // per cycle. One more hold cycle each would spread the burst by eleven cycles or more.
+  task automatic hold_cycles();
+    int k [12];
+    int transfers = 0;
+    longint span;
+    for (int f = 0; f < 12; f++) begin
+      k[f] = $urandom_range(5, 12);
+      transfers += (k[f] + 3) / 4;
+      for (int i = 0; i < k[f]; i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+    end
+    settle();
+    wait_records();
+    transfer_cycles.delete();
+    logging_transfers = 1;
+    for (int f = 0; f < 12; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 24'(k[f] - 1), traffic.agent[f].msn + 24'(k[f]));
+      traffic.agent[f].next_psn += 24'(k[f]);
+      traffic.agent[f].msn += 24'(k[f]);
+    end
+    settle();
+    wait_records();
+    logging_transfers = 0;
+    if (transfer_cycles.size() != transfers) begin
+      fail($sformatf("hold cycles: %0d transfers taken, expected %0d", transfer_cycles.size(), transfers));
+      return;
+    end
+    span = transfer_cycles[transfers - 1] - transfer_cycles[0];
+    $display("latency: %0d transfers of a burst of 12 acknowledgements in %0d cycles", transfers, span + 1);
+    // two idle cycles are allowed while the first acknowledgements build the queue
+    if (span > transfers + 1) fail($sformatf("hold cycles: %0d transfers spread over %0d cycles", transfers, span + 1));
   endtask
 
   // -- resets
@@ -846,13 +925,16 @@ module mcl_engine_tb;
       real duration;
       apb_transfer(0, address, 0, seen, read_error, abandoned, duration);
       if (read_error) fail($sformatf("%s: read-back of 0x%03x ended with apb_pslverr", where, address));
+      else if (seen != value && seen != old_value)
+        fail($sformatf("%s: 0x%03x reads 0x%08x, neither the old 0x%08x nor the written 0x%08x", where, address, seen,
+                       old_value, value));
       else if (error && !either && seen != old_value)
         fail($sformatf("%s: write of 0x%03x ended with apb_pslverr but took effect (0x%08x)", where, address, seen));
       else if (!error && seen != value)
         fail($sformatf("%s: write of 0x%03x completed without effect (0x%08x, written 0x%08x)", where, address, seen, value));
       else if (error && seen != old_value)
         $display("%s: write of 0x%03x ended with apb_pslverr after the core had performed it", where, address);
-      else $display("%s: write of 0x%03x %s", where, address, error ? "refused with apb_pslverr" : "completed");
+      else $display("%s: write of 0x%03x %s", where, address, seen == value ? "took effect" : "had no effect");
       if (seen == value) u_model.table_write(address >= 12'h800 ? 1 : 0, (address & 12'h3FF) >> 2, value);
     end
   endtask
@@ -864,8 +946,10 @@ module mcl_engine_tb;
     real duration;
     int free_rq = free_address(0, 0);
 
-    // real traffic runs up to the reset; traffic.fillers run through it, the lanes restart
+    // Real traffic runs up to the reset, with rec_ready held low for its last part so that rec_valid
+    // is high when rst_n falls. Fillers run through the reset, and the lanes restart.
     if (stop_fa0) begin
+      ready_hold_low = 1;
       traffic.mode[0] = SCRIPT;
       traffic.mode[1] = SCRIPT;
       traffic.fillers[1] = 1;
@@ -875,7 +959,9 @@ module mcl_engine_tb;
       u_fa0.stop();
       #(3 * lane_ns());
     end else begin
-      #800;
+      #740;
+      ready_hold_low = 1;
+      #60;
       traffic.mode[0] = SCRIPT;
       traffic.mode[1] = SCRIPT;
       traffic.fillers[0] = 1;
@@ -889,6 +975,7 @@ module mcl_engine_tb;
     table_write_racing_reset(12'h400 + 12'(4 * free_rq), {1'b0, 7'd120, 24'($urandom)},
                              $urandom_range(500, 40000), stop_fa0 ? "rst_n with fa0_clk stopped" : "rst_n in flight");
     u_model.reset();
+    ready_hold_low = 0;
     if (stop_fa0) traffic.fillers[1] = 0;
 
     // an access started while the core is in reset
@@ -1017,6 +1104,7 @@ module mcl_engine_tb;
     post_write((d ? 12'h800 : 12'h400) + 12'(4 * free_address(d, 3)), {1'b0, 7'd121, 24'($urandom)});
     check_register(12'h000);
     #40;
+    check_status(6'(3 << 2 * other), 6'((3 << 2 * d) | (3 << 2 * other) | (16 << d)), $sformatf("lane reset %0d held", d));
     read_base(d);
     mark_words();
     write_register(12'h004, {28'd0, u_model.control & ~4'(4 << d)});
@@ -1064,10 +1152,13 @@ module mcl_engine_tb;
   task automatic run_resets();
     bring_up(1250);
     short_reset_access();
-    setup(16);
+    setup(20);
     // the index tables are not reset, so the entries that the reset accesses write get known contents first
     for (int n = 0; n < 3; n++) post_write(12'h400 + 12'(4 * free_address(0, n)), {1'b0, 7'(120 + n), 24'($urandom)});
+    for (int n = 0; n < 4; n++) post_write(12'h800 + 12'(4 * free_address(1, n)), {1'b0, 7'd19, 24'($urandom)});
+    post_write(12'h400 + 12'(4 * free_address(0, 4)), {1'b0, 7'd19, 24'($urandom)});
     warm_up();
+    apb_reset_waiting_access();
     ready_low_percent = 3;
     traffic.mode[0] = WORKLOAD;
     traffic.mode[1] = WORKLOAD;
@@ -1090,6 +1181,96 @@ module mcl_engine_tb;
     traffic.mode[1] = WORKLOAD;
     #800;
     quiesce();
+    $display("resets: rec_valid was high at %0d of the rst_n falls", valid_at_reset);
+    if (valid_at_reset == 0) fail("bench: rec_valid was never high when rst_n fell");
+  endtask
+
+  // With rec_ready held low, seventeen acknowledgements of sixteen messages each make 68 transfers of
+  // four, which fill the record FIFO and hold retirement, and four that retire nothing wait behind them
+  task automatic hold_retirement(int request_gap, int ack_gap);
+    for (int f = 0; f < 17; f++)
+      for (int i = 0; i < 16; i++) begin
+        traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+        traffic.pause(0, request_gap);
+      end
+    settle();
+    ready_hold_low = 1;
+    #10;
+    for (int f = 0; f < 17; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 15, traffic.agent[f].msn + 16);
+      traffic.pause(1, ack_gap);
+      traffic.agent[f].next_psn += 16;
+      traffic.agent[f].msn += 16;
+    end
+    for (int i = 0; i < 4; i++) traffic.rs(18, ACK, traffic.agent[18].next_psn - 1, traffic.agent[18].msn);
+    settle();
+    #100;
+  endtask
+
+  // apb_rst_n pulses while a response-table write waits for retirement held by rec_ready. The access
+  // that starts in the first apb_clk cycle after the pulse must complete normally and take effect,
+  // whatever became of the abandoned write, which may or may not have been performed.
+  task automatic apb_reset_waiting_access();
+    int buckets [$];
+    for (int b = 63; b >= 0 && buckets.size() < 2; b--) begin
+      bit used = 0;
+      foreach (response_qps[i]) if (bucket_of(response_qps[i]) == b) used = 1;
+      foreach (traffic.filler_qp[1][i]) if (bucket_of(traffic.filler_qp[1][i]) == b) used = 1;
+      if (!used) buckets.push_back(b);
+    end
+    hold_retirement(0, 4);
+    begin
+      bit [11:0] address = 12'h800 + 12'(4 * free_address(1, 3));
+      bit [31:0] old_value;
+      apb_request cancelled;
+      void'(u_model.read_value(address, old_value));
+      cancelled = post(1, address, {1'b0, 7'd19, 24'($urandom)}, 0);
+      apb_wait(cancelled);
+      if (!cancelled.error || cancelled.duration_ns < 64 * core_ns())
+        fail($sformatf("bench: retirement is not held, a response-table write ended after %0.1f ns with apb_pslverr %0d",
+                       cancelled.duration_ns, cancelled.error));
+      check_written(address, cancelled.wdata, old_value, 1, 0, "response-table write while retirement is held");
+    end
+    for (int n = 0; n < 3; n++) begin
+      bit [11:0] address = 12'h800 + 12'(4 * free_address(1, n));
+      bit [31:0] value = {1'b0, 7'd19, 24'($urandom)};
+      bit [31:0] old_value;
+      bit [11:0] first_address;
+      bit [31:0] first_value;
+      apb_request waiting;
+      apb_request first;
+      real fall;
+      void'(u_model.read_value(address, old_value));
+      waiting = post(1, address, value, 0);
+      wait (apb_psel);
+      fall = $urandom_range(12000, 70000) / 1000.0;
+      #(fall);
+      apb_rst_n = 0;
+      apb_wait(waiting);
+      if (!waiting.abandoned) fail("bench: the response-table write ended before apb_rst_n fell");
+      check_written(address, value, old_value, 1, 1, "response-table write abandoned by apb_rst_n");
+      #($urandom_range(1000, 8000) / 1000.0);
+      @(posedge apb_clk);
+      #($urandom_range(1000, 9000) / 1000.0);
+      apb_rst_n = 1;
+      if (n < 2) begin
+        first_address = 12'h200 + 12'(4 * buckets[n]);
+        first_value = {24'd0, 8'($urandom_range(1, 255))};
+      end else begin
+        first_address = 12'h400 + 12'(4 * free_address(0, 4));
+        first_value = {1'b0, 7'd19, 24'($urandom)};
+      end
+      first = post(1, first_address, first_value, 1);
+      check_register(first_address);
+      apb_sync();
+      $display("apb_rst_n %0.1f ns into a waiting response-table write, then a write of 0x%03x in %0.1f ns", fall,
+               first_address, first.duration_ns);
+    end
+    ready_hold_low = 0;
+    settle();
+    wait_records();
+    read_back_pending();
+    check_counters("apb_rst_n during a waiting response-table access");
   endtask
 
   // -- lanes
@@ -1122,11 +1303,15 @@ module mcl_engine_tb;
   // sent and the sequence errors follow from them; without a discard above the threshold
   // as well, the pairing errors and the pairs joined follow from the windows alone.
   task automatic lane_fault(int d, int lane, int kind);
-    string names [5] = '{"one lost word", "two lost words", "one extra word", "two extra words", "a PRBS error"};
+    string names [6] = '{"one lost word", "two lost words", "one extra word", "two extra words", "a PRBS error",
+                         "words on this lane alone"};
     string where;
     int numbers [10];
     longint opening [10];
+    longint middle [10];
     longint closing [10];
+    int lone = $urandom_range(12, 30);
+    bit [31:0] status;
     longint expect_before [10];
     longint seen [10];
     longint expect_delta [10];
@@ -1151,8 +1336,29 @@ module mcl_engine_tb;
         traffic.fillers_then(d, 1);
         traffic.fault_item(d, lane, 1);
       end
-      default: traffic.fault_item(d, lane, 2);
+      4: traffic.fault_item(d, lane, 2);
+      default: for (int i = 0; i < lone; i++) traffic.fault_item(d, 1 - lane, 0);
     endcase
+    where = $sformatf("lane %0d, %s", 2 * d + lane, names[kind]);
+
+    // the aligned bit follows the last join or realignment discard, here often a discard
+    if (kind < 5) traffic.fillers_then(d, $urandom_range(0, 8));
+    drain(d);
+    #30;
+    read_register(12'h008, status);
+    if (status[3:0] != 4'hF || status[4 + d] != u_model.aligned[d])
+      fail($sformatf("%s: STATUS 0x%02x, the alignment rule gives aligned bit %0d", where, status, u_model.aligned[d]));
+
+    // with its partner empty, a lane above the threshold loses its head until nine words are left
+    if (kind == 5) begin
+      snapshot(numbers, middle);
+      u_model.lone_lane_drops(2 * d + lane);
+      for (int i = 4; i < 9; i++)
+        if (middle[i] - opening[i] != (i == 4 + lane ? lone - 9 : 0))
+          fail($sformatf("%s: %s rose by %0d after %0d words, expected %0d", where, counter_name(numbers[i]),
+                         middle[i] - opening[i], lone, i == 4 + lane ? lone - 9 : 0));
+    end
+
     traffic.fillers_then(d, 60);
     drain(d);
     #20;
@@ -1163,7 +1369,6 @@ module mcl_engine_tb;
     end
     expect_delta[8] = u_model.window_discards[d];
     expect_delta[9] = u_model.window_joins[d];
-    where = $sformatf("lane %0d, %s", 2 * d + lane, names[kind]);
     $display("%s: %0d and %0d words, %0d and %0d sequence errors, %0d pairing errors (%0d expected), %0d and %0d above the threshold, %0d and %0d overflows",
              where, seen[0], seen[1], seen[2], seen[3], seen[8], expect_delta[8], seen[4], seen[5], seen[6], seen[7]);
     if (seen[6] + seen[7] == 0) begin
@@ -1175,7 +1380,8 @@ module mcl_engine_tb;
       if (realigned < seen[8] || realigned > 2 * seen[8])
         fail($sformatf("%s: %0d words delivered, but %0d pairs joined, %0d above the threshold and %0d pairing errors",
                        where, seen[0] + seen[1], seen[9], seen[4] + seen[5], seen[8]));
-      if (seen[4] + seen[5] == 0) begin
+      // no overload drop beyond those the model made
+      if (seen[4] == expect_delta[4] && seen[5] == expect_delta[5]) begin
         for (int i = 8; i < 10; i++)
           if (seen[i] != expect_delta[i])
             fail($sformatf("%s: %s rose by %0d, the alignment rule gives %0d", where, counter_name(numbers[i]), seen[i],
@@ -1213,9 +1419,9 @@ module mcl_engine_tb;
     check_counters("before the lane faults");
     for (int d = 0; d < 2; d++)
       for (int lane = 0; lane < 2; lane++)
-        for (int kind = 0; kind < 5; kind++) plan.push_back(10 * d + 5 * lane + kind);
+        for (int kind = 0; kind < 6; kind++) plan.push_back(12 * d + 6 * lane + kind);
     foreach (plan[i]) begin
-      lane_fault(plan[i] / 10, (plan[i] / 5) % 2, plan[i] % 5);
+      lane_fault(plan[i] / 12, (plan[i] / 6) % 2, plan[i] % 6);
       real_exchange(f % 24);
       f++;
     end
@@ -1283,6 +1489,153 @@ module mcl_engine_tb;
       u_model.count_low[dropped_counters[i]] = counter_value[dropped_counters[i]];
       u_model.count_high[dropped_counters[i]] = counter_value[dropped_counters[i]];
     end
+    slip_under_overload();
+  endtask
+
+  // The overload again, with an extra word on lane fb0 among the acknowledgements that pile up.
+  // Realignment then discards heads of one lane while the other waits above the threshold and loses
+  // its head too. Every word that a lane delivered is joined, dropped or discarded, and the
+  // acknowledgements around the slip are equal, so that a pair joined from two of them is one more.
+  task automatic slip_under_overload();
+    int lane_numbers [10];
+    int numbers [11];
+    longint opening [11];
+    longint closing [11];
+    longint seen [11];
+    apb_request r [11];
+    longint acks_model = u_model.count_low[ACKS];
+    longint joined;
+    longint discarded;
+    int sent [2];
+    fault_counters(1, lane_numbers);
+    foreach (lane_numbers[i]) numbers[i] = lane_numbers[i];
+    numbers[10] = ACKS;
+    for (int f = 0; f < 17; f++)
+      for (int i = 0; i < 16; i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
+    settle();
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
+    apb_wait(r[10]);
+    foreach (numbers[i]) opening[i] = r[i].rdata;
+    sent[0] = lane_words(2);
+    sent[1] = lane_words(3);
+    ready_hold_low = 1;
+    #10;
+    for (int f = 0; f < 17; f++) begin
+      traffic.rs(f, ACK, traffic.agent[f].next_psn + 15, traffic.agent[f].msn + 16);
+      traffic.pause(1, 4);
+      traffic.agent[f].next_psn += 16;
+      traffic.agent[f].msn += 16;
+    end
+    for (int i = 0; i < 60; i++) begin
+      send_item item = traffic.ack_item(traffic.agent[20], ACK, traffic.agent[20].next_psn - 1, traffic.agent[20].msn);
+      item.unmodeled = 1;
+      if (i == 20) item.extra_lane = 0;
+      traffic.script[1].push_back(item);
+    end
+    settle();
+    #200;
+    ready_hold_low = 0;
+    settle();
+    wait_records();
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
+    apb_wait(r[10]);
+    foreach (numbers[i]) begin
+      closing[i] = r[i].rdata;
+      seen[i] = closing[i] - opening[i];
+    end
+    sent[0] = lane_words(2) - sent[0];
+    sent[1] = lane_words(3) - sent[1];
+    joined = seen[10] - (u_model.count_low[ACKS] - acks_model);
+    discarded = seen[0] + seen[1] - 2 * (17 + joined) - seen[4] - seen[5];
+    $display("overload with a slip: %0d and %0d words, %0d and %0d dropped, %0d pairing errors, %0d pairs joined of 60",
+             seen[0], seen[1], seen[4], seen[5], seen[8], joined);
+    if (seen[0] != sent[0] || seen[1] != sent[1] || seen[6] != 0 || seen[7] != 0)
+      fail($sformatf("overload with a slip: %0d and %0d words of %0d and %0d sent, %0d and %0d overflows", seen[0],
+                     seen[1], sent[0], sent[1], seen[6], seen[7]));
+    if (seen[8] == 0 || discarded < seen[8] || discarded > 2 * seen[8])
+      fail($sformatf("overload with a slip: %0d words neither joined nor dropped, %0d pairing errors", discarded,
+                     seen[8]));
+    if (seen[4] == 0 || seen[5] == 0) fail("overload with a slip: a lane above the threshold dropped nothing");
+    u_model.lanes_aligned(1, prbs[1]);
+    foreach (numbers[i]) begin
+      u_model.count_low[numbers[i]] = closing[i];
+      u_model.count_high[numbers[i]] = closing[i];
+    end
+  endtask
+
+  // -- lane FIFO overflow
+
+  // With core_clk at 2.5 ns the lanes deliver two words in each core cycle. The request direction
+  // takes one descriptor a cycle, and the response direction, held by rec_ready behind a full record
+  // FIFO, drops one pair a cycle above the threshold, so every lane FIFO fills and loses words.
+  task automatic run_overflow();
+    int numbers [18];
+    longint opening [18];
+    longint closing [18];
+    apb_request r [18];
+    int sent [4];
+    bring_up(1250);
+    setup(24);
+    warm_up();
+    traffic.ack_margin_ns = 80;
+    hold_retirement(2, 9);
+
+    for (int l = 0; l < 4; l++) begin
+      numbers[l] = WORDS + l;
+      numbers[4 + l] = SEQ_ERR + l;
+      numbers[8 + l] = DROPS + l;
+      numbers[12 + l] = OVERFLOW + l;
+      sent[l] = lane_words(l);
+    end
+    numbers[16] = RQ_PAIR_ERR;
+    numbers[17] = RS_PAIR_ERR;
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
+    apb_wait(r[17]);
+    foreach (numbers[i]) opening[i] = r[i].rdata;
+    exact[0] = 0;
+    exact[1] = 0;
+    traffic.fillers[0] = 1;
+    traffic.fillers[1] = 1;
+    #(100 * lane_ns());
+    traffic.fillers[0] = 0;
+    traffic.fillers[1] = 0;
+    #100;
+    ready_hold_low = 0;
+    settle();
+    wait_records();
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
+    apb_wait(r[17]);
+    foreach (numbers[i]) closing[i] = r[i].rdata;
+
+    // a lost word counts when the lane delivers its next word, so a lane counts at most its losses
+    for (int l = 0; l < 4; l++) begin
+      longint delivered = closing[l] - opening[l];
+      longint lost = lane_words(l) - sent[l] - delivered;
+      longint overflows = closing[12 + l] - opening[12 + l];
+      longint drops = closing[8 + l] - opening[8 + l];
+      $display("overflow: lane %0d delivered %0d of %0d words, %0d overflow events, %0d dropped, %0d sequence errors", l,
+               delivered, lane_words(l) - sent[l], overflows, drops, closing[4 + l] - opening[4 + l]);
+      if (lost <= 0) fail($sformatf("overflow: lane %0d lost no word at two words a core cycle", l));
+      if (overflows < 1 || overflows > lost)
+        fail($sformatf("overflow: %s rose by %0d with %0d words lost", counter_name(OVERFLOW + l), overflows, lost));
+      if (l >= 2 && drops == 0) fail($sformatf("overflow: %s did not rise while retirement was held", counter_name(DROPS + l)));
+    end
+    $display("overflow: %0d and %0d pairing errors", closing[16] - opening[16], closing[17] - opening[17]);
+
+    // the lane reset bits realign both directions, then the engine goes on exactly
+    write_register(12'h004, {28'd0, u_model.control | 4'hC});
+    #40;
+    write_register(12'h004, {28'd0, u_model.control & 4'h3});
+    traffic.sparse_fillers(0, 30, 2);
+    traffic.sparse_fillers(1, 30, 2);
+    settle();
+    check_status(6'h3F, 6'h3F, "after the overflow");
+    resume_exact(0);
+    resume_exact(1);
+    clear_counters();
+    for (int f = 20; f < 24; f++) real_exchange(f);
+    settle();
+    wait_records();
   endtask
 
   // -- messages
@@ -1292,7 +1645,7 @@ module mcl_engine_tb;
     bit [23:0] p;
     longint qfull_count;
     bring_up(950);
-    setup(16);
+    setup(22);
     warm_up();
     ready_low_percent = 10;
     ready_burst_max = 6;
@@ -1499,9 +1852,226 @@ module mcl_engine_tb;
     settle();
     check_counters("Middles and Lasts of an empty flow");
 
+    loss_at_full_queue(14);
+    resend_after_resynchronization(15, 16);
+    hold_ended_by_table_write(17, 18);
+    older_marker(19);
+    held_flow_cleared(20);
+    fifth_hold(21);
+    check_counters("losses");
+
+    // the other flows carry generated traffic while flow 10 moves
+    traffic.mode[0] = WORKLOAD;
+    traffic.mode[1] = WORKLOAD;
     remap(10);
+    quiesce();
+  endtask
+
+  // A loss while the queue holds 16 entries drops the marker, and the flow resynchronizes at
+  // once, so the First ahead of E starts a message with its gap flag although no acknowledgement
+  // covered E.
+  task automatic loss_at_full_queue(int f);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    longint qfull_count;
+    longint gaps_count;
+    traffic.rq(f, ONLY, p);
     settle();
-    wait_records();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    for (int i = 1; i <= 16; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    qfull_count = u_model.count_low[QFULL];
+    gaps_count = u_model.count_low[GAPS];
+    traffic.rq(f, FIRST, p + 18);
+    traffic.rq(f, ONLY, p + 16);
+    traffic.rq(f, MIDDLE, p + 19);
+    traffic.rq(f, FIRST, p + 20);
+    traffic.rq(f, MIDDLE, p + 21);
+    settle();
+    if (u_model.count_low[QFULL] != qfull_count + 1 || u_model.count_low[GAPS] != gaps_count + 1)
+      fail("bench: the loss did not meet a full queue");
+    traffic.rs(f, ACK, p + 16, 17);
+    settle();
+    traffic.rq(f, LAST, p + 22);
+    settle();
+    traffic.rs(f, ACK, p + 22, 18);
+    settle();
+    traffic.rq(f, ONLY, p + 23);
+    settle();
+    traffic.rs(f, ACK, p + 23, 19);
+    settle();
+    traffic.agent[f].next_psn = p + 24;
+    traffic.agent[f].msn = 19;
+  endtask
+
+  // A packet that only the monitor missed resynchronizes the flow. The go-back-N resend that
+  // follows starts behind E, and its First and Only there are retransmissions. Flow f starts again
+  // at an Only ahead of E, flow g at an Only exactly at E.
+  task automatic resend_after_resynchronization(int f, int g);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    bit [23:0] q = traffic.agent[g].next_psn;
+    longint retrans_count = u_model.count_low[RETRANS];
+    traffic.rq(f, ONLY, p);
+    traffic.rq(g, ONLY, q);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    traffic.rs(g, ACK, q, 1);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 2);
+    traffic.rq(f, LAST, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    traffic.rq(g, ONLY, q + 1);
+    traffic.rq(g, ONLY, q + 3);
+    settle();
+    traffic.rs(f, ACK, p + 5, 3);
+    traffic.rs(g, ACK, q + 3, 3);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(f, LAST, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    traffic.rq(f, FIRST, p + 6);
+    traffic.rq(f, LAST, p + 7);
+    traffic.rq(g, ONLY, q + 1);
+    traffic.rq(g, ONLY, q + 2);
+    traffic.rq(g, ONLY, q + 3);
+    traffic.rq(g, ONLY, q + 4);
+    settle();
+    traffic.rs(f, ACK, p + 7, 5);
+    traffic.rs(g, ACK, q + 4, 6);
+    settle();
+    if (u_model.count_low[RETRANS] != retrans_count + 3)
+      fail("bench: the resends behind E were not three retransmissions");
+    traffic.agent[f].next_psn = p + 8;
+    traffic.agent[f].msn = 5;
+    traffic.agent[g].next_psn = q + 5;
+    traffic.agent[g].msn = 6;
+  endtask
+
+  // The marker of an earlier hold is retired while the flow holds again. The hold numbers differ,
+  // so the flow stays held and the packet at E continues the open message.
+  task automatic older_marker(int f);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    traffic.rq(f, ONLY, p + 2);
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, MIDDLE, p + 4);
+    settle();
+    traffic.rs(f, ACK, p + 1, 2);
+    settle();
+    traffic.rq(f, MIDDLE, p + 3);
+    traffic.rq(f, LAST, p + 4);
+    settle();
+    traffic.rs(f, ACK, p + 4, 3);
+    settle();
+    traffic.agent[f].next_psn = p + 5;
+    traffic.agent[f].msn = 3;
+  endtask
+
+  // A request-table write that names a held flow empties it, so the next Only starts a message at
+  // any PSN. The old hold's marker stays queued and is retired during the next hold, which it must
+  // not release, since its own hold ended with the write.
+  task automatic held_flow_cleared(int f);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    bit [23:0] q = p + 24'($urandom_range(100, 1000));
+    traffic.rq(f, ONLY, p);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 3);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    traffic.rq(f, MIDDLE, p + 2);
+    traffic.rq(f, ONLY, q);
+    traffic.rq(f, FIRST, q + 1);
+    traffic.rq(f, MIDDLE, q + 3);
+    settle();
+    traffic.rs(f, ACK, q, 2);
+    settle();
+    traffic.rq(f, MIDDLE, q + 2);
+    traffic.rq(f, LAST, q + 3);
+    settle();
+    traffic.rs(f, ACK, q + 3, 3);
+    settle();
+    traffic.agent[f].next_psn = q + 4;
+    traffic.agent[f].msn = 3;
+  endtask
+
+  // The last entry retired is the marker of a hold that has ended. Four more holds follow, each
+  // ended at E, and the fifth takes the same hold number as that marker, which is long gone.
+  task automatic fifth_hold(int f);
+    bit [23:0] e = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, e);
+    settle();
+    traffic.rs(f, ACK, e++, 1);
+    settle();
+    traffic.rq(f, FIRST, e++);
+    traffic.rq(f, MIDDLE, e + 1);
+    traffic.rq(f, MIDDLE, e++);
+    settle();
+    traffic.rs(f, ACK, e - 1, 1);
+    settle();
+    for (int hold = 2; hold <= 5; hold++) begin
+      traffic.rq(f, MIDDLE, e + 1);
+      traffic.rq(f, MIDDLE, e++);
+    end
+    traffic.rq(f, LAST, e);
+    settle();
+    traffic.rs(f, ACK, e++, 2);
+    settle();
+    traffic.agent[f].next_psn = e;
+    traffic.agent[f].msn = 2;
+  endtask
+
+  // A response-table write that names a held flow empties its queue and ends the hold. On flow f
+  // the next request at E continues the open message. On flow g a packet ahead of E starts a
+  // second hold, which the first hold would have ignored.
+  task automatic hold_ended_by_table_write(int f, int g);
+    bit [23:0] p = traffic.agent[f].next_psn;
+    bit [23:0] q = traffic.agent[g].next_psn;
+    longint gaps_count = u_model.count_low[GAPS];
+    traffic.rq(f, ONLY, p);
+    traffic.rq(g, ONLY, q);
+    settle();
+    traffic.rs(f, ACK, p, 1);
+    traffic.rs(g, ACK, q, 1);
+    settle();
+    traffic.rq(f, FIRST, p + 1);
+    traffic.rq(f, MIDDLE, p + 3);
+    traffic.rq(g, FIRST, q + 1);
+    traffic.rq(g, MIDDLE, q + 3);
+    settle();
+    write_register(12'h800 + 12'(4 * address_of(1, response_qps[f])), {1'b1, 7'(f), response_qps[f]});
+    write_register(12'h800 + 12'(4 * address_of(1, response_qps[g])), {1'b1, 7'(g), response_qps[g]});
+    traffic.rq(f, MIDDLE, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    traffic.rq(g, MIDDLE, q + 3);
+    traffic.rq(g, MIDDLE, q + 2);
+    traffic.rq(g, MIDDLE, q + 3);
+    traffic.rq(g, LAST, q + 4);
+    settle();
+    traffic.rs(f, ACK, p + 3, 40);
+    traffic.rs(g, ACK, q + 4, 50);
+    settle();
+    if (u_model.count_low[GAPS] != gaps_count + 3) fail("bench: the holds are not the three intended");
+    traffic.rq(f, ONLY, p + 6);
+    traffic.rq(f, ONLY, p + 4);
+    traffic.rq(f, ONLY, p + 5);
+    traffic.rq(f, ONLY, p + 6);
+    settle();
+    traffic.rs(f, ACK, p + 6, 43);
+    settle();
+    traffic.agent[f].next_psn = p + 7;
+    traffic.agent[f].msn = 43;
+    traffic.agent[g].next_psn = q + 5;
+    traffic.agent[g].msn = 50;
   endtask
 
   function automatic void expect_counter(int n, longint value, string scenario);
@@ -1510,52 +2080,51 @@ module mcl_engine_tb;
                      u_model.count_low[n], value));
   endfunction
 
-  // flow f moves from QP A to QP B in the order the specification gives, with
-  // acknowledgements between the two writes of QP A
+  // Flow f moves from QP A to QP B in the order the specification gives, with acknowledgements
+  // between the writes. QP B takes the table entries of QP A, so that B's requests miss on A's
+  // invalid entry until B's request entry is written.
   task automatic remap(int f);
     bit [23:0] p = traffic.agent[f].next_psn;
     bit [23:0] old_request = traffic.agent[f].request_qp;
     bit [23:0] old_response = traffic.agent[f].response_qp;
-    bit [23:0] taken [$];
-    bit [23:0] new_request;
-    bit [23:0] new_response;
+    bit [23:0] new_request = same_address_qp(old_request);
+    bit [23:0] new_response = same_address_qp(old_response);
+    bit [11:0] request_entry = 12'h400 + 12'(4 * address_of(0, old_request));
+    bit [11:0] response_entry = 12'h800 + 12'(4 * address_of(1, old_response));
+    bit [23:0] q = 24'($urandom);
+    traffic.agent[f].parked = 1;
     for (int i = 0; i < 5; i++) traffic.rq(f, ONLY, p + 24'(i));
     settle();
     traffic.rs(f, ACK, p + 1, 2);
     settle();
-    write_register(12'h400 + 12'(4 * address_of(0, old_request)), {1'b0, 7'(f), old_request});
+    write_register(request_entry, {1'b0, 7'(f), old_request});
     traffic.rq(f, ONLY, p + 5);
     settle();
     traffic.rs(f, ACK, p + 2, 3);
     settle();
-    write_register(12'h800 + 12'(4 * address_of(1, old_response)), {1'b0, 7'(f), old_response});
+    write_register(response_entry, {1'b0, 7'(f), old_response});
     traffic.rs(f, ACK, p + 4, 5);
     settle();
 
-    do begin
-      taken = request_qps;
-      new_request = fresh_qp(taken);
-    end while (u_model.table_entry[0][address_of(0, new_request)][31] && address_of(0, new_request) != address_of(0, old_request));
-    do begin
-      taken = response_qps;
-      new_response = fresh_qp(taken);
-    end while (u_model.table_entry[1][address_of(1, new_response)][31] && address_of(1, new_response) != address_of(1, old_response));
-    write_register(12'h400 + 12'(4 * address_of(0, new_request)), {1'b1, 7'(f), new_request});
-    write_register(12'h800 + 12'(4 * address_of(1, new_response)), {1'b1, 7'(f), new_response});
+    write_register(response_entry, {1'b1, 7'(f), new_response});
     traffic.agent[f].request_qp = new_request;
     traffic.agent[f].response_qp = new_response;
     request_qps[f] = new_request;
     response_qps[f] = new_response;
-    p = 24'($urandom);
-    traffic.rq(f, MIDDLE, p);
-    traffic.rq(f, ONLY, p + 1);
-    traffic.rq(f, FIRST, p + 2);
-    traffic.rq(f, LAST, p + 3);
+    traffic.rs(f, ACK, q - 1, 24'hFFFFFF);
+    traffic.rq(f, ONLY, q);
     settle();
-    traffic.rs(f, ACK, p + 3, 2);
+    write_register(request_entry, {1'b1, 7'(f), new_request});
+    traffic.rq(f, MIDDLE, q + 1);
+    traffic.rq(f, ONLY, q + 2);
+    traffic.rq(f, FIRST, q + 3);
+    traffic.rq(f, LAST, q + 4);
     settle();
-    traffic.agent[f].next_psn = p + 4;
-    traffic.agent[f].msn = 2;
+    traffic.rs(f, ACK, q + 4, 1);
+    settle();
+    traffic.agent[f].next_psn = q + 5;
+    traffic.agent[f].msn = 1;
+    traffic.agent[f].parked = 0;
   endtask
 
   // -- acknowledgements
@@ -1681,6 +2250,40 @@ module mcl_engine_tb;
     traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, 77);
     settle();
     wait_records();
+
+    packed_masks(11);
+  endtask
+
+  // With markers among the queued messages, the records of each retirement cycle are packed from
+  // record 0, and a cycle that retires four markers makes no transfer. K is a marker, M a message.
+  task automatic packed_masks(int f);
+    string rounds [2] = '{"KMKMMMKMKKKKMMMM", "MKKKKKKM"};
+    bit [23:0] e = traffic.agent[f].next_psn;
+    bit [23:0] msn = 0;
+    longint transfers = taken_transfers;
+    traffic.rq(f, FIRST, e++);
+    foreach (rounds[r]) begin
+      int messages = 0;
+      for (int i = 0; i < rounds[r].len(); i++) begin
+        if (rounds[r][i] == "K") begin
+          traffic.rq(f, MIDDLE, e + 1);
+          traffic.rq(f, MIDDLE, e++);
+        end else begin
+          traffic.rq(f, LAST, e++);
+          traffic.rq(f, FIRST, e++);
+          messages++;
+        end
+      end
+      settle();
+      msn += 24'(messages);
+      traffic.rs(f, ACK, e - 1, msn);
+      settle();
+      wait_records();
+    end
+    if (taken_transfers - transfers != 5)
+      fail($sformatf("packed masks: %0d transfers, the model gives 5", taken_transfers - transfers));
+    traffic.agent[f].next_psn = e;
+    traffic.agent[f].msn = msn;
   endtask
 
   // -- tables
@@ -1694,10 +2297,12 @@ module mcl_engine_tb;
     int collisions = 0;
     int f;
     int h;
+    int all;
     bring_up(1250);
-    setup(128, 1, 1);
-    for (int i = 0; i < 128; i++)
-      for (int j = i + 1; j < 128; j++) if (plain_hash(request_qps[i]) == plain_hash(request_qps[j])) collisions++;
+    all = u_model.flows;
+    setup(all, 1, 1);
+    for (int i = 0; i < all; i++)
+      for (int j = i + 1; j < all; j++) if (plain_hash(request_qps[i]) == plain_hash(request_qps[j])) collisions++;
     $display("tables: %0d pairs of request QPs share a plain hash", collisions);
     if (collisions < 64) fail("bench: too few colliding QPs");
     warm_up();
@@ -1712,14 +2317,14 @@ module mcl_engine_tb;
     end
     check_register(12'h004);
 
-    // one message and one acknowledgement on each of the 128 flows
-    for (f = 0; f < 128; f++) begin
+    // one message and one acknowledgement on every flow
+    for (f = 0; f < all; f++) begin
       traffic.rq(f, ONLY, traffic.agent[f].next_psn);
       traffic.rq(f, FIRST, traffic.agent[f].next_psn + 1);
     end
-    for (f = 0; f < 128; f++) traffic.rq(f, LAST, traffic.agent[f].next_psn + 2);
+    for (f = 0; f < all; f++) traffic.rq(f, LAST, traffic.agent[f].next_psn + 2);
     settle();
-    for (f = 0; f < 128; f++) begin
+    for (f = 0; f < all; f++) begin
       traffic.rs(f, ACK, traffic.agent[f].next_psn + 2, 2);
       traffic.agent[f].next_psn += 3;
       traffic.agent[f].msn = 2;
@@ -1729,9 +2334,9 @@ module mcl_engine_tb;
 
     // misses and opcodes that are not handled
     for (int i = 0; i < 6; i++) begin
-      bit [23:0] qp = request_qps[$urandom_range(0, 127)] ^ 24'h000100;
+      bit [23:0] qp = request_qps[$urandom_range(0, all - 1)] ^ 24'h000100;
       traffic.send_raw(0, make_descriptor(0, qp, 0, SEND_ONLY, 0, 0, 0));
-      qp = response_qps[$urandom_range(0, 127)] ^ 24'h010000;
+      qp = response_qps[$urandom_range(0, all - 1)] ^ 24'h010000;
       traffic.send_raw(1, make_descriptor(0, qp, 0, ACKNOWLEDGE, 0, SYNDROME_ACK, 0));
     end
     foreach (request_qps[i]) if (i < 12) begin
@@ -1757,6 +2362,7 @@ module mcl_engine_tb;
     traffic.agent[20].next_psn++;
     traffic.agent[20].msn = 3;
     settle();
+    beyond_flows();
 
     // unmapped addresses, read-only registers and the ignored address bits
     foreach (unmapped[i]) begin
@@ -1769,8 +2375,12 @@ module mcl_engine_tb;
     write_register(12'h00C, 32'h0);
     write_register(12'h008, 32'hFFFF_FFFF);
     write_register(12'h0C4, 32'h1234);
+    write_register(12'h040 + 12'(4 * MESSAGES), 32'h0);
+    write_register(12'h040 + 12'(4 * RECORDS), 32'hFFFF_FFFF);
     check_register(12'h000);
     check_register(12'h00C);
+    check_status(6'h3F, 6'h3F, "after a write to STATUS");
+    check_counters("after writes to the counters");
     write_register(12'h004, 32'hFFFF_FE03);
     check_register(12'h004);
     write_register(12'h006, 32'h3);
@@ -1830,9 +2440,9 @@ module mcl_engine_tb;
     write_register(12'h004, 32'h103);
     check_register(12'h004);
     check_counters("after the counter clear");
-    for (f = 100; f < 110; f++) traffic.rq(f, ONLY, traffic.agent[f].next_psn);
+    for (f = all - 28; f < all - 18; f++) traffic.rq(f, ONLY, traffic.agent[f].next_psn);
     settle();
-    for (f = 100; f < 110; f++) begin
+    for (f = all - 28; f < all - 18; f++) begin
       traffic.rs(f, ACK, traffic.agent[f].next_psn, traffic.agent[f].msn + 1);
       traffic.agent[f].next_psn++;
       traffic.agent[f].msn++;
@@ -1842,6 +2452,32 @@ module mcl_engine_tb;
 
     flush_every_flow();
     resynchronize_every_flow();
+    hold_every_flow();
+  endtask
+
+  // Every flow holds with a message open, and the packet at E ends the hold. The message goes on
+  // and its record has the gap flag. The marker is retired after the hold ended, without effect.
+  task automatic hold_every_flow();
+    int all = u_model.flows;
+    bit [23:0] p [128];
+    for (int f = 0; f < all; f++) begin
+      p[f] = traffic.agent[f].next_psn;
+      traffic.rq(f, FIRST, p[f]);
+      traffic.rq(f, MIDDLE, p[f] + 2);
+    end
+    for (int f = 0; f < all; f++) begin
+      traffic.rq(f, MIDDLE, p[f] + 1);
+      traffic.rq(f, LAST, p[f] + 2);
+    end
+    settle();
+    for (int f = 0; f < all; f++) begin
+      traffic.agent[f].msn += 1;
+      traffic.rs(f, ACK, p[f] + 2, traffic.agent[f].msn);
+      traffic.agent[f].next_psn = p[f] + 3;
+    end
+    settle();
+    wait_records();
+    check_counters("a hold on every flow, ended at E");
   endtask
 
   // Every flow has messages queued when software rewrites its two table entries. The queue is
@@ -1849,21 +2485,22 @@ module mcl_engine_tb;
   // old one retires the next message and counts neither a stale ACK nor an MSN error. Flows f
   // and f ^ 32 queue different numbers of messages, so that their tails differ.
   task automatic flush_every_flow();
+    int all = u_model.flows;
     bit [23:0] q [128];
-    for (int f = 0; f < 128; f++)
+    for (int f = 0; f < all; f++)
       for (int i = 0; i < (f[5] ? 3 : 1); i++) traffic.rq(f, ONLY, traffic.agent[f].next_psn + 24'(i));
     settle();
-    for (int f = 0; f < 128; f++) begin
+    for (int f = 0; f < all; f++) begin
       post_write(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
       post_write(12'h800 + 12'(4 * address_of(1, response_qps[f])), {1'b1, 7'(f), response_qps[f]});
     end
     apb_sync();
-    for (int f = 0; f < 128; f++) begin
+    for (int f = 0; f < all; f++) begin
       q[f] = traffic.agent[f].next_psn - 24'($urandom_range(1000, 100000));
       traffic.rq(f, ONLY, q[f]);
     end
     settle();
-    for (int f = 0; f < 128; f++) begin
+    for (int f = 0; f < all; f++) begin
       traffic.agent[f].msn = 24'($urandom);
       traffic.rs(f, ACK, q[f], traffic.agent[f].msn);
       traffic.agent[f].next_psn = q[f] + 1;
@@ -1874,13 +2511,14 @@ module mcl_engine_tb;
   endtask
 
   // Every flow but the last holds at a lost PSN, and the acknowledgement that covers the marker
-  // resynchronizes it at a First at any PSN. The last flow never holds, and its message is the
-  // last request before the acknowledgements, so each flow's own hold number decides.
+  // resynchronizes it at a First ahead of the lost PSN. The last flow never holds, and its message
+  // is the last request before the acknowledgements, so each flow's own hold number decides.
   task automatic resynchronize_every_flow();
-    int z = 127;
+    int all = u_model.flows;
+    int z = all - 1;
     bit [23:0] p [128];
     bit [23:0] q [128];
-    for (int f = 0; f < 128; f++) p[f] = traffic.agent[f].next_psn;
+    for (int f = 0; f < all; f++) p[f] = traffic.agent[f].next_psn;
     for (int f = 0; f < z; f++) begin
       traffic.rq(f, ONLY, p[f]);
       traffic.rq(f, ONLY, p[f] + 2);
@@ -1890,20 +2528,53 @@ module mcl_engine_tb;
     for (int f = 0; f < z; f++) traffic.rs(f, ACK, p[f] + 1, traffic.agent[f].msn + 1);
     traffic.rs(z, ACK, p[z], traffic.agent[z].msn + 1);
     settle();
-    for (int f = 0; f < 128; f++) begin
+    for (int f = 0; f < all; f++) begin
       q[f] = f == z ? p[f] + 1 : p[f] + 24'($urandom_range(4, 100000));
       traffic.rq(f, FIRST, q[f]);
       traffic.rq(f, LAST, q[f] + 1);
     end
     settle();
-    for (int f = 0; f < 128; f++) begin
+    for (int f = 0; f < all; f++) begin
       traffic.agent[f].msn += 2;
       traffic.rs(f, ACK, q[f] + 1, traffic.agent[f].msn);
       traffic.agent[f].next_psn = q[f] + 2;
     end
     settle();
     wait_records();
-    expect_counter(GAPS, 127, "a hold on every flow but one");
+    expect_counter(GAPS, all - 1, "a hold on every flow but one");
+  endtask
+
+  // valid entries that name a flow at or above FLOWS miss in both directions
+  task automatic beyond_flows();
+    int flow;
+    bit [23:0] qp [2];
+    bit [7:0] address [2];
+    if (u_model.flows >= 128) begin
+      $display("tables: FLOWS is 128, so every flow number of an entry is below it");
+      return;
+    end
+    flow = $urandom_range(u_model.flows, 127);
+    for (int d = 0; d < 2; d++) begin
+      bit [23:0] taken [$];
+      bit usable;
+      if (d) taken = response_qps;
+      else taken = request_qps;
+      do begin
+        qp[d] = fresh_qp(taken);
+        address[d] = address_of(d, qp[d]);
+        usable = !u_model.table_entry[d][address[d]][31];
+        foreach (traffic.filler_qp[d][i]) if (address_of(d, traffic.filler_qp[d][i]) == address[d]) usable = 0;
+      end while (!usable);
+      write_register((d ? 12'h800 : 12'h400) + 12'(4 * address[d]), {1'b1, 7'(flow), qp[d]});
+    end
+    for (int kind = FIRST; kind <= ONLY; kind++)
+      traffic.send_raw(0, make_descriptor(0, qp[0], 24'(100 + kind), request_opcode(kind, 0, 0), 0, 0, 0));
+    settle();
+    traffic.send_raw(1, make_descriptor(0, qp[1], 24'd103, ACKNOWLEDGE, 0, SYNDROME_ACK, 24'd1));
+    traffic.send_raw(1, make_descriptor(0, qp[1], 24'd104, ACKNOWLEDGE, 0, SYNDROME_NAK, 24'd2));
+    settle();
+    check_counters($sformatf("entries naming flow %0d, FLOWS %0d", flow, u_model.flows));
+    for (int d = 0; d < 2; d++) write_register((d ? 12'h800 : 12'h400) + 12'(4 * address[d]), {1'b0, 7'(flow), qp[d]});
   endtask
 
   bit [11:0] unmapped [8] = '{12'h010, 12'h03C, 12'h0C8, 12'h0FC, 12'h300, 12'h3FC, 12'hC00, 12'hFFC};
@@ -1915,6 +2586,7 @@ module mcl_engine_tb;
   initial begin
     string period_text;
     real period_ns;
+    int core_ps;
     if ($value$plusargs("test=%s", test)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1923,6 +2595,8 @@ module mcl_engine_tb;
       period_ns = period_text.atoreal();
       if (period_ns > 0.1) core_period_ps = int'(period_ns * 1000.0);
     end
+    // a run of its own core period keeps it over the one the runner adds
+    if ($value$plusargs("core_ps=%d", core_ps)) core_period_ps = core_ps;
     void'($urandom(seed));
     u_model.build();
     u_model.trace = $test$plusargs("trace");
@@ -1955,7 +2629,7 @@ module mcl_engine_tb;
     join_none
 
     case (test)
-      "workload", "rate", "latency", "resets", "lanes", "messages", "acks", "tables": started = 1;
+      "workload", "rate", "latency", "resets", "lanes", "messages", "acks", "tables", "overflow": started = 1;
       default: begin
         fail($sformatf("unknown test '%s'", test));
         finish_run();
@@ -2024,6 +2698,14 @@ module mcl_engine_tb;
     wait (started);
     if (test == "tables") begin
       run_tables();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "overflow") begin
+      run_overflow();
       finish_run();
     end
   end

@@ -22,6 +22,7 @@ module mcl_model;
     bit open_gap;
     bit next_gap;
     bit held;
+    bit resync;
     bit [1:0] epoch;
     queue_entry entries [$];
     bit context_valid;
@@ -34,11 +35,14 @@ module mcl_model;
       open_gap = 0;
       next_gap = 0;
       held = 0;
+      resync = 0;
     endfunction
 
+    // the queue goes with its markers, so a hold ends too
     function void clear_response_side();
       context_valid = 0;
       entries.delete();
+      held = 0;
     endfunction
   endclass
 
@@ -53,6 +57,7 @@ module mcl_model;
   endclass
 
   int flows = 128;
+  bit aligned [2] = '{default: 0};
   bit [3:0] control = 0;
   bit [7:0] seed [2][64];
   bit [31:0] table_entry [2][256];
@@ -78,7 +83,7 @@ module mcl_model;
       table_written[d][a] = 0;
       table_entry[d][a] = 0;
     end
-    flow = new [flows];
+    flow = new [128];
     foreach (flow[f]) flow[f] = new;
     foreach (lane[l]) lane[l] = new;
     reset();
@@ -120,6 +125,7 @@ module mcl_model;
   // lanes and pairing
 
   function automatic void lane_restart(int l);
+    aligned[l / 2] = 0;
     lane[l].delivered = 0;
     lane[l].half.delete();
     lane[l].half_window.delete();
@@ -134,6 +140,15 @@ module mcl_model;
       lane_restart(l);
       lane[l].delivered = 1000;
       lane[l].window = window;
+    end
+    aligned[direction] = 1;
+  endfunction
+
+  // a lane above the threshold with its partner empty loses its oldest words until nine are left
+  function automatic void lone_lane_drops(int l);
+    while (lane[l].half.size() > 9) begin
+      drop_head(lane[l]);
+      count(DROPS + l);
     end
   endfunction
 
@@ -179,6 +194,7 @@ module mcl_model;
         bit droppable = one.droppable[0] | zero.droppable[0];
         drop_head(zero);
         drop_head(one);
+        aligned[direction] = 1;
         if (pairing_off[direction]) window_joins[direction]++;
         else descriptor(direction, d, tag, droppable);
       end else begin
@@ -203,6 +219,7 @@ module mcl_model;
           drop_head(one);
           window_words[direction]++;
         end
+        aligned[direction] = 0;
         if (pairing_off[direction]) window_discards[direction]++;
         else count(RQ_PAIR_ERR + direction);
       end
@@ -267,12 +284,14 @@ module mcl_model;
 
   // message assembly
 
-  function automatic void enqueue(flow_state s, queue_entry e);
-    if (s.entries.size() >= 16) count(QFULL);
-    else begin
-      s.entries.push_back(e);
-      if (!e.marker) count(MESSAGES);
+  function automatic bit enqueue(flow_state s, queue_entry e);
+    if (s.entries.size() >= 16) begin
+      count(QFULL);
+      return 0;
     end
+    s.entries.push_back(e);
+    if (!e.marker) count(MESSAGES);
+    return 1;
   endfunction
 
   function automatic queue_entry message(bit [23:0] psn, bit [31:0] timestamp, bit [6:0] count, bit gap);
@@ -285,31 +304,25 @@ module mcl_model;
     return e;
   endfunction
 
-  // a flow that is empty, or resynchronizing with its open message still to be abandoned
   function automatic void request(int f, int kind, bit [23:0] psn, bit [31:0] timestamp);
     flow_state s = flow[f];
     bit [23:0] distance = s.expected - psn;
     if (!s.active) begin
-      if (kind == FIRST || kind == ONLY) begin
-        if (s.open) count(ABANDONED);
-        s.open = 0;
-        s.active = 1;
-        s.held = 0;
-        s.expected = psn + 1;
-        if (kind == FIRST) begin
-          s.open = 1;
-          s.open_timestamp = timestamp;
-          s.open_count = 1;
-          s.open_gap = 0;
-        end else enqueue(s, message(psn, timestamp, 1, 0));
-        s.next_gap = 0;
-      end else count(IGNORED);
+      if (kind == FIRST || kind == ONLY) start_message(s, kind, psn, timestamp, 0);
+      else count(IGNORED);
       return;
     end
 
     // a PSN half the serial space away counts as behind
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
+      return;
+    end
+
+    // a resynchronizing flow starts over at the next First or Only at or ahead of E, with its gap flag
+    if (s.resync) begin
+      if (kind == FIRST || kind == ONLY) start_message(s, kind, psn, timestamp, 1);
+      else count(IGNORED);
       return;
     end
 
@@ -324,7 +337,7 @@ module mcl_model;
         e.marker = 1;
         e.psn = s.expected;
         e.epoch = s.epoch;
-        enqueue(s, e);
+        if (!enqueue(s, e)) resynchronize(s);
       end else count(IGNORED);
       return;
     end
@@ -346,7 +359,7 @@ module mcl_model;
       end
       LAST: begin
         if (s.open) begin
-          enqueue(s, message(psn, s.open_timestamp, saturate(int'(s.open_count) + 1), s.open_gap));
+          void'(enqueue(s, message(psn, s.open_timestamp, saturate(int'(s.open_count) + 1), s.open_gap)));
           s.open = 0;
         end else count(IGNORED);
       end
@@ -355,10 +368,27 @@ module mcl_model;
           count(ABANDONED);
           s.open = 0;
         end
-        enqueue(s, message(psn, timestamp, 1, s.next_gap));
+        void'(enqueue(s, message(psn, timestamp, 1, s.next_gap)));
         s.next_gap = 0;
       end
     endcase
+  endfunction
+
+  // a First or Only that an empty or resynchronizing flow starts from
+  function automatic void start_message(flow_state s, int kind, bit [23:0] psn, bit [31:0] timestamp, bit gap);
+    if (s.open) count(ABANDONED);
+    s.open = 0;
+    s.active = 1;
+    s.held = 0;
+    s.resync = 0;
+    s.next_gap = 0;
+    s.expected = psn + 1;
+    if (kind == FIRST) begin
+      s.open = 1;
+      s.open_timestamp = timestamp;
+      s.open_count = 1;
+      s.open_gap = gap;
+    end else void'(enqueue(s, message(psn, timestamp, 1, gap)));
   endfunction
 
   // retirement
@@ -408,7 +438,7 @@ module mcl_model;
   endfunction
 
   function automatic void resynchronize(flow_state s);
-    s.active = 0;
+    s.resync = 1;
     s.held = 0;
     s.next_gap = 0;
   endfunction
