@@ -1,5 +1,5 @@
 module mcl_engine #(
-  parameter FLOWS = 128
+  parameter FLOWS = 96
 ) (
   input          core_clk,
   input          rst_n,
