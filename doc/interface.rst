@@ -261,7 +261,9 @@ message. Request packets are handled in arrival order.
 
 A queued message holds its last PSN, first timestamp, packet count and gap flag, and is counted in
 ``MESSAGES``. When the flow's queue already holds 16 entries, the message or marker is dropped and counted in
-``QFULL``. A dropped marker could never release its hold, so the flow resynchronizes at once, as below.
+``QFULL``. A dropped marker could never release its hold, so the flow resynchronizes, as below, from the second
+cycle after the packet that started the hold. A packet of the flow in the very next cycle is still handled as
+held.
 
 A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
 still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
@@ -273,8 +275,8 @@ A marker names its hold by a two-bit hold number, so a flow that enters a fifth 
 earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses
 of one flow within one round trip with the acknowledgements stalled.
 
-A response-table write that names the flow empties its queue, markers included, so it also ends a hold. The next
-request at E then continues the flow, and a packet ahead of E starts a new hold.
+A response-table write that names the flow empties its queue, markers included, so it also ends a hold or a
+resynchronization. The next request at E then continues the flow, and a packet ahead of E starts a new hold.
 
 Acknowledgements
 ----------------
@@ -291,10 +293,11 @@ queued after the acknowledgement's queue read are not retired by it. Its queue r
 table stage, so one that waits there behind a hold reads the queue late. The context then takes c and the MSN. When the context was not
 empty and the MSN advanced by a number other than the count of messages retired, ``MSN_ERR`` counts it.
 
-Every retired message gives one record, in retirement order. A message that is queued from a resend after the
-acknowledgement that covered it has passed, which can happen only on a flow that is empty or resynchronizing, is
-retired by the next acknowledgement that covers it, usually the responder's duplicate, and its record measures
-from the resend to that acknowledgement.
+Every retired message gives one record, in retirement order. A message can be queued after the acknowledgement
+that covers it has passed, when a resend completes it at the tap after that acknowledgement (a timeout resend that
+races the acknowledgement, or a resend taken by an empty or resynchronizing flow). It is then retired by the next
+acknowledgement that covers it and is not stale, its record measures from the first transmission that the engine
+accepted for its First or Only, and that acknowledgement usually counts in ``MSN_ERR`` too.
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,13 @@
 Protocol models
 ===============
 
-Two Murphi models check the engine's protocol before and alongside its RTL. ``model/message.m`` follows the
-message rules of one watched flow between a requester, the tap and a responder. ``model/pipeline.m`` follows the
-request and response pipelines cycle by cycle, with the queue, the pointer flops, the assembler word, the ACK
-context and their valid bits. Both are checked with rumur by ``make model``, which runs outside CI. Each run is
-listed in ``model/model.mk`` and checked by ``model/check.sh``, which sets the run's constants in a copy of the
-model under ``build/model/``, builds the verifier with ``cc -O2 -mcx16`` and four threads, and requires either a
-pass or the named counterexample.
+Two Murphi models check the engine's protocol alongside its RTL. ``model/message.m`` follows the message rules
+of one watched flow between a requester, the tap and a responder. ``model/pipeline.m`` follows the request and
+response pipelines cycle by cycle, with the queue, the pointer flops, the assembler word, the ACK context and
+their valid bits. Both are checked with rumur by ``make model``, which runs outside CI. Each run is listed in
+``model/model.mk`` and checked by ``model/check.sh``. The script sets the run's constants in a copy of the model
+under ``build/model/``, builds the verifier with ``cc -O2 -mcx16``, runs it on four threads and requires either a
+pass or the named counterexample. A run that is still going after five minutes fails.
 
 Message model
 -------------
@@ -18,9 +18,32 @@ sends in order, resends by go-back-N after a NAK or an RNR NAK, and times out at
 included. A packet can be lost before the tap (neither the engine nor the responder sees it) or only at the tap
 (the responder takes it), at most twice in a run, and the responder can refuse one packet with an RNR NAK. The
 responder sends cumulative ACKs at any PSN it has taken, NAKs one PSN short, re-acknowledges duplicates, and its
-responses pass the tap as they leave and reach the requester later, two at most in flight. The engine applies
-the rules of :doc:`interface` (expected PSN, hold with marker and epoch, resynchronization, retransmissions
-ignored, stale acknowledgements, ACK context) with a queue of two entries, and of one entry in a second run.
+responses pass the tap as they leave and reach the requester later, two at most in flight. A response never
+meets in the engine the request that it answers, because the round trip through the responder is far longer
+than the pipelines. Because the model takes every order of requests and responses at the tap, it also covers
+the freedom that :doc:`interface` gives to a request and an acknowledgement of one flow within eight cycles of
+each other.
+
+The engine follows the Messages and Acknowledgements sections of :doc:`interface` with a queue of two entries.
+These are the rules that the default run checks:
+
+* The flow starts empty and takes its first First or Only at any PSN. Every packet behind E is a retransmission
+  and is ignored.
+* A packet ahead of E holds the flow. The open message, or the next one if none is open, gets the gap flag, and a
+  marker carrying E and the hold number is queued.
+* A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
+  resynchronizes it at once. A marker whose hold has ended does nothing.
+* A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again at the next First or
+  Only at or ahead of E, which abandons the open message and starts a message with the gap flag.
+* An acknowledgement behind the context's covered PSN is stale and changes nothing. Any other retires every
+  entry it covers, oldest first, and the context takes its PSN.
+* A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
+  a record, by the next acknowledgement that covers it.
+
+In one run (``message-release``) software also writes the flow's response-table entry once, at any moment. The
+write empties the queue without records, clears the context and ends a hold or a resynchronization, and the
+gap flag then goes to the open or next message, as in the RTL. The flow waits at an E that the responder may
+already have taken, so from then on the checks treat E as missed at the tap.
 
 The checks are these.
 
@@ -32,20 +55,32 @@ The checks are these.
      - rule
    * - ownership
      - A message gives at most one record. When the first acknowledgement that covers a message leaves the tap,
-       the message has a record if the engine saw every packet of it, no packet at or before its last PSN was
-       missed at the tap, it was not dropped at a full queue, and it does not lie before the First or Only at
-       which the empty flow started.
+       the message has a record if the engine saw every packet of it and none of the following applies: a
+       packet at or before its last PSN was missed at the tap, it was dropped at a full queue or emptied by a
+       response-table write, a resynchronizing flow ignored one of its packets at or ahead of E or started
+       again past it, or it lies before the First or Only at which the empty flow started.
    * - data
      - A record's PSN range is the message's, its timestamp is that of the first transmission of its First or
-       Only that the engine took, and it is made by the acknowledgement that completed the message.
+       Only that the engine took, and it is made by the acknowledgement that completed the message. The only
+       exception is a late message, below.
+   * - gap flag
+     - A record has the gap flag exactly when a hold began while its message was open or next, a
+       resynchronizing flow started with it, or a response-table write ended a hold while it was open or next.
    * - order
-     - Records leave in PSN order.
+     - Records leave in PSN order, and an acknowledgement that is not stale leaves no entry it covers.
    * - expected states
-     - Under the interface rules a First or Only never arrives at E with a message open, and a Middle or Last
-       never arrives at E with none open.
+     - A First or Only never arrives at E with a message open, and a Middle or Last never arrives at E with none
+       open, unless the flow is empty or resynchronizing.
    * - deadlock
      - From every state the flow can return to a state in which the requester has nothing outstanding, the
        flow is not held, its queue has room and the next fresh First or Only will be taken (liveness).
+
+A late message is one queued after an acknowledgement that covers it has passed the tap. The model marks such
+an entry when it is queued, and the data check lets only a marked entry give a record after the completing
+acknowledgement. A record that comes late for any other reason still fails. The allowance states the
+specification's behaviour, which is to record the message from the timestamp the engine holds to the next
+acknowledgement, usually the responder's duplicate. ``message-no-late-record`` shows the trace when it is
+removed.
 
 Pipeline model
 --------------
@@ -59,74 +94,119 @@ more messages, or a response-table write of flow 0).
 The stages follow :doc:`microarchitecture`. The assembler word and its valid flop are read in R, the valid with
 the write of the same edge, and the word is bypassed in A from the write of the last edge. Q takes head and tail
 from the flops in the cycle of its write and advances the tail at that edge. The response R stage snapshots head
-and tail at its edge; the queue and ACK context reads are issued again while held, so C sees the macros as they
-were before the last edge's write. The ACK context is bypassed in C from the word being written in M, then from
-the word written at the last edge, and the valid flop is read in C. C registers the covered bit of every slot.
-M retires the run of covered slots from the forwarded head up to the tail snapshot, two a cycle, writes the head,
-and writes the ACK context when it leaves. A response-table write flushes in M (head takes the tail before a
-same-cycle enqueue) and clears the ACK context valid bit; a request-table write clears the assembler valid bit in
-A. The head is forwarded into the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an
-ACK that moves past a flush of its flow takes its own tail snapshot as head.
+and tail when it leaves for C, so an ACK held in R reads the queue late, as :doc:`interface` states. The queue
+and ACK context reads are issued again while held, so C sees the macros as they were before the last edge's
+write. The ACK context is bypassed in C from the word being written in M, then from the word written at the last
+edge, and the valid flop is read in C. C registers the covered bit of every slot. M retires the run of covered
+slots from the forwarded head up to the tail snapshot, two a cycle, writes the head, and writes the ACK context
+when it leaves. A response-table write flushes in M (head takes the tail before a same-cycle enqueue) and clears
+the ACK context valid bit. A request-table write clears the assembler valid bit in A. The head is forwarded into
+the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an ACK that moves past a flush
+of its flow takes its own tail snapshot as head.
 
-A reference queue per flow holds the messages enqueued and not yet retired or flushed. The checks are these:
-every retired entry is the reference's oldest, was queued before the ACK's R stage and is covered by it; an ACK
-leaving M leaves no such entry behind; the slots between head and tail equal the reference after every cycle and
-the others hold no entry, so no entry is lost, overwritten or retired twice and the head never passes the tail;
-the assembler word and the ACK context read are the last written for their flow, or empty after a clear; every
-ACK leaves M after exactly ceil(k/2) cycles. The request direction never holds and the response direction holds
-only while an ACK is in M, so that bound is also the proof that the pipelines never deadlock.
+A reference queue per flow holds the messages enqueued and not yet retired or flushed. The checks are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - rule
+   * - ownership
+     - Every retired entry is the reference's oldest, was queued before the ACK's queue read and is covered by
+       it, and an ACK leaving M leaves no such entry behind.
+   * - data
+     - The slots between head and tail equal the reference after every cycle and the others hold no entry, so
+       no entry is lost, overwritten or retired twice and the head never passes the tail. The assembler word and
+       the ACK context read are the last written for their flow, or empty after a clear.
+   * - order
+     - Entries retire oldest first, and every ACK leaves M after exactly ceil(k/2) cycles.
+   * - deadlock
+     - The request direction never holds and the response direction holds only while an ACK is in M, so the
+       ceil(k/2) bound also shows that the pipelines never deadlock.
 
 Results
 -------
 
-Times were measured with four threads on the project machine while other work shared it.
+These are the figures of one ``make model`` run, which took 8 min 0 s in all, compiling included. Runs that
+must pass use four threads. Counterexample searches use one thread, so that each finds the same shortest trace
+every time, except ``message-full-hold``, a liveness search over the whole space on four threads. Other work
+shared the machine during the run.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 14 10 14
 
    * - run
-     - size
+     - settings
      - states
      - time (s)
      - result
    * - message
      - two queue slots, two losses, one RNR NAK
-     - 4,154,440
-     - 35
+     - 3,920,699
+     - 30
      - pass
    * - message-full
      - one queue slot
-     - 4,774,198
-     - 36
+     - 4,761,297
+     - 34
      - pass
+   * - message-full-lag
+     - one queue slot, dropped marker reported late
+     - 4,885,630
+     - 33
+     - pass
+   * - message-release
+     - one response-table write, no RNR NAK
+     - 2,365,249
+     - 16
+     - pass
+   * - message-stale-entry
+     - stale entries retired without a record, no late records
+     - 4,270,925
+     - 29
+     - pass
+   * - message-full-hold
+     - one queue slot, hold kept when its marker is dropped
+     - 4,556,120
+     - 33
+     - counterexample
    * - pipeline
      - flow 0 up to five messages ahead of the newest ACK, flow 1 ACKs only
      - 960,050
-     - 48
+     - 54
      - pass
    * - pipeline-two
      - flow 0 up to three messages ahead, flow 1 one
      - 2,059,842
-     - 121
+     - 139
      - pass
 
-The other runs of ``make model`` switch one rule back and must find a counterexample, and all of them do. They
-run on one thread, so that each finds the same shortest trace every time, except the full-queue liveness run,
-which explores the whole space on four threads in about 40 s. ``make model`` takes about six minutes in all,
-compiling included.
+The other counterexample searches each explore fewer than 100,000 states in at most 4 s, except
+``pipeline-head-in-m`` (502,213 states, 37 s). Two larger message runs passed once and are not part of ``make
+model``: three losses (12,243,365 states in 109 s), and a response-table write with the RNR NAK (22,974,369
+states in 209 s).
+
+``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
+packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
+model lets one more packet pass as held before the report. ``message-stale-entry`` retires an entry at or behind
+the context's covered PSN without a record. It passes with the strict data check, which shows that the late
+records are exactly the entries such a rule would have suppressed.
 
 Counterexamples
 ---------------
 
-Each trace is the shortest the checker found. PSNs and slots are those of the scaled model.
+Each run switches one rule off or back to an earlier one, or adds a check of a reading that does not hold, and
+must find its counterexample. Each trace is the shortest the checker found. PSNs and slots are those of the
+scaled model.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 24 54
 
    * - run
-     - rule switched back
+     - rule switched
      - trace
    * - message-plan
      - the plan: a PSN ahead sets the gap flag and moves E (R2-5)
@@ -138,27 +218,34 @@ Each trace is the shortest the checker found. PSNs and slots are those of the sc
      - An Only (0) is queued, a spurious timeout resends it and it is queued again. The ACK of 0 gives two
        records.
    * - message-resync-any
-     - resynchronization at any PSN, as :doc:`interface` states
-     - First 0 is taken, Middle 1 is missed at the tap, Last 2 starts a hold at E = 1. The ACK of 1 retires the
-       marker and the flow resynchronizes, abandoning the message. A timeout resends 0, 1 and 2, the flow starts
-       again at the resent First and the ACK of 2 records the message from the resend's timestamp.
-   * - message-interface
-     - resynchronization at any PSN, no stale-entry rule
-     - An Only (0) is queued, First 1 is missed at the tap and Middle 2 starts a hold at E = 1. A spurious
-       timeout follows. The ACK of 1 records the Only and retires the marker, and the flow resynchronizes. It
-       takes the resent Only and queues it, and the responder's duplicate ACK of 1, which is not stale, gives
-       the Only a second record.
-   * - message-no-stale-entry
-     - no stale-entry rule
+     - resynchronization at any PSN (R3-6)
+     - An Only (0) is queued, First 1 is missed at the tap and Middle 2 starts a hold at E = 1. After a timeout
+       the ACK of 1 records the Only and retires the marker, and the flow resynchronizes. It takes the resent
+       Only, and the responder's duplicate ACK of 1 gives the Only a second record.
+   * - message-resync-no-gap
+     - the message started at a resynchronization has no gap flag
+     - First 0 is taken, Middle 1 is missed at the tap and Last 2 starts a hold at E = 1. The ACK of 1 retires
+       the marker and the flow resynchronizes. It starts again at the Only 3, whose record has no gap flag.
+   * - message-no-late-record
+     - no record after the completing acknowledgement
      - An Only (0) is missed at the tap, the requester times out, and the ACK of 0 passes the tap while the flow
        is still empty. The empty flow takes the resent Only and queues it, and the duplicate ACK records a
        latency from the resend to the duplicate.
-   * - message-full-drop
-     - a marker is dropped at a full queue, as :doc:`interface` states
-     - With one slot, an Only (0) fills the queue. First 1 is missed at the tap and Middle 2 starts a hold at
-       E = 1 whose marker is dropped. The ACK of 1 retires the Only. The responder has PSN 1, so nothing ever
-       resends it: every later packet is ignored and the flow never gives a record again until its table entry
-       is rewritten.
+   * - message-late-in-step
+     - only an empty or resynchronizing flow queues a late message
+     - An Only (0) is queued and First 1 and Middle 2 are taken. Last 3 is missed at the tap and the requester
+       times out. The ACKs of 2 and 3 pass, and the resent Last arrives at E on a flow that never held. It is
+       queued after its acknowledgement.
+   * - message-late-first-sent
+     - a late record measures from a resend
+     - First 0 is taken and Last 1 is missed at the tap. After a timeout the resent First is behind E and
+       ignored, the ACK of 1 passes, and the resent Last completes the message. Its record measures from the
+       first transmission of the First to the next ACK.
+   * - message-full-hold
+     - a marker dropped at a full queue keeps the hold (R3-1)
+     - With one slot, message 0 (0, 1) fills the queue. First 2 is missed at the tap and Last 3 starts a hold at
+       E = 2 whose marker is dropped. The responder has PSN 2, so nothing ever resends it. Every later packet is
+       ignored and the flow never gives a record again until its table entry is rewritten.
    * - pipeline-dr1
      - head and tail taken in R (DR-1)
      - Two Lasts of flow 0 in consecutive cycles both take tail 0 in R. The second overwrites the first in slot
@@ -192,70 +279,58 @@ Each trace is the shortest the checker found. PSNs and slots are those of the sc
        the ACK's snapshot. The flush sets the head to the new tail, one past the snapshot, and counted modulo the
        pointer width the ACK's range wraps and it retires a slot that holds no entry.
 
-Rules the models needed
------------------------
+Readings of the specification
+-----------------------------
 
-The interface rules fail three checks of the message model. The model passes with the rules below, which are its
-defaults, and each constant named restores the stated rule.
+The models pass with the rules of :doc:`interface` as they stand. Writing them needed the readings below, and
+the runs show where the text says less or more than the design does.
 
-``RESYNC_NOT_BEHIND``
-  A resynchronizing flow keeps E and starts again only at a First or Only that is not behind E. A resync at any
-  PSN takes resends of messages that were abandoned or already recorded, which gives a record with a resend's
-  timestamp or a second record. Only a flow emptied by reset or by a request-table write starts at any PSN.
-
-``STALE_ENTRY``
-  When the ACK context is not empty, an entry whose last PSN is at or behind the context's covered PSN, before
-  the acknowledgement at hand, is retired without a record and counted. Such an entry was queued from a resend
-  after its message was acknowledged: by an empty flow, by a resynchronized flow, or after a hold ended by a
-  resend that raced the responder's ACK. The duplicate ACK would otherwise record a latency from the resend. The
-  rule needs a second compare per slot, against the context's PSN, in C.
-
-``FULL_ENDS_HOLD``
-  A packet ahead of E that finds the queue full does not start a hold (it is ignored and counted in ``QFULL``).
-  A hold without its marker can end only by a resend of E, which never comes when the responder has E. In the
-  RTL the hold is decided in A and the full check made in Q, so Q must report the dropped marker back to end
-  the hold.
-
-The pipeline model passes as the documents describe it, with two readings that :doc:`microarchitecture` leaves
-open and that the model needs: the head snapshot is forwarded at every stage, R-to-C and C-to-M, from the head
-write of the same edge; and an ACK that moves past a flush of its flow takes its own tail snapshot as head. The
-two runs ``pipeline-head-in-m`` and ``pipeline-flush-head`` show what each prevents.
-
-Other decisions taken while writing the models:
-
-* A response never meets in the engine the request that it answers, because the round trip through the
-  responder is far longer than the pipelines. With that, the RTL's choice of resynchronizing when a marker is
-  retired in the same cycle as the packet at E that ends its hold (``SAME_CYCLE_MARKER``) is safe: the marker then
-  shows the responder had E before that packet.
-* The abandon and ignore cases at E in :doc:`interface` cannot arise from a correct requester; the model asserts
-  that, so the testbench can reach them only with malformed traffic.
+* Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
+  after a timeout that races its ACK, reaches a flow in step after the ACK has passed
+  (``message-late-in-step``). The record of such a message measures from the First the engine took, which can
+  be the first transmission (``message-late-first-sent``). The design records both cases like any other late
+  message.
+* A stale acknowledgement can cover a late entry and, being stale, retire nothing. The entry is retired by the
+  next acknowledgement that covers it and is not stale. In the model this happens when an ACK follows an RNR
+  NAK with a higher PSN. A responder whose duplicate ACK carries the resent PSN would make it the usual case.
+* In the RTL a dropped marker takes effect one cycle late, so a First of the flow in the cycle right behind the
+  packet that entered the hold is ignored as held rather than taken. ``message-full-lag`` shows that every check
+  still holds.
+* A response-table write ends a resynchronization as well as a hold, and the flow goes on at E. This follows
+  the RTL, where the write leaves the resync bit set without the held bit, which only carries the gap flag.
+* The head snapshot is forwarded at every stage, R-to-C and C-to-M, from the head write of the same edge, and an
+  ACK that moves past a flush of its flow takes its own tail snapshot as head. :doc:`microarchitecture` leaves
+  both open. ``pipeline-head-in-m`` and ``pipeline-flush-head`` show what each prevents.
+* The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
+  asserts that, so the testbench can reach them only with malformed traffic.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E and is
   counted in ``RETRANS`` without a record.
 * In the pipeline model a retired or flushed slot holds a value that every ACK covers, as an old entry does in
   the macro, and slots that were never written start so. M retires from the slot contents, which equal the
   window read in C for every slot between the head and the tail snapshot.
-* Ids are counted from the newest ACK's cover and pointers from the head, and both are renumbered every cycle;
-  only differences are compared, as in the design.
+* Ids are counted from the newest ACK's cover and pointers from the head, and both are renumbered every cycle.
+  Only differences are compared, as in the design.
 
 What the models leave out
 -------------------------
 
-The message model has one flow, four request PSNs and two probes, no PSN wrap, at most two losses and one RNR
-NAK, so at most two holds and never a wrap of the 2-bit epoch. It leaves out the gap flag, the MSN check, packet
-count saturation and table writes. A run with three losses (``LOSSES=3``) passed once with 12,970,569 states
-in 116 s and is not part of ``make model``.
+The message model has one flow, four request PSNs and two probes, and no PSN wrap, so neither the serial order
+edge at 2^23 nor the wrap of the 2-bit hold number is checked. It has at most two losses and one RNR NAK, so at
+most two holds. It leaves out the MSN check, packet count saturation and request-table writes, and has at most
+one response-table write, in a run without the RNR NAK.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
-back-pressure and the records register, the marker report to the assembler and the assembler's hold logic (the
-message model covers them), the 64-cycle cancel of a table access, stale ACKs (covers never decrease) and table
-writes of flow 1. It runs in two sizes because one run with both flows queueing up to five messages took over
-seven minutes: the first size fills flow 0's queue and meets the full check while flow 1 only acknowledges, the
-second lets both flows queue with flow 0 at most three messages ahead.
+back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
+assembler's hold logic (the message model covers them), the 64-cycle cancel of a table access, stale ACKs
+(covers never decrease) and table writes of flow 1. It runs in two sizes because one run with both flows
+queueing up to five messages took over seven minutes. The first size fills flow 0's queue and meets the full
+check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at most three messages
+ahead.
 
 Bench cases
 -----------
 
-Each counterexample becomes a case of the testbench, at the design's full size.
+Each counterexample and each reading above is proposed as a testbench case, at the design's full size.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +343,31 @@ Each counterexample becomes a case of the testbench, at the design's full size.
        record for each message.
    * - ``msg_only_timeout_resend``
      - Only, timeout resend of the Only, one ACK: one record, ``RETRANS`` counts the resend.
-   * - ``msg_resync_resent_first``
-     - First, Middle (missed at the tap), Last, ACK of the Middle, timeout resend of all three: no record,
-       ``ABANDONED`` 1, the resent First counted in ``RETRANS``.
    * - ``msg_resync_resent_only``
-     - Only, First missed at the tap, Middle, Last, ACK of the First, resend of the Only, duplicate ACK: one
-       record for the Only.
+     - Only, First missed at the tap, Middle, ACK of the First, resend of the Only, duplicate ACK: one record
+       for the Only, ``RETRANS`` counts the resend.
+   * - ``msg_resync_gap``
+     - First, Middle missed at the tap, Last, ACK of the Middle, then an Only ahead of E: the Only's record has
+       the gap flag, and ``ABANDONED`` counts the open message when the Only arrives.
    * - ``msg_resend_after_ack``
-     - On an empty flow an Only missed at the tap, its ACK, the resent Only and a duplicate ACK: no record.
-   * - ``msg_full_queue_hold``
+     - On an empty flow an Only missed at the tap, its ACK, the resent Only and a duplicate ACK: one record,
+       measured from the resend to the duplicate.
+   * - ``msg_last_resent_after_ack``
+     - First and Last with the Last missed at the tap, a timeout resend of both, and the ACK of the Last between
+       the resent First and the resent Last, then a duplicate ACK: one record, from the first transmission of
+       the First to the duplicate.
+   * - ``msg_late_behind_stale``
+     - A late entry followed by a stale acknowledgement that covers it, then a later ACK: the stale one retires
+       nothing and the later ACK gives the record.
+   * - ``msg_full_queue_loss``
      - 16 messages queued and unacknowledged, a First missed at the tap, its Middle seen, then ACKs and more
-       messages: the flow gives records again.
+       messages: the flow resynchronizes at once and gives records again.
+   * - ``msg_full_queue_back_to_back``
+     - As above with the next First ahead of E in the cycle right after the packet whose marker is dropped: that
+       First is ignored as held, and the next First starts a message with the gap flag.
+   * - ``msg_resync_table_write``
+     - A resynchronizing flow whose response entry is rewritten: a packet at E continues the open message with
+       the gap flag, and a packet ahead of E starts a new hold.
    * - ``pipe_last_back_to_back``
      - Lasts and Onlys of one flow in consecutive cycles, and a 16th and 17th Last at 15 entries.
    * - ``pipe_ack_gap_ack``

@@ -16,8 +16,10 @@ The block is built flat in ASAP7 at 1.0625 GHz with 24 macros. Its ports, regist
 Size
 ----
 
-``FLOWS`` sets the number of watched flows, planned at 128 and accepted from 96 to 128. It sizes the per-flow
-flops (pointers, valid, hold and epoch bits). The macros are 128 words deep whatever its value.
+``FLOWS`` sets the number of watched flows, accepted from 96 to 128. It sizes the per-flow flops (pointers,
+valid, hold and epoch bits), and the macros stay 128 words deep whatever its value. It is set to 96, the
+accepted value whose cell count comes nearest the planned 47,000: the synthesis that meets timing gives 71,309
+cells at 128 and 67,254 at 96.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +41,9 @@ flops (pointers, valid, hold and epoch bits). The macros are 128 words deep what
      - index tables, one per direction
      - 8.36 x 42.0
 
-The macros cover 6,695 um2. The standard cells were estimated at 47,000 and 8,500 um2 before synthesis.
-The figures measured at each synthesis are kept in the runs table.
+The macros cover 6,695 um2. The standard cells were estimated at 47,000 and 8,500 um2 before synthesis. The first
+synthesis gave 53,575 cells and 7,663 um2 at FLOWS = 128, with adders that missed timing. The figures of each
+later synthesis are kept in the runs table.
 
 Clocks and resets
 -----------------

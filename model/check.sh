@@ -34,10 +34,16 @@ cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.lo
   exit 1
 }
 
+# a run past the limit is cut down in the model, never waited for
+limit=${MODEL_LIMIT:-300}
 start=$(date +%s)
-"$build/$name" > "$build/$name.out" 2>&1
+timeout "$limit" "$build/$name" > "$build/$name.out" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
+if [ $status -eq 124 ]; then
+  echo "model $name: FAIL, stopped after $limit s"
+  exit 1
+fi
 explored=$(grep -o '[0-9]* states, [0-9]* rules fired' "$build/$name.out" | head -1)
 if [ -z "$explored" ]; then
   echo "model $name: FAIL, no summary in $build/$name.out"

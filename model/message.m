@@ -5,22 +5,33 @@ const
   -- 2 before DR-8 (a First or Only behind E starts the message again)
   VARIANT: 0;
 
-  -- an entry at or behind the context's covered PSN was queued from a resend after its
-  -- acknowledgement, so it is retired without a record
-  STALE_ENTRY: true;
-
-  -- a marker that finds the queue full ends its hold instead of being dropped
-  FULL_ENDS_HOLD: true;
-
-  -- a resynchronizing flow starts again only at a First or Only that is not behind E
+  -- a resynchronizing flow starts again only at a First or Only at or ahead of E
   RESYNC_NOT_BEHIND: true;
 
-  -- a marker retired in the cycle in which a packet at E ends its hold still resynchronizes,
-  -- because the hold bit is read before that packet's write
-  SAME_CYCLE_MARKER: true;
+  -- the message that a resynchronizing flow starts with carries the gap flag
+  RESYNC_GAP: true;
 
-  -- a record must come from the acknowledgement that completed its message
-  CHECK_COMPLETING_ACK: true;
+  -- a marker dropped at a full queue resynchronizes the flow at once; false keeps the hold,
+  -- which nothing can then release
+  DROPPED_MARKER_RESYNC: true;
+
+  -- the RTL reports a dropped marker late, so the next packet of the flow may still be handled
+  -- as held
+  DROP_LAG: false;
+
+  -- a message queued from a resend after its acknowledgement is recorded by the next one
+  LATE_RECORD: true;
+
+  -- two readings of that case that do not hold: only an empty or resynchronizing flow queues such
+  -- a message, and its record measures from a resend
+  LATE_NEEDS_UNSYNCED_FLOW: false;
+  LATE_MEASURES_FROM_RESEND: false;
+
+  -- an entry at or behind the context's covered PSN is retired without a record
+  STALE_ENTRY: false;
+
+  -- response-table writes naming the flow
+  RELEASES: 0;
 
   MAIN: 4;
   PROBES: 2;
@@ -51,6 +62,8 @@ type
     count: 0..MAIN-1;
     epoch: 0..3;
     fresh: boolean;
+    gap: boolean;
+    late: boolean;
   end;
 
 var
@@ -82,16 +95,15 @@ var
   open: boolean;
   open_count: 0..MAIN-1;
   open_fresh: boolean;
+  open_gap: boolean;
+  open_unsynced: boolean;
+  open_resent: boolean;
+  gap_next: boolean;
   held: boolean;
   epoch: 0..3;
   resync: boolean;
-
-  -- a response can meet in the engine only a request that it does not answer: what the
-  -- responder had taken, and its pending NAKs, before the request that ended a hold
-  hold_just_ended: boolean;
-  taken_before: cover_t;
-  nak_before: boolean;
-  rnr_before: boolean;
+  drop_pending: boolean;
+  releases: 0..RELEASES;
 
   queue: array [0..SLOTS-1] of entry_t;
   queue_count: 0..SLOTS;
@@ -100,12 +112,15 @@ var
 
   -- observer
   seen: array [psn_t] of boolean;
+  sent_high: cover_t;
   missed_at_tap: cover_t;
   started: cover_t;
   taken: array [message_t] of boolean;
   dropped: array [message_t] of boolean;
+  skipped: array [message_t] of boolean;
   covered: array [message_t] of boolean;
   recorded: array [message_t] of boolean;
+  gap_expected: array [message_t] of boolean;
   any_record: boolean;
   last_record: psn_t;
 
@@ -175,42 +190,54 @@ begin
   open := false;
   undefine open_count;
   undefine open_fresh;
+  undefine open_gap;
+  undefine open_unsynced;
+  undefine open_resent;
 end;
 
-procedure enqueue_message(p: psn_t; count: 0..MAIN-1; fresh: boolean);
+-- unsynced: the message started on an empty or resynchronizing flow; resent: at a resend
+procedure enqueue_message(p: psn_t; count: 0..MAIN-1; fresh: boolean; gap: boolean;
+                          unsynced: boolean; resent: boolean);
 var e: entry_t;
+    m: message_t;
 begin
+  m := message_of(p);
+  assert !LATE_NEEDS_UNSYNCED_FLOW | !covered[m] | unsynced
+    "a message queued after its acknowledgement on a flow in step";
+  assert !LATE_MEASURES_FROM_RESEND | !covered[m] | resent
+    "a late record measures from the first transmission of its First";
   if queue_count = SLOTS then
-    dropped[message_of(p)] := true;
+    dropped[m] := true;
   else
     e.marker := false;
     e.last := p;
     e.count := count;
     undefine e.epoch;
     e.fresh := fresh;
+    e.gap := gap;
+    e.late := covered[m];
     push(e);
   endif;
 end;
 
--- a packet at E, or a First or Only that an empty flow takes
+-- a packet at E, or a First or Only that an empty or resynchronizing flow starts with
 
-procedure take(p: psn_t);
+procedure accept(p: psn_t; unsynced: boolean; resumed: boolean);
 var m: message_t;
+    gap: boolean;
 begin
   m := message_of(p);
-  if VARIANT = 0 & !flow_empty then
-    if kind_of(p) = FIRST | kind_of(p) = ONLY then
-      assert !open "First or Only at E while a message is open";
-    else
-      assert open "Middle or Last at E with no open message";
-    endif;
-  endif;
+  gap := gap_next | RESYNC_GAP & resumed;
   switch kind_of(p)
   case FIRST:
     if open then close_open(); endif;
     open := true;
     open_count := 1;
     open_fresh := !taken[m];
+    open_gap := gap;
+    if LATE_NEEDS_UNSYNCED_FLOW then open_unsynced := unsynced; endif;
+    if LATE_MEASURES_FROM_RESEND then open_resent := p < sent_high; endif;
+    gap_next := false;
     taken[m] := true;
   case MIDDLE:
     if open then
@@ -218,86 +245,104 @@ begin
     endif;
   case LAST:
     if open then
-      enqueue_message(p, open_count + 1, open_fresh);
+      enqueue_message(p, open_count + 1, open_fresh, open_gap,
+                      LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent);
       close_open();
     endif;
   case ONLY:
     if open then close_open(); endif;
-    enqueue_message(p, 1, !taken[m]);
+    enqueue_message(p, 1, !taken[m], gap, unsynced, p < sent_high);
+    gap_next := false;
     taken[m] := true;
   endswitch;
   expected := p + 1;
 end;
 
+procedure start_resync();
+begin
+  held := false;
+  resync := true;
+end;
+
 procedure enter_hold();
 var e: entry_t;
 begin
+  held := true;
+  epoch := (epoch + 1) % 4;
+  gap_expected[message_of(expected)] := true;
+  if open then open_gap := true; else gap_next := true; endif;
   if queue_count = SLOTS then
-    if !FULL_ENDS_HOLD then
-      held := true;
-      epoch := (epoch + 1) % 4;
+    if DROPPED_MARKER_RESYNC then
+      if DROP_LAG then drop_pending := true; else start_resync(); endif;
     endif;
   else
-    held := true;
-    epoch := (epoch + 1) % 4;
     e.marker := true;
     e.last := expected;
-    e.count := 0;
+    undefine e.count;
     e.epoch := epoch;
-    e.fresh := false;
+    undefine e.fresh;
+    undefine e.gap;
+    undefine e.late;
     push(e);
   endif;
 end;
 
-procedure end_same_cycle();
+procedure report_drop();
 begin
-  hold_just_ended := false;
-  undefine taken_before;
-  undefine nak_before;
-  undefine rnr_before;
+  drop_pending := false;
+  if held then start_resync(); endif;
 end;
 
 procedure request(p: psn_t);
 var k: kind_t;
+    lagging: boolean;
 begin
   seen[p] := true;
   k := kind_of(p);
+  lagging := drop_pending;
 
   if flow_empty then
     if k = FIRST | k = ONLY then
       if started = PSNS then started := p; endif;
       flow_empty := false;
-      held := false;
-      take(p);
+      accept(p, true, false);
     endif;
 
+  -- messages that a resynchronization passes over give no record
   elsif resync then
     if (k = FIRST | k = ONLY) & (!RESYNC_NOT_BEHIND | p >= expected) then
+      for m: message_t do
+        if last_of(m) >= expected & first_of(m) < p then skipped[m] := true; endif;
+      endfor;
+      gap_expected[message_of(p)] := true;
       resync := false;
-      take(p);
+      accept(p, true, true);
+    elsif p >= expected then
+      skipped[message_of(p)] := true;
     endif;
 
   elsif VARIANT = 0 then
     if p = expected then
-      if held then
-        hold_just_ended := true;
-        taken_before := resp_expected;
-        nak_before := nak_pending & resp_error;
-        rnr_before := rnr_pending;
+      if k = FIRST | k = ONLY then
+        assert !open "First or Only at E while a message is open";
+      else
+        assert open "Middle or Last at E with no open message";
       endif;
       held := false;
-      take(p);
+      accept(p, false, false);
     elsif p > expected & !held then
       enter_hold();
     endif;
 
   else
     if p >= expected then
-      take(p);
+      accept(p, false, false);
     elsif VARIANT = 2 & (k = FIRST | k = ONLY) then
-      take(p);
+      accept(p, false, false);
     endif;
   endif;
+
+  if lagging then report_drop(); endif;
 end;
 
 -- records
@@ -309,27 +354,32 @@ begin
   if VARIANT = 0 then
     m := message_of(e.last + 1 - e.count);
     assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count "record PSN range";
+    assert e.gap = gap_expected[m] "record gap flag differs from the holds of its message";
   else
     m := message_of(e.last);
     assert last_of(m) = e.last "record PSN range";
   endif;
   assert !recorded[m] "a message gave two records";
   assert e.fresh "record timestamp is not the first accepted First or Only";
-  assert !CHECK_COMPLETING_ACK | !covered[m]
+
+  -- A message queued from a resend after its acknowledgement had passed is recorded by the next
+  -- acknowledgement that covers it, because nothing in the flow's state shows the earlier cover.
+  -- Only an entry marked late when it was queued may give such a record.
+  assert !covered[m] | LATE_RECORD & e.late
     "record made by an acknowledgement after the one that completed the message";
+
   assert !any_record | last_record < e.last "records out of PSN order";
   recorded[m] := true;
   any_record := true;
   last_record := e.last;
 end;
 
-procedure acknowledge(c: cover_t; same_cycle: boolean);
+procedure acknowledge(c: cover_t);
 var e: entry_t;
     before: cover_t;
     had_context: boolean;
 begin
   if !context_empty & c < context_c then
-    end_same_cycle();
     return;
   endif;
   before := context_c;
@@ -339,38 +389,38 @@ begin
     e := queue[0];
     pop();
     if e.marker then
-      if VARIANT = 0 & e.epoch = epoch
-         & (held | SAME_CYCLE_MARKER & same_cycle & hold_just_ended) then
-        held := false;
-        resync := true;
-        if open then close_open(); endif;
+      if VARIANT = 0 & e.epoch = epoch & held then
+        start_resync();
       endif;
     elsif STALE_ENTRY & had_context & e.last < before then
     else
       give_record(e);
     endif;
   endwhile;
+  for i: 0..SLOTS-1 do
+    assert i >= queue_count | queue[i].last >= c "an acknowledgement left an entry it covers";
+  endfor;
 
   context_empty := false;
   context_c := c;
-  end_same_cycle();
 
+  -- ownership
   for m: message_t do
     if !covered[m] & last_of(m) < c then
       covered[m] := true;
-      if seen_whole(m) & !dropped[m] & missed_at_tap > last_of(m) & first_of(m) >= started then
+      if seen_whole(m) & !dropped[m] & !skipped[m] & missed_at_tap > last_of(m) & first_of(m) >= started then
         assert recorded[m] "an acknowledged message seen whole has no record";
       endif;
     endif;
   endfor;
 end;
 
-procedure respond(k: response_kind_t; c: cover_t; same_cycle: boolean);
+procedure respond(k: response_kind_t; c: cover_t);
 begin
   channel[channel_count].kind := k;
   channel[channel_count].c := c;
   channel_count := channel_count + 1;
-  acknowledge(c, same_cycle);
+  acknowledge(c);
 end;
 
 procedure deliver(p: psn_t; refuse: boolean);
@@ -417,24 +467,28 @@ begin
   flow_empty := true;
   undefine expected;
   open := false;
-  undefine open_count;
-  undefine open_fresh;
+  close_open();
+  gap_next := false;
   held := false;
   epoch := 0;
   resync := false;
-  end_same_cycle();
+  drop_pending := false;
+  releases := RELEASES;
   undefine queue;
   queue_count := 0;
   context_empty := true;
   context_c := 0;
   for p: psn_t do seen[p] := false; endfor;
+  sent_high := 0;
   missed_at_tap := PSNS;
   started := PSNS;
   for m: message_t do
     taken[m] := false;
     dropped[m] := false;
+    skipped[m] := false;
     covered[m] := false;
     recorded[m] := false;
+    gap_expected[m] := false;
   endfor;
   any_record := false;
   undefine last_record;
@@ -456,7 +510,6 @@ var p: psn_t;
 begin
   p := send_next;
   send_next := send_next + 1;
-  end_same_cycle();
   switch outcome
   case PASS:
     request(p);
@@ -475,6 +528,7 @@ begin
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, true);
   endswitch;
+  if LATE_MEASURES_FROM_RESEND & send_next > sent_high then sent_high := send_next; endif;
 end;
 endruleset;
 
@@ -508,39 +562,69 @@ end;
 
 -- responder, whose responses pass the tap as they leave
 
--- same_cycle: the response meets, in the engine, the request packet seen just before it
-
-ruleset c: 1..PSNS; same_cycle: boolean do
+ruleset c: 1..PSNS do
 rule "ACK"
   channel_count < CHANNEL & c <= resp_expected & (c > resp_acked | dup_pending & c = resp_acked)
-  & (!same_cycle | hold_just_ended & c <= taken_before)
 ==>
 begin
   resp_acked := c;
   dup_pending := false;
-  respond(ACK, c, same_cycle);
+  respond(ACK, c);
 end;
 endruleset;
 
-ruleset same_cycle: boolean do
 rule "NAK"
-  channel_count < CHANNEL & nak_pending & (!same_cycle | hold_just_ended & nak_before)
+  channel_count < CHANNEL & nak_pending
 ==>
 begin
   nak_pending := false;
-  respond(NAK, nak_c, same_cycle);
+  respond(NAK, nak_c);
   undefine nak_c;
 end;
 
 rule "RNR NAK"
-  channel_count < CHANNEL & rnr_pending & (!same_cycle | hold_just_ended & rnr_before)
+  channel_count < CHANNEL & rnr_pending
 ==>
 begin
   rnr_pending := false;
-  respond(RNR, rnr_c, same_cycle);
+  respond(RNR, rnr_c);
   undefine rnr_c;
 end;
-endruleset;
+
+-- engine events outside the packet order
+
+rule "dropped marker reported"
+  drop_pending
+==>
+begin
+  report_drop();
+end;
+
+-- A response-table write empties the queue without records and clears the context. A hold or a
+-- resynchronization ends with it, and its gap flag goes to the open or next message. The flow then
+-- waits at an E that the responder may have taken already, so the checks treat E as missed at the tap.
+rule "response-table write"
+  releases > 0
+==>
+begin
+  releases := releases - 1;
+  for i: 0..SLOTS-1 do
+    if i < queue_count then
+      if !queue[i].marker then dropped[message_of(queue[i].last)] := true; endif;
+    endif;
+  endfor;
+  undefine queue;
+  queue_count := 0;
+  context_empty := true;
+  context_c := 0;
+  if held | resync then
+    held := false;
+    resync := false;
+    if expected < missed_at_tap then missed_at_tap := expected; endif;
+    gap_expected[message_of(expected)] := true;
+    if open then open_gap := true; else gap_next := true; endif;
+  endif;
+end;
 
 invariant "queue within its slots"
   queue_count <= SLOTS;

@@ -12,16 +12,21 @@ MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
 
 model: model-message model-pipeline
 
-# message protocol of one flow, then the rules it replaced or amends
+# message protocol of one flow, then each rule switched off or back to an earlier one
 model-message:
 	$(MODEL_CHECK) message message pass
 	$(MODEL_CHECK) message-full message pass SLOTS=1
+	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true
+	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0
+	$(MODEL_CHECK) message-stale-entry message pass STALE_ENTRY=true LATE_RECORD=false
 	$(MODEL_TRACE) message-plan message "an acknowledged message seen whole has no record" VARIANT=1
 	$(MODEL_TRACE) message-dr8 message "a message gave two records" VARIANT=2
-	$(MODEL_TRACE) message-resync-any message "record timestamp is not the first accepted First or Only" RESYNC_NOT_BEHIND=false
-	$(MODEL_TRACE) message-no-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=false
-	$(MODEL_TRACE) message-interface message "a message gave two records" STALE_ENTRY=false RESYNC_NOT_BEHIND=false CHECK_COMPLETING_ACK=false
-	$(MODEL_CHECK) message-full-drop message "the flow comes back into step" SLOTS=1 FULL_ENDS_HOLD=false
+	$(MODEL_TRACE) message-resync-any message "a message gave two records" RESYNC_NOT_BEHIND=false
+	$(MODEL_TRACE) message-resync-no-gap message "record gap flag differs from the holds of its message" RESYNC_GAP=false
+	$(MODEL_TRACE) message-no-late-record message "record made by an acknowledgement after the one that completed the message" LATE_RECORD=false
+	$(MODEL_TRACE) message-late-in-step message "a message queued after its acknowledgement on a flow in step" LATE_NEEDS_UNSYNCED_FLOW=true
+	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true
+	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false
 
 # response and enqueue pipelines, then the rules the review replaced and two readings of the head
 model-pipeline:
