@@ -139,7 +139,8 @@ that the design carries, and the test or run that covers it. Bench runs are name
      - apb_rst_n during a response-table access held by rec_ready: the core answered the old access late, and the
        first access after the reset ended with PSLVERR without being performed.
      - serious
-     - The core drops an answer whose request has fallen and performs the new request.
+     - None needed in the built design: the register block already drops an answer whose request has fallen
+       and performs the new request. A copy without that guard fails the unit test of the case.
      - test=resets
    * - R3-4
      - Two acknowledgements ahead that retire 16 entries each put a third 12 cycles behind its descriptor, and the

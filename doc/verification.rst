@@ -61,9 +61,36 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
 Coverage, mutants and models
 ----------------------------
 
-Coverage and mutants are measured by the ``signoff`` command. The figures of the latest run and the commit they
-come from are kept in the README. The five mutants that survive are listed there too, with the reason no port
-shows them.
+Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest run, with the
+commit they come from, are kept in the README. In that run 26 of 30 mutants over all modules and 15 of 20 in
+control logic were caught. These survived, and each still needs a better test or a proof that no port shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - state
+   * - fa0 read-pointer synchronizer bit stuck at 0
+     - matters only with a lane FIFO nearly full on the request side, which the request direction never reaches
+       at the specified clocks; the overflow run slows core_clk on the response side only
+   * - hold-number reset value, one hold-number bit written inverted
+     - hold numbers are compared only with numbers written after the same reset; the inverted bit still gives
+       distinct numbers for the holds that one run reaches, so a test with four holds of one flow queued at once
+       is needed
+   * - release flow bit 5 stuck at 0 in the assembler's same-cycle check
+     - needs a response-table write of a flow from 32 to 63 in the cycle a request of the flow leaves the A stage
+   * - request-table wait counter reaching 16 early
+     - moves the forced bubble a few cycles earlier, which the APB crossing's own variation hides at the ports
+   * - response-table forced bubble disabled
+     - a response-table access under full response traffic then waits for an idle slot or is cancelled; a test
+       that holds the response lanes busy for 64 cycles during a table write would show it
+   * - the assembler's hold kept through a request-table clear or a release in the same cycle
+     - needs a table write that names a held flow in the cycle a packet of that flow leaves the A stage
+   * - reset of the retirement's clear register
+     - takes its reset value two cycles into any rst_n pulse, and every rst_n lasts longer
+   * - test_mode term of the lane reset
+     - differs only with test_mode high, which is excluded in operation and covered by the scan checks instead
 
 The protocol models of :doc:`models` check the message rules of one flow and the response and enqueue pipeline
 cycle by cycle. They run with ``make model``, outside CI.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Timing is setup at SS with 5% OCV (10% on the macros) and
+the specification's uncertainty, with ideal clocks before the clock tree. Cells and area are the standard cells
+of the synthesized netlist, macros apart. A record of each run that decided something is in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`r01_first_placement`
+     - FLOWS 128, commit 26162c6
+     - placement
+     - -84.2
+     - -4358
+     - not run
+     - not run
+     - not run
+     - 53,575
+     - 7,663
+   * - :doc:`r02_delay_mapping`
+     - FLOWS 128, before commit 1dc0359
+     - placement; clock tree trial; global route stopped
+     - +0.6 placed, +1.3 after the tree trial
+     - 0
+     - -5.8 placed
+     - not converged, stopped after 53 min
+     - not run
+     - 73,386
+     - 9,043
+   * - :doc:`r03_flows96`
+     - FLOWS 96, commit 44658a3
+     - placement
+     - +2.6
+     - 0
+     - -5.4
+     - not run
+     - not run
+     - 67,254
+     - 8,386

@@ -18,15 +18,15 @@ for the chip's process monitor). It is drawn by `scripts/layout_picture.tcl` and
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 10% on macros, placed | WNS within 5% of 0.941 ns (-47 ps) on the way to 0 | RUN_WNS | r03, RUN_COMMIT |
-| throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | bench on RTL, RUN_COMMIT |
-| ACK to first record | 9 core cycles or less | met in test=latency | bench on RTL, RUN_COMMIT |
+| core_clk setup at SS, 5% OCV, 10% on macros, placed | WNS within 5% of 0.941 ns (-47 ps) on the way to 0 | +2.6 ps, TNS 0 | r03, 7709f8a |
+| throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | bench on RTL, 7709f8a |
+| ACK to first record | 9 core cycles or less | met in test=latency | bench on RTL, 7709f8a |
 | standard cells | about 47,000 (estimate) | 67,254 synthesized at FLOWS = 96 | r03 |
 | utilization (cells and macros over core less keep-out) | 53% | 52.9% at placement | r03 |
 | SLVT share | 25% or less | 0.1% at placement | r03 |
-| testbench | self-checking, all runs pass | 9 of 9 runs pass | RUN_COMMIT |
-| line and branch coverage | 90% | 100% lines, 99.7% branches | RUN_COMMIT |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | RUN_COMMIT |
+| testbench | self-checking, all runs pass | 9 of 9 runs pass | 7709f8a |
+| line and branch coverage | 90% | 100% lines, 99.7% branches | 7709f8a |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 7709f8a |
 | setup and hold slack, every mode and corner, extracted | 0 or more | open: not routed | |
 | core clock skew, insertion | 80 ps, 350 ps | open: no clock tree yet | |
 | lane capture spread, pin-to-capture spread, insertion, slack | 25 ps, 40 ps, 150 ps, 60 ps at SS and FF | open: no clock tree yet | |
@@ -77,7 +77,10 @@ database, and the floorplan check's own failing cases, and ends with a line `ci:
 - Clock tree, routing, GDS and the whole sign-off run in both modes, with the per-lane capture report, the core
   clock report, the scan shift simulation and the four-state reset simulation that go with it.
 - RTL freeze is not declared.
-- Five mutants survive; none is visible at the ports under the specification (see `doc/verification.rst`).
+- Nine mutants survive (the bars are met); each still needs a better test, listed in `doc/verification.rst`.
+- Several modules reuse one integer loop variable across always blocks, which Yosys reports as conflicting
+  drivers during elaboration; the mapped netlist is not affected, but the code should use one variable per block.
+- `make ci` took 18.5 minutes on a clean clone (commit 7709f8a, 8 threads for the flow beside 6 for mutants).
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states; the engine has no rule that drops such a record.
 - The index-table hash cannot place every set of QPs: a set with many QPs in a few buckets may have no seeds.
