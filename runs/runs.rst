@@ -48,3 +48,13 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - not run
      - 67,254
      - 8,386
+   * - :doc:`r04_route_trial`
+     - FLOWS 96, commit 7709f8a
+     - clock tree; global route; detailed route stopped
+     - +0.8 after the tree, -131 on the routed estimate
+     - -18,100 on the routed estimate
+     - +7.2 after the tree, -29 routed
+     - 339, 880 after repair
+     - stopped with DRT-0206 on 115 nets
+     - 67,254
+     - 8,386
