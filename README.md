@@ -74,6 +74,8 @@ database, and the floorplan check's own failing cases, and ends with a line `ci:
 
 ## Open items
 
+- Routing fails so far (runs/r04): global routing overflows in the lane and classifier band, and detailed
+  routing stops on the east record pins. The clock tree misses insertion (375 ps at the macros) and skew.
 - Clock tree, routing, GDS and the whole sign-off run in both modes, with the per-lane capture report, the core
   clock report, the scan shift simulation and the four-state reset simulation that go with it.
 - RTL freeze is not declared.
