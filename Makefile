@@ -60,7 +60,8 @@ CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/setti
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/4_cts.odb
 ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/settings/route.tcl $(OPEN) $(OUT)/5_1_global_route.odb
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/eco.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_route.odb
-FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_3_eco.odb
+ECO2_INPUTS := $(filter-out $(OUT)/5_route.odb,$(ECO_INPUTS)) $(OUT)/5_3_eco.odb
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_4_eco.odb
 
 $(STAMP_DIR)/synth: FORCE | $(LIB_DIR)/.unpacked
 	$(call stamp,$(SYNTH_INPUTS))
@@ -78,7 +79,9 @@ $(STAMP_DIR)/route: FORCE | $(OUT)/5_1_global_route.odb
 	$(call stamp,$(ROUTE_INPUTS))
 $(STAMP_DIR)/eco: FORCE | $(OUT)/5_route.odb
 	$(call stamp,$(ECO_INPUTS))
-$(STAMP_DIR)/final: FORCE | $(OUT)/5_3_eco.odb
+$(STAMP_DIR)/eco2: FORCE | $(OUT)/5_3_eco.odb
+	$(call stamp,$(ECO2_INPUTS))
+$(STAMP_DIR)/final: FORCE | $(OUT)/5_4_eco.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 # stages
@@ -104,9 +107,13 @@ $(OUT)/5_1_global_route.odb: $(STAMP_DIR)/global_route
 $(OUT)/5_route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
-# repair on the routed database
+# Repair on the routed database, in two rounds: the second one sees the wires
+# of the nets that the first one added.
 $(OUT)/5_3_eco.odb: $(STAMP_DIR)/eco
-	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+
+$(OUT)/5_4_eco.odb: $(STAMP_DIR)/eco2
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 
 $(OUT)/6_final.odb: $(STAMP_DIR)/final
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
@@ -121,7 +128,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
 route: $(OUT)/5_route.odb
-eco: $(OUT)/5_3_eco.odb
+eco: $(OUT)/5_4_eco.odb
 final: $(OUT)/6_final.odb
 
 # floorplan and scan targets on the placed database

@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins set aside"
 
-# Lane capture flops hang on one buffer beside them, straight from the clock
-# pin, so that their insertion and spread stay within the lane budget. The tree
-# builder put two levels of buffers ahead of them.
+# Lane capture flops leave the tree builder's net: they hang on one buffer
+# beside them, fed from the clock pin through a short chain set below, so that
+# their insertion, spread and distance from the lane's mean arrival stay within
+# budget.
 set capture_clocks {}
 foreach lane $lanes {
   set terms {}
@@ -104,6 +105,96 @@ foreach term $macro_clocks {
 }
 global_connect
 
+# A lane's gated FIFO entries are nine tenths of its registers and set its
+# mean clock arrival. The tree builder put a root buffer behind each entry's
+# clock gate ahead of the leaf buffers; that buffer goes, and the gate, one
+# size up, drives the leaf buffers itself.
+set gate_master [[ord::get_db] findMaster $lane_gate_cell]
+foreach lane $lanes {
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_lane_${lane}.g_entry*" [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $gate_master
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach term [$gated getITerms] {
+      if {[$term isOutputSignal]} continue
+      lappend loads $term
+    }
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    set root_net [[$root findITerm Y] getNet]
+    foreach term [$root_net getITerms] {
+      if {[$term getInst] eq $root} continue
+      $term disconnect
+      $term connect $gated
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr bypassed
+  }
+  puts "cts: $lane, $bypassed gated root buffers bypassed"
+}
+
+# Above the gates, the tree builder left levels of one or two buffers and, on
+# the branch of the ungated registers, a chain of delay buffers matched to the
+# gated one. A buffer fed by another buffer that drives no more than two
+# buffers goes too, and its loads move to its input net.
+proc lane_tree_buffers {lane} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [string match "*_${lane}_clk*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+foreach lane $lanes {
+  set collapsed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [lane_tree_buffers $lane] {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL"} continue
+      set driver ""
+      foreach term [$input getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set loads {}
+      foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} {
+          lappend loads $term
+        }
+      }
+      if {![llength $loads] || [llength $loads] > 2 || [llength [$output getBTerms]]} continue
+      set buffers_only 1
+      foreach term $loads {
+        if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+          set buffers_only 0
+        }
+      }
+      if {!$buffers_only} continue
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr collapsed
+      set changed 1
+      break
+    }
+  }
+  puts "cts: $lane, $collapsed tree buffers collapsed"
+}
+
+# Each lane's capture flops hang on one buffer beside them.
 foreach lane $lanes {
   set terms [dict get $capture_clocks $lane]
   set x 0
@@ -124,6 +215,97 @@ foreach lane $lanes {
   $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
   $buffer setPlacementStatus PLACED
   puts "cts: $lane capture flops, [llength $terms], on ${lane}_capture_clock_buffer"
+}
+global_connect
+
+# Input budgets count from the lane's mean clock arrival, and the capture
+# flops must lie within 5% of the lane period of it, while their own insertion
+# stays within the lane budget. Buffers go in ahead of the capture buffer, one
+# at a time, until the capture flops are within the set gap of the mean, or
+# the next buffer would pass the insertion cap. Arrivals are late ones at SS
+# on placement parasitics, each flop at its own edge.
+proc lane_arrivals {lane} {
+  set clock [get_clocks ${lane}_clk]
+  set port [sta::get_port_pin [get_ports ${lane}_clk]]
+  set arrivals {}
+  foreach {edge pins} [list rise [all_registers -rise_clock $clock -clock_pins] fall [all_registers -fall_clock $clock -clock_pins]] {
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_$edge]
+      set origin [get_property $port arrival_max_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6 || ![string is double -strict $origin]} {
+        fail "no clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [get_full_name $pin] [expr {$arrival - $origin}]
+    }
+  }
+  return $arrivals
+}
+proc capture_figures {lane} {
+  set sum 0.0
+  set count 0
+  set capture {}
+  foreach {pin arrival} [lane_arrivals $lane] {
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[string match "u_lane_${lane}.beat_*" $pin]} {
+      lappend capture $arrival
+    }
+  }
+  if {!$count || ![llength $capture]} {
+    fail "lane $lane has no timed capture flops"
+  }
+  set mean [expr {$sum / $count}]
+  set early [tcl::mathfunc::min {*}$capture]
+  set late [tcl::mathfunc::max {*}$capture]
+  return [list $mean $early $late [expr {$mean - $early}]]
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set chain_master [[ord::get_db] findMaster $capture_chain_buffer]
+foreach lane $lanes {
+  set capture_buffer [$block findInst ${lane}_capture_clock_buffer]
+  set port_net [[$block findBTerm ${lane}_clk] getNet]
+  lassign [$capture_buffer getLocation] buffer_x buffer_y
+  set stages 0
+  while 1 {
+    lassign [capture_figures $lane] mean early late gap
+    puts [format "cts: %s, %d chain buffers, mean %.1f ps, capture %.1f to %.1f ps, gap %.1f ps" \
+      $lane $stages $mean $early $late $gap]
+    if {$gap <= $capture_gap_target} break
+    if {$stages && $late + $stage_delay > $capture_insertion_cap} break
+    if {$stages >= 8} break
+    set chain [odb::dbInst_create $block $chain_master ${lane}_capture_chain_[incr stages]]
+    set chain_net [odb::dbNet_create $block ${lane}_capture_chain_$stages]
+    $chain_net setSigType CLOCK
+    set input [$capture_buffer findITerm A]
+    if {$stages > 1} {
+      set input [[$block findInst ${lane}_capture_chain_[expr {$stages - 1}]] findITerm A]
+    }
+    $input disconnect
+    $input connect $chain_net
+    [$chain findITerm A] connect $port_net
+    [$chain findITerm Y] connect $chain_net
+    $chain setLocation $buffer_x $buffer_y
+    $chain setPlacementStatus PLACED
+    estimate_parasitics -placement
+    lassign [capture_figures $lane] mean_after early_after
+    set stage_delay [expr {$early_after - $early}]
+    if {$late + $stage_delay > $capture_insertion_cap} {
+      # one buffer too many: take it out again
+      $input disconnect
+      $input connect $port_net
+      odb::dbInst_destroy $chain
+      odb::dbNet_destroy $chain_net
+      incr stages -1
+      estimate_parasitics -placement
+      lassign [capture_figures $lane] mean early late gap
+      puts [format "cts: %s, %d chain buffers, mean %.1f ps, capture %.1f to %.1f ps, gap %.1f ps (cap reached)" \
+        $lane $stages $mean $early $late $gap]
+      break
+    }
+  }
 }
 global_connect
 

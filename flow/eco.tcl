@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/open.tcl
 
-set eco_input 5_route
-set eco_output 5_3_eco
+# one round: the routed database in, the repaired one out
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
 
 load_stage {SS FF} $out_dir/$eco_input.odb
 set ::clock_tree_built 1
@@ -28,10 +29,36 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Clock buffers whose routed load slows their sinks' clock edge past the set
+# slew take the next size up.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_SL$} $master -> size]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value] && $value > $slew} {
+        set slew $value
+      }
+    }
+  }
+  if {$slew <= $clock_upsize_slew} continue
+  if {![dict exists $clock_upsize $size]} continue
+  set bigger [dict get $clock_upsize $size]
+  puts [format "eco: %s, %s to %s, sink slew %.1f ps" [$inst getName] $master $bigger $slew]
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr upsized
+}
+puts "eco: $upsized clock buffers upsized"
+
 # repair on the extracted wires; new and changed nets are estimated
 remove_fillers
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
+repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 # Only new and resized cells move, so that the wires of the others stay usable,

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 
-load_stage SS $out_dir/5_3_eco.odb
+load_stage SS $out_dir/5_4_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

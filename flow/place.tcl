@@ -37,6 +37,12 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout -separation $tie_separation [get_lib_pins */[join $tie /]]
 }
 
+# A buffer between every data port and the logic, beside the port; the clock
+# ports keep their trees.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+join_lane_regions
+step buffer_ports
+
 # electrical repair with the low-leakage flavours only
 estimate_parasitics -placement
 set_dont_use [get_lib_cells *_SL]

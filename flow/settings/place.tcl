@@ -11,3 +11,4 @@ set sync_first_stage {\.stage1\$}
 # Cells that global placement spills into the keep-out can lie deep inside
 # it, so the legalizer may move a cell this far (x, y in um).
 set legalize_displacement {60 40}
+set port_buffer_cell BUFx2_ASAP7_75t_R
