@@ -277,7 +277,7 @@ foreach lane $lanes {
     if {$stages && $late + $stage_delay > $capture_insertion_cap} break
     if {$stages >= 8} break
     set chain [odb::dbInst_create $block $chain_master ${lane}_capture_chain_[incr stages]]
-    set chain_net [odb::dbNet_create $block ${lane}_capture_chain_$stages]
+    set chain_net [odb::dbNet_create $block ${lane}_capture_chain_net_$stages]
     $chain_net setSigType CLOCK
     set input [$capture_buffer findITerm A]
     if {$stages > 1} {

@@ -24,9 +24,24 @@ report_timing_summary ${eco_output}_before
 step extraction
 
 # placement before the repair
+# Cells of one function and drive share a layout in every Vt flavour, so a
+# flavour swap keeps the cell's place and wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]
+}
+proc connections {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend found [[$term getMTerm] getName]=[$net getName]
+    }
+  }
+  return [lsort $found]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] [connections $inst]]
 }
 
 # Clock buffers whose routed load slows their sinks' clock edge past the set
@@ -63,12 +78,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_per
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 # Only new and resized cells move, so that the wires of the others stay usable,
 # and they keep a site from their neighbours, whose pins can otherwise lose
-# every access point (DRT-1231).
+# every access point (DRT-1231). A flavour swap is no resize.
 join_lane_regions
 proc changed_cell {inst} {
   global before
   set name [$inst getName]
-  return [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
+  return [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]}]
 }
 proc legalize_changed {padding} {
   global legalize_displacement
@@ -131,16 +146,24 @@ for {set attempt 1} {1} {incr attempt} {
 }
 step pin_access
 
-# The router keeps the wires of every net, so the nets of new, resized or moved
-# cells lose theirs and are routed again.
+# The router keeps the wires of every net, so the nets of new, resized, moved
+# or reconnected cells (pin swaps, buffers put in) lose theirs and are routed
+# again, as do the nets that such cells left.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] [connections $inst]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set names [lmap connection [lindex $now 3] {regsub {^[^=]*=} $connection ""}]
+  if {[dict exists $before $name]} {
+    foreach connection [lindex [dict get $before $name] 3] {
+      lappend names [regsub {^[^=]*=} $connection ""]
+    }
+  }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set changed $net_name $net
     }
   }
 }
