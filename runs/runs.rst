@@ -78,3 +78,13 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - 0 (signoff drc: passed)
      - 66,710
      - 8,341
+   * - :doc:`r07_clean_checkout`
+     - FLOWS 96, RTL 9d64e56, flow 9ecd73e, clean checkout
+     - GDS; whole signoff run (FAIL: clocks, electrical; slack open)
+     - +3.0 placed, -149.8 at global route, -35.1 after ECO round 1, -31.8 after round 2 (signoff: -31.8)
+     - -86.2 after round 2 (signoff: -86.2 over 13 endpoints)
+     - +7.2 after round 2 (signoff: +7.2)
+     - 152
+     - 0 (signoff drc: passed)
+     - 66,710
+     - 8,341

@@ -8,50 +8,55 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture is the final database of run r06 without fill (grey: macros and unnamed logic; blue: lane logic;
+The picture is the final database of run r07 without fill (grey: macros and unnamed logic; blue: lane logic;
 red cross-hatch: the keep-out for the chip's process monitor). It is drawn by `make picture-final`.
 
-**Not signed off.** Run r06 (commit f267d78, RTL of commit 9d64e56) went from RTL to GDS and through the whole
-`signoff` run in both modes. The verdict and every miss are listed below and in `signoff/pending`.
+**Not signed off.** Run r07 (flow of commit 9ecd73e, RTL of commit 9d64e56) went from a clean checkout through
+RTL to GDS and the whole `signoff` run in both modes with one `make signoff`. The verdict and every miss are
+listed below and in `signoff/pending`.
 
 RTL freeze: the RTL of commit 9d64e56 is frozen, with a die of 213.84 x 142.56 um (core 211.68 x 140.40 um).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are from run r06 unless another run is named; "signoff" marks a figure that the `signoff` command
+Figures are from run r07 unless another run is named; "signoff" marks a figure that the `signoff` command
 measured, "own" one from the project's scripts on the final database and its extracted parasitics.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | -55.7 ps, 15 endpoints, -562 ps in all (r05: -14.9 ps) | signoff |
-| hold, every mode and corner | 0 or more | met, worst +3.4 ps (FF) | signoff |
-| setup in `shift`, every corner | 0 or more | met, worst +16.8 ps (SS) | signoff |
-| slew | Liberty's 320 ps | 58 pins over at SS, worst 558 ps | signoff |
-| buffer at each switching port | every port | 130 ports meet logic directly | signoff |
-| lane port registers within 5% of the period of the lane clock's mean arrival | 62.5 ps | 111 to 118 ps early at SS, 69 to 73 ps at FF | signoff |
-| clock-pin slew at TT | 60 ps | 79 ps on 10 request-seed flops | signoff |
-| core clock skew, insertion | 80 ps, 350 ps | 92.0 ps, 350.3 ps at SS; 86.2 ps, 238.9 ps at FF (r05: 65.1 ps, 330.5 ps) | own |
-| lane capture-flop clock spread | 25 ps | 5.4 to 11.5 ps at SS | own |
-| lane pin-to-capture spread | 40 ps | 7.8 to 18.0 ps at SS | own |
-| lane forwarded-clock insertion | 150 ps | 68.8 to 81.1 ps at SS | own |
-| lane setup and hold slack | 60 ps | setup 260.6 ps, hold 165.4 ps or more at SS | own |
-| SLVT share | 25% or less | 2.8% of 72,662 cells | own |
-| utilization (cells and macros over core less keep-out) | 53% | 52.9% (floorplan check), 53.1% (cell mix) | own |
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | -31.8 ps, 13 endpoints, -86.2 ps in all (r06: -55.7 ps) | signoff |
+| hold, every mode and corner | 0 or more | met, worst +7.2 ps (FF) | signoff |
+| setup in `shift`, every corner | 0 or more | met, worst +36.8 ps (SS) | signoff |
+| slew | Liberty's 320 ps | 31 pins over at SS, worst 394 ps (r06: 58, 558 ps) | signoff |
+| buffer at each switching port | every port | met: 180 input and 308 output buffers | signoff |
+| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | lanes met, 23.5 to 39.9 ps at SS; core_clk: `u_regs.counts[406]` 61.8 ps late at SS, 63.4 ps at FF | signoff |
+| clock-pin slew at TT | 60 ps | met, 44.6 ps | signoff |
+| core clock skew, insertion | 80 ps, 350 ps | 113.3 ps, 374.6 ps at SS; 99.5 ps, 256.6 ps at FF (r06: 92.0 ps, 350.3 ps at SS) | own |
+| lane capture-flop clock spread | 25 ps | 7.3 to 12.5 ps at SS | own |
+| lane pin-to-capture spread | 40 ps | 33.6 to 41.5 ps at SS, fb0 over; 12.3 to 16.8 ps at FF (r06: 7.8 to 18.0 ps at SS) | own |
+| lane forwarded-clock insertion | 150 ps | 116.8 to 124.6 ps at SS | own |
+| lane setup and hold slack | 60 ps | setup 196.9 ps, hold 187.0 ps or more at SS | own |
+| SLVT share | 25% or less | 2.4% of 71,223 cells | own |
+| utilization (cells and macros over core less keep-out) | 53% | 53.12% (floorplan check and cell mix) | own |
 | throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | signoff |
 | ACK to first record | 9 core cycles or less | met in test=latency | signoff |
-| standard cells | about 47,000 (estimate) | 66,710 synthesized at FLOWS = 96, 72,662 placed | r06 |
-| testbench | self-checking, all runs pass | 11 of 11 runs, RTL and both netlists | signoff |
+| standard cells | about 47,000 (estimate) | 66,710 synthesized at FLOWS = 96, 71,223 in the final layout | signoff, own |
+| testbench | self-checking, all runs pass | 19 of 19 bench items, 22 of 22 gate-level items | signoff |
 | line and branch coverage | 90% | 100% lines, 99.7% branches | signoff |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
 | scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,034 flops | own |
 | no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist | own |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; power 218.6 mW | signoff |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; power 218.5 mW (TT, workload) | signoff |
 
-The `signoff` verdict of run r06 was SIGNOFF FAIL: 25 checks passed, and slack, clocks and electrical failed,
-each item now a row of `signoff/pending`. Equivalence, crossings, LVS, DRC, routing, IR drop, power, gate-level
-simulation, coverage and mutants passed. The summary is in `runs/r06_signoff.txt`, and the figures, written by
-`signoff run --record`, in `runs/signoff.csv`.
+The `signoff` verdict of run r07 was SIGNOFF FAIL: 24 checks passed, slack was open under its pending row, and
+clocks and electrical failed. Part of those two failures were pending rows of r06 that nothing failed under any
+more (port buffers, clock-pin slew at TT); they are removed, and the other misses (setup, slew, the core_clk port
+register) are rows of `signoff/pending` with their r07 figures. Equivalence, crossings, LVS, DRC, routing, IR
+drop, power, gate-level simulation, coverage and mutants passed. The lock check compared nothing in that run,
+since the clone had no copy of the locked limits beside it; `signoff run --only lock` passed on the same sources.
+The summary is in `runs/r07_signoff.txt`, the record in `runs/r07_clean_checkout.rst`, and the figures, written
+by `signoff run --record`, in `runs/signoff.csv`.
 
 ## Running it
 
@@ -66,7 +71,7 @@ The test command, which CI runs, is
 It runs the `signoff` checks that need only the sources (lock, design, bench, coverage, mutants), the flow
 through placement and the floorplan check, the four-state reset simulation on the RTL and its failing cases,
 `signoff run --early` on the placed database, and the floorplan check's own failing cases, and ends with a
-line `ci: N passed, N failed`. The whole flow to GDS takes about two hours on 8 threads and is not part of CI.
+line `ci: N passed, N failed`. The whole `make signoff` from a clean checkout took 5 hours 8 minutes on 10 threads (r07) and is not part of CI.
 
 | command | does |
 |---|---|
@@ -97,24 +102,27 @@ line `ci: N passed, N failed`. The whole flow to GDS takes about two hours on 8 
 
 ## Open items
 
-- Setup at SS misses by 55.7 ps on 15 endpoints after the ECO round (r06). The round without a setup margin
-  left -9.2 ps on the same database, so the 20 ps margin made it worse: repairs on the extracted wires see no
-  wires on the nets they create. The next step is ECO repair with estimated wires on new nets, or a second round.
-- 58 pins exceed the 320 ps slew limit at SS, and 130 input and output ports meet logic with no buffer. A
-  second ECO round with port buffers and a slew margin was tried on the r05 database and is not yet part of
-  the flow.
-- The lane capture buffers that meet the 150 ps insertion limit clock the capture flops 111 to 118 ps ahead of
-  the mean arrival of their lane clock at SS, and `signoff` allows 62.5 ps. r05, without them, passed that
-  check and missed the insertion limit. Both hold if the capture flops sit about 60 ps later (130 to 140 ps)
-  or the rest of each lane tree is pulled in toward them; a trial fed from the tree's first level reached
-  112 to 124 ps against a mean of 181 to 190 ps (runs/r06_first_signoff.rst).
-- Core clock skew is 92 ps at SS and 86 ps at FF, and insertion 350.3 ps at SS, because one cluster of
-  request-seed flops arrives 50 ps after the rest, behind a clock net whose slew reaches 79 ps at TT. r05, with
-  the same clock scripts, met both (65.1 ps, 330.5 ps).
+- Setup at SS misses by 31.8 ps on 13 endpoints (r07). Both ECO rounds reported setup met on the extracted
+  wires, and each swapped the inputs of the same OR3 (`_115359_`, at the end of a 107 um net from `place6064`);
+  the extracted parasitics still name the old pin, so the repair most likely timed the new one without the
+  net's wire (not traced further); the rerouted result missed by 35.1, then 31.8 ps. The
+  next step is ECO repair without pin swaps on extracted nets, and a repeater on that wire or cells moved
+  along it (runs/r07_clean_checkout.rst).
+- 31 pins exceed the 320 ps slew limit at SS, worst 394 ps (r07).
+- Core clock skew is 113.3 ps and insertion 374.6 ps at SS (limits 80 and 350 ps), set by the clock pins of the
+  SRAMs of queue slots 1 and 2 and by the register bank; at FF skew is 99.5 ps. The same late register branch
+  puts `u_regs.counts[406]` 61.8 ps after the mean of the core_clk port registers, limit 47.05 ps. r06 gave
+  92.0 and 350.3 ps; the first ECO round of r07 grew twelve core tree buffers, and whether that moved the
+  late branches was not traced.
+- The pin-to-capture spread of lane fb0 is 41.5 ps at SS, limit 40 ps (r07; the other lanes 33.6 to 39.7 ps).
+  The port buffers added in r07 put a buffer and its wire ahead of each capture flop; r06, without them,
+  gave 7.8 to 18.0 ps. The lane port-register check of `signoff` now passes at every corner.
 - The floorplan check lists one open fault (`tests/cases/floorplan.open`): the cells of queue slot 14 lie east
   of bank 2, whose pins face west.
-- The two own utilization figures differ (52.9% and 53.1%): the floorplan check takes the core area, the cell
-  mix script the extent of the rows. Both are within a point of 53%.
+- The own utilization figures (53.12% in r07) take the free core from the extent of the rows (210.87 x 139.86 um),
+  not the core area stated above.
+- The Vt counts in the flow's stage timing reports count fillers and taps after routing; the cell mix script
+  leaves them out.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
 - Three mutants survive (the bars are met); `doc/verification.rst` gives the reason for each.
