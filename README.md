@@ -52,7 +52,9 @@ measured, "own" one from the project's scripts on the final database and its ext
 The `signoff` verdict of run r07 was SIGNOFF FAIL: 24 checks passed, slack was open under its pending row, and
 clocks and electrical failed. Part of those two failures were pending rows of r06 that nothing failed under any
 more (port buffers, clock-pin slew at TT); they are removed, and the other misses (setup, slew, the core_clk port
-register) are rows of `signoff/pending` with their r07 figures. Equivalence, crossings, LVS, DRC, routing, IR
+register) are rows of `signoff/pending` with their r07 figures. With those rows, `signoff run --only
+lock,clocks,electrical,slack` on the r07 database gave lock PASS and clocks, electrical and slack OPEN: every
+miss that `signoff` finds stands under a pending row. Equivalence, crossings, LVS, DRC, routing, IR
 drop, power, gate-level simulation, coverage and mutants passed. The lock check compared nothing in that run,
 since the clone had no copy of the locked limits beside it; `signoff run --only lock` passed on the same sources.
 The summary is in `runs/r07_signoff.txt`, the record in `runs/r07_clean_checkout.rst`, and the figures, written
