@@ -6,10 +6,11 @@ eight copies, one per link, each placed as a hard macro. A copy is delivered as 
 timing models at SS, TT and FF, the scan netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Ports
 and registers are specified in :doc:`interface`, and the block's own constraints in :doc:`constraints`.
 
-The block is signed off by run r12b (SIGNOFF PASS) but not released. The items still open that concern the chip
-are listed under `Open at run r12b`_. The other figures on this page are from run r07 unless a later run is
-named; r07, r10 and r12b have the same RTL, outline, pins and power grid. The views of r12b replace those of
-earlier runs.
+The block is signed off by run r13 (SIGNOFF PASS), a whole run from a clean checkout, but not released. r13's
+databases equal those of run r12b byte for byte, so the figures named r12b on this page are r13's too. The items
+still open that concern the chip are listed under `Open at run r13`_. The other figures on this page are from run
+r07 unless a later run is named; r07, r10, r12b and r13 have the same RTL, outline, pins and power grid. The views
+of r13 replace those of earlier runs.
 
 Outline and pins
 ----------------
@@ -361,12 +362,16 @@ early paths at no slew. On the final database of run r10 the models were then 0.
 flat timing with that driver across the three corners. With no slew on any port they had been up to 12.8 ps
 optimistic, and with the driver's slew on early paths too, up to 5.8 ps optimistic on lane setup. On the final
 database of run r12b every judged figure was pessimistic except the ``rec_ready`` setup at TT and FF, which is
-2.6 and 3.5 ps optimistic (`Open at run r12b`_). The chip should add 4 ps to that setup figure.
+2.6 and 3.5 ps optimistic (`Open at run r13`_). The chip should add 4 ps to that setup figure. The cause lies at
+the ``core_clk`` pin: its only load is the tree's root, 69 um away, so the model gives the pin that wire's
+capacitance as one lump and also counts the wire's delay in its clock latency. The clock then arrives 2.7 ps
+later in the model than in flat timing at TT, which makes each setup arc of a core_clk input that much
+optimistic and each hold arc pessimistic.
 
-Open at run r12b
-----------------
+Open at run r13
+---------------
 
-Run r12b gave SIGNOFF PASS with every one of the block's own checks passing, so no timing, slew or clock figure
+Run r13 gave SIGNOFF PASS with every one of the block's own checks passing, so no timing, slew or clock figure
 of the block is open. Its slack at sign-off is +3.1 ps for setup at SS and +2.8 ps for hold at FF. Two items
 that concern the chip are open:
 
@@ -376,7 +381,7 @@ that concern the chip are open:
 
    * - figure
      - target
-     - r12b
+     - r13
    * - Liberty models against flat timing
      - not optimistic
      - ``rec_ready`` setup 2.6 ps optimistic at TT, 3.5 ps at FF; every other arc pessimistic, by up to 11.3 ps

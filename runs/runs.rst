@@ -142,3 +142,24 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - as r12; signoff drc passed
      - 66,710
      - 8,341
+   * - :doc:`r13_clean_checkout`
+     - FLOWS 96, RTL 9d64e56, flow bcbed70, clean checkout
+     - GDS; views (7 of 8 read-backs); whole signoff run: SIGNOFF PASS; release run
+     - -8.3 at global route, -11.5 extracted after routing, -2.6 after ECO round 2, +3.1 after the Vt-swap round
+       (signoff: +3.1); every database equal to r12's and r12b's
+     - -13.2 at global route, 0 at the end
+     - +10.0 at global route, +8.0 at the end (signoff: +2.8 at FF)
+     - 0 after the first route
+     - 0 after detailed routing and each ECO round; signoff drc passed
+     - 66,710
+     - 8,341
+   * - :doc:`t13_clock_pin`
+     - FLOWS 96, RTL 9d64e56, flow bcbed70 with a clock-stage change
+     - trials from r12's placement to global route: a buffer at the core_clk pin, the root at the pin
+     - -35.2 (buffer at the pin), -14.5 (root at the pin) at global route, against -8.3 in r12
+     - -59.7, -41.1 at global route
+     - -10.9, +10.0 at global route
+     - 0
+     - not run
+     - 66,710
+     - 8,341

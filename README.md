@@ -8,22 +8,21 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture is the final database of run r12b without fill, drawn by `make picture-final`: each cell takes the
-colour of its unit (lanes, classifiers, assembler, queue, retirement, record FIFO, registers), macros are outlined
-in their unit's colour, clock buffers are black, and the keep-out for the chip's process monitor is hatched.
+The picture is the final database of run r13 (the same database as r12b's) without fill, drawn by
+`make picture-final`: each cell takes the colour of its unit (lanes, classifiers, assembler, queue, retirement,
+record FIFO, registers), macros are outlined in their unit's colour, clock buffers are black, and the keep-out for
+the chip's process monitor is hatched.
 
-**SIGNOFF PASS, release 1.0 not made.** Run r12b gave SIGNOFF PASS for `mcl_engine` in both modes, 28 checks
-passed, with the locked limits compared and `signoff/pending` empty (`runs/r12b_signoff.txt`). The project's own
-checks passed on its final database; the reports selftest failed in the run, on a case that stopped at a
-dont_touch cell, and passed once the case was mended (f56af90). Its build is that of run r12, `make signoff` from a clean
-checkout of commit f278cf4 (RTL 9d64e56), which went through synthesis, placement, the clock tree, routing and
-two ECO rounds. r12b continued that build in a clone of commit b3f833c, whose flow files for those stages are the
-same byte for byte, so make kept their databases. It added a last ECO round of Vt swaps (40b4d60), the final
-stage and the whole `signoff` run. A clean checkout of the current commit has not been run through the whole
-flow. The record is `runs/r12_clean_checkout.rst`.
+**SIGNOFF PASS, release 1.0 not made.** Run r13, `make signoff RECORD=1 THREADS=8` from a clean checkout of
+commit bcbed70 (RTL 9d64e56) with an empty build folder, gave SIGNOFF PASS for `mcl_engine` in both modes: 28
+checks passed, the locked limits compared beside the clone, `signoff/pending` empty, and all ten of the project's
+own checks and selftests passed (`runs/r13_signoff.txt`, record `runs/r13_clean_checkout.rst`). It took 170
+minutes. Each of its databases equals that of the earlier runs r12 and r12b byte for byte, so r13 repeats r12b's
+figures. Since bcbed70 only records and documents changed; no file that the flow reads did.
 
 The design is not released: the Liberty models are 2.6 and 3.5 ps optimistic on one arc at TT and FF, and the
-chip's access to the block's supply pins is not settled (see Open items).
+chip's access to the block's supply pins is not settled (see Open items). `signoff run --release` on r13's
+build gave SIGNOFF PASS (`runs/r13_release.txt`); those two items are the project's own bars, outside `signoff`.
 
 RTL freeze: the RTL of commit 9d64e56 is frozen. The die is 213.03 x 142.02 um (30,255 um2, within the
 specification's 29,800 to 30,710 um2).
@@ -40,7 +39,7 @@ closes the last few ps without touching a wire. The timing models are written at
 
 ## Targets and results
 
-Figures are from run r12b unless another run is named; "signoff" marks a figure that the `signoff` command
+Figures are from run r13 (equal to r12b's) unless another run is named; "signoff" marks a figure that the `signoff` command
 measured, "own" one from the project's scripts on the final database and its extracted parasitics.
 
 | target | specification | measured | source |
@@ -71,8 +70,9 @@ measured, "own" one from the project's scripts on the final database and its ext
 | equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 0.83% (VDD), 0.98% (VSS); power 218.3 mW (TT, workload) | signoff |
 
 The lock check compared the locked limits, which lay beside the clone (PASS, 2 of 2). The figures written by
-`signoff run --record` are in `runs/signoff.csv`, the core clock and lane capture reports in `runs/r12b_*.txt`,
-and the read-backs of the hand-off views in `runs/r12b_views.txt`. Earlier verdicts: r10 in
+`signoff run --record` are in `runs/signoff.csv`. r13's core clock and lane capture reports and the read-backs of
+its hand-off views are the same as r12b's (`runs/r12b_*.txt`, `runs/r12b_views.txt`; equal by `diff` apart from
+run times in the views). Earlier verdicts: r10 in
 `runs/r10_signoff.txt` (SIGNOFF FAIL, setup -79.1 ps among others) and r07 in `runs/r07_signoff.txt`.
 
 ## Running it
@@ -88,9 +88,9 @@ The test command, which CI runs, is
 It runs the `signoff` checks that need only the sources (lock, design, bench, coverage, mutants), the flow
 through placement and the floorplan check, the four-state reset simulation on the RTL and its failing cases,
 `signoff run --early` on the placed database, and the floorplan check's own failing cases, and ends with a
-line `ci: N passed, N failed`. The whole `make signoff` is not part of CI: from a clean checkout, r12 took 65
-minutes to the end of detailed routing and 66 minutes for the two ECO rounds on 8 threads, and r12b 5 minutes for
-the Vt-swap round and 35 for the final stage and `signoff`.
+line `ci: N passed, N failed`. The whole `make signoff` is not part of CI: from a clean checkout on 8 threads, r13 took
+71 minutes to the end of detailed routing, 66 minutes for the two ECO rounds, 3 for the Vt-swap round, 7 for the
+final stage and 44 for `signoff` and the own checks, 170 minutes in all.
 
 | command | does |
 |---|---|
@@ -122,17 +122,20 @@ the Vt-swap round and 35 for the final stage and `signoff`.
 
 ## Open items
 
-- Release 1.0 is not made, so there is no release record. `signoff run --release` was not run.
-- The whole flow has not been run from a clean checkout of the current commit. r12b's stages up to the second ECO
-  round come from r12's clean checkout of f278cf4, whose files for those stages are unchanged since. At a fixed
-  thread count the flow has repeated itself exactly before (r11 against the trial t3), but that was not checked
-  for this commit. Since r12b only comments changed in the flow (`flow/views.tcl`).
+- Release 1.0 is not made. `signoff run --release` on r13's build gave SIGNOFF PASS, 29 passed, with the
+  recorded figures compared (`runs/r13_release.txt`). The project holds the release until the views' Liberty
+  read-back passes and the chip can reach the supply pins (both below).
+- r13 ran at 8 threads only; other thread counts were not tried and need not repeat its databases.
 - Sign-off margins are thin: setup +3.1 ps at SS and hold +2.8 ps at FF. The Vt-swap round works to 5 ps of
   setup slack and stopped at +3.1 ps, since the remaining paths had no stage left to swap.
-- The Liberty models of r12b fail their read-back (`runs/r12b_views.txt`): the `rec_ready` setup arc is 2.6 ps
-  optimistic at TT and 3.5 ps at FF against flat timing. Every other judged arc, and every arc at SS, is
-  pessimistic, by up to 11.3 ps. The models take the port drivers' slews on late paths and none on early paths;
-  why that leaves this one arc optimistic was not traced. The other seven read-backs passed.
+- The Liberty models of r13 (as of r12b) fail their read-back (`runs/r12b_views.txt`): the `rec_ready` setup arc
+  is 2.6 ps optimistic at TT and 3.5 ps at FF against flat timing. Every other judged arc, and every arc at SS, is
+  pessimistic, by up to 11.3 ps. The other seven read-backs passed. Cause, traced on r12b's views
+  (`runs/t13_clock_pin.rst`): the core_clk pin's only load is the tree's root 69 um away, so the model gives the
+  pin that wire's capacitance as one lump and counts the wire's delay in its clock latency too; its clock comes
+  2.7 ps late at TT. A buffer at the pin, and the root moved to the pin, were tried on r12's placement: both cost
+  the root's net its one M6 track along the middle band, and global route ended at -35.2 and -14.5 ps against
+  -8.3 ps, so neither went further. The fix needs that track kept for the root's net; not tried.
 - The supply pins are stripes on M6, and the abstract obstructs V6 and M7 over the whole outline, since the block
   routes signals on M7. The chip cannot drop vias onto the pins from above, and a connection at the stripes'
   west and east ends was not worked out. The block's IR figure assumes supplies along the whole of each stripe.
