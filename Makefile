@@ -62,7 +62,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/settings/route.tcl $(OPEN) $(O
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/eco.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_route.odb
 ECO2_INPUTS := $(filter-out $(OUT)/5_route.odb,$(ECO_INPUTS)) $(OUT)/5_3_eco.odb
 ECO_VT_INPUTS := $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/settings/cts.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef
-FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_5_eco.odb
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_5_eco.odb
 
 $(STAMP_DIR)/synth: FORCE | $(LIB_DIR)/.unpacked
 	$(call stamp,$(SYNTH_INPUTS))

@@ -1,8 +1,34 @@
 # The tool obstructs every layer that the block uses over the whole outline.
 # Over the keep-out, the layers that the block obstructs inside itself and
 # every layer below them are opened again, so that the chip can place its
-# monitor there. V4 and above stay obstructed, because the block's M5 and M6
-# straps and wires cross the keep-out.
+# monitor there. V4 and above stay obstructed, because the block's M5 to M7
+# straps and wires cross the keep-out. The supply pins are cut out of the
+# obstruction on their layer, so that the chip's tools see pin metal there
+# and no overlap of pin and obstruction that a checker could read as a short.
+
+# a list of rectangles less one box, as the parts south, north, west and east of it
+proc cut_rectangles {rectangles box} {
+  lassign $box bx0 by0 bx1 by1
+  set pieces {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$x1 <= $bx0 || $bx1 <= $x0 || $y1 <= $by0 || $by1 <= $y0} {
+      lappend pieces $rectangle
+      continue
+    }
+    set low [expr {max($y0, $by0)}]
+    set high [expr {min($y1, $by1)}]
+    foreach piece [list [list $x0 $y0 $x1 $by0] [list $x0 $by1 $x1 $y1] \
+                     [list $x0 $low $bx0 $high] [list $bx1 $low $x1 $high]] {
+      lassign $piece px0 py0 px1 py1
+      if {$px0 < $px1 && $py0 < $py1} {
+        lappend pieces $piece
+      }
+    }
+  }
+  return $pieces
+}
+
 proc write_block_abstract {file} {
   global signal_layers
   set part $file.part
@@ -29,7 +55,18 @@ proc write_block_abstract {file} {
   if {$keepout eq ""} {
     fail "no routing obstruction in the block marks the keep-out"
   }
-  lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+
+  # supply pin shapes by layer
+  set supply_pins {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        dict lappend supply_pins [[$box getTechLayer] getName] [list [expr {[$box xMin] - [$die xMin]}] \
+          [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+      }
+    }
+  }
 
   # obstructions as the tool wrote them
   set channel [open $part]
@@ -54,6 +91,7 @@ proc write_block_abstract {file} {
   set outline [list 0 0 [$die dx] [$die dy]]
   set lines {}
   set opened {}
+  set pin_layers {}
   foreach layer [$tech getLayers] {
     set name [$layer getName]
     set number [$layer getNumber]
@@ -65,27 +103,15 @@ proc write_block_abstract {file} {
       continue
     }
 
-    # each rectangle less the keep-out, as its parts south, north, west and east of it
     if {$number <= $open_top} {
-      set pieces {}
-      foreach rectangle $rectangles {
-        lassign $rectangle x0 y0 x1 y1
-        if {$x1 <= $keepout_x0 || $keepout_x1 <= $x0 || $y1 <= $keepout_y0 || $keepout_y1 <= $y0} {
-          lappend pieces $rectangle
-          continue
-        }
-        set low [expr {max($y0, $keepout_y0)}]
-        set high [expr {min($y1, $keepout_y1)}]
-        foreach piece [list [list $x0 $y0 $x1 $keepout_y0] [list $x0 $keepout_y1 $x1 $y1] \
-                         [list $x0 $low $keepout_x0 $high] [list $keepout_x1 $low $x1 $high]] {
-          lassign $piece px0 py0 px1 py1
-          if {$px0 < $px1 && $py0 < $py1} {
-            lappend pieces $piece
-          }
-        }
-      }
-      set rectangles $pieces
+      set rectangles [cut_rectangles $rectangles $keepout]
       lappend opened $name
+    }
+    if {[dict exists $supply_pins $name]} {
+      foreach pin [dict get $supply_pins $name] {
+        set rectangles [cut_rectangles $rectangles $pin]
+      }
+      lappend pin_layers $name
     }
 
     if {![llength $rectangles]} continue
@@ -98,5 +124,6 @@ proc write_block_abstract {file} {
   puts -nonewline $channel "$head  OBS\n[join $lines \n]\n  END\n$tail"
   close $channel
   file delete $part
-  puts "abstract: keep-out [join [lmap value $keepout {um $value}]] um open on [join $opened {, }]"
+  puts "abstract: keep-out [join [lmap value $keepout {um $value}]] um open on [join $opened {, }],\
+    supply pins cut out on [join $pin_layers {, }]"
 }

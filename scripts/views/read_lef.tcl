@@ -103,6 +103,8 @@ if {abs($width - $die_width) > 1e-6 || abs($height - $die_height) > 1e-6} {
 set pin_faults {}
 set sides {}
 set power {}
+set supply_shapes {}
+set supply_pins {}
 set names {}
 foreach term [$inst getITerms] {
   set mterm [$term getMTerm]
@@ -111,7 +113,12 @@ foreach term [$inst getITerms] {
     set layers {}
     foreach pin [$mterm getMPins] {
       foreach shape [$pin getGeometry] {
-        dict set layers [[$shape getTechLayer] getName] 1
+        set layer [[$shape getTechLayer] getName]
+        set rectangle [list [expr {$left + [$shape xMin]}] [expr {$bottom + [$shape yMin]}] \
+          [expr {$left + [$shape xMax]}] [expr {$bottom + [$shape yMax]}]]
+        dict set layers $layer 1
+        dict lappend supply_shapes $layer $rectangle
+        dict lappend supply_pins $name [list $layer {*}$rectangle]
       }
     }
     lappend power "$name on [join [dict keys $layers] {, }]"
@@ -251,7 +258,8 @@ set rest_area [expr {($right - $left) * ($top_edge - $bottom) - $keepout_area}]
 
 # Over the keep-out, every layer up to the top one that the block blocks inside
 # itself must be open and every layer above it obstructed. The rest of the
-# outline is obstructed on every layer.
+# outline is obstructed on every layer. The abstract cuts the supply pins out
+# of the obstruction on their layer, so there they count as cover.
 set open_top [tcl::mathfunc::max {*}[lmap layer $blocked_layers {[$tech findLayer $layer] getNumber}]]
 set inside_lines {}
 set rest_lines {}
@@ -265,6 +273,9 @@ foreach layer [$tech getLayers] {
     continue
   }
   set rectangles [dict get $obstructions $name]
+  if {[dict exists $supply_shapes $name]} {
+    lappend rectangles {*}[dict get $supply_shapes $name]
+  }
   set inside [covered_area $keepout $rectangles]
   set rest [expr {[covered_area $outline $rectangles] - $inside}]
   set inside_share [expr {100.0 * $inside / $keepout_area}]
@@ -280,6 +291,118 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Each supply net has pin shapes on the top signal layer, and no obstruction on
+# that layer lies over any of them, so that the chip's vias from above can land.
+set pin_layer [lindex $signal_layers end]
+
+# a supply net's pin rectangles on one layer
+proc supply_pin_shapes {net_name layer} {
+  global supply_pins
+  set shapes {}
+  if {[dict exists $supply_pins $net_name]} {
+    foreach shape [dict get $supply_pins $net_name] {
+      if {[lindex $shape 0] eq $layer} {
+        lappend shapes [lrange $shape 1 end]
+      }
+    }
+  }
+  return $shapes
+}
+
+foreach net_name {VDD VSS} {
+  set shapes [supply_pin_shapes $net_name $pin_layer]
+  if {![llength $shapes]} {
+    lappend findings "$net_name has no pin shape on $pin_layer"
+    continue
+  }
+  set layer_obstructions {}
+  if {[dict exists $obstructions $pin_layer]} {
+    set layer_obstructions [dict get $obstructions $pin_layer]
+  }
+  set covered 0
+  foreach shape $shapes {
+    if {[covered_area $shape $layer_obstructions] > 0} {
+      incr covered
+    }
+  }
+  if {$covered} {
+    lappend findings "$net_name: $covered of [llength $shapes] pin shapes on $pin_layer lie under the $pin_layer obstruction"
+  }
+}
+
+# Supplies from above: a chip grid of M8 straps over the instance, joined to
+# its M7 pins by a macro grid, must drop vias onto both supply nets. M8 and M9
+# take their resistance from the kit's extraction rules, which setRC.tcl lacks.
+# No Liberty is read here, so the units are set to those of the kit's
+# libraries, and only the layer lines of setRC.tcl are taken, since its wire
+# figures need a library.
+set_cmd_units -time ps -capacitance fF -resistance kohm -distance um
+set channel [open $platform_dir/setRC.tcl]
+foreach line [split [read $channel] \n] {
+  if {[string match "set_layer_rc *" $line]} {
+    eval $line
+  }
+}
+close $channel
+set_layer_rc -layer M8 -resistance 8.44656E-03
+set_layer_rc -layer M9 -resistance 8.89465E-03
+add_global_connection -net VDD -inst_pattern {^u_block$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^u_block$} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set supply_report {}
+utl::teeStringBegin
+set grid_error [catch {
+  define_pdn_grid -name chip -voltage_domains CORE -pins M8
+  add_pdn_stripe -grid chip -layer M8 -width 0.48 -spacing 0.4 -pitch 10.8 -offset 2.0
+  define_pdn_grid -name block -voltage_domains CORE -macro -instances u_block
+  add_pdn_connect -grid block -layers [list $pin_layer M8]
+  pdngen
+  set connected {}
+  foreach net_name {VDD VSS} {
+    dict set connected $net_name [check_power_grid -net $net_name]
+  }
+} grid_message]
+set grid_log [utl::teeStringEnd]
+if {$grid_error} {
+  regexp -line {^\[ERROR [^]]+\] (.*)$} $grid_log -> grid_message
+  lappend findings "supplies from M8: pdngen stops, [string trim $grid_message]"
+} else {
+  foreach net_name {VDD VSS} {
+    set pins [supply_pin_shapes $net_name $pin_layer]
+    set vias 0
+    set reached {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne $pin_layer} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set landed 0
+        for {set i 0} {$i < [llength $pins]} {incr i} {
+          lassign [lindex $pins $i] px0 py0 px1 py1
+          if {$x > $px0 && $x < $px1 && $y > $py0 && $y < $py1} {
+            dict set reached $i 1
+            set landed 1
+          }
+        }
+        incr vias $landed
+      }
+    }
+    lappend supply_report "$net_name $vias vias on [dict size $reached] of [llength $pins] $pin_layer pin shapes"
+    if {!$vias} {
+      lappend findings "supplies from M8: no via lands on the $net_name pins on $pin_layer"
+    }
+    if {![dict get $connected $net_name]} {
+      lappend findings "supplies from M8: the $net_name grid of the top is not connected"
+    }
+  }
+}
+
 say "abstract $lef"
 say "macro $design, CLASS [$master getType], size $width x $height um (final die $die_width x $die_height um)"
 say "placed as u_block in views_top at [um $left] [um $bottom] R0, bounding box [um $left] [um $bottom] [um $right] [um $top_edge]"
@@ -288,4 +411,5 @@ say "supply pins: [join $power {; }]"
 say "obstructions: [join [lmap layer $covered_layers {format "%s %d" $layer [expr {[dict exists $obstructions $layer] ? [llength [dict get $obstructions $layer]] : 0}]}] {, }] rectangles"
 say [format "keep-out 0 0 %.3f %.3f um, obstructed: %s" $keepout_x $keepout_y [join $inside_lines {, }]]
 say "rest of the outline, obstructed: [join $rest_lines {, }]"
+say "supplies from M8 straps: [expr {$grid_error ? "none, pdngen stopped" : [join $supply_report {, }]}]"
 finish $findings
