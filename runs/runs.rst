@@ -163,3 +163,25 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - not run
      - 66,710
      - 8,341
+   * - :doc:`t14_supply_pins`
+     - FLOWS 96, RTL 9d64e56, flow bcbed70 with M7 supply straps in the power grid stage or before global route
+     - trials to global route: straps every 16 or 43.2 um, 0.288 or 0.16 um wide, built before placement or
+       added to r13's clock-stage database; a control without straps on the moved placement
+     - -52.3 at global route for the control (r13: -8.3); repair started at -278.9 to -629.3 with straps, none
+       finished near r13
+     - -1,250.9 for the control
+     - +8.9 for the control
+     - 0 where global routing finished
+     - not run
+     - 66,710
+     - 8,341
+   * - :doc:`r14_supply_pins`
+     - FLOWS 96, RTL 9d64e56, flow 0d79651; r13's build folder, final stage run again
+     - GDS with the M7 supply pins; views (7 of 8 read-backs); whole signoff run: SIGNOFF PASS; release run
+     - +3.0 (signoff), r13's databases up to the Vt-swap round
+     - 0 at the end
+     - +2.9 at FF (signoff)
+     - as r13
+     - signoff drc passed
+     - 66,710
+     - 8,341

@@ -6,11 +6,11 @@ mcl_engine,core_area_um2,29492.3
 mcl_engine,die_area_um2,30254.5
 mcl_engine,excepted_endpoints,10412
 mcl_engine,exceptions,14
-mcl_engine,hold_slack_ns,0.002822
+mcl_engine,hold_slack_ns,0.002856
 mcl_engine,max_delays_ns,0.941
 mcl_engine,period_ns,0.941
-mcl_engine,power_mw,218.323
-mcl_engine,setup_slack_ns,0.003102
+mcl_engine,power_mw,218.324
+mcl_engine,setup_slack_ns,0.003023
 mcl_engine,synth_cells,66710
 mcl_engine,timed_endpoints,48574
 mcl_engine,wire_length_um,666584
