@@ -6,11 +6,13 @@ eight copies, one per link, each placed as a hard macro. A copy is delivered as 
 timing models at SS, TT and FF, the scan netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Ports
 and registers are specified in :doc:`interface`, and the block's own constraints in :doc:`constraints`.
 
-The block is signed off by run r13 (SIGNOFF PASS), a whole run from a clean checkout, but not released. r13's
-databases equal those of run r12b byte for byte, so the figures named r12b on this page are r13's too. The items
-still open that concern the chip are listed under `Open at run r13`_. The other figures on this page are from run
-r07 unless a later run is named; r07, r10, r12b and r13 have the same RTL, outline, pins and power grid. The views
-of r13 replace those of earlier runs.
+This page describes release 1.0, whose database is that of run r14 (SIGNOFF PASS). r14 took r13's routed
+database, a whole run from a clean checkout, and added the supply pins on M7 (see `Power`_); no cell or signal
+wire moved, and its timing figures differ from r13's by 0.1 ps at most. r13's databases equal those of run r12b
+byte for byte, so the figures named r12b or r13 on this page hold for r14 within that 0.1 ps. The item still
+open that concerns the chip is listed under `Open at release 1.0`_. The other figures on this page are from run
+r07 unless a later run is named; r07, r10, r12b, r13 and r14 have the same RTL, outline and signal pins. The
+views of r14 replace those of earlier runs.
 
 Outline and pins
 ----------------
@@ -86,11 +88,12 @@ no cell or M1 to M4 wire lies there. The lane pins start above it and the south 
 
 The block does use M5 and M6 over the keep-out. The layout of r07 has its power straps there (the core's
 vertical M5 and horizontal M6 straps run across it) and two signal nets that enter it by at most 0.62 um along
-its north edge on M5 and M6. M7 and above carry nothing of the block there.
+its north edge on M5 and M6. Since run r14, three of the block's M7 supply pin pairs cross it too (see `Power`_);
+M7 carries no signal of the block there, and nothing of the block lies above M7.
 
 The LEF abstract obstructs M1 to M7, the cut layers V1 to V6 and the Vt layers over the whole outline except the
 keep-out. Over the keep-out, M1 to M4, V1 to V3 and the Vt layers are open to the chip, and M5 to M7 with V5 and
-V6 stay obstructed, since the block's straps and wires cross it. V4 is obstructed there too, because a chip via
+V6 stay obstructed, since the block's straps and wires cross it; on M7 only the supply pins are open. V4 is obstructed there too, because a chip via
 on V4 could only land on the block's M5 and the monitor has no use for it. The monitor's own wiring must
 therefore stay on M1 to M4, and it can leave the keep-out across the block's west or south edge.
 
@@ -230,38 +233,53 @@ cycles is cancelled. To move a flow to another QP at run time, software follows 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. In the abstract of r07 each has 26 pin stripes on
-M6, 0.288 um wide on a 5.4 um pitch, running the width of the core (x 1.08 to 211.95 um). The chip feeds them
-from M7 or above. The block's grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and extra M5 straps
-on a 2.16 um pitch over the macro columns. It was sized for the specification's macro power of 3 mW per 128x64
-and 2 mW per 64x64 or 256x32 macro, 66 mW for the 24 macros.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Since run r14 their pins are on M7, the block's top
+layer, for the chip's grid on M8 and above. There are 14 pairs of 0.288 um straps, VDD west of VSS with 0.096 um
+between them, about 16 um apart (the VDD straps' west edges at x 2.304, 18.304, 34.304, 50.304, 66.304, 82.304,
+97.152, 113.728, 130.816, 146.880, 162.304, 175.744, 195.776 and 210.112 um). Each runs the core's height (y 1.08
+to 140.94 um) except where one of the block's few M7 signal wires lies in its column: the strap keeps 0.2 um from
+every such wire and is cut there, so that r14 has 14 VDD pieces (1,894.0 um) and 15 VSS pieces (1,893.4 um), 96.8%
+of the full length. The abstract shows every piece as pin metal cut out of the M7 obstruction, and V7 is open
+above the whole block. The chip's M8 straps drop V7 vias onto the pieces they cross: in the LEF read-back, a grid
+of 0.48 um M8 straps every 10.8 um across the instance landed 182 vias on each net's pins. Under the pins the
+block has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, extra M5 straps on a 2.16 um pitch over the macro
+columns, and V6 arrays from each M7 piece onto every M6 strap of its net that it crosses. The grid was sized for
+the specification's macro power of 3 mW per 128x64 and 2 mW per 64x64 or 256x32 macro, 66 mW for the 24 macros.
+
+The pins are added after routing (``flow/pdn_top.tcl``), and each pair was moved by up to 4 um from its nominal
+place to a column with few M7 signal wires. In trials, straps built before placement or before global routing
+left the setup slack at global route 44 ps or more behind that of r13 (``runs/t14_supply_pins.rst``).
 
 The specification limits the static drop to 3% of the supply on each rail for the chip as a whole, and the
-drops of the chip's grid and of the block add. Run r12b analysed the block at 0.7 V (TT) on the testbench's
-workload, with each net held at the supply over all of its pin stripes.
+drops of the chip's grid and of the block add. ``signoff`` analysed the final database of run r14 at 0.7 V (TT)
+on the testbench's workload, with each net held at the supply over its M7 pin pieces, where the chip's vias
+land.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 24 36
 
    * - figure
-     - r12b
+     - r14
      - note
    * - power on the workload, TT
      - 218.3 mW
-     - Estimate. In r07 the macros drew 200.6 mW of 218.5 mW, 134.6 mW from their Liberty and 66 mW added
-       at the specification's figures.
+     - Estimate. The macros draw 200.6 mW of it, from their Liberty and the specification's 66 mW.
    * - static drop on VDD
-     - 0.83% (5.78 mV)
-     - Estimate. It takes 28% of the 3% budget and leaves 2.17% to the chip.
+     - 1.59% (11.1 mV)
+     - Estimate. Worst at queue slot 10's macro, x 123.5 um. It takes 53% of the 3% budget and leaves 1.41%
+       to the chip.
    * - static drop on VSS
-     - 0.98% (6.83 mV)
-     - Estimate. It takes 33% of the 3% budget and leaves 2.02% to the chip.
+     - 1.72% (12.0 mV)
+     - Estimate. Worst at queue slot 14's macro, x 123.5 um. It takes 57% of the 3% budget and leaves 1.28%
+       to the chip.
 
-The block was analysed with ideal supplies along its M6 stripes, so the drop between the chip's feed points on
-those stripes belongs to the chip's share. The abstract obstructs M7 over the whole outline, and the block
-routes signals on M7 over most of its width (11,482 um of M7 wire in r07). How the chip's straps reach the M6
-stripes has not been worked out yet.
+The worst points lie on the queue macros of the middle channel, halfway between the pin pairs at 113.7 and
+130.8 um, where the current runs sideways along the M6 straps. The analysis holds every point of the M7 pins at
+the supply, so the drop along the pins between the chip's vias (every 10.8 um in the read-back's grid) belongs
+to the chip's share, with that of its own grid. Until
+run r13 the pins were the M6 straps and the figures (0.83% and 0.98%) held the whole of every M6 strap at the
+supply, which the chip could not do.
 
 Scan
 ----
@@ -362,18 +380,18 @@ early paths at no slew. On the final database of run r10 the models were then 0.
 flat timing with that driver across the three corners. With no slew on any port they had been up to 12.8 ps
 optimistic, and with the driver's slew on early paths too, up to 5.8 ps optimistic on lane setup. On the final
 database of run r12b every judged figure was pessimistic except the ``rec_ready`` setup at TT and FF, which is
-2.6 and 3.5 ps optimistic (`Open at run r13`_). The chip should add 4 ps to that setup figure. The cause lies at
+2.6 and 3.5 ps optimistic, on r14's too (`Open at release 1.0`_). The chip should add 4 ps to that setup figure. The cause lies at
 the ``core_clk`` pin: its only load is the tree's root, 69 um away, so the model gives the pin that wire's
 capacitance as one lump and also counts the wire's delay in its clock latency. The clock then arrives 2.7 ps
 later in the model than in flat timing at TT, which makes each setup arc of a core_clk input that much
 optimistic and each hold arc pessimistic.
 
-Open at run r13
----------------
+Open at release 1.0
+-------------------
 
-Run r13 gave SIGNOFF PASS with every one of the block's own checks passing, so no timing, slew or clock figure
-of the block is open. Its slack at sign-off is +3.1 ps for setup at SS and +2.8 ps for hold at FF. Two items
-that concern the chip are open:
+Run r14 gave SIGNOFF PASS with every one of the block's own checks passing, so no timing, slew or clock figure
+of the block is open. Its slack at sign-off is +3.0 ps for setup at SS and +2.9 ps for hold at FF. One item that
+concerns the chip is open:
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +399,15 @@ that concern the chip are open:
 
    * - figure
      - target
-     - r13
+     - r14
    * - Liberty models against flat timing
      - not optimistic
      - ``rec_ready`` setup 2.6 ps optimistic at TT, 3.5 ps at FF; every other arc pessimistic, by up to 11.3 ps
-   * - supply pins reachable from the chip's grid
-     - from above
-     - not reachable: M6 pins under the M7 obstruction (see `Power`_)
+
+Three fixes were tried and none closed it: writing the models at the port drivers' slews (which put every
+judged arc of r10 on the safe side), a buffer at the ``core_clk`` pin, and the tree's root moved to the pin
+(``runs/t13_clock_pin.rst``; both cost the root's net its straight M6 run and 6 to 27 ps of setup at global
+route). The chip adds 4 ps to the model's ``rec_ready`` setup arc at every corner.
+
+The supply pins were the other open item until run r13: they lay on M6, under the abstract's M7 obstruction.
+Since r14 they are on M7 (see `Power`_).

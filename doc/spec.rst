@@ -256,7 +256,8 @@ Power
 
 The macros dominate the static current: 18 x 3 mW and 6 x 2 mW, 66 mW in all, by the figures the specification
 gives for the drop analysis. The grid has M1 and M2 rails under the rows, M5 and M6 straps that are denser over
-the macro columns, and block power pins on the top supply layer. The static drop is held to 3% of the supply on
+the macro columns, and block power pins on M7, the top layer, as pairs of straps about 16 um apart that are added
+after routing and cut around the few M7 signal wires. The static drop is held to 3% of the supply on
 each rail. This block is one level of the chip, so its share is what its own analysis shows and the chip adds its
 own grid's drop on top.
 

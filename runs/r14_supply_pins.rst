@@ -81,8 +81,19 @@ wall time beside the views: SIGNOFF PASS, 29 passed, the record check among them
 ``runs/signoff.csv``); whole output in ``runs/r14_release.txt``. Release 1.0 is made on this database, with the
 Liberty miss stated.
 
+Clean checkout: r14c
+--------------------
+
+Run r14c was ``make signoff THREADS=8`` from a clean clone of 0d79651 with an empty build folder and the locked
+limits beside the clone, from 16:44. Every file that it built was compared with ``cmp``: ``1_synth.v`` and the
+databases up to ``5_3_eco`` equal r13's, and ``5_4_eco``, ``5_5_eco``, ``6_final.odb``, ``6_final.def``,
+``6_final.v``, ``6_final.lef`` and the three timing models equal r14's byte for byte. ``5_4_eco.spef`` and
+``6_final.spef`` differ only in their ``*DATE`` line, and the GDS in its header (byte 18, the date of writing).
+The final stage ended at 19:19 (155 min); r14c was then stopped, since its ``signoff`` run would have judged the
+same files as r14's.
+
 Not checked
 -----------
 
-r14 did not run from an empty build folder. Run r14c, ``make signoff THREADS=8`` from a clean clone of
-0d79651 with an empty build folder, checks that the copied databases are what the commit builds.
+r14c's own ``signoff`` run and project checks were stopped before they ended, so r14's verdict rests on one
+``signoff`` run. Both runs used 8 threads only.

@@ -185,3 +185,13 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 66,710
      - 8,341
+   * - r14c (in :doc:`r14_supply_pins`)
+     - FLOWS 96, RTL 9d64e56, flow 0d79651, clean checkout, empty build folder
+     - GDS and timing models; stopped before its signoff run
+     - every database equal to r13's up to the Vt-swap round and to r14's after it
+     - as r14
+     - as r14
+     - 0 after the first route
+     - 0 after detailed routing and each ECO round
+     - 66,710
+     - 8,341

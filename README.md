@@ -8,54 +8,61 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture is the final database of run r13 (the same database as r12b's) without fill, drawn by
-`make picture-final`: each cell takes the colour of its unit (lanes, classifiers, assembler, queue, retirement,
-record FIFO, registers), macros are outlined in their unit's colour, clock buffers are black, and the keep-out for
-the chip's process monitor is hatched.
+The picture is the final database of run r14 without fill, drawn by `make picture-final`: each cell takes the
+colour of its unit (lanes, classifiers, assembler, queue, retirement, record FIFO, registers), macros are outlined
+in their unit's colour, clock buffers are black, and the keep-out for the chip's process monitor is hatched.
+Wires and supply straps are not drawn, so the file is the same as r13's.
 
-**SIGNOFF PASS, release 1.0 not made.** Run r13, `make signoff RECORD=1 THREADS=8` from a clean checkout of
-commit bcbed70 (RTL 9d64e56) with an empty build folder, gave SIGNOFF PASS for `mcl_engine` in both modes: 28
-checks passed, the locked limits compared beside the clone, `signoff/pending` empty, and all ten of the project's
-own checks and selftests passed (`runs/r13_signoff.txt`, record `runs/r13_clean_checkout.rst`). It took 170
-minutes. Each of its databases equals that of the earlier runs r12 and r12b byte for byte, so r13 repeats r12b's
-figures. Since bcbed70 only records and documents changed; no file that the flow reads did.
+**SIGNOFF PASS; release 1.0.** Run r14, `make signoff RECORD=1 THREADS=8` in a clean clone of commit 0d79651 with
+r13's build folder copied in, gave SIGNOFF PASS for `mcl_engine` in both modes: 28 checks passed, the locked
+limits compared beside the clone, `signoff/pending` empty, and all ten of the project's own checks and selftests
+passed (`runs/r14_signoff.txt`, record `runs/r14_supply_pins.rst`). Make ran the final stage alone, since every
+earlier stage's inputs were unchanged since r13, a whole run from a clean checkout of bcbed70 (170 minutes).
+Run r14c, `make signoff THREADS=8` from a clean clone of 0d79651 with an empty build folder, built every
+database, netlist, abstract and timing model equal to r13's and r14's byte for byte (the SPEF and GDS apart from
+their date lines); it was stopped once its final stage had ended, before its own `signoff` run.
+`signoff run --release` on r14's build gave SIGNOFF PASS, 29 passed, its record check finding all 17 recorded
+figures equal (`runs/r14_release.txt`).
 
-The design is not released: the Liberty models are 2.6 and 3.5 ps optimistic on one arc at TT and FF, and the
-chip's access to the block's supply pins is not settled (see Open items). `signoff run --release` on r13's
-build gave SIGNOFF PASS (`runs/r13_release.txt`); those two items are the project's own bars, outside `signoff`.
+Release 1.0 (see its section below) is this design with r14's figures. One of the project's own bars is not met
+and is listed in Open items: the Liberty models are 2.6 and 3.5 ps optimistic on the `rec_ready` setup arc at TT
+and FF. Three different fixes were tried (the models' port slews, a buffer at the core_clk pin, the tree's root
+at the pin) and none closed it, so the release states it and the integration notes tell the chip what to add.
 
 RTL freeze: the RTL of commit 9d64e56 is frozen. The die is 213.03 x 142.02 um (30,255 um2, within the
 specification's 29,800 to 30,710 um2).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Since r10 the flow changed in four ways (commit f278cf4 unless named). The clock tree's root and level-1
+Since r10 the flow changed in five ways (commit f278cf4 unless named). The clock tree's root and level-1
 buffers sit between two M6 supply strap pairs, so the root's route to the west half runs straight; in r10 and
 r11 it detoured over the die's north edge and left the west half of the tree 37 to 56 ps late. Global-route
 timing uses the upper layers' wire capacitance as fitted on r11's extraction, 13 to 25% above the platform's.
 Slew repair at global route and in the ECO buffers its violators on wires scaled to their routed length, and the
 ECO upsizes clock buffers over the clock-pin slew limit. A Vt-swap round after the second ECO round (40b4d60)
 closes the last few ps without touching a wire. The timing models are written at the port drivers' slews
-(4a1c135).
+(4a1c135). The final stage puts the supply pins on M7 (0d79651): pairs of straps about 16 um apart, added to
+the routed database and cut around the block's few M7 signal wires, so that the chip's grid on M8 can reach
+them.
 
 ## Targets and results
 
-Figures are from run r13 (equal to r12b's) unless another run is named; "signoff" marks a figure that the `signoff` command
+Figures are from run r14 unless another run is named; "signoff" marks a figure that the `signoff` command
 measured, "own" one from the project's scripts on the final database and its extracted parasitics.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | +3.1 ps (internal and at `scan_out[1]`); r10: -79.1 ps on 69 endpoints | signoff |
-| hold, every mode and corner | 0 or more | +2.8 ps at FF, `scan_in[5]` to a retirement scan input; r10: -11.6 ps | signoff |
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | +3.0 ps; r13: +3.1 ps; r10: -79.1 ps on 69 endpoints | signoff |
+| hold, every mode and corner | 0 or more | +2.9 ps at FF; r13: +2.8 ps; r10: -11.6 ps | signoff |
 | setup in `shift`, every corner | 0 or more | +165.9 ps (SS) | signoff |
 | slew | Liberty's 320 ps | met, worst 297 ps at SS; r10: 50 pins over, worst 700.1 ps | signoff |
 | buffer at each switching port | every port | met | signoff |
 | port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met for every clock at every corner, core_clk 16.5 ps at SS | signoff |
 | clock-pin slew at TT | 60 ps | 42.4 ps; r10: 65.7 ps | signoff |
-| core clock skew, insertion | 80 ps, 350 ps | 58.3 ps, 315.1 ps at SS; 50.1 ps, 204.1 ps at FF; r10: 90.3 ps, 358.5 ps at SS | own |
+| core clock skew, insertion | 80 ps, 350 ps | 58.4 ps, 315.1 ps at SS; 50.1 ps, 204.1 ps at FF; r10: 90.3 ps, 358.5 ps at SS | own |
 | lane capture-flop clock spread | 25 ps | 5.1 to 6.8 ps at SS | own |
-| lane pin-to-capture spread | 40 ps | 3.8 to 6.2 ps at SS, 0.9 to 2.1 ps at FF | own |
-| lane forwarded-clock insertion | 150 ps | 111.9 to 121.6 ps at SS | own |
-| lane setup and hold slack | 60 ps | setup 283.5 ps, hold 145.5 ps or more at SS | own |
+| lane pin-to-capture spread | 40 ps | 3.7 to 6.2 ps at SS, 0.8 to 2.1 ps at FF | own |
+| lane forwarded-clock insertion | 150 ps | 112.0 to 121.6 ps at SS | own |
+| lane setup and hold slack | 60 ps | setup 283.6 ps, hold 145.5 ps or more at SS | own |
 | SLVT share | 25% or less | 2.5% of 73,428 cells | own |
 | utilization (cells and macros over core less keep-out) | 53% | 53.12% (floorplan check and cell mix) | own |
 | die area | 29,800 to 30,710 um2 | 30,255 um2 | signoff, own |
@@ -67,13 +74,13 @@ measured, "own" one from the project's scripts on the final database and its ext
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff |
 | scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,034 flops | own |
 | no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist | own |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 0.83% (VDD), 0.98% (VSS); power 218.3 mW (TT, workload) | signoff |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 1.59% (VDD), 1.72% (VSS), fed over the M7 pins; power 218.3 mW (TT, workload) | signoff |
 
 The lock check compared the locked limits, which lay beside the clone (PASS, 2 of 2). The figures written by
-`signoff run --record` are in `runs/signoff.csv`. r13's core clock and lane capture reports and the read-backs of
-its hand-off views are the same as r12b's (`runs/r12b_*.txt`, `runs/r12b_views.txt`; equal by `diff` apart from
-run times in the views). Earlier verdicts: r10 in
-`runs/r10_signoff.txt` (SIGNOFF FAIL, setup -79.1 ps among others) and r07 in `runs/r07_signoff.txt`.
+`signoff run --record` are in `runs/signoff.csv`. r14's core clock and lane capture reports are in
+`runs/r14_*.txt`, and the read-backs of its hand-off views in `runs/r14_views.txt`. Earlier verdicts: r13 in
+`runs/r13_signoff.txt` (SIGNOFF PASS, supply pins on M6), r10 in `runs/r10_signoff.txt` (SIGNOFF FAIL, setup
+-79.1 ps among others) and r07 in `runs/r07_signoff.txt`.
 
 ## Running it
 
@@ -120,32 +127,46 @@ final stage and 44 for `signoff` and the own checks, 170 minutes in all.
 | `doc/` | specification, interface, microarchitecture, constraints, models, verification, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`, the one that adds this section. Its RTL is that of 9d64e56 and
+its flow and scripts those of 0d79651; the commits after 0d79651 change records and documents only. Its database
+and figures are those of run r14 (`runs/r14_supply_pins.rst`), whose databases r14c rebuilt equal from a clean
+checkout of 0d79651 with an empty build folder.
+
+- `signoff run signoff/mcl_engine.toml --release` on r14's build: SIGNOFF PASS, 29 passed, the record check
+  among them (17 of 17 figures equal to `runs/signoff.csv`); whole output in `runs/r14_release.txt`.
+- `make views`: GDS, LEF abstract with the M7 supply pins, Liberty at SS, TT and FF, scan netlist with its
+  chain description, SDC of both modes, SPEF and the per-lane capture reports, each read back; 7 of the 8
+  read-backs pass and `make views-selftest` passes (`runs/r14_views.txt`).
+- Not met: the Liberty read-back, whose `rec_ready` setup arc is 2.6 and 3.5 ps optimistic at TT and FF after
+  three attempts (Open items). The chip adds 4 ps to that arc (`doc/integration.rst`).
+- The integration notes for the chip team are `doc/integration.rst`.
+
 ## Open items
 
-- Release 1.0 is not made. `signoff run --release` on r13's build gave SIGNOFF PASS, 29 passed, with the
-  recorded figures compared (`runs/r13_release.txt`). The project holds the release until the views' Liberty
-  read-back passes and the chip can reach the supply pins (both below).
-- r13 ran at 8 threads only; other thread counts were not tried and need not repeat its databases.
-- Sign-off margins are thin: setup +3.1 ps at SS and hold +2.8 ps at FF. The Vt-swap round works to 5 ps of
-  setup slack and stopped at +3.1 ps, since the remaining paths had no stage left to swap.
-- The Liberty models of r13 (as of r12b) fail their read-back (`runs/r12b_views.txt`): the `rec_ready` setup arc
-  is 2.6 ps optimistic at TT and 3.5 ps at FF against flat timing. Every other judged arc, and every arc at SS, is
-  pessimistic, by up to 11.3 ps. The other seven read-backs passed. Cause, traced on r12b's views
+- The Liberty models fail their read-back (`runs/r14_views.txt`, as on r12b and r13): the `rec_ready` setup arc
+  is 2.6 ps optimistic at TT and 3.5 ps at FF against flat timing. Every other judged arc, and every arc at SS,
+  is pessimistic, by up to 11.3 ps. The other seven read-backs passed. Cause, traced on r12b's views
   (`runs/t13_clock_pin.rst`): the core_clk pin's only load is the tree's root 69 um away, so the model gives the
   pin that wire's capacitance as one lump and counts the wire's delay in its clock latency too; its clock comes
-  2.7 ps late at TT. A buffer at the pin, and the root moved to the pin, were tried on r12's placement: both cost
-  the root's net its one M6 track along the middle band, and global route ended at -35.2 and -14.5 ps against
-  -8.3 ps, so neither went further. The fix needs that track kept for the root's net; not tried.
-- The supply pins are stripes on M6, and the abstract obstructs V6 and M7 over the whole outline, since the block
-  routes signals on M7. The chip cannot drop vias onto the pins from above, and a connection at the stripes'
-  west and east ends was not worked out. The block's IR figure assumes supplies along the whole of each stripe.
-  M7 supply straps with the pins on M7 were tried as far as the power grid. In an own estimate with uniform
-  activity and ideal supplies on the pins, the drop was about 5% at a 43.2 um pitch, 1.4 to 1.5% at 16 um, and
-  1.1 to 1.2% with the M6 pins of r12. A run of the 43.2 um grid to global route ended at -95.9 ps, not traced.
-  None of it is in the flow.
-- The LEF abstract obstructs M1 to M7 over the whole outline but leaves M1 to M4 open over the keep-out, where
-  the block's M5 and M6 straps keep V4 and above obstructed. With no OVERLAP layer in the kit the abstract
-  stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
+  2.7 ps late at TT. Three fixes were tried: the models written at the port drivers' slews (4a1c135, which put
+  every judged arc of r10 on the safe side), and, on r12's placement, a buffer at the pin and the root moved to
+  the pin. Both of the latter cost the root's net its one M6 track along the middle band, and global route
+  ended at -35.2 and -14.5 ps against -8.3 ps, so neither went further. A track kept for the root's net was not
+  tried. Release 1.0 states the miss, and the integration notes tell the chip to add 4 ps to that arc.
+- r14 ran the final stage on r13's databases; r14c rebuilt them all from an empty build folder and equal, but was
+  stopped before its own `signoff` run, so r14's verdict rests on one `signoff` run of those databases. Both ran
+  at 8 threads only; other thread counts were not tried and need not repeat the databases.
+- Sign-off margins are thin: setup +3.0 ps at SS and hold +2.9 ps at FF. The Vt-swap round works to 5 ps of
+  setup slack and stopped at +3.1 ps on r13, since the remaining paths had no stage left to swap.
+- The static drop doubled with the pins on M7 (1.59% and 1.72%, against 0.83% and 0.98% with every M6 strap held
+  at the supply), and the block now takes 53 to 57% of the 3% budget. Pairs closer together over the queue
+  columns, where the worst points lie, were not tried; straps built before routing cost 44 ps or more at global
+  route (`runs/t14_supply_pins.rst`).
+- The LEF abstract obstructs M1 to M7 over the whole outline, the M7 supply pins apart, but leaves M1 to M4 open
+  over the keep-out, where the block's M5 to M7 straps keep V4 and above obstructed. With no OVERLAP layer in
+  the kit the abstract stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
 - The own utilization figures (53.12% in r07) take the free core from the extent of the rows (210.87 x 139.86 um),
   not the core area.
 - The Vt counts in the flow's stage timing reports count fillers and taps after routing; the cell mix script
