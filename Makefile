@@ -61,8 +61,9 @@ GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/settings/route.t
 ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/settings/route.tcl $(OPEN) $(OUT)/5_1_global_route.odb
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/eco.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_route.odb
 ECO2_INPUTS := $(filter-out $(OUT)/5_route.odb,$(ECO_INPUTS)) $(OUT)/5_3_eco.odb
-ECO_VT_INPUTS := $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/settings/cts.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef
-FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_5_eco.odb
+CLOCK_PIN_INPUTS := $(FLOW_DIR)/clock_pin.tcl $(FLOW_DIR)/settings/clock_pin.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/place.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef
+ECO_VT_INPUTS := $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/settings/cts.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_5_clock_pin.odb $(OUT)/5_5_clock_pin.spef
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_6_eco.odb
 
 $(STAMP_DIR)/synth: FORCE | $(LIB_DIR)/.unpacked
 	$(call stamp,$(SYNTH_INPUTS))
@@ -82,9 +83,11 @@ $(STAMP_DIR)/eco: FORCE | $(OUT)/5_route.odb
 	$(call stamp,$(ECO_INPUTS))
 $(STAMP_DIR)/eco2: FORCE | $(OUT)/5_3_eco.odb
 	$(call stamp,$(ECO2_INPUTS))
-$(STAMP_DIR)/eco_vt: FORCE | $(OUT)/5_4_eco.odb
+$(STAMP_DIR)/clock_pin: FORCE | $(OUT)/5_4_eco.odb
+	$(call stamp,$(CLOCK_PIN_INPUTS))
+$(STAMP_DIR)/eco_vt: FORCE | $(OUT)/5_5_clock_pin.odb
 	$(call stamp,$(ECO_VT_INPUTS))
-$(STAMP_DIR)/final: FORCE | $(OUT)/5_5_eco.odb
+$(STAMP_DIR)/final: FORCE | $(OUT)/5_6_eco.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 # stages
@@ -118,9 +121,13 @@ $(OUT)/5_3_eco.odb: $(STAMP_DIR)/eco
 $(OUT)/5_4_eco.odb: $(STAMP_DIR)/eco2
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 
+# a buffer at the core clock's pin, on the routed database
+$(OUT)/5_5_clock_pin.odb: $(STAMP_DIR)/clock_pin
+	$(OPENROAD) $(FLOW_DIR)/clock_pin.tcl 2>&1 | tee $(LOG_DIR)/5_5_clock_pin.log
+
 # Vt swaps only, on the wires as routed
-$(OUT)/5_5_eco.odb: $(STAMP_DIR)/eco_vt
-	$(OPENROAD) $(FLOW_DIR)/eco_vt.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco.log
+$(OUT)/5_6_eco.odb: $(STAMP_DIR)/eco_vt
+	$(OPENROAD) $(FLOW_DIR)/eco_vt.tcl 2>&1 | tee $(LOG_DIR)/5_6_eco.log
 
 $(OUT)/6_final.odb: $(STAMP_DIR)/final
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
@@ -135,7 +142,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
 route: $(OUT)/5_route.odb
-eco: $(OUT)/5_5_eco.odb
+eco: $(OUT)/5_6_eco.odb
 final: $(OUT)/6_final.odb
 
 # floorplan and scan targets on the placed database

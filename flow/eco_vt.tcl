@@ -3,16 +3,18 @@ source $::env(FLOW_DIR)/open.tcl
 # Last setup repair on the routed database: Vt swaps only. Every flavour of a
 # cell has the same layout, so the wires stay as extracted and the slack after
 # the swaps is the slack of the layout. The second ECO round left -2.6 ps on
-# one macro write enable in run r12, after its reroute undid the repair.
-load_stage {SS FF} $out_dir/5_4_eco.odb
+# one macro write enable in run r12, after its reroute undid the repair. It
+# runs after the buffer at the core clock's pin, whose detailed route moves
+# wires of other nets too.
+load_stage {SS FF} $out_dir/5_5_clock_pin.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/5_4_eco.spef
+  read_spef -corner $corner $out_dir/5_5_clock_pin.spef
 }
 set block [ord::get_db_block]
-report_timing_summary 5_5_eco_before
+report_timing_summary 5_6_eco_before
 
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
@@ -111,5 +113,5 @@ foreach swap $swaps {
 
 # nothing moved, so nothing is routed again
 check_placement -verbose
-save_stage 5_5_eco
-report_timing_summary 5_5_eco
+save_stage 5_6_eco
+report_timing_summary 5_6_eco

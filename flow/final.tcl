@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/abstract.tcl
 source $::env(FLOW_DIR)/pdn_top.tcl
 
-load_stage SS $out_dir/5_5_eco.odb
+load_stage SS $out_dir/5_6_eco.odb
 
 # supply pins on M7 for the chip's grid
 add_supply_pin_straps
