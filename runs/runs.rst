@@ -195,3 +195,23 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - 0 after detailed routing and each ECO round
      - 66,710
      - 8,341
+   * - :doc:`t15_clock_pin_buffer`
+     - FLOWS 96, RTL 9d64e56, flow 0d79651 with the new stage ``clock_pin`` on r14's Vt-swapped database
+     - buffer at the core_clk pin, detailed routing, final stage, views (8 of 8 read-backs)
+     - +0.7 (flow's own extraction; +3.1 before)
+     - 0
+     - +9.3 at FF (flow)
+     - as r14
+     - 0 after detailed routing
+     - 66,710
+     - 8,341
+   * - :doc:`r15_clock_pin`
+     - FLOWS 96, RTL 9d64e56, flow c87e0a4; r14's build folder, stages from ``clock_pin`` on run again
+     - GDS with the buffer at the core_clk pin; views (8 of 8 read-backs); whole signoff run: SIGNOFF PASS
+     - +0.6 (signoff)
+     - 0
+     - +1.5 at FF (signoff)
+     - as r13
+     - signoff drc passed
+     - 66,710
+     - 8,341
