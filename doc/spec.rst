@@ -181,7 +181,9 @@ Clocks and resets
 The lane clocks are asynchronous to core_clk, and the two clocks of a direction are mesochronous. apb_clk is
 asynchronous to all. The core tree is held to 80 ps of skew and 350 ps of insertion delay. Its macro clock pins
 are set aside while the tree is built, and each is then driven by a buffer of its own, fed from the net that
-feeds the nearest leaf buffer, so that the macros are clocked with the flops. Each lane has a tree of its own
+feeds the nearest leaf buffer, so that the macros are clocked with the flops. The core_clk pin drives one
+buffer beside it, which drives the tree's root in the middle of the die, so that the pin carries one cell input
+and a short wire and the timing models time the long wire to the root. Each lane has a tree of its own
 inside its placement region. Its capture flops are taken off that tree and hang on one buffer next to them, fed
 straight from the clock pin, which keeps them within 150 ps of insertion and 25 ps of spread.
 

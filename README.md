@@ -8,77 +8,79 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture is the final database of run r14 without fill, drawn by `make picture-final`: each cell takes the
+The picture is the final database of run r15 without fill, drawn by `make picture-final`: each cell takes the
 colour of its unit (lanes, classifiers, assembler, queue, retirement, record FIFO, registers), macros are outlined
 in their unit's colour, clock buffers are black, and the keep-out for the chip's process monitor is hatched.
-Wires and supply straps are not drawn, so the file is the same as r13's.
+Wires and supply straps are not drawn.
 
-**SIGNOFF PASS; release 1.0.** Run r14, `make signoff RECORD=1 THREADS=8` in a clean clone of commit 0d79651 with
-r13's build folder copied in, gave SIGNOFF PASS for `mcl_engine` in both modes: 28 checks passed, the locked
+**SIGNOFF PASS; release 1.1.** Run r15, `make signoff RECORD=1 THREADS=8` in a clean clone of commit c87e0a4 with
+r14's build folder copied in, gave SIGNOFF PASS for `mcl_engine` in both modes: 28 checks passed, the locked
 limits compared beside the clone, `signoff/pending` empty, and all ten of the project's own checks and selftests
-passed (`runs/r14_signoff.txt`, record `runs/r14_supply_pins.rst`). Make ran the final stage alone, since every
-earlier stage's inputs were unchanged since r13, a whole run from a clean checkout of bcbed70 (170 minutes).
-Run r14c, `make signoff THREADS=8` from a clean clone of 0d79651 with an empty build folder, built every
-database, netlist, abstract and timing model equal to r13's and r14's byte for byte (the SPEF and GDS apart from
-their date lines); it was stopped once its final stage had ended, before its own `signoff` run.
-`signoff run --release` on r14's build gave SIGNOFF PASS, 29 passed, its record check finding all 17 recorded
-figures equal (`runs/r14_release.txt`).
+passed (`runs/r15_signoff.txt`, record `runs/r15_clock_pin.rst`). Make ran the stages from the new buffer at the
+core_clk pin on (81 minutes); the earlier stages kept r14's databases, which r14c had rebuilt equal from a clean
+checkout of 0d79651 with an empty build folder. `make views` read back all eight hand-off views
+(`runs/r15_views.txt`). `signoff run --release` on r15's build gave SIGNOFF PASS, 29 passed, its record check
+finding all 17 recorded figures equal (`runs/r15_release.txt`).
 
-Release 1.0 (see its section below) is this design with r14's figures. One of the project's own bars is not met
-and is listed in Open items: the Liberty models are 2.6 and 3.5 ps optimistic on the `rec_ready` setup arc at TT
-and FF. Three different fixes were tried (the models' port slews, a buffer at the core_clk pin, the tree's root
-at the pin) and none closed it, so the release states it and the integration notes tell the chip what to add.
+Release 1.1 (see its section below) is this design with r15's figures, and meets every target and every one of
+the project's own bars. Release 1.0 (run r14) had the same RTL, outline and pins, and missed one bar: its Liberty
+models were 2.6 and 3.5 ps optimistic on the `rec_ready` setup arc at TT and FF. The buffer at the core_clk pin,
+put in on the routed database, closed that (`runs/t15_clock_pin_buffer.rst`), at the cost of setup and hold
+margin (+0.6 and +1.5 ps against +3.0 and +2.9 ps).
 
 RTL freeze: the RTL of commit 9d64e56 is frozen. The die is 213.03 x 142.02 um (30,255 um2, within the
 specification's 29,800 to 30,710 um2).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Since r10 the flow changed in five ways (commit f278cf4 unless named). The clock tree's root and level-1
+Since r10 the flow changed in six ways (commit f278cf4 unless named). The clock tree's root and level-1
 buffers sit between two M6 supply strap pairs, so the root's route to the west half runs straight; in r10 and
 r11 it detoured over the die's north edge and left the west half of the tree 37 to 56 ps late. Global-route
 timing uses the upper layers' wire capacitance as fitted on r11's extraction, 13 to 25% above the platform's.
 Slew repair at global route and in the ECO buffers its violators on wires scaled to their routed length, and the
-ECO upsizes clock buffers over the clock-pin slew limit. A Vt-swap round after the second ECO round (40b4d60)
+ECO upsizes clock buffers over the clock-pin slew limit. A Vt-swap round at the end of the ECO stages (40b4d60)
 closes the last few ps without touching a wire. The timing models are written at the port drivers' slews
 (4a1c135). The final stage puts the supply pins on M7 (0d79651): pairs of straps about 16 um apart, added to
 the routed database and cut around the block's few M7 signal wires, so that the chip's grid on M8 can reach
-them.
+them. After the second ECO round a BUFx12 goes in beside the core_clk pin on the routed database (c87e0a4), so
+that the pin carries one cell input and the timing models time the 69 um wire to the tree's root; only its two
+nets lose their wires, though the detailed router moves some others, and the Vt-swap round follows.
 
 ## Targets and results
 
-Figures are from run r14 unless another run is named; "signoff" marks a figure that the `signoff` command
+Figures are from run r15 unless another run is named; "signoff" marks a figure that the `signoff` command
 measured, "own" one from the project's scripts on the final database and its extracted parasitics.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | +3.0 ps; r13: +3.1 ps; r10: -79.1 ps on 69 endpoints | signoff |
-| hold, every mode and corner | 0 or more | +2.9 ps at FF; r13: +2.8 ps; r10: -11.6 ps | signoff |
-| setup in `shift`, every corner | 0 or more | +165.9 ps (SS) | signoff |
-| slew | Liberty's 320 ps | met, worst 297 ps at SS; r10: 50 pins over, worst 700.1 ps | signoff |
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | +0.6 ps; r14: +3.0 ps; r10: -79.1 ps on 69 endpoints | signoff |
+| hold, every mode and corner | 0 or more | +1.5 ps at FF; r14: +2.9 ps; r10: -11.6 ps | signoff |
+| setup in `shift`, every corner | 0 or more | +156.7 ps (SS) | signoff |
+| slew | Liberty's 320 ps | met, worst 299.5 ps at SS; r10: 50 pins over, worst 700.1 ps | signoff |
 | buffer at each switching port | every port | met | signoff |
-| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met for every clock at every corner, core_clk 16.5 ps at SS | signoff |
-| clock-pin slew at TT | 60 ps | 42.4 ps; r10: 65.7 ps | signoff |
-| core clock skew, insertion | 80 ps, 350 ps | 58.4 ps, 315.1 ps at SS; 50.1 ps, 204.1 ps at FF; r10: 90.3 ps, 358.5 ps at SS | own |
-| lane capture-flop clock spread | 25 ps | 5.1 to 6.8 ps at SS | own |
+| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met for every clock at every corner, core_clk 15.8 ps at SS | signoff |
+| clock-pin slew at TT | 60 ps | 43.2 ps; r10: 65.7 ps | signoff |
+| core clock skew, insertion | 80 ps, 350 ps | 57.1 ps, 305.8 ps at SS; 49.0 ps, 208.6 ps at FF; r10: 90.3 ps, 358.5 ps at SS | own |
+| lane capture-flop clock spread | 25 ps | 5.0 to 6.8 ps at SS | own |
 | lane pin-to-capture spread | 40 ps | 3.7 to 6.2 ps at SS, 0.8 to 2.1 ps at FF | own |
-| lane forwarded-clock insertion | 150 ps | 112.0 to 121.6 ps at SS | own |
-| lane setup and hold slack | 60 ps | setup 283.6 ps, hold 145.5 ps or more at SS | own |
-| SLVT share | 25% or less | 2.5% of 73,428 cells | own |
+| lane forwarded-clock insertion | 150 ps | 112.3 to 121.6 ps at SS | own |
+| lane setup and hold slack | 60 ps | setup 283.9 ps, hold 145.8 ps or more at SS | own |
+| SLVT share | 25% or less | 2.5% of 73,429 cells | own |
 | utilization (cells and macros over core less keep-out) | 53% | 53.12% (floorplan check and cell mix) | own |
 | die area | 29,800 to 30,710 um2 | 30,255 um2 | signoff, own |
 | throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | signoff |
 | ACK to first record | 9 core cycles or less | met in test=latency | signoff |
-| standard cells | about 47,000 (estimate) | 66,710 synthesized at FLOWS = 96; 73,428 in the final layout, fill and taps apart | signoff, own |
+| standard cells | about 47,000 (estimate) | 66,710 synthesized at FLOWS = 96; 73,429 in the final layout, fill and taps apart | signoff, own |
 | testbench | self-checking, all runs pass | 19 of 19 bench items, 22 of 22 gate-level items | signoff |
 | line and branch coverage | 90% | 100% of 692 lines, 100% of 300 branches | signoff |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff |
 | scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,034 flops | own |
 | no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist | own |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 1.59% (VDD), 1.72% (VSS), fed over the M7 pins; power 218.3 mW (TT, workload) | signoff |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 1.85% (VDD), 1.85% (VSS), fed over the M7 pins; power 218.3 mW (TT, workload) | signoff |
 
 The lock check compared the locked limits, which lay beside the clone (PASS, 2 of 2). The figures written by
-`signoff run --record` are in `runs/signoff.csv`. r14's core clock and lane capture reports are in
-`runs/r14_*.txt`, and the read-backs of its hand-off views in `runs/r14_views.txt`. Earlier verdicts: r13 in
+`signoff run --record` are in `runs/signoff.csv`. r15's core clock and lane capture reports are in
+`runs/r15_*.txt`, and the read-backs of its hand-off views in `runs/r15_views.txt`. Earlier verdicts: r14 in
+`runs/r14_signoff.txt` (SIGNOFF PASS, release 1.0), r13 in
 `runs/r13_signoff.txt` (SIGNOFF PASS, supply pins on M6), r10 in `runs/r10_signoff.txt` (SIGNOFF FAIL, setup
 -79.1 ps among others) and r07 in `runs/r07_signoff.txt`.
 
@@ -97,11 +99,12 @@ through placement and the floorplan check, the four-state reset simulation on th
 `signoff run --early` on the placed database, and the floorplan check's own failing cases, and ends with a
 line `ci: N passed, N failed`. The whole `make signoff` is not part of CI: from a clean checkout on 8 threads, r13 took
 71 minutes to the end of detailed routing, 66 minutes for the two ECO rounds, 3 for the Vt-swap round, 7 for the
-final stage and 44 for `signoff` and the own checks, 170 minutes in all.
+final stage and 44 for `signoff` and the own checks, 170 minutes in all. The buffer at the core_clk pin, added
+since, takes another 40 minutes, most of it in detailed routing (r15).
 
 | command | does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the two Murphi protocol models (outside CI, about 8 minutes) |
 | `make early` | `signoff run --early` on the placed database |
@@ -127,43 +130,46 @@ final stage and 44 for `signoff` and the own checks, 170 minutes in all.
 | `doc/` | specification, interface, microarchitecture, constraints, models, verification, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
+## Release 1.1
+
+Release 1.1 is the commit tagged `release-1.1`, the one that adds this section. Its RTL is that of 9d64e56 and
+its flow and scripts those of c87e0a4; the commits after c87e0a4 change records, documents and one selftest case of
+the views (a936763) only. Its database
+and figures are those of run r15 (`runs/r15_clock_pin.rst`).
+
+- `signoff run signoff/mcl_engine.toml --release` on r15's build: SIGNOFF PASS, 29 passed, the record check
+  among them (17 of 17 figures equal to `runs/signoff.csv`); whole output in `runs/r15_release.txt`.
+- `make views`: GDS, LEF abstract with the M7 supply pins, Liberty at SS, TT and FF, scan netlist with its
+  chain description, SDC of both modes, SPEF and the per-lane capture reports, each read back; all 8 read-backs
+  pass (`runs/r15_views.txt`) and `make views-selftest` fails all 15 of its cases as intended
+  (`runs/r15_clock_pin.rst`).
+- The Liberty models against flat timing: every judged arc equal or pessimistic, by 8.2 ps at most; the
+  `rec_ready` setup arc 3.3, 2.1 and 1.2 ps pessimistic at SS, TT and FF.
+- The integration notes for the chip team are `doc/integration.rst`.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, the one that adds this section. Its RTL is that of 9d64e56 and
-its flow and scripts those of 0d79651; the commits after 0d79651 change records and documents only. Its database
-and figures are those of run r14 (`runs/r14_supply_pins.rst`), whose databases r14c rebuilt equal from a clean
-checkout of 0d79651 with an empty build folder.
-
-- `signoff run signoff/mcl_engine.toml --release` on r14's build: SIGNOFF PASS, 29 passed, the record check
-  among them (17 of 17 figures equal to `runs/signoff.csv`); whole output in `runs/r14_release.txt`.
-- `make views`: GDS, LEF abstract with the M7 supply pins, Liberty at SS, TT and FF, scan netlist with its
-  chain description, SDC of both modes, SPEF and the per-lane capture reports, each read back; 7 of the 8
-  read-backs pass and `make views-selftest` passes (`runs/r14_views.txt`).
-- Not met: the Liberty read-back, whose `rec_ready` setup arc is 2.6 and 3.5 ps optimistic at TT and FF after
-  three attempts (Open items). The chip adds 4 ps to that arc (`doc/integration.rst`).
-- The integration notes for the chip team are `doc/integration.rst`.
+Release 1.0 is the commit tagged `release-1.0` (f0e8004), with the flow of 0d79651 and the figures of run r14
+(`runs/r14_supply_pins.rst`, `runs/r14_release.txt`: SIGNOFF PASS, 29 passed). It missed one of the project's
+own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps optimistic at TT and FF
+(`runs/r14_views.txt`). Release 1.1 replaces it.
 
 ## Open items
 
-- The Liberty models fail their read-back (`runs/r14_views.txt`, as on r12b and r13): the `rec_ready` setup arc
-  is 2.6 ps optimistic at TT and 3.5 ps at FF against flat timing. Every other judged arc, and every arc at SS,
-  is pessimistic, by up to 11.3 ps. The other seven read-backs passed. Cause, traced on r12b's views
-  (`runs/t13_clock_pin.rst`): the core_clk pin's only load is the tree's root 69 um away, so the model gives the
-  pin that wire's capacitance as one lump and counts the wire's delay in its clock latency too; its clock comes
-  2.7 ps late at TT. Three fixes were tried: the models written at the port drivers' slews (4a1c135, which put
-  every judged arc of r10 on the safe side), and, on r12's placement, a buffer at the pin and the root moved to
-  the pin. Both of the latter cost the root's net its one M6 track along the middle band, and global route
-  ended at -35.2 and -14.5 ps against -8.3 ps, so neither went further. A track kept for the root's net was not
-  tried. Release 1.0 states the miss, and the integration notes tell the chip to add 4 ps to that arc.
-- r14 ran the final stage on r13's databases; r14c rebuilt them all from an empty build folder and equal, but was
-  stopped before its own `signoff` run, so r14's verdict rests on one `signoff` run of those databases. Both ran
-  at 8 threads only; other thread counts were not tried and need not repeat the databases.
-- Sign-off margins are thin: setup +3.0 ps at SS and hold +2.9 ps at FF. The Vt-swap round works to 5 ps of
-  setup slack and stopped at +3.1 ps on r13, since the remaining paths had no stage left to swap.
-- The static drop doubled with the pins on M7 (1.59% and 1.72%, against 0.83% and 0.98% with every M6 strap held
-  at the supply), and the block now takes 53 to 57% of the 3% budget. Pairs closer together over the queue
-  columns, where the worst points lie, were not tried; straps built before routing cost 44 ps or more at global
-  route (`runs/t14_supply_pins.rst`).
+- r15 ran the stages from the buffer at the core_clk pin on, on r14's databases, which r14c had rebuilt equal
+  from an empty build folder. No run has yet built r15's databases from a clean checkout with an empty build
+  folder, and r15's verdict rests on its one `signoff` run and the release run. The runs of record (r13 to r15)
+  used 8 threads; other thread counts were not tried and need not repeat the databases.
+- Sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
+  detailed route moved wires elsewhere, and the worst setup path (`u_retire.w_stale` to an event counter) has no
+  stage left that the Vt-swap round could make faster. A sizing round after the buffer was not tried.
+- The static drop is 1.85% on both nets, 62% of the 3% budget (r14: 1.59% and 1.72%; 0.83% and 0.98% with every
+  M6 strap held at the supply, before the pins moved to M7). Pairs closer together over the queue columns, where
+  the worst points lie, were not tried; straps built before routing cost 44 ps or more at global route
+  (`runs/t14_supply_pins.rst`).
+- The timing models hold one delay for each output arc, its longest, so the record outputs' shortest delay is
+  up to 17.7 ps (SS) below the model's. The read-back shows it but does not judge it, and the integration notes
+  tell the chip to allow for it in hold. The APB and scan arcs are checked for presence, not against flat timing.
 - The LEF abstract obstructs M1 to M7 over the whole outline, the M7 supply pins apart, but leaves M1 to M4 open
   over the keep-out, where the block's M5 to M7 straps keep V4 and above obstructed. With no OVERLAP layer in
   the kit the abstract stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
