@@ -63,7 +63,10 @@ checks 10 of 10.
      - 3.7 to 6.2 ps at SS, 0.8 to 2.1 ps at FF
      - 3.7 to 6.2 ps at SS, 0.8 to 2.1 ps at FF
 
-Both slacks are thinner than r14's. The buffer is common to every core_clk path; the loss comes from the wires
+The worst setup path at sign-off is the flow's (``u_retire.w_stale`` to ``u_regs.g_event[31]``'s counter). The
+worst hold path runs from ``scan_in[5]`` to the first flop of chain 5, ``u_retire.w_candidate[14][27]``, the
+core_clk port register clocked latest (180.0 ps at FF against the port registers' mean of 169.1 ps, in
+``signoff``'s port skew item); the flow's own figure for hold was +9.3 ps. Both slacks are thinner than r14's. The buffer is common to every core_clk path; the loss comes from the wires
 that the reroute moved, on paths whose cells are already the fastest flavour. The static drop rose by 0.26 and
 0.13 points, to 62% of the 3% budget; its worst point lies in the widened gap between the pin pairs.
 

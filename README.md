@@ -162,7 +162,10 @@ own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps 
   used 8 threads; other thread counts were not tried and need not repeat the databases.
 - Sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
   detailed route moved wires elsewhere, and the worst setup path (`u_retire.w_stale` to an event counter) has no
-  stage left that the Vt-swap round could make faster. A sizing round after the buffer was not tried.
+  stage left that the Vt-swap round could make faster. A sizing round after the buffer was not tried. The worst
+  hold path at sign-off runs from `scan_in[5]` to the first flop of chain 5, `u_retire.w_candidate[14][27]`, the
+  core_clk port register clocked latest (10.9 ps after the port registers' mean at FF); the flow's own extraction
+  read +9.3 ps of hold where `signoff` read +1.5 ps.
 - The static drop is 1.85% on both nets, 62% of the 3% budget (r14: 1.59% and 1.72%; 0.83% and 0.98% with every
   M6 strap held at the supply, before the pins moved to M7). Pairs closer together over the queue columns, where
   the worst points lie, were not tried; straps built before routing cost 44 ps or more at global route
