@@ -132,7 +132,8 @@ since, takes another 40 minutes, most of it in detailed routing (r15).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`, the one that adds this section. Its RTL is that of 9d64e56 and
+Release 1.1 is the commit tagged `release-1.1`, the one that adds the release run's output
+(`runs/r15_release.txt`). Its RTL is that of 9d64e56 and
 its flow and scripts those of c87e0a4; the commits after c87e0a4 change records, documents and one selftest case of
 the views (a936763) only. Its database
 and figures are those of run r15 (`runs/r15_clock_pin.rst`).
