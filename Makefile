@@ -33,7 +33,7 @@ OPEN := $(PLATFORM) $(FLOW_DIR)/open.tcl
 
 all: final
 
-include scripts/reports.mk scripts/scan.mk scripts/xprop.mk scripts/views.mk
+include scripts/reports.mk scripts/scan.mk scripts/xprop.mk scripts/views.mk eco/eco.mk
 
 # run-time copies of the gzipped Liberty files
 KIT_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[STF][STF]_nldm_2111*.lib.gz) \

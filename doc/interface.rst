@@ -162,15 +162,50 @@ cleared by the lane reset bit.
 Overload
 ~~~~~~~~
 
-Each lane FIFO holds 16 words. A lane FIFO holding 10 words or more as seen by the core is above the threshold.
-When both lanes of a direction have a word at their heads with equal windows and either lane is above the
-threshold, the pairing stage discards the pair in each cycle in which the descriptor register can't take it, so
-both halves of a descriptor are dropped together. A lane above the threshold whose partner has no word ready to
-pair (empty, or still filling its window after a reset), or whose head is kept waiting by a realignment discard on
-the partner, loses its head in each such cycle. Each discarded
-word counts in the lane's ``DROPS`` counter. If a FIFO is full when a word arrives, the word is lost and the lane's
-``OVERFLOW`` counter counts the event when the next word is delivered. The request direction never holds, so only
-the response direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
+Each lane FIFO holds 16 words. The level of a lane is the number of words in its FIFO as seen by the core, from
+0 to 16, and it reads 0 while the lane is not ready. A lane whose level is equal to or above its direction's
+overload threshold (``RQ_THRESHOLD`` or ``RS_THRESHOLD``, 10 after rst_n) is above the threshold. When both lanes
+of a direction have a word at their heads with equal windows and either lane is above the threshold, the pairing
+stage discards the pair in each cycle in which the descriptor register can't take it, so both halves of a
+descriptor are dropped together. A lane above the threshold whose partner has no word ready to pair (empty, or
+still filling its window after a reset), or whose head is kept waiting by a realignment discard on the partner,
+loses its head in each such cycle. Each discarded word counts in the lane's ``DROPS`` counter. If a FIFO is full
+when a word arrives, the word is lost and the lane's ``OVERFLOW`` counter counts the event when the next word is
+delivered. The request direction never holds, so only the response direction, held by retirement or by
+``rec_ready``, reaches the threshold in operation.
+
+The threshold field is 5 bits wide and holds any value written to it. Values from 1 to 16 are the working range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - threshold
+     - discard
+   * - 0 or 1
+     - Every lane that holds a word is above the threshold, so a held direction discards its words as soon as
+       the rules above allow and builds no backlog.
+   * - 2 to 15
+     - A lane is above the threshold from that many words on.
+   * - 16
+     - A lane is above the threshold only when its FIFO is full.
+   * - 17 to 31
+     - No lane is ever above the threshold. The overload discard is off, a held direction fills its FIFOs, and
+       words that arrive at a full FIFO are lost and counted in ``OVERFLOW``.
+
+The level lags the FIFO by the pointer synchronizer, so words keep arriving after a lane crosses the threshold as
+the core sees it. At 10, 6 words of room are left for them. A higher threshold keeps more words of a held direction
+and leaves less room. At 16 the discard begins only at a full FIFO, so a word that arrives in the lag is lost.
+
+A threshold write takes effect in the core cycle after the one in which it is performed. Discard decisions up to
+and including that cycle use the old value, and every later one the new value. Each discard is decided and done in
+one cycle, so no decision made with the old value is still pending when the new value applies.
+
+The high-water mark of a lane (``HIGH_WATER``) is the highest level seen by the core since rst_n or the last
+counter clear. It follows the counters' rule. A level seen in core cycle t is in the mark from cycle t + 2 on, as
+an event seen in cycle t is in its counter. A clear performed in cycle t sets the marks to 0 and drops the levels
+seen in cycles t and t + 1, so the first level taken after it is the one of cycle t + 2. A lane reset bit leaves
+the marks as they are. Its lanes read level 0 while the bit is set, so their marks keep what was seen before.
 
 Classification
 --------------
@@ -374,6 +409,18 @@ address not listed ends with ``apb_pslverr`` high and no effect.
      - ``PARAM``
      - RO
      - ``FLOWS``
+   * - 0x010
+     - ``RQ_THRESHOLD``
+     - RW
+     - bits 4:0 overload threshold of the request lanes, in words (10 after rst_n)
+   * - 0x014
+     - ``RS_THRESHOLD``
+     - RW
+     - bits 4:0 overload threshold of the response lanes, in words (10 after rst_n)
+   * - 0x018
+     - ``HIGH_WATER``
+     - RO
+     - high-water marks of lanes fa0, fa1, fb0 and fb1 in bits 4:0, 12:8, 20:16 and 28:24, each from 0 to 16
    * - 0x040 + 4n
      - counters
      - RO
@@ -395,7 +442,10 @@ address not listed ends with ``apb_pslverr`` high and no effect.
      - RW
      - response index-table entry i
 
-``CTRL``, the seeds and the counters are cleared by rst_n. The index tables are not reset, so software writes
+Release 1.1 has neither the thresholds nor the high-water marks. Its threshold is fixed at 10, and accesses to
+0x010, 0x014 and 0x018 end with ``apb_pslverr`` high as for any address not listed.
+
+``CTRL``, the seeds, the counters and the high-water marks are cleared by rst_n, and both thresholds are set to 10. The index tables are not reset, so software writes
 every entry, or every entry it uses and the rest invalid, before it sets a lookup enable. A lane reset bit holds
 both lanes of its direction in reset and flushes both FIFOs while it is set.
 
@@ -464,8 +514,9 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
      - ``STALL``
      - cycles with rec_valid high and rec_ready low
 
-An event in the same cycle as a counter clear is not counted. A counter read returns its value in the core cycle
-in which the access is performed.
+An event seen in core cycle t is in its counter from cycle t + 2 on. A clear performed in cycle t sets every
+counter to 0 and drops the events of cycles t and t + 1, so the first event counted after it is one of cycle t + 2.
+A counter read returns its value in the core cycle in which the access is performed.
 
 APB accesses
 ~~~~~~~~~~~~
