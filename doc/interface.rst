@@ -174,7 +174,8 @@ when a word arrives, the word is lost and the lane's ``OVERFLOW`` counter counts
 delivered. The request direction never holds, so only the response direction, held by retirement or by
 ``rec_ready``, reaches the threshold in operation.
 
-The threshold field is 5 bits wide and holds any value written to it. Values from 1 to 16 are the working range.
+The threshold field is 5 bits wide and holds any value written to it. Values from 3 to 11 are the working range,
+in which a direction that is not held discards nothing and a held one discards whole pairs only.
 
 .. list-table::
    :header-rows: 1
@@ -182,24 +183,28 @@ The threshold field is 5 bits wide and holds any value written to it. Values fro
 
    * - threshold
      - discard
-   * - 0 or 1
-     - Every lane that holds a word is above the threshold, so a held direction discards its words as soon as
-       the rules above allow and builds no backlog.
-   * - 2 to 15
+   * - 0, 1 or 2
+     - 0 acts as 1. The two lanes of a direction reach the core through separate synchronizers, so one lane's
+       word is often seen a cycle or two before its partner's. At these values that word can be discarded as a
+       lane above the threshold whose partner has no word ready, and its partner's word is then discarded alone,
+       so descriptors are lost on a direction that is not held. Each lost word counts in ``DROPS``.
+   * - 3 to 11
      - A lane is above the threshold from that many words on.
-   * - 16
-     - A lane is above the threshold only when its FIFO is full.
+   * - 12 to 16
+     - A lane is above the threshold from that many words on, but a held direction can fill a FIFO before the
+       discard begins, as below. 16 puts a lane above the threshold only when its FIFO is full.
    * - 17 to 31
-     - No lane is ever above the threshold. The overload discard is off, a held direction fills its FIFOs, and
-       words that arrive at a full FIFO are lost and counted in ``OVERFLOW``.
+     - No lane is ever above the threshold. The overload discard is off, and a held direction fills its FIFOs.
 
-The level lags the FIFO by the pointer synchronizer, so words keep arriving after a lane crosses the threshold as
-the core sees it. At 10, 6 words of room are left for them. A higher threshold keeps more words of a held direction
-and leaves less room. At 16 the discard begins only at a full FIFO, so a word that arrives in the lag is lost.
+The level lags the FIFO by the pointer synchronizers, so words keep arriving after a lane crosses the threshold as
+the core sees it, about 5 words at the highest lane rate. At 11 or below they find room. From 12 on, a held
+direction can fill its FIFOs, and words that arrive at a full FIFO are lost on each lane on its own and counted
+in ``OVERFLOW`` as described above. The lanes then disagree, so pairing errors follow, and until the realignment
+some descriptors can be joined from the halves of two packets, as after any slip.
 
-A threshold write takes effect in the core cycle after the one in which it is performed. Discard decisions up to
-and including that cycle use the old value, and every later one the new value. Each discard is decided and done in
-one cycle, so no decision made with the old value is still pending when the new value applies.
+A threshold write performed in core cycle t is used by the discard decisions from cycle t + 1 on, and the decisions
+up to cycle t use the old value. Each discard is decided and done in one cycle, so no decision made with the old
+value is still pending when the new value applies.
 
 The high-water mark of a lane (``HIGH_WATER``) is the highest level seen by the core since rst_n or the last
 counter clear. It follows the counters' rule. A level seen in core cycle t is in the mark from cycle t + 2 on, as
