@@ -3,7 +3,9 @@ Verification
 
 The testbench ``tb/mcl_engine_tb.sv`` drives the engine only at its ports, as :doc:`interface` specifies them,
 and compares every record, in order and field by field, and every counter with the transaction-level reference
-model ``tb/mcl_model.sv``. The lane drivers (``tb/mcl_lane_driver.sv``) change each beat at a random time from
+model ``tb/mcl_model.sv``. In release 1.2 the model also discards words above the overload thresholds of
+:doc:`interface` and keeps the high-water marks, exactly for words that arrive far enough apart for each level
+to settle and as a range otherwise. The lane drivers (``tb/mcl_lane_driver.sv``) change each beat at a random time from
 281 to 344 ps after the edge that launches it, so a design that sampled a beat on the wrong edge would take the
 neighbouring beat and fail every run. That is what backs the same-edge exceptions of :doc:`constraints`. The
 record monitor checks that the output holds still while ``rec_ready`` is low. Each run reads ``FLOWS`` from
@@ -72,6 +74,22 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
        since it may force a slot only after 16 cycles of waiting. Then, with core_clk stopped, bursts of 16
        and 17 words on the request lanes at every read pointer value modulo 4: the FIFOs keep 16 words and
        lose the 17th, which OVERFLOW counts.
+   * - ``test=thresholds``
+     - Release 1.2 only. The two lanes of each direction run in phase, so both words of a descriptor reach
+       the core in one cycle. The run reads the reset values of ``RQ_THRESHOLD``, ``RS_THRESHOLD`` and
+       ``HIGH_WATER`` and writes ``HIGH_WATER``. It sends 20 words on fa0 alone at the reset value and at
+       thresholds 0, 1, 2, 16, 17 and 31, then lowers the threshold under a backlog. Twenty acknowledgements,
+       nine lane periods apart, reach a response direction held behind a full record FIFO at the reset value
+       and at 0, 1, 2, 9, 11, 15, 16, 17 and 31. DROPS, OVERFLOW, the marks and every record that survives
+       are compared with the model. Thresholds 0 and 1 drop nothing while no direction is held. The response
+       threshold is changed six times while words reach the held direction and misses stream on the request
+       lanes, whose threshold is changed as well. In 48 trials a counter clear meets a new maximum, moved by
+       one lane period each time. The mark must hold that maximum exactly when ``DROPS`` counted the pair
+       dropped in the same cycle, and the trials must fall on both sides of the clear. Each lane reset bit
+       is set three times, apb_rst_n is pulsed three times with a threshold write abandoned, and rst_n is
+       pulsed three times, the first time with a held backlog. Each kind of reset falls in traffic at least
+       once, and each is followed by an access in the first cycle after it ends, to each new register in
+       turn. A held direction and words on fa0 alone at the reset value close the run.
 
 Coverage, mutants and models
 ----------------------------
