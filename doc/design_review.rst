@@ -200,3 +200,55 @@ that the design carries, and the test or run that covers it. Bench runs are name
 Faults that no reviewer could show either way were left to measurement on the built design: core insertion delay
 and skew with 46 macro clock pins, the SLVT share, the balance of the scan chains and the CI time. Their figures are
 in the runs table.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the overload threshold a register per direction and adds the lanes' high-water marks, an ECO on
+release 1.1 (:doc:`interface`, "Overload"). A reviewer who had only the requirements, the specification and the
+change worked cases through the patched RTL in simulation: thresholds written while a pair was shed, the values 0,
+1, 16, 17 and 31, a counter clear in the cycle of a new maximum and in the cycle after, each reset alone in
+mid-traffic, and an access to each new register in the first cycle after each reset. Release 1.1's behaviour at
+the reset value, writes during shedding, the marks across clears and resets, and the first accesses after each
+reset held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - Threshold 1, request lanes started 100 to 950 ps apart, nothing held: one lane's word reached the core a
+       cycle before its partner's and was discarded as a lone word above the threshold, and the partner's word
+       after it. Of 2000 descriptors 1791 to 3 were joined.
+     - serious
+     - The working range is 3 to 11, and the specification states what 0 to 2 do. The RTL compares as written,
+       so software sees exactly the value it wrote.
+     - review simulation only; test=thresholds runs 0 and 1 with the lanes in phase, where nothing is lost
+   * - E-2
+     - Threshold 12 to 16, a held direction at the highest lane rate: the FIFOs filled before the discard began,
+       each lane lost different words, and pairing errors and descriptors joined from two packets followed.
+     - serious
+     - The specification gives the synchronizers' lag of about 5 words and the outcome above 11.
+     - review simulation only; test=thresholds runs 15 and 16 at a rate that does not overflow
+   * - E-3
+     - test=tables wrote and read 0x010 and expected ``apb_pslverr``, which release 1.2 no longer gives.
+     - serious
+     - The bench patch takes 0x01C as the unmapped address, and the model knows the new registers.
+     - test=tables
+   * - E-4
+     - The specification said both that a register write takes effect in the cycle in which it is performed and
+       that a threshold write takes effect in the cycle after.
+     - minor
+     - A threshold written in cycle t is used from cycle t + 1 on, as every register is.
+     - test=thresholds
+   * - E-5
+     - The table said that words lost above threshold 16 are each counted in ``OVERFLOW``, which counts one event
+       per run of lost words.
+     - minor
+     - The table refers to the ``OVERFLOW`` rule of the section.
+     - test=thresholds (17 and 31)

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-synth eco-bench
+.PHONY: eco-src eco-synth eco-bench eco-patch eco-signoff eco-patch-check eco-patch-selftest
 
 eco-src: $(ECO_SRC)/.patched
 
@@ -23,3 +23,59 @@ eco-synth: $(ECO_SRC)/.patched
 
 eco-bench: $(ECO_SRC)/.patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+# The patch: the start netlist against the patched synthesis, register by
+# register, written as Tcl for the ECO stage.
+ECO_START := $(OUT)/6_final.odb
+ECO_LIBERTY = $(sort $(wildcard $(LIB_DIR)/*_SS_*.lib)) \
+	$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_SS_nldm_220123.lib))
+ECO_PATCH_INPUTS = flow/eco_patch.py $(ECO_OUT)/1_synth.v $(OUT)/6_final.v $(sort $(wildcard macros/*.v))
+
+$(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched FORCE
+	$(MAKE) --no-print-directory synth OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL_FILES)"
+
+$(ECO_OUT)/stamps/patch: FORCE | $(ECO_OUT)/1_synth.v $(ECO_START)
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; cat $(ECO_PATCH_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_OUT)/patch.tcl: $(ECO_OUT)/stamps/patch
+	@mkdir -p $(ECO_OUT)/reports $(ECO_OUT)/logs
+	$(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/6_final.v --synth $(ECO_OUT)/1_synth.v \
+	  --liberty $(ECO_LIBERTY) --macro-models $(sort $(wildcard macros/*.v)) \
+	  --tcl $@.part --report $(ECO_OUT)/reports/patch.json 2>&1 | tee $(ECO_OUT)/logs/patch.log
+	mv $@.part $@
+
+eco-patch: $(ECO_OUT)/patch.tcl
+
+# sign-off of the ECO: the signoff command on its configuration and the own
+# checks on its final database
+ECO_CHECK_ARGS = OUT=$(ECO_OUT) -o $(ECO_OUT)/6_final.odb DESIGN_JSON=eco/design.json XPROP_DIR=$(ECO_OUT)/xprop
+
+eco-signoff: $(ECO_OUT)/6_final.odb
+	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOGS=$(BUILD)/signoff_logs_eco CHECK_ARGS="$(ECO_CHECK_ARGS)" \
+	  THREADS=$(THREADS) bash scripts/signoff.sh
+
+# The generator on the two syntheses, which CI can build, and its failing
+# cases: each leaves one command out, and the check must then fail.
+ECO_CHECK_DIR = $(ECO_OUT)/patch_check
+ECO_PATCH_ARGS = --synth $(ECO_OUT)/1_synth.v --liberty $(ECO_LIBERTY) --macro-models $(sort $(wildcard macros/*.v))
+
+eco-patch-check: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) \
+	  --tcl $(ECO_CHECK_DIR)/patch.tcl --report $(ECO_CHECK_DIR)/patch.json
+
+eco-patch-selftest: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
+	@mkdir -p $(ECO_CHECK_DIR)
+	@for case in tests/cases/eco_patch/*.case; do \
+	  name=$$(basename $$case .case); \
+	  log=$(ECO_CHECK_DIR)/selftest_$$name.log; \
+	  if $(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) --drop-first "$$(cat $$case)" \
+	    --tcl $(ECO_CHECK_DIR)/$$name.tcl --report $(ECO_CHECK_DIR)/$$name.json > $$log 2>&1; then \
+	    echo "$$case: passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep "FAIL" $$log | grep -q -f tests/cases/eco_patch/$$name.expect || \
+	    { echo "$$case: no FAIL line with '$$(cat tests/cases/eco_patch/$$name.expect)', see $$log"; exit 1; }; \
+	  grep "FAIL" $$log | sed "s|^|$$case: |"; \
+	done

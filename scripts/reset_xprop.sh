@@ -22,8 +22,9 @@ mkdir -p $out || fail "cannot create $out"
 
 # design sources
 if [ "$mode" = rtl ]; then
-  design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") ||
-    fail "design.json has no file list"
+  design_file=${DESIGN_JSON:-design.json}
+  design=$(python3 -c "import json; print(' '.join(json.load(open('$design_file'))['files']))") ||
+    fail "$design_file has no file list"
   cells=""
 else
   netlist=${2:-}

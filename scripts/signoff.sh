@@ -4,8 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-config=signoff/mcl_engine.toml
-logs=build/signoff_logs
+config=${SIGNOFF_CONFIG:-signoff/mcl_engine.toml}
+logs=${SIGNOFF_LOGS:-build/signoff_logs}
+# the own checks on another build's final database, such as the ECO's
+checks=(${CHECK_ARGS:-})
 mkdir -p $logs
 source scripts/steps.sh
 
@@ -16,14 +18,14 @@ record=()
 signoff run $config -j $threads "${record[@]}" > $logs/signoff.log 2>&1 &
 signoff_job=$!
 
-step lane-capture make lane-capture THREADS=2
-step core-clock make core-clock THREADS=2
-step cell-mix make cell-mix THREADS=2
-step scan-shift make scan-shift
-step reset-xprop make reset-xprop
-step reports-selftest make reports-selftest THREADS=2
-step scan-shift-selftest make scan-shift-selftest
-step reset-xprop-selftest make reset-xprop-selftest
+step lane-capture make lane-capture THREADS=2 "${checks[@]}"
+step core-clock make core-clock THREADS=2 "${checks[@]}"
+step cell-mix make cell-mix THREADS=2 "${checks[@]}"
+step scan-shift make scan-shift "${checks[@]}"
+step reset-xprop make reset-xprop "${checks[@]}"
+step reports-selftest make reports-selftest THREADS=2 "${checks[@]}"
+step scan-shift-selftest make scan-shift-selftest "${checks[@]}"
+step reset-xprop-selftest make reset-xprop-selftest "${checks[@]}"
 step floorplan-selftest make check-floorplan-selftest THREADS=2
 
 if wait $signoff_job; then
