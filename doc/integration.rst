@@ -252,6 +252,11 @@ The pins are added after routing (``flow/pdn_top.tcl``), and each pair was moved
 place to a column with few M7 signal wires. In trials, straps built before placement or before global routing
 left the setup slack at global route 44 ps or more behind that of r13 (``runs/t14_supply_pins.rst``).
 
+Because the pins follow the routing, they moved between runs: four pairs moved from r14 to r15, and the gap over
+the queue's middle macro column, where the worst static drop lies, grew from 17.1 to 19.1 um. From release 1.1 on,
+the supply pins are fixed where r15 put them. Later changes are ECOs on release 1.1's final database, which keep
+its M7 straps and pins as they are and route around them, so the chip's M8 grid and vias need not change.
+
 The specification limits the static drop to 3% of the supply on each rail for the chip as a whole, and the
 drops of the chip's grid and of the block add. ``signoff`` analysed the final database of run r15 at 0.7 V (TT)
 on the testbench's workload, with each net held at the supply over its M7 pin pieces, where the chip's vias

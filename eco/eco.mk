@@ -29,7 +29,7 @@ eco-bench: $(ECO_SRC)/.patched
 ECO_START := $(OUT)/6_final.odb
 ECO_LIBERTY = $(sort $(wildcard $(LIB_DIR)/*_SS_*.lib)) \
 	$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_SS_nldm_220123.lib))
-ECO_PATCH_INPUTS = flow/eco_patch.py $(ECO_OUT)/1_synth.v $(OUT)/6_final.v $(sort $(wildcard macros/*.v))
+ECO_PATCH_INPUTS = eco/eco_patch.py $(ECO_OUT)/1_synth.v $(OUT)/6_final.v $(sort $(wildcard macros/*.v))
 
 $(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched FORCE
 	$(MAKE) --no-print-directory synth OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL_FILES)"
@@ -41,7 +41,7 @@ $(ECO_OUT)/stamps/patch: FORCE | $(ECO_OUT)/1_synth.v $(ECO_START)
 
 $(ECO_OUT)/patch.tcl: $(ECO_OUT)/stamps/patch
 	@mkdir -p $(ECO_OUT)/reports $(ECO_OUT)/logs
-	$(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/6_final.v --synth $(ECO_OUT)/1_synth.v \
+	$(PYTHON_EXE) eco/eco_patch.py --start $(OUT)/6_final.v --synth $(ECO_OUT)/1_synth.v \
 	  --liberty $(ECO_LIBERTY) --macro-models $(sort $(wildcard macros/*.v)) \
 	  --tcl $@.part --report $(ECO_OUT)/reports/patch.json 2>&1 | tee $(ECO_OUT)/logs/patch.log
 	mv $@.part $@
@@ -63,7 +63,7 @@ ECO_PATCH_ARGS = --synth $(ECO_OUT)/1_synth.v --liberty $(ECO_LIBERTY) --macro-m
 
 eco-patch-check: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
 	@mkdir -p $(ECO_CHECK_DIR)
-	$(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) \
+	$(PYTHON_EXE) eco/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) \
 	  --tcl $(ECO_CHECK_DIR)/patch.tcl --report $(ECO_CHECK_DIR)/patch.json
 
 eco-patch-selftest: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
@@ -71,7 +71,7 @@ eco-patch-selftest: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
 	@for case in tests/cases/eco_patch/*.case; do \
 	  name=$$(basename $$case .case); \
 	  log=$(ECO_CHECK_DIR)/selftest_$$name.log; \
-	  if $(PYTHON_EXE) flow/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) --drop-first "$$(cat $$case)" \
+	  if $(PYTHON_EXE) eco/eco_patch.py --start $(OUT)/1_synth.v $(ECO_PATCH_ARGS) --drop-first "$$(cat $$case)" \
 	    --tcl $(ECO_CHECK_DIR)/$$name.tcl --report $(ECO_CHECK_DIR)/$$name.json > $$log 2>&1; then \
 	    echo "$$case: passed, but it must fail"; exit 1; \
 	  fi; \
