@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-synth eco-bench eco-patch eco-signoff eco-patch-check eco-patch-selftest
+.PHONY: eco-src eco-synth eco-bench eco-patch eco-signoff eco-patch-check eco-patch-selftest eco-abstract eco-abstract-selftest
 
 eco-src: $(ECO_SRC)/.patched
 
@@ -78,4 +78,26 @@ eco-patch-selftest: $(ECO_OUT)/1_synth.v $(OUT)/1_synth.v
 	  grep "FAIL" $$log | grep -q -f tests/cases/eco_patch/$$name.expect || \
 	    { echo "$$case: no FAIL line with '$$(cat tests/cases/eco_patch/$$name.expect)', see $$log"; exit 1; }; \
 	  grep "FAIL" $$log | sed "s|^|$$case: |"; \
+	done
+
+# The abstract keeps release 1.1's pins, supply pins and obstructions.
+ECO_ABSTRACT_DIR = $(ECO_OUT)/abstract
+
+eco-abstract: $(ECO_OUT)/6_final.odb
+	@mkdir -p $(ECO_ABSTRACT_DIR)
+	$(PYTHON_EXE) eco/compare_abstract.py $(OUT)/6_final.lef $(ECO_OUT)/6_final.lef | tee $(ECO_ABSTRACT_DIR)/compare.txt
+
+# each case edits the ECO's abstract and must fail with the finding in its .expect file
+eco-abstract-selftest: $(ECO_OUT)/6_final.odb
+	@mkdir -p $(ECO_ABSTRACT_DIR)
+	@for case in tests/cases/abstract/*.py; do \
+	  name=$$(basename $$case .py); \
+	  log=$(ECO_ABSTRACT_DIR)/selftest_$$name.log; \
+	  $(PYTHON_EXE) $$case $(ECO_OUT)/6_final.lef $(ECO_ABSTRACT_DIR)/$$name.lef > $$log 2>&1 || { echo "$$case: cannot edit the abstract"; exit 1; }; \
+	  if $(PYTHON_EXE) eco/compare_abstract.py $(OUT)/6_final.lef $(ECO_ABSTRACT_DIR)/$$name.lef >> $$log 2>&1; then \
+	    echo "$$case: passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep "^compare_abstract: " $$log | grep -q -f tests/cases/abstract/$$name.expect || \
+	    { echo "$$case: no finding with '$$(cat tests/cases/abstract/$$name.expect)', see $$log"; exit 1; }; \
+	  grep "^FAIL" $$log | sed "s|^|$$case: |"; \
 	done
