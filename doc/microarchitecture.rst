@@ -46,7 +46,13 @@ Units
      - APB3 slave in apb_clk, four-phase request to the core
    * - ``u_regs``
      - ``mcl_regs``
-     - register file, seeds, event counters (``mcl_counter``), table access sequencing
+     - register file, seeds, event counters (``mcl_counter``), table access sequencing; from release 1.2 the
+       overload thresholds and the high-water marks
+
+In release 1.2 each ``mcl_pair`` compares its lanes' levels with its direction's threshold from ``u_regs``
+(``level >= threshold``) in place of the fixed ``level > 9``. ``u_regs`` registers each lane's level once, as a
+counter registers its event, before it updates that lane's mark, so the level's long path from the lane receivers
+at the west edge ends at a flop. Both changes were put into the routed database of release 1.1 as an ECO.
 
 Macros are reached only through ``mcl_sram_2p_128x64``, ``mcl_sram_2p_64x64`` and ``mcl_sram_1p_256x32``, whose
 macro instance is ``u_macro``. Clock gates use ``mcl_icg`` and two-flop synchronizers ``mcl_sync2``.

@@ -2,10 +2,10 @@ include = ["signoff/mcl_engine.limits.toml", "signoff/mcl_engine.common.toml"]
 design = "eco/design.json"
 patience = 3
 
-# the ECO's output folder, and release 1.1's as its start
+# the ECO's output folder, and release 1.1's final database as its start
 [vars]
 build = "build/mcl_engine_eco"
-start = "build/mcl_engine"
+start = "build/mcl_engine/6_final.odb"
 
 [files]
 synth = "$build/1_synth.v"
@@ -13,5 +13,5 @@ odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
 [frozen]
-start = "$start/6_final.odb"
+start = "$start"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
