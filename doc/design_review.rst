@@ -228,13 +228,15 @@ reset held.
      - serious
      - The working range is 3 to 11, and the specification states what 0 to 2 do. The RTL compares as written,
        so software sees exactly the value it wrote.
-     - review simulation only; test=thresholds runs 0 and 1 with the lanes in phase, where nothing is lost
+     - test=thresholds, request lanes 150 to 1150 ps apart: at 3 every record and counter against the model,
+       at 1 the loss counted in DROPS and held to MESSAGES. Simulation does not separate 2 from 3.
    * - E-2
      - Threshold 12 to 16, a held direction at the highest lane rate: the FIFOs filled before the discard began,
        each lane lost different words, and pairing errors and descriptors joined from two packets followed.
      - serious
      - The specification gives the synchronizers' lag of about 5 words and the outcome above 11.
-     - review simulation only; test=thresholds runs 15 and 16 at a rate that does not overflow
+     - test=thresholds, a held direction fed one word per lane period at nine phases: at 11 no overflow and
+       whole pairs dropped, at 12 OVERFLOW in at least one fill
    * - E-3
      - test=tables wrote and read 0x010 and expected ``apb_pslverr``, which release 1.2 no longer gives.
      - serious

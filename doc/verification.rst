@@ -76,20 +76,46 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
        lose the 17th, which OVERFLOW counts.
    * - ``test=thresholds``
      - Release 1.2 only. The two lanes of each direction run in phase, so both words of a descriptor reach
-       the core in one cycle. The run reads the reset values of ``RQ_THRESHOLD``, ``RS_THRESHOLD`` and
-       ``HIGH_WATER`` and writes ``HIGH_WATER``. It sends 20 words on fa0 alone at the reset value and at
-       thresholds 0, 1, 2, 16, 17 and 31, then lowers the threshold under a backlog. Twenty acknowledgements,
-       nine lane periods apart, reach a response direction held behind a full record FIFO at the reset value
-       and at 0, 1, 2, 9, 11, 15, 16, 17 and 31. DROPS, OVERFLOW, the marks and every record that survives
-       are compared with the model. Thresholds 0 and 1 drop nothing while no direction is held. The response
-       threshold is changed six times while words reach the held direction and misses stream on the request
-       lanes, whose threshold is changed as well. In 48 trials a counter clear meets a new maximum, moved by
-       one lane period each time. The mark must hold that maximum exactly when ``DROPS`` counted the pair
-       dropped in the same cycle, and the trials must fall on both sides of the clear. Each lane reset bit
+       the core in one cycle, except in the checks of the working range's ends. The run reads the reset
+       values of ``RQ_THRESHOLD``, ``RS_THRESHOLD`` and ``HIGH_WATER`` and writes ``HIGH_WATER``. It sends 20
+       words on fa0 alone at the reset value and at thresholds 0, 1, 2, 16, 17 and 31, then lowers the
+       threshold under a backlog. Twenty acknowledgements, nine lane periods apart, reach a response direction
+       held behind a full record FIFO at the reset value and at 0, 1, 2, 9, 11, 15, 16, 17 and 31. DROPS,
+       OVERFLOW, the marks and every record that survives are compared with the model. Thresholds 0 and 1
+       drop nothing while no direction is held and the lanes are in phase.
+
+       For the ends of the working range the clocks of one direction are stopped between words and started
+       again with one lane late. A word then leaves each lane at that lane's first rising edge after the
+       sender hands it over. The request lanes run with fa1 late by 150, 500, 850 and 1150 ps and with fa0
+       late by 400 and 1000 ps. At each skew ten Onlys go out one at a time at threshold 1, then 32
+       descriptors of four flows and 24 misses follow at the lane rate at threshold 3. Threshold 3 is an
+       exact check: every descriptor, record and counter is compared with the model, so one dropped word
+       fails the run. Threshold 1 is a count. ``MESSAGES``, read after each Only, tells whether it was joined,
+       and the model is given that outcome. ``DROPS`` of fa0 and fa1 together must equal the words delivered
+       less two for each Only joined, each Only joined must give exactly one record, no pairing error may
+       occur, and at least one Only of the sixty must be lost.
+
+       The response direction, held behind a full record FIFO, then takes 48 acknowledgements that retire
+       nothing, one in every lane period, at thresholds 11 and 12. Whether a FIFO fills depends on where the
+       words fall in the core_clk period, so the first word leaves at nine phases of it, three each with the
+       lanes in phase, with fb1 700 ps late and with fb0 1000 ps late. These checks are counts. At both
+       values ``DROPS`` must rise and the higher mark must reach the threshold. At 11 no word may be lost,
+       ``OVERFLOW`` and ``SEQ_ERR`` must stay 0, ``DROPS`` must be equal on both lanes, no pairing error may
+       occur and every pair not dropped must be joined. At 12 a lane must count an overflow event if it lost
+       words, and no more events than words lost, lanes that lost different numbers of words must show
+       pairing errors, and every word must be joined, dropped or discarded to realign, one or two for each
+       pairing error. At least one of the nine fills at 12 must overflow. After each fill the direction is
+       released and 40 more acknowledgements follow at the lane rate. The lanes must then be aligned, and the
+       model goes on from the counters read.
+
+       The response threshold is changed six times while words reach the held direction and misses stream on
+       the request lanes, whose threshold is changed as well. In 48 trials a counter clear meets a new maximum,
+       moved by one lane period each time. The mark must hold that maximum exactly when ``DROPS`` counted the
+       pair dropped in the same cycle, and the trials must fall on both sides of the clear. Each lane reset bit
        is set three times, apb_rst_n is pulsed three times with a threshold write abandoned, and rst_n is
        pulsed three times, the first time with a held backlog. Each kind of reset falls in traffic at least
-       once, and each is followed by an access in the first cycle after it ends, to each new register in
-       turn. A held direction and words on fa0 alone at the reset value close the run.
+       once, and each is followed by an access in the first cycle after it ends, to each new register in turn.
+       A held direction and words on fa0 alone at the reset value close the run.
 
 Coverage, mutants and models
 ----------------------------

@@ -1,6 +1,6 @@
 diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
---- a/tb/mcl_engine_tb.sv	2026-12-25 08:48:48.179439863 +0000
-+++ b/tb/mcl_engine_tb.sv	2026-12-25 09:04:33.866534585 +0000
+--- a/tb/mcl_engine_tb.sv	2026-12-25 09:51:56.922264647 +0000
++++ b/tb/mcl_engine_tb.sv	2026-12-25 10:41:21.087469658 +0000
 @@ -121,6 +121,9 @@
  
    always @(posedge core_clk) cycle++;
@@ -31,7 +31,32 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
      if (item.extra_cycles >= 0) extra_of[item.tag] = item.extra_cycles;
      launched[d]++;
    endfunction
-@@ -2600,7 +2604,7 @@
+@@ -316,8 +320,13 @@
+     if (item != null) launch(d, item);
+   endfunction
+ 
+-  always @(posedge fa0_clk) tick(0);
+-  always @(posedge fb0_clk) tick(1);
++  // each direction's sender hands its words over at the rising edges of one of its lanes
++  int pacing_lane [2] = '{default: 0};
++
++  always @(posedge fa0_clk) if (pacing_lane[0] == 0) tick(0);
++  always @(posedge fa1_clk) if (pacing_lane[0] == 1) tick(0);
++  always @(posedge fb0_clk) if (pacing_lane[1] == 0) tick(1);
++  always @(posedge fb1_clk) if (pacing_lane[1] == 1) tick(1);
+ 
+   task automatic drain(int d);
+     while (traffic.script[d].size() > 0) #1;
+@@ -1568,7 +1577,7 @@
+     end
+     sent[0] = lane_words(2) - sent[0];
+     sent[1] = lane_words(3) - sent[1];
+-    joined = seen[10] - (u_model.count_low[ACKS] - acks_model);
++    joined = closing[10] - u_model.count_low[ACKS];
+     discarded = seen[0] + seen[1] - 2 * (17 + joined) - seen[4] - seen[5];
+     $display("overload with a slip: %0d and %0d words, %0d and %0d dropped, %0d pairing errors, %0d pairs joined of 60",
+              seen[0], seen[1], seen[4], seen[5], seen[8], joined);
+@@ -2600,7 +2609,7 @@
      for (int d = 0; d < 2; d++) write_register((d ? 12'h800 : 12'h400) + 12'(4 * address[d]), {1'b0, 7'(flow), qp[d]});
    endtask
  
@@ -40,7 +65,7 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
  
    // -- races
  
-@@ -2862,6 +2866,491 @@
+@@ -2862,6 +2871,783 @@
      check_counters("request lane FIFOs filled with core_clk stopped");
    endtask
  
@@ -487,9 +512,277 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
 +    check_status(6'h3F, 6'h3F, "after rst_n");
 +  endtask
 +
++  // -- the ends of the working range
++
++  task automatic restart_lane(int l, int phase_ps);
++    case (l)
++      0: u_fa0.start(lane_period_ps, phase_ps);
++      1: u_fa1.start(lane_period_ps, phase_ps);
++      2: u_fb0.start(lane_period_ps, phase_ps);
++      default: u_fb1.start(lane_period_ps, phase_ps);
++    endcase
++  endtask
++
++  // The clocks of direction d stop between words and start again with lane 1 late by skew_ps, or
++  // lane 0 late for a negative skew. Idle periods first carry the last words into the FIFOs, and
++  // the sender then follows the early lane.
++  task automatic lanes_apart(int d, int skew_ps);
++    int early = skew_ps < 0 ? 1 : 0;
++    int phase = $urandom_range(0, lane_period_ps - 1);
++    drain(d);
++    #(4 * lane_ns());
++    if (d) begin
++      u_fb0.stop();
++      u_fb1.stop();
++    end else begin
++      u_fa0.stop();
++      u_fa1.stop();
++    end
++    #(2 * lane_ns());
++    pacing_lane[d] = early;
++    u_fa0.next_edge = 1;
++    u_fa1.next_edge = 1;
++    u_fb0.next_edge = 1;
++    u_fb1.next_edge = 1;
++    fork
++      restart_lane(2 * d + early, phase);
++      restart_lane(2 * d + 1 - early, phase + (skew_ps < 0 ? -skew_ps : skew_ps));
++    join_none
++    #(3 * lane_ns());
++  endtask
++
++  // Threshold 3 with the request lanes apart: descriptors at the lane rate, each compared with
++  // the model, which drops nothing on a direction that is not held. The counters also hold the
++  // Onlys sent one at a time just before, and the run checks all of them after the last skew.
++  task automatic apart_stream(int skew_ps);
++    string where = $sformatf("request lanes %0d ps apart, thresholds 1 and 3", skew_ps);
++    longint records = u_model.count_low[RECORDS];
++    write_register(12'h010, 32'd3);
++    for (int round = 0; round < 2; round++)
++      for (int f = 44; f < 48; f++) begin
++        traffic.rq(f, ONLY, traffic.agent[f].next_psn);
++        traffic.rq(f, FIRST, traffic.agent[f].next_psn + 1);
++        traffic.rq(f, MIDDLE, traffic.agent[f].next_psn + 2);
++        traffic.rq(f, LAST, traffic.agent[f].next_psn + 3);
++        traffic.agent[f].next_psn += 4;
++      end
++    traffic.fillers_then(0, 24);
++    settle();
++    for (int f = 44; f < 48; f++) begin
++      traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn + 4);
++      traffic.agent[f].msn += 4;
++    end
++    settle();
++    wait_records();
++    check_some('{WORDS, WORDS + 1, SEQ_ERR, SEQ_ERR + 1, DROPS, DROPS + 1, RQ_PAIR_ERR, RQ_MISS, MESSAGES, RECORDS}, where);
++    if (u_model.count_low[RECORDS] != records + 16)
++      fail($sformatf("bench: %s gave %0d records after %0d", where, u_model.count_low[RECORDS] - records, records));
++
++    // a lane ahead of its partner may stand at two words
++    u_model.marks_unknown(0);
++    u_model.marks_unknown(1);
++  endtask
++
++  int apart_lost = 0;
++
++  // Threshold 1 with the request lanes apart. Each Only goes out alone and MESSAGES tells whether
++  // it was joined. Otherwise the word seen first was dropped as a lone word above the threshold and
++  // its partner after it, and the model is given the same outcome.
++  task automatic apart_singles(int skew_ps, int count);
++    string where = $sformatf("request lanes %0d ps apart, threshold 1", skew_ps);
++    int f = skew_ps < 0 ? 46 : 44;
++    int joined = 0;
++    int records_before;
++    int numbers [6] = '{WORDS, WORDS + 1, DROPS, DROPS + 1, MESSAGES, RECORDS};
++    apb_request r [6];
++    longint value [6];
++    longint words_lost;
++    clear_counters();
++    write_register(12'h010, 32'd1);
++    records_before = taken_records;
++    exact[0] = 0;
++    for (int i = 0; i < count; i++) begin
++      send_item item = traffic.request_item(traffic.agent[f], request_opcode(ONLY, 1'($urandom), 1'($urandom)),
++                                            traffic.agent[f].next_psn);
++      bit [31:0] messages;
++      bit lane_bit;
++      traffic.script[0].push_back(item);
++      drain(0);
++      #15;
++      read_register(12'h040 + 12'(4 * MESSAGES), messages);
++      lane_bit = prbs[0][0];
++      u_model.lane_word(0, item.descriptor[63:0], lane_bit, item.tag, 0);
++      if (messages == u_model.count_low[MESSAGES] + 1) begin
++        u_model.lane_word(1, item.descriptor[127:64], lane_bit, item.tag, 0);
++        traffic.agent[f].next_psn++;
++        joined++;
++      end else begin
++        if (messages != u_model.count_low[MESSAGES])
++          fail($sformatf("%s: MESSAGES went from %0d to %0d on one Only", where, u_model.count_low[MESSAGES], messages));
++        u_model.lone_lane_drops(0);
++        u_model.lane_word(1, item.descriptor[127:64], lane_bit, item.tag, 0);
++        u_model.lone_lane_drops(1);
++        apart_lost++;
++      end
++    end
++    exact[0] = 1;
++    if (joined > 0) begin
++      traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn + 24'(joined));
++      traffic.agent[f].msn += 24'(joined);
++    end
++    settle();
++    wait_records();
++    check_high_water(where);
++
++    // the counts among themselves, and against the model with the stream that follows
++    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
++    apb_wait(r[5]);
++    foreach (numbers[i]) value[i] = r[i].rdata;
++    words_lost = value[0] + value[1] - 2 * value[4];
++    if (value[2] + value[3] != words_lost)
++      fail($sformatf("%s: DROPS %0d and %0d, but %0d words delivered and %0d joined", where, value[2], value[3],
++                     value[0] + value[1], 2 * value[4]));
++    if (taken_records - records_before != joined || value[5] != joined)
++      fail($sformatf("%s: %0d records taken and RECORDS %0d for %0d Onlys joined", where, taken_records - records_before,
++                     value[5], joined));
++    $display("thresholds: %s, %0d of %0d descriptors lost, DROPS %0d and %0d", where, count - joined, count, value[2],
++             value[3]);
++  endtask
++
++  real core_edge_ns = 0;
++  always @(posedge core_clk) core_edge_ns = $realtime;
++
++  // Returns just after a rising edge of the lane that paces direction d, when the next edge of that
++  // lane falls phase_ps to phase_ps + 40 ps after a rising edge of core_clk. The lane edges walk
++  // through the core_clk period in steps of 309 ps, so every window comes up within a few dozen.
++  task automatic wait_lane_phase(int d, int phase_ps);
++    forever begin
++      longint gap;
++      case (2 * d + pacing_lane[d])
++        0: @(posedge fa0_clk);
++        1: @(posedge fa1_clk);
++        2: @(posedge fb0_clk);
++        default: @(posedge fb1_clk);
++      endcase
++      #0.1;
++      gap = longint'(($realtime - 0.1 + lane_ns() - core_edge_ns) * 1000.0 + 0.5);
++      if (gap % core_period_ps >= phase_ps && gap % core_period_ps < phase_ps + 40) break;
++    end
++  endtask
++
++  int overflowing_fills = 0;
++
++  // A held direction fed a word every lane period with acknowledgements that retire nothing. The
++  // core sees each level about five words late, so up to 11 the FIFOs find room and the discard
++  // takes whole pairs, and from 12 on they can fill and lose words on each lane on its own. Whether
++  // they fill depends on where the words fall in the core_clk period, so the first word leaves at
++  // a chosen phase. All words are alike, so a pair joined across a slip is one more acknowledgement.
++  task automatic full_rate_hold(int value, int skew_ps, int phase_ps);
++    string where = $sformatf("held at the lane rate, response lanes %0d ps apart, first word %0d ps into the core_clk period, threshold %0d",
++                             skew_ps, phase_ps, value);
++    int f = 20;
++    int count = 48;
++    int tail = 40;
++    int lane_numbers [10];
++    int numbers [11];
++    apb_request r [11];
++    longint opening [11];
++    longint closing [11];
++    longint seen [11];
++    longint lost [2];
++    longint joined;
++    longint discarded;
++    bit [31:0] marks;
++    int highest;
++    int sent [2];
++    fault_counters(1, lane_numbers);
++    foreach (lane_numbers[i]) numbers[i] = lane_numbers[i];
++    numbers[10] = ACKS;
++    if (!u_model.flow[f].context_valid || u_model.flow[f].entries.size() != 0)
++      fail($sformatf("bench: flow %0d has no ACK context or a queued entry", f));
++
++    hold_responses();
++    write_register(12'h014, 32'(value));
++    foreach (numbers[i]) opening[i] = u_model.count_low[numbers[i]];
++    sent[0] = lane_words(2);
++    sent[1] = lane_words(3);
++    wait_lane_phase(1, phase_ps);
++    for (int i = 0; i < count; i++) begin
++      send_item item = traffic.ack_item(traffic.agent[f], ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn);
++      item.unmodeled = 1;
++      traffic.script[1].push_back(item);
++    end
++    drain(1);
++    #50;
++    read_register(12'h018, marks);
++    highest = marks[20:16] > marks[28:24] ? int'(marks[20:16]) : int'(marks[28:24]);
++
++    // the held pairs go on, and the tail realigns the lanes and brings a waiting overflow event
++    ready_hold_low = 0;
++    u_model.take_held(1);
++    settle();
++    wait_records();
++    for (int i = 0; i < tail; i++) begin
++      send_item item = traffic.ack_item(traffic.agent[f], ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn);
++      item.unmodeled = 1;
++      traffic.script[1].push_back(item);
++    end
++    settle();
++    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
++    apb_wait(r[10]);
++    foreach (numbers[i]) begin
++      closing[i] = r[i].rdata;
++      seen[i] = closing[i] - opening[i];
++    end
++    sent[0] = lane_words(2) - sent[0];
++    sent[1] = lane_words(3) - sent[1];
++    lost[0] = sent[0] - seen[0];
++    lost[1] = sent[1] - seen[1];
++    joined = closing[10] - u_model.count_low[ACKS];
++    discarded = seen[0] + seen[1] - 2 * joined - seen[4] - seen[5];
++    $display("thresholds: %s, %0d and %0d words lost, OVERFLOW %0d and %0d, DROPS %0d and %0d, %0d pairing errors, %0d of %0d pairs joined, high-water marks %0d and %0d",
++             where, lost[0], lost[1], seen[6], seen[7], seen[4], seen[5], seen[8], joined, count + tail, marks[20:16],
++             marks[28:24]);
++
++    // every word is joined, dropped or discarded to realign
++    if (seen[9] != 0 || discarded < seen[8] || discarded > 2 * seen[8])
++      fail($sformatf("%s: %0d words neither joined nor dropped, %0d pairing errors, RS_MISS %0d", where, discarded,
++                     seen[8], seen[9]));
++    if (seen[4] + seen[5] == 0 || highest < value || marks[20:16] > 16 || marks[28:24] > 16)
++      fail($sformatf("%s: DROPS %0d and %0d with high-water marks %s", where, seen[4], seen[5], marks_text(marks)));
++    if (value <= 11) begin
++      if (lost[0] != 0 || lost[1] != 0 || seen[6] != 0 || seen[7] != 0 || seen[2] != 0 || seen[3] != 0)
++        fail($sformatf("%s: %0d and %0d words lost, OVERFLOW %0d and %0d, SEQ_ERR %0d and %0d", where, lost[0], lost[1],
++                       seen[6], seen[7], seen[2], seen[3]));
++      if (seen[4] != seen[5] || seen[8] != 0 || joined != count + tail - seen[4])
++        fail($sformatf("%s: DROPS %0d and %0d, %0d pairing errors and %0d pairs joined of %0d", where, seen[4], seen[5],
++                       seen[8], joined, count + tail));
++    end else begin
++      if (seen[6] + seen[7] > 0) overflowing_fills++;
++      for (int l = 0; l < 2; l++)
++        if (seen[6 + l] > lost[l] || (lost[l] > 0 && seen[6 + l] == 0) || (lost[l] == 0 && seen[2 + l] != 0))
++          fail($sformatf("%s: lane %0d lost %0d words, OVERFLOW %0d, SEQ_ERR %0d", where, 2 + l, lost[l], seen[6 + l],
++                         seen[2 + l]));
++      if (lost[0] != lost[1] && seen[8] == 0)
++        fail($sformatf("%s: the lanes lost %0d and %0d words without a pairing error", where, lost[0], lost[1]));
++    end
++
++    // the model takes the counts, and exact checking resumes on realigned lanes
++    check_status(6'h3F, 6'h3F, where);
++    u_model.lanes_aligned(1, prbs[1]);
++    foreach (numbers[i]) begin
++      u_model.count_low[numbers[i]] = closing[i];
++      u_model.count_high[numbers[i]] = closing[i];
++    end
++    u_model.marks_unknown(2);
++    u_model.marks_unknown(3);
++  endtask
++
 +  task automatic run_thresholds();
 +    int values [9] = '{0, 1, 2, 9, 11, 15, 16, 17, 31};
 +    int lone_values [6] = '{0, 1, 2, 16, 17, 31};
++    int request_skews [6] = '{150, 500, 850, 1150, -400, -1000};
++    int response_skews [3] = '{0, 700, -1000};
 +
 +    // reset values, before any word
 +    lanes_in_phase = 1;
@@ -511,6 +804,30 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
 +    foreach (values[i]) held_pass(values[i]);
 +    free_flow(0);
 +    free_flow(1);
++
++    // the ends of the working range with the lanes of a direction apart
++    foreach (request_skews[i]) begin
++      lanes_apart(0, request_skews[i]);
++      apart_singles(request_skews[i], 10);
++      apart_stream(request_skews[i]);
++    end
++    check_counters("request lanes apart");
++    if (apart_lost == 0) fail("threshold 1 with the request lanes apart lost no descriptor");
++    lanes_apart(0, 0);
++    write_register(12'h010, 32'd10);
++    foreach (response_skews[i]) begin
++      lanes_apart(1, response_skews[i]);
++      for (int p = 3 * i; p < 3 * i + 3; p++) begin
++        full_rate_hold(11, response_skews[i], p * core_period_ps / 9);
++        full_rate_hold(12, response_skews[i], p * core_period_ps / 9);
++      end
++    end
++    counter_skip[STALL] = 1;
++    check_counters("held at the lane rate");
++    $display("thresholds: at threshold 12 a FIFO overflowed in %0d of 9 fills", overflowing_fills);
++    if (overflowing_fills == 0) fail("threshold 12 with the response direction held: no FIFO overflowed in 9 fills");
++    lanes_apart(1, 0);
++    write_register(12'h014, 32'd10);
 +    threshold_changes();
 +
 +    // marks across clears and lane resets
@@ -532,7 +849,7 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
    // run control
  
    bit started = 0;
-@@ -2912,7 +3401,8 @@
+@@ -2912,7 +3698,8 @@
      join_none
  
      case (test)
@@ -542,7 +859,7 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
          started = 1;
        default: begin
          fail($sformatf("unknown test '%s'", test));
-@@ -3009,6 +3499,14 @@
+@@ -3009,6 +3796,14 @@
        finish_run();
      end
    end
@@ -557,9 +874,60 @@ diff -ru a/tb/mcl_engine_tb.sv b/tb/mcl_engine_tb.sv
  
    task automatic finish_run();
      quiesce();
+diff -ru a/tb/mcl_lane_driver.sv b/tb/mcl_lane_driver.sv
+--- a/tb/mcl_lane_driver.sv	2026-12-25 09:51:56.922573857 +0000
++++ b/tb/mcl_lane_driver.sv	2026-12-25 09:51:59.997820431 +0000
+@@ -14,8 +14,14 @@
+   bit queue_prbs [$];
+   bit queue_valid [$];
+   int queue_tag [$];
++  real queue_ns [$];
+   real launch_ns [int];
+ 
++  // A word handed over after this lane's rising edge waits for the next edge, so a lane
++  // whose clock lags its partner's by less than a period sends every word that much later.
++  // Without it such a word still goes out with the beat A launched after that edge.
++  bit next_edge = 0;
++
+   initial begin
+     clk = 0;
+     data = 0;
+@@ -37,6 +43,7 @@
+     queue_prbs.push_back(prbs);
+     queue_valid.push_back(1);
+     queue_tag.push_back(tag);
++    queue_ns.push_back($realtime);
+   endfunction
+ 
+   // an idle slot ahead of the queued words puts this lane one word behind its partner
+@@ -45,6 +52,7 @@
+     queue_prbs.push_back(0);
+     queue_valid.push_back(0);
+     queue_tag.push_back(-1);
++    queue_ns.push_back($realtime);
+   endfunction
+ 
+   function automatic real launch_time(int tag);
+@@ -74,7 +82,7 @@
+     valid = 0;
+     half = 0;
+     prbs = 0;
+-    if (queue_half.size() > 0) begin
++    if (queue_half.size() > 0 && (!next_edge || queue_ns[0] <= edge_ns)) begin
+       half = queue_half.pop_front();
+       prbs = queue_prbs.pop_front();
+       valid = queue_valid.pop_front();
+@@ -83,6 +91,7 @@
+         words++;
+       end
+       void'(queue_tag.pop_front());
++      void'(queue_ns.pop_front());
+     end
+     if (valid) data = half[31:0];
+     frame = valid;
 diff -ru a/tb/mcl_model.sv b/tb/mcl_model.sv
---- a/tb/mcl_model.sv	2026-12-25 08:48:48.179699781 +0000
-+++ b/tb/mcl_model.sv	2026-12-25 08:53:26.525308312 +0000
+--- a/tb/mcl_model.sv	2026-12-25 09:51:56.922628519 +0000
++++ b/tb/mcl_model.sv	2026-12-25 09:51:56.929568893 +0000
 @@ -68,6 +68,15 @@
    longint count_high [COUNTERS] = '{default: 0};
    transfer expected [$];
