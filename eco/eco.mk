@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-synth eco-bench eco-patch eco-signoff eco-patch-check eco-patch-selftest eco-abstract eco-abstract-selftest
+.PHONY: eco-src eco-synth eco-bench eco-patch eco-final eco-signoff eco-patch-check eco-patch-selftest eco-abstract eco-abstract-selftest
 
 eco-src: $(ECO_SRC)/.patched
 
@@ -47,6 +47,36 @@ $(ECO_OUT)/patch.tcl: $(ECO_OUT)/stamps/patch
 	mv $@.part $@
 
 eco-patch: $(ECO_OUT)/patch.tcl
+
+# The patch applied to the start database's layout: new cells placed with
+# every start cell locked, their nets routed, repair on the new logic only,
+# then the outputs of the frozen final stage. The start is release 1.1's
+# final database, which make brings up to date first.
+ECO_START_SPEF := $(OUT)/6_final.spef
+ECO_PATCH := $(ECO_OUT)/patch.tcl
+ECO_ENV := OUT_DIR=$(ECO_OUT) LOG_DIR=$(ECO_OUT)/logs REPORT_DIR=$(ECO_OUT)/reports
+ECO_FUNCTION_INPUTS = eco/eco_function.tcl eco/settings.tcl $(FLOW_DIR)/settings/place.tcl \
+	$(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl \
+	$(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(ECO_START) $(ECO_START_SPEF) $(ECO_PATCH)
+
+# With OUT set to the ECO's folder, the frozen flow's rules name the same
+# database, and the own checks take it as it is.
+ifneq ($(OUT),$(ECO_OUT))
+$(ECO_OUT)/stamps/eco_function: FORCE | $(ECO_START) $(ECO_PATCH) $(LIB_DIR)/.unpacked
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; cat $(ECO_FUNCTION_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/stamps/eco_function
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_PATCH) \
+	  $(OPENROAD) eco/eco_function.tcl 2>&1 | tee $(ECO_OUT)/logs/6_eco_function.log
+	for corner in SS TT FF; do \
+	  $(ECO_ENV) VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(ECO_OUT)/logs/6_views_$$corner.log || exit 1; \
+	done
+endif
+
+eco-final: $(ECO_OUT)/6_final.odb
 
 # sign-off of the ECO: the signoff command on its configuration and the own
 # checks on its final database

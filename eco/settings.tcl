@@ -1,0 +1,16 @@
+# Slack that the repair of the patched logic keeps, in ps. Setup has no
+# margin for the reason given in the ECO rounds' settings; hold keeps the
+# clock stage's margin, since the new nets are timed on placement estimates
+# until they are routed.
+set patch_setup_margin 0
+set patch_hold_margin 10
+
+# sites kept free on either side of every new cell, so that its neighbours'
+# pins keep their access points
+set patch_padding 1
+
+# detailed routes tried in all, each after a stop on pins without an access point
+set patch_route_attempts 3
+
+# repair_design runs again after each net that stops it, at most this often
+set patch_repair_attempts 20
