@@ -31,8 +31,10 @@ ECO_LIBERTY = $(sort $(wildcard $(LIB_DIR)/*_SS_*.lib)) \
 	$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_SS_nldm_220123.lib))
 ECO_PATCH_INPUTS = eco/eco_patch.py $(ECO_OUT)/1_synth.v $(OUT)/6_final.v $(sort $(wildcard macros/*.v))
 
+ifneq ($(OUT),$(ECO_OUT))
 $(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched FORCE
 	$(MAKE) --no-print-directory synth OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 $(ECO_OUT)/stamps/patch: FORCE | $(ECO_OUT)/1_synth.v $(ECO_START)
 	@mkdir -p $(dir $@)
