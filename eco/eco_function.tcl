@@ -318,8 +318,9 @@ proc legalize_new_cells {} {
     }
   }
   join_lane_regions
-  if {[llength $moving]} {
-    set_placement_padding -instances [get_cells $moving] -left $patch_padding -right $patch_padding
+  # by database object, since get_cells reads the brackets of a name as a pattern
+  foreach name $moving {
+    dpl::set_padding_inst [[ord::get_db_block] findInst $name] $patch_padding $patch_padding
   }
   detailed_placement -max_displacement $legalize_displacement
   foreach inst $locked {
@@ -695,6 +696,16 @@ foreach inst [$block getInsts] {
 }
 if {[llength $moved]} {
   fail "[llength $moved] start cells moved: [join [lrange $moved 0 9] {, }]"
+}
+set missing {}
+dict for {name state} $start {
+  if {[lsearch -exact $removed_cells $name] < 0 && [string match -nocase "*FILLER*" [lindex $state 0]] == 0 &&
+      [string match "DECAP*" [lindex $state 0]] == 0 && [$block findInst $name] eq "NULL"} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] start cells are gone that the patch did not remove: [join [lrange $missing 0 9] {, }]"
 }
 if {[supply_shapes] ne $start_supply} {
   fail "the supply wiring or pins differ from the start database"
