@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-synth eco-bench eco-patch eco-final eco-signoff eco-patch-check eco-patch-selftest eco-abstract eco-abstract-selftest
+.PHONY: eco-src eco-synth eco-bench eco-patch eco-targets eco-final eco-signoff eco-patch-check eco-patch-selftest eco-abstract eco-abstract-selftest
 
 eco-src: $(ECO_SRC)/.patched
 
@@ -133,3 +133,9 @@ eco-abstract-selftest: $(ECO_OUT)/6_final.odb
 	    { echo "$$case: no finding with '$$(cat tests/cases/abstract/$$name.expect)', see $$log"; exit 1; }; \
 	  grep "^FAIL" $$log | sed "s|^|$$case: |"; \
 	done
+
+# the ECO configuration's frozen table and own targets, from the patch; the
+# written file is committed
+eco-targets: $(ECO_OUT)/patch.tcl
+	$(PYTHON_EXE) eco/eco_targets.py $(ECO_OUT)/reports/patch.json signoff/$(DESIGN)_eco.frozen.toml
+	sed -i "1s|from .*|from $(ECO_OUT)/reports/patch.json (make eco-targets)|" signoff/$(DESIGN)_eco.frozen.toml

@@ -614,7 +614,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 step repair_design
 
-repair_timing -setup -setup_margin $patch_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_utilization
+# Setup repair sizes and swaps only: with the start cells held, its buffering
+# strung single-fanout chains on the new nets in trial t16.
+repair_timing -setup -setup_margin $patch_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_utilization \
+  -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $patch_hold_margin -max_utilization $max_utilization
 foreach object $held {
   $object setDoNotTouch 0

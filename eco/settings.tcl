@@ -1,9 +1,10 @@
 # Slack that the repair of the patched logic keeps, in ps. Setup has no
-# margin for the reason given in the ECO rounds' settings; hold keeps the
-# clock stage's margin, since the new nets are timed on placement estimates
-# until they are routed.
+# margin for the reason given in the ECO rounds' settings. Hold keeps 5 ps,
+# since the new nets are timed on placement estimates until they are routed;
+# the start database reads +9.3 ps of hold at FF here, so the margin stays
+# below what repair could only chase on held start paths.
 set patch_setup_margin 0
-set patch_hold_margin 10
+set patch_hold_margin 5
 
 # sites kept free on either side of every new cell, so that its neighbours'
 # pins keep their access points
