@@ -183,9 +183,11 @@ picture-final: $(OUT)/6_final.odb
 	PICTURE_ODB=$(OUT)/6_final.odb PICTURE_CSV=$(BUILD)/picture/final.csv $(OPENROAD) scripts/layout_picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/final.csv runs/layout.png
 
-# the signoff command and the project's own checks on the final layout
+# the signoff command and the project's own checks on the final layout of
+# release 1.1, then on the ECO's (release 1.2)
 signoff: $(OUT)/6_final.odb check-floorplan
 	THREADS=$(THREADS) bash scripts/signoff.sh
+	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS)
 
 clean:
 	rm -rf $(OUT) $(BUILD)/kit

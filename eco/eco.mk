@@ -87,6 +87,7 @@ ECO_CHECK_ARGS = OUT=$(ECO_OUT) -o $(ECO_OUT)/6_final.odb DESIGN_JSON=eco/design
 eco-signoff: $(ECO_OUT)/6_final.odb
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOGS=$(BUILD)/signoff_logs_eco CHECK_ARGS="$(ECO_CHECK_ARGS)" \
 	  THREADS=$(THREADS) bash scripts/signoff.sh
+	$(MAKE) --no-print-directory eco-abstract eco-abstract-selftest
 
 # The generator on the two syntheses, which CI can build, and its failing
 # cases: each leaves one command out, and the check must then fail.
