@@ -9,12 +9,14 @@ ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: eco/rtl.patch eco/tb.patch $(wildcard rtl/*.v tb/*.sv)
+$(ECO_SRC)/.patched: eco/rtl.patch eco/tb.patch eco/xprop_tb.patch $(wildcard rtl/*.v tb/*.sv) scripts/reset_xprop_tb.sv
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/scripts
 	cp -r rtl tb $(ECO_SRC)/
+	cp scripts/reset_xprop_tb.sv $(ECO_SRC)/scripts/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
-	if [ -s eco/tb.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/tb.patch; fi
+	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/xprop_tb.patch
 	touch $@
 
 # the patched RTL through the frozen synthesis script
@@ -82,7 +84,11 @@ eco-final: $(ECO_OUT)/6_final.odb
 
 # sign-off of the ECO: the signoff command on its configuration and the own
 # checks on its final database
-ECO_CHECK_ARGS = OUT=$(ECO_OUT) -o $(ECO_OUT)/6_final.odb DESIGN_JSON=eco/design.json XPROP_DIR=$(ECO_OUT)/xprop
+# Both databases are taken as they are: with OUT set to the ECO's folder the
+# frozen rules would otherwise make them again from the release 1.1 RTL.
+ECO_CHECK_ARGS = OUT=$(ECO_OUT) -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/1_synth.v DESIGN_JSON=eco/design.json \
+	XPROP_DIR=$(ECO_OUT)/xprop \
+	XPROP_TB=$(ECO_SRC)/scripts/reset_xprop_tb.sv
 
 eco-signoff: $(ECO_OUT)/6_final.odb
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOGS=$(BUILD)/signoff_logs_eco CHECK_ARGS="$(ECO_CHECK_ARGS)" \

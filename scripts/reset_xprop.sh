@@ -57,7 +57,7 @@ fi
 # compile and run
 start=$(date +%s)
 timeout $compile_seconds iverilog -g2012 -o $out/reset_xprop.vvp -s reset_xprop_tb \
-  scripts/reset_xprop_tb.sv $design macros/*.v $cells > $out/compile.log 2>&1
+  ${XPROP_TB:-scripts/reset_xprop_tb.sv} $design macros/*.v $cells > $out/compile.log 2>&1
 status=$?
 [ $status -eq 124 ] && fail "compile time-out after $compile_seconds s"
 [ $status -eq 0 ] || { tail -n 20 $out/compile.log; fail "compile error, see $out/compile.log"; }
