@@ -569,42 +569,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Start nets keep their start loads: the new loads of each go behind a buffer
-# of their own, so that the start paths keep their slews.
-set isolated {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $changed [$net getName]]} continue
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver eq "" || ![start_cell [$driver getName]]} continue
-  set loads {}
-  set x 0
-  set y 0
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && ![start_cell [$inst getName]] && ![string match {*[[]*} [$inst getName]]} {
-      lappend loads [$inst getName]/[[$term getMTerm] getName]
-      lassign [centre $inst] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-  }
-  if {![llength $loads]} continue
-  set buffer eco_load_buffer_[expr {[dict size $isolated] + 1}]
-  insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] -buffer_cell $buffer_cell \
-    -location [list [um [expr {$x / [llength $loads]}]] [um [expr {$y / [llength $loads]}]]] \
-    -buffer_name $buffer -net_name ${buffer}_net
-  dict set isolated [$net getName] 1
-}
-puts "eco_function: [dict size $isolated] start nets with their new loads behind a buffer"
-
 # repair_design stops (RSZ-3006) on a net whose loads it would split when some
 # of them are held start cells. The new loads of such a net go behind a
 # buffer of their own, and a net that stops it again is held as a whole.
+set isolated {}
 set held_nets {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin

@@ -30,12 +30,11 @@ def main():
     if report.get("check_mismatches"):
         sys.exit("the patch failed its own check")
 
-    # Each reused start net gets one buffer for its new loads, repair may add
-    # half as many cells again as buffers, each of these adds a net, and the
-    # detailed router reroutes some neighbours of the nets that it routes,
-    # counted as many again.
-    repair = report["start_nets_reused"] + added // 2
-    rerouted = 2 * (touched + repair)
+    # Repair may add half as many cells again, as buffers of two nets each,
+    # and the detailed router reroutes some neighbours of the nets that it
+    # routes, counted as many again.
+    repair = added // 2
+    rerouted = 2 * (touched + 2 * repair)
     text = f"""# written by eco/eco_targets.py from {sys.argv[1]}
 # The ECO's frozen table and own targets. The patch adds {added} cells ({len(registers)} of them registers),
 # removes {len(removed)} and touches {touched} nets.

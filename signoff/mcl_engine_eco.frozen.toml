@@ -74,7 +74,7 @@ reason = "the patch's new registers join the clock tree's leaf nets, and its rem
 
 [[goal]]
 figure = "cells_added"
-max = 1780
+max = 1279
 
 [[goal]]
 figure = "cells_removed"
@@ -90,4 +90,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4780
+max = 4630
