@@ -25,7 +25,7 @@ step scan-shift make scan-shift "${checks[@]}"
 step reset-xprop make reset-xprop "${checks[@]}"
 step reports-selftest make reports-selftest THREADS=2 "${checks[@]}"
 step scan-shift-selftest make scan-shift-selftest "${checks[@]}"
-step reset-xprop-selftest make reset-xprop-selftest "${checks[@]}"
+step reset-xprop-selftest make reset-xprop-selftest
 step floorplan-selftest make check-floorplan-selftest THREADS=2
 
 if wait $signoff_job; then

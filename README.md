@@ -94,21 +94,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the `signoff` checks that need only the sources (lock, design, bench, coverage, mutants), the flow
-through placement and the floorplan check, the four-state reset simulation on the RTL and its failing cases,
-`signoff run --early` on the placed database, and the floorplan check's own failing cases, and ends with a
-line `ci: N passed, N failed`. The whole `make signoff` is not part of CI: from a clean checkout on 8 threads, r13 took
-71 minutes to the end of detailed routing, 66 minutes for the two ECO rounds, 3 for the Vt-swap round, 7 for the
-final stage and 44 for `signoff` and the own checks, 170 minutes in all. The buffer at the core_clk pin, added
-since, takes another 40 minutes, most of it in detailed routing (r15).
+It runs the `signoff` checks that need only the sources (lock, design, bench, coverage, mutants) for release 1.1
+and, on the patched copies, for release 1.2; the flow through placement and the floorplan check; the four-state
+reset simulation on the RTL and its failing cases; `signoff run --early` on the placed database; the floorplan
+check's own failing cases; and the ECO patch generator on the two syntheses with its failing cases. It ends with a
+line `ci: N passed, N failed`.
+
+The whole `make signoff` is not part of CI. Run r15c rebuilt release 1.1 from a clean checkout of bd7e7ba with an
+empty build folder in 210 minutes on 8 threads of a 15-core AMD EPYC machine with 47 GB, beside other runs: 16
+minutes to placement, 5 for the clock tree, 15 for global and 28 for detailed routing, 36 and 37 for the two ECO
+rounds, 35 for the buffer at the core_clk pin, 6 for the Vt-swap round and the final stage, 6 for the views and 28
+for `signoff` and the own checks (`runs/r15c_clean_rebuild.rst`). The three stages that run the detailed router
+over the whole die again take 108 of those minutes, so a shorter rebuild would start there. The ECO of release 1.2 and its
+sign-off come on top.
 
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
+| `make eco-final` | release 1.2: the patched RTL and bench copied to `build/mcl_engine_eco/src/` (`eco-src`), their synthesis (`eco-synth`), the patch against release 1.1's final netlist (`eco-patch`), and the layout stage on release 1.1's final database, each rerun when its inputs' content changes |
+| `make eco-signoff` | `signoff` on `signoff/mcl_engine_eco.toml` beside the own checks on the ECO's final database, then the abstract comparison with release 1.1 and its failing cases |
+| `make eco-targets` | rewrites the ECO's frozen table and own targets (`signoff/mcl_engine_eco.frozen.toml`) from the patch |
+| `make eco-bench`, `eco-patch-check`, `eco-patch-selftest` | the release 1.2 bench through `signoff`; the patch generator on the two syntheses, and its failing cases |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the two Murphi protocol models (outside CI, about 8 minutes) |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` records the figures |
+| `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`) for release 1.1, then `make eco-signoff`; `RECORD=1` records the figures |
 | `make lane-capture`, `core-clock`, `cell-mix`, `scan-shift`, `reset-xprop` | one of the project's own checks; each has a selftest target (`reports-selftest`, `scan-shift-selftest`, `reset-xprop-selftest`) that runs its failing cases |
 | `make picture`, `picture-final` | the layout pictures in `runs/` |
 | `make views`, `views-selftest` | the hand-off views of the final database in `build/mcl_engine/views/`, each read back, and their failing cases |
@@ -132,8 +142,8 @@ since, takes another 40 minutes, most of it in detailed routing (r15).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`, the one that adds the release run's output
-(`runs/r15_release.txt`). Its RTL is that of 9d64e56 and
+Release 1.1 is commit bd7e7ba, the one that adds the release run's output (`runs/r15_release.txt`). Its RTL is
+that of 9d64e56 and
 its flow and scripts those of c87e0a4; the commits after c87e0a4 change records, documents and one selftest case of
 the views (a936763) only. Its database
 and figures are those of run r15 (`runs/r15_clock_pin.rst`).
@@ -147,10 +157,13 @@ and figures are those of run r15 (`runs/r15_clock_pin.rst`).
 - The Liberty models against flat timing: every judged arc equal or pessimistic, by 8.2 ps at most; the
   `rec_ready` setup arc 3.3, 2.1 and 1.2 ps pessimistic at SS, TT and FF.
 - The integration notes for the chip team are `doc/integration.rst`.
+- Run r15c rebuilt it from a clean checkout of bd7e7ba with an empty build folder: SIGNOFF PASS, 28 passed, 10 of
+  10 own checks, and every recorded figure equal to r15's (`runs/r15c_clean_rebuild.rst`). `make signoff` still
+  builds release 1.1 this way; the ECO of release 1.2 leaves its RTL, scripts and stages as they are.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0` (f0e8004), with the flow of 0d79651 and the figures of run r14
+Release 1.0 is commit f0e8004, with the flow of 0d79651 and the figures of run r14
 (`runs/r14_supply_pins.rst`, `runs/r14_release.txt`: SIGNOFF PASS, 29 passed). It missed one of the project's
 own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps optimistic at TT and FF
 (`runs/r14_views.txt`). Release 1.1 replaces it.
