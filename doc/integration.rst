@@ -13,6 +13,11 @@ the chip is open (`Open items`_). The figures on this page are from run r15 wher
 or the run named; r07 to r15 have the same RTL, outline and signal pins. The views of r15 replace those of
 earlier runs.
 
+Release 1.2 adds the overload thresholds and the lanes' high-water marks (:doc:`interface`) as an ECO on release
+1.1's final database, and is not signed off yet: its run r16 missed setup at SS by 83.4 ps. Its abstract equals
+release 1.1's in every signal pin, supply pin and obstruction (``runs/r16_abstract.txt``), so the chip's
+floorplan, pin connections and grid stay as they are for it.
+
 Outline and pins
 ----------------
 

@@ -215,3 +215,23 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 66,710
      - 8,341
+   * - :doc:`r15c_clean_rebuild`
+     - FLOWS 96, commit bd7e7ba (release 1.1)
+     - GDS from an empty build folder; whole signoff run: SIGNOFF PASS, every figure equal to r15's
+     - +0.6 (signoff)
+     - 0
+     - +1.5 at FF (signoff)
+     - as r13
+     - signoff drc passed
+     - 66,710
+     - 8,341
+   * - :doc:`r16_eco`
+     - release 1.2 patch, commit 2d0d2b8, on r15c's database
+     - ECO layout stage and GDS; whole signoff run: SIGNOFF FAIL on setup only
+     - -83.4 (signoff)
+     - -2,646 (signoff)
+     - +2.4 at FF (signoff)
+     - not run (incremental route)
+     - signoff drc passed
+     - 67,556
+     - 8,436

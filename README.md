@@ -22,6 +22,15 @@ checkout of 0d79651 with an empty build folder. `make views` read back all eight
 (`runs/r15_views.txt`). `signoff run --release` on r15's build gave SIGNOFF PASS, 29 passed, its record check
 finding all 17 recorded figures equal (`runs/r15_release.txt`).
 
+Run r15c rebuilt release 1.1 from a clean checkout of bd7e7ba with an empty build folder: SIGNOFF PASS, 28
+passed, 10 of 10 own checks, and every figure equal to r15's (`runs/r15c_clean_rebuild.rst`).
+
+**Release 1.2 (ECO): not signed off.** Release 1.2 makes the overload threshold a register per direction and adds
+the lanes' high-water marks, as an ECO on release 1.1's final database (see its section below). Its first whole
+run, r16, gave SIGNOFF FAIL for `mcl_engine_eco`: 28 checks passed, the frozen table and the ECO's own targets
+among them, and setup at SS missed by 83.4 ps on 97 endpoints, which `signoff/pending` lists
+(`runs/r16_eco.rst`).
+
 Release 1.1 (see its section below) is this design with r15's figures, and meets every target and every one of
 the project's own bars. Release 1.0 (run r14) had the same RTL, outline and pins, and missed one bar: its Liberty
 models were 2.6 and 3.5 ps optimistic on the `rec_ready` setup arc at TT and FF. The buffer at the core_clk pin,
@@ -140,6 +149,41 @@ sign-off come on top.
 | `doc/` | specification, interface, microarchitecture, constraints, models, verification, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
+## Release 1.2 (ECO, not signed off)
+
+Release 1.2 adds `RQ_THRESHOLD` (0x010) and `RS_THRESHOLD` (0x014), reset to 10, and `HIGH_WATER` (0x018) to the
+register map (`doc/interface.rst`, "Overload"). Release 1.1's RTL, bench and flow scripts stay as they are, and
+`make signoff` still builds release 1.1 exactly. The change is a set of patches and a scripted stage in `eco/`:
+`rtl.patch` and `tb.patch` (with `xprop_tb.patch` for the reset simulation), which `make eco-src` applies to copies
+in `build/mcl_engine_eco/src/`; `eco_patch.py`, which compares release 1.1's final netlist with the synthesis of
+the patched RTL register by register and writes the cells and connections to add and remove; and
+`eco_function.tcl`, which applies them to release 1.1's final database with every start cell locked, routes the
+touched nets, repairs only the new logic and writes the final database, GDS and views. `make eco-signoff` runs
+`signoff` on `signoff/mcl_engine_eco.toml`, which includes the locked limits, with its frozen table and own
+targets written from the patch before the layout stage (`signoff/mcl_engine_eco.frozen.toml`), beside the own
+checks on the ECO's database and the comparison of its abstract with release 1.1's. `make signoff` runs both.
+
+Its design review is in `doc/design_review.rst` (rows E-1 to E-5), and its bench run `test=thresholds` in
+`doc/verification.rst`. The figures below are run r16's on scripts of commit 2d0d2b8; the ECO's commit for a
+release is open until a run signs it off.
+
+| ECO target or check | bar | r16 |
+|---|---|---|
+| cells added, from the patch's 853 | 1,279 or fewer | 916 |
+| cells removed | 351 or fewer | 351 |
+| start cells resized, moved | 0 | 0, 0 |
+| nets rerouted | 4,630 or fewer | 2,451 |
+| frozen pins, pin order, outline, clock tree, placement | unchanged, 50 new clock sinks and 351 removed cells listed | passed |
+| abstract against release 1.1's | equal | equal: 511 signal pins, 2 supply pins of 30 shapes, 115 obstructions |
+| setup, func, SS | 0 or more (release 1.1: +0.6 ps) | -83.4 ps on 97 endpoints, and -0.8 ps at `scan_out[1]` |
+| hold, every mode and corner | 0 or more (release 1.1: +1.5 ps) | +2.4 ps at FF |
+| equivalence with the patched synthesis, RTL, LVS, DRC, routing, static drop, power | clean | passed; drop 1.85%, power 218.5 mW |
+| bench, coverage, mutants on the patched design | all pass, 90%, 26 of 30 and 14 of 20 | 20 of 20, 100% lines and branches, 29 of 30 and 19 of 20 |
+| scan shift, 13 chains | no mismatch | 11,084 flops, passed |
+| lane capture, core clock, cell mix (own) | as release 1.1 | passed; core skew 59.0 ps, insertion 309.1 ps at SS |
+
+`make eco-final` took 27 minutes against 183 for release 1.1 from an empty build folder to its views.
+
 ## Release 1.1
 
 Release 1.1 is commit bd7e7ba, the one that adds the release run's output (`runs/r15_release.txt`). Its RTL is
@@ -170,10 +214,19 @@ own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps 
 
 ## Open items
 
-- r15 ran the stages from the buffer at the core_clk pin on, on r14's databases, which r14c had rebuilt equal
-  from an empty build folder. No run has yet built r15's databases from a clean checkout with an empty build
-  folder, and r15's verdict rests on its one `signoff` run and the release run. The runs of record (r13 to r15)
-  used 8 threads; other thread counts were not tried and need not repeat the databases.
+- Release 1.2 is not signed off (run r16). Its setup misses by 83.4 ps at SS on paths from a lane's ready flop
+  through the held start gates of the pairing stage into the copied pop logic. The patch copies each changed
+  endpoint's cone; the search for a new driver of the lanes' pop terms, which would change them at their source,
+  is in `eco/eco_patch.py` but off, because with its depth limit its result failed the generator's own check on
+  18 endpoints of lane fb1 and the cause was not found. A threshold held as a registered decode in the RTL patch
+  was not tried. The release run was not run on r16.
+- In r16 the own reset simulation failed once on the ECO, because its bench read 0x010 as an unmapped address.
+  It now reads 0x01C through `eco/xprop_tb.patch` and passed when rerun on r16's sources and synthesis; no whole
+  `make eco-signoff` has run with that patch.
+- The release 1.2 bench does not separate threshold 2 from 3 in simulation (review row E-1), and no drawn mutant
+  fell in the new register logic, apart from the compare, which a bench run caught.
+- The runs of record (r13 to r16) used 8 threads; other thread counts were not tried and need not repeat the
+  databases.
 - Sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
   detailed route moved wires elsewhere, and the worst setup path (`u_retire.w_stale` to an event counter) has no
   stage left that the Vt-swap round could make faster. A sizing round after the buffer was not tried. The worst
