@@ -35,8 +35,12 @@ All 20 changed read-data bits keep their old read multiplexer and take ``old | (
 cells in all, and the error bit takes 2 cells. The pointers, windows and counters behind each lane's pop take a copy of their new cones. A
 search for start nets that a new driver could put right as a whole (the lanes' pop terms, 24 nets in 124
 endpoints on one trial) is in the generator, but is off: with the limit on logic depth that keeps a new driver
-no deeper than the net it replaces, its result failed the generator's own check on 18 endpoints of lane fb1, and
-the cause was not found.
+no deeper than the net it replaces, its result failed the generator's own check on 18 endpoints of lane fb1.
+After r16 the cause was traced. The patched netlist with the new drivers alone matched the generator's model at
+every endpoint on the words that chose them, and a run on another seed failed the check on one read-data bit
+instead. The new drivers and the read-data corrections are chosen on one set of random words, and a choice that
+agrees with it can still be wrong on inputs that it never drew; the check on a second set refutes such a choice
+but does not replace it. Each choice needs a proof, or a second draw before it is taken.
 
 Layout stage
 ------------

@@ -39,7 +39,8 @@ margin (+0.6 and +1.5 ps against +3.0 and +2.9 ps).
 
 RTL freeze: the RTL of commit 9d64e56 is frozen. The die is 213.03 x 142.02 um (30,255 um2, within the
 specification's 29,800 to 30,710 um2).
-A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Release 1.2
+changes it only through `eco/rtl.patch`, applied to a copy.
 
 Since r10 the flow changed in six ways (commit f278cf4 unless named). The clock tree's root and level-1
 buffers sit between two M6 supply strap pairs, so the root's route to the west half runs straight; in r10 and
@@ -218,7 +219,9 @@ own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps 
   through the held start gates of the pairing stage into the copied pop logic. The patch copies each changed
   endpoint's cone; the search for a new driver of the lanes' pop terms, which would change them at their source,
   is in `eco/eco_patch.py` but off, because with its depth limit its result failed the generator's own check on
-  18 endpoints of lane fb1 and the cause was not found. A threshold held as a registered decode in the RTL patch
+  18 endpoints of lane fb1. Its choices, like the read-data corrections, rest on one set of random words, and a
+  choice that fits them can be wrong elsewhere (another seed failed one read-data bit instead); each choice needs
+  a proof or a second draw. The plain cone copy of r16 passed the check and `signoff`'s equivalence proof. A threshold held as a registered decode in the RTL patch
   was not tried. The release run was not run on r16.
 - In r16 the own reset simulation failed once on the ECO, because its bench read 0x010 as an unmapped address.
   It now reads 0x01C through `eco/xprop_tb.patch` and passed when rerun on r16's sources and synthesis; no whole
