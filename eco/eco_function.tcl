@@ -214,6 +214,31 @@ proc eco_tie {inst pin value} {
 }
 
 set patch $::env(ECO_PATCH)
+
+# The start nets that the patch gives new loads, with their setup slack at SS
+# in the start database: a new load on a start path with little slack makes
+# that path late, whatever the new logic's own slack.
+set reused_slack {}
+set channel [open $patch]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^eco_connect \{[^\}]*\} \S+ \{([^\}]*)\}$} $line -> name]} {
+    set net [$block findNet [db_name $name]]
+    if {$net ne "NULL" && ![dict exists $reused_slack [$net getName]]} {
+      set slack ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+          if {$pin ne ""} {
+            set slack [expr {[get_property $pin slack_max] * 1.0}]
+          }
+        }
+      }
+      dict set reused_slack [$net getName] $slack
+    }
+  }
+}
+close $channel
+
 source $patch
 puts "eco_function: $patch adds [llength $new_cells] cells, [dict size $registers] of them registers\
   and $tie_count ties, and removes [llength $removed_cells]"
@@ -250,10 +275,37 @@ foreach name $new_cells {
   dict set patched $name [[[$block findInst $name] getMaster] getName]
 }
 
-# New cells start at the centroid of the pins that they connect to, each net
-# counted once so that a wide net such as a reset pulls no harder than a
-# local one. Cells that connect only to other new cells wait for them.
-set unplaced $new_cells
+# A new cell that drives the D pin of a start register, such as the gate that
+# corrects an endpoint's old cone, starts at that register, so that the old
+# cone's last net keeps its length. The other new cells start at the centroid
+# of the pins that they connect to, each net counted once so that a wide net
+# such as a reset pulls no harder than a local one. Cells that connect only to
+# other new cells wait for them.
+set unplaced {}
+set at_endpoint 0
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  set endpoint ""
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach other [[$term getNet] getITerms] {
+      set other_inst [$other getInst]
+      if {[start_cell [$other_inst getName]] && [[$other getMTerm] getName] eq "D" &&
+          [regexp {^SDF[HL]x} [[$other_inst getMaster] getName]]} {
+        set endpoint $other_inst
+      }
+    }
+  }
+  if {$endpoint eq ""} {
+    lappend unplaced $name
+    continue
+  }
+  set location [$endpoint getLocation]
+  $inst setLocation [lindex $location 0] [lindex $location 1]
+  $inst setPlacementStatus PLACED
+  incr at_endpoint
+}
+puts "eco_function: $at_endpoint new cells start at the start register that they drive"
 while {[llength $unplaced]} {
   set waiting {}
   foreach name $unplaced {
@@ -503,6 +555,43 @@ foreach thread $threads {
   puts "eco_function: scan link $thread"
 }
 step registers
+
+# The new loads of a start net whose start slack is below
+# patch_isolation_slack go behind a buffer beside the net's driver, so that
+# the start path sees one buffer input and a short stub. A net whose start
+# loads the patch took away entirely, such as an endpoint's old cone that now
+# feeds its correction, keeps its new loads.
+set buffered {}
+dict for {name slack} $reused_slack {
+  if {$slack eq "" || $slack >= $patch_isolation_slack} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver ""
+  set start_loads 0
+  set loads {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      set driver $inst
+    } elseif {[$term isInputSignal]} {
+      if {[start_cell [$inst getName]]} {
+        incr start_loads
+      } else {
+        lappend loads [$inst getName]/[[$term getMTerm] getName]
+      }
+    }
+  }
+  if {$driver eq "" || !$start_loads || ![llength $loads]} continue
+  lassign [centre $driver] x y
+  set buffer eco_isolation_buffer_[expr {[llength $buffered] + 1}]
+  insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] -buffer_cell $buffer_cell \
+    -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
+  lappend buffered $name
+  puts [format "eco_function: %d new loads of %s (start slack %.1f ps) behind %s" [llength $loads] $name \
+    $slack $buffer]
+}
+puts "eco_function: [legalize_new_cells] new cells legalized, [llength $buffered] start nets isolated"
+step isolation
 
 # nets whose pins changed since the start, with the nets that removed cells left
 proc changed_nets {} {
