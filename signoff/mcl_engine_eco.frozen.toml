@@ -1,6 +1,6 @@
 # written by eco/eco_targets.py from build/mcl_engine_eco/reports/patch.json (make eco-targets)
 # The ECO's frozen table and own targets. The patch adds 407 cells (50 of them registers),
-# removes 12 and touches 545 nets.
+# removes 12 and touches 541 nets.
 
 [frozen]
 start = "$start"
@@ -51,4 +51,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1902
+max = 1894
