@@ -59,7 +59,8 @@ eco-patch: $(ECO_OUT)/patch.tcl
 ECO_START_SPEF := $(OUT)/6_final.spef
 ECO_PATCH := $(ECO_OUT)/patch.tcl
 ECO_ENV := OUT_DIR=$(ECO_OUT) LOG_DIR=$(ECO_OUT)/logs REPORT_DIR=$(ECO_OUT)/reports
-ECO_FUNCTION_INPUTS = eco/eco_function.tcl eco/settings.tcl $(FLOW_DIR)/settings/place.tcl \
+ECO_TARGETS := signoff/$(DESIGN)_eco.frozen.toml
+ECO_FUNCTION_INPUTS = eco/eco_function.tcl eco/vt_swap.tcl eco/settings.tcl $(ECO_TARGETS) $(FLOW_DIR)/settings/place.tcl \
 	$(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl \
 	$(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(ECO_START) $(ECO_START_SPEF) $(ECO_PATCH)
 
@@ -73,7 +74,7 @@ $(ECO_OUT)/stamps/eco_function: FORCE | $(ECO_START) $(ECO_PATCH) $(LIB_DIR)/.un
 
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/stamps/eco_function
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
-	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_PATCH) \
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_PATCH) ECO_TARGETS=$(ECO_TARGETS) \
 	  $(OPENROAD) eco/eco_function.tcl 2>&1 | tee $(ECO_OUT)/logs/6_eco_function.log
 	for corner in SS TT FF; do \
 	  $(ECO_ENV) VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(ECO_OUT)/logs/6_views_$$corner.log || exit 1; \

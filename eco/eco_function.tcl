@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/abstract.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/vt_swap.tcl
 
 # start database with its extracted parasitics
 load_stage {SS FF} $::env(ECO_START)
@@ -822,6 +823,41 @@ foreach corner {ss ff} {
 report_timing_summary 6_eco
 set slack_after [worst_slacks]
 step reports
+
+# Vt swaps on the routed wires close what the repair left. The start cells
+# that may swap are counted against the ECO's cells_resized target, which
+# eco/eco_targets.py set from the patch.
+set channel [open $::env(ECO_TARGETS)]
+set targets [read $channel]
+close $channel
+if {![regexp {figure = "cells_resized"\s*\nmax = (\d+)} $targets -> resize_budget]} {
+  fail "no cells_resized target in $::env(ECO_TARGETS)"
+}
+proc start_cell_by_name {name} {
+  return [start_cell $name]
+}
+set hold_floor [expr {min([sta::worst_slack_cmd min], $patch_hold_margin * 1e-12)}]
+set vt_swaps [vt_swap_round start_cell_by_name $resize_budget $patch_vt_swap_margin $hold_floor \
+  $patch_vt_swap_paths $patch_vt_swap_passes]
+set swapped_start {}
+foreach swap $vt_swaps {
+  if {[lindex $swap 3]} {
+    dict set swapped_start [lindex $swap 0] 1
+  }
+}
+set start_swaps [dict size $swapped_start]
+puts "eco_function: [llength $vt_swaps] Vt swaps, on $start_swaps start cells of $resize_budget allowed"
+foreach swap $vt_swaps {
+  puts "  [lrange $swap 0 2][expr {[lindex $swap 3] ? { (start cell)} : {}}]"
+}
+if {[llength $vt_swaps]} {
+  write_verilog $out_dir/6_final.v
+  write_def $out_dir/6_final.def
+  save_stage 6_final
+  report_timing_summary 6_eco_vt
+  set slack_after [worst_slacks]
+}
+step vt_swap
 
 set cell_gds [lmap vt $vt_names {format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform_dir [dict get $vt_suffix $vt]}]
 exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/stream.py $platform_dir/KLayout/asap7.lyt $out_dir/6_final.def \

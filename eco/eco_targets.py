@@ -35,6 +35,11 @@ def main():
     # routes, counted as many again.
     repair = added // 2
     rerouted = 2 * (touched + 2 * repair)
+    # The stage's last step swaps cells on failing paths to a faster Vt in
+    # place. An endpoint that keeps its old cone behind a correction gains a
+    # gate on that cone, so each changed endpoint may take up to five start
+    # cells with it.
+    resized = 5 * len(report["endpoints_changed"])
     text = f"""# written by eco/eco_targets.py from {sys.argv[1]}
 # The ECO's frozen table and own targets. The patch adds {added} cells ({len(registers)} of them registers),
 # removes {len(removed)} and touches {touched} nets.
@@ -56,7 +61,7 @@ max = {len(removed)}
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = {resized}
 
 [[goal]]
 figure = "cells_moved"

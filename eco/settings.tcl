@@ -24,3 +24,9 @@ set patch_repair_attempts 20
 # 15 fF of them, and their start path lost 250 ps at placement. The new logic
 # behind such nets, the overload comparators among it, keeps over 200 ps.
 set patch_isolation_slack 250
+
+# Vt swaps on the routed database: endpoints within this setup slack, in ps,
+# are worked, this many worst paths a pass, for at most this many passes.
+set patch_vt_swap_margin 5
+set patch_vt_swap_paths 50
+set patch_vt_swap_passes 20
