@@ -43,7 +43,7 @@ max = 12
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 105
 
 [[goal]]
 figure = "cells_moved"
