@@ -60,7 +60,7 @@ ECO_START_SPEF := $(OUT)/6_final.spef
 ECO_PATCH := $(ECO_OUT)/patch.tcl
 ECO_ENV := OUT_DIR=$(ECO_OUT) LOG_DIR=$(ECO_OUT)/logs REPORT_DIR=$(ECO_OUT)/reports
 ECO_TARGETS := signoff/$(DESIGN)_eco.frozen.toml
-ECO_FUNCTION_INPUTS = eco/eco_function.tcl eco/vt_swap.tcl eco/settings.tcl $(ECO_TARGETS) $(FLOW_DIR)/settings/place.tcl \
+ECO_FUNCTION_INPUTS = eco/eco_function.tcl eco/eco_vt_stage.tcl eco/vt_swap.tcl eco/settings.tcl $(ECO_TARGETS) $(FLOW_DIR)/settings/place.tcl \
 	$(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl \
 	$(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(ECO_START) $(ECO_START_SPEF) $(ECO_PATCH)
 

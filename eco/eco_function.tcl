@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/abstract.tcl
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/vt_swap.tcl
 
 # start database with its extracted parasitics
 load_stage {SS FF} $::env(ECO_START)
@@ -557,14 +556,13 @@ foreach thread $threads {
 }
 step registers
 
-# The new loads of a start net whose start slack is below
-# patch_isolation_slack go behind a buffer beside the net's driver, so that
-# the start path sees one buffer input and a short stub. A net whose start
-# loads the patch took away entirely, such as an endpoint's old cone that now
-# feeds its correction, keeps its new loads.
+# The new loads of every start net that keeps start loads go behind a buffer
+# beside the net's driver, so that the start paths see one buffer input and a
+# short stub, and the buffer's own net is new and free for repair. A net whose
+# start loads the patch took away entirely, such as an endpoint's old cone
+# that now feeds its correction, keeps its new loads.
 set buffered {}
 dict for {name slack} $reused_slack {
-  if {$slack eq "" || $slack >= $patch_isolation_slack} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set driver ""
@@ -588,8 +586,8 @@ dict for {name slack} $reused_slack {
   insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] -buffer_cell $buffer_cell \
     -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
   lappend buffered $name
-  puts [format "eco_function: %d new loads of %s (start slack %.1f ps) behind %s" [llength $loads] $name \
-    $slack $buffer]
+  puts "eco_function: [llength $loads] new loads of $name (start slack [expr {$slack eq {} ? {none} : [format %.1f $slack]}] ps)\
+    behind $buffer"
 }
 puts "eco_function: [legalize_new_cells] new cells legalized, [llength $buffered] start nets isolated"
 step isolation
@@ -824,39 +822,33 @@ report_timing_summary 6_eco
 set slack_after [worst_slacks]
 step reports
 
-# Vt swaps on the routed wires close what the repair left. The start cells
-# that may swap are counted against the ECO's cells_resized target, which
-# eco/eco_targets.py set from the patch.
-set channel [open $::env(ECO_TARGETS)]
-set targets [read $channel]
-close $channel
-if {![regexp {figure = "cells_resized"\s*\nmax = (\d+)} $targets -> resize_budget]} {
-  fail "no cells_resized target in $::env(ECO_TARGETS)"
-}
-proc start_cell_by_name {name} {
-  return [start_cell $name]
-}
-set hold_floor [expr {min([sta::worst_slack_cmd min], $patch_hold_margin * 1e-12)}]
-set vt_swaps [vt_swap_round start_cell_by_name $resize_budget $patch_vt_swap_margin $hold_floor \
-  $patch_vt_swap_paths $patch_vt_swap_passes]
-set swapped_start {}
-foreach swap $vt_swaps {
-  if {[lindex $swap 3]} {
-    dict set swapped_start [lindex $swap 0] 1
+# Vt swaps on the routed wires close what the repair left, in a session of
+# its own that reads the final database and its extraction afresh: in this
+# one, nets that were estimated during the repair can keep part of their
+# estimate (in run r19 this session read +5.2 ps where a fresh one read +1.6
+# ps on the path to scan_out[1], and signoff -2.1 ps). The start cells that
+# may swap are counted against the ECO's cells_resized target.
+set channel [open $out_dir/6_eco_start_cells.txt w]
+dict for {name state} $start {
+  if {[start_cell $name] && [$block findInst $name] ne "NULL"} {
+    puts $channel $name
   }
 }
-set start_swaps [dict size $swapped_start]
-puts "eco_function: [llength $vt_swaps] Vt swaps, on $start_swaps start cells of $resize_budget allowed"
+close $channel
+set ::env(ECO_START_CELLS) $out_dir/6_eco_start_cells.txt
+exec openroad -exit -no_init -threads $::env(THREADS) [file dirname [info script]]/eco_vt_stage.tcl >@ stdout 2>@ stderr
+# the same swaps in this session's database, for the summary below
+set channel [open $report_dir/6_eco_vt_swaps.txt]
+set vt_swaps [split [string trim [read $channel]] "\n"]
+close $channel
 foreach swap $vt_swaps {
-  puts "  [lrange $swap 0 2][expr {[lindex $swap 3] ? { (start cell)} : {}}]"
+  if {$swap eq ""} continue
+  lassign $swap name old new
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $new]
 }
-if {[llength $vt_swaps]} {
-  write_verilog $out_dir/6_final.v
-  write_def $out_dir/6_final.def
-  save_stage 6_final
-  report_timing_summary 6_eco_vt
-  set slack_after [worst_slacks]
-}
+set channel [open $report_dir/6_eco_vt_slack.txt]
+set slack_after [read $channel]
+close $channel
 step vt_swap
 
 set cell_gds [lmap vt $vt_names {format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform_dir [dict get $vt_suffix $vt]}]

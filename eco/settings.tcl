@@ -16,15 +16,6 @@ set patch_route_attempts 3
 # repair_design runs again after each net that stops it, at most this often
 set patch_repair_attempts 20
 
-# New loads of a start net whose setup slack at SS in the start database is
-# below this, in ps, go behind a buffer beside the net's driver. In run r17 the
-# read multiplexer's address decode (22 ps of start slack) took 9 new loads and
-# set the worst path (-102 ps). In trial t17b, with 100 ps here, a lane's ready
-# flop (131 ps) and the NOR2 behind it (135 ps) took 3 and 2 new loads, 9 and
-# 15 fF of them, and their start path lost 250 ps at placement. The new logic
-# behind such nets, the overload comparators among it, keeps over 200 ps.
-set patch_isolation_slack 250
-
 # Vt swaps on the routed database: endpoints within this setup slack, in ps,
 # are worked, this many worst paths a pass, for at most this many passes.
 set patch_vt_swap_margin 5
