@@ -235,3 +235,23 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 67,556
      - 8,436
+   * - r17, r18 (no record of their own; rows in ``r19_eco``)
+     - release 1.2 patch with new drivers, commits 0aa17cc and 148319f, on r15c's database
+     - ECO layout stage and detailed routing, own extraction only
+     - -102.2 and -33.6 (flow)
+     - not recorded
+     - not recorded
+     - not run (incremental route)
+     - not run
+     - 67,556
+     - 8,436
+   * - :doc:`r19_eco`
+     - release 1.2 patch, commit cffba73, on r15c's database
+     - ECO layout stage, Vt round and GDS; whole signoff run: SIGNOFF FAIL on slew and on one output path
+     - +5.2 on register paths, -2.1 to ``scan_out[1]`` (signoff)
+     - not recorded
+     - +1.8 at FF (signoff)
+     - not run (incremental route)
+     - signoff drc passed
+     - 67,556
+     - 8,436

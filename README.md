@@ -27,9 +27,10 @@ passed, 10 of 10 own checks, and every figure equal to r15's (`runs/r15c_clean_r
 
 **Release 1.2 (ECO): not signed off.** Release 1.2 makes the overload threshold a register per direction and adds
 the lanes' high-water marks, as an ECO on release 1.1's final database (see its section below). Its first whole
-run, r16, gave SIGNOFF FAIL for `mcl_engine_eco`: 28 checks passed, the frozen table and the ECO's own targets
-among them, and setup at SS missed by 83.4 ps on 97 endpoints, which `signoff/pending` lists
-(`runs/r16_eco.rst`).
+run, r16, gave SIGNOFF FAIL for `mcl_engine_eco` on setup at SS, -83.4 ps on 97 endpoints (`runs/r16_eco.rst`).
+The latest, r19 on commit cffba73, gave SIGNOFF FAIL with 27 checks passed: setup on register paths +5.2 ps, but
+-2.1 ps on the output path to `scan_out[1]` and 6 pins over the slew limit on two start nets; `signoff/pending`
+lists both (`runs/r19_eco.rst`).
 
 Release 1.1 (see its section below) is this design with r15's figures, and meets every target and every one of
 the project's own bars. Release 1.0 (run r14) had the same RTL, outline and pins, and missed one bar: its Liberty
