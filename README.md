@@ -216,20 +216,17 @@ own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps 
 
 ## Open items
 
-- Release 1.2 is not signed off (run r16). Its setup misses by 83.4 ps at SS on paths from a lane's ready flop
-  through the held start gates of the pairing stage into the copied pop logic. The patch copies each changed
-  endpoint's cone; the search for a new driver of the lanes' pop terms, which would change them at their source,
-  is in `eco/eco_patch.py` but off, because with its depth limit its result failed the generator's own check on
-  18 endpoints of lane fb1. Its choices, like the read-data corrections, rest on one set of random words, and a
-  choice that fits them can be wrong elsewhere (another seed failed one read-data bit instead); each choice needs
-  a proof or a second draw. The plain cone copy of r16 passed the check and `signoff`'s equivalence proof. A threshold held as a registered decode in the RTL patch
-  was not tried. The release run was not run on r16.
-- In r16 the own reset simulation failed once on the ECO, because its bench read 0x010 as an unmapped address.
-  It now reads 0x01C through `eco/xprop_tb.patch` and passed when rerun on r16's sources and synthesis; no whole
-  `make eco-signoff` has run with that patch.
+- Release 1.2 is not signed off: run r19 missed by 2.1 ps at SS on the output path to `scan_out[1]` and left 6
+  pins over the slew limit (`runs/r19_eco.rst`); commit c0f5427 answers both and has not had a whole run.
+- The patch generator's new drivers (the seven overload nets of the four lanes) and the read-data corrections
+  are chosen on one set of random words and checked on a second; a choice that a second set refutes is dropped.
+  Only `signoff`'s equivalence check proves them for every input, and it passed in r19.
+- The Vt round of the ECO swaps start cells in place (29 in r19, of 105 that the targets allow), one of them the
+  launch flop of release 1.1's own worst path: release 1.2 changes the Vt of cells that release 1.1 placed, though
+  no start cell moves and no start wire changes.
 - The release 1.2 bench does not separate threshold 2 from 3 in simulation (review row E-1), and no drawn mutant
   fell in the new register logic, apart from the compare, which a bench run caught.
-- The runs of record (r13 to r16) used 8 threads; other thread counts were not tried and need not repeat the
+- The runs of record (r13 to r19) used 8 threads; other thread counts were not tried and need not repeat the
   databases.
 - Sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
   detailed route moved wires elsewhere, and the worst setup path (`u_retire.w_stale` to an event counter) has no
