@@ -147,3 +147,10 @@ eco-abstract-selftest: $(ECO_OUT)/6_final.odb
 eco-targets: $(ECO_OUT)/patch.tcl
 	$(PYTHON_EXE) eco/eco_targets.py $(ECO_OUT)/reports/patch.json signoff/$(DESIGN)_eco.frozen.toml
 	sed -i "1s|from .*|from $(ECO_OUT)/reports/patch.json (make eco-targets)|" signoff/$(DESIGN)_eco.frozen.toml
+
+# the layout picture of the ECO's final database, drawn as release 1.1's
+.PHONY: picture-eco
+picture-eco: $(ECO_OUT)/6_final.odb
+	@mkdir -p $(BUILD)/picture $(ECO_OUT)/logs
+	PICTURE_ODB=$(ECO_OUT)/6_final.odb PICTURE_CSV=$(BUILD)/picture/eco.csv $(OPENROAD) scripts/layout_picture.tcl > $(ECO_OUT)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/eco.csv runs/layout_eco.png

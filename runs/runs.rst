@@ -255,3 +255,24 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 67,556
      - 8,436
+   * - r20 (no record of its own; a row in ``r21_eco``)
+     - release 1.2 patch, commit c0f5427, on r15c's database
+     - ECO layout stage, Vt round and views; cut off with its machine during sign-off
+     - +5.1 (flow)
+     - not recorded
+     - +5.9 at FF (flow)
+     - not run (incremental route)
+     - not run
+     - 67,556
+     - 8,436
+   * - :doc:`r21_eco`
+     - release 1.1 (bd7e7ba's RTL and flow) from an empty build folder, then the release 1.2 patch of c0f5427
+     - release 1.1 rebuilt (SIGNOFF PASS, figures equal to r15's); ECO layout stage, Vt round, GDS and views;
+       whole signoff run: SIGNOFF PASS
+     - +5.1 (signoff)
+     - 0
+     - +2.0 at FF (signoff)
+     - not run (incremental route)
+     - signoff drc passed
+     - 67,556
+     - 8,436

@@ -25,12 +25,15 @@ finding all 17 recorded figures equal (`runs/r15_release.txt`).
 Run r15c rebuilt release 1.1 from a clean checkout of bd7e7ba with an empty build folder: SIGNOFF PASS, 28
 passed, 10 of 10 own checks, and every figure equal to r15's (`runs/r15c_clean_rebuild.rst`).
 
-**Release 1.2 (ECO): not signed off.** Release 1.2 makes the overload threshold a register per direction and adds
-the lanes' high-water marks, as an ECO on release 1.1's final database (see its section below). Its first whole
-run, r16, gave SIGNOFF FAIL for `mcl_engine_eco` on setup at SS, -83.4 ps on 97 endpoints (`runs/r16_eco.rst`).
-The latest, r19 on commit cffba73, gave SIGNOFF FAIL with 27 checks passed: setup on register paths +5.2 ps, but
--2.1 ps on the output path to `scan_out[1]` and 6 pins over the slew limit on two start nets; `signoff/pending`
-lists both (`runs/r19_eco.rst`).
+**SIGNOFF PASS; release 1.2 (ECO).** Release 1.2 makes the overload threshold a register per direction and adds
+the lanes' high-water marks, as an ECO on release 1.1's final database (see its section below). Run r21 rebuilt
+release 1.1 from an empty build folder (SIGNOFF PASS, every recorded figure equal to r15's), then ran the ECO on
+it: SIGNOFF PASS for `mcl_engine_eco` in both modes, 29 checks passed with the locked limits compared beside the
+clone and `signoff/pending` empty, the frozen table and the ECO's own targets met, the abstract equal to release
+1.1's, and all ten of the project's own checks passed (`runs/r21_eco.rst`, `runs/r21_signoff.txt`). Setup at SS
+is +5.1 ps and hold at FF +2.0 ps, against release 1.1's +0.6 and +1.5 ps. `signoff run --release` on r21's
+build gave SIGNOFF PASS, 30 passed, its record check finding all 17 recorded figures equal
+(`runs/r21_release.txt`).
 
 Release 1.1 (see its section below) is this design with r15's figures, and meets every target and every one of
 the project's own bars. Release 1.0 (run r14) had the same RTL, outline and pins, and missed one bar: its Liberty
@@ -116,8 +119,10 @@ empty build folder in 210 minutes on 8 threads of a 15-core AMD EPYC machine wit
 minutes to placement, 5 for the clock tree, 15 for global and 28 for detailed routing, 36 and 37 for the two ECO
 rounds, 35 for the buffer at the core_clk pin, 6 for the Vt-swap round and the final stage, 6 for the views and 28
 for `signoff` and the own checks (`runs/r15c_clean_rebuild.rst`). The three stages that run the detailed router
-over the whole die again take 108 of those minutes, so a shorter rebuild would start there. The ECO of release 1.2 and its
-sign-off come on top.
+over the whole die again take 108 of those minutes, so a shorter rebuild would start there. Run r21, on the same
+kind of machine with nothing else running for most of it, took 173 minutes from an empty build folder to release
+1.1's views, 24 for its `signoff` and own checks, 30 for `make eco-final` (beside that sign-off) and 25 for `make
+eco-signoff`, about 4 hours in all (`runs/r21_eco.rst`); other runs beside it make it longer.
 
 | command | does |
 |---|---|
@@ -131,7 +136,7 @@ sign-off come on top.
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`) for release 1.1, then `make eco-signoff`; `RECORD=1` records the figures |
 | `make lane-capture`, `core-clock`, `cell-mix`, `scan-shift`, `reset-xprop` | one of the project's own checks; each has a selftest target (`reports-selftest`, `scan-shift-selftest`, `reset-xprop-selftest`) that runs its failing cases |
-| `make picture`, `picture-final` | the layout pictures in `runs/` |
+| `make picture`, `picture-final`, `picture-eco` | the layout pictures in `runs/` (placed, release 1.1 final, release 1.2 final) |
 | `make views`, `views-selftest` | the hand-off views of the final database in `build/mcl_engine/views/`, each read back, and their failing cases |
 
 `build/` is a link made by hand to a folder under /var/cache and is not committed.
@@ -151,7 +156,7 @@ sign-off come on top.
 | `doc/` | specification, interface, microarchitecture, constraints, models, verification, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
-## Release 1.2 (ECO, not signed off)
+## Release 1.2 (ECO)
 
 Release 1.2 adds `RQ_THRESHOLD` (0x010) and `RS_THRESHOLD` (0x014), reset to 10, and `HIGH_WATER` (0x018) to the
 register map (`doc/interface.rst`, "Overload"). Release 1.1's RTL, bench and flow scripts stay as they are, and
@@ -166,25 +171,47 @@ targets written from the patch before the layout stage (`signoff/mcl_engine_eco.
 checks on the ECO's database and the comparison of its abstract with release 1.1's. `make signoff` runs both.
 
 Its design review is in `doc/design_review.rst` (rows E-1 to E-5), and its bench run `test=thresholds` in
-`doc/verification.rst`. The figures below are run r16's on scripts of commit 2d0d2b8; the ECO's commit for a
-release is open until a run signs it off.
+`doc/verification.rst`.
 
-| ECO target or check | bar | r16 |
+Release 1.2 is the commit that adds the release run's output (`runs/r21_release.txt`); its flow and scripts are
+those of c0f5427, and the commits after it change records, documents, `signoff/pending` and the `picture-eco`
+target only. Its database and figures are those of run r21 (`runs/r21_eco.rst`), which rebuilt release 1.1 from an empty build folder with
+`make final THREADS=8` (SIGNOFF PASS, 28 passed, every recorded figure equal to r15's:
+`runs/r21_rebuild_signoff.txt`) and then ran `make eco-final THREADS=8` and `make eco-signoff RECORD=1
+THREADS=8` on it: SIGNOFF PASS for `mcl_engine_eco`, 29 passed, with `signoff/pending` empty, and 10 of 10 own
+checks (`runs/r21_signoff.txt`). `signoff run signoff/mcl_engine_eco.toml --release` on r21's build: SIGNOFF PASS, 30
+passed, the record check among them (17 of 17 figures equal to `runs/signoff.csv`; `runs/r21_release.txt`).
+
+| ECO target or check | bar | r21 |
 |---|---|---|
-| cells added, from the patch's 853 | 1,279 or fewer | 916 |
-| cells removed | 351 or fewer | 351 |
-| start cells resized, moved | 0 | 0, 0 |
-| nets rerouted | 4,630 or fewer | 2,451 |
-| frozen pins, pin order, outline, clock tree, placement | unchanged, 50 new clock sinks and 351 removed cells listed | passed |
-| abstract against release 1.1's | equal | equal: 511 signal pins, 2 supply pins of 30 shapes, 115 obstructions |
-| setup, func, SS | 0 or more (release 1.1: +0.6 ps) | -83.4 ps on 97 endpoints, and -0.8 ps at `scan_out[1]` |
-| hold, every mode and corner | 0 or more (release 1.1: +1.5 ps) | +2.4 ps at FF |
-| equivalence with the patched synthesis, RTL, LVS, DRC, routing, static drop, power | clean | passed; drop 1.85%, power 218.5 mW |
-| bench, coverage, mutants on the patched design | all pass, 90%, 26 of 30 and 14 of 20 | 20 of 20, 100% lines and branches, 29 of 30 and 19 of 20 |
+| cells added, from the patch's 407 | 610 or fewer | 525 (118 of them isolation and repair buffers) |
+| cells removed | 12 or fewer | 12 |
+| start cells resized | 105 or fewer | 38 (Vt swaps in place) |
+| start cells moved | 0 | 0 |
+| nets rerouted | 1,894 or fewer | 1,067 |
+| frozen pins, pin order, outline, clock tree, placement | unchanged, 50 new clock sinks and 12 removed cells listed | passed, 6 of 6 |
+| abstract against release 1.1's | equal | equal: 511 signal pins, 2 supply pins of 30 shapes, 115 obstructions (`runs/r21_abstract.txt`) |
+| setup, func, SS | 0 or more (release 1.1: +0.6 ps) | +5.1 ps (`tbl_addr[5]` to `ack_rdata[16]`); outputs +7.9 ps (1.1: +3.5 ps) |
+| setup, func, TT and FF; shift, SS | 0 or more (1.1: +138.6, +198.8; +156.7 ps) | +138.0, +197.9; +151.2 ps |
+| hold, every mode and corner | 0 or more (release 1.1: +1.5 ps at FF) | +2.0 ps at FF, +19.6 at SS, +9.1 at TT |
+| slew and capacitance, every corner | within the limits | 0 pins over; worst slew 299.1 ps of 320 at SS |
+| equivalence with the patched synthesis, RTL, LVS, DRC, routing | clean | passed |
+| static drop; power | 3% or less (1.1: 1.85%); measured (1.1: 218.3 mW) | 1.85%; 218.4 mW |
+| bench, coverage, mutants on the patched design | all pass, 90%, 85% and 70% | 20 of 20, 100% lines and branches, 29 of 30 and 19 of 20 |
 | scan shift, 13 chains | no mismatch | 11,084 flops, passed |
-| lane capture, core clock, cell mix (own) | as release 1.1 | passed; core skew 59.0 ps, insertion 309.1 ps at SS |
+| lane capture, core clock, cell mix (own) | as release 1.1 | passed; lane figures equal to 1.1's; core skew 59.6 ps, insertion 309.9 ps at SS |
 
-`make eco-final` took 27 minutes against 183 for release 1.1 from an empty build folder to its views.
+`make eco-final` took 30 minutes, against 173 for release 1.1 from an empty build folder to its views (r21).
+`make picture-eco` drew r21's final database as `runs/layout_eco.png`, in the colours of the picture at the top;
+the 525 new cells take their unit's colour and lie among release 1.1's.
+
+To build each release: `make signoff THREADS=8` builds release 1.1 from an empty build folder, signs it off, and
+then runs `make eco-signoff`, which builds release 1.2 on it; `make final` and `make eco-final` stop at each
+release's final database and views.
+
+Before r21, run r16 (plain copies of the changed cones) missed setup by 83.4 ps and run r19 missed an output path
+by 2.1 ps and the slew limit on 6 pins (`runs/r16_eco.rst`, `runs/r19_eco.rst`); the runs between them and what
+each change answered are in `runs/r21_eco.rst`.
 
 ## Release 1.1
 
@@ -216,19 +243,23 @@ own bars: the Liberty read-back, whose `rec_ready` setup arc was 2.6 and 3.5 ps 
 
 ## Open items
 
-- Release 1.2 is not signed off: run r19 missed by 2.1 ps at SS on the output path to `scan_out[1]` and left 6
-  pins over the slew limit (`runs/r19_eco.rst`); commit c0f5427 answers both and has not had a whole run.
+- Release 1.2's margins are thin too: setup +5.1 ps at SS and hold +2.0 ps at FF (r21). Its worst setup path is a
+  read-data bit with its correction (`tbl_addr[5]` to `ack_rdata[16]`), and the layout stage's Vt round stops at
+  its 5 ps margin as the flow's extraction reads it.
+- The layout stage's summary line `start nets with their new loads behind a buffer` counts only the buffers that
+  the repair adds for a start net it may not size (0 in r21); the 112 isolation buffers of r21 are counted in the
+  earlier `start nets isolated` line. The wording was left as it is so that r21's stage script is the release's.
 - The patch generator's new drivers (the seven overload nets of the four lanes) and the read-data corrections
   are chosen on one set of random words and checked on a second; a choice that a second set refutes is dropped.
-  Only `signoff`'s equivalence check proves them for every input, and it passed in r19.
-- The Vt round of the ECO swaps start cells in place (29 in r19, of 105 that the targets allow), one of them the
+  Only `signoff`'s equivalence check proves them for every input, and it passed in r19 and r21.
+- The Vt round of the ECO swaps start cells in place (38 in r21, of 105 that the targets allow), one of them the
   launch flop of release 1.1's own worst path: release 1.2 changes the Vt of cells that release 1.1 placed, though
   no start cell moves and no start wire changes.
 - The release 1.2 bench does not separate threshold 2 from 3 in simulation (review row E-1), and no drawn mutant
   fell in the new register logic, apart from the compare, which a bench run caught.
-- The runs of record (r13 to r19) used 8 threads; other thread counts were not tried and need not repeat the
+- The runs of record (r13 to r21) used 8 threads; other thread counts were not tried and need not repeat the
   databases.
-- Sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
+- Release 1.1's sign-off margins are thin: setup +0.6 ps at SS and hold +1.5 ps at FF (r14: +3.0 and +2.9 ps). The buffer's
   detailed route moved wires elsewhere, and the worst setup path (`u_retire.w_stale` to an event counter) has no
   stage left that the Vt-swap round could make faster. A sizing round after the buffer was not tried. The worst
   hold path at sign-off runs from `scan_in[5]` to the first flop of chain 5, `u_retire.w_candidate[14][27]`, the
