@@ -14,7 +14,7 @@ or the run named; r07 to r15 have the same RTL, outline and signal pins. The vie
 earlier runs.
 
 Release 1.2 adds the overload thresholds and the lanes' high-water marks (:doc:`interface`) as an ECO on release
-1.1's final database, and is signed off by run r21 (SIGNOFF PASS, ``runs/r21_eco.rst``). Its abstract equals
+1.1's final database (commit 25cec9c), and is signed off by run r21 (SIGNOFF PASS, ``runs/r21_eco.rst``). Its abstract equals
 release 1.1's in every signal pin, supply pin and obstruction (``runs/r21_abstract.txt``), so the chip's
 floorplan, pin connections and grid stay as they are for it, and the supply pin positions are fixed from release
 1.1 on. Its timing models, written at the same corners from its own database, replace release 1.1's: setup at SS

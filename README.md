@@ -25,7 +25,7 @@ finding all 17 recorded figures equal (`runs/r15_release.txt`).
 Run r15c rebuilt release 1.1 from a clean checkout of bd7e7ba with an empty build folder: SIGNOFF PASS, 28
 passed, 10 of 10 own checks, and every figure equal to r15's (`runs/r15c_clean_rebuild.rst`).
 
-**SIGNOFF PASS; release 1.2 (ECO).** Release 1.2 makes the overload threshold a register per direction and adds
+**SIGNOFF PASS; release 1.2 (ECO), commit 25cec9c.** Release 1.2 makes the overload threshold a register per direction and adds
 the lanes' high-water marks, as an ECO on release 1.1's final database (see its section below). Run r21 rebuilt
 release 1.1 from an empty build folder (SIGNOFF PASS, every recorded figure equal to r15's), then ran the ECO on
 it: SIGNOFF PASS for `mcl_engine_eco` in both modes, 29 checks passed with the locked limits compared beside the
@@ -173,7 +173,7 @@ checks on the ECO's database and the comparison of its abstract with release 1.1
 Its design review is in `doc/design_review.rst` (rows E-1 to E-5), and its bench run `test=thresholds` in
 `doc/verification.rst`.
 
-Release 1.2 is the commit that adds the release run's output (`runs/r21_release.txt`); its flow and scripts are
+Release 1.2 is commit 25cec9c, the one that adds the release run's output (`runs/r21_release.txt`); its flow and scripts are
 those of c0f5427, and the commits after it change records, documents, `signoff/pending` and the `picture-eco`
 target only. Its database and figures are those of run r21 (`runs/r21_eco.rst`), which rebuilt release 1.1 from an empty build folder with
 `make final THREADS=8` (SIGNOFF PASS, 28 passed, every recorded figure equal to r15's:
