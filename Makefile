@@ -33,7 +33,7 @@ OPEN := $(PLATFORM) $(FLOW_DIR)/open.tcl
 
 all: final
 
-include scripts/reports.mk scripts/scan.mk scripts/xprop.mk scripts/views.mk eco/eco.mk
+include scripts/reports.mk scripts/scan.mk scripts/xprop.mk scripts/views.mk scripts/abstract.mk eco/eco.mk
 
 # run-time copies of the gzipped Liberty files
 KIT_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[STF][STF]_nldm_2111*.lib.gz) \
@@ -54,8 +54,8 @@ endef
 
 SYNTH_INPUTS := $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/settings/synth.tcl $(FLOW_DIR)/mcl_icg_cell.v $(PLATFORM) $(RTL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan.tcl $(OPEN) $(SDC_FILES) $(OUT)/1_synth.v
-PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/settings/pdn.tcl $(OPEN) $(OUT)/2_1_floorplan.odb
-PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan.tcl $(OPEN) $(SDC_FILES) $(OUT)/2_2_pdn.odb
+PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pdn.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/settings/supply_pins.tcl $(OPEN) $(OUT)/2_1_floorplan.odb
+PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/settings/spares.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan.tcl $(OPEN) $(SDC_FILES) $(OUT)/2_2_pdn.odb
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/3_place.odb
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/4_cts.odb
 ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/settings/route.tcl $(OPEN) $(OUT)/5_1_global_route.odb
@@ -63,7 +63,7 @@ ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/e
 ECO2_INPUTS := $(filter-out $(OUT)/5_route.odb,$(ECO_INPUTS)) $(OUT)/5_3_eco.odb
 CLOCK_PIN_INPUTS := $(FLOW_DIR)/clock_pin.tcl $(FLOW_DIR)/settings/clock_pin.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/place.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef
 ECO_VT_INPUTS := $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/settings/cts.tcl $(OPEN) $(SDC_FILES) $(OUT)/5_5_clock_pin.odb $(OUT)/5_5_clock_pin.spef
-FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_6_eco.odb
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/stream.py $(OPEN) $(SDC_FILES) $(OUT)/5_6_eco.odb
 
 $(STAMP_DIR)/synth: FORCE | $(LIB_DIR)/.unpacked
 	$(call stamp,$(SYNTH_INPUTS))
@@ -183,11 +183,9 @@ picture-final: $(OUT)/6_final.odb
 	PICTURE_ODB=$(OUT)/6_final.odb PICTURE_CSV=$(BUILD)/picture/final.csv $(OPENROAD) scripts/layout_picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/final.csv runs/layout.png
 
-# the signoff command and the project's own checks on the final layout of
-# release 1.1, then on the ECO's (release 1.2)
+# the signoff command and the project's own checks on the final layout
 signoff: $(OUT)/6_final.odb check-floorplan
 	THREADS=$(THREADS) bash scripts/signoff.sh
-	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS)
 
 clean:
 	rm -rf $(OUT) $(BUILD)/kit

@@ -83,7 +83,8 @@
       "+test=tables",
       "+test=overflow +core_ps=2500",
       "+test=races",
-      "+test=saturated +core_ps=1250"
+      "+test=saturated +core_ps=1250",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/spec.rst",

@@ -178,6 +178,9 @@ module mcl_engine #(
   wire         rq_pair_err;
   wire         rq_aligned;
 
+  wire [4:0]   rq_threshold;
+  wire [4:0]   rs_threshold;
+
   mcl_pair u_pair_rq (
     .clk           (core_clk),
     .reset         (core_reset),
@@ -188,6 +191,7 @@ module mcl_engine #(
     .next_prbs     (rq_next_prbs),
     .head_overflow (rq_head_overflow),
     .level         (rq_level),
+    .threshold     (rq_threshold),
     .pop           (rq_pop),
     .hold          (rq_desc_hold),
     .bubble        (rq_desc_bubble),
@@ -222,6 +226,7 @@ module mcl_engine #(
     .next_prbs     (rs_next_prbs),
     .head_overflow (rs_head_overflow),
     .level         (rs_level),
+    .threshold     (rs_threshold),
     .pop           (rs_pop),
     .hold          (rs_desc_hold),
     .bubble        (rs_desc_bubble),
@@ -543,7 +548,11 @@ module mcl_engine #(
     .rs_lane_reset (rs_lane_reset),
     .rq_seeds      (rq_seeds),
     .rs_seeds      (rs_seeds),
+    .rq_threshold  (rq_threshold),
+    .rs_threshold  (rs_threshold),
     .lane_ready    ({rs_ready, rq_ready}),
+    .rq_level      (rq_level),
+    .rs_level      (rs_level),
     .rq_aligned    (rq_aligned),
     .rs_aligned    (rs_aligned),
     .rq_tbl_req    (rq_tbl_req),

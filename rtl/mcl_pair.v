@@ -9,6 +9,7 @@ module mcl_pair (
   input      [1:0]   next_prbs,
   input      [1:0]   head_overflow,
   input      [9:0]   level,
+  input      [4:0]   threshold,
   output     [1:0]   pop,
 
   input              hold,
@@ -79,9 +80,7 @@ module mcl_pair (
       assign checking[j] = &taken;
       assign mismatch[j] = span[0] ^ span[6] ^ span[7];
 
-      // level trails the synchronized write pointer by a cycle, in which one more word can arrive, so the
-      // overload discard starts at 10 in that count
-      assign over[j] = level[5*j+4:5*j] > 5'd9;
+      assign over[j] = level[5*j+4:5*j] >= threshold;
     end
   endgenerate
 

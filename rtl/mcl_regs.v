@@ -19,8 +19,12 @@ module mcl_regs #(
   output             rs_lane_reset,
   output reg [511:0] rq_seeds,
   output reg [511:0] rs_seeds,
+  output reg [4:0]   rq_threshold,
+  output reg [4:0]   rs_threshold,
 
   input      [3:0]   lane_ready,
+  input      [9:0]   rq_level,
+  input      [9:0]   rs_level,
   input              rq_aligned,
   input              rs_aligned,
 
@@ -135,9 +139,13 @@ module mcl_regs #(
   wire       hit_ctrl     = page_regs & (word == 6'd1);
   wire       hit_status   = page_regs & (word == 6'd2);
   wire       hit_param    = page_regs & (word == 6'd3);
+  wire       hit_rq_threshold = page_regs & (word == 6'd4);
+  wire       hit_rs_threshold = page_regs & (word == 6'd5);
+  wire       hit_high_water   = page_regs & (word == 6'd6);
   wire       hit_counter  = page_regs & (word >= 6'd16) & (word < 6'd16 + COUNTERS);
 
-  wire mapped = hit_id | hit_ctrl | hit_status | hit_param | hit_counter | page_rq_seed | page_rs_seed | rq_table | rs_table;
+  wire mapped = hit_id | hit_ctrl | hit_status | hit_param | hit_rq_threshold | hit_rs_threshold | hit_high_water |
+                hit_counter | page_rq_seed | page_rs_seed | rq_table | rs_table;
   wire write  = access & write_q & mapped;
 
   // control register
@@ -159,6 +167,19 @@ module mcl_regs #(
   assign rs_enable     = ctrl[1];
   assign rq_lane_reset = ctrl[2];
   assign rs_lane_reset = ctrl[3];
+
+  // overload thresholds
+  always @(posedge clk) begin
+    if (reset) begin
+      rq_threshold <= 5'd10;
+      rs_threshold <= 5'd10;
+    end else begin
+      if (write & hit_rq_threshold)
+        rq_threshold <= wdata_q[4:0];
+      if (write & hit_rs_threshold)
+        rs_threshold <= wdata_q[4:0];
+    end
+  end
 
   // seeds
   always @(posedge clk) begin
@@ -214,6 +235,30 @@ module mcl_regs #(
     .count     (counts[32*33 +: 32])
   );
 
+  // high-water marks, with the level registered like a counter's event
+  wire [19:0] levels = {rs_level, rq_level};
+  wire [31:0] high_water;
+
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_high_water
+      reg [4:0] level_q;
+      reg [4:0] mark;
+
+      always @(posedge clk) begin
+        if (reset | counter_clear) begin
+          level_q <= 5'd0;
+          mark    <= 5'd0;
+        end else begin
+          level_q <= levels[5*n +: 5];
+          if (level_q > mark)
+            mark <= level_q;
+        end
+      end
+
+      assign high_water[8*n +: 8] = {3'd0, mark};
+    end
+  endgenerate
+
   // read select
   reg [31:0] read_word;
 
@@ -227,6 +272,12 @@ module mcl_regs #(
       read_word = read_word | {26'd0, rs_aligned, rq_aligned, lane_ready};
     if (hit_param)
       read_word = read_word | PARAM_VALUE;
+    if (hit_rq_threshold)
+      read_word = read_word | {27'd0, rq_threshold};
+    if (hit_rs_threshold)
+      read_word = read_word | {27'd0, rs_threshold};
+    if (hit_high_water)
+      read_word = read_word | high_water;
     for (k = 0; k < COUNTERS; k = k + 1) begin
       if (page_regs & (word == k[5:0] + 6'd16))
         read_word = read_word | counts[32*k +: 32];

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 config=${SIGNOFF_CONFIG:-signoff/mcl_engine.toml}
 logs=${SIGNOFF_LOGS:-build/signoff_logs}
-# the own checks on another build's final database, such as the ECO's
+# make arguments for the own checks, such as another build's database
 checks=(${CHECK_ARGS:-})
 mkdir -p $logs
 source scripts/steps.sh
@@ -27,6 +27,10 @@ step reports-selftest make reports-selftest THREADS=2 "${checks[@]}"
 step scan-shift-selftest make scan-shift-selftest "${checks[@]}"
 step reset-xprop-selftest make reset-xprop-selftest
 step floorplan-selftest make check-floorplan-selftest THREADS=2
+step views make views THREADS=2 "${checks[@]}"
+step views-selftest make views-selftest THREADS=2 "${checks[@]}"
+step abstract make abstract-check "${checks[@]}"
+step abstract-selftest make abstract-selftest "${checks[@]}"
 
 if wait $signoff_job; then
   echo "PASS signoff: $(tail -n 1 $logs/signoff.log)"

@@ -14,7 +14,13 @@ module mcl_lane_driver (
   bit queue_prbs [$];
   bit queue_valid [$];
   int queue_tag [$];
+  real queue_ns [$];
   real launch_ns [int];
+
+  // A word handed over after this lane's rising edge waits for the next edge, so a lane
+  // whose clock lags its partner's by less than a period sends every word that much later.
+  // Without it such a word still goes out with the beat A launched after that edge.
+  bit next_edge = 0;
 
   initial begin
     clk = 0;
@@ -37,6 +43,7 @@ module mcl_lane_driver (
     queue_prbs.push_back(prbs);
     queue_valid.push_back(1);
     queue_tag.push_back(tag);
+    queue_ns.push_back($realtime);
   endfunction
 
   // an idle slot ahead of the queued words puts this lane one word behind its partner
@@ -45,6 +52,7 @@ module mcl_lane_driver (
     queue_prbs.push_back(0);
     queue_valid.push_back(0);
     queue_tag.push_back(-1);
+    queue_ns.push_back($realtime);
   endfunction
 
   function automatic real launch_time(int tag);
@@ -74,7 +82,7 @@ module mcl_lane_driver (
     valid = 0;
     half = 0;
     prbs = 0;
-    if (queue_half.size() > 0) begin
+    if (queue_half.size() > 0 && (!next_edge || queue_ns[0] <= edge_ns)) begin
       half = queue_half.pop_front();
       prbs = queue_prbs.pop_front();
       valid = queue_valid.pop_front();
@@ -83,6 +91,7 @@ module mcl_lane_driver (
         words++;
       end
       void'(queue_tag.pop_front());
+      void'(queue_ns.pop_front());
     end
     if (valid) data = half[31:0];
     frame = valid;

@@ -68,6 +68,15 @@ module mcl_model;
   longint count_high [COUNTERS] = '{default: 0};
   transfer expected [$];
   bit uncertain = 0;
+
+  // overload thresholds, and a direction whose descriptor register can't take a pair
+  bit [4:0] threshold [2] = '{default: 10};
+  bit held [2] = '{default: 0};
+
+  // high-water marks as a range per lane, and a word lost at a full FIFO
+  int mark_low [4] = '{default: 0};
+  int mark_high [4] = '{default: 0};
+  bit overflow_pending [4] = '{default: 0};
   bit trace = 0;
 
   // around lane faults the pairs are only counted, since the fillers there carry nothing to check
@@ -92,6 +101,8 @@ module mcl_model;
   // rst_n: everything but the index tables
   function automatic void reset();
     control = 0;
+    threshold = '{default: 10};
+    held = '{default: 0};
     foreach (seed[d, i]) seed[d][i] = 0;
     foreach (flow[f]) begin
       flow[f].clear_request_side();
@@ -102,11 +113,26 @@ module mcl_model;
     clear_counters();
   endfunction
 
+  // a level that stays after the clear is taken again two cycles later
   function automatic void clear_counters();
     foreach (count_low[n]) begin
       count_low[n] = 0;
       count_high[n] = 0;
     end
+    foreach (lane[l]) begin
+      mark_low[l] = lane[l].half.size();
+      mark_high[l] = lane[l].half.size();
+    end
+  endfunction
+
+  function automatic void level_seen(int l, int level);
+    if (level > mark_low[l]) mark_low[l] = level;
+    if (level > mark_high[l]) mark_high[l] = level;
+  endfunction
+
+  // the bench lost track of a lane's level
+  function automatic void marks_unknown(int l);
+    mark_high[l] = 16;
   endfunction
 
   function automatic void count(int n, int amount = 1);
@@ -124,8 +150,10 @@ module mcl_model;
 
   // lanes and pairing
 
+  // the marks stay, and the flushed words never raise them
   function automatic void lane_restart(int l);
     aligned[l / 2] = 0;
+    overflow_pending[l] = 0;
     lane[l].delivered = 0;
     lane[l].half.delete();
     lane[l].half_window.delete();
@@ -144,18 +172,64 @@ module mcl_model;
     aligned[direction] = 1;
   endfunction
 
-  // a lane above the threshold with its partner empty loses its oldest words until nine are left
+  // a lane above the threshold with its partner empty loses its oldest words until it is below
   function automatic void lone_lane_drops(int l);
-    while (lane[l].half.size() > 9) begin
+    while (lane[l].half.size() > 0 && lane[l].half.size() >= int'(threshold[l / 2])) begin
       drop_head(lane[l]);
       count(DROPS + l);
     end
   endfunction
 
+  // The discards above the threshold, once the words of one descriptor have arrived. A held
+  // direction sheds pairs, and a lane whose partner has no word sheds its head. The bench
+  // spaces the words so that every level has settled before the next word.
+  function automatic void overload(int direction);
+    lane_state zero = lane[2 * direction];
+    lane_state one = lane[2 * direction + 1];
+    int limit = int'(threshold[direction]);
+    forever begin
+      int size0 = zero.half.size();
+      int size1 = one.half.size();
+      if (size0 > 0 && size1 > 0) begin
+        if (!held[direction] || zero.half_window[0] != one.half_window[0]) break;
+        if (size0 < limit && size1 < limit) break;
+        drop_head(zero);
+        drop_head(one);
+        count(DROPS + 2 * direction);
+        count(DROPS + 2 * direction + 1);
+      end else if (size0 > 0 && size0 >= limit) begin
+        drop_head(zero);
+        count(DROPS + 2 * direction);
+      end else if (size1 > 0 && size1 >= limit) begin
+        drop_head(one);
+        count(DROPS + 2 * direction + 1);
+      end else break;
+    end
+  endfunction
+
+  // the held pairs go on in order once the descriptor register takes them again
+  function automatic void take_held(int direction);
+    held[direction] = 0;
+    pair(direction);
+  endfunction
+
+  function automatic void set_threshold(int direction, bit [4:0] value);
+    threshold[direction] = value;
+    overload(direction);
+  endfunction
+
   function automatic void lane_word(int l, bit [63:0] half, bit prbs, int tag, bit droppable);
     lane_state s = lane[l];
     bit predicted;
+
+    // a full FIFO loses the word, and the next word stored carries the event
+    if (s.half.size() >= 16) begin
+      overflow_pending[l] = 1;
+      return;
+    end
     count(WORDS + l);
+    if (overflow_pending[l]) count(OVERFLOW + l);
+    overflow_pending[l] = 0;
     s.delivered++;
     predicted = s.window[6] ^ s.window[5];
     s.window = {s.window[5:0], prbs};
@@ -168,7 +242,8 @@ module mcl_model;
       s.half_window.push_back(s.window);
       s.tag.push_back(tag);
       s.droppable.push_back(droppable);
-    end
+      level_seen(l, s.half.size());
+    end else level_seen(l, 1);
     pair(l / 2);
   endfunction
 
@@ -188,6 +263,7 @@ module mcl_model;
     while (zero.half.size() > 0 && one.half.size() > 0) begin
       bit [6:0] w0 = zero.half_window[0];
       bit [6:0] w1 = one.half_window[0];
+      if (w0 == w1 && held[direction]) break;
       if (w0 == w1) begin
         bit [127:0] d = {one.half[0], zero.half[0]};
         int tag = one.tag[0];
@@ -447,7 +523,7 @@ module mcl_model;
 
   function automatic bit mapped(bit [11:0] address);
     bit [11:0] a = {address[11:2], 2'b00};
-    if (a <= 12'h00C) return 1;
+    if (a <= 12'h018) return 1;
     if (a >= 12'h040 && a < 12'h040 + 4 * COUNTERS) return 1;
     if (a >= 12'h100 && a < 12'h300) return 1;
     if (a >= 12'h400) return a < 12'hC00;
@@ -460,7 +536,9 @@ module mcl_model;
     if (a == 12'h004) begin
       control = value[3:0];
       if (value[8]) clear_counters();
-    end else if (a >= 12'h100 && a < 12'h200) seed[0][(a - 12'h100) >> 2] = value[7:0];
+    end else if (a == 12'h010) set_threshold(0, value[4:0]);
+    else if (a == 12'h014) set_threshold(1, value[4:0]);
+    else if (a >= 12'h100 && a < 12'h200) seed[0][(a - 12'h100) >> 2] = value[7:0];
     else if (a >= 12'h200 && a < 12'h300) seed[1][(a - 12'h200) >> 2] = value[7:0];
     else if (a >= 12'h400 && a < 12'h800) table_write(0, (a - 12'h400) >> 2, value);
     else if (a >= 12'h800 && a < 12'hC00) table_write(1, (a - 12'h800) >> 2, value);
@@ -483,6 +561,8 @@ module mcl_model;
     if (a == 12'h000) value = ID_VALUE;
     else if (a == 12'h004) value = {28'd0, control};
     else if (a == 12'h00C) value = 32'(flows);
+    else if (a == 12'h010) value = {27'd0, threshold[0]};
+    else if (a == 12'h014) value = {27'd0, threshold[1]};
     else if (a >= 12'h100 && a < 12'h200) value = {24'd0, seed[0][(a - 12'h100) >> 2]};
     else if (a >= 12'h200 && a < 12'h300) value = {24'd0, seed[1][(a - 12'h200) >> 2]};
     else if (a >= 12'h400 && a < 12'h800) begin
