@@ -228,8 +228,11 @@ reset held.
      - serious
      - The working range is 3 to 11, and the specification states what 0 to 2 do. The RTL compares as written,
        so software sees exactly the value it wrote.
-     - test=thresholds, request lanes 150 to 1150 ps apart: at 3 every record and counter against the model,
-       at 1 the loss counted in DROPS and held to MESSAGES. Simulation does not separate 2 from 3.
+     - test=thresholds. Fa0 alone and a held response direction at 2 and at 3, with DROPS and the marks held
+       to the specification's rule as well as to the model, so a compare off by one at 2 or 3 fails
+       (``tests/cases/mutants/threshold_*.sed``). Request lanes 150 to 1150 ps apart: at 3 every record and
+       counter against the model and 96 misses with none lost, at 2 the same misses counted (none lost at
+       any skew), at 1 the loss counted in DROPS and held to MESSAGES.
    * - E-2
      - Threshold 12 to 16, a held direction at the highest lane rate: the FIFOs filled before the discard began,
        each lane lost different words, and pairing errors and descriptors joined from two packets followed.
@@ -254,3 +257,61 @@ reset held.
      - minor
      - The table refers to the ``OVERFLOW`` rule of the section.
      - test=thresholds (17 and 31)
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base: release 1.2's function in the RTL, spare cells for metal-only fixes, and release
+1.1's outline, pins and M7 supply pins, with the supply pins built before routing (:doc:`spec`, "Floorplan",
+"Power" and "Spare cells"). A reviewer who had only the requirements, the specification and the plan worked four
+cases through it: a fix that needs a lane-clock flop, a decode fix at the row point farthest from any spare, a
+wired spare flop's hold at FF, and a supply pin piece across a route that timing needs. The last held: M7 runs
+north to south like the pieces, a blocked route moves over by one pair (about 0.8 um), and the 14 pairs take about
+5% of the M7 tracks, so the cost lies in the congestion of row S-1, not in the geometry. The reviewer also
+recomputed the utilization (53.46% without spares) and found the count rule consistent with the distance check
+apart from S-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Straps built before placement or global route cost 44 ps or more at global route in an earlier trial
+       (``runs/t14_supply_pins.rst``), and release 1.1 signed off at +0.6 ps. The plan gives no reason why the
+       cut pieces would cost less.
+     - serious
+     - The pieces stay before routing, so that the router keeps clear of them. Their cost is measured first, on
+       release 2.0's own database.
+     - the global-route trial of release 2.0, the same database routed with and without the 30 pieces
+   * - S-2
+     - A qualifier added to the assembler's macro write enable from a spare 20 um away adds two legs of up to
+       28 um of wire behind an xp5 gate, about 100 to 200 ps at SS, on a stage closed at a few ps.
+     - serious
+     - The specification states that a metal-only fix in the one-cycle stages that set the clock is feasible
+       only where its path has that slack. No setup reserve was designed in.
+     - none; a trial fix on the routed database was not run
+   * - S-3
+     - A write-side qualifier that must be registered on a lane's forwarded clock had no flop: a core_clk spare
+       makes an unsynchronized crossing. The reason given (the capture tree's 25 ps spread) does not hold,
+       because the capture flops hang on a buffer of their own.
+     - serious
+     - A lane's own groups take their flop on the lane's clock, on its write-side tree and in its chain.
+     - floorplan check (flops by clock), lane capture report at SS and FF, scan shift through the lane chains
+   * - S-4
+     - A spare flop wired into a fix gets no hold repair, since its D was tied while repair ran. With a launch
+       flop 28 um away on another leaf, FF skew can leave it below 0 ps, and the group had only the inverters and
+       the buffer, which a register-bit fix already uses.
+     - minor
+     - Every group holds a hold buffer (HB1xp67).
+     - floorplan check (every group whole); a wired spare's hold at FF was not timed
+   * - S-5
+     - Groups placed to 17 um, laid out from their point to the east over about 4 um, then legalized and
+       sampled, can exceed the 20 um check.
+     - minor
+     - Groups are placed to 15.5 um and centred on their point.
+     - floorplan check on the placed database

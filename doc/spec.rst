@@ -225,6 +225,14 @@ project's floorplan check measures it at the floorplan and on the final layout. 
 to 29,920 um2, so about 212 by 141 um. The RTL was frozen at commit 9d64e56 with a die of 213.84 by 142.56 um
 and a core of 211.68 by 140.40 um.
 
+From release 1.1 on the die is 213.03 by 142.02 um, and from release 2.0 on this outline is an input of the
+floorplan rather than a result of the cell area, so that each release drops into the eight places that the chip
+holds for the block. The outline, the keep-out, the signal pins and their order, the routing obstructions and
+the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. Release 2.0's
+synthesis (8,436 um2 of cells with the overload thresholds and high-water marks) then gives a utilization of
+53.45%, within the floorplan check's tolerance of 0.5 points. Spare cells, like the clock tree and the repair
+buffers, are not counted in it, and their area is reported beside it.
+
 The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It
 holds the chip's process monitor next to the lane PHY, so it has a placement blockage and routing blockages on M1
 to M4.
@@ -258,8 +266,10 @@ Power
 
 The macros dominate the static current: 18 x 3 mW and 6 x 2 mW, 66 mW in all, by the figures the specification
 gives for the drop analysis. The grid has M1 and M2 rails under the rows, M5 and M6 straps that are denser over
-the macro columns, and block power pins on M7, the top layer, as pairs of straps about 16 um apart that are added
-after routing and cut around the few M7 signal wires. The static drop is held to 3% of the supply on
+the macro columns, and block power pins on M7, the top layer, as pairs of straps about 16 um apart. Release 1.1
+added them after routing and cut them around its few M7 signal wires. From release 2.0 on they are built with the
+grid, before placement, at release 1.1's places and cut where release 1.1 cut them (30 pieces, listed in
+``flow/settings/supply_pins.tcl``), so the routers keep clear of them and the abstract keeps release 1.1's pins. The static drop is held to 3% of the supply on
 each rail. This block is one level of the chip, so its share is what its own analysis shows and the chip adds its
 own grid's drop on top.
 
@@ -291,6 +301,84 @@ that retires k entries. An acknowledgement reaches the output register at edge 6
 register when the record FIFO is empty, so three cycles of the 9-cycle budget remain for holds of
 acknowledgements ahead of it (one that retires 12 entries) or for an index-table access, which takes its cycle as
 a bubble ahead of the descriptor register. Through a non-empty FIFO the output register loads at edge 8.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a fix after tape-out can be made in the metal layers alone. The fixes
+that this block can be expected to need are an inverted or added term in a decode or an enable, a missing
+qualifier on a counter or a register write, a register bit, and a compare or parity term. A spare group holds
+the cells for one or two such fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - used for
+   * - nand2, nor2
+     - NAND2xp5, NOR2xp33
+     - 2 each
+     - an added or changed term of a decode or an enable
+   * - inv
+     - INVx1
+     - 2
+     - an inverted term, and with an AOI22 the hold multiplexer of a register bit (the kit has no MUX2)
+   * - aoi21, oai21
+     - AOI21xp5, OAI21xp5
+     - 1 each
+     - a qualifier on a counter or a register write enable
+   * - aoi22, oai22
+     - AOI22xp5, OAI22xp5
+     - 1 each
+     - a two-way select, or two qualified terms
+   * - xor2
+     - XOR2xp5
+     - 1
+     - a compare or parity term
+   * - buf
+     - BUFx2
+     - 1
+     - a long or slow wire of a fix
+   * - delay
+     - HB1xp67
+     - 1
+     - a hold miss once a spare flop is wired
+   * - flop
+     - SDFHx1, on core_clk or, in a lane's own groups, on the lane's clock
+     - 1
+     - a register bit or a pipeline stage
+
+Every cell is RVT, so that a fix does not change the Vt mix. The spares are made by ``flow/spares.tcl`` after global
+placement and before the scan chains are stitched. Each unit (the instance prefix, such as ``u_retire``, with
+top-level cells as one more unit) gets a group for every 300 of its flops and at least one, placed at the
+medians of equal parts of the unit's placed cells, so control and register-heavy logic holds more spares. More
+groups then go to the row point farthest from any group until none lies farther than 15.5 um. A group's cells
+stand side by side, centred on its point, about 5.2 um in all. The floorplan check holds every point of the
+placement rows to 20 um from a spare of each kind, which leaves 4.5 um for half a group's width (2.6 um), for
+legalization and for the check's sampling (every fourth row, every 2.16 um, so a point between samples can lie
+up to 1.2 um farther than the figure). The keep-out has no rows and no spares.
+
+The gates' inputs are tied low through a tie cell of the group, their outputs are open, and the gates and tie cells
+carry ``dont_touch``, so repair neither sizes nor removes them. A fix disconnects an input from the tie and
+connects it to the net it needs. The spare flops are scan flops (SDFHx1), with D tied low, scan_en on their scan
+enable, and a place in their clock's chain like any other flop. They are left free for the tree builder, which
+stops on a ``dont_touch`` sink, so they hang on leaf nets of their clock and a fix can use one without new clock
+or scan wiring. Their clock pins and scan connections count in the trees' skew and in the chains' lengths.
+
+A lane's own groups (those placed by the lane's flop count, inside its region) take their flop on the lane's
+clock, for the FIFO write side, whose control (frame, full check, Gray write pointer, overflow flag) is lane
+logic. These flops hang on the lane's write-side tree, not on the capture flops' buffer, so the capture spread is
+not changed by them. Groups added for distance inside a lane region take core_clk flops, for the FIFO read side.
+The APB domain gets gate spares but no apb_clk flops, because it holds only the bridge's handshake, and the
+registers that software sees are in the core_clk domain.
+
+A metal-only fix adds wire, and the spare's own delay, to the path it changes. A fix at 20 um from its spare can
+add 100 ps or more at SS (two legs of up to 28 um of routed wire behind an xp5 gate), so a fix inside the
+one-cycle stages that set the clock (the queue compare into the window register, the assembler's
+read-modify-write, the retire mask loop) is feasible in metal only where its path has that slack. The spares
+are not placed to a setup reserve.
 
 Scan
 ----

@@ -194,10 +194,14 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 step global_route
 
-detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations} {
-  puts "eco: $violations violations left, see $report_dir/${eco_output}_drc.rpt"
+# A round that changed no net keeps the routes as they are, and spares a
+# detailed route over the whole die.
+if {[dict size $changed]} {
+  detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    puts "eco: $violations violations left, see $report_dir/${eco_output}_drc.rpt"
+  }
 }
 step detailed_route
 

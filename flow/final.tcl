@@ -1,12 +1,8 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/abstract.tcl
-source $::env(FLOW_DIR)/pdn_top.tcl
 
 load_stage SS $out_dir/5_6_eco.odb
 
-# supply pins on M7 for the chip's grid
-add_supply_pin_straps
-step supply_pins
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/pdn_top.tcl
 
 load_stage SS $out_dir/2_1_floorplan.odb
 
@@ -8,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, straps, and M6 pins fed from above
+# rails, straps, and the M7 supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -33,6 +34,14 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# the M7 supply pins, as a grid of their own on the grid below
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name pins -voltage_domains CORE
+add_supply_pin_stripes pins
+pdngen
+cut_supply_pin_straps
 check_supplies
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/capture_placement.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 load_stage SS $out_dir/2_2_pdn.odb
 read_constraints
@@ -29,6 +30,14 @@ foreach box $blockages {
 }
 save_stage 3_1_global_place
 step global_placement
+
+# spare cells for metal-only fixes
+set channel [open $report_dir/spares.txt w]
+foreach group [add_spare_cells] {
+  puts $channel [format "group %3d %-12s %8.3f %8.3f" {*}$group]
+}
+close $channel
+step spares
 
 # scan chains by location
 set chains [stitch_scan_chains]

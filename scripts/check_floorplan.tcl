@@ -368,6 +368,140 @@ if {[$block findBTerm "scan_in\[[llength $expected_clocks]\]"] ne "NULL"} {
   fault "more scan ports than the [llength $expected_clocks] chains"
 }
 
+# spares: every group whole, gates dont_touch with their inputs on a tie
+# cell, flops on the spare clock's tree and in a chain, and no row point
+# farther than the set distance from a spare of each kind
+set spare_kinds {}
+set spare_counts {}
+foreach {kind cell count} $spare_group {
+  dict set spare_kinds $kind $cell
+  dict set spare_counts $kind $count
+}
+set spare_places {}
+set spare_members {}
+set spare_flop_clocks {}
+set spare_area 0.0
+set spare_total 0
+set spare_groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)(_\d+)?$} $name -> group kind number]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr spare_total
+  dict incr spare_groups $group
+  if {$kind eq "tie"} {
+    if {[$master getName] ne $spare_tie} {
+      fault "spare tie $name is a [$master getName]"
+    }
+    continue
+  }
+  if {![dict exists $spare_kinds $kind]} {
+    fault "spare $name is of no listed kind"
+    continue
+  }
+  if {[$master getName] ne [dict get $spare_kinds $kind]} {
+    fault "spare $name is a [$master getName], not [dict get $spare_kinds $kind]"
+  }
+  dict incr spare_members "$group $kind"
+  if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    fault "spare $name is not dont_touch"
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [[$term getMTerm] getName]
+    set net [$term getNet]
+    if {$pin eq "CLK"} {
+      set source [clock_source $term]
+      if {$source ni [concat $spare_clock [lmap lane $lanes {format %s_clk $lane}]]} {
+        fault "spare $name is clocked from $source, not $spare_clock or a lane clock"
+      }
+      dict incr spare_flop_clocks $source
+      continue
+    }
+    if {$pin in {SE SI}} continue
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fault "spare $name input $pin is not tied"
+    }
+  }
+  set box [$inst getBBox]
+  dict lappend spare_places $kind [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+dict for {group count} $spare_groups {
+  dict for {kind expected} $spare_counts {
+    set found [expr {[dict exists $spare_members "$group $kind"] ? [dict get $spare_members "$group $kind"] : 0}]
+    if {$found != $expected} {
+      fault "spare group $group holds $found $kind, not $expected"
+    }
+  }
+}
+
+# row points every 2.16 um along every fourth row, so a point between them
+# may lie up to about 1.1 um farther than the figure
+set row_points {}
+set row_ys [lsort -unique -integer [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set sampled {}
+for {set i 0} {$i < [llength $row_ys]} {incr i 4} {
+  dict set sampled [lindex $row_ys $i] 1
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {![dict exists $sampled [$box yMin]]} continue
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  for {set x [expr {[um [$box xMin]] + 1.08}]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.16}]} {
+    lappend row_points [list $x $y]
+  }
+}
+dict for {kind cell} $spare_kinds {
+  if {![dict exists $spare_places $kind]} {
+    fault "no spare $kind"
+    continue
+  }
+  # places in 20 um buckets; a point looks in its own and the next ones first
+  set buckets {}
+  foreach place [dict get $spare_places $kind] {
+    dict lappend buckets "[expr {int([lindex $place 0] / 20)}] [expr {int([lindex $place 1] / 20)}]" $place
+  }
+  set farthest 0.0
+  set worst {}
+  foreach point $row_points {
+    lassign $point px py
+    set bx [expr {int($px / 20)}]
+    set by [expr {int($py / 20)}]
+    set distance 1e9
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        if {![dict exists $buckets "[expr {$bx + $i}] [expr {$by + $j}]"]} continue
+        foreach place [dict get $buckets "[expr {$bx + $i}] [expr {$by + $j}]"] {
+          set distance [expr {min($distance, hypot($px - [lindex $place 0], $py - [lindex $place 1]))}]
+        }
+      }
+    }
+    if {$distance > 20} {
+      foreach place [dict get $spare_places $kind] {
+        set distance [expr {min($distance, hypot($px - [lindex $place 0], $py - [lindex $place 1]))}]
+      }
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set worst $point
+    }
+  }
+  puts [format "spare %-6s %4d cells, farthest row point %.1f um (at %.1f %.1f)" $kind [llength [dict get $spare_places $kind]] $farthest {*}$worst]
+  if {$farthest > $spare_distance} {
+    fault [format "row point %.1f %.1f um lies %.1f um from the nearest spare %s, over %.1f um" {*}$worst $farthest $kind $spare_distance]
+  }
+}
+puts [format "spares: %d groups, %d cells, %.1f um2, flops by clock: %s" [dict size $spare_groups] $spare_total $spare_area $spare_flop_clocks]
+
 # routing layers: signals from M1 to M7, pins too
 set top_layer [[ord::get_db_tech] findLayer M7]
 if {[[[ord::get_db_tech] findLayer [lindex $signal_layers end]] getRoutingLevel] > [$top_layer getRoutingLevel]} {

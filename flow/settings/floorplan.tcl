@@ -1,3 +1,7 @@
+# release 1.1's outline, on whole row pairs; the check holds it to 3:2 and to
+# the utilization target
+set die_width 213.03
+set die_height 142.02
 set utilization 0.53
 set width_over_height 1.5
 set core_margin 1.08
