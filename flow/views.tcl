@@ -20,11 +20,13 @@ if {[info exists ::env(VIEW_PORT_SLEWS)]} {
   set_propagated_clock [all_clocks]
   read_spef $out_dir/6_final.spef
   set channel [open $port_slews.part w]
+
+  # A bus bit goes by its plain name: with escaped brackets get_ports found
+  # none, so until run r21 the bus inputs were written without a slew.
   foreach port [all_inputs] {
-    set name [string map {[ \\[ ] \\]} [get_full_name $port]]
     foreach edge {rise fall} {
       puts $channel [format "set_input_transition -%s -max %.3f \[get_ports {%s}\]" $edge \
-        [get_property $port slew_max_$edge] $name]
+        [get_property $port slew_max_$edge] [get_full_name $port]]
     }
   }
   close $channel
@@ -47,4 +49,129 @@ rename sdc_set_driving_cell set_driving_cell
 source $port_slews
 set_propagated_clock [all_clocks]
 read_spef $out_dir/6_final.spef
-write_timing_model -library_name ${design}_[string tolower $corner] $out_dir/6_final_[string tolower $corner].lib
+set lib_file $out_dir/6_final_[string tolower $corner].lib
+write_timing_model -library_name ${design}_[string tolower $corner] $lib_file.part
+
+# The model gives every output arc its longest delay, which hides hold at the
+# top (the record outputs were up to 17.7 ps faster than it at SS). A second
+# library, read with -min beside the model's -max, holds the same arcs with
+# the shortest arrival at each clocked output, measured here at every load of
+# the table under write_timing_model's conditions: no derates and no load
+# beyond the port's own wire. Its inputs keep the model's checks. Both
+# figures cannot go in one library, because OpenSTA keeps only one of two
+# timing groups with the same pins and type.
+set channel [open $lib_file.part]
+set lines [split [read $channel] \n]
+close $channel
+set early_groups {}
+set pin ""
+set output 0
+set group {}
+set index 0
+foreach line $lines {
+  if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+    set output 0
+  } elseif {[regexp {^    bus\(} $line]} {
+    set pin ""
+    set output 0
+  } elseif {$pin ne "" && [regexp {^      direction : output;$} $line]} {
+    set output 1
+  } elseif {$pin ne "" && [regexp {^      capacitance : ([0-9.]+);$} $line -> capacitance]} {
+    set wire_load($pin) $capacitance
+  } elseif {$output && $line eq "      timing() \{"} {
+    set group [list $line]
+  } elseif {[llength $group]} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      set group_text [join $group \n]
+      if {[regexp {related_pin : "(\S+)";\s*timing_type : (rising|falling)_edge;} $group_text -> clock edge]} {
+        regexp {index_1\("([^"]+)"\)} $group_text -> loads
+        lappend early_groups [list $index $pin $clock $edge [lmap load [split $loads ,] {string trim $load}] $group]
+      }
+      set group {}
+    }
+  }
+  incr index
+}
+if {![llength $early_groups]} {
+  fail "$lib_file.part has no clocked output arc"
+}
+
+unset_timing_derate
+set measured {}
+foreach load [lsort -real -unique [concat {*}[lmap entry $early_groups {lindex $entry 4}]]] {
+  foreach entry $early_groups {
+    lassign $entry index pin
+    set_load [expr {max(0.0, $load - $wire_load($pin))}] [get_ports $pin]
+  }
+  foreach entry $early_groups {
+    lassign $entry index pin clock edge
+    set port_pin [sta::get_port_pin [get_ports $pin]]
+    set edge_time [sta::time_sta_ui [[sta::find_clock $clock] time [string map {rising rise falling fall} $edge]]]
+    foreach transition {rise fall} {
+      set arrival [get_property $port_pin arrival_min_$transition]
+      set slew [get_property $port_pin slew_min_$transition]
+      if {![string is double -strict $arrival] || ![string is double -strict $slew]} {
+        fail "$pin has no early $transition arrival from $clock"
+      }
+      dict set measured "$pin $load $transition" [list [expr {$arrival - $edge_time}] $slew]
+    }
+  }
+}
+
+# the early library
+set replacements {}
+foreach entry $early_groups {
+  lassign $entry index pin clock edge loads group
+  set early {}
+  foreach line $group {
+    if {[regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      set slew_table [string match *_transition $table]
+    }
+    if {[regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head late tail]} {
+      set values {}
+      foreach load $loads late_value [split $late ,] {
+        lassign [dict get $measured "$pin $load $transition"] arrival slew
+        if {$slew_table} {
+          lappend values [format %.5f $slew]
+        } else {
+          lappend values [format %.5f [expr {min($arrival, $late_value)}]]
+        }
+      }
+      set line "$head[join $values ,]$tail"
+    }
+    lappend early $line
+  }
+  dict set replacements [expr {$index - [llength $group] + 1}] $early
+}
+set library ${design}_[string tolower $corner]
+set text {}
+set skip 0
+set index 0
+foreach line $lines {
+  if {$index == 0 && $line ne "library ($library) \{"} {
+    fail "$lib_file.part opens with '$line'"
+  }
+  if {$index == 0} {
+    lappend text "library (${library}_early) \{"
+  } elseif {[dict exists $replacements $index]} {
+    set early [dict get $replacements $index]
+    lappend text {*}$early
+    set skip [llength $early]
+  }
+  if {$index > 0 && $skip == 0} {
+    lappend text $line
+  }
+  if {$skip > 0} {
+    incr skip -1
+  }
+  incr index
+}
+set early_file $out_dir/6_final_[string tolower $corner]_early.lib
+set channel [open $early_file.part w]
+puts -nonewline $channel [join $text \n]
+close $channel
+file rename -force $early_file.part $early_file
+file rename -force $lib_file.part $lib_file
+puts "views: $lib_file and $early_file, [llength $early_groups] early output arcs"

@@ -37,4 +37,9 @@ say [format "%-6s %-14s %10s %10s" corner group setup hold]
 foreach row [port_figures $corners] {
   say [format "%-6s %-14s %10s %10s" {*}$row]
 }
+say "Output arcs in ps, by port and transition: the longest and the shortest delay from the launching clock edge."
+dict for {key figures} [output_arcs $corners] {
+  set cells [lmap delay {max min} {expr {[dict exists $figures $delay] ? [dict get $figures $delay] : "none"}}]
+  say [format "arc %-6s %-16s %-4s %10s %10s" {*}$key {*}$cells]
+}
 finish {}

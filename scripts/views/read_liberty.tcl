@@ -40,6 +40,13 @@ if {![regexp -line {^inputs without a load: (.*)$} $text -> unused]} {
 if {[dict size $flat_figures] != 18} {
   stop "$flat holds [dict size $flat_figures] of 18 figures"
 }
+set flat_arcs {}
+foreach {-> corner port transition longest shortest} [regexp -all -inline -line {^arc (SS|TT|FF)\s+(\S+)\s+(rise|fall)\s+(\S+)\s+(\S+)$} $text] {
+  dict set flat_arcs "$corner $port $transition" [list $longest $shortest]
+}
+if {![dict size $flat_arcs]} {
+  stop "$flat holds no output arcs"
+}
 
 # The models, with the drivers and macros that the functional constraints name.
 source $::env(FLOW_DIR)/platform.tcl
@@ -47,29 +54,39 @@ define_corners {*}[string tolower $corners]
 set models {}
 foreach corner $corners {
   set lib [input_file VIEW_LIB_$corner]
+  set early_lib [input_file VIEW_LIB_${corner}_EARLY]
   foreach file [concat [list $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib] $macro_libs] {
     read_liberty -corner [string tolower $corner] $file
   }
-  set before [get_libs *]
-  sta::redirect_string_begin
-  set status [catch {read_liberty -corner [string tolower $corner] $lib} message]
-  set messages [sta::redirect_string_end]
+
+  # the model for late paths and checks, its early library for early ones
   set new {}
-  foreach library [get_libs *] {
-    if {$library ni $before} {
-      lappend new $library
+  foreach file [list $lib $early_lib] delay {-max -min} {
+    set before [get_libs *]
+    sta::redirect_string_begin
+    set status [catch {read_liberty -corner [string tolower $corner] $delay $file} message]
+    set messages [sta::redirect_string_end]
+    set added {}
+    foreach library [get_libs *] {
+      if {$library ni $before} {
+        lappend added $library
+      }
     }
+    if {$status || [llength $added] != 1} {
+      lappend findings "$corner: $file does not load ([string trim "$message $messages"])"
+      continue
+    }
+    if {[[lindex $added 0] find_liberty_cell $design] eq "NULL"} {
+      lappend findings "$corner: [[lindex $added 0] name] has no cell $design"
+      continue
+    }
+    lappend new [lindex $added 0]
   }
-  if {$status || [llength $new] != 1} {
-    lappend findings "$corner: $lib does not load ([string trim "$message $messages"])"
+  if {[llength $new] != 2} {
     continue
   }
-  set cell [[lindex $new 0] find_liberty_cell $design]
-  if {$cell eq "NULL"} {
-    lappend findings "$corner: [[lindex $new 0] name] has no cell $design"
-    continue
-  }
-  dict set models $corner [list $lib [[lindex $new 0] name] $cell]
+  lassign $new late early
+  dict set models $corner [list $lib [$late name] [$late find_liberty_cell $design] [$early find_liberty_cell $design]]
 }
 if {[llength $findings]} {
   finish $findings
@@ -108,8 +125,20 @@ dict for {index clock} $chain_clocks {
 
 set table {}
 dict for {corner model} $models {
-  lassign $model lib library cell
+  lassign $model lib library cell early_cell
   set arcs [model_arcs $cell]
+
+  # the early library must hold exactly the model's arcs
+  set early_arcs [model_arcs $early_cell]
+  set same [expr {[lsort [dict keys $arcs]] eq [lsort [dict keys $early_arcs]]}]
+  foreach pin [dict keys $arcs] {
+    if {$same && [lsort [dict keys [dict get $arcs $pin]]] ne [lsort [dict keys [dict get $early_arcs $pin]]]} {
+      set same 0
+    }
+  }
+  if {!$same} {
+    lappend findings "$corner: the early library's arcs differ from the model's"
+  }
 
   # ports against the netlist; the supplies have no arcs
   set model_pins {}
@@ -218,15 +247,15 @@ read_verilog $top
 link_design views_top
 port_constraints
 
-say "models: [join [lmap {corner model} $models {format "%s %s" $corner [lindex $model 0]}] {, }]"
+say "models: [join [lmap {corner model} $models {format "%s %s" $corner [lindex $model 0]}] {, }], each with its early library"
 say "arcs found, by group and corner (ports, port and role pairs with an arc from the group's clock):"
 foreach group [dict keys [lindex [dict get $table SS] 1]] {
   say [format "  %-12s %s" $group [join [lmap corner $corners {format "%s %s" $corner [dict get [lindex [dict get $table $corner] 1] $group]}] ", "]]
 }
 say "Port arcs in ps beside the flat netlist with its parasitics, both under the functional constraints and their"
-say "port drivers: setup and hold at an input, the longest and the shortest delay from the clock edge at an output."
-say "The model holds a single delay for each output, its longest, so the shortest is shown but not judged. A figure"
-say "more than $tolerance ps on the optimistic side of the flat one is a finding."
+say "port drivers: setup and hold at an input, the longest and the shortest delay from the clock edge at an output,"
+say "the shortest from the early library. A figure more than $tolerance ps on the optimistic side of the flat one is"
+say "a finding."
 say [format "%-6s %-14s %9s %9s %6s   %9s %9s %6s" corner group model flat diff model flat diff]
 set largest 0.0
 foreach row [port_figures $corners] {
@@ -241,14 +270,72 @@ foreach row [port_figures $corners] {
     }
     set difference [expr {$model_value - $flat_value}]
     lappend cells $model_value $flat_value [format %.1f $difference]
-    if {[string match "* out" $group] && $figure eq "hold"} continue
     set largest [expr {max($largest, abs($difference))}]
-    if {-$difference > $tolerance} {
-      set name [expr {[string match "* out" $group] ? "longest delay" : $figure}]
-      lappend findings [format "%s %s %s: model %s ps, flat %s ps, %.1f ps optimistic" $corner $group $name $model_value $flat_value [expr {-$difference}]]
+
+    # an output's shortest delay is optimistic when the model's is longer
+    set output [string match "* out" $group]
+    set optimism [expr {$output && $figure eq "hold" ? $difference : -$difference}]
+    if {$optimism > $tolerance} {
+      set name [expr {$output ? ($figure eq "hold" ? "shortest delay" : "longest delay") : $figure}]
+      lappend findings [format "%s %s %s: model %s ps, flat %s ps, %.1f ps optimistic" $corner $group $name $model_value $flat_value $optimism]
     }
   }
   say [format "%-6s %-14s %9s %9s %6s   %9s %9s %6s" $corner $group {*}$cells]
 }
 say [format "largest difference of the judged figures %.1f ps" $largest]
+
+# every output arc, late against the longest and early against the shortest
+say "Output arcs by port and transition, as margins in ps toward the safe side: the model's delay less the flat"
+say "longest, and the flat shortest less the early library's delay. The least of each port group is shown."
+say [format "%-6s %-12s %5s %9s %9s" corner ports arcs late early]
+set model_arcs [output_arcs $corners]
+set summary {}
+set arc_counts {}
+set optimistic {}
+dict for {key flat_pair} $flat_arcs {
+  lassign $key corner port transition
+  if {![dict exists $model_arcs $key max] || ![dict exists $model_arcs $key min]} {
+    lappend findings "$corner $port $transition: the model has no delay to it"
+    continue
+  }
+  lassign $flat_pair flat_late flat_early
+  set model_late [dict get $model_arcs $key max]
+  set model_early [dict get $model_arcs $key min]
+  if {![string is double -strict $flat_late] || ![string is double -strict $flat_early]} {
+    lappend findings "$corner $port $transition: no flat figure (longest $flat_late, shortest $flat_early)"
+    continue
+  }
+  set late_margin [expr {$model_late - $flat_late}]
+  set early_margin [expr {$flat_early - $model_early}]
+  set ports [regsub {\[\d+\]$} $port {}]
+  foreach kind {late early} margin [list $late_margin $early_margin] model_value [list $model_late $model_early] \
+    flat_value [list $flat_late $flat_early] flat_name {longest shortest} {
+    dict incr arc_counts "$corner $ports $kind"
+    if {-$margin <= $tolerance} continue
+    lassign [expr {[dict exists $optimistic "$corner $ports $kind"] ? [dict get $optimistic "$corner $ports $kind"] : {0 0 {}}}] count worst text
+    if {-$margin > $worst} {
+      set worst [expr {-$margin}]
+      set text [format "%s %s: model %s ps, flat %s %s ps, %.1f ps optimistic" $port $transition $model_value $flat_name $flat_value $worst]
+    }
+    dict set optimistic "$corner $ports $kind" [list [incr count] $worst $text]
+  }
+  lassign [expr {[dict exists $summary "$corner $ports"] ? [dict get $summary "$corner $ports"] : [list 0 $late_margin $early_margin]}] count least_late least_early
+  dict set summary "$corner $ports" [list [incr count] [expr {min($least_late, $late_margin)}] [expr {min($least_early, $early_margin)}]]
+}
+dict for {key entry} $optimistic {
+  lassign $entry count worst text
+  lassign $key corner ports kind
+  lappend findings "$corner $ports $kind delay: $count of [dict get $arc_counts $key] arcs optimistic, worst $text"
+}
+dict for {key model_pair} $model_arcs {
+  if {![dict exists $flat_arcs $key]} {
+    lappend findings "[join $key]: the model has a delay that flat timing has not"
+  }
+}
+foreach corner $corners {
+  foreach key [lsort -dictionary [dict keys $summary "$corner *"]] {
+    lassign [dict get $summary $key] count least_late least_early
+    say [format "%-6s %-12s %5d %9.1f %9.1f" {*}$key $count $least_late $least_early]
+  }
+}
 finish $findings

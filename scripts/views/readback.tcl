@@ -199,3 +199,26 @@ proc port_figures {corners} {
   }
   return $figures
 }
+
+# The longest and the shortest delay from the launching clock edge to every
+# output port, by its transition: {corner port transition} {max min}.
+proc output_arcs {corners} {
+  set figures {}
+  foreach corner $corners {
+    foreach transition {rise fall} {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -${transition}_to [all_outputs] -path_delay $delay -corner [string tolower $corner] \
+                       -group_path_count 1000000 -endpoint_path_count 1] {
+          set points [get_property $end points]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[lindex $points 0] tag] -> clock mark]} {
+            stop "no launching clock in the tag '[[lindex $points 0] tag]'"
+          }
+          set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+          set port [get_full_name [[lindex $points end] pin]]
+          dict set figures "$corner $port $transition" $delay [format %.1f [expr {([$end data_arrival_time] - $edge_time) * 1e12}]]
+        }
+      }
+    }
+  }
+  return $figures
+}
