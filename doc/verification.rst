@@ -3,9 +3,9 @@ Verification
 
 The testbench ``tb/mcl_engine_tb.sv`` drives the engine only at its ports, as :doc:`interface` specifies them,
 and compares every record, in order and field by field, and every counter with the transaction-level reference
-model ``tb/mcl_model.sv``. In release 1.2 the model also discards words above the overload thresholds of
-:doc:`interface` and keeps the high-water marks, exactly for words that arrive far enough apart for each level
-to settle and as a range otherwise. The lane drivers (``tb/mcl_lane_driver.sv``) change each beat at a random time from
+model ``tb/mcl_model.sv``. The model also discards words above the overload thresholds of :doc:`interface` and
+keeps the high-water marks, exactly for words that arrive far enough apart for each level to settle and as a
+range otherwise. The lane drivers (``tb/mcl_lane_driver.sv``) change each beat at a random time from
 281 to 344 ps after the edge that launches it, so a design that sampled a beat on the wrong edge would take the
 neighbouring beat and fail every run. That is what backs the same-edge exceptions of :doc:`constraints`. The
 record monitor checks that the output holds still while ``rec_ready`` is low. Each run reads ``FLOWS`` from
@@ -75,25 +75,35 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
        and 17 words on the request lanes at every read pointer value modulo 4: the FIFOs keep 16 words and
        lose the 17th, which OVERFLOW counts.
    * - ``test=thresholds``
-     - Release 1.2 only. The two lanes of each direction run in phase, so both words of a descriptor reach
-       the core in one cycle, except in the checks of the working range's ends. The run reads the reset
-       values of ``RQ_THRESHOLD``, ``RS_THRESHOLD`` and ``HIGH_WATER`` and writes ``HIGH_WATER``. It sends 20
-       words on fa0 alone at the reset value and at thresholds 0, 1, 2, 16, 17 and 31, then lowers the
-       threshold under a backlog. Twenty acknowledgements, nine lane periods apart, reach a response direction
-       held behind a full record FIFO at the reset value and at 0, 1, 2, 9, 11, 15, 16, 17 and 31. DROPS,
-       OVERFLOW, the marks and every record that survives are compared with the model. Thresholds 0 and 1
-       drop nothing while no direction is held and the lanes are in phase.
+     - The two lanes of each direction run in phase, so both words of a descriptor reach the core in one
+       cycle, except in the checks of the working range's ends. The run reads the reset values of
+       ``RQ_THRESHOLD``, ``RS_THRESHOLD`` and ``HIGH_WATER`` and writes ``HIGH_WATER``. It sends 20 words on
+       fa0 alone at the reset value and at thresholds 0, 1, 2, 3, 16, 17 and 31, then lowers the threshold
+       under a backlog. Twenty acknowledgements, nine lane periods apart, reach a response direction held
+       behind a full record FIFO at the reset value and at 0, 1, 2, 3, 9, 11, 15, 16, 17 and 31. DROPS,
+       OVERFLOW, the marks and every record that survives are compared with the model. The DROPS counts and
+       marks of these passes are also held to the rule of :doc:`interface` itself: at a threshold T from 1 to
+       16 a lane keeps T - 1 words or pairs and its mark reads T, 0 acts as 1, and from 17 on a lane keeps 16
+       and drops nothing. An error that the model shared with the RTL would therefore still fail, and a
+       compare that is off by one at 2 or at 3 fails both ways. Thresholds 0 and 1 drop nothing while no
+       direction is held and the lanes are in phase.
 
        For the ends of the working range the clocks of one direction are stopped between words and started
        again with one lane late. A word then leaves each lane at that lane's first rising edge after the
        sender hands it over. The request lanes run with fa1 late by 150, 500, 850 and 1150 ps and with fa0
-       late by 400 and 1000 ps. At each skew ten Onlys go out one at a time at threshold 1, then 32
-       descriptors of four flows and 24 misses follow at the lane rate at threshold 3. Threshold 3 is an
-       exact check: every descriptor, record and counter is compared with the model, so one dropped word
-       fails the run. Threshold 1 is a count. ``MESSAGES``, read after each Only, tells whether it was joined,
-       and the model is given that outcome. ``DROPS`` of fa0 and fa1 together must equal the words delivered
-       less two for each Only joined, each Only joined must give exactly one record, no pairing error may
-       occur, and at least one Only of the sixty must be lost.
+       late by 400 and 1000 ps. At each skew 96 misses go out at the lane rate at threshold 3 and again at
+       2. The lane edges walk through the core_clk period in steps of 309 ps, so the 96 words meet every
+       phase. At the larger skews the lane ahead stands at two words (its mark reads 2), and at 3 no descriptor may be lost, no
+       word dropped and no pairing error counted. At 2 the burst is a count: each lane must deliver every
+       word sent, and a lost descriptor must show as a drop on the lane ahead. Then ten Onlys go out one at a
+       time at threshold 1, and 32 descriptors of four flows and 24 misses follow at the lane rate at
+       threshold 3. This threshold 3 pass is an exact check: every descriptor, record and counter is compared
+       with the model, so one dropped word fails the run. Threshold 1 is a count. ``MESSAGES``, read after
+       each Only, tells whether it was joined, and the model is given that outcome. ``DROPS`` of fa0 and fa1
+       together must equal the words delivered less two for each Only joined, each Only joined must give
+       exactly one record, no pairing error may occur, and at least one Only of the sixty must be lost.
+       Threshold 2 lost no descriptor at any of the six skews. The lane ahead reached two words only in
+       cycles in which its partner's word was already ready, so it was paired and not shed.
 
        The response direction, held behind a full record FIFO, then takes 48 acknowledgements that retire
        nothing, one in every lane period, at thresholds 11 and 12. Whether a FIFO fills depends on where the
@@ -117,14 +127,53 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
        once, and each is followed by an access in the first cycle after it ends, to each new register in turn.
        A held direction and words on fa0 alone at the reset value close the run.
 
+The checks of the threshold boundary were seen to fail on two copies of the RTL in which the compare of
+``mcl_pair`` is off by one at the low end, made by the sed scripts ``threshold_three_as_two.sed`` (3 acts as 2)
+and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Each copy was run with a copy of
+``design.json`` that names it, by ``signoff run COPY.toml --only design,bench -j 4``. All other runs passed, and
+``test=thresholds`` failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - copy
+     - first lines of ``BENCH FAIL``
+   * - 3 acts as 2
+     - ``fa0 alone, request threshold 3: DROPS.fa0 = 19, model 18``, then ``DROPS.fa0 = 19, the interface
+       gives 18 of 20`` and ``high-water marks 2 0 0 0, the interface gives 3 for lane 0``, and the same for
+       the held response direction at 3
+   * - 2 acts as 3
+     - ``fa0 alone, request threshold 2: DROPS.fa0 = 18, model 19``, then ``DROPS.fa0 = 18, the interface
+       gives 19 of 20`` and ``high-water marks 3 0 0 0, the interface gives 2 for lane 0``, and the same for
+       the held response direction at 2
+
 Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. Run r07 caught 29 of 30 mutants over all modules and 18 of 20 in
-control logic. The test-mode check of ``test=resets`` was then added for the third survivor below, and
-``signoff run --only mutants`` on that testbench caught 29 of 30 and 19 of 20 in 428 s. The two mutants that
-still survive are equivalent, as shown below: no sequence at the ports tells them from the design.
+commit they come from, are kept in the README. On the release 2.0 RTL and testbench,
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 4`` passed every item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - bench
+     - all 12 runs ``BENCH PASS``, 14.9 s of simulation together
+   * - coverage
+     - lines 100% (715 of 715), branches 100% (316 of 316)
+   * - mutants, all modules
+     - 29 of 30 caught (bar 26), one of them by a hang
+   * - mutants, control logic
+     - 19 of 20 caught (bar 14), one of them by a hang, and one more proved equivalent and replaced (``mapped``
+       stuck at 1 in the write enable of ``mcl_regs``)
+
+The draw took 500 s. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
+20, with the third survivor below. The two mutants that still survive are equivalent, as shown below: no
+sequence at the ports tells them from the design.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +250,56 @@ value and the first edge is a reset. A case that must fail shows that each wrapp
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore
 proved alone, and its effects are argued above.
+
+Probe draw
+~~~~~~~~~~
+
+A second draw with another seed probed the threshold and high-water logic. It is not the release draw, which
+stays the default one. It was run on the release 2.0 RTL, before the seed read-back below was added, as
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,mutants --seed 12 -j 4``, and passed both bars:
+26 of 30 caught over all modules and 17 of 20 in control logic (3 of them by a hang), in 521 s. It drew no
+mutant in the compare of the thresholds, their registers or the high-water marks. The default draw has two
+there (a level bit and ``over`` into the realignment discard of ``u_pair_rs``), and ``test=lanes`` catches both.
+Seven mutants survived. With the seed read-back in place the same command caught 27 of 30 and 17 of 20 in 508 s,
+and the six survivors left are those answered below by a reason or left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - answer
+   * - 3: bit 5 of ``RS_SEED[36]`` inverted on the read path (``mcl_regs``, ``read_word``)
+     - Test. ``test=tables`` read back eight seeds chosen at random and now reads back all 64 of each
+       direction, which the model compares. It catches the mutant.
+   * - 1: the clear condition of the full bit stuck at 1 (``mcl_queue``, ``full``)
+     - Open. The mutated bit is never set, so a message that reaches a full queue after the pending tail
+       write has gone is written over the head instead of being counted in ``QFULL``. The runs that fill a
+       queue and then send one more message pass, so the mutant most likely sits in the bit of a flow whose
+       queue no run fills. The record names the line, not the flow, and this was not traced further. A test
+       that fills every flow's queue to 16 and then sends one more message would kill it.
+   * - 20: bit 4 of ``m_level_next`` stuck at 0 where a head write sets ``w_level_next`` (``mcl_retire``)
+     - No output changes. A queue holds at most 16 entries and a head write retires at least one, so the
+       level after it is at most 15 and bit 4 is always 0. Not proved.
+   * - 24: the reset of ``desc_valid`` in ``u_pair_rs`` lost
+     - No output changes while a reset lasts two core_clk edges. At the first edge the taken counts and
+       ``hold`` are reset, so at the second ``desc_valid`` loads ``load``, which is then 0, and every unit
+       that reads it is still in reset. A reset of one edge, possible only in test mode, could leave one stale
+       descriptor. Not proved.
+   * - 104: ``~lane_reset`` stuck at 1 in ``lane_ready`` of fb0 (``mcl_lane_rx``)
+     - Lane_ready rises at the first fb0_clk edge after the asynchronous reset ends, two edges earlier than
+       in the design. The write side is still in reset then, so no word is taken, and only the STATUS ready
+       bit changes, 2.5 ns early. :doc:`interface` does not time that bit to a lane edge, so no test is
+       written.
+   * - 108: ``rec_valid & prefetch_full`` stuck at 1 in ``bypass`` (``mcl_outq``)
+     - Every record goes through the record FIFO macros. Content and order are unchanged and the first
+       transfer comes two cycles later: ``test=latency`` reads a worst case of 16.27 core cycles from the
+       lane edge against 14.27 for the design, still within the bound of :doc:`interface`. The testbench
+       holds the specified bound rather than the design's margin, so it is left as a survivor.
+   * - 109: ``rd_en`` of queue slot 0 stuck at 1 (``mcl_retire``)
+     - No output changes. The extra reads go to the address that the stage registers would read next, and
+       their data reach only stages whose valid bit is low. A held R stage reads again, so no stage relies
+       on a macro output held from an earlier read. Not proved.
 
 The protocol models of :doc:`models` check the message rules of one flow and the response and enqueue pipeline
 cycle by cycle. They run with ``make model``, outside CI.

@@ -2339,11 +2339,12 @@ module mcl_engine_tb;
     if (collisions < 64) fail("bench: too few colliding QPs");
     warm_up();
 
-    // read back a sample of the seeds and entries
-    for (int i = 0; i < 8; i++) begin
-      int b = $urandom_range(0, 63);
+    // read back every seed and a sample of the entries
+    for (int b = 0; b < 64; b++) begin
       check_register(12'h100 + 12'(4 * b));
       check_register(12'h200 + 12'(4 * b));
+    end
+    for (int i = 0; i < 8; i++) begin
       check_register(12'h400 + 12'(4 * $urandom_range(0, 255)));
       check_register(12'h800 + 12'(4 * $urandom_range(0, 255)));
     end
@@ -2982,6 +2983,39 @@ module mcl_engine_tb;
     check_counters(where);
   endtask
 
+  // Words or pairs a lane keeps at a threshold once the discard has settled, as the interface
+  // states it: 0 acts as 1, and from 17 on the FIFO keeps 16. The checks below hold the counts to
+  // this as well as to the model, so an error shared by the model and the RTL still shows.
+  function automatic int kept_at(int value);
+    if (value < 0) value = 10;
+    if (value == 0) value = 1;
+    return value > 16 ? 16 : value - 1;
+  endfunction
+
+  function automatic int mark_at(int value);
+    if (value < 0) value = 10;
+    if (value == 0) value = 1;
+    return value > 16 ? 16 : value;
+  endfunction
+
+  task automatic check_kept(int value, int count, int numbers [$], string where);
+    bit [31:0] drops;
+    bit [31:0] marks;
+    int expected = count > kept_at(value) ? count - kept_at(value) : 0;
+    if (value > 16) expected = 0;
+    foreach (numbers[i]) begin
+      read_register(12'h040 + 12'(4 * numbers[i]), drops);
+      if (drops != expected)
+        fail($sformatf("%s: %s = %0d, the interface gives %0d of %0d", where, counter_name(numbers[i]), drops,
+                       expected, count));
+    end
+    read_register(12'h018, marks);
+    foreach (numbers[i])
+      if (marks[8 * (numbers[i] - DROPS) +: 5] != 5'(mark_at(value)))
+        fail($sformatf("%s: high-water marks %s, the interface gives %0d for lane %0d", where, marks_text(marks),
+                       mark_at(value), numbers[i] - DROPS));
+  endtask
+
   // Twenty acknowledgements reach a held response direction. Below 17 the lanes keep the newest
   // threshold - 1 pairs and drop the others. From 17 on the FIFOs keep the first 16 and lose the rest.
   task automatic held_pass(int value);
@@ -2996,6 +3030,7 @@ module mcl_engine_tb;
     #50;
     check_some('{DROPS + 2, DROPS + 3, OVERFLOW + 2, OVERFLOW + 3}, where);
     check_high_water(where);
+    check_kept(value, 20, '{DROPS + 2, DROPS + 3}, where);
     drops = int'(u_model.count_low[DROPS + 2]);
     release_responses(where);
     $display("thresholds: %s, %0d of 20 pairs dropped, high-water marks %0d and %0d", where, drops,
@@ -3017,6 +3052,7 @@ module mcl_engine_tb;
     #30;
     check_some('{DROPS, DROPS + 1, OVERFLOW, OVERFLOW + 1}, where);
     check_high_water(where);
+    check_kept(value, count, '{DROPS}, where);
 
     // a lower threshold sheds the backlog at once
     if (lower >= 0) begin
@@ -3451,6 +3487,70 @@ module mcl_engine_tb;
              value[3]);
   endtask
 
+  int burst_shed_at_two = 0;
+  int burst_two_words = 0;
+
+  // Fillers at the lane rate with the request lanes apart and nothing held. At the larger skews the
+  // lane ahead stands at two words, so threshold 3 must keep every descriptor, and a loss at 2
+  // must be a word shed by that lane. The 96 words walk through every phase of core_clk. Every
+  // filler misses, so RQ_MISS counts the pairs joined, and the model takes the counts and marks.
+  task automatic apart_burst(int skew_ps, int value);
+    string where = $sformatf("request lanes %0d ps apart, threshold %0d, fillers at the lane rate", skew_ps, value);
+    int early = skew_ps < 0 ? 1 : 0;
+    int count = 96;
+    int sent [2];
+    int numbers [8] = '{WORDS, WORDS + 1, SEQ_ERR, SEQ_ERR + 1, DROPS, DROPS + 1, RQ_PAIR_ERR, RQ_MISS};
+    apb_request r [9];
+    longint seen [8];
+    bit [31:0] marks;
+    longint lost;
+    clear_counters();
+    write_register(12'h010, 32'(value));
+    sent[0] = lane_words(0);
+    sent[1] = lane_words(1);
+    exact[0] = 0;
+    traffic.fillers_then(0, count);
+    drain(0);
+    #30;
+    foreach (numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * numbers[i]), 0, 0);
+    r[8] = post(0, 12'h018, 0, 0);
+    apb_wait(r[8]);
+    foreach (numbers[i]) seen[i] = r[i].rdata;
+    marks = r[8].rdata;
+    sent[0] = lane_words(0) - sent[0];
+    sent[1] = lane_words(1) - sent[1];
+    lost = count - seen[7];
+    $display("thresholds: %s, %0d of %0d descriptors lost, DROPS %0d and %0d, %0d pairing errors, high-water marks %0d and %0d",
+             where, lost, count, seen[4], seen[5], seen[6], marks[4:0], marks[12:8]);
+
+    // words reach the core whole, and a loss is a shed word
+    if (seen[0] != sent[0] || seen[1] != sent[1] || seen[2] != 0 || seen[3] != 0)
+      fail($sformatf("%s: WORDS %0d and %0d for %0d and %0d sent, SEQ_ERR %0d and %0d", where, seen[0], seen[1],
+                     sent[0], sent[1], seen[2], seen[3]));
+    if (lost < 0 || (lost > 0) != (seen[4 + early] > 0) || (lost == 0 && seen[4] + seen[5] + seen[6] != 0))
+      fail($sformatf("%s: %0d descriptors lost with DROPS %0d and %0d and %0d pairing errors", where, lost, seen[4],
+                     seen[5], seen[6]));
+    if (marks[8 * early +: 5] > (value <= 2 ? 2 : value - 1) || marks[8 * (1 - early) +: 5] > 2)
+      fail($sformatf("%s: high-water marks %s", where, marks_text(marks)));
+
+    // 3 is the lowest threshold that keeps every descriptor of a direction that is not held
+    if (value >= 3 && lost != 0)
+      fail($sformatf("%s: %0d of %0d descriptors lost on a direction that is not held", where, lost, count));
+    if (value >= 3 && marks[8 * early +: 5] == 2) burst_two_words++;
+    if (value == 2 && lost > 0) burst_shed_at_two++;
+
+    foreach (numbers[i]) begin
+      u_model.count_low[numbers[i]] = seen[i];
+      u_model.count_high[numbers[i]] = seen[i];
+    end
+    for (int l = 0; l < 2; l++) begin
+      u_model.mark_low[l] = int'(marks[8 * l +: 5]);
+      u_model.mark_high[l] = int'(marks[8 * l +: 5]);
+    end
+    check_status(6'h10, 6'h10, where);
+    resume_exact(0);
+  endtask
+
   real core_edge_ns = 0;
   always @(posedge core_clk) core_edge_ns = $realtime;
 
@@ -3581,8 +3681,8 @@ module mcl_engine_tb;
   endtask
 
   task automatic run_thresholds();
-    int values [9] = '{0, 1, 2, 9, 11, 15, 16, 17, 31};
-    int lone_values [6] = '{0, 1, 2, 16, 17, 31};
+    int values [10] = '{0, 1, 2, 3, 9, 11, 15, 16, 17, 31};
+    int lone_values [7] = '{0, 1, 2, 3, 16, 17, 31};
     int request_skews [6] = '{150, 500, 850, 1150, -400, -1000};
     int response_skews [3] = '{0, 700, -1000};
 
@@ -3610,11 +3710,15 @@ module mcl_engine_tb;
     // the ends of the working range with the lanes of a direction apart
     foreach (request_skews[i]) begin
       lanes_apart(0, request_skews[i]);
+      apart_burst(request_skews[i], 3);
+      apart_burst(request_skews[i], 2);
       apart_singles(request_skews[i], 10);
       apart_stream(request_skews[i]);
     end
     check_counters("request lanes apart");
     if (apart_lost == 0) fail("threshold 1 with the request lanes apart lost no descriptor");
+    if (burst_two_words == 0) fail("bench: the lane ahead never stood at two words at threshold 3");
+    $display("thresholds: threshold 2 with the request lanes apart lost descriptors at %0d of 6 skews", burst_shed_at_two);
     lanes_apart(0, 0);
     write_register(12'h010, 32'd10);
     foreach (response_skews[i]) begin
@@ -3690,8 +3794,8 @@ module mcl_engine_tb;
 
     fork
       begin
-        #200000;
-        fail("watchdog: the run did not end within 200 us");
+        #300000;
+        fail("watchdog: the run did not end within 300 us");
         $display("BENCH FAIL %0d checks failed", errors);
         $finish;
       end
