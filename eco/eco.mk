@@ -35,6 +35,9 @@ eco-patch-selftest: eco-inputs $(LIB_DIR)/.unpacked
 	  grep "FAIL" $$log | sed "s|^|$$case: |"; \
 	done
 
-# an ECO configuration's frozen table and own targets, from the patch
+# an ECO configuration's frozen table and own targets, from the patch, written
+# to the file that ECO_TARGETS names
+ECO_TARGETS ?=
 eco-targets: $(ECO_OUT)/reports/patch.json
+	@test -n "$(ECO_TARGETS)" || { echo "FAIL eco-targets: give ECO_TARGETS, the table to write"; exit 1; }
 	$(PYTHON_EXE) eco/eco_targets.py $(ECO_OUT)/reports/patch.json $(ECO_TARGETS)
