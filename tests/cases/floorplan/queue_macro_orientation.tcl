@@ -1,8 +1,8 @@
-# queue slot 6 of bank 2 mirrored in x, with its pins away from the compares
+# queue slot 10 of bank 2 mirrored in x, with its pins away from the compares
 set block [ord::get_db_block]
-set inst [$block findInst {u_queue.g_slot\[6\].u_ram.u_macro}]
+set inst [$block findInst {u_queue.g_slot\[10\].u_ram.u_macro}]
 if {$inst eq "NULL"} {
-  error "queue slot 6 macro not found"
+  error "queue slot 10 macro not found"
 }
 set mirror_orient {R0 MY MY R0 MX R180 R180 MX}
 set before [$inst getBBox]
