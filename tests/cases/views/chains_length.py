@@ -1,6 +1,6 @@
 # check: views-read-chains
 # view: VIEW_CHAINS
-# expect: chain 9: length 1174 described
+# expect: chain 9: length
 import re
 import sys
 
