@@ -287,7 +287,8 @@ apart from S-5.
      - serious
      - The pieces stay before routing, so that the router keeps clear of them. Their cost is measured first, on
        release 2.0's own database.
-     - the global-route trial of release 2.0, the same database routed with and without the 30 pieces
+     - ``runs/t16_supply_pins_grt.rst``: on one clocked database, -155.4 ps WNS and -996 ps TNS at global route
+       with the pieces, -61.6 ps and -3,935 ps without; run r22 then closed at +5.8 ps (signoff)
    * - S-2
      - A qualifier added to the assembler's macro write enable from a spare 20 um away adds two legs of up to
        28 um of wire behind an xp5 gate, about 100 to 200 ps at SS, on a stage closed at a few ps.

@@ -6,19 +6,15 @@ eight copies, one per link, each placed as a hard macro. A copy is delivered as 
 timing models at SS, TT and FF, the scan netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Ports
 and registers are specified in :doc:`interface`, and the block's own constraints in :doc:`constraints`.
 
-This page describes release 1.1, whose database is that of run r15 (SIGNOFF PASS). r15 took the routed database
-of r14 (release 1.0) after its second ECO round, put a buffer beside the ``core_clk`` pin (see `Clocks`_), routed
-its two nets again, ran the Vt-swap round and added the supply pins on M7 (see `Power`_). No item that concerns
-the chip is open (`Open items`_). The figures on this page are from run r15 where it is named, else from run r07
-or the run named; r07 to r15 have the same RTL, outline and signal pins. The views of r15 replace those of
-earlier runs.
-
-Release 1.2 adds the overload thresholds and the lanes' high-water marks (:doc:`interface`) as an ECO on release
-1.1's final database (commit 25cec9c), and is signed off by run r21 (SIGNOFF PASS, ``runs/r21_eco.rst``). Its abstract equals
-release 1.1's in every signal pin, supply pin and obstruction (``runs/r21_abstract.txt``), so the chip's
-floorplan, pin connections and grid stay as they are for it, and the supply pin positions are fixed from release
-1.1 on. Its timing models, written at the same corners from its own database, replace release 1.1's: setup at SS
-is +5.1 ps and hold at FF +2.0 ps inside the block. The new registers are reached through the APB port only.
+This page describes release 2.0, a new base that replaces releases 1.1 and 1.2 in the eight places that the chip
+holds for the block. Its RTL holds release 1.2's overload thresholds and high-water marks (:doc:`interface`),
+and it carries spare cells for metal-only fixes (:doc:`spec`, "Spare cells"). Its outline, keep-out, signal
+pins and their order, routing obstructions and M7 supply pins are release 1.1's, and its LEF abstract is equal
+to release 1.1's (``make abstract-check``), so the chip's floorplan, pin connections and grid stay as they are.
+Its timing views are new, and the chip times it again with them. Release 2.0's own figures are given where a run
+is named r22; figures of earlier runs (r07 to r21) describe releases 1.0 to 1.2, which had the same outline and
+signal pins, and are kept where release 2.0 did not change them. The history of each release is in
+:doc:`releases`.
 
 Outline and pins
 ----------------
@@ -429,19 +425,102 @@ that wire's capacitance as one lump and also counted the wire's delay in their c
      - 2.3 to 4.8 pessimistic
      - 1.1 to 3.0 pessimistic
 
-The models hold one delay for each output arc, its longest, so the shortest delay of the record outputs is
-17.7 ps shorter than the model's at SS, 11.9 ps at TT and 8.7 ps at FF. The chip's hold checks on those outputs
-should allow that much. The read-back compares the lane inputs, ``rec_ready`` and the record outputs; the APB
-and scan arcs are checked for presence only.
+Up to release 1.2 the models held one delay for each output arc, its longest, so the shortest delay of the
+record outputs was 17.7 ps shorter than the model's at SS, 11.9 ps at TT and 8.7 ps at FF, and the chip had to
+allow that much in its hold checks. From release 2.0 on each corner has a second, early library beside the model
+(``mcl_engine_ss_early.lib`` and so on), with the same arcs and the shortest arrival at every clocked output.
+The chip reads both for each corner::
+
+    read_liberty -corner ss -max mcl_engine_ss.lib
+    read_liberty -corner ss -min mcl_engine_ss_early.lib
+
+A tool that reads only the model gets the longest delays for hold too, which is optimistic. The read-back judges
+every output arc both ways: the model's delay no earlier than flat timing's longest, and the early library's no
+later than its shortest. The lane inputs and ``rec_ready`` are judged by figure, the APB and scan inputs for
+the presence of their arcs only.
+
+Release 2.0 at its pins
+-----------------------
+
+The chip times release 2.0 again with its own views. The clock arrivals at the port registers and the port arcs
+of its models are given here, from run r22 (``runs/r22_views.txt``, ``runs/r22_signoff.txt``). Arrivals are
+measured from each clock pin, with the port's ``BUFx2_ASAP7_75t_R`` driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - mean arrival SS / TT / FF (ps)
+     - largest distance from the mean, SS (ps)
+   * - ``core_clk``
+     - 286
+     - 258.7 / 202.9 / 172.3
+     - 11.4
+   * - ``fa0_clk``
+     - 26
+     - 122.5 / 90.0 / 72.7
+     - 24.3
+   * - ``fa1_clk``
+     - 67
+     - 141.4 / 103.5 / 83.1
+     - 37.7
+   * - ``fb0_clk``
+     - 53
+     - 134.5 / 98.5 / 79.1
+     - 31.1
+   * - ``fb1_clk``
+     - 66
+     - 143.0 / 104.5 / 83.8
+     - 37.7
+   * - ``apb_clk``
+     - 78
+     - 66.0 / 49.9 / 41.0
+     - 3.5
+
+The models' arcs against flat timing, in ps, the model first. For inputs the setup and hold constraints are
+given, for the record outputs the longest delay from the model and the shortest from the early library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - lane inputs, setup
+     - -25.4 to -36.6 (flat -33.4 to -43.9)
+     - -24.4 to -31.1 (flat -29.2 to -35.2)
+     - -22.6 to -26.8 (flat -25.7 to -29.7)
+   * - lane inputs, hold
+     - 106.2 to 121.1 (flat 102.2 to 117.0)
+     - 75.8 to 88.4 (flat 73.0 to 85.4)
+     - 59.5 to 69.2 (flat 57.4 to 67.0)
+   * - ``rec_ready`` setup / hold
+     - 110.8 / 152.4 (flat 107.5 / 150.2)
+     - 87.3 / 129.7 (flat 85.2 / 128.1)
+     - 79.2 / 118.3 (flat 78.1 / 117.2)
+   * - record outputs, longest delay
+     - 566.5 (flat 566.5)
+     - 422.8 (flat 422.8)
+     - 344.0 (flat 344.0)
+   * - record outputs, shortest delay (early library)
+     - 397.1 (flat 400.9)
+     - 295.2 (flat 297.6)
+     - 238.6 (flat 240.1)
+
+The port budgets of the specification hold at the pins in r22: the lane captures meet 60 ps of setup and hold
+slack with 283 ps and 147 ps or more at SS, and ``signoff`` met every port budget at every corner.
 
 Open items
 ----------
 
-Run r15 gave SIGNOFF PASS with every one of the block's own checks passing, and ``make views`` read back all
-eight views, so no figure of the block that concerns the chip is open; the allowance for hold on the record
-outputs above follows from the models' form. Its slack at sign-off is +0.6 ps for
-setup at SS and +1.5 ps for hold at FF; the chip's own flat timing adds the paths between the block and the rest
-of the chip, not the block's internal ones. The static drop takes 62% of the chip's 3% budget (see `Power`_).
+Run r22 gave SIGNOFF PASS for release 2.0, its views' read-backs all passed, and its abstract equals release
+1.1's, so no figure of the block that concerns the chip is open. Its slack at sign-off is +5.8 ps for setup at SS
+and +8.0 ps for hold at FF; the chip's own flat timing adds the paths between the block and the rest of the chip.
+The early libraries give the record outputs 1.4 ps of margin at FF against flat timing. The static drop is
+1.85% on each net, 62% of the chip's 3% budget (see `Power`_).
 
 Release 1.0 had one open item, the ``rec_ready`` setup arc above, and told the chip to add 4 ps to it. That
 allowance is not needed with release 1.1.

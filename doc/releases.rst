@@ -31,10 +31,10 @@ a reason from a report, a review or a failing test, named in its commit.
      - SIGNOFF PASS for ``mcl_engine_eco``
      - ``runs/r21_eco.rst``
    * - 2.0
-     - named at sign-off
-     - in progress
-     - not known yet
-     -
+     - the commit that adds runs/r22_release.txt
+     - r22
+     - SIGNOFF PASS, every bar met once a stale selftest expectation was mended
+     - ``runs/r22_release_2_0.rst``
 
 Release 1.0
 -----------
@@ -344,7 +344,10 @@ outline is now an input of the floorplan, and the supply pins are built with the
 places. ``make abstract-check`` compares the LEF abstract with release 1.1's
 (``tests/cases/abstract/release_1_1.lef``), which it must equal.
 
-Release 2.0's figures are given in the README and in its run record once its run ends.
+Run r22 built release 2.0 from an empty build folder and signed it off (SIGNOFF PASS, setup +5.8 ps at SS, hold
++8.0 ps at FF, the abstract equal to release 1.1's). Its figures are in the README and in
+``runs/r22_release_2_0.rst``, and the global-route trial with and without the supply pin pieces in
+``runs/t16_supply_pins_grt.rst``.
 
 Flow changes since r10
 ----------------------

@@ -276,3 +276,24 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 67,556
      - 8,436
+   * - :doc:`t16_supply_pins_grt`
+     - release 2.0, r22's clocked database with the M7 supply pin pieces removed
+     - global route and its repair
+     - -61.6 (flow)
+     - -3,935
+     - +4.0 (flow)
+     - 7 edges
+     - not run
+     - 67,556
+     - 8,436
+   * - :doc:`r22_release_2_0`
+     - release 2.0 (release 1.2's function in the RTL, spares, supply pins before routing), commit 07d255a, from
+       an empty build folder
+     - GDS and views; whole signoff run: SIGNOFF PASS
+     - +5.8 (signoff); -155.4 at global route
+     - 0; -996 at global route
+     - +8.0 at FF (signoff)
+     - 0
+     - signoff drc passed
+     - 67,556
+     - 8,436

@@ -8,43 +8,54 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture shows every cell and macro outline in the colour of its unit, clock buffers in black and the keep-out
-for the chip's process monitor hatched, without wires, supply straps or fill. Until a new one is drawn it is the final database of release 1.1 (run r15), drawn by `make picture-final`.
+The picture is release 2.0's final database (run r22) without fill, drawn by `make picture-final`: every cell
+and macro outline takes the colour of its unit, clock buffers are black and the keep-out for the chip's process
+monitor is hatched. Spare cells take the colour of other logic; wires and supply straps are not drawn.
 
 ## Status
 
-**Release 2.0, not signed off yet: its flow run is in progress.** Release 2.0 is a new base. It carries release
-1.2's overload thresholds and high-water marks in the RTL proper, spare cells for metal-only fixes
-([doc/spec.rst](doc/spec.rst), "Spare cells"), and release 1.1's outline, pins and M7 supply pins exactly, so its
-LEF abstract must equal release 1.1's. Releases 1.1 (bd7e7ba, run r15) and 1.2 (25cec9c, run r21, an ECO) are
-signed off (see [doc/releases.rst](doc/releases.rst)).
+**SIGNOFF PASS; release 2.0 (run r22).** Release 2.0 is a new base. It carries release 1.2's overload
+thresholds and high-water marks in the RTL proper, 93 groups of spare cells for metal-only fixes
+([doc/spec.rst](doc/spec.rst), "Spare cells"), and release 1.1's outline, pins and M7 supply pins, so its LEF
+abstract equals release 1.1's and it drops into the places that the chip holds. Run r22 built it from an empty
+build folder (`make final THREADS=8`, then `make signoff RECORD=1 THREADS=8`): SIGNOFF PASS for `mcl_engine` in
+both modes, 28 passed with `signoff/pending` empty, and 13 of 14 own checks, the views' selftest failing on one
+case's stale expected text and passing once it was mended ([runs/r22_release_2_0.rst](runs/r22_release_2_0.rst),
+`runs/r22_signoff.txt`). `signoff run --release` on r22's build gave SIGNOFF PASS, 29 passed, its record check
+finding all 17 recorded figures equal (`runs/r22_release.txt`). Releases 1.1 (bd7e7ba, run r15) and 1.2 (25cec9c, run r21, an ECO) are
+signed off too ([doc/releases.rst](doc/releases.rst)).
 
-| target | specification | measured |
+Figures are from run r22; "own" marks the project's scripts, the rest is `signoff`.
+
+| target | specification | release 2.0 (r22) |
 |---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | pending (run in progress) |
-| hold, every mode and corner | 0 or more | pending (run in progress) |
-| setup in `shift`, every corner | 0 or more | pending (run in progress) |
-| slew | Liberty's 320 ps | pending (run in progress) |
-| buffer at each switching port | every port | pending (run in progress) |
-| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | pending (run in progress) |
-| clock-pin slew at TT | 60 ps | pending (run in progress) |
-| core clock skew, insertion | 80 ps, 350 ps | pending (run in progress) |
-| lane capture-flop clock spread | 25 ps | pending (run in progress) |
-| lane pin-to-capture spread | 40 ps | pending (run in progress) |
-| lane forwarded-clock insertion | 150 ps | pending (run in progress) |
-| lane setup and hold slack | 60 ps | pending (run in progress) |
-| SLVT share | 25% or less | pending (run in progress) |
-| utilization (cells and macros over core less keep-out) | 53% | pending (run in progress) |
-| die area | 29,800 to 30,710 um2 | pending (run in progress) |
-| throughput | one request and one response descriptor per core cycle | pending (run in progress) |
-| ACK to first record | 9 core cycles or less | pending (run in progress) |
-| standard cells | about 47,000 (estimate) | pending (run in progress) |
-| testbench | self-checking, all runs pass | pending (run in progress) |
-| line and branch coverage | 90% | pending (run in progress) |
-| mutants | 26 of 30, 14 of 20 in control | pending (run in progress) |
-| scan shift through all 13 chains | pattern out as shifted in | pending (run in progress) |
-| no control output unknown after reset | Icarus, four-state | pending (run in progress) |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | pending (run in progress) |
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | +5.8 ps (1.1: +0.6; 1.2: +5.1) |
+| hold, every mode and corner | 0 or more | +8.0 ps at FF, +36.9 at SS, +19.4 at TT (1.1: +1.5 at FF; 1.2: +2.0) |
+| setup in `shift`, every corner | 0 or more | +134.6 ps (SS) |
+| slew | Liberty's 320 ps | 0 pins over, worst 314.3 ps at SS |
+| buffer at each switching port | every port | met |
+| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met at every corner, core_clk 11.4 ps, lanes 24.3 to 37.7 ps at SS |
+| clock-pin slew at TT | 60 ps | 36.0 ps |
+| core clock skew, insertion | 80 ps, 350 ps | 44.2 ps, 294.0 ps at SS; 34.8 ps, 196.4 ps at FF (own) |
+| lane capture-flop clock spread | 25 ps | 5.0 to 7.7 ps at SS (own) |
+| lane pin-to-capture spread | 40 ps | 3.8 to 6.1 ps at SS, 0.8 to 2.0 ps at FF (own) |
+| lane forwarded-clock insertion | 150 ps | 111.3 to 120.0 ps at SS (own) |
+| lane setup and hold slack | 60 ps | setup 283.2 ps, hold 147.0 ps or more at SS (own) |
+| SLVT share | 25% or less | 2.6% of 75,584 cells (own) |
+| utilization (synthesized cells and macros over core less keep-out) | 53% | 53.45%; spares 122.0 um2 apart (own) |
+| die area | 29,800 to 30,710 um2 | 30,255 um2, release 1.1's outline |
+| LEF abstract | equal to release 1.1's | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) |
+| spare cells | every row point within 20 um of each kind | 93 groups, 1,395 cells, farthest 17.7 um (own) |
+| throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 |
+| ACK to first record | 9 core cycles or less | met in test=latency |
+| standard cells | about 47,000 (estimate) | 67,556 synthesized; 75,584 in the layout, fill and taps apart (1.1: 73,429) |
+| testbench | self-checking, all runs pass | 20 of 20 bench items |
+| line and branch coverage | 90% | 100% of 715 lines, 100% of 316 branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,177 flops (own) |
+| no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist (own) |
+| timing views | safe for the chip's setup and hold | every judged arc equal or pessimistic; early margin of the outputs 1.4 ps or more (own) |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 1.85% on both nets; 218.7 mW (TT, workload) |
 
 ## Building each release
 
@@ -62,7 +73,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the `signoff` checks that need only the sources (lock, design, bench, coverage, mutants) on the RTL, the
-flow through placement and the floorplan check, which now includes the spare cells, the four-state reset
+flow through placement and the floorplan check with the spare cells, the four-state reset
 simulation on the RTL and its failing cases, `signoff run --early` on the placed database, and the floorplan
 check's own failing cases. It ends with a line `ci: N passed, N failed`. The whole `make signoff` is not part of CI.
 
@@ -105,20 +116,38 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
+- Release 2.0's margins are +5.8 ps for setup at SS and +8.0 ps for hold at FF (r22). The buffer at the core_clk
+  pin cost 2.8 ps of setup, and the Vt round closed the block.
+- The run still makes four whole-die detailed routes (route, two ECO rounds, the core_clk pin buffer: 122
+  minutes of stages in r22). A round that changes no net skips its route, but both rounds changed nets. The
+  buffer before the clock tree with a reserved M6 track for the root was not tried.
+- No spare was wired into a fix and timed: a wired spare flop's hold at FF and a fix's setup cost (review rows
+  S-4 and S-2) are unmeasured, and a fix inside the one-cycle stages that set the clock needs that much slack.
+- The timing views' early margin on the outputs is 1.4 ps at FF. The APB, scan and reset inputs are checked for
+  their arcs, not by figure. Releases 1.1 and 1.2 wrote their bus inputs' models without the driver's slew
+  (their setup figures were still judged equal or pessimistic).
+- At the skews tested, threshold 2 loses no descriptor with the request lanes apart and nothing held, although
+  `doc/interface.rst` groups 2 with the values that lose. The bench tells 2 from 3 by the other passes of
+  `test=thresholds` (review row E-1).
+- A probe draw of mutants (seed 12) left a survivor on the clear of a queue's full bit, and a reset one edge long
+  in test mode is not tested (`doc/verification.rst`).
+- The floorplan check passes a queue macro whose mirrored pin nets would be under 5% shorter: slot 6 of bank 2
+  mirrored saves only 4.8% on r22's placement, so the check's failing case now mirrors slot 10.
+- `scripts/signoff.sh` in r22 failed the views' selftest on a stale expected text; `make views-selftest` passed
+  once it was mended, and the whole script was not run again.
 - The patch generator's choices of new drivers and corrections rest on random words, so only `signoff`'s
   equivalence check proves a patch for every input.
-- The bench does not separate overload threshold 2 from 3 in simulation (review row E-1).
-- The runs of record (r13 to r21) used 8 threads. Other thread counts were not tried and need not repeat the
+- The runs of record (r13 to r22) used 8 threads. Other thread counts were not tried and need not repeat the
   databases.
 - The LEF abstract obstructs M1 to M7 over the outline, except the M7 supply pins and M1 to M4 over the keep-out.
   With no OVERLAP layer in the kit it stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
-- The own utilization figures (53.12% in r07) take the free core from the extent of the rows (210.87 x 139.86 um),
-  not the core area.
+- The own utilization figures (53.45% in r22) take the free core from the extent of the rows (210.87 x 139.86 um),
+  not the core area, and leave out the spares, the tree and repair buffers.
 - The Vt counts in the flow's stage timing reports count fillers and taps after routing. The cell mix script
   leaves them out.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
-- Two mutants survived in releases 1.1 and 1.2 (the bars are met). `doc/verification.rst` shows each to be
+- Two mutants of the release draw survive (the bars are met). `doc/verification.rst` shows each to be
   equivalent (`tests/cases/mutants/prove.sh`, run outside CI).
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states. The engine has no rule that drops such a record.
