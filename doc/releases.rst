@@ -31,7 +31,7 @@ a reason from a report, a review or a failing test, named in its commit.
      - SIGNOFF PASS for ``mcl_engine_eco``
      - ``runs/r21_eco.rst``
    * - 2.0
-     - the commit that adds runs/r22_release.txt
+     - e401c2a
      - r22
      - SIGNOFF PASS, every bar met once a stale selftest expectation was mended
      - ``runs/r22_release_2_0.rst``

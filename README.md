@@ -14,7 +14,7 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 
 ## Status
 
-**SIGNOFF PASS; release 2.0 (run r22).** Release 2.0 is a new base. It carries release 1.2's overload
+**SIGNOFF PASS; release 2.0, commit e401c2a (run r22).** Release 2.0 is a new base. It carries release 1.2's overload
 thresholds and high-water marks in the RTL proper, 93 groups of spare cells for metal-only fixes
 ([doc/spec.rst](doc/spec.rst), "Spare cells"), and release 1.1's outline, pins and M7 supply pins, so its LEF
 abstract equals release 1.1's and it drops into the places that the chip holds. Run r22 built it from an empty
@@ -59,7 +59,8 @@ Figures are from run r22; "own" marks the project's scripts, the rest is `signof
 
 ## Building each release
 
-Release 2.0 is built from the head by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the
+Release 2.0 is commit e401c2a, the one that adds the release run's output (`runs/r22_release.txt`); the commits
+after it change records and documents only. It is built from a clean checkout by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the
 project's own checks, the views' read-back and the abstract comparison. `make final` stops at the views.
 
 Release 1.1 is built from commit bd7e7ba, and release 1.2 from commit 25cec9c, each by `make signoff THREADS=8` in
