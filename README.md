@@ -117,6 +117,9 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
+- Run r22 ran in the working checkout, each stage starting once its scripts were in place (commits c5e9e2a to
+  07d255a), from a build folder that was empty at its start; make's stamps showed every stage's inputs equal to
+  e401c2a's when `make signoff` ran. A rebuild from a clean checkout of e401c2a has not been run.
 - Release 2.0's margins are +5.8 ps for setup at SS and +8.0 ps for hold at FF (r22). The buffer at the core_clk
   pin cost 2.8 ps of setup, and the Vt round closed the block.
 - The run still makes four whole-die detailed routes (route, two ECO rounds, the core_clk pin buffer: 122
