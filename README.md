@@ -139,6 +139,8 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
   mirrored saves only 4.8% on r22's placement, so the check's failing case now mirrors slot 10.
 - `scripts/signoff.sh` in r22 failed the views' selftest on a stale expected text; `make views-selftest` passed
   once it was mended, and the whole script was not run again.
+- CI takes about 27 minutes (27 on b484560), against the aim of 20: the flow through placement alone takes about
+  22, of which global placement 16, and runs beside the function checks.
 - The patch generator's choices of new drivers and corrections rest on random words, so only `signoff`'s
   equivalence check proves a patch for every input.
 - The runs of record (r13 to r22) used 8 threads. Other thread counts were not tried and need not repeat the
