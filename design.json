@@ -78,13 +78,13 @@
       "+test=latency",
       "+test=resets",
       "+test=lanes",
-      "+test=messages",
-      "+test=acks",
+      "+test=messages +then=joined_request",
+      "+test=acks +then=joined_ack",
       "+test=tables",
       "+test=overflow +core_ps=2500",
       "+test=races",
       "+test=saturated +core_ps=1250",
-      "+test=thresholds"
+      "+test=thresholds +then=lost_words"
     ]
   },
   "spec": "doc/spec.rst",

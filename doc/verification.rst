@@ -15,7 +15,11 @@ Runs
 ----
 
 Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks passed. They are run by the
-``signoff`` command on the RTL, and later on the synthesized and final netlists.
+``signoff`` command on the RTL, and later on the synthesized and final netlists. The command takes at most
+twelve runs, so the last three cases below also follow other runs, named by ``+then=``:
+``test=acks +then=joined_ack``, ``test=messages +then=joined_request`` and ``test=thresholds +then=lost_words``.
+A case that follows a run adds its own flows on free table entries and goes on from the engine's state as the
+run left it.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +130,30 @@ Each run has a watchdog and ends with ``BENCH PASS`` only when all its checks pa
        pulsed three times, the first time with a held backlog. Each kind of reset falls in traffic at least
        once, and each is followed by an access in the first cycle after it ends, to each new register in turn.
        A held direction and words on fa0 alone at the reset value close the run.
+   * - ``test=joined_ack``
+     - Two flows X and Y whose PSNs share bits 23:16, bits 15:0 starting from 0x0100 to 0x0D00 for X and
+       from 0x8000 to 0xE000 for Y, at ``RS_THRESHOLD`` 31. Each round sends an Only of each flow, their ACKs in
+       consecutive response slots 30 lane slots later, and 30 idle slots. After three rounds fb0 loses the
+       word of X's ACK. Misses placed ahead of it set the PRBS so that the pairing stage joins fb1's half of
+       X's ACK with fb0's half of Y's, which makes an ACK of X whose cover lies 29,440 to 57,088 PSNs ahead,
+       and twenty misses follow for the realignment. Forty rounds follow. Two more flows repeat the case with
+       the joined ACK sent as one valid word with the PRBS in step. X must give exactly one record for the
+       message that the joined ACK covers and one for each of the 40 messages acknowledged after it, each with
+       the latency between the timestamps sent, and every record and counter must match the model.
+   * - ``test=joined_request``
+     - The flows X and Y of ``test=joined_ack`` run three rounds in step. X's request-table entry is then
+       written again, which empties X. A request descriptor joined from fa1's half of X's First and fa0's half
+       of Y's Only takes the place of both, and it is an Only of X 29,440 to 57,088 PSNs ahead of X's own.
+       X's Last and both ACKs follow, then 40 rounds. X must give exactly one record for each of its 40
+       acknowledged messages, with its latency, and none for the joined Only. Every record and counter must
+       match the model.
+   * - ``test=lost_words``
+     - For n from 2 to 7, retirement is held behind a full record FIFO at ``RS_THRESHOLD`` 31, and
+       acknowledgements of one message each at the lane rate fill both response FIFOs until ``HIGH_WATER``
+       reads 16 for fb0 and fb1. The next n acknowledgements find both FIFOs full. ``OVERFLOW`` must then read
+       n for fb0 and for fb1 while the direction is still held. After ``rec_ready`` rises every flow is
+       acknowledged once more. ``OVERFLOW`` must still read n, the n flows whose acknowledgements were lost
+       must each give one record and the others none, and every record and counter must match the model.
 
 The checks of the threshold boundary were seen to fail on two copies of the RTL in which the compare of
 ``mcl_pair`` is off by one at the low end, made by the sed scripts ``threshold_three_as_two.sed`` (3 acts as 2)

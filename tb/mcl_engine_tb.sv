@@ -172,6 +172,8 @@ module mcl_engine_tb;
   int latency_checked = 0;
   bit logging_transfers = 0;
   longint transfer_cycles [$];
+  bit logging_records = 0;
+  bit [63:0] record_log [$];
   int valid_at_reset = 0;
 
   function automatic string record_text(bit [63:0] r);
@@ -212,6 +214,7 @@ module mcl_engine_tb;
     taken_transfers++;
     taken_records += got.size();
     if (logging_transfers) transfer_cycles.push_back(cycle);
+    if (logging_records) foreach (got[i]) record_log.push_back(got[i]);
     if (got.size() == 0) fail("transfer offered with an empty rec_mask");
     else if (rec_mask != 4'(15 >> (4 - got.size()))) fail($sformatf("rec_mask 0x%x is not packed from record 0", rec_mask));
     while (u_model.expected.size() > 1 && u_model.expected[0].optional && !same(u_model.expected[0], got))
@@ -1639,7 +1642,8 @@ module mcl_engine_tb;
     apb_wait(r[17]);
     foreach (numbers[i]) closing[i] = r[i].rdata;
 
-    // a lost word counts when the lane delivers its next word, so a lane counts at most its losses
+    // every lost word counts once, and words still waiting in a FIFO count as lost here, so a lane
+    // counts at most its losses
     for (int l = 0; l < 4; l++) begin
       longint delivered = closing[l] - opening[l];
       longint lost = lane_words(l) - sent[l] - delivered;
@@ -1848,7 +1852,9 @@ module mcl_engine_tb;
     traffic.rs(f, ACK, p + 140, 1);
     settle();
 
-    // a PSN exactly half the serial space from the expected one is a retransmission
+    // A PSN exactly half the serial space from the expected one is behind it. The flow is not yet
+    // confirmed, so the Only there starts it again, the First just past it is ahead, and the ACK
+    // passes over the Only without a record.
     f = 11;
     p = traffic.agent[f].next_psn;
     traffic.rq(f, ONLY, p);
@@ -1983,9 +1989,11 @@ module mcl_engine_tb;
   endtask
 
   // The marker of an earlier hold is retired while the flow holds again. The hold numbers differ,
-  // so the flow stays held and the packet at E continues the open message.
+  // so the flow stays held and the packet at E continues the open message. The flow starts with
+  // two Onlys, so that it is confirmed and the Only ahead of E holds it.
   task automatic older_marker(int f);
     bit [23:0] p = traffic.agent[f].next_psn;
+    traffic.rq(f, ONLY, p - 1);
     traffic.rq(f, ONLY, p);
     settle();
     traffic.rs(f, ACK, p, 1);
@@ -2621,6 +2629,20 @@ module mcl_engine_tb;
     setup(u_model.flows);
     warm_up();
 
+    // two Onlys confirm every flow, so that a later packet ahead of E holds it
+    for (int f = 0; f < u_model.flows; f++) begin
+      traffic.rq(f, ONLY, traffic.agent[f].next_psn);
+      traffic.rq(f, ONLY, traffic.agent[f].next_psn + 1);
+    end
+    settle();
+    for (int f = 0; f < u_model.flows; f++) begin
+      traffic.agent[f].next_psn += 2;
+      traffic.agent[f].msn += 2;
+      traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn);
+    end
+    settle();
+    wait_records();
+
     // streams of one flow, then of two flows that differ in one bit of the flow number
     foreach (single[i]) release_in_stream(single[i], -1);
     foreach (paired[i]) release_in_stream(paired[i], paired[i] ^ (paired[i] < 64 ? 32 : 64));
@@ -2847,8 +2869,8 @@ module mcl_engine_tb;
   endtask
 
   // With core_clk stopped, each request lane FIFO takes exactly 16 words and loses the 17th, which
-  // OVERFLOW counts when the lane delivers its next word. That word moves the read pointer on by
-  // one, so the four rounds meet every read pointer value modulo 4.
+  // OVERFLOW counts once core_clk runs again. One more word moves the read pointer on by one, so the
+  // four rounds meet every read pointer value modulo 4.
   task automatic fifo_capacity();
     for (int round = 0; round < 4; round++) begin
       for (int words = 16; words <= 17; words++) begin
@@ -2970,7 +2992,7 @@ module mcl_engine_tb;
     end
   endfunction
 
-  // the held pairs go on, and one more pair delivers an overflow event that waits in the lanes
+  // the held pairs go on, and one more pair follows them
   task automatic release_responses(string where);
     int f = 20;
     ready_hold_low = 0;
@@ -3619,7 +3641,7 @@ module mcl_engine_tb;
     read_register(12'h018, marks);
     highest = marks[20:16] > marks[28:24] ? int'(marks[20:16]) : int'(marks[28:24]);
 
-    // the held pairs go on, and the tail realigns the lanes and brings a waiting overflow event
+    // the held pairs go on, and the tail realigns the lanes
     ready_hold_low = 0;
     u_model.take_held(1);
     settle();
@@ -3752,9 +3774,348 @@ module mcl_engine_tb;
     lone_words(-1, 20);
   endtask
 
+  // -- descriptors joined from two packets
+
+  // a watched flow added to the running setup, on free entries of both tables
+  task automatic add_flow(output int f);
+    bit [23:0] request_qp = unused_qp(0);
+    bit [23:0] response_qp = unused_qp(1);
+    flow_agent a;
+    f = traffic.agent.size();
+    a = new(f, request_qp, response_qp);
+    traffic.agent.push_back(a);
+    request_qps.push_back(request_qp);
+    response_qps.push_back(response_qp);
+    write_register(12'h400 + 12'(4 * address_of(0, request_qp)), {1'b1, 7'(f), request_qp});
+    write_register(12'h800 + 12'(4 * address_of(1, response_qp)), {1'b1, 7'(f), response_qp});
+  endtask
+
+  // PSNs of x low in a 64K block and those of y high in the same block, so that a PSN joined from
+  // bits 23:16 of x and bits 15:0 of y lies far ahead of x's own
+  function automatic void split_psns(int x, int y);
+    bit [7:0] block = 8'($urandom);
+    traffic.agent[x].next_psn = {block, 16'h0100 + 16'($urandom_range(0, 16'h0C00))};
+    traffic.agent[y].next_psn = {block, 16'h8000 + 16'($urandom_range(0, 16'h6000))};
+  endfunction
+
+  function automatic void next_message(int f);
+    traffic.agent[f].next_psn++;
+    traffic.agent[f].msn++;
+  endfunction
+
+  send_item checked_only [$];
+  send_item checked_ack [$];
+
+  // Rounds of two flows in step: an Only of each on the request lanes, and 30 lane slots later an
+  // ACK of each in consecutive response slots, then 30 idle slots. The Onlys and ACKs of x are kept
+  // when its records are checked.
+  task automatic rounds_in_step(int x, int y, int rounds, bit keep);
+    for (int r = 0; r < rounds; r++) begin
+      send_item only;
+      send_item ack;
+      only = traffic.request_item(traffic.agent[x], request_opcode(ONLY, 1'($urandom), 1'($urandom)),
+                                  traffic.agent[x].next_psn);
+      ack = traffic.ack_item(traffic.agent[x], ACK, traffic.agent[x].next_psn, traffic.agent[x].msn + 1);
+      traffic.script[0].push_back(only);
+      traffic.rq(y, ONLY, traffic.agent[y].next_psn);
+      traffic.pause(1, 32);
+      traffic.script[1].push_back(ack);
+      traffic.rs(y, ACK, traffic.agent[y].next_psn, traffic.agent[y].msn + 1);
+      traffic.pause(1, 30);
+      if (keep) begin
+        checked_only.push_back(only);
+        checked_ack.push_back(ack);
+      end
+      next_message(x);
+      next_message(y);
+      drain(0);
+      drain(1);
+    end
+  endtask
+
+  // The records of flow f since logging began must be exactly those of the kept Onlys and ACKs, in
+  // order, each with the latency between the timestamps launched.
+  function automatic void check_flow_records(int f, string where);
+    bit [63:0] seen [$];
+    int right = 0;
+    bit reported = 0;
+    foreach (record_log[i]) if (int'(record_log[i][31:25]) == f) seen.push_back(record_log[i]);
+    foreach (checked_only[i]) begin
+      bit [63:0] expect_record;
+      expect_record = {checked_ack[i].descriptor[127:96] - checked_only[i].descriptor[127:96], 7'(f), 7'd1, 1'b0,
+                       2'(ACK), checked_only[i].descriptor[62:48]};
+      if (i < seen.size() && seen[i] == expect_record) right++;
+      else if (!reported) begin
+        reported = 1;
+        fail($sformatf("%s: record %0d of flow %0d is %s, expected %s", where, i, f,
+                       i < seen.size() ? record_text(seen[i]) : "missing", record_text(expect_record)));
+      end
+    end
+    $display("%s: flow %0d gave %0d records for its %0d acknowledged messages, %0d of them right", where, f,
+             seen.size(), checked_only.size(), right);
+    if (seen.size() != checked_only.size() || right != checked_only.size())
+      fail($sformatf("%s: flow %0d gave %0d records for its %0d acknowledged messages, %0d of them right", where, f,
+                     seen.size(), checked_only.size(), right));
+  endfunction
+
+  // The round in which fb0 loses the word of x's ACK. Fillers ahead of it steer the PRBS so that the
+  // bits of the two ACKs are equal and the next bit differs. Lane fb0's window after y's word then
+  // equals fb1's after x's, and the pairing stage joins x's half with y's at its first compare.
+  // Twenty misses follow, so that the lanes realign.
+  task automatic lost_ack_word(int x, int y, output bit [127:0] joined);
+    send_item only;
+    send_item ack;
+    send_item ack_other;
+    bit [6:0] window = prbs[1];
+    int steer = 0;
+    forever begin
+      bit [6:0] first = prbs_step(window);
+      bit [6:0] second = prbs_step(first);
+      bit [6:0] third = prbs_step(second);
+      if (first[0] == second[0] && second[0] != third[0]) break;
+      window = first;
+      steer++;
+    end
+    only = traffic.request_item(traffic.agent[x], request_opcode(ONLY, 1'($urandom), 1'($urandom)),
+                                traffic.agent[x].next_psn);
+    ack = traffic.ack_item(traffic.agent[x], ACK, traffic.agent[x].next_psn, traffic.agent[x].msn + 1);
+    ack_other = traffic.ack_item(traffic.agent[y], ACK, traffic.agent[y].next_psn, traffic.agent[y].msn + 1);
+    ack.lose_lane = 0;
+    traffic.script[0].push_back(only);
+    traffic.rq(y, ONLY, traffic.agent[y].next_psn);
+    traffic.pause(1, steer < 32 ? 32 - steer : 0);
+    traffic.fillers_then(1, steer);
+    traffic.script[1].push_back(ack);
+    traffic.script[1].push_back(ack_other);
+    traffic.fillers_then(1, 20);
+    traffic.pause(1, 10);
+    checked_only.push_back(only);
+    checked_ack.push_back(ack);
+    next_message(x);
+    next_message(y);
+    drain(0);
+    drain(1);
+    joined = {ack.descriptor[127:64], ack_other.descriptor[63:0]};
+  endtask
+
+  // the same round with the joined ACK sent as one valid word on each lane in place of both ACKs
+  task automatic joined_ack_sent(int x, int y, output bit [127:0] joined);
+    send_item only;
+    send_item ack;
+    send_item ack_other;
+    send_item mixed = new;
+    only = traffic.request_item(traffic.agent[x], request_opcode(ONLY, 1'($urandom), 1'($urandom)),
+                                traffic.agent[x].next_psn);
+    ack = traffic.ack_item(traffic.agent[x], ACK, traffic.agent[x].next_psn, traffic.agent[x].msn + 1);
+    ack_other = traffic.ack_item(traffic.agent[y], ACK, traffic.agent[y].next_psn, traffic.agent[y].msn + 1);
+    mixed.descriptor = {ack.descriptor[127:64], ack_other.descriptor[63:0]};
+    mixed.extra_cycles = -1;
+    traffic.script[0].push_back(only);
+    traffic.rq(y, ONLY, traffic.agent[y].next_psn);
+    traffic.pause(1, 32);
+    traffic.script[1].push_back(mixed);
+    traffic.pause(1, 31);
+    checked_only.push_back(only);
+    checked_ack.push_back(mixed);
+    next_message(x);
+    next_message(y);
+    drain(0);
+    drain(1);
+    joined = mixed.descriptor;
+  endtask
+
+  // An ACK of x joined from two packets covers a PSN far ahead of x's own. Flow x must record the
+  // message it covers and each of its next 40 acknowledged messages.
+  task automatic joined_ack();
+    int x;
+    int y;
+    bit [127:0] joined;
+    bit found;
+    string where;
+    write_register(12'h014, 32'd31);
+    for (int sent = 0; sent < 2; sent++) begin
+      where = sent ? "joined_ack, sent as one descriptor" : "joined_ack, a word lost on fb0";
+      add_flow(x);
+      add_flow(y);
+      split_psns(x, y);
+      rounds_in_step(x, y, 3, 0);
+      checked_only.delete();
+      checked_ack.delete();
+      record_log.delete();
+      logging_records = 1;
+      if (sent) joined_ack_sent(x, y, joined);
+      else lost_ack_word(x, y, joined);
+      found = sent;
+      for (int i = 0; i < u_model.mixed_joins[1].size(); i++) if (u_model.mixed_joins[1][i] == joined) found = 1;
+      $display("%s: an ACK of flow %0d joined with the half of flow %0d's, PSN 0x%06x, %0d ahead of flow %0d's own",
+               where, x, y, joined[71:48], joined[71:48] - checked_only[0].descriptor[71:48], x);
+      if (!found)
+        fail($sformatf("bench: %s: the pairing stage joined no ACK of flow %0d with flow %0d's half", where, x, y));
+      rounds_in_step(x, y, 40, 1);
+      settle();
+      wait_records();
+      logging_records = 0;
+      check_flow_records(x, where);
+      check_counters(where);
+    end
+  endtask
+
+  // Flow x is emptied, and a request descriptor joined from fa1's half of x's First and fa0's half
+  // of y's Only takes their place. The joined Only of x lies far ahead of x's own PSNs. Flow x
+  // must record its next 40 acknowledged messages and never the joined Only.
+  task automatic joined_request();
+    string where = "joined_request";
+    int x;
+    int y;
+    send_item first;
+    send_item only;
+    send_item mixed = new;
+    add_flow(x);
+    add_flow(y);
+    split_psns(x, y);
+    rounds_in_step(x, y, 3, 0);
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[x])), {1'b1, 7'(x), request_qps[x]});
+
+    // the joined Only, x's Last and the ACKs of both messages
+    checked_only.delete();
+    checked_ack.delete();
+    record_log.delete();
+    logging_records = 1;
+    first = traffic.request_item(traffic.agent[x], request_opcode(FIRST, 1'($urandom), 0), traffic.agent[x].next_psn);
+    only = traffic.request_item(traffic.agent[y], request_opcode(ONLY, 1'($urandom), 1'($urandom)),
+                                traffic.agent[y].next_psn);
+    mixed.descriptor = {first.descriptor[127:64], only.descriptor[63:0]};
+    mixed.extra_cycles = -1;
+    traffic.script[0].push_back(mixed);
+    traffic.rq(x, LAST, traffic.agent[x].next_psn + 1);
+    traffic.pause(1, 32);
+    traffic.rs(x, ACK, traffic.agent[x].next_psn + 1, traffic.agent[x].msn + 1);
+    traffic.rs(y, ACK, traffic.agent[y].next_psn, traffic.agent[y].msn + 1);
+    traffic.pause(1, 30);
+    next_message(x);
+    traffic.agent[x].next_psn++;
+    next_message(y);
+    drain(0);
+    drain(1);
+    $display("%s: flow %0d emptied, then an Only of it joined with the half of flow %0d's, PSN 0x%06x, %0d ahead of its own",
+             where, x, y, mixed.descriptor[71:48], mixed.descriptor[71:48] - first.descriptor[71:48]);
+
+    rounds_in_step(x, y, 40, 1);
+    settle();
+    wait_records();
+    logging_records = 0;
+    check_flow_records(x, where);
+    check_counters(where);
+  endtask
+
+  // -- OVERFLOW for a run of lost words
+
+  // one acknowledgement of one queued message per flow from flow 20 on, at the lane rate
+  function automatic void lane_rate_acks(int first, int count);
+    for (int i = 0; i < count; i++) begin
+      int f = 20 + first + i;
+      traffic.rs(f, ACK, traffic.agent[f].next_psn, traffic.agent[f].msn + 1);
+      next_message(f);
+    end
+  endfunction
+
+  task automatic read_response_overflow(output bit [31:0] value [2]);
+    read_register(12'h040 + 12'(4 * (OVERFLOW + 2)), value[0]);
+    read_register(12'h040 + 12'(4 * (OVERFLOW + 3)), value[1]);
+  endtask
+
+  // Retirement is held behind a full record FIFO at RS_THRESHOLD 31, so the response lanes discard
+  // nothing. Acknowledgements at the lane rate fill both FIFOs to 16 words, and the next n find both
+  // full and are lost. Then rec_ready rises and every flow is acknowledged once more, which records
+  // the messages whose acknowledgements were lost.
+  task automatic lost_run(int n);
+    string where = $sformatf("lost_words, %0d in a run", n);
+    bit [31:0] marks;
+    bit [31:0] overflow [2];
+    int records [24];
+    queue_messages(0, 16 + n);
+    hold_responses();
+    clear_in_hold();
+    write_register(12'h014, 32'd31);
+    lane_rate_acks(0, 16);
+    drain(1);
+    #50;
+    read_register(12'h018, marks);
+    compare_marks(marks, where);
+    if (marks[20:16] != 16 || marks[28:24] != 16)
+      fail($sformatf("%s: high-water marks %s before the run, fb0 and fb1 must read 16", where, marks_text(marks)));
+
+    lane_rate_acks(16, n);
+    drain(1);
+    #50;
+    read_response_overflow(overflow);
+    $display("%s: OVERFLOW %0d and %0d with both response FIFOs held full", where, overflow[0], overflow[1]);
+    if (overflow[0] != n || overflow[1] != n)
+      fail($sformatf("%s: OVERFLOW.fb0 = %0d and OVERFLOW.fb1 = %0d with both FIFOs held full, %0d words lost on each",
+                     where, overflow[0], overflow[1], n));
+
+    ready_hold_low = 0;
+    u_model.take_held(1);
+    settle();
+    wait_records();
+    record_log.delete();
+    logging_records = 1;
+    for (int i = 0; i < 16 + n; i++) begin
+      int f = 20 + i;
+      traffic.rs(f, ACK, traffic.agent[f].next_psn - 1, traffic.agent[f].msn);
+    end
+    settle();
+    wait_records();
+    logging_records = 0;
+    foreach (records[i]) records[i] = 0;
+    foreach (record_log[i]) begin
+      int f = int'(record_log[i][31:25]);
+      if (f >= 20 && f < 44) records[f - 20]++;
+    end
+    for (int i = 0; i < 16 + n; i++)
+      if (records[i] != (i >= 16 ? 1 : 0))
+        fail($sformatf("%s: flow %0d gave %0d records for its repeated acknowledgement, expected %0d", where, 20 + i,
+                       records[i], i >= 16 ? 1 : 0));
+    read_response_overflow(overflow);
+    $display("%s: OVERFLOW %0d and %0d after release, %0d records for the %0d acknowledgements lost", where,
+             overflow[0], overflow[1], record_log.size(), n);
+    if (overflow[0] != n || overflow[1] != n)
+      fail($sformatf("%s: OVERFLOW.fb0 = %0d and OVERFLOW.fb1 = %0d after release, %0d words lost on each", where,
+                     overflow[0], overflow[1], n));
+    counter_skip[STALL] = 1;
+    check_counters(where);
+    clear_counters();
+  endtask
+
+  task automatic lost_words();
+    for (int n = 2; n <= 7; n++) lost_run(n);
+  endtask
+
+  task automatic run_joined_ack();
+    bring_up(1250);
+    setup(16);
+    warm_up();
+    joined_ack();
+  endtask
+
+  task automatic run_joined_request();
+    bring_up(1250);
+    setup(16);
+    warm_up();
+    joined_request();
+  endtask
+
+  task automatic run_lost_words();
+    bring_up(1250);
+    setup(48);
+    warm_up();
+    lost_words();
+  endtask
+
   // run control
 
   bit started = 0;
+  string then_test = "";
 
   initial begin
     string period_text;
@@ -3763,6 +4124,9 @@ module mcl_engine_tb;
     if ($value$plusargs("test=%s", test)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    // a directed case that runs on after the test, on the engine as the test leaves it
+    if ($value$plusargs("then=%s", then_test)) begin
     end
     if ($value$plusargs("period_ns=%s", period_text)) begin
       period_ns = period_text.atoreal();
@@ -3801,9 +4165,16 @@ module mcl_engine_tb;
       end
     join_none
 
+    case (then_test)
+      "", "joined_ack", "joined_request", "lost_words": ;
+      default: begin
+        fail($sformatf("unknown test '%s' to follow", then_test));
+        finish_run();
+      end
+    endcase
     case (test)
       "workload", "rate", "latency", "resets", "lanes", "messages", "acks", "tables", "overflow", "races", "saturated",
-      "thresholds":
+      "thresholds", "joined_ack", "joined_request", "lost_words":
         started = 1;
       default: begin
         fail($sformatf("unknown test '%s'", test));
@@ -3909,7 +4280,38 @@ module mcl_engine_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test == "joined_ack") begin
+      run_joined_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "joined_request") begin
+      run_joined_request();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "lost_words") begin
+      run_lost_words();
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
+    if (started)
+      case (then_test)
+        "joined_ack": joined_ack();
+        "joined_request": joined_request();
+        "lost_words": lost_words();
+        default: ;
+      endcase
     quiesce();
     check_counters("end of run");
     check_status(6'h3F, 6'h3F, "end of run");

@@ -23,6 +23,7 @@ module mcl_model;
     bit next_gap;
     bit held;
     bit resync;
+    bit unconfirmed;
     bit [1:0] epoch;
     queue_entry entries [$];
     bit context_valid;
@@ -36,6 +37,7 @@ module mcl_model;
       next_gap = 0;
       held = 0;
       resync = 0;
+      unconfirmed = 0;
     endfunction
 
     // the queue goes with its markers, so a hold ends too
@@ -73,10 +75,9 @@ module mcl_model;
   bit [4:0] threshold [2] = '{default: 10};
   bit held [2] = '{default: 0};
 
-  // high-water marks as a range per lane, and a word lost at a full FIFO
+  // high-water marks as a range per lane
   int mark_low [4] = '{default: 0};
   int mark_high [4] = '{default: 0};
-  bit overflow_pending [4] = '{default: 0};
   bit trace = 0;
 
   // around lane faults the pairs are only counted, since the fillers there carry nothing to check
@@ -86,6 +87,9 @@ module mcl_model;
   int window_words [2] = '{default: 0};
   int current_tag = 0;
   string problems [$];
+
+  // descriptors joined from the halves of two packets
+  bit [127:0] mixed_joins [2][$];
 
   function automatic void build();
     foreach (table_written[d, a]) begin
@@ -153,7 +157,6 @@ module mcl_model;
   // the marks stay, and the flushed words never raise them
   function automatic void lane_restart(int l);
     aligned[l / 2] = 0;
-    overflow_pending[l] = 0;
     lane[l].delivered = 0;
     lane[l].half.delete();
     lane[l].half_window.delete();
@@ -222,14 +225,12 @@ module mcl_model;
     lane_state s = lane[l];
     bit predicted;
 
-    // a full FIFO loses the word, and the next word stored carries the event
+    // a full FIFO loses the word, and OVERFLOW counts it
     if (s.half.size() >= 16) begin
-      overflow_pending[l] = 1;
+      count(OVERFLOW + l);
       return;
     end
     count(WORDS + l);
-    if (overflow_pending[l]) count(OVERFLOW + l);
-    overflow_pending[l] = 0;
     s.delivered++;
     predicted = s.window[6] ^ s.window[5];
     s.window = {s.window[5:0], prbs};
@@ -267,12 +268,16 @@ module mcl_model;
       if (w0 == w1) begin
         bit [127:0] d = {one.half[0], zero.half[0]};
         int tag = one.tag[0];
+        bit mixed = one.tag[0] != zero.tag[0];
         bit droppable = one.droppable[0] | zero.droppable[0];
         drop_head(zero);
         drop_head(one);
         aligned[direction] = 1;
         if (pairing_off[direction]) window_joins[direction]++;
-        else descriptor(direction, d, tag, droppable);
+        else begin
+          if (mixed) mixed_joins[direction].push_back(d);
+          descriptor(direction, d, tag, droppable);
+        end
       end else begin
         bit zero_behind = 0;
         bit one_behind = 0;
@@ -389,6 +394,16 @@ module mcl_model;
       return;
     end
 
+    // Until a packet arrives at E, a First or Only anywhere else but at E - 1, which repeats the
+    // packet that set E, starts the flow again as if it were empty. It counts as a retransmission
+    // or a gap, and starts no hold.
+    if (s.unconfirmed && distance != 0 && distance != 1 && (kind == FIRST || kind == ONLY)) begin
+      if (distance <= 24'h80_0000) count(RETRANS);
+      else count(GAPS);
+      start_message(s, kind, psn, timestamp, 0);
+      return;
+    end
+
     // a PSN half the serial space away counts as behind
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
@@ -406,6 +421,7 @@ module mcl_model;
       if (!s.held) begin
         queue_entry e = new;
         s.held = 1;
+        s.unconfirmed = 0;
         s.epoch++;
         count(GAPS);
         if (s.open) s.open_gap = 1;
@@ -419,6 +435,7 @@ module mcl_model;
     end
 
     s.held = 0;
+    s.unconfirmed = 0;
     s.expected = psn + 1;
     case (kind)
       FIRST: begin
@@ -450,13 +467,14 @@ module mcl_model;
     endcase
   endfunction
 
-  // a First or Only that an empty or resynchronizing flow starts from
+  // a First or Only that an empty, resynchronizing or unconfirmed flow starts from
   function automatic void start_message(flow_state s, int kind, bit [23:0] psn, bit [31:0] timestamp, bit gap);
     if (s.open) count(ABANDONED);
     s.open = 0;
     s.active = 1;
     s.held = 0;
     s.resync = 0;
+    s.unconfirmed = 1;
     s.next_gap = 0;
     s.expected = psn + 1;
     if (kind == FIRST) begin
@@ -476,12 +494,18 @@ module mcl_model;
     int messages = 0;
     bit first = 1;
     transfer t = null;
+    bit context_wrong = 0;
     count(kind == ACK ? ACKS : NAKS);
+
+    // a stale acknowledgement that reaches the head entry shows that the context is wrong
     if (s.context_valid && behind(covered, s.context_psn)) begin
-      count(STALE);
-      return;
+      if (!retires_head(s, covered)) begin
+        count(STALE);
+        return;
+      end
+      context_wrong = 1;
     end
-    while (s.entries.size() > 0 && at_or_behind(s.entries[0].psn, covered)) begin
+    while (retires_head(s, covered)) begin
       queue_entry e = s.entries.pop_front();
       if (retired % 4 == 0) begin
         if (t != null) offer(t, first);
@@ -491,7 +515,7 @@ module mcl_model;
       retired++;
       if (e.marker) begin
         if (s.held && s.epoch == e.epoch) resynchronize(s);
-      end else begin
+      end else if (at_or_behind(e.psn, covered)) begin
         t.data[t.records] = {timestamp - e.timestamp, 7'(f), e.count, e.gap, 2'(kind), e.psn[14:0]};
         t.records++;
         messages++;
@@ -499,13 +523,21 @@ module mcl_model;
       end
     end
     if (t != null) offer(t, first);
-    if (s.context_valid && msn - s.context_msn != 24'(messages)) count(MSN_ERR);
+    if (s.context_valid && !context_wrong && msn - s.context_msn != 24'(messages)) count(MSN_ERR);
     s.context_valid = 1;
     s.context_psn = covered;
     s.context_msn = msn;
   endfunction
 
-  // a retirement cycle that retired only markers gives no transfer
+  // The head entry is covered, or passed over because the entry queued right after it is. A
+  // message passed over gives no record.
+  function automatic bit retires_head(flow_state s, bit [23:0] covered);
+    if (s.entries.size() == 0) return 0;
+    if (at_or_behind(s.entries[0].psn, covered)) return 1;
+    return s.entries.size() > 1 && at_or_behind(s.entries[1].psn, covered);
+  endfunction
+
+  // a retirement cycle that gave no record makes no transfer
   function automatic void offer(transfer t, inout bit first);
     if (t.records == 0) return;
     t.first = first;
