@@ -44,6 +44,11 @@ module mcl_assembler #(
   reg [2*FLOWS-1:0] epoch;
   reg [FLOWS-1:0]   resync;
 
+  // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E.
+  // Until then a First or Only at any other PSN starts it again, since the packet that set E may have
+  // been joined from two different packets.
+  reg [FLOWS-1:0]   unconfirmed;
+
   // R register
   reg        r_packet;
   reg        r_clear;
@@ -59,6 +64,7 @@ module mcl_assembler #(
   reg        r_held;
   reg [1:0]  r_epoch;
   reg        r_resync;
+  reg        r_unconfirmed;
   reg        r_bypass;
   reg        r_bypass_in_order;
   reg        r_bypass_behind;
@@ -70,6 +76,7 @@ module mcl_assembler #(
   reg        w_held;
   reg [1:0]  w_epoch;
   reg        w_resync;
+  reg        w_unconfirmed;
 
   // A stage results
   wire        advance;
@@ -78,6 +85,7 @@ module mcl_assembler #(
   wire        new_held;
   wire [1:0]  new_epoch;
   wire        new_resync;
+  wire        new_unconfirmed;
   wire [63:0] new_word;
 
   // assembler word macro
@@ -105,6 +113,7 @@ module mcl_assembler #(
   wire       flow_held   = match_write ? w_held_reported : held_reported[t_flow];
   wire [1:0] flow_epoch  = match_write ? w_epoch : epoch[{t_flow, 1'b0} +: 2];
   wire       flow_resync = match_write ? w_resync_reported : resync_reported[t_flow];
+  wire       flow_unconfirmed = match_write ? w_unconfirmed : unconfirmed[t_flow];
 
   // bypass of the A stage at the same edge
   wire same_flow    = r_flow == t_flow;
@@ -145,6 +154,7 @@ module mcl_assembler #(
     r_held            <= match_update ? new_held : flow_held;
     r_epoch           <= match_update ? new_epoch : flow_epoch;
     r_resync          <= match_update ? new_resync : flow_resync;
+    r_unconfirmed     <= match_update ? new_unconfirmed : flow_unconfirmed;
     r_bypass          <= advance & same_flow;
     r_bypass_in_order <= bypass_in_order;
     r_bypass_behind   <= bypass_behind;
@@ -177,13 +187,16 @@ module mcl_assembler #(
   wire is_open   = r_valid & (count != 7'd0);
 
   // next state
-  assign advance = empty & start | resume & start & ~behind | normal & in_order;
+  wire restart = normal & r_unconfirmed & start & ~in_order;
+  wire taken   = empty & start | resume & start & ~behind | restart;
 
-  wire enter_hold = normal & ahead & ~r_held;
+  assign advance = taken | normal & in_order;
+
+  wire enter_hold = normal & ahead & ~r_held & ~restart;
 
   // The queue entry is chosen without the serial compare, which is too late for 64 selects. The
-  // choice differs from enter_hold only for packets behind E, which enqueue nothing.
-  wire choose_marker = normal & ~r_held & ~in_order;
+  // choice differs from enter_hold only for packets behind E, which enqueue nothing unless they restart.
+  wire choose_marker = normal & ~r_held & ~in_order & ~restart;
 
   // the gap flag of a hold joins the word when the hold ends, so the word is written only on advance
   wire       gap_carried = normal & (gap | r_held | r_resync);
@@ -201,6 +214,7 @@ module mcl_assembler #(
   assign new_held   = ~r_clear & ~release_here & (enter_hold | r_held & ~advance);
   assign new_epoch  = enter_hold ? hold_epoch : r_epoch;
   assign new_resync = ~r_clear & ~advance & (release_here ? enter_hold | r_held | r_resync : ~enter_hold & resync_here);
+  assign new_unconfirmed = ~r_clear & (taken | r_unconfirmed & ~(normal & in_order) & ~enter_hold);
 
   always @(posedge clk) begin
     last_word <= new_word;
@@ -216,6 +230,7 @@ module mcl_assembler #(
     w_held   <= new_held;
     w_epoch  <= new_epoch;
     w_resync <= new_resync;
+    w_unconfirmed <= new_unconfirmed;
   end
 
   wire [FLOWS-1:0] write_select   = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
@@ -253,11 +268,13 @@ module mcl_assembler #(
         held[i]         <= 1'b0;
         epoch[2*i +: 2] <= 2'd0;
         resync[i]       <= 1'b0;
+        unconfirmed[i]  <= 1'b0;
       end else if (write_select[i]) begin
         asm_valid[i]    <= w_valid;
         held[i]         <= w_held_reported;
         epoch[2*i +: 2] <= w_epoch;
         resync[i]       <= w_resync_reported;
+        unconfirmed[i]  <= w_unconfirmed;
       end else begin
         held[i]   <= held_reported[i];
         resync[i] <= resync_reported[i];
@@ -290,7 +307,7 @@ module mcl_assembler #(
       ignored   <= 1'b0;
       abandoned <= 1'b0;
     end else begin
-      gaps      <= enter_hold;
+      gaps      <= normal & ahead & ~r_held;
       retrans   <= r_packet & r_valid & behind;
       ignored   <= empty & ~start | normal & ahead & r_held | advance & ~start & ~is_open | resume & ~start & ~behind;
       abandoned <= advance & start & is_open;

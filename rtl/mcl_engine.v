@@ -76,7 +76,7 @@ module mcl_engine #(
   wire [127:0] rq_head_word;
   wire [1:0]   rq_head_prbs;
   wire [1:0]   rq_next_prbs;
-  wire [1:0]   rq_head_overflow;
+  wire [3:0]   rq_overflow;
   wire [9:0]   rq_level;
   wire [1:0]   rq_pop;
 
@@ -95,7 +95,7 @@ module mcl_engine #(
     .head_word     (rq_head_word[63:0]),
     .head_prbs     (rq_head_prbs[0]),
     .next_prbs     (rq_next_prbs[0]),
-    .head_overflow (rq_head_overflow[0]),
+    .overflow      (rq_overflow[1:0]),
     .level         (rq_level[4:0])
   );
 
@@ -114,7 +114,7 @@ module mcl_engine #(
     .head_word     (rq_head_word[127:64]),
     .head_prbs     (rq_head_prbs[1]),
     .next_prbs     (rq_next_prbs[1]),
-    .head_overflow (rq_head_overflow[1]),
+    .overflow      (rq_overflow[3:2]),
     .level         (rq_level[9:5])
   );
 
@@ -124,7 +124,7 @@ module mcl_engine #(
   wire [127:0] rs_head_word;
   wire [1:0]   rs_head_prbs;
   wire [1:0]   rs_next_prbs;
-  wire [1:0]   rs_head_overflow;
+  wire [3:0]   rs_overflow;
   wire [9:0]   rs_level;
   wire [1:0]   rs_pop;
 
@@ -143,7 +143,7 @@ module mcl_engine #(
     .head_word     (rs_head_word[63:0]),
     .head_prbs     (rs_head_prbs[0]),
     .next_prbs     (rs_next_prbs[0]),
-    .head_overflow (rs_head_overflow[0]),
+    .overflow      (rs_overflow[1:0]),
     .level         (rs_level[4:0])
   );
 
@@ -162,7 +162,7 @@ module mcl_engine #(
     .head_word     (rs_head_word[127:64]),
     .head_prbs     (rs_head_prbs[1]),
     .next_prbs     (rs_next_prbs[1]),
-    .head_overflow (rs_head_overflow[1]),
+    .overflow      (rs_overflow[3:2]),
     .level         (rs_level[9:5])
   );
 
@@ -174,7 +174,6 @@ module mcl_engine #(
   wire [1:0]   rq_words;
   wire [1:0]   rq_seq_err;
   wire [1:0]   rq_drops;
-  wire [1:0]   rq_overflow;
   wire         rq_pair_err;
   wire         rq_aligned;
 
@@ -189,7 +188,6 @@ module mcl_engine #(
     .head_word     (rq_head_word),
     .head_prbs     (rq_head_prbs),
     .next_prbs     (rq_next_prbs),
-    .head_overflow (rq_head_overflow),
     .level         (rq_level),
     .threshold     (rq_threshold),
     .pop           (rq_pop),
@@ -200,7 +198,6 @@ module mcl_engine #(
     .words         (rq_words),
     .seq_err       (rq_seq_err),
     .drops         (rq_drops),
-    .overflow      (rq_overflow),
     .pair_err      (rq_pair_err),
     .aligned       (rq_aligned)
   );
@@ -212,7 +209,6 @@ module mcl_engine #(
   wire [1:0]   rs_words;
   wire [1:0]   rs_seq_err;
   wire [1:0]   rs_drops;
-  wire [1:0]   rs_overflow;
   wire         rs_pair_err;
   wire         rs_aligned;
 
@@ -224,7 +220,6 @@ module mcl_engine #(
     .head_word     (rs_head_word),
     .head_prbs     (rs_head_prbs),
     .next_prbs     (rs_next_prbs),
-    .head_overflow (rs_head_overflow),
     .level         (rs_level),
     .threshold     (rs_threshold),
     .pop           (rs_pop),
@@ -235,7 +230,6 @@ module mcl_engine #(
     .words         (rs_words),
     .seq_err       (rs_seq_err),
     .drops         (rs_drops),
-    .overflow      (rs_overflow),
     .pair_err      (rs_pair_err),
     .aligned       (rs_aligned)
   );
@@ -578,10 +572,10 @@ module mcl_engine #(
     .drops1        (rq_drops[1]),
     .drops2        (rs_drops[0]),
     .drops3        (rs_drops[1]),
-    .overflow0     (rq_overflow[0]),
-    .overflow1     (rq_overflow[1]),
-    .overflow2     (rs_overflow[0]),
-    .overflow3     (rs_overflow[1]),
+    .overflow0     (rq_overflow[1:0]),
+    .overflow1     (rq_overflow[3:2]),
+    .overflow2     (rs_overflow[1:0]),
+    .overflow3     (rs_overflow[3:2]),
     .rq_pair_err   (rq_pair_err),
     .rs_pair_err   (rs_pair_err),
     .rq_miss       (rq_miss),

@@ -14,7 +14,7 @@ module mcl_lane_rx (
   output [63:0] head_word,
   output        head_prbs,
   output        next_prbs,
-  output        head_overflow,
+  output [1:0]  overflow,
   output [4:0]  level
 );
 
@@ -91,14 +91,13 @@ module mcl_lane_rx (
   // write pointer and full check
   reg  [4:0] write_bin;
   reg  [4:0] write_gray;
-  reg        overflow_pending;
   wire [4:0] read_gray_lane;
 
   wire [4:0]  write_bin_next = write_bin + 5'd1;
   wire        full = write_gray == {~read_gray_lane[4:3], read_gray_lane[2:0]};
   wire        write = staged_valid & ~full;
   wire [15:0] write_select = 16'd1 << write_bin[3:0];
-  wire [65:0] write_word = {overflow_pending, beat_b_frame, beat_b_data, staged_data};
+  wire [64:0] write_word = {beat_b_frame, beat_b_data, staged_data};
 
   always @(posedge lane_clk) begin
     if (lane_reset) begin
@@ -110,22 +109,30 @@ module mcl_lane_rx (
     end
   end
 
-  // a word lost at a full fifo marks the next word stored
+  // lost words, counted in Gray code for the core
+  reg  [4:0] lost_bin;
+  reg  [4:0] lost_gray;
+
+  wire [4:0] lost_bin_next = lost_bin + 5'd1;
+
   always @(posedge lane_clk) begin
-    if (lane_reset)
-      overflow_pending <= 1'b0;
-    else if (staged_valid)
-      overflow_pending <= full;
+    if (lane_reset) begin
+      lost_bin <= 5'd0;
+      lost_gray <= 5'd0;
+    end else if (staged_valid & full) begin
+      lost_bin <= lost_bin_next;
+      lost_gray <= lost_bin_next ^ {1'b0, lost_bin_next[4:1]};
+    end
   end
 
   // entries
-  wire [65:0] entry_word [0:15];
+  wire [64:0] entry_word [0:15];
   wire [15:0] entry_prbs;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_entry
       wire       entry_clk;
-      reg [65:0] word;
+      reg [64:0] word;
 
       mcl_icg u_icg (
         .clk         (lane_clk),
@@ -143,9 +150,10 @@ module mcl_lane_rx (
     end
   endgenerate
 
-  // pointer synchronizers
+  // pointer and lost-count synchronizers
   reg  [4:0] read_gray;
   wire [4:0] write_gray_core;
+  wire [4:0] lost_gray_core;
 
   generate
     for (i = 0; i < 5; i = i + 1) begin : g_pointer_sync
@@ -161,6 +169,13 @@ module mcl_lane_rx (
         .reset (core_reset),
         .d     (write_gray[i]),
         .q     (write_gray_core[i])
+      );
+
+      mcl_sync2 u_lost_sync (
+        .clk   (core_clk),
+        .reset (core_reset),
+        .d     (lost_gray[i]),
+        .q     (lost_gray_core[i])
       );
     end
   endgenerate
@@ -197,14 +212,34 @@ module mcl_lane_rx (
       occupancy <= available;
   end
 
+  // Lost words are counted up to three a cycle, which keeps up with a lane that runs up to three times
+  // as fast as the core. The synchronized count is registered once more, like the occupancy, so that
+  // its jump back at a lane reset only arrives once ready has fallen.
+  reg  [4:0] lost_core;
+  reg  [4:0] lost_counted;
+
+  wire [4:0] lost_behind = lost_core - lost_counted;
+  wire [1:0] lost_step = (lost_behind > 5'd3) ? 2'd3 : lost_behind[1:0];
+
+  always @(posedge core_clk) begin
+    if (read_reset) begin
+      lost_core <= 5'd0;
+      lost_counted <= 5'd0;
+    end else begin
+      lost_core <= gray_to_binary(lost_gray_core);
+      lost_counted <= lost_counted + {3'd0, lost_step};
+    end
+  end
+
+  assign overflow = lost_step & {2{ready}};
+
   // head of the fifo
-  wire [65:0] head_entry = entry_word[read_bin[3:0]];
+  wire [64:0] head_entry = entry_word[read_bin[3:0]];
 
   assign level = occupancy & {5{ready}};
   assign head_valid = |level;
   assign head_word = head_entry[63:0];
   assign head_prbs = head_entry[64];
-  assign head_overflow = head_entry[65];
   assign next_prbs = entry_prbs[read_bin_next[3:0]];
 
 endmodule

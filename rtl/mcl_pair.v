@@ -7,7 +7,6 @@ module mcl_pair (
   input      [127:0] head_word,
   input      [1:0]   head_prbs,
   input      [1:0]   next_prbs,
-  input      [1:0]   head_overflow,
   input      [9:0]   level,
   input      [4:0]   threshold,
   output     [1:0]   pop,
@@ -20,7 +19,6 @@ module mcl_pair (
   output     [1:0]   words,
   output     [1:0]   seq_err,
   output     [1:0]   drops,
-  output     [1:0]   overflow,
   output             pair_err,
   output reg         aligned
 );
@@ -112,7 +110,6 @@ module mcl_pair (
   // events
   assign words = pop;
   assign seq_err = pop & checking & mismatch;
-  assign overflow = pop & head_overflow;
   assign pair_err = realign;
 
   // descriptor register

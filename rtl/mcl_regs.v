@@ -52,10 +52,10 @@ module mcl_regs #(
   input              drops1,
   input              drops2,
   input              drops3,
-  input              overflow0,
-  input              overflow1,
-  input              overflow2,
-  input              overflow3,
+  input      [1:0]   overflow0,
+  input      [1:0]   overflow1,
+  input      [1:0]   overflow2,
+  input      [1:0]   overflow3,
   input              rq_pair_err,
   input              rs_pair_err,
   input              rq_miss,
@@ -196,22 +196,28 @@ module mcl_regs #(
     end
   end
 
-  // event counters
-  wire [31:0] events = {msn_err, stale, naks, acks, qfull, abandoned, ignored, retrans,
-                        gaps, messages, rs_other, rq_other, rs_miss, rq_miss, rs_pair_err, rq_pair_err,
-                        overflow3, overflow2, overflow1, overflow0, drops3, drops2, drops1, drops0,
-                        seq_err3, seq_err2, seq_err1, seq_err0, words3, words2, words1, words0};
+  // event counters, two bits an event since a lane can lose words in consecutive core cycles
+  wire [63:0] events = {1'b0, msn_err, 1'b0, stale, 1'b0, naks, 1'b0, acks,
+                        1'b0, qfull, 1'b0, abandoned, 1'b0, ignored, 1'b0, retrans,
+                        1'b0, gaps, 1'b0, messages, 1'b0, rs_other, 1'b0, rq_other,
+                        1'b0, rs_miss, 1'b0, rq_miss, 1'b0, rs_pair_err, 1'b0, rq_pair_err,
+                        overflow3, overflow2, overflow1, overflow0,
+                        1'b0, drops3, 1'b0, drops2, 1'b0, drops1, 1'b0, drops0,
+                        1'b0, seq_err3, 1'b0, seq_err2, 1'b0, seq_err1, 1'b0, seq_err0,
+                        1'b0, words3, 1'b0, words2, 1'b0, words1, 1'b0, words0};
 
   wire [32*COUNTERS-1:0] counts;
 
   genvar n;
   generate
     for (n = 0; n < 32; n = n + 1) begin : g_event
-      mcl_counter u_counter (
+      mcl_counter #(
+        .WIDTH (2)
+      ) u_counter (
         .clk       (clk),
         .reset     (reset),
         .clear     (counter_clear),
-        .increment (events[n]),
+        .increment (events[2*n +: 2]),
         .count     (counts[32*n +: 32])
       );
     end

@@ -78,6 +78,7 @@ module mcl_retire #(
   reg  [15:0] w_entry_select;
   reg  [4:0]  w_level;
   reg  [15:0] w_run [0:4];
+  reg  [15:0] w_pass;
   reg  [54:0] w_candidate [0:15];
 
   // ACK context state
@@ -89,8 +90,10 @@ module mcl_retire #(
 
   wire [63:0] context_word;
 
-  // M stage controls used earlier
-  wire        m_ack = w_valid & ~w_stale;
+  // M stage controls used earlier. A stale acknowledgement that still reaches the head entry shows a
+  // wrong context, so it retires and replaces the context.
+  wire        m_head;
+  wire        m_ack = w_valid & (~w_stale | m_head);
   wire        m_go = ~rr_valid | rr_ready;
   wire        m_exec = m_ack & m_go;
   wire        context_we = m_ack & ~hold;
@@ -173,15 +176,23 @@ module mcl_retire #(
     end
   endgenerate
 
-  // Runs of covered slots of every length from 1 to 5 at every start slot, so that M only selects
+  // An entry that is not covered is passed over when the entry queued after it is covered. In PSN order
+  // this never happens, but an entry from a descriptor joined from two packets would otherwise block
+  // its flow. The slot at the tail holds no entry.
+  wire [15:0] c_tail_select = 16'd1 << r_tail[3:0];
+  wire [15:0] c_covered_next = {c_covered[0], c_covered[15:1]} & ~{c_tail_select[0], c_tail_select[15:1]};
+  wire [15:0] c_pass = ~c_covered & c_covered_next;
+  wire [15:0] c_retirable = c_covered | c_covered_next;
+
+  // Runs of retirable slots of every length from 1 to 5 at every start slot, so that M only selects
   // them by the head. This keeps the M loop and the hold short.
-  wire [31:0] c_covered_twice = {c_covered, c_covered};
+  wire [31:0] c_retirable_twice = {c_retirable, c_retirable};
   reg  [15:0] c_run [0:4];
 
   always @* begin
-    c_run[0] = c_covered;
+    c_run[0] = c_retirable;
     for (k = 1; k < 5; k = k + 1)
-      c_run[k] = c_run[k-1] & c_covered_twice[k +: 16];
+      c_run[k] = c_run[k-1] & c_retirable_twice[k +: 16];
   end
 
   // ACK context with bypass, younger write first
@@ -298,6 +309,7 @@ module mcl_retire #(
       w_msn_left <= c_msn_advance[4:0];
       for (run = 0; run < 5; run = run + 1)
         w_run[run] <= c_run[run];
+      w_pass <= c_pass;
       for (slot = 0; slot < 16; slot = slot + 1)
         w_candidate[slot] <= c_candidates[55*slot +: 55];
     end
@@ -311,6 +323,8 @@ module mcl_retire #(
     for (k = 0; k < 5; k = k + 1)
       m_run[k] = m_limit[k] & ((w_head_select & w_run[k]) != 16'd0);
   end
+
+  assign m_head = m_run[0];
 
   wire        m_more = m_ack & m_run[4];
 
@@ -344,9 +358,10 @@ module mcl_retire #(
   assign flush_valid = w_clear;
   assign flush_flow = w_flow;
 
-  // Records are packed from record 0 with the markers removed. The packing depends on the marker
-  // bits alone, and the retired count only masks the result.
+  // Records are packed from record 0 with the markers and passed-over entries removed. The packing
+  // depends on those bits alone, and the retired count only masks the result.
   reg  [54:0] m_entry [0:3];
+  reg  [3:0]  m_pass;
   reg  [3:0]  m_message;
   reg  [3:0]  m_record;
   reg  [3:0]  m_marker;
@@ -360,11 +375,14 @@ module mcl_retire #(
     m_count = 3'd0;
     for (j = 0; j < 4; j = j + 1) begin
       m_entry[j] = 55'd0;
-      for (i = 0; i < 16; i = i + 1)
+      m_pass[j] = 1'b0;
+      for (i = 0; i < 16; i = i + 1) begin
         m_entry[j] = m_entry[j] | ({55{w_entry_select[i]}} & w_candidate[(i + j) % 16]);
-      m_message[j] = m_entry[j][22:16] != 7'd0;
+        m_pass[j] = m_pass[j] | w_entry_select[i] & w_pass[(i + j) % 16];
+      end
+      m_message[j] = (m_entry[j][22:16] != 7'd0) & ~m_pass[j];
       m_record[j] = m_retire[j] & m_message[j];
-      m_marker[j] = m_retire[j] & ~m_message[j];
+      m_marker[j] = m_retire[j] & (m_entry[j][22:16] == 7'd0);
       m_word[j] = {m_entry[j][54:23], w_flow, m_entry[j][22:15], w_kind, m_entry[j][14:0]};
       m_position[j] = m_count;
       m_count = m_count + {2'd0, m_message[j]};
@@ -463,8 +481,8 @@ module mcl_retire #(
       release_valid <= w_clear;
       acks <= w_valid & ~hold & (w_kind == KIND_ACK);
       naks <= w_valid & ~hold & (w_kind != KIND_ACK);
-      stale <= w_valid & w_stale;
-      msn_err <= context_we & w_check & (w_msn_far | (w_msn_left != {2'd0, m_messages}));
+      stale <= w_valid & w_stale & ~m_head;
+      msn_err <= w_valid & ~w_stale & m_go & ~m_run[4] & w_check & (w_msn_far | (w_msn_left != {2'd0, m_messages}));
     end
   end
 
