@@ -45,8 +45,8 @@ module mcl_assembler #(
   reg [FLOWS-1:0]   resync;
 
   // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E.
-  // Until then a First or Only at any other PSN starts it again, since the packet that set E may have
-  // been joined from two different packets.
+  // Until then a First or Only at any other PSN but E - 1 starts it again, since the packet that set E
+  // may have been joined from two different packets.
   reg [FLOWS-1:0]   unconfirmed;
 
   // R register
@@ -68,6 +68,7 @@ module mcl_assembler #(
   reg        r_bypass;
   reg        r_bypass_in_order;
   reg        r_bypass_behind;
+  reg        r_bypass_resend;
 
   // W register, which writes the flow state one cycle after A
   reg        w_update;
@@ -158,6 +159,7 @@ module mcl_assembler #(
     r_bypass          <= advance & same_flow;
     r_bypass_in_order <= bypass_in_order;
     r_bypass_behind   <= bypass_behind;
+    r_bypass_resend   <= t_psn == r_psn;
   end
 
   // word with bypass, because the macro returns the old word when read and written on one edge
@@ -174,7 +176,10 @@ module mcl_assembler #(
   wire        read_borrow   = r_psn[22:0] < read_expected[22:0];
   wire        read_behind   = r_psn[23] ^ read_expected[23] ^ read_borrow;
 
+  wire read_resend   = r_psn_next == read_expected;
+
   wire in_order = r_bypass ? r_bypass_in_order : read_in_order;
+  wire resend   = r_bypass ? r_bypass_resend : read_resend;
   wire behind   = r_bypass ? r_bypass_behind : read_behind;
   wire ahead    = ~behind & ~in_order;
 
@@ -186,8 +191,8 @@ module mcl_assembler #(
   wire normal    = r_packet & r_valid & ~resyncing;
   wire is_open   = r_valid & (count != 7'd0);
 
-  // next state
-  wire restart = normal & r_unconfirmed & start & ~in_order;
+  // next state, where a start one PSN behind E repeats the packet that set E and stays a retransmission
+  wire restart = normal & r_unconfirmed & start & ~in_order & ~resend;
   wire taken   = empty & start | resume & start & ~behind | restart;
 
   assign advance = taken | normal & in_order;
