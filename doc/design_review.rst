@@ -66,7 +66,7 @@ that the design carries, and the test or run that covers it. Bench runs are name
    * - DR-8
      - A go-back-N resend from a First or an Only was queued a second time and gave two records.
      - serious
-     - Every request packet behind the expected PSN is a retransmission and is ignored.
+     - Every request packet behind the expected PSN of a confirmed flow is a retransmission and is ignored.
      - test=messages; message model
    * - DR-9
      - The assembler word needed 65 bits.
@@ -252,8 +252,8 @@ reset held.
      - A threshold written in cycle t is used from cycle t + 1 on, as every register is.
      - test=thresholds
    * - E-5
-     - The table said that words lost above threshold 16 are each counted in ``OVERFLOW``, which counts one event
-       per run of lost words.
+     - The table said that words lost above threshold 16 are each counted in ``OVERFLOW``, which then counted one
+       event per run of lost words.
      - minor
      - The table refers to the ``OVERFLOW`` rule of the section.
      - test=thresholds (17 and 31)

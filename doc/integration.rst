@@ -355,7 +355,7 @@ Limits of operation
      - Transfers wait in a record FIFO of 64 transfers, and ``STALL`` counts the cycles. Once the FIFO is
        full, retirement holds and the response direction stops taking descriptors. Its lane FIFOs (16 words)
        fill, and from 10 words on the waiting pairs are dropped, both halves together, and counted in
-       ``DROPS``. A word that finds its FIFO full is lost and counted in ``OVERFLOW``. No record already
+       ``DROPS``. Each word that finds its FIFO full is lost and counts one in ``OVERFLOW``. No record already
        made is lost, a message whose acknowledgement was dropped is retired by the next one that covers it, and
        the request direction never holds.
    * - response-table access held for 64 cycles
@@ -372,6 +372,10 @@ Limits of operation
    * - lane offset beyond 15 words
      - Follows only a stopped lane clock. Both head words are dropped every cycle until the lane reset bit
        of the direction is set and cleared.
+   * - descriptor joined from two packets
+     - Follows a word lost or gained on one lane, until the lanes realign, and is shown by the pairing error
+       count. The flow that it names can lose the records of messages in flight, and it records again without
+       software, as :doc:`interface` states in "Messages" and "Acknowledgements".
 
 Estimates
 ---------

@@ -149,30 +149,34 @@ fill the window and are discarded. From the eighth word on, the lane predicts ea
 the word before it and counts a sequence error (``SEQ_ERR``) when it differs.
 
 The pairing stage of a direction joins the words at the heads of its two lane FIFOs into a descriptor only when
-their windows are equal. When lane 1's window equals lane 0's window advanced by d words, for d from 1 to 15,
-lane 0 is behind and its head word is discarded. In the mirror case lane 1's head is discarded. With no match
-within 15 words, both heads are discarded. Every cycle with such a discard counts one pairing error
-(``RQ_PAIR_ERR``, ``RS_PAIR_ERR``). Two lanes that leave reset at different words are aligned before their first
-descriptor. A direction that lost or gained a word on one lane is realigned once the windows no longer hold the
-slip, seven words later. Until then, because each word carries a single PRBS bit, a window that holds the slip can
-agree with the other lane's by chance, and a few descriptors can be joined from two different packets. The pairing
-error count shows every such event. An offset of more than 15 words follows only a stopped lane clock and is
-cleared by the lane reset bit.
+their windows are equal. When lane 1's window equals lane 0's window advanced by d words, for d from 1 to 15, lane
+0 is behind and its head word is discarded. In the mirror case lane 1's head is discarded. With no match within 15
+words, both heads are discarded. Every cycle with such a discard counts one pairing error (``RQ_PAIR_ERR``,
+``RS_PAIR_ERR``). Two lanes that leave reset at different words are aligned before their first descriptor. A
+direction that lost or gained a word on one lane is realigned once the windows no longer hold the slip, seven words
+later. Until then, because each word carries a single PRBS bit, a window that holds the slip can agree with the
+other lane's by chance, and a few descriptors can be joined from two different packets. The pairing error count
+shows every such event. A joined descriptor takes its QP, and so its flow, from lane 1's packet and is handled as a
+packet of that flow. It can cost the flow the records of messages in flight, and the flow records again without
+software, as "Messages" and "Acknowledgements" state. An offset of more than 15 words follows only a stopped lane
+clock and is cleared by the lane reset bit.
 
 Overload
 ~~~~~~~~
 
-Each lane FIFO holds 16 words. The level of a lane is the number of words in its FIFO as seen by the core, from
-0 to 16, and it reads 0 while the lane is not ready. A lane whose level is equal to or above its direction's
-overload threshold (``RQ_THRESHOLD`` or ``RS_THRESHOLD``, 10 after rst_n) is above the threshold. When both lanes
-of a direction have a word at their heads with equal windows and either lane is above the threshold, the pairing
-stage discards the pair in each cycle in which the descriptor register can't take it, so both halves of a
-descriptor are dropped together. A lane above the threshold whose partner has no word ready to pair (empty, or
-still filling its window after a reset), or whose head is kept waiting by a realignment discard on the partner,
-loses its head in each such cycle. Each discarded word counts in the lane's ``DROPS`` counter. If a FIFO is full
-when a word arrives, the word is lost and the lane's ``OVERFLOW`` counter counts the event when the next word is
-delivered. The request direction never holds, so only the response direction, held by retirement or by
-``rec_ready``, reaches the threshold in operation.
+Each lane FIFO holds 16 words. The level of a lane is the number of words in its FIFO as seen by the core, from 0
+to 16, and it reads 0 while the lane is not ready. A lane whose level is equal to or above its direction's overload
+threshold (``RQ_THRESHOLD`` or ``RS_THRESHOLD``, 10 after rst_n) is above the threshold. When both lanes of a
+direction have a word at their heads with equal windows and either lane is above the threshold, the pairing stage
+discards the pair in each cycle in which the descriptor register can't take it, so both halves of a descriptor are
+dropped together. A lane above the threshold whose partner has no word ready to pair (empty, or still filling its
+window after a reset), or whose head is kept waiting by a realignment discard on the partner, loses its head in
+each such cycle. Each discarded word counts in the lane's ``DROPS`` counter. If a FIFO is full when a word arrives,
+the word is lost and counts one in the lane's ``OVERFLOW`` counter, so a run of n lost words counts n. The lane
+counts its lost words on its own clock and the count reaches the core through Gray-coded synchronizers, so each
+loss is counted a few core cycles after it happens. Nothing is counted while the lane reads not ready, and a word
+lost before the core sees the lane ready is counted once it does. The request direction never holds, so only the
+response direction, held by retirement or by ``rec_ready``, reaches the threshold in operation.
 
 The threshold field is 5 bits wide and holds any value written to it. Values from 3 to 11 are the working range,
 in which a direction that is not held discards nothing and a held one discards whole pairs only.
@@ -184,10 +188,11 @@ in which a direction that is not held discards nothing and a held one discards w
    * - threshold
      - discard
    * - 0, 1 or 2
-     - 0 acts as 1. The two lanes of a direction reach the core through separate synchronizers, so one lane's
-       word is often seen a cycle or two before its partner's. At these values that word can be discarded as a
-       lane above the threshold whose partner has no word ready, and its partner's word is then discarded alone,
-       so descriptors are lost on a direction that is not held. Each lost word counts in ``DROPS``.
+     - Not to be used. 0 acts as 1. The two lanes of a direction reach the core through separate synchronizers,
+       so one lane's word is often seen a cycle or two before its partner's. At these values that word can be
+       discarded as a lane above the threshold whose partner has no word ready. A direction that is not held can
+       lose any share of its descriptors, all of them at 0 or 1. A word discarded alone counts in ``DROPS``, and
+       its partner, discarded to realign, in the pairing error count.
    * - 3 to 11
      - A lane is above the threshold from that many words on.
    * - 12 to 16
@@ -197,10 +202,11 @@ in which a direction that is not held discards nothing and a held one discards w
      - No lane is ever above the threshold. The overload discard is off, and a held direction fills its FIFOs.
 
 The level lags the FIFO by the pointer synchronizers, so words keep arriving after a lane crosses the threshold as
-the core sees it, about 5 words at the highest lane rate. At 11 or below they find room. From 12 on, a held
-direction can fill its FIFOs, and words that arrive at a full FIFO are lost on each lane on its own and counted
-in ``OVERFLOW`` as described above. The lanes then disagree, so pairing errors follow, and until the realignment
-some descriptors can be joined from the halves of two packets, as after any slip.
+the core sees it, about 5 words at the highest lane rate. The lane judges its FIFO full from a read pointer that
+lags the core's, so a word can be lost while the level and ``HIGH_WATER`` stay below 16. At 11 or below they find
+room. From 12 on, a held direction can fill its FIFOs, and words that arrive at a full FIFO are lost on each lane
+on its own and counted in ``OVERFLOW`` as described above. The lanes then disagree, so pairing errors follow, and
+until the realignment some descriptors can be joined from the halves of two packets, as after any slip.
 
 A threshold write performed in core cycle t is used by the discard decisions from cycle t + 1 on, and the decisions
 up to cycle t use the old value. Each discard is decided and done in one cycle, so no decision made with the old
@@ -209,8 +215,9 @@ value is still pending when the new value applies.
 The high-water mark of a lane (``HIGH_WATER``) is the highest level seen by the core since rst_n or the last
 counter clear. It follows the counters' rule. A level seen in core cycle t is in the mark from cycle t + 2 on, as
 an event seen in cycle t is in its counter. A clear performed in cycle t sets the marks to 0 and drops the levels
-seen in cycles t and t + 1, so the first level taken after it is the one of cycle t + 2. A lane reset bit leaves
-the marks as they are. Its lanes read level 0 while the bit is set, so their marks keep what was seen before.
+seen in cycles t and t + 1, so the first level taken after it is the one of cycle t + 2. A lane reset bit written
+in cycle t leaves the marks as they are, and its lanes read level 0 from cycle t + 3 on, so a clear in the same
+write leaves each mark at the level of cycle t + 2.
 
 Classification
 --------------
@@ -272,7 +279,9 @@ Messages
 
 Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag) and a hold state.
 After reset, and after a request-table write that names the flow, the flow is empty: it has no E and no open
-message. Request packets are handled in arrival order.
+message. A flow that takes E from a First or Only while it is empty or resynchronizing (below) is unconfirmed until
+a packet of the flow arrives exactly at E. Request packets are handled in arrival order, and the first row below
+that applies gives the action.
 
 .. list-table::
    :header-rows: 1
@@ -281,23 +290,27 @@ message. Request packets are handled in arrival order.
    * - condition
      - action
    * - flow empty, First or Only
-     - E becomes PSN + 1. A First opens a message with its timestamp and a count of one. An Only queues a
-       message of one packet.
+     - E becomes PSN + 1 and the flow is unconfirmed. A First opens a message with its timestamp and a count of
+       one. An Only queues a message of one packet.
    * - flow empty, Middle or Last
      - ignored, counted in ``IGNORED``
+   * - flow unconfirmed, First or Only, PSN not equal to E
+     - the flow starts again at this packet as an empty flow does and stays unconfirmed. A message still open is
+       abandoned (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in ``GAPS`` when it is
+       ahead. No hold starts and no marker is queued.
    * - PSN behind E
-     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent by go-back-N or after a
-       timeout is never queued twice and keeps the first transmission's timestamp.
+     - a retransmission, ignored and counted in ``RETRANS``. On a confirmed flow a First or Only resent by
+       go-back-N or after a timeout is never queued twice and keeps the first transmission's timestamp.
    * - PSN ahead of E, not held
      - the flow holds at E. The open message, or the next one if none is open, gets its gap flag. A marker
        carrying E and the hold number is queued. Counted in ``GAPS``. The packet is ignored.
    * - PSN ahead of E, held
      - ignored, counted in ``IGNORED``
    * - PSN equal to E
-     - the hold ends. E becomes PSN + 1. A First opens a message, a Middle adds one to the count (saturating at
-       127), a Last queues the message with the count plus one, an Only queues a message of one packet. A First
-       or Only while a message is open abandons that message (``ABANDONED``). A Middle or Last with no open
-       message is ignored (``IGNORED``).
+     - the hold ends and an unconfirmed flow is confirmed. E becomes PSN + 1. A First opens a message, a Middle
+       adds one to the count (saturating at 127), a Last queues the message with the count plus one, an Only queues
+       a message of one packet. A First or Only while a message is open abandons that message (``ABANDONED``). A
+       Middle or Last with no open message is ignored (``IGNORED``).
 
 A queued message holds its last PSN, first timestamp, packet count and gap flag, and is counted in
 ``MESSAGES``. When the flow's queue already holds 16 entries, the message or marker is dropped and counted in
@@ -307,13 +320,29 @@ held.
 
 A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
 still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
-resynchronizes. It ignores Middles and Lasts and every packet behind E (``IGNORED`` and ``RETRANS`` as above) and
-starts again at the next First or Only at or ahead of E. That packet abandons the open message, if there is one
-(``ABANDONED``), and starts a message whose gap flag is set. A marker whose hold has already ended does nothing.
+resynchronizes. It ignores Middles and Lasts and every packet behind E (``IGNORED`` and ``RETRANS`` as above). A
+packet behind E counts in ``RETRANS`` whatever its kind. The flow starts again, unconfirmed, at the next First or
+Only at or ahead of E. That packet abandons the open message, if there is one (``ABANDONED``), and starts a message
+whose gap flag is set. A marker whose hold has already ended does nothing.
+
+An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
+Its Middles and Lasts are handled as on any other flow, so one ahead of E starts a hold, which confirms the flow. A
+request-table write empties the flow, which ends the unconfirmed state. A resend of the First or Only that started
+the flow, when it arrives before the flow is confirmed, starts the flow again as well, so a resent Only is queued a
+second time and a resent First reopens its message with the resend's timestamp.
+
+A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
+flow can start it at a PSN that need not be the flow's own. The flow's next First or Only starts it again at its
+own PSN, and every later message of the flow gives its record when it is acknowledged. A joined message queued
+ahead of the flow's own PSNs gives no record, because the acknowledgement of the flow's next message passes it over
+(see "Acknowledgements"). A joined message queued behind them is retired with the flow's next message and gives a
+record of its own, and a joined First is abandoned by the restart. On a confirmed flow a joined descriptor behind E
+counts in ``RETRANS``, and one ahead of E starts a hold that the flow's next packet at E ends.
 
 A marker names its hold by a two-bit hold number, so a flow that enters a fifth hold while the markers of four
 earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses
-of one flow within one round trip with the acknowledgements stalled.
+of one flow within one round trip with the acknowledgements stalled. A request-table write keeps the flow's hold
+number.
 
 A response-table write that names the flow empties its queue, markers included, so it also ends a hold or a
 resynchronization. The next request at E then continues the flow, and a packet ahead of E starts a new hold.
@@ -325,19 +354,28 @@ Each flow keeps an ACK context, the last covered PSN and the last MSN, which is 
 response-table write that names the flow. An ACK, NAK or RNR NAK of the flow is counted in ``ACKS`` or ``NAKS``
 and covers PSN c (its PSN, or its PSN less one for the NAK kinds).
 
-If the context is not empty and c is behind the context's last covered PSN, the acknowledgement is stale. It is
-counted in ``STALE`` and changes nothing. Otherwise every queued entry from the head whose last PSN is at or
-behind c is retired, oldest first, up to four in each cycle. An acknowledgement that retires k entries therefore
-takes ceil(k/4) cycles, at least one, and holds the response direction behind it for ceil(k/4) - 1 cycles. Entries
-queued after the acknowledgement's queue read are not retired by it. Its queue read happens when it leaves the
-table stage, so one that waits there behind a hold reads the queue late. The context then takes c and the MSN. When the context was not
-empty and the MSN advanced by a number other than the count of messages retired, ``MSN_ERR`` counts it.
+A queued entry is covered when its last PSN is at or behind c. An entry that is not covered is passed over when the
+entry queued right after it in the flow's queue is covered. Entries lie in PSN order in normal traffic, so none is
+passed over. An entry out of that order comes from a descriptor joined from two packets or from an unconfirmed flow
+that started again behind E.
 
-Every retired message gives one record, in retirement order. A message can be queued after the acknowledgement
-that covers it has passed, when a resend completes it at the tap after that acknowledgement (a timeout resend that
-races the acknowledgement, or a resend taken by an empty or resynchronizing flow). It is then retired by the next
-acknowledgement that covers it and is not stale, its record measures from the first transmission that the engine
-accepted for its First or Only, and that acknowledgement usually counts in ``MSN_ERR`` too.
+If the context is not empty and c is behind the context's last covered PSN, the acknowledgement is stale, unless it
+covers or passes over the entry at the head of the flow's queue. A stale acknowledgement is counted in ``STALE``
+and changes nothing. Any other retires the run of covered and passed-over entries from the head of the queue,
+oldest first, up to four in each cycle. An acknowledgement that retires k entries therefore takes ceil(k/4) cycles,
+at least one, and holds the response direction behind it for ceil(k/4) - 1 cycles. Entries queued after the
+acknowledgement's queue read are not retired by it. Its queue read happens when it leaves the table stage, so one
+that waits there behind a hold reads the queue late. The context then takes c and the MSN. When the context was not
+empty and the MSN advanced by a number other than the count of messages retired and not passed over, ``MSN_ERR``
+counts it. An acknowledgement behind the context that covers or passes over the head entry shows that the context
+is wrong, so its MSN is not checked, and later acknowledgements are judged against the context that it writes.
+
+Every retired message gives one record, in retirement order, except a passed-over one, which gives none. A
+passed-over marker is retired like any other marker. A message can be queued after the acknowledgement that covers
+it has passed, when a resend completes it at the tap after that acknowledgement (a timeout resend that races the
+acknowledgement, or a resend taken by an empty, unconfirmed or resynchronizing flow). It is then retired by the
+next acknowledgement that covers it and is not stale, its record measures from the last transmission of its First
+or Only that the engine took, and that acknowledgement usually counts in ``MSN_ERR`` too.
 
 .. list-table::
    :header-rows: 1
@@ -357,24 +395,30 @@ accepted for its First or Only, and that acknowledgement usually counts in ``MSN
    * - 14:0
      - last PSN, bits 14:0
 
+An acknowledgement joined from two packets (see "Lane alignment") can carry a cover far ahead of its flow's PSNs.
+It retires the entries of the flow that it covers, each message with its record, and the context takes its cover,
+so the flow's next acknowledgements are behind the context. Those that neither cover nor pass over the head entry
+are stale. The first that covers the flow's oldest queued message retires it with its record and replaces the
+context, and every message of the flow acknowledged after it gives its record.
+
 Records and output
 ------------------
 
 The records of one retirement cycle form one transfer, record 0 first and oldest, with ``rec_mask`` marking those
 present and zeros in the others. Records are packed from record 0, so the mask is 0001, 0011, 0111 or 1111, and a
-cycle that retires only markers makes no transfer. A transfer is taken at a rising edge of core_clk with ``rec_valid`` and ``rec_ready``
-both high. ``rec_valid``, ``rec_mask`` and ``rec_data`` stay unchanged while ``rec_valid`` is high and
-``rec_ready`` is low. Transfers leave in the order of the acknowledgements that made them. A record FIFO of 64
-transfers absorbs back-pressure, and ``STALL`` counts the cycles with ``rec_valid`` high and ``rec_ready`` low.
-When the FIFO is full, retirement holds, and the response direction fills its lane FIFOs up to the overload
-threshold.
+cycle that retires only markers and passed-over messages makes no transfer. A transfer is taken at a rising edge of
+core_clk with ``rec_valid`` and ``rec_ready`` both high. ``rec_valid``, ``rec_mask`` and ``rec_data`` stay
+unchanged while ``rec_valid`` is high and ``rec_ready`` is low. Transfers leave in the order of the
+acknowledgements that made them. A record FIFO of 64 transfers absorbs back-pressure, and ``STALL`` counts the
+cycles with ``rec_valid`` high and ``rec_ready`` low. When the FIFO is full, retirement holds, and the response
+direction fills its lane FIFOs up to the overload threshold.
 
 A descriptor enters the descriptor register at most one lane clock period plus five core cycles after the rising
 lane clock edge that samples beat B of the later of its two words, when its direction is not held and its lane
 FIFOs held no earlier words. The first transfer of an acknowledgement is offered at most 9 cycles after its
 descriptor enters the descriptor register when ``rec_ready`` is high, the record FIFO is empty, and the
 acknowledgements and index-table access ahead of it in the direction add at most three cycles of holds, such as
-one acknowledgement that retires 12 entries.
+one that retires 16 entries.
 
 A request and an acknowledgement of one flow that reach their descriptor registers within eight core cycles of
 each other may be handled in either order: the enqueue may land before or after the acknowledgement's queue read,
@@ -463,16 +507,17 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
      - counts
    * - 0-3
      - ``WORDS``
-     - words delivered by lanes fa0, fa1, fb0, fb1 to the core
+     - words taken from the lane's FIFO by the pairing stage, the six that fill the window included, for lanes
+       fa0, fa1, fb0, fb1
    * - 4-7
      - ``SEQ_ERR``
-     - PRBS sequence errors, per lane
+     - PRBS sequence errors, per lane, counted as the word is taken
    * - 8-11
      - ``DROPS``
      - words discarded above the overload threshold, per lane
    * - 12-15
      - ``OVERFLOW``
-     - lane FIFO overflow events, per lane
+     - words lost at a full lane FIFO, per lane
    * - 16, 17
      - ``RQ_PAIR_ERR``, ``RS_PAIR_ERR``
      - cycles in which words were discarded to realign a direction's lanes
@@ -487,7 +532,7 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
      - messages queued
    * - 23
      - ``GAPS``
-     - holds entered
+     - holds entered, and First or Only packets ahead of E that start an unconfirmed flow again
    * - 24
      - ``RETRANS``
      - request packets behind the expected PSN
@@ -511,7 +556,7 @@ both lanes of its direction in reset and flushes both FIFOs while it is set.
      - stale acknowledgements
    * - 31
      - ``MSN_ERR``
-     - MSN advances that differ from the messages retired
+     - MSN advances that differ from the messages retired and not passed over
    * - 32
      - ``RECORDS``
      - records sent
@@ -530,10 +575,10 @@ The bridge runs in apb_clk and passes each access to the core by a four-phase ha
 several apb_clk cycles (``apb_pready`` low). Register and seed accesses take effect in the core cycle in which they
 are performed. An index-table access waits for a cycle in which its direction's descriptor register is empty, or
 forces one by holding the lanes for one cycle after 16 cycles of waiting, so no descriptor waits for it. Lookups
-before that cycle use the old entry and lookups after it the new one. A request-table write clears the state of
-the flow named in the written entry (bits 30:24, whatever the valid bit), and a response-table write clears that
-flow's ACK context, empties its queue without records and ends a hold of the flow, each in the cycle it takes.
-Seeds take effect for the next lookup.
+before that cycle use the old entry and lookups after it the new one. A request-table write empties the flow named
+in the written entry (bits 30:24, whatever the valid bit), and a response-table write clears that flow's ACK
+context, empties its queue without records and ends a hold of the flow, each in the cycle it takes. Seeds take
+effect for the next lookup.
 
 A response-table access that finds no cycle within 64 cycles, because retirement is held by ``rec_ready``, is
 cancelled. It ends with ``apb_pslverr`` high and no effect, and software retries it.

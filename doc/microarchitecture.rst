@@ -22,7 +22,7 @@ Units
    * - ``u_lane_fa0`` .. ``u_lane_fb1``
      - ``mcl_lane_rx``
      - DDR capture, lane reset synchronizer, lane-ready flop, 16-word asynchronous FIFO with clock-gated
-       entries, Gray pointers, core-side read port
+       entries, Gray pointers, core-side read port, lost-word count
    * - ``u_pair_rq``, ``u_pair_rs``
      - ``mcl_pair``
      - PRBS windows, sequence check, alignment, overload discard, descriptor register D
@@ -157,12 +157,17 @@ Signals named ``*_valid`` are single-cycle qualifiers unless stated. Flow number
      - signals
      - meaning
    * - lane to pair
-     - ``head_valid``, ``head_word[63:0]``, ``head_prbs``, ``next_prbs``, ``head_overflow``, ``level[4:0]``, ``ready``
+     - ``head_valid``, ``head_word[63:0]``, ``head_prbs``, ``next_prbs``, ``level[4:0]``, ``ready``
      - FIFO head and the PRBS bit of the word behind it, combinational from the core-side read pointer; level is the occupancy seen by the core; ready
        is the synchronized lane-ready level, and while it is low the FIFO reads as empty
    * - pair to lane
      - ``pop``
      - advance the read pointer at this edge
+   * - lane to regs
+     - ``overflow[1:0]``
+     - lost words newly seen by the core in this cycle, 0 to 3; the lane counts words lost at its full FIFO in
+       its own clock, and the count passes into core_clk in Gray code through one mcl_sync2 per bit; nothing
+       is counted while ready is low
    * - pair to classify
      - ``desc_valid``, ``desc[127:0]``
      - the D register
@@ -202,7 +207,7 @@ Signals named ``*_valid`` are single-cycle qualifiers unless stated. Flow number
      - the records register, taken when both are high; rr_ready does not depend on rr_valid
    * - units to regs
      - event pulses named after the counters
-     - one count per cycle, except ``records`` (0 to 4)
+     - one count per cycle, except ``records`` (0 to 4) and the lanes' ``overflow`` (0 to 3)
    * - apb to regs
      - ``req``, ``req_write``, ``req_addr[11:2]``, ``req_wdata[31:0]``; back ``ack``, ``ack_error``,
        ``ack_rdata[31:0]``, ``core_ready``

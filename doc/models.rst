@@ -27,16 +27,20 @@ each other.
 The engine follows the Messages and Acknowledgements sections of :doc:`interface` with a queue of two entries.
 These are the rules that the default run checks:
 
-* The flow starts empty and takes its first First or Only at any PSN. Every packet behind E is a retransmission
-  and is ignored.
+* The flow starts empty and takes its first First or Only at any PSN, which leaves it unconfirmed until a packet
+  arrives exactly at E. An unconfirmed flow starts again at a First or Only at any other PSN, as an empty flow
+  does. Every other packet behind E is a retransmission and is ignored.
 * A packet ahead of E holds the flow. The open message, or the next one if none is open, gets the gap flag, and a
   marker carrying E and the hold number is queued.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
-* A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again at the next First or
-  Only at or ahead of E, which abandons the open message and starts a message with the gap flag.
-* An acknowledgement behind the context's covered PSN is stale and changes nothing. Any other retires every
-  entry it covers, oldest first, and the context takes its PSN.
+* A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
+  next First or Only at or ahead of E, which abandons the open message and starts a message with the gap flag.
+* An entry that an acknowledgement does not cover is passed over, without a record, when the entry queued right
+  after it is covered.
+* An acknowledgement behind the context's covered PSN is stale and changes nothing, unless it covers or passes
+  over the entry at the head of the queue. Any other retires the run of covered and passed-over entries from the
+  head, oldest first, and the context takes its PSN.
 * A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
   a record, by the next acknowledgement that covers it.
 
@@ -290,8 +294,9 @@ the runs show where the text says less or more than the design does.
   (``message-late-in-step``). The record of such a message measures from the First the engine took, which can
   be the first transmission (``message-late-first-sent``). The design records both cases like any other late
   message.
-* A stale acknowledgement can cover a late entry and, being stale, retire nothing. The entry is retired by the
-  next acknowledgement that covers it and is not stale. In the model this happens when an ACK follows an RNR
+* An acknowledgement behind the context can cover a late entry. When it covers or passes over the entry at the
+  head of the queue, as it does whenever the entries lie in PSN order, it is not stale. It retires the late entry
+  with its record, and its PSN and MSN replace the context. In the model this happens when an ACK follows an RNR
   NAK with a higher PSN. A responder whose duplicate ACK carries the resent PSN would make it the usual case.
 * In the RTL a dropped marker takes effect one cycle late, so a First of the flow in the cycle right behind the
   packet that entered the hold is ignored as held rather than taken. ``message-full-lag`` shows that every check
@@ -304,7 +309,8 @@ the runs show where the text says less or more than the design does.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
   asserts that, so the testbench can reach them only with malformed traffic.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E and is
-  counted in ``RETRANS`` without a record.
+  counted in ``RETRANS``. Its First or Only starts the flow again while the flow is unconfirmed, and is ignored
+  without a record once it is confirmed.
 * In the pipeline model a retired or flushed slot holds a value that every ACK covers, as an old entry does in
   the macro, and slots that were never written start so. M retires from the slot contents, which equal the
   window read in C for every slot between the head and the tail snapshot.
@@ -342,7 +348,8 @@ Each counterexample and each reading above is proposed as a testbench case, at t
      - First and Last with the Last lost before the tap, then the next message, NAK and go-back-N resend: one
        record for each message.
    * - ``msg_only_timeout_resend``
-     - Only, timeout resend of the Only, one ACK: one record, ``RETRANS`` counts the resend.
+     - On a confirmed flow an Only, a timeout resend of the Only and one ACK: one record, ``RETRANS`` counts the
+       resend.
    * - ``msg_resync_resent_only``
      - Only, First missed at the tap, Middle, ACK of the First, resend of the Only, duplicate ACK: one record
        for the Only, ``RETRANS`` counts the resend.
@@ -353,12 +360,13 @@ Each counterexample and each reading above is proposed as a testbench case, at t
      - On an empty flow an Only missed at the tap, its ACK, the resent Only and a duplicate ACK: one record,
        measured from the resend to the duplicate.
    * - ``msg_last_resent_after_ack``
-     - First and Last with the Last missed at the tap, a timeout resend of both, and the ACK of the Last between
-       the resent First and the resent Last, then a duplicate ACK: one record, from the first transmission of
-       the First to the duplicate.
+     - On a confirmed flow a First and Last with the Last missed at the tap, a timeout resend of both, and the
+       ACK of the Last between the resent First and the resent Last, then a duplicate ACK: one record, from the
+       first transmission of the First to the duplicate.
    * - ``msg_late_behind_stale``
-     - A late entry followed by a stale acknowledgement that covers it, then a later ACK: the stale one retires
-       nothing and the later ACK gives the record.
+     - A late entry at the head of the queue followed by an acknowledgement behind the context that covers it:
+       that acknowledgement gives the record and replaces the context, and counts in neither ``STALE`` nor
+       ``MSN_ERR``.
    * - ``msg_full_queue_loss``
      - 16 messages queued and unacknowledged, a First missed at the tap, its Middle seen, then ACKs and more
        messages: the flow resynchronizes at once and gives records again.
@@ -374,7 +382,8 @@ Each counterexample and each reading above is proposed as a testbench case, at t
      - Two ACKs of one flow one empty cycle apart, and f, g, f, with stale and duplicate ACKs: stale and MSN
        counts as for the last written context.
    * - ``pipe_ack_behind_ack``
-     - An ACK retiring four entries followed at once by an ACK of the same flow: each holds ceil(k/4) cycles.
+     - An ACK retiring four entries followed at once by an ACK of the same flow: each stays ceil(k/4) cycles in
+       retirement.
    * - ``pipe_acks_full_queue``
      - ACKs of one flow back to back on a full queue, the first retiring eight entries: every message gives
        one record.

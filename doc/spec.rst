@@ -200,6 +200,8 @@ while the synchronized control says they are valid.
      - Gray code, one mcl_sync2 per bit
    * - lane FIFO words into core_clk
      - held in the lane's entry flops, read only below the synchronized write pointer
+   * - lane lost-word count into core_clk
+     - Gray code, one mcl_sync2 per bit
    * - lane-ready level into core_clk
      - mcl_sync2
    * - APB request and acknowledge levels, core-ready level
@@ -296,10 +298,10 @@ sees the engine's delays.
 Latency and throughput
 ----------------------
 
-The request direction never holds. The response direction holds for ceil(k/4) cycles behind an acknowledgement
+The request direction never holds. The response direction holds for ceil(k/4) - 1 cycles behind an acknowledgement
 that retires k entries. An acknowledgement reaches the output register at edge 6 after it enters the descriptor
 register when the record FIFO is empty, so three cycles of the 9-cycle budget remain for holds of
-acknowledgements ahead of it (one that retires 12 entries) or for an index-table access, which takes its cycle as
+acknowledgements ahead of it (one that retires 16 entries) or for an index-table access, which takes its cycle as
 a bubble ahead of the descriptor register. Through a non-empty FIFO the output register loads at edge 8.
 
 Spare cells
@@ -367,12 +369,12 @@ enable, and a place in their clock's chain like any other flop. They are left fr
 stops on a ``dont_touch`` sink, so they hang on leaf nets of their clock and a fix can use one without new clock
 or scan wiring. Their clock pins and scan connections count in the trees' skew and in the chains' lengths.
 
-A lane's own groups (those placed by the lane's flop count, inside its region) take their flop on the lane's
-clock, for the FIFO write side, whose control (frame, full check, Gray write pointer, overflow flag) is lane
-logic. These flops hang on the lane's write-side tree, not on the capture flops' buffer, so the capture spread is
-not changed by them. Groups added for distance inside a lane region take core_clk flops, for the FIFO read side.
-The APB domain gets gate spares but no apb_clk flops, because it holds only the bridge's handshake, and the
-registers that software sees are in the core_clk domain.
+A lane's own groups (those placed by the lane's flop count, inside its region) take their flop on the lane's clock,
+for the FIFO write side, whose control (frame, full check, Gray write pointer, Gray lost-word count) is lane logic.
+These flops hang on the lane's write-side tree, not on the capture flops' buffer, so the capture spread is not
+changed by them. Groups added for distance inside a lane region take core_clk flops, for the FIFO read side. The
+APB domain gets gate spares but no apb_clk flops, because it holds only the bridge's handshake, and the registers
+that software sees are in the core_clk domain.
 
 A metal-only fix adds wire, and the spare's own delay, to the path it changes. A fix at 20 um from its spare can
 add 100 ps or more at SS (two legs of up to 28 um of routed wire behind an xp5 gate), so a fix inside the
