@@ -294,13 +294,13 @@ that applies gives the action.
        one. An Only queues a message of one packet.
    * - flow empty, Middle or Last
      - ignored, counted in ``IGNORED``
-   * - flow unconfirmed, First or Only, PSN not equal to E
+   * - flow unconfirmed, First or Only, PSN neither E nor E - 1
      - the flow starts again at this packet as an empty flow does and stays unconfirmed. A message still open is
        abandoned (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in ``GAPS`` when it is
        ahead. No hold starts and no marker is queued.
    * - PSN behind E
-     - a retransmission, ignored and counted in ``RETRANS``. On a confirmed flow a First or Only resent by
-       go-back-N or after a timeout is never queued twice and keeps the first transmission's timestamp.
+     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent after a timeout, or by
+       go-back-N on a confirmed flow, is never queued twice and keeps the first transmission's timestamp.
    * - PSN ahead of E, not held
      - the flow holds at E. The open message, or the next one if none is open, gets its gap flag. A marker
        carrying E and the hold number is queued. Counted in ``GAPS``. The packet is ignored.
@@ -327,9 +327,11 @@ whose gap flag is set. A marker whose hold has already ended does nothing.
 
 An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
 Its Middles and Lasts are handled as on any other flow, so one ahead of E starts a hold, which confirms the flow. A
-request-table write empties the flow, which ends the unconfirmed state. A resend of the First or Only that started
-the flow, when it arrives before the flow is confirmed, starts the flow again as well, so a resent Only is queued a
-second time and a resent First reopens its message with the resend's timestamp.
+request-table write empties the flow, which ends the unconfirmed state. A First or Only at E - 1 repeats the
+packet that started the flow, so it is a retransmission like any packet behind E. A go-back-N resend from further
+back that arrives before the flow is confirmed starts the flow again. The message that started the flow is then
+queued twice, and it gives two records when one acknowledgement covers both, or one record from the resend when an
+earlier acknowledgement passes the first entry over.
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
 flow can start it at a PSN that need not be the flow's own. The flow's next First or Only starts it again at its
