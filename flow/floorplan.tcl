@@ -125,9 +125,15 @@ proc bus {name high low} {
   return $bits
 }
 
+# Pins keep release 1.1's places, which were spread between the edges of its
+# core. The core now reaches closer to the die edge.
+set pin_y0 $pin_margin
+set pin_y1 [expr {$height - $pin_margin}]
+set pin_x1 [expr {$width - $pin_margin}]
+
 # lanes above the keep-out, fa0 northmost, each clock amid its data
-set lane_height [expr {($core_y1 - $keepout_y) / [llength $lanes]}]
-set lane_top $core_y1
+set lane_height [expr {($pin_y1 - $keepout_y) / [llength $lanes]}]
+set lane_top $pin_y1
 foreach lane $lanes {
   set names [concat [bus ${lane}_data 31 16] ${lane}_clk [bus ${lane}_data 15 0] ${lane}_frame]
   place_edge_pins $names west [expr {$lane_top - $lane_height}] $lane_top
@@ -135,14 +141,14 @@ foreach lane $lanes {
 }
 
 set names [concat [bus rec_data 255 128] rec_valid rec_ready [bus rec_mask 3 0] [bus rec_data 127 0]]
-place_edge_pins $names east $core_y0 $core_y1
+place_edge_pins $names east $pin_y0 $pin_y1
 
 set names [concat [bus apb_paddr 11 0] [bus apb_pwdata 31 16] apb_psel apb_penable apb_pwrite apb_clk apb_rst_n \
   apb_pready apb_pslverr [bus apb_pwdata 15 0] [bus apb_prdata 31 0]]
 place_edge_pins $names north [expr {$width * $north_pins_from}] [expr {$width * $north_pins_to}]
 
 set names [concat [bus scan_in 12 0] rst_n scan_en core_clk test_mode [bus scan_out 12 0]]
-place_edge_pins $names south $keepout_x $core_x1
+place_edge_pins $names south $keepout_x $pin_x1
 
 set unplaced {}
 foreach term [$block getBTerms] {
@@ -270,10 +276,11 @@ proc join_fanout_cone {group} {
 }
 
 # lane regions beside their pins
+set region_height [expr {($core_y1 - $keepout_y) / [llength $lanes]}]
 set lane_top $core_y1
 set lane_right [expr {$core_x0 + round(($width * $lane_width_fraction - $core_x0) / $site_width) * $site_width}]
 foreach lane $lanes {
-  set bottom [expr {$core_y0 + round(($lane_top - $lane_height - $core_y0) / $row_height) * $row_height}]
+  set bottom [expr {$core_y0 + round(($lane_top - $region_height - $core_y0) / $row_height) * $row_height}]
   set region [odb::dbRegion_create $block lane_$lane]
   odb::dbBox_create $region [dbu $core_x0] [dbu $bottom] [dbu $lane_right] [dbu $lane_top]
   set group [odb::dbGroup_create $region lane_$lane]

@@ -13,8 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing 0.072 -pitch $core_strap_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
+
+# Straps keep release 1.1's places, counted from the die origin, since the M7
+# supply pins lie on its M6 straps and the core edge has moved since.
+set core [[ord::get_db_block] getCoreArea]
+add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing 0.072 -pitch $core_strap_pitch \
+  -offset [expr {$strap_origin_m5 - [um [$core xMin]]}]
+add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing 0.096 -pitch $core_strap_pitch \
+  -offset [expr {$strap_origin_m6 - [um [$core yMin]]}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

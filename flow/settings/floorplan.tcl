@@ -4,7 +4,12 @@ set die_width 213.03
 set die_height 142.02
 set utilization 0.53
 set width_over_height 1.5
-set core_margin 1.08
+# The core reaches to a row pair from the die edge, half the margin of
+# release 1.1's, which keeps the utilization at its target with the cells
+# added since. The pins keep release 1.1's places, spread between the edges of
+# its core, 1.08 um inside the die.
+set core_margin 0.54
+set pin_margin 1.08
 set keepout_width_fraction [expr {1.0 / 6}]
 set keepout_height_fraction 0.25
 set keepout_spacing 0.54
