@@ -230,10 +230,12 @@ and a core of 211.68 by 140.40 um.
 From release 1.1 on the die is 213.03 by 142.02 um, and from release 2.0 on this outline is an input of the
 floorplan rather than a result of the cell area, so that each release drops into the eight places that the chip
 holds for the block. The outline, the keep-out, the signal pins and their order, the routing obstructions and
-the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. Release 2.0's
-synthesis (8,436 um2 of cells with the overload thresholds and high-water marks) then gives a utilization of
-53.45%, within the floorplan check's tolerance of 0.5 points. Spare cells, like the clock tree and the repair
-buffers, are not counted in it, and their area is reported beside it.
+the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. The core lies
+0.54 um inside the die on every side, a row pair, and gives 211.95 by 140.94 um. The pins keep the places that
+release 1.1 spread between the edges of its core 1.08 um inside the die, and the M5 and M6 straps keep their
+places counted from the die origin, so that the M7 supply pins stay on their M6 straps. Synthesis gives 8,536 um2
+of cells, and the utilization is 53.16%, within the floorplan check's tolerance of 0.5 points. Spare cells, like
+the clock tree and the repair buffers, are not counted in it, and their area is reported beside it.
 
 The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It
 holds the chip's process monitor next to the lane PHY, so it has a placement blockage and routing blockages on M1
