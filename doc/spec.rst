@@ -200,6 +200,8 @@ while the synchronized control says they are valid.
      - Gray code, one mcl_sync2 per bit
    * - lane FIFO words into core_clk
      - held in the lane's entry flops, read only below the synchronized write pointer
+   * - lane lost-word count into core_clk
+     - Gray code, one mcl_sync2 per bit
    * - lane-ready level into core_clk
      - mcl_sync2
    * - APB request and acknowledge levels, core-ready level
@@ -228,10 +230,12 @@ and a core of 211.68 by 140.40 um.
 From release 1.1 on the die is 213.03 by 142.02 um, and from release 2.0 on this outline is an input of the
 floorplan rather than a result of the cell area, so that each release drops into the eight places that the chip
 holds for the block. The outline, the keep-out, the signal pins and their order, the routing obstructions and
-the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. Release 2.0's
-synthesis (8,436 um2 of cells with the overload thresholds and high-water marks) then gives a utilization of
-53.45%, within the floorplan check's tolerance of 0.5 points. Spare cells, like the clock tree and the repair
-buffers, are not counted in it, and their area is reported beside it.
+the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. The core lies
+0.54 um inside the die on every side, a row pair, and gives 211.95 by 140.94 um. The pins keep the places that
+release 1.1 spread between the edges of its core 1.08 um inside the die, and the M5 and M6 straps keep their
+places counted from the die origin, so that the M7 supply pins stay on their M6 straps. Synthesis gives 8,536 um2
+of cells, and the utilization is 53.16%, within the floorplan check's tolerance of 0.5 points. Spare cells, like
+the clock tree and the repair buffers, are not counted in it, and their area is reported beside it.
 
 The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It
 holds the chip's process monitor next to the lane PHY, so it has a placement blockage and routing blockages on M1
@@ -296,10 +300,10 @@ sees the engine's delays.
 Latency and throughput
 ----------------------
 
-The request direction never holds. The response direction holds for ceil(k/4) cycles behind an acknowledgement
+The request direction never holds. The response direction holds for ceil(k/4) - 1 cycles behind an acknowledgement
 that retires k entries. An acknowledgement reaches the output register at edge 6 after it enters the descriptor
 register when the record FIFO is empty, so three cycles of the 9-cycle budget remain for holds of
-acknowledgements ahead of it (one that retires 12 entries) or for an index-table access, which takes its cycle as
+acknowledgements ahead of it (one that retires 16 entries) or for an index-table access, which takes its cycle as
 a bubble ahead of the descriptor register. Through a non-empty FIFO the output register loads at edge 8.
 
 Spare cells
@@ -367,12 +371,12 @@ enable, and a place in their clock's chain like any other flop. They are left fr
 stops on a ``dont_touch`` sink, so they hang on leaf nets of their clock and a fix can use one without new clock
 or scan wiring. Their clock pins and scan connections count in the trees' skew and in the chains' lengths.
 
-A lane's own groups (those placed by the lane's flop count, inside its region) take their flop on the lane's
-clock, for the FIFO write side, whose control (frame, full check, Gray write pointer, overflow flag) is lane
-logic. These flops hang on the lane's write-side tree, not on the capture flops' buffer, so the capture spread is
-not changed by them. Groups added for distance inside a lane region take core_clk flops, for the FIFO read side.
-The APB domain gets gate spares but no apb_clk flops, because it holds only the bridge's handshake, and the
-registers that software sees are in the core_clk domain.
+A lane's own groups (those placed by the lane's flop count, inside its region) take their flop on the lane's clock,
+for the FIFO write side, whose control (frame, full check, Gray write pointer, Gray lost-word count) is lane logic.
+These flops hang on the lane's write-side tree, not on the capture flops' buffer, so the capture spread is not
+changed by them. Groups added for distance inside a lane region take core_clk flops, for the FIFO read side. The
+APB domain gets gate spares but no apb_clk flops, because it holds only the bridge's handshake, and the registers
+that software sees are in the core_clk domain.
 
 A metal-only fix adds wire, and the spare's own delay, to the path it changes. A fix at 20 um from its spare can
 add 100 ps or more at SS (two legs of up to 28 um of routed wire behind an xp5 gate), so a fix inside the
