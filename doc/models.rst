@@ -28,10 +28,12 @@ The engine follows the Messages and Acknowledgements sections of :doc:`interface
 These are the rules that the default run checks:
 
 * The flow starts empty and takes its first First or Only at any PSN, which leaves it unconfirmed until a packet
-  arrives exactly at E. An unconfirmed flow starts again at a First or Only at any other PSN, as an empty flow
-  does. Every other packet behind E is a retransmission and is ignored.
-* A packet ahead of E holds the flow. The open message, or the next one if none is open, gets the gap flag, and a
-  marker carrying E and the hold number is queued.
+  arrives exactly at E. An unconfirmed flow starts again at a First or Only at any PSN other than E and E - 1, as
+  an empty flow does, with no hold and no gap flag. Every other packet behind E is a retransmission and is
+  ignored.
+* A packet ahead of E that does not start an unconfirmed flow again holds the flow and confirms it. The open
+  message, or the next one if none is open, gets the gap flag, and a marker carrying E and the hold number is
+  queued.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
 * A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
@@ -43,6 +45,17 @@ These are the rules that the default run checks:
   head, oldest first, and the context takes its PSN.
 * A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
   a record, by the next acknowledgement that covers it.
+
+In the default run the requester's go-back-N resends reach the engine from wherever they start. The other runs
+of these rules set ``FAR_RESENDS`` to false, which lets the tap miss a First or Only that is resent from further
+back than E - 1 while the flow is unconfirmed and its E came from its own PSNs. The engine then sees the resends
+of an unconfirmed flow from E - 1 on, and Results below give the reason.
+
+Two runs add one descriptor joined from two packets (see "Lane alignment" in :doc:`interface`), which neither the
+requester nor the responder sees. In ``message-joined-request`` it is a request of any kind at PSN -2 or 7, which
+stand for PSNs behind and ahead of all the flow's own in serial order. In ``message-joined-ack`` it is an
+acknowledgement that covers every entry (cover 9) or none (cover -2). Both runs leave out the RNR NAK to stay
+within the time limit.
 
 In one run (``message-release``) software also writes the flow's response-table entry once, at any moment. The
 write empties the queue without records, clears the context and ends a hold or a resynchronization, and the
@@ -59,10 +72,12 @@ The checks are these.
      - rule
    * - ownership
      - A message gives at most one record. When the first acknowledgement that covers a message leaves the tap,
-       the message has a record if the engine saw every packet of it and none of the following applies: a
-       packet at or before its last PSN was missed at the tap, it was dropped at a full queue or emptied by a
-       response-table write, a resynchronizing flow ignored one of its packets at or ahead of E or started
-       again past it, or it lies before the First or Only at which the empty flow started.
+       stale or not, the message has a record if the engine saw every packet of it and none of the following
+       applies: a packet at or before its last PSN was missed at the tap, it was dropped at a full queue or
+       emptied by a response-table write, a resynchronizing flow ignored one of its packets at or ahead of E, a
+       resynchronizing or unconfirmed flow started again past it, a hold at a PSN that the responder already
+       had ignored one of its packets, it was in flight when a request descriptor was joined, or it lies before
+       the first First or Only of its own at which the flow started.
    * - data
      - A record's PSN range is the message's, its timestamp is that of the first transmission of its First or
        Only that the engine took, and it is made by the acknowledgement that completed the message. The only
@@ -70,14 +85,19 @@ The checks are these.
    * - gap flag
      - A record has the gap flag exactly when a hold began while its message was open or next, a
        resynchronizing flow started with it, or a response-table write ended a hold while it was open or next.
+   * - joined
+     - A message in flight when a request descriptor was joined (sent and not yet acknowledged to the
+       requester) is checked only for the PSN range of its record. A joined message ahead of the flow's PSNs
+       gives no record.
    * - order
-     - Records leave in PSN order, and an acknowledgement that is not stale leaves no entry it covers.
+     - Records leave in PSN order, and an acknowledgement that retires leaves no entry it covers.
    * - expected states
      - A First or Only never arrives at E with a message open, and a Middle or Last never arrives at E with none
        open, unless the flow is empty or resynchronizing.
    * - deadlock
-     - From every state the flow can return to a state in which the requester has nothing outstanding, the
-       flow is not held, its queue has room and the next fresh First or Only will be taken (liveness).
+     - From every state the flow can return to a state in which the requester has nothing outstanding, its
+       queue has room and the next fresh First or Only will be taken, because the flow is empty, unconfirmed
+       or resynchronizing, or E is the next PSN to be sent (liveness).
 
 A late message is one queued after an acknowledgement that covers it has passed the tap. The model marks such
 an entry when it is queued, and the data check lets only a marked entry give a record after the completing
@@ -101,8 +121,9 @@ from the flops in the cycle of its write and advances the tail at that edge. The
 and tail when it leaves for C, so an ACK held in R reads the queue late, as :doc:`interface` states. The queue
 and ACK context reads are issued again while held, so C sees the macros as they were before the last edge's
 write. The ACK context is bypassed in C from the word being written in M, then from the word written at the last
-edge, and the valid flop is read in C. C registers the covered bit of every slot. M retires the run of covered
-slots from the forwarded head up to the tail snapshot, two a cycle, writes the head, and writes the ACK context
+edge, and the valid flop is read in C. C registers for every slot whether it is covered or passed over, which it
+is when the slot after it is covered and is not the slot at the tail snapshot. M retires the run of such slots
+from the forwarded head up to the tail snapshot, two a cycle, writes the head, and writes the ACK context
 when it leaves. A response-table write flushes in M (head takes the tail before a same-cycle enqueue) and clears
 the ACK context valid bit. A request-table write clears the assembler valid bit in A. The head is forwarded into
 the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an ACK that moves past a flush
@@ -118,7 +139,8 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
      - rule
    * - ownership
      - Every retired entry is the reference's oldest, was queued before the ACK's queue read and is covered by
-       it, and an ACK leaving M leaves no such entry behind.
+       it, so no entry is passed over while the entries lie in PSN order, and an ACK leaving M leaves no such
+       entry behind.
    * - data
      - The slots between head and tail equal the reference after every cycle and the others hold no entry, so
        no entry is lost, overwritten or retired twice and the head never passes the tail. The assembler word and
@@ -132,10 +154,9 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
 Results
 -------
 
-These are the figures of one ``make model`` run, which took 8 min 0 s in all, compiling included. Runs that
-must pass use four threads. Counterexample searches use one thread, so that each finds the same shortest trace
-every time, except ``message-full-hold``, a liveness search over the whole space on four threads. Other work
-shared the machine during the run.
+These are the figures of one ``make model`` run, which took 14 min 40 s in all, compiling included. Runs that must
+pass use four threads. Counterexample searches use one thread, so that each finds the same shortest trace every
+time, except ``message-full-hold``, a liveness search over the whole space on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -147,56 +168,79 @@ shared the machine during the run.
      - time (s)
      - result
    * - message
-     - two queue slots, two losses, one RNR NAK
-     - 3,920,699
-     - 30
+     - two queue slots, two losses, one RNR NAK, every resend
+     - 21,441
+     - 0
+     - counterexample
+   * - message-near-resends
+     - as ``message``, resends of an unconfirmed flow from E - 1 on
+     - 4,066,532
+     - 40
      - pass
    * - message-full
      - one queue slot
-     - 4,761,297
-     - 34
+     - 4,853,193
+     - 47
      - pass
    * - message-full-lag
      - one queue slot, dropped marker reported late
-     - 4,885,630
-     - 33
+     - 4,995,203
+     - 47
      - pass
    * - message-release
      - one response-table write, no RNR NAK
-     - 2,365,249
-     - 16
+     - 2,247,456
+     - 20
      - pass
-   * - message-stale-entry
-     - stale entries retired without a record, no late records
-     - 4,270,925
-     - 29
+   * - message-joined-request
+     - one joined request, no RNR NAK
+     - 14,599,404
+     - 143
+     - pass
+   * - message-joined-ack
+     - one joined acknowledgement, no RNR NAK
+     - 1,520,778
+     - 18
      - pass
    * - message-full-hold
      - one queue slot, hold kept when its marker is dropped
-     - 4,556,120
-     - 33
+     - 4,746,917
+     - 47
      - counterexample
    * - pipeline
      - flow 0 up to five messages ahead of the newest ACK, flow 1 ACKs only
-     - 960,050
+     - 902,840
      - 54
      - pass
    * - pipeline-two
      - flow 0 up to three messages ahead, flow 1 one
-     - 2,059,842
-     - 139
+     - 1,919,235
+     - 131
      - pass
 
-The other counterexample searches each explore fewer than 100,000 states in at most 4 s, except
-``pipeline-head-in-m`` (502,213 states, 37 s). Two larger message runs passed once and are not part of ``make
-model``: three losses (12,243,365 states in 109 s), and a response-table write with the RNR NAK (22,974,369
-states in 209 s).
+The other counterexample searches each explore fewer than 100,000 states in at most 6 s, except
+``message-no-restart`` (5,347,303 states, 55 s), ``message-stale-entry`` (3,450,354 states, 37 s) and
+``pipeline-head-in-m`` (467,105 states, 42 s).
+
+``message`` is the default run. It fails because a go-back-N resend from further back than E - 1 that reaches an
+unconfirmed flow starts the flow again behind the packets it has taken, and the shortest trace is this. With the
+first message two packets long, First 0 is taken and Last 1 is lost before the tap. First 2 is ahead of E on the
+unconfirmed flow, which starts again at 2 and abandons message 0. After a timeout the resent First 0 is three behind
+E and starts the flow again, and the resent Last 1 completes message 0 at E. The ACK of 1 records message 0 with the
+timestamp of the resend and without the gap flag that a hold would have given it. ``message-near-resends`` runs the
+same model with the tap missing those resends and passes every check, so every failure of the default run needs such
+a resend.
 
 ``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
 packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
-model lets one more packet pass as held before the report. ``message-stale-entry`` retires an entry at or behind
-the context's covered PSN without a record. It passes with the strict data check, which shows that the late
-records are exactly the entries such a rule would have suppressed.
+model lets one more packet pass as held before the report.
+
+``message-joined-request`` and ``message-joined-ack`` show what :doc:`interface` claims for descriptors joined
+from two packets, within the limits of the joined check. After a joined request the flow's own First or Only
+starts it again and a joined message ahead of its PSNs is passed over without a record. After a joined
+acknowledgement the flow's next acknowledgement that reaches its oldest queued message restores the context.
+The messages that the join costs are those in flight and, in two cases, those of one more round trip (see
+Readings).
 
 Counterexamples
 ---------------
@@ -212,6 +256,31 @@ scaled model.
    * - run
      - rule switched
      - trace
+   * - message-no-restart
+     - an unconfirmed flow does not start again at a First or Only away from E
+     - An Only (0) is queued, and the losses of First 1 and then of Middle 2, with the queue full, leave the flow
+       resynchronizing at E = 2. A joined First at PSN 7 starts it again at E = 8, ahead of all its PSNs. The
+       probe Only 4 is behind E and ignored, and its ACK finds it seen whole without a record.
+   * - message-restart-at-e-minus-one
+     - an unconfirmed flow starts again at E - 1
+     - An Only (0) starts the empty flow, a spurious timeout resends it, and the resend starts the unconfirmed
+       flow again and is queued a second time. The ACK of 0 gives two records.
+   * - message-no-pass-over
+     - no entry is passed over
+     - A joined Only at PSN 7 starts the empty flow and is queued. The Only 0 restarts the flow and is queued
+       behind it. The ACK of 0 covers the Only but not the joined entry at the head, so it retires nothing.
+   * - message-no-stale-at-head
+     - a stale acknowledgement never retires
+     - A joined acknowledgement covering PSN 8 sets the context. The Only 0 is queued, and its ACK is behind the
+       context and stale, so the Only has no record.
+   * - message-stale-entry
+     - an entry at or behind the context's covered PSN is retired without a record, and no late record
+     - First 0 is taken, Middle 1 is missed at the tap and Last 2 starts a hold at E = 1. The responder refuses
+       the Only 3 and holds back its RNR NAK. The resent Middle ends the hold, and the ACK of 2 reaches the
+       requester before it resends Last 2, so the flow waits at E = 2 for a packet that is not sent again. The
+       Only 3 is missed at the tap, its ACK passes, and the resent Only starts a hold at E = 2. The RNR NAK of 3
+       is behind the context but covers the marker at the head, so it retires it and moves the context back to
+       3. The resent Only is queued late, and the duplicate ACK of 3, no longer behind the context, records it.
    * - message-plan
      - the plan: a PSN ahead sets the gap flag and moves E (R2-5)
      - First 0 is taken and Last 1 is lost before the tap. The First of the next message (2) is seen, E moves
@@ -282,12 +351,17 @@ scaled model.
      - An ACK of flow 0 follows a response-table write of flow 0, and a Last of flow 0 is queued at the edge of
        the ACK's snapshot. The flush sets the head to the new tail, one past the snapshot, and counted modulo the
        pointer width the ACK's range wraps and it retires a slot that holds no entry.
+   * - pipeline-pass-at-tail
+     - the pass-over also looks at the slot at the tail snapshot
+     - A Last of flow 0 is queued in slot 0, and an ACK of flow 0 that covers nothing reads the queue. Slot 1,
+       at the tail, holds no entry and reads as covered, so the entry in slot 0 is passed over and retired.
 
 Readings of the specification
 -----------------------------
 
-The models pass with the rules of :doc:`interface` as they stand. Writing them needed the readings below, and
-the runs show where the text says less or more than the design does.
+Apart from the resends of ``message``, the models pass with the rules of :doc:`interface` as they stand, within
+the limits of the checks above. Writing them needed the readings below, and the runs show where the text says
+less or more than the design does.
 
 * Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
   after a timeout that races its ACK, reaches a flow in step after the ACK has passed
@@ -309,8 +383,22 @@ the runs show where the text says less or more than the design does.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
   asserts that, so the testbench can reach them only with malformed traffic.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E and is
-  counted in ``RETRANS``. Its First or Only starts the flow again while the flow is unconfirmed, and is ignored
-  without a record once it is confirmed.
+  counted in ``RETRANS``. Its First or Only starts the flow again while the flow is unconfirmed, unless it lies at
+  E - 1, and is ignored without a record once the flow is confirmed.
+* A go-back-N resend from further back than E - 1 that reaches an unconfirmed flow costs more than the two
+  records of a message queued twice that :doc:`interface` names. When the flow had started again ahead of E
+  first, the resend takes the abandoned message again and its record measures from the resend, without the gap
+  flag (``message``).
+* A start ahead of E on an unconfirmed flow sets no gap flag and passes over the messages between E and the
+  packet, as the start of an empty flow does.
+* After a join behind the flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at
+  the joined E, which nothing resends. A flow that started again at a resend can likewise hold at a PSN that the
+  responder already has and the requester does not send again. Such a hold lasts until the next acknowledgement
+  retires its marker, and the messages that the flow ignores meanwhile give no record, so a joined request can
+  cost one round trip of messages beyond those in flight. The ownership check leaves out exactly those messages.
+* A stale acknowledgement that covers a marker at the head of the queue also replaces the context, so in the
+  model a late marker and an RNR NAK that leaves the responder after an ACK of a higher PSN move the context back
+  (``message-stale-entry``). The flow resynchronizes one acknowledgement earlier than it would have.
 * In the pipeline model a retired or flushed slot holds a value that every ACK covers, as an old entry does in
   the macro, and slots that were never written start so. M retires from the slot contents, which equal the
   window read in C for every slot between the head and the tail snapshot.
@@ -322,13 +410,18 @@ What the models leave out
 
 The message model has one flow, four request PSNs and two probes, and no PSN wrap, so neither the serial order
 edge at 2^23 nor the wrap of the 2-bit hold number is checked. It has at most two losses and one RNR NAK, so at
-most two holds. It leaves out the MSN check, packet count saturation and request-table writes, and has at most
-one response-table write, in a run without the RNR NAK.
+most two holds. It leaves out the MSN check, packet count saturation and request-table writes, so the end of the
+unconfirmed state at a request-table write is not checked, and has at most one response-table write, in a run
+without the RNR NAK. A run has at most one joined descriptor, at one of two fixed PSNs, and none is combined with
+a response-table write.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
 back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
 assembler's hold logic (the message model covers them), the 64-cycle cancel of a table access, stale ACKs
-(covers never decrease) and table writes of flow 1. It runs in two sizes because one run with both flows
+(covers never decrease) and table writes of flow 1. The stale exception and its context write are therefore
+checked only in the message model, without the pipeline's bypasses. Entries enter in PSN order, so the pass-over
+is checked only to pass nothing over, and ``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is
+left out. It runs in two sizes because one run with both flows
 queueing up to five messages took over seven minutes. The first size fills flow 0's queue and meets the full
 check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at most three messages
 ahead.
@@ -395,3 +488,28 @@ Each counterexample and each reading above is proposed as a testbench case, at t
    * - ``pipe_ack_behind_flush``
      - An ACK of flow f right behind a response-table write of f, with a Last of f queued between the ACK's
        lookup and the flush: no record, and the new entry stays queued.
+   * - ``msg_unconfirmed_only_resend``
+     - On an empty flow an Only, a timeout resend of the Only before any other packet, and one ACK: one record,
+       ``RETRANS`` counts the resend.
+   * - ``msg_restart_then_far_resend``
+     - On an empty flow a First, its Last lost before the tap, the next First, then a go-back-N resend of both
+       messages: ``GAPS`` and then ``RETRANS`` count the two starts, and message 0's record measures from the
+       resent First and has no gap flag.
+   * - ``msg_joined_only_ahead``
+     - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the joined
+       entry is passed over without a record, and every message after it gives its record.
+   * - ``msg_joined_first_after_resync``
+     - A resynchronizing flow, a joined First far ahead of its PSNs, then an Only and its ACK: the Only starts
+       the flow again and gives its record.
+   * - ``msg_joined_ack_ahead``
+     - A joined ACK far ahead of the flow's PSNs, then an Only and its ACK: the ACK retires the Only with its
+       record, replaces the context and counts in neither ``STALE`` nor ``MSN_ERR``.
+   * - ``msg_joined_behind_last``
+     - A First, a joined First far behind the flow's PSNs, the First's Last and the next messages: the Last starts
+       a hold at the joined E, and the messages up to the next ACK give no record.
+   * - ``msg_stale_rnr_at_marker``
+     - A late hold marker at the head of the queue and an RNR NAK behind the context that covers it: the marker
+       is retired, the flow resynchronizes, and the context takes the RNR NAK's PSN and MSN.
+   * - ``pipe_ack_covers_nothing``
+     - An ACK of flow f that covers none of f's entries, with the slot at the tail holding a retired entry: no
+       record, and every entry stays queued.

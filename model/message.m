@@ -30,6 +30,30 @@ const
   -- an entry at or behind the context's covered PSN is retired without a record
   STALE_ENTRY: false;
 
+  -- an unconfirmed flow starts again at a First or Only neither at E nor at E - 1, and takes one at
+  -- E - 1 as a retransmission
+  RESTART: true;
+  RESEND_AT_E_MINUS_ONE: true;
+
+  -- an entry that is not covered is passed over when the entry queued after it is covered
+  PASS_OVER: true;
+
+  -- a stale acknowledgement that covers or passes over the head entry retires and replaces the context
+  STALE_AT_HEAD: true;
+
+  -- A First or Only resent by go-back-N from further back than E - 1 reaches a flow that is still
+  -- unconfirmed. False lets the tap miss such a packet when E came from the flow's own PSNs, so the
+  -- engine sees resends from E - 1 at the earliest.
+  FAR_RESENDS: true;
+
+  -- descriptors joined from two packets: a request of any kind at a PSN far behind or far ahead of
+  -- the flow's own, and an acknowledgement with a cover far behind or far ahead; the two PSNs stand
+  -- for those more than one away from every own PSN in serial order
+  REQUEST_JOINS: 0;
+  ACK_JOINS: 0;
+  JOIN_BEHIND: -2;
+  JOIN_AHEAD: 7;
+
   -- response-table writes naming the flow
   RELEASES: 0;
 
@@ -45,6 +69,7 @@ const
 type
   psn_t: 0..PSNS-1;
   cover_t: 0..PSNS;
+  wide_t: JOIN_BEHIND..JOIN_AHEAD+2;
   message_t: 0..MESSAGES-1;
   kind_t: enum { FIRST, MIDDLE, LAST, ONLY };
   response_kind_t: enum { ACK, NAK, RNR };
@@ -58,7 +83,8 @@ type
 
   entry_t: record
     marker: boolean;
-    last: psn_t;
+    joined: boolean;
+    last: wide_t;
     count: 0..MAIN-1;
     epoch: 0..3;
     fresh: boolean;
@@ -91,7 +117,8 @@ var
 
   -- engine, one flow
   flow_empty: boolean;
-  expected: cover_t;
+  unconfirmed: boolean;
+  expected: wide_t;
   open: boolean;
   open_count: 0..MAIN-1;
   open_fresh: boolean;
@@ -108,7 +135,9 @@ var
   queue: array [0..SLOTS-1] of entry_t;
   queue_count: 0..SLOTS;
   context_empty: boolean;
-  context_c: cover_t;
+  context_c: wide_t;
+  request_joins: 0..REQUEST_JOINS;
+  ack_joins: 0..ACK_JOINS;
 
   -- observer
   seen: array [psn_t] of boolean;
@@ -121,6 +150,8 @@ var
   covered: array [message_t] of boolean;
   recorded: array [message_t] of boolean;
   gap_expected: array [message_t] of boolean;
+  disturbed: array [message_t] of boolean;
+  joined_expected: boolean;
   any_record: boolean;
   last_record: psn_t;
 
@@ -195,67 +226,93 @@ begin
   undefine open_resent;
 end;
 
--- unsynced: the message started on an empty or resynchronizing flow; resent: at a resend
-procedure enqueue_message(p: psn_t; count: 0..MAIN-1; fresh: boolean; gap: boolean;
+-- unsynced: the message started on an empty, unconfirmed or resynchronizing flow; resent: at a resend
+procedure enqueue_message(p: wide_t; joined: boolean; count: 0..MAIN-1; fresh: boolean; gap: boolean;
                           unsynced: boolean; resent: boolean);
 var e: entry_t;
     m: message_t;
 begin
-  m := message_of(p);
-  assert !LATE_NEEDS_UNSYNCED_FLOW | !covered[m] | unsynced
-    "a message queued after its acknowledgement on a flow in step";
-  assert !LATE_MEASURES_FROM_RESEND | !covered[m] | resent
-    "a late record measures from the first transmission of its First";
+  if !joined then
+    m := message_of(p);
+    assert !LATE_NEEDS_UNSYNCED_FLOW | !covered[m] | unsynced
+      "a message queued after its acknowledgement on a flow in step";
+    assert !LATE_MEASURES_FROM_RESEND | !covered[m] | resent
+      "a late record measures from the first transmission of its First";
+  endif;
   if queue_count = SLOTS then
-    dropped[m] := true;
+    if !joined then dropped[m] := true; endif;
   else
     e.marker := false;
+    e.joined := joined;
     e.last := p;
     e.count := count;
     undefine e.epoch;
     e.fresh := fresh;
     e.gap := gap;
-    e.late := covered[m];
+    if joined then e.late := false; else e.late := covered[m]; endif;
     push(e);
   endif;
 end;
 
--- a packet at E, or a First or Only that an empty or resynchronizing flow starts with
+-- a packet at E, or a First or Only that starts the flow
 
-procedure accept(p: psn_t; unsynced: boolean; resumed: boolean);
+procedure accept(p: wide_t; k: kind_t; joined: boolean; unsynced: boolean; resumed: boolean);
 var m: message_t;
     gap: boolean;
+    fresh: boolean;
 begin
-  m := message_of(p);
+  if joined then
+    fresh := true;
+  else
+    m := message_of(p);
+    fresh := !taken[m];
+  endif;
   gap := gap_next | RESYNC_GAP & resumed;
-  switch kind_of(p)
+  switch k
   case FIRST:
     if open then close_open(); endif;
     open := true;
     open_count := 1;
-    open_fresh := !taken[m];
+    open_fresh := fresh;
     open_gap := gap;
     if LATE_NEEDS_UNSYNCED_FLOW then open_unsynced := unsynced; endif;
-    if LATE_MEASURES_FROM_RESEND then open_resent := p < sent_high; endif;
+    if LATE_MEASURES_FROM_RESEND then open_resent := !joined & p < sent_high; endif;
     gap_next := false;
-    taken[m] := true;
+    if !joined then taken[m] := true; endif;
   case MIDDLE:
     if open then
       open_count := open_count + 1;
     endif;
   case LAST:
     if open then
-      enqueue_message(p, open_count + 1, open_fresh, open_gap,
+      enqueue_message(p, joined, open_count + 1, open_fresh, open_gap,
                       LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent);
       close_open();
     endif;
   case ONLY:
     if open then close_open(); endif;
-    enqueue_message(p, 1, !taken[m], gap, unsynced, p < sent_high);
+    enqueue_message(p, joined, 1, fresh, gap, unsynced, !joined & p < sent_high);
     gap_next := false;
-    taken[m] := true;
+    if !joined then taken[m] := true; endif;
   endswitch;
   expected := p + 1;
+  joined_expected := joined;
+end;
+
+-- a First or Only taken as an empty flow takes it, which leaves the flow unconfirmed
+procedure start_flow(p: wide_t; k: kind_t; joined: boolean; resumed: boolean);
+begin
+  if !joined & started = PSNS then started := p; endif;
+  if VARIANT = 0 then unconfirmed := true; endif;
+  accept(p, k, joined, true, resumed);
+end;
+
+-- messages between E and p that a start ahead of E passes over give no record
+procedure skip_to(p: wide_t);
+begin
+  for m: message_t do
+    if last_of(m) >= expected & first_of(m) < p then skipped[m] := true; endif;
+  endfor;
 end;
 
 procedure start_resync();
@@ -268,8 +325,9 @@ procedure enter_hold();
 var e: entry_t;
 begin
   held := true;
+  unconfirmed := false;
   epoch := (epoch + 1) % 4;
-  gap_expected[message_of(expected)] := true;
+  if expected >= 0 & expected < PSNS then gap_expected[message_of(expected)] := true; endif;
   if open then open_gap := true; else gap_next := true; endif;
   if queue_count = SLOTS then
     if DROPPED_MARKER_RESYNC then
@@ -277,6 +335,7 @@ begin
     endif;
   else
     e.marker := true;
+    e.joined := false;
     e.last := expected;
     undefine e.count;
     e.epoch := epoch;
@@ -293,31 +352,30 @@ begin
   if held then start_resync(); endif;
 end;
 
-procedure request(p: psn_t);
-var k: kind_t;
-    lagging: boolean;
+procedure request(p: wide_t; k: kind_t; joined: boolean);
+var lagging: boolean;
+    start: boolean;
 begin
-  seen[p] := true;
-  k := kind_of(p);
+  if !joined then seen[p] := true; endif;
   lagging := drop_pending;
+  start := k = FIRST | k = ONLY;
 
   if flow_empty then
-    if k = FIRST | k = ONLY then
-      if started = PSNS then started := p; endif;
+    if start then
       flow_empty := false;
-      accept(p, true, false);
+      start_flow(p, k, joined, false);
     endif;
 
   -- messages that a resynchronization passes over give no record
   elsif resync then
-    if (k = FIRST | k = ONLY) & (!RESYNC_NOT_BEHIND | p >= expected) then
-      for m: message_t do
-        if last_of(m) >= expected & first_of(m) < p then skipped[m] := true; endif;
-      endfor;
-      gap_expected[message_of(p)] := true;
+    if start & (!RESYNC_NOT_BEHIND | p >= expected) then
+      if !joined then
+        skip_to(p);
+        gap_expected[message_of(p)] := true;
+      endif;
       resync := false;
-      accept(p, true, true);
-    elsif p >= expected then
+      start_flow(p, k, joined, true);
+    elsif p >= expected & !joined then
       skipped[message_of(p)] := true;
     endif;
 
@@ -329,16 +387,26 @@ begin
         assert open "Middle or Last at E with no open message";
       endif;
       held := false;
-      accept(p, false, false);
+      unconfirmed := false;
+      accept(p, k, joined, false, false);
+    elsif unconfirmed & start & RESTART & (p + 1 != expected | !RESEND_AT_E_MINUS_ONE) then
+      if p > expected & !joined then skip_to(p); endif;
+      start_flow(p, k, joined, false);
     elsif p > expected & !held then
       enter_hold();
     endif;
 
+    -- A flow that started again behind the responder can hold at a PSN that is never sent again.
+    -- The hold then lasts until its marker is retired, and the messages it ignores give no record.
+    if (held | resync) & p > expected & expected < resp_expected & !joined then
+      skipped[message_of(p)] := true;
+    endif;
+
   else
     if p >= expected then
-      accept(p, false, false);
-    elsif VARIANT = 2 & (k = FIRST | k = ONLY) then
-      accept(p, false, false);
+      accept(p, k, joined, false, false);
+    elsif VARIANT = 2 & start then
+      accept(p, k, joined, false, false);
     endif;
   endif;
 
@@ -354,10 +422,19 @@ begin
   if VARIANT = 0 then
     m := message_of(e.last + 1 - e.count);
     assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count "record PSN range";
-    assert e.gap = gap_expected[m] "record gap flag differs from the holds of its message";
   else
     m := message_of(e.last);
     assert last_of(m) = e.last "record PSN range";
+  endif;
+
+  -- a message in flight when a request descriptor was joined is not checked further
+  if disturbed[m] then
+    recorded[m] := true;
+    return;
+  endif;
+
+  if VARIANT = 0 then
+    assert e.gap = gap_expected[m] "record gap flag differs from the holds of its message";
   endif;
   assert !recorded[m] "a message gave two records";
   assert e.fresh "record timestamp is not the first accepted First or Only";
@@ -374,45 +451,65 @@ begin
   last_record := e.last;
 end;
 
-procedure acknowledge(c: cover_t);
+function covers(i: 0..SLOTS-1; c: wide_t): boolean;
+begin
+  return queue[i].last < c;
+end;
+
+function retires(i: 0..SLOTS-1; c: wide_t): boolean;
+begin
+  if covers(i, c) then return true; endif;
+  return PASS_OVER & i + 1 < queue_count & covers(i + 1, c);
+end;
+
+procedure acknowledge(c: wide_t; joined: boolean);
 var e: entry_t;
-    before: cover_t;
+    passed: boolean;
+    before: wide_t;
     had_context: boolean;
 begin
-  if !context_empty & c < context_c then
-    return;
+  -- a stale acknowledgement that reaches the head entry shows a wrong context
+  if !context_empty & c < context_c & !(STALE_AT_HEAD & queue_count > 0 & retires(0, c)) then
+  else
+    before := context_c;
+    had_context := !context_empty;
+
+    while queue_count > 0 & retires(0, c) do
+      passed := !covers(0, c);
+      e := queue[0];
+      pop();
+      if e.marker then
+        if VARIANT = 0 & e.epoch = epoch & held then
+          start_resync();
+        endif;
+      elsif passed then
+      elsif e.joined then
+        assert e.last < 0 | ACK_JOINS > 0 "a joined message ahead of the flow's PSNs gave a record";
+      elsif STALE_ENTRY & had_context & e.last < before then
+      else
+        give_record(e);
+      endif;
+    endwhile;
+    for i: 0..SLOTS-1 do
+      assert i >= queue_count | queue[i].last >= c "an acknowledgement left an entry it covers";
+    endfor;
+
+    context_empty := false;
+    context_c := c;
   endif;
-  before := context_c;
-  had_context := !context_empty;
 
-  while queue_count > 0 & queue[0].last < c do
-    e := queue[0];
-    pop();
-    if e.marker then
-      if VARIANT = 0 & e.epoch = epoch & held then
-        start_resync();
+  -- ownership, from the first acknowledgement that covers a message, stale or not
+  if !joined then
+    for m: message_t do
+      if !covered[m] & last_of(m) < c then
+        covered[m] := true;
+        if seen_whole(m) & !dropped[m] & !skipped[m] & !disturbed[m] & missed_at_tap > last_of(m)
+           & first_of(m) >= started then
+          assert recorded[m] "an acknowledged message seen whole has no record";
+        endif;
       endif;
-    elsif STALE_ENTRY & had_context & e.last < before then
-    else
-      give_record(e);
-    endif;
-  endwhile;
-  for i: 0..SLOTS-1 do
-    assert i >= queue_count | queue[i].last >= c "an acknowledgement left an entry it covers";
-  endfor;
-
-  context_empty := false;
-  context_c := c;
-
-  -- ownership
-  for m: message_t do
-    if !covered[m] & last_of(m) < c then
-      covered[m] := true;
-      if seen_whole(m) & !dropped[m] & !skipped[m] & missed_at_tap > last_of(m) & first_of(m) >= started then
-        assert recorded[m] "an acknowledged message seen whole has no record";
-      endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
 end;
 
 procedure respond(k: response_kind_t; c: cover_t);
@@ -420,7 +517,7 @@ begin
   channel[channel_count].kind := k;
   channel[channel_count].c := c;
   channel_count := channel_count + 1;
-  acknowledge(c);
+  acknowledge(c, false);
 end;
 
 procedure deliver(p: psn_t; refuse: boolean);
@@ -465,6 +562,7 @@ begin
   undefine rnr_c;
   dup_pending := false;
   flow_empty := true;
+  unconfirmed := false;
   undefine expected;
   open := false;
   close_open();
@@ -478,6 +576,8 @@ begin
   queue_count := 0;
   context_empty := true;
   context_c := 0;
+  request_joins := REQUEST_JOINS;
+  ack_joins := ACK_JOINS;
   for p: psn_t do seen[p] := false; endfor;
   sent_high := 0;
   missed_at_tap := PSNS;
@@ -489,13 +589,21 @@ begin
     covered[m] := false;
     recorded[m] := false;
     gap_expected[m] := false;
+    disturbed[m] := false;
   endfor;
+  joined_expected := false;
   any_record := false;
   undefine last_record;
 end;
 endruleset;
 
 -- requester
+
+function far_resend(p: psn_t): boolean;
+begin
+  return !FAR_RESENDS & unconfirmed & !joined_expected & (kind_of(p) = FIRST | kind_of(p) = ONLY)
+         & p + 1 < expected;
+end;
 
 ruleset outcome: outcome_t do
 rule "send"
@@ -512,7 +620,7 @@ begin
   send_next := send_next + 1;
   switch outcome
   case PASS:
-    request(p);
+    if !far_resend(p) then request(p, kind_of(p), false); endif;
     deliver(p, false);
   case LOST_BEFORE_TAP:
     losses := losses - 1;
@@ -521,14 +629,14 @@ begin
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, false);
   case PASS_RNR:
-    request(p);
+    if !far_resend(p) then request(p, kind_of(p), false); endif;
     deliver(p, true);
   case MISSED_RNR:
     losses := losses - 1;
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, true);
   endswitch;
-  if LATE_MEASURES_FROM_RESEND & send_next > sent_high then sent_high := send_next; endif;
+  if (LATE_MEASURES_FROM_RESEND | REQUEST_JOINS > 0) & send_next > sent_high then sent_high := send_next; endif;
 end;
 endruleset;
 
@@ -591,6 +699,31 @@ begin
   undefine rnr_c;
 end;
 
+-- descriptors joined from two packets, which the requester and the responder never see
+
+ruleset k: kind_t; ahead: boolean do
+rule "joined request"
+  request_joins > 0
+==>
+begin
+  request_joins := request_joins - 1;
+  for m: message_t do
+    if first_of(m) < sent_high & last_of(m) >= send_oldest then disturbed[m] := true; endif;
+  endfor;
+  if ahead then request(JOIN_AHEAD, k, true); else request(JOIN_BEHIND, k, true); endif;
+end;
+endruleset;
+
+ruleset ahead: boolean do
+rule "joined acknowledgement"
+  ack_joins > 0
+==>
+begin
+  ack_joins := ack_joins - 1;
+  if ahead then acknowledge(JOIN_AHEAD + 2, true); else acknowledge(JOIN_BEHIND, true); endif;
+end;
+endruleset;
+
 -- engine events outside the packet order
 
 rule "dropped marker reported"
@@ -620,8 +753,8 @@ begin
   if held | resync then
     held := false;
     resync := false;
-    if expected < missed_at_tap then missed_at_tap := expected; endif;
-    gap_expected[message_of(expected)] := true;
+    if expected >= 0 & expected < missed_at_tap then missed_at_tap := expected; endif;
+    if expected >= 0 & expected < PSNS then gap_expected[message_of(expected)] := true; endif;
     if open then open_gap := true; else gap_next := true; endif;
   endif;
 end;
@@ -629,6 +762,8 @@ end;
 invariant "queue within its slots"
   queue_count <= SLOTS;
 
--- at rest the flow takes a new First or Only in order, so it can give a record again
+-- At rest the flow takes a new First or Only in order, so it can give a record again. A hold at the
+-- next PSN to be sent ends with that packet.
 liveness "the flow comes back into step"
-  !held & queue_count < SLOTS & send_oldest = send_next & (flow_empty | resync | expected = send_next);
+  queue_count < SLOTS & send_oldest = send_next
+  & (flow_empty | resync | unconfirmed & RESTART | expected = send_next);

@@ -12,23 +12,33 @@ MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
 
 model: model-message model-pipeline
 
-# message protocol of one flow, then each rule switched off or back to an earlier one
+# message protocol of one flow: the residual of resends reaching an unconfirmed flow, the rules with
+# resends from E - 1 at the earliest, joined descriptors, then each rule switched off or back to an
+# earlier one
 model-message:
-	$(MODEL_CHECK) message message pass
-	$(MODEL_CHECK) message-full message pass SLOTS=1
-	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true
-	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0
-	$(MODEL_CHECK) message-stale-entry message pass STALE_ENTRY=true LATE_RECORD=false
+	$(MODEL_TRACE) message message "record timestamp is not the first accepted First or Only"
+	$(MODEL_CHECK) message-near-resends message pass FAR_RESENDS=false
+	$(MODEL_CHECK) message-full message pass SLOTS=1 FAR_RESENDS=false
+	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true FAR_RESENDS=false
+	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 FAR_RESENDS=false
+	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false
+	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 FAR_RESENDS=false
+	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false RESTART=false
+	$(MODEL_TRACE) message-restart-at-e-minus-one message "a message gave two records" FAR_RESENDS=false RESEND_AT_E_MINUS_ONE=false
+	$(MODEL_TRACE) message-no-pass-over message "an acknowledgement left an entry it covers" REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false PASS_OVER=false
+	$(MODEL_TRACE) message-no-stale-at-head message "an acknowledged message seen whole has no record" ACK_JOINS=1 RNRS=0 FAR_RESENDS=false STALE_AT_HEAD=false
+	$(MODEL_TRACE) message-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=true LATE_RECORD=false FAR_RESENDS=false
 	$(MODEL_TRACE) message-plan message "an acknowledged message seen whole has no record" VARIANT=1
 	$(MODEL_TRACE) message-dr8 message "a message gave two records" VARIANT=2
-	$(MODEL_TRACE) message-resync-any message "a message gave two records" RESYNC_NOT_BEHIND=false
-	$(MODEL_TRACE) message-resync-no-gap message "record gap flag differs from the holds of its message" RESYNC_GAP=false
-	$(MODEL_TRACE) message-no-late-record message "record made by an acknowledgement after the one that completed the message" LATE_RECORD=false
-	$(MODEL_TRACE) message-late-in-step message "a message queued after its acknowledgement on a flow in step" LATE_NEEDS_UNSYNCED_FLOW=true
-	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true
-	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false
+	$(MODEL_TRACE) message-resync-any message "a message gave two records" RESYNC_NOT_BEHIND=false FAR_RESENDS=false
+	$(MODEL_TRACE) message-resync-no-gap message "record gap flag differs from the holds of its message" RESYNC_GAP=false FAR_RESENDS=false
+	$(MODEL_TRACE) message-no-late-record message "record made by an acknowledgement after the one that completed the message" LATE_RECORD=false FAR_RESENDS=false
+	$(MODEL_TRACE) message-late-in-step message "a message queued after its acknowledgement on a flow in step" LATE_NEEDS_UNSYNCED_FLOW=true FAR_RESENDS=false
+	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true FAR_RESENDS=false
+	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false FAR_RESENDS=false
 
-# response and enqueue pipelines, then the rules the review replaced and two readings of the head
+# response and enqueue pipelines, then the rules the review replaced, two readings of the head and the
+# pass-over at the tail
 model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline pass
 	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1
@@ -39,5 +49,6 @@ model-pipeline:
 	$(MODEL_TRACE) pipeline-r2-2 pipeline "read is not the last written" VARIANT=5
 	$(MODEL_TRACE) pipeline-head-in-m pipeline "retired a slot that holds no entry" VARIANT=6 TABLE_WRITES=false ISSUE_LIMIT=3 SECOND_LIMIT=1
 	$(MODEL_TRACE) pipeline-flush-head pipeline "retired a slot that holds no entry" VARIANT=7
+	$(MODEL_TRACE) pipeline-pass-at-tail pipeline "retired an entry its ACK does not cover" VARIANT=8
 
 .DEFAULT_GOAL := $(model_previous_goal)

@@ -11,6 +11,7 @@ const
   -- 5 R2-2: one valid bit a flow for the assembler word and the ACK context
   -- 6 the head is forwarded only in M, from the last head write
   -- 7 a flush hands an ACK behind it the flushed head instead of its own tail snapshot
+  -- 8 the pass-over also looks at the slot at the tail snapshot
   VARIANT: 0;
 
   -- index-table writes for flow 0 in both directions
@@ -316,6 +317,8 @@ var
   f: flow_t;
   -- C to M
   next_m: response_stage_t;
+  slot_covered: array [slot_t] of boolean;
+  after: slot_t;
   effective_valid: boolean;
   effective_latest: boolean;
   expect_cleared: boolean;
@@ -433,8 +436,15 @@ begin
     next_m := stage_c;
     if stage_c.kind = RS_ACK then
       f := stage_c.flow;
+      -- covered or passed over: an entry is passed over when the slot after it is covered and is not
+      -- the tail, which holds no entry of the window
       for i: slot_t do
-        next_m.covered[i] := slots[f][i] = STALE | slots[f][i] < stage_c.reach;
+        slot_covered[i] := slots[f][i] = STALE | slots[f][i] < stage_c.reach;
+      endfor;
+      for i: slot_t do
+        after := (i + 1) % SLOTS;
+        next_m.covered[i] := slot_covered[i]
+                             | slot_covered[after] & (after != stage_c.tail % SLOTS | VARIANT = 8);
       endfor;
       next_m.cycles := 1;
       next_m.retired := 0;

@@ -86,7 +86,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make model` | the two Murphi protocol models (outside CI, about 8 minutes) |
+| `make model` | the two Murphi protocol models (outside CI, about 15 minutes) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan, scan and spare-cell rules on the placed database, and their failing cases |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` records the figures |
