@@ -329,13 +329,16 @@ An unconfirmed flow is not yet sure of its E, which may come from a packet that 
 Its Middles and Lasts are handled as on any other flow, so one ahead of E starts a hold, which confirms the flow. A
 request-table write empties the flow, which ends the unconfirmed state. A First or Only at E - 1 repeats the
 packet that started the flow, so it is a retransmission like any packet behind E. A go-back-N resend from further
-back that arrives before the flow is confirmed starts the flow again. The message that started the flow is then
-queued twice, and it gives two records when one acknowledgement covers both, or one record from the resend when an
-earlier acknowledgement passes the first entry over.
+back that arrives before the flow is confirmed starts the flow again behind the packets that it has taken. A
+message can then be queued twice and give two records, give its record out of PSN order, or be recorded from its
+resend without the gap flag that a hold would have given it (:doc:`models`, run ``message``).
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
 flow can start it at a PSN that need not be the flow's own. The flow's next First or Only starts it again at its
-own PSN, and every later message of the flow gives its record when it is acknowledged. A joined message queued
+own PSN, and its later messages give their records when they are acknowledged. After a joined start behind the
+flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at the joined E, which lasts
+until the next acknowledgement retires its marker, so the flow can lose the messages of one round trip beyond
+those in flight. A joined message queued
 ahead of the flow's own PSNs gives no record, because the acknowledgement of the flow's next message passes it over
 (see "Acknowledgements"). A joined message queued behind them is retired with the flow's next message and gives a
 record of its own, and a joined First is abandoned by the restart. On a confirmed flow a joined descriptor behind E
@@ -401,7 +404,8 @@ An acknowledgement joined from two packets (see "Lane alignment") can carry a co
 It retires the entries of the flow that it covers, each message with its record, and the context takes its cover,
 so the flow's next acknowledgements are behind the context. Those that neither cover nor pass over the head entry
 are stale. The first that covers the flow's oldest queued message retires it with its record and replaces the
-context, and every message of the flow acknowledged after it gives its record.
+context, and every message of the flow acknowledged after it gives its record. A stale acknowledgement that
+covers a late marker at the head of the queue replaces the context in the same way.
 
 Records and output
 ------------------
