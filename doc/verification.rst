@@ -180,8 +180,9 @@ Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On the release 2.0 RTL and testbench,
-``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 4`` passed every item.
+commit they come from, are kept in the README. On the RTL and testbench of commit c3188b6, with unconfirmed
+flows, passed-over entries and a count of every lost word,
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants`` passed every item.
 
 .. list-table::
    :header-rows: 1
@@ -190,18 +191,25 @@ commit they come from, are kept in the README. On the release 2.0 RTL and testbe
    * - check
      - result
    * - bench
-     - all 12 runs ``BENCH PASS``, 14.9 s of simulation together
+     - all 12 runs ``BENCH PASS``, 24.4 s of simulation together
    * - coverage
-     - lines 100% (715 of 715), branches 100% (316 of 316)
+     - lines 100% (735 of 735), branches 99.69% (325 of 326)
    * - mutants, all modules
-     - 29 of 30 caught (bar 26), one of them by a hang
+     - 29 of 30 caught (bar 26), three of them by a hang
    * - mutants, control logic
      - 19 of 20 caught (bar 14), one of them by a hang, and one more proved equivalent and replaced (``mapped``
        stuck at 1 in the write enable of ``mcl_regs``)
 
-The draw took 500 s. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
-20, with the third survivor below. The two mutants that still survive are equivalent, as shown below: no
-sequence at the ports tells them from the design.
+One branch is not covered: the cap of the lost-word count in ``rtl/mcl_lane_rx.v`` (line 222, the
+``lost_behind > 5'd3`` arm of ``lost_step``), which counts at most three lost words a cycle. It is taken only
+when more than three lost words of a lane wait to be counted at once, for example when a lane with a full FIFO
+runs more than three times as fast as core_clk. The widest ratio in the runs is two, in ``test=overflow``
+(core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
+run takes the branch, and no test is written for it.
+
+The draw took 361 s. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
+20, with the third survivor below. The two survivors of this draw, 18 and 103, are the two equivalent mutants
+below: no sequence at the ports tells them from the design.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +225,11 @@ sequence at the ports tells them from the design.
        every comparison gives the same result. The proof ``epoch_offset`` below shows this for the assembler.
        The queue reads only bits 7:1 of an entry, to tell a marker, and stores bits 9:8 or copies them to the
        dropped-marker report with the entry's flow. The retirement reads them only in ``mcl_retire_bank``, in
-       the latency and in the hold number of a marker's candidate, and a marker's candidate reaches nothing but
-       ``marker_epoch``, since records are packed from messages alone. ``marker_epoch`` is the hold number of
-       the youngest marker that M retires, of the flow in M. A retired entry lies between the head and the
-       tail, so it was written after the last reset and is 2 ahead.
+       the latency and in the hold number of a marker's candidate. Coverage, and with it passing over and the
+       head check of a stale acknowledgement, reads bits 63:40 alone. A marker's candidate reaches nothing but
+       ``marker_epoch``, since records are packed from messages that are not passed over. ``marker_epoch`` is
+       the hold number of the youngest marker that M retires, passed over or not, of the flow in M. A retired
+       entry lies between the head and the tail, so it was written after the last reset and is 2 ahead.
    * - reset of the retirement's clear register (``mcl_retire``, ``w_clear``)
      - equivalent
      - The proof ``clear_reset`` below shows that the mutant's register differs from the design's only in the
@@ -230,11 +239,12 @@ sequence at the ports tells them from the design.
        the release report are reset first. The full flag of a pending tail write, which the flush also steers,
        is read only with its valid bit, which that reset clears. The other registers that the clear register
        steers (the forwarded head in R, the window head, select and level, and the context-valid copy in M) are
-       data registers that are loaded again before the valid bits of R and M can rise. In test mode a reset can
-       last one edge. The flush then reaches the queue at the first edge after it, when every head and tail
-       pointer is zero with nothing pending, and the release report follows one cycle later, when no flow is
-       held or resynchronizing and the request classifier, which the same reset cleared, has sent nothing.
-       Neither changes any state.
+       data registers that are loaded again before the valid bits of R and M can rise. The head check of a
+       stale acknowledgement reads the window registers too, but only with the valid bit of M. In test mode a
+       reset can last one edge. The flush then reaches the queue at the first edge after it, when every head
+       and tail pointer is zero with nothing pending, and the release report follows one cycle later, when no
+       flow is held or resynchronizing and the request classifier, which the same reset cleared, has sent
+       nothing. Neither changes any state.
    * - ``~test_mode`` term of the response lane reset stuck at 1 (``mcl_engine``)
      - caught
      - It holds the response lanes in reset while the response lane reset bit is set in test mode.
@@ -245,7 +255,8 @@ The proofs are run from the repository root with ``tests/cases/mutants/prove.sh 
 use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``tests/cases/mutants/``, which cuts
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
-value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference.
+value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
+results below are from the RTL of the draw above.
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +270,21 @@ value and the first edge is a reset. A case that must fail shows that each wrapp
        inputs, except that a valid marker or dropped-marker report of flow 50 reaches the mutant with its
        hold number 2 ahead. The enqueue valid bit and events are equal, each queue entry is equal except
        bits 9:8 of a marker of flow 50, which are 2 ahead, and the word macro is driven alike.
-     - proved, 183 s
+     - proved, 87 s
    * - ``epoch_offset_none``
      - the same with no offset
-     - refuted, 67 s
+     - refuted, 16 s
    * - ``clear_reset_two_edges``
      - The mutant's clear register, modelled beside the design's retirement, differs from ``w_clear`` only
        in the cycle after the first edge of a reset, with R, M and the ACK-context valid bits empty and hold
        low, and with the reset still asserted when every reset lasts two edges.
-     - proved, 26 s
+     - proved, 11 s
    * - ``clear_reset_any``
      - the same for resets of any length, without the last condition
-     - proved, 24 s
+     - proved, 10 s
    * - ``clear_reset_single_edge``
      - the last condition for resets of any length
-     - refuted, 24 s
+     - refuted, 11 s
 
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore
