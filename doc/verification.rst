@@ -55,6 +55,17 @@ run left it.
        engine (resynchronization), a loss at a full queue (dropped marker), a resend from behind E after
        resynchronization, abandon, a flow moved in the specified order under traffic, a response-table write on
        a held flow.
+
+       Three cases follow on flows added to the run. A First and an Only are resent at E - 1 before the flow
+       is confirmed, on a fresh flow and after a request-table write, at once and after a pause, and each
+       message must give one record with the first transmission's timestamp. Two flows resynchronized by a
+       marker take a First or an Only ahead of E and are started again by a resend from two behind it, and
+       the ACK of the resent messages passes over the Only taken ahead. A hold marker is passed over by the
+       ACK of an Only queued behind it after four more holds have brought the hold number round to the
+       marker's, and it must end that hold, so the flow resynchronizes and records again. Apart from the
+       model, each case holds its flows' records, with the latencies between the timestamps sent, and the
+       rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to the counts of
+       :doc:`interface`.
    * - ``test=acks``
      - ACK patterns f, g, f and f, f with stale and duplicate ACKs, same-flow ACKs back to back, a full queue
        with one ACK covering 8 entries and the next covering 16, NAK and RNR NAK, MSN mismatch and wrap, PSN
@@ -77,7 +88,9 @@ run left it.
        every cycle except one idle slot in 15. A request-table write must take effect exactly at an idle slot,
        since it may force a slot only after 16 cycles of waiting. Then, with core_clk stopped, bursts of 16
        and 17 words on the request lanes at every read pointer value modulo 4: the FIFOs keep 16 words and
-       lose the 17th, which OVERFLOW counts.
+       lose the 17th, which OVERFLOW counts. Last, rst_n rises with core_clk stopped, so the request lanes
+       leave reset before the core sees them ready, and 19 words are sent. ``OVERFLOW`` must read 3 for fa0
+       and for fa1 once core_clk runs.
    * - ``test=thresholds``
      - The two lanes of each direction run in phase, so both words of a descriptor reach the core in one
        cycle, except in the checks of the working range's ends. The run reads the reset values of
@@ -175,6 +188,35 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
      - ``fa0 alone, request threshold 2: DROPS.fa0 = 18, model 19``, then ``DROPS.fa0 = 18, the interface
        gives 19 of 20`` and ``high-water marks 3 0 0 0, the interface gives 2 for lane 0``, and the same for
        the held response direction at 2
+
+The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
+sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy was
+built with the testbench and run with ``+test=messages`` or ``+test=saturated +core_ps=1250``. The real RTL
+passed both runs with seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - copy
+     - first line of ``BENCH FAIL`` from the case
+   * - ``resend_restarts.sed``: an unconfirmed flow restarts at E - 1
+     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 480 flow 22 count 1 gap 0 kind 1
+       psn 0x65d5}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, so the resent Only was
+       queued twice
+   * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
+     - ``restart after resynchronization: record 1 of flow 24 is {latency 1410 flow 24 count 1 gap 1 kind 1
+       psn 0x106e}, expected {latency 510 flow 24 count 1 gap 0 kind 1 psn 0x106b}``
+   * - ``pass_over_lost.sed``: no entry is passed over
+     - ``passed-over marker: record 1 of flow 26 is {latency 1410 flow 26 count 1 gap 0 kind 1 psn 0x3f09},
+       expected {latency 510 flow 26 count 1 gap 0 kind 1 psn 0x3f09}``, after the older case of a PSN half
+       the serial space away and the restart after resynchronization had failed
+   * - ``passed_marker_silent.sed``: a passed-over marker is not reported
+     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x65ac},
+       expected {latency 460 flow 26 count 1 gap 1 kind 1 psn 0x65a9}``
+   * - ``lost_before_ready_dropped.sed``: words lost before the lane reads ready are not counted
+     - ``3 words lost before the lanes read ready: OVERFLOW.fa0 = 0 and OVERFLOW.fa1 = 0, 3 words lost on
+       each``
 
 Coverage, mutants and models
 ----------------------------

@@ -1897,6 +1897,9 @@ module mcl_engine_tb;
     held_flow_cleared(20);
     fifth_hold(21);
     check_counters("losses");
+    resend_before_confirmation();
+    restart_after_resynchronization();
+    passed_over_marker();
 
     // the other flows carry generated traffic while flow 10 moves
     traffic.mode[0] = WORKLOAD;
@@ -2119,6 +2122,258 @@ module mcl_engine_tb;
       fail($sformatf("bench: scenario '%s' left the model's %s at %0d, intended %0d", scenario, counter_name(n),
                      u_model.count_low[n], value));
   endfunction
+
+  // -- unconfirmed flows and passed-over markers
+
+  function automatic send_item request_sent(int f, int kind, bit [23:0] psn);
+    send_item item = traffic.request_item(traffic.agent[f], request_opcode(kind, 1'($urandom), 1'($urandom)), psn);
+    traffic.script[0].push_back(item);
+    return item;
+  endfunction
+
+  function automatic send_item ack_sent(int f, bit [23:0] psn, bit [23:0] msn);
+    send_item item = traffic.ack_item(traffic.agent[f], ACK, psn, msn);
+    traffic.script[1].push_back(item);
+    return item;
+  endfunction
+
+  // the record of a message, from the timestamps launched with its first packet and with its ACK
+  function automatic bit [63:0] record_of(int f, send_item first, send_item ack, int count, bit gap, bit [23:0] psn);
+    return {ack.descriptor[127:96] - first.descriptor[127:96], 7'(f), 7'(count), gap, 2'(ACK), psn[14:0]};
+  endfunction
+
+  // the records of flow f since logging began, in order
+  function automatic void check_records(int f, bit [63:0] wanted [$], string where);
+    bit [63:0] seen [$];
+    foreach (record_log[i]) if (int'(record_log[i][31:25]) == f) seen.push_back(record_log[i]);
+    $display("%s: flow %0d gave %0d records, %0d expected", where, f, seen.size(), wanted.size());
+    foreach (wanted[i])
+      if (i >= seen.size() || seen[i] != wanted[i]) begin
+        fail($sformatf("%s: record %0d of flow %0d is %s, expected %s", where, i, f,
+                       i < seen.size() ? record_text(seen[i]) : "missing", record_text(wanted[i])));
+        return;
+      end
+    if (seen.size() > wanted.size())
+      fail($sformatf("%s: flow %0d gave %0d records, expected %0d, the first extra %s", where, f, seen.size(),
+                     wanted.size(), record_text(seen[wanted.size()])));
+  endfunction
+
+  int event_numbers [6] = '{GAPS, RETRANS, IGNORED, ABANDONED, STALE, MSN_ERR};
+
+  task automatic read_events(output longint values [6]);
+    apb_request r [6];
+    foreach (event_numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * event_numbers[i]), 0, 1);
+    apb_wait(r[5]);
+    foreach (event_numbers[i]) values[i] = r[i].rdata;
+  endtask
+
+  // each event counter must have risen by exactly the count that the interface gives
+  task automatic check_events(longint opening [6], int wanted [6], string where);
+    longint closing [6];
+    read_events(closing);
+    foreach (event_numbers[i])
+      if (closing[i] - opening[i] != wanted[i])
+        fail($sformatf("%s: %s rose by %0d, expected %0d", where, counter_name(event_numbers[i]), closing[i] - opening[i],
+                       wanted[i]));
+  endtask
+
+  // A First or Only resent at E - 1 before the flow is confirmed repeats the packet that set E. It
+  // is a retransmission, so the message is queued once and keeps the first timestamp. Flow x starts
+  // with an Only and flow y with a First while fresh, and the other way round after a request-table
+  // write has emptied them. The first round resends at once, the second after a pause.
+  task automatic resend_before_confirmation();
+    string where = "resend at E - 1 before confirmation";
+    int flows [2];
+    bit [63:0] wanted [2][$];
+    longint opening [6];
+    add_flow(flows[0]);
+    add_flow(flows[1]);
+    read_events(opening);
+    record_log.delete();
+    logging_records = 1;
+    for (int round = 0; round < 2; round++) begin
+      send_item first [2];
+      send_item ack [2];
+      bit [23:0] last [2];
+      if (round)
+        foreach (flows[i])
+          write_register(12'h400 + 12'(4 * address_of(0, request_qps[flows[i]])),
+                         {1'b1, 7'(flows[i]), request_qps[flows[i]]});
+      foreach (flows[i]) begin
+        int f = flows[i];
+        int kind = i == round ? ONLY : FIRST;
+        bit [23:0] p = traffic.agent[f].next_psn;
+        first[i] = request_sent(f, kind, p);
+        if (round) settle();
+        void'(request_sent(f, kind, p));
+        if (kind == FIRST) void'(request_sent(f, LAST, p + 1));
+        last[i] = kind == ONLY ? p : p + 1;
+        traffic.agent[f].next_psn = last[i] + 1;
+      end
+      settle();
+      foreach (flows[i]) ack[i] = ack_sent(flows[i], last[i], traffic.agent[flows[i]].msn + 1);
+      settle();
+      foreach (flows[i]) begin
+        wanted[i].push_back(record_of(flows[i], first[i], ack[i], i == round ? 1 : 2, 0, last[i]));
+        traffic.agent[flows[i]].msn++;
+      end
+    end
+    wait_records();
+    logging_records = 0;
+    foreach (flows[i]) check_records(flows[i], wanted[i], where);
+    check_events(opening, '{0, 4, 0, 0, 0, 0}, where);
+    check_counters(where);
+  endtask
+
+  // A resynchronizing flow takes E from its next First or Only at or ahead of E and stays
+  // unconfirmed, so a go-back-N resend from further back starts it again. Flow x loses a First to
+  // a hold, takes an Only three ahead of E, then restarts at an Only two behind it. The ACK of the
+  // resent messages passes that Only over, and its own resend is recorded later. Flow y takes a
+  // First ahead and restarts at a First two behind it, which abandons the first one.
+  task automatic restart_after_resynchronization();
+    string where = "restart after resynchronization";
+    int x;
+    int y;
+    bit [23:0] p;
+    bit [23:0] q;
+    bit [23:0] m;
+    bit [23:0] n;
+    bit [63:0] wanted [2][$];
+    longint opening [6];
+    send_item first [4];
+    send_item ack [3];
+    add_flow(x);
+    add_flow(y);
+    p = traffic.agent[x].next_psn;
+    q = traffic.agent[y].next_psn;
+    m = traffic.agent[x].msn;
+    n = traffic.agent[y].msn;
+    read_events(opening);
+    record_log.delete();
+    logging_records = 1;
+
+    // both flows confirmed and acknowledged
+    first[0] = request_sent(x, ONLY, p);
+    first[1] = request_sent(y, ONLY, q);
+    first[2] = request_sent(y, ONLY, q + 1);
+    settle();
+    ack[0] = ack_sent(x, p, m + 1);
+    ack[1] = ack_sent(y, q + 1, n + 2);
+    settle();
+    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 0, p));
+    wanted[1].push_back(record_of(y, first[1], ack[1], 1, 0, q));
+    wanted[1].push_back(record_of(y, first[2], ack[1], 1, 0, q + 1));
+
+    // a hold on each, whose marker the next ACK retires
+    traffic.rq(x, FIRST, p + 1);
+    traffic.rq(x, LAST, p + 3);
+    traffic.rq(y, ONLY, q + 3);
+    settle();
+    traffic.rs(x, ACK, p + 3, m + 1);
+    traffic.rs(y, ACK, q + 3, n + 2);
+    settle();
+
+    // taken ahead of E, then started again behind it
+    traffic.rq(x, ONLY, p + 5);
+    first[0] = request_sent(x, ONLY, p + 2);
+    first[1] = request_sent(x, FIRST, p + 3);
+    traffic.rq(x, LAST, p + 4);
+    traffic.rq(y, FIRST, q + 4);
+    first[2] = request_sent(y, FIRST, q + 2);
+    traffic.rq(y, LAST, q + 3);
+    first[3] = request_sent(y, ONLY, q + 4);
+    settle();
+    ack[0] = ack_sent(x, p + 4, m + 3);
+    ack[1] = ack_sent(y, q + 4, n + 4);
+    settle();
+    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 0, p + 2));
+    wanted[0].push_back(record_of(x, first[1], ack[0], 2, 0, p + 4));
+    wanted[1].push_back(record_of(y, first[2], ack[1], 2, 0, q + 3));
+    wanted[1].push_back(record_of(y, first[3], ack[1], 1, 0, q + 4));
+
+    // the resend of the Only that was passed over
+    first[0] = request_sent(x, ONLY, p + 5);
+    settle();
+    ack[0] = ack_sent(x, p + 5, m + 4);
+    settle();
+    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 0, p + 5));
+
+    wait_records();
+    logging_records = 0;
+    check_records(x, wanted[0], where);
+    check_records(y, wanted[1], where);
+    check_events(opening, '{2, 2, 0, 2, 0, 0}, where);
+    check_counters(where);
+    traffic.agent[x].next_psn = p + 6;
+    traffic.agent[x].msn = m + 4;
+    traffic.agent[y].next_psn = q + 5;
+    traffic.agent[y].msn = n + 4;
+  endtask
+
+  // A hold's marker must end a hold of its number even when it is passed over. Nothing is queued
+  // while a flow is held, so the marker can only meet a hold of its number after the two-bit hold
+  // number has come round. A request-table write ends the first hold and leaves its marker queued,
+  // and the flow takes an Only behind the marker's PSN. Four more holds follow, each ended at E
+  // but the last. The ACK of the Only alone passes the marker over, which resynchronizes the flow.
+  task automatic passed_over_marker();
+    string where = "passed-over marker";
+    int z;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [6];
+    send_item first [2];
+    send_item ack;
+    add_flow(z);
+    p = traffic.agent[z].next_psn;
+    m = traffic.agent[z].msn;
+    read_events(opening);
+    record_log.delete();
+    logging_records = 1;
+    first[0] = request_sent(z, ONLY, p);
+    settle();
+    ack = ack_sent(z, p, m + 1);
+    settle();
+    wanted.push_back(record_of(z, first[0], ack, 1, 0, p));
+
+    // the first hold's marker carries p + 2
+    traffic.rq(z, FIRST, p + 1);
+    traffic.rq(z, MIDDLE, p + 3);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[z])), {1'b1, 7'(z), request_qps[z]});
+    first[0] = request_sent(z, ONLY, p + 1);
+    for (int hold = 2; hold <= 5; hold++) begin
+      traffic.rq(z, MIDDLE, p + 24'(hold) + 1);
+      if (hold < 5) traffic.rq(z, MIDDLE, p + 24'(hold));
+    end
+    settle();
+    ack = ack_sent(z, p + 1, m + 2);
+    settle();
+    wanted.push_back(record_of(z, first[0], ack, 1, 0, p + 1));
+
+    // resynchronized, the flow starts at the next Only ahead of E with its gap flag
+    first[0] = request_sent(z, ONLY, p + 6);
+    first[1] = request_sent(z, FIRST, p + 7);
+    traffic.rq(z, LAST, p + 8);
+    settle();
+    ack = ack_sent(z, p + 8, m + 4);
+    settle();
+    wanted.push_back(record_of(z, first[0], ack, 1, 1, p + 6));
+    wanted.push_back(record_of(z, first[1], ack, 2, 0, p + 8));
+    first[0] = request_sent(z, ONLY, p + 9);
+    settle();
+    ack = ack_sent(z, p + 9, m + 5);
+    settle();
+    wanted.push_back(record_of(z, first[0], ack, 1, 0, p + 9));
+
+    wait_records();
+    logging_records = 0;
+    check_records(z, wanted, where);
+    check_events(opening, '{5, 0, 3, 0, 0, 0}, where);
+    check_counters(where);
+    traffic.agent[z].next_psn = p + 10;
+    traffic.agent[z].msn = m + 5;
+  endtask
 
   // Flow f moves from QP A to QP B in the order the specification gives, with acknowledgements
   // between the writes. QP B takes the table entries of QP A, so that B's requests miss on A's
@@ -2798,6 +3053,7 @@ module mcl_engine_tb;
     write_register(12'h400 + 12'(4 * address_of(0, qp)), {1'b1, 7'(flow), qp});
     for (int trial = 0; trial < 10; trial++) table_write_in_stream(qp, flow);
     fifo_capacity();
+    lost_before_ready(3);
   endtask
 
   // a QP whose request or response entry is free and apart from the fillers
@@ -2892,6 +3148,41 @@ module mcl_engine_tb;
       u_model.count(OVERFLOW + 1);
     end
     check_counters("request lane FIFOs filled with core_clk stopped");
+  endtask
+
+  // rst_n rises with core_clk stopped, so the request lanes leave reset while the core does not
+  // yet see them ready. Each lane keeps 16 of the 16 + n words sent and loses n, which OVERFLOW
+  // must count once core_clk runs and the lanes read ready.
+  task automatic lost_before_ready(int n);
+    string where = $sformatf("%0d words lost before the lanes read ready", n);
+    bit [31:0] overflow [2];
+    quiesce();
+    rst_n = 0;
+    #(4 * core_ns());
+    core_clock_on = 0;
+    #(2 * core_ns());
+    u_model.reset();
+    rst_n = 1;
+    #(5 * lane_ns());
+    for (int i = 0; i < 16 + n; i++) begin
+      send_item item = traffic.filler(0);
+      item.unmodeled = i >= 16;
+      traffic.script[0].push_back(item);
+    end
+    drain(0);
+    #(4 * lane_ns());
+    core_clock_on = 1;
+    settle();
+    read_register(12'h040 + 12'(4 * OVERFLOW), overflow[0]);
+    read_register(12'h040 + 12'(4 * (OVERFLOW + 1)), overflow[1]);
+    $display("saturated: %s, OVERFLOW %0d and %0d", where, overflow[0], overflow[1]);
+    if (overflow[0] != n || overflow[1] != n)
+      fail($sformatf("%s: OVERFLOW.fa0 = %0d and OVERFLOW.fa1 = %0d, %0d words lost on each", where, overflow[0],
+                     overflow[1], n));
+    u_model.count(OVERFLOW, n);
+    u_model.count(OVERFLOW + 1, n);
+    check_counters(where);
+    warm_up();
   endtask
 
   // -- overload thresholds and high-water marks

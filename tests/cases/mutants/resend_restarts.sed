@@ -1,0 +1,1 @@
+s/^  wire restart = normal & r_unconfirmed & start & ~in_order & ~resend;/  wire restart = normal \& r_unconfirmed \& start \& ~in_order;/
