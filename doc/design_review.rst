@@ -316,3 +316,65 @@ apart from S-5.
      - minor
      - Groups are placed to 15.5 um and centred on their point.
      - floorplan check on the placed database
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of release 2.0's RTL that directed cases at the ports showed: a descriptor joined
+from two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event (:doc:`interface`, "Messages", "Acknowledgements" and "Overload"). Each row below gives
+the case, the fix and what covers it. The protocol models were run again with the new rules (:doc:`models`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J-1
+     - A word of an acknowledgement lost on ``fb0`` let the pairing stage join ``fb1``'s half of flow X's ACK
+       with ``fb0``'s half of flow Y's, an ACK of X whose cover lay 42,914 to 52,754 PSNs ahead. The context took
+       that cover, every later ACK of X was stale, and X gave none of its next 40 records.
+     - serious
+     - A stale acknowledgement that covers or passes over the entry at the head of its flow's queue retires,
+       replaces the context and is counted neither in ``STALE`` nor in ``MSN_ERR``.
+     - ``test=joined_ack``; model runs ``message-joined-ack`` and ``message-no-stale-at-head``
+   * - J-2
+     - A request descriptor joined from two packets reached flow X right after a request-table write emptied it.
+       X took E from it, every later packet of X was behind E, and X gave none of its next 40 records.
+     - serious
+     - A flow that takes E while empty or resynchronizing is unconfirmed until a packet arrives at E, and a
+       First or Only at any other PSN but E - 1 starts it again. An entry that an acknowledgement does not cover
+       is passed over, without a record, when the entry after it is covered.
+     - ``test=joined_request``; model runs ``message-joined-request``, ``message-no-restart``,
+       ``message-no-pass-over`` and ``pipeline-pass-at-tail``
+   * - J-3
+     - With J-2's first fix, an Only resent after a timeout before the flow was confirmed started the flow again
+       and was queued twice, which gave two records.
+     - serious
+     - A First or Only at E - 1 repeats the packet that set E and is a retransmission.
+     - ``test=messages`` (a resend at E - 1 before confirmation); model run ``message-restart-at-e-minus-one``
+   * - J-4
+     - A go-back-N resend from further back than E - 1 that reaches an unconfirmed flow starts it again behind
+       the packets it has taken. A message can then give two records, a record out of PSN order, or a record
+       timed from its resend without its gap flag.
+     - minor
+     - none. The window lasts from a table write or a resynchronization to the flow's first packet at E, and
+       telling such a resend from a joined descriptor would need more state per flow.
+     - model run ``message`` (its counterexample), ``message-near-resends`` passes without such resends
+   * - O-1
+     - With ``rec_ready`` low and both response FIFOs full, n more acknowledgements each lost a word on both
+       lanes, and ``OVERFLOW`` read 1 on each lane for every n from 2 to 7.
+     - serious
+     - Each lane counts its lost words on its own clock in a Gray code that crosses to core_clk through two-flop
+       synchronizers, and the core counts up to three of them a cycle.
+     - ``test=lost_words``; crossings check
+   * - F-1
+     - The mends add 101 um2 of synthesized cells, and in release 2.0's core, 1.08 um inside the die, the
+       utilization came to 53.81%, off the floorplan check's 53% +- 0.5 points.
+     - serious
+     - The core lies one row pair (0.54 um) inside the die. Pins and straps keep release 1.1's places, so the
+       abstract is unchanged.
+     - floorplan check, abstract comparison
