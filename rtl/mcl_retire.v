@@ -326,10 +326,12 @@ module mcl_retire #(
 
   assign m_head = m_run[0];
 
-  wire        m_more = m_ack & m_run[4];
+  // Every run holds the head entry, so a run retires whether or not the acknowledgement is stale, and
+  // the stale bit and the head check stay off the retire selects and the longer runs' hold.
+  wire        m_more = w_valid & m_run[4];
 
-  assign hold = (m_ack & ~m_go) | m_more;
-  assign m_retire = {4{m_exec}} & m_run[3:0];
+  assign hold = m_more | m_ack & ~m_go;
+  assign m_retire = {4{w_valid & m_go}} & m_run[3:0];
 
   // head write
   assign head_we = m_retire[0];
