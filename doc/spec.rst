@@ -233,8 +233,8 @@ holds for the block. The outline, the keep-out, the signal pins and their order,
 the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. The core lies
 0.54 um inside the die on every side, a row pair, and gives 211.95 by 140.94 um. The pins keep the places that
 release 1.1 spread between the edges of its core 1.08 um inside the die, and the M5 and M6 straps keep their
-places counted from the die origin, so that the M7 supply pins stay on their M6 straps. Synthesis gives 8,536 um2
-of cells, and the utilization is 53.16%, within the floorplan check's tolerance of 0.5 points. Spare cells, like
+places counted from the die origin, so that the M7 supply pins stay on their M6 straps. Synthesis gives 8,514 um2
+of cells, and the utilization is 53.08%, within the floorplan check's tolerance of 0.5 points. Spare cells, like
 the clock tree and the repair buffers, are not counted in it, and their area is reported beside it.
 
 The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It

@@ -297,3 +297,14 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 67,556
      - 8,436
+   * - :doc:`r23_mends_first_layout`
+     - release 2.1's mends of the joined descriptors and of ``OVERFLOW``, core 0.54 um inside the die, commit
+       d8e815e, from a clean clone and an empty build folder
+     - first ECO round's repair, stopped in its detailed route
+     - -166.4 (flow); -196.1 at global route, -172.1 after detailed route
+     - -1,096 after detailed route
+     - +2.1 (flow, after detailed route)
+     - 8 edges
+     - 0 (detailed route)
+     - 67,943
+     - 8,536
