@@ -14,18 +14,27 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 
 ## Status
 
-**SIGNOFF PASS; release 2.0, commit e401c2a (run r22).** Release 2.0 is a new base. It carries release 1.2's overload
-thresholds and high-water marks in the RTL proper, 93 groups of spare cells for metal-only fixes
-([doc/spec.rst](doc/spec.rst), "Spare cells"), and release 1.1's outline, pins and M7 supply pins, so its LEF
-abstract equals release 1.1's and it drops into the places that the chip holds. Run r22 built it from an empty
-build folder (`make final THREADS=8`, then `make signoff RECORD=1 THREADS=8`): SIGNOFF PASS for `mcl_engine` in
-both modes, 28 passed with `signoff/pending` empty, and 13 of 14 own checks, the views' selftest failing on one
-case's stale expected text and passing once it was mended ([runs/r22_release_2_0.rst](runs/r22_release_2_0.rst),
-`runs/r22_signoff.txt`). `signoff run --release` on r22's build gave SIGNOFF PASS, 29 passed, its record check
-finding all 17 recorded figures equal (`runs/r22_release.txt`). Releases 1.1 (bd7e7ba, run r15) and 1.2 (25cec9c, run r21, an ECO) are
-signed off too ([doc/releases.rst](doc/releases.rst)).
+**Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1, which mends
+two faults of its RTL, is in the RTL and bench of the head but not yet laid out to sign-off.**
 
-Figures are from run r22; "own" marks the project's scripts, the rest is `signoff`.
+The two faults, shown by directed cases at the ports: a descriptor joined from two packets after a lost lane word
+silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale, and a request on an
+emptied flow moved its expected PSN out of reach), and `OVERFLOW` counted a run of lost words as one event. The
+mends and what covers them are rows J-1 to J-4, O-1 and F-1 of [doc/design_review.rst](doc/design_review.rst),
+"Release 2.1", and the rules are in [doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements",
+"Overload"). On the head (RTL of bb910b8) the `signoff` checks that need only the sources pass: lock, design,
+bench (20 of 20, with the new cases `test=joined_ack`, `test=joined_request` and `test=lost_words`), coverage and
+mutants, and CI passed on c8910a3 (6 passed, 0 failed). Each new case fails on release 2.0's RTL.
+
+The mends add 101 um2 of cells, so the core now lies 0.54 um inside the die instead of 1.08 um, with the pins and
+straps at release 1.1's places (the abstract written at the supply grid equals the old core's). Layout so far:
+
+| run | RTL | reached | setup WNS at SS (flow) |
+|---|---|---|---|
+| r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
+| r24 | bb910b8 (M loop of the retirement shortened) | R24_REACHED | R24_FIGURES |
+
+The figures below are release 2.0's (run r22); "own" marks the project's scripts, the rest is `signoff`.
 
 | target | specification | release 2.0 (r22) |
 |---|---|---|
@@ -59,9 +68,10 @@ Figures are from run r22; "own" marks the project's scripts, the rest is `signof
 
 ## Building each release
 
-Release 2.0 is commit e401c2a, the one that adds the release run's output (`runs/r22_release.txt`); the commits
-after it change records and documents only. It is built from a clean checkout by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the
-project's own checks, the views' read-back and the abstract comparison. `make final` stops at the views.
+Release 2.0 is commit e401c2a, the one that adds the release run's output (`runs/r22_release.txt`). It is built
+from a clean checkout by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the project's own checks,
+the views' read-back and the abstract comparison. `make final` stops at the views. The head builds release 2.1's
+candidate the same way, which run r24 is doing from a clean clone of bb910b8.
 
 Release 1.1 is built from commit bd7e7ba, and release 1.2 from commit 25cec9c, each by `make signoff THREADS=8` in
 a clean checkout of that commit, with the locked limits beside it unchanged. At 25cec9c this builds release 1.1
@@ -117,44 +127,55 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Run r22 ran in the working checkout, each stage starting once its scripts were in place (commits c5e9e2a to
-  07d255a), from a build folder that was empty at its start; make's stamps showed every stage's inputs equal to
-  e401c2a's when `make signoff` ran. A rebuild from a clean checkout of e401c2a has not been run.
-- Release 2.0's margins are +5.8 ps for setup at SS and +8.0 ps for hold at FF (r22). The buffer at the core_clk
-  pin cost 2.8 ps of setup, and the Vt round closed the block.
+- Release 2.1 is not laid out to sign-off. Run r23 stopped in the first ECO round at -166.4 ps on the register
+  read (`tbl_addr` to `ack_rdata`, through the read multiplexer of the counters, seeds and registers), which its
+  repair could not mend. That path was release 1.2's worst at sign-off (+5.1 ps) and is long in every layout, so
+  splitting the read multiplexer over two cycles is the likely next step if r24 misses on it too. No per-lane
+  capture report, lane slack at SS and FF, `signoff` run, own check, view or abstract comparison exists yet for
+  release 2.1's layout.
+- Releases 2.0 and earlier carry both faults that release 2.1 mends (J-1, J-2, O-1).
+- A go-back-N resend from further back than E - 1 that reaches a flow before its first packet at E can give a
+  message two records, a record out of PSN order, or a record timed from the resend without its gap flag (row J-4).
+  The message model's default run ends on that counterexample, and `message-near-resends` passes without such
+  resends. A joined start behind a flow's PSNs can cost the messages of one round trip beyond those in flight.
+- The retirement reports one retired marker a cycle, the youngest, while the bench's model resynchronizes on every
+  retired marker of the held flow's number. They differ only when a marker four holds old retires in the same
+  cycle as a younger one. This was found by reading and is not simulated.
+- `test=lanes` fails at `+seed=3` and `+seed=4` on release 2.0's RTL and on the head alike (`RS_PAIR_ERR rose by
+  23, the alignment rule gives 25`): the model's lane-alignment rule is not exact for every lane timing. The
+  default seed passes.
+- One branch is not covered: the cap of the lost-word count at three a cycle (`rtl/mcl_lane_rx.v`), reached only
+  by a lane more than three times as fast as core_clk. The pipeline model has no stale acknowledgements, so the
+  stale exception is modelled in the message model only. The lost-word count is 5 bits, so more than 31 words
+  lost while core_clk stands still are miscounted.
 - The run still makes four whole-die detailed routes (route, two ECO rounds, the core_clk pin buffer: 122
-  minutes of stages in r22). A round that changes no net skips its route, but both rounds changed nets. The
-  buffer before the clock tree with a reserved M6 track for the root was not tried.
+  minutes of stages in r22), and r23's global route took 73 minutes against r22's 43. The buffer before the
+  clock tree with a reserved M6 track for the root was not tried.
 - No spare was wired into a fix and timed: a wired spare flop's hold at FF and a fix's setup cost (review rows
   S-4 and S-2) are unmeasured, and a fix inside the one-cycle stages that set the clock needs that much slack.
-- The timing views' early margin on the outputs is 1.4 ps at FF. The APB, scan and reset inputs are checked for
-  their arcs, not by figure. Releases 1.1 and 1.2 wrote their bus inputs' models without the driver's slew
-  (their setup figures were still judged equal or pessimistic).
+- The timing views' early margin on the outputs was 1.4 ps at FF in r22. The APB, scan and reset inputs are
+  checked for their arcs, not by figure.
 - At the skews tested, threshold 2 loses no descriptor with the request lanes apart and nothing held, although
-  `doc/interface.rst` groups 2 with the values that lose. The bench tells 2 from 3 by the other passes of
+  `doc/interface.rst` tells software not to use 0 to 2. The bench tells 2 from 3 by the other passes of
   `test=thresholds` (review row E-1).
 - A probe draw of mutants (seed 12) left a survivor on the clear of a queue's full bit, and a reset one edge long
   in test mode is not tested (`doc/verification.rst`).
 - The floorplan check passes a queue macro whose mirrored pin nets would be under 5% shorter: slot 6 of bank 2
-  mirrored saves only 4.8% on r22's placement, so the check's failing case now mirrors slot 10.
-- `scripts/signoff.sh` in r22 failed the views' selftest on a stale expected text; `make views-selftest` passed
-  once it was mended, and the whole script was not run again.
-- CI takes about 27 minutes (27 on b484560), against the aim of 20: the flow through placement alone takes about
-  22, of which global placement 16, and runs beside the function checks.
+  mirrored saved only 4.8% on r22's placement, so the check's failing case mirrors slot 10.
+- CI takes about 27 to 31 minutes against the aim of 20: the flow through placement alone takes about 22, and
+  runs beside the function checks.
 - The patch generator's choices of new drivers and corrections rest on random words, so only `signoff`'s
   equivalence check proves a patch for every input.
-- The runs of record (r13 to r22) used 8 threads. Other thread counts were not tried and need not repeat the
-  databases.
+- The runs of record used 8 threads. Other thread counts were not tried and need not repeat the databases.
 - The LEF abstract obstructs M1 to M7 over the outline, except the M7 supply pins and M1 to M4 over the keep-out.
   With no OVERLAP layer in the kit it stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
-- The own utilization figures (53.45% in r22) take the free core from the extent of the rows (210.87 x 139.86 um),
-  not the core area, and leave out the spares, the tree and repair buffers.
+- The own utilization figures leave out the spares, the tree and repair buffers.
 - The Vt counts in the flow's stage timing reports count fillers and taps after routing. The cell mix script
   leaves them out.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
-- Two mutants of the release draw survive (the bars are met). `doc/verification.rst` shows each to be
-  equivalent (`tests/cases/mutants/prove.sh`, run outside CI).
+- Two mutants of the draw survive (the bars are met). `doc/verification.rst` shows each to be
+  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on bb910b8's RTL).
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states. The engine has no rule that drops such a record.
 - The index-table hash cannot place every set of QPs. A set with many QPs in a few buckets may have no seeds.
