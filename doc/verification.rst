@@ -224,7 +224,10 @@ Coverage, mutants and models
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
 commit they come from, are kept in the README. On the RTL and testbench of commit c3188b6, with unconfirmed
 flows, passed-over entries and a count of every lost word,
-``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants`` passed every item.
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants`` passed every item. The same
+run on commit bf1a139 (RTL of bb910b8, whose retirement takes the head check off the M loop, and the bench with
+the checks of unconfirmed flows, passed-over markers and words lost before ready), with ``-j 6``, gave the same
+coverage and draw, with the same two survivors, and 25.6 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +252,7 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The draw took 361 s. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
+The draw took 361 s on c3188b6 and 525 s on bf1a139, beside a layout run. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
 20, with the third survivor below. The two survivors of this draw, 18 and 103, are the two equivalent mutants
 below: no sequence at the ports tells them from the design.
 
