@@ -308,3 +308,14 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - 0 (detailed route)
      - 67,943
      - 8,536
+   * - :doc:`r24_mends_layout`
+     - release 2.1's mends with the retirement's M loop shortened, commit bb910b8, from a clean clone and an empty
+       build folder
+     - ECO rounds (see the record for the stage reached)
+     - -85.4 (flow) after detailed route; -119.1 at global route
+     - -546.5 after detailed route
+     - -9.7 (flow, after detailed route)
+     - 0
+     - 0 (detailed route)
+     - 67,913
+     - 8,514

@@ -24,7 +24,7 @@ mends and what covers them are rows J-1 to J-4, O-1 and F-1 of [doc/design_revie
 "Release 2.1", and the rules are in [doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements",
 "Overload"). On the head (RTL of bb910b8) the `signoff` checks that need only the sources pass: lock, design,
 bench (20 of 20, with the new cases `test=joined_ack`, `test=joined_request` and `test=lost_words`), coverage and
-mutants, and CI passed on c8910a3 (6 passed, 0 failed). Each new case fails on release 2.0's RTL.
+mutants (29 of 30 and 19 of 20), and CI passed on 3a733f8 (6 passed, 0 failed). Each new case fails on release 2.0's RTL.
 
 The mends add 101 um2 of cells, so the core now lies 0.54 um inside the die instead of 1.08 um, with the pins and
 straps at release 1.1's places (the abstract written at the supply grid equals the old core's). Layout so far:
@@ -32,7 +32,7 @@ straps at release 1.1's places (the abstract written at the supply grid equals t
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
-| r24 | bb910b8 (M loop of the retirement shortened) | R24_REACHED | R24_FIGURES |
+| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | detailed route; ECO rounds running | -119.1 ps at global route, -85.4 ps after detailed route (release 2.0's r22: -155.4 and -141.6 ps) |
 
 The figures below are release 2.0's (run r22); "own" marks the project's scripts, the rest is `signoff`.
 
