@@ -47,6 +47,18 @@ no input of the earlier stages had changed.
      - -85.4 ps, TNS -546.5 ps, hold -9.7 ps; 0 violations, 674,797 um (2,014 s)
      - -172.1 ps, TNS -1,095.9 ps, hold +2.1 ps; 0 violations, 686,983 um (2,004 s)
      - -141.6 ps; 683,862 um (1,498 s)
+   * - first ECO round, after its repair
+     - +0.0 ps (0.015), hold +10.0 ps
+     - -166.4 ps (stopped there)
+     - not recorded
+   * - first ECO round, routed and extracted
+     - -34.6 ps, TNS -1,673.5 ps, hold +2.3 ps; 0 violations (2,426 s)
+     - not run
+     - -9.3 ps
+   * - second ECO round, after its repair
+     - -5.5 ps, 1 endpoint (``msn_err``), hold +10.0 ps
+     - not run
+     - not recorded
 
 With the head check off the M loop, the retirement's loop no longer leads: the worst path at global route is the
 context compare of the C stage, ``u_retire.r_flow[0]`` to ``u_retire.w_stale`` (-119.1 ps), then
@@ -56,10 +68,13 @@ where r06 and r07 lost 31 to 56 ps on the same endpoint. The register read, r23'
 three. The hold miss of -11.9 ps is on a scan input of the retirement (``u_retire.w_candidate[7][38]``, SI),
 which the global route's hold repair left. Both are for the ECO rounds, which took release 2.0 from -141.6 ps
 after detailed route to +5.8 ps. After detailed route the same three lead: ``w_msn_far`` (-85.4 ps),
-``w_stale`` (-80.6 ps) and the queue macro of slot 10 from ``enq_flow[0]`` (-68.1 ps).
+``w_stale`` (-80.6 ps) and the queue macro of slot 10 from ``enq_flow[0]`` (-68.1 ps). The first ECO round's repair
+met every endpoint on the extracted wires, and after its routes the record packing leads, from
+``u_retire.w_entry_select[0]`` to ``rr_data[72]`` (-34.6 ps), through the entry and pass-over multiplexers of the
+M stage.
 
 Not run yet
 -----------
 
-The stages from the first ECO round on, ``signoff``, the own checks, the views, the per-lane capture report at SS and
+The stages from the second ECO round's detailed route on, ``signoff``, the own checks, the views, the per-lane capture report at SS and
 FF and the abstract comparison have no figures here yet.

@@ -32,7 +32,7 @@ straps at release 1.1's places (the abstract written at the supply grid equals t
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
-| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | detailed route; ECO rounds running | -119.1 ps at global route, -85.4 ps after detailed route (release 2.0's r22: -155.4 and -141.6 ps) |
+| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 ps after the first ECO round (release 2.0's r22: -155.4, -141.6 and -9.3 ps) |
 
 The figures below are release 2.0's (run r22); "own" marks the project's scripts, the rest is `signoff`.
 
