@@ -372,8 +372,9 @@ the case, the fix and what covers it. The protocol models were run again with th
        synchronizers, and the core counts up to three of them a cycle.
      - ``test=lost_words``; crossings check
    * - F-1
-     - The mends add 101 um2 of synthesized cells, and in release 2.0's core, 1.08 um inside the die, the
-       utilization came to 53.81%, off the floorplan check's 53% +- 0.5 points.
+     - The first form of the mends added 101 um2 of synthesized cells (78 um2 in the form laid out by r24), and in
+       release 2.0's core, 1.08 um inside the die, the utilization came to 53.81%, off the floorplan check's 53%
+       +- 0.5 points.
      - serious
      - The core lies one row pair (0.54 um) inside the die. Pins and straps keep release 1.1's places, so the
        abstract is unchanged.

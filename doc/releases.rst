@@ -354,11 +354,12 @@ Release 2.1 (not yet signed off)
 
 Release 2.1 mends two faults of release 2.0's RTL, which directed cases at the ports showed: a descriptor joined
 from two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
-(:doc:`design_review`, "Release 2.1"). Releases 2.0 and earlier carry both. The mends add 101 um2 of cells, so the
-core lies one row pair (0.54 um) inside the die, with the pins and the M5 and M6 straps at release 1.1's places,
-so that the abstract stays equal to release 1.1's. Run r23 laid out the first form of the mends and stopped in the
-first ECO round (``runs/r23_mends_first_layout.rst``). Run r24 lays out commit bb910b8, whose retirement keeps the
-head check of the stale exception off the M loop.
+(:doc:`design_review`, "Release 2.1"). Releases 2.0 and earlier carry both. The mends add 78 um2 of synthesized
+cells, so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and M6 straps at release
+1.1's places, so that the abstract stays equal to release 1.1's. Run r23 laid out the first form of the mends and
+stopped in the first ECO round (``runs/r23_mends_first_layout.rst``). Run r24 laid out commit bb910b8, whose
+retirement keeps the head check of the stale exception off the M loop, into its second ECO round
+(``runs/r24_mends_layout.rst``).
 
 Flow changes since r10
 ----------------------

@@ -26,8 +26,9 @@ mends and what covers them are rows J-1 to J-4, O-1 and F-1 of [doc/design_revie
 bench (20 of 20, with the new cases `test=joined_ack`, `test=joined_request` and `test=lost_words`), coverage and
 mutants (29 of 30 and 19 of 20), and CI passed on 3a733f8 (6 passed, 0 failed). Each new case fails on release 2.0's RTL.
 
-The mends add 101 um2 of cells, so the core now lies 0.54 um inside the die instead of 1.08 um, with the pins and
-straps at release 1.1's places (the abstract written at the supply grid equals the old core's). Layout so far:
+The mends add 78 um2 of synthesized cells (8,514 against 8,436 um2), so the core now lies 0.54 um inside the die
+instead of 1.08 um, with the pins and straps at release 1.1's places, for a utilization of 53.08% (the abstract
+written at the supply grid equals the old core's). Layout so far:
 
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
@@ -71,7 +72,7 @@ The figures below are release 2.0's (run r22); "own" marks the project's scripts
 Release 2.0 is commit e401c2a, the one that adds the release run's output (`runs/r22_release.txt`). It is built
 from a clean checkout by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the project's own checks,
 the views' read-back and the abstract comparison. `make final` stops at the views. The head builds release 2.1's
-candidate the same way, which run r24 is doing from a clean clone of bb910b8.
+candidate the same way.
 
 Release 1.1 is built from commit bd7e7ba, and release 1.2 from commit 25cec9c, each by `make signoff THREADS=8` in
 a clean checkout of that commit, with the locked limits beside it unchanged. At 25cec9c this builds release 1.1
@@ -127,12 +128,13 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 2.1 is not laid out to sign-off. Run r23 stopped in the first ECO round at -166.4 ps on the register
-  read (`tbl_addr` to `ack_rdata`, through the read multiplexer of the counters, seeds and registers), which its
-  repair could not mend. That path was release 1.2's worst at sign-off (+5.1 ps) and is long in every layout, so
-  splitting the read multiplexer over two cycles is the likely next step if r24 misses on it too. No per-lane
-  capture report, lane slack at SS and FF, `signoff` run, own check, view or abstract comparison exists yet for
-  release 2.1's layout.
+- Release 2.1 is not laid out to sign-off. Run r24 (RTL of bb910b8, from a clean clone and an empty build folder)
+  was stopped with this session in its second ECO round; the core_clk pin buffer, the Vt round, the final stage,
+  `signoff`, the own checks, the views, the per-lane capture report with the lane slack at SS and FF, and the
+  abstract comparison are still to run for release 2.1, by `make signoff THREADS=8` from a clean checkout of the
+  head (about 4.5 hours at r24's stage times). Run r23, on the first form of the mends, stopped in the first ECO
+  round at -166.4 ps on the register read (`tbl_addr` to `ack_rdata`), which its repair could not mend; that path
+  was release 1.2's worst at sign-off and is not among r24's worst, but it is long in every layout.
 - Releases 2.0 and earlier carry both faults that release 2.1 mends (J-1, J-2, O-1).
 - A go-back-N resend from further back than E - 1 that reaches a flow before its first packet at E can give a
   message two records, a record out of PSN order, or a record timed from the resend without its gap flag (row J-4).
