@@ -358,7 +358,7 @@ from two packets silenced the flow that it named, and ``OVERFLOW`` counted a run
 cells, so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and M6 straps at release
 1.1's places, so that the abstract stays equal to release 1.1's. Run r23 laid out the first form of the mends and
 stopped in the first ECO round (``runs/r23_mends_first_layout.rst``). Run r24 laid out commit bb910b8, whose
-retirement keeps the head check of the stale exception off the M loop, into its second ECO round
+retirement keeps the head check of the stale exception off the M loop, through its second ECO round, at -8.5 ps
 (``runs/r24_mends_layout.rst``).
 
 Flow changes since r10

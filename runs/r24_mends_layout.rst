@@ -59,6 +59,10 @@ no input of the earlier stages had changed.
      - -5.5 ps, 1 endpoint (``msn_err``), hold +10.0 ps
      - not run
      - not recorded
+   * - second ECO round, routed and extracted
+     - -8.5 ps, TNS -10.8 ps, hold +9.4 ps; 0 violations (2,388 s)
+     - not run
+     - -1.7 ps
 
 With the head check off the M loop, the retirement's loop no longer leads: the worst path at global route is the
 context compare of the C stage, ``u_retire.r_flow[0]`` to ``u_retire.w_stale`` (-119.1 ps), then
@@ -71,10 +75,13 @@ after detailed route to +5.8 ps. After detailed route the same three lead: ``w_m
 ``w_stale`` (-80.6 ps) and the queue macro of slot 10 from ``enq_flow[0]`` (-68.1 ps). The first ECO round's repair
 met every endpoint on the extracted wires, and after its routes the record packing leads, from
 ``u_retire.w_entry_select[0]`` to ``rr_data[72]`` (-34.6 ps), through the entry and pass-over multiplexers of the
-M stage.
+M stage. After the second round the worst path is a queue macro's read into the C stage, ``u_queue.g_slot[4]`` to
+``u_retire.w_candidate[4][43]`` (-8.5 ps), where r22 stood at -1.7 ps before the core_clk pin buffer (-4.5 ps)
+and the Vt round (+5.8 ps).
 
 Not run yet
 -----------
 
-The stages from the second ECO round's detailed route on, ``signoff``, the own checks, the views, the per-lane capture report at SS and
+The run was stopped after the second ECO round, which saved its database. The core_clk pin
+buffer, the Vt round, the final stage, ``signoff``, the own checks, the views, the per-lane capture report at SS and
 FF and the abstract comparison have no figures here yet.

@@ -311,10 +311,10 @@ of the synthesized netlist, macros apart. A record of each run that decided some
    * - :doc:`r24_mends_layout`
      - release 2.1's mends with the retirement's M loop shortened, commit bb910b8, from a clean clone and an empty
        build folder
-     - ECO rounds (see the record for the stage reached)
-     - -85.4 (flow) after detailed route; -119.1 at global route
-     - -546.5 after detailed route
-     - -9.7 (flow, after detailed route)
+     - second ECO round, then stopped
+     - -8.5 (flow) after the second ECO round; -34.6 after the first, -85.4 after detailed route
+     - -10.8 after the second ECO round
+     - +9.4 (flow, after the second ECO round)
      - 0
      - 0 (detailed route)
      - 67,913

@@ -33,7 +33,7 @@ written at the supply grid equals the old core's). Layout so far:
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
-| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 ps after the first ECO round (release 2.0's r22: -155.4, -141.6 and -9.3 ps) |
+| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds, hold +9.4 ps (release 2.0's r22: -155.4, -141.6, -9.3 and -1.7 ps, then +5.8 ps after the core_clk pin buffer and the Vt round) |
 
 The figures below are release 2.0's (run r22); "own" marks the project's scripts, the rest is `signoff`.
 
@@ -129,7 +129,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 ## Open items
 
 - Release 2.1 is not laid out to sign-off. Run r24 (RTL of bb910b8, from a clean clone and an empty build folder)
-  was stopped with this session in its second ECO round; the core_clk pin buffer, the Vt round, the final stage,
+  was stopped after its second ECO round (-8.5 ps). The core_clk pin buffer, the Vt round, the final stage,
   `signoff`, the own checks, the views, the per-lane capture report with the lane slack at SS and FF, and the
   abstract comparison are still to run for release 2.1, by `make signoff THREADS=8` from a clean checkout of the
   head (about 4.5 hours at r24's stage times). Run r23, on the first form of the mends, stopped in the first ECO
