@@ -280,8 +280,9 @@ Messages
 Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag) and a hold state.
 After reset, and after a request-table write that names the flow, the flow is empty: it has no E and no open
 message. A flow that takes E from a First or Only while it is empty or resynchronizing (below) is unconfirmed until
-a packet of the flow arrives exactly at E. Request packets are handled in arrival order, and the first row below
-that applies gives the action.
+a packet of the flow arrives exactly at E or a hold starts. An unconfirmed flow counts the First and Only packets
+that arrive behind E other than at E - 1, up to 16. Request packets are handled in arrival order, and the first
+row below that applies gives the action.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +295,13 @@ that applies gives the action.
        one. An Only queues a message of one packet.
    * - flow empty, Middle or Last
      - ignored, counted in ``IGNORED``
-   * - flow unconfirmed, First or Only, PSN neither E nor E - 1
-     - the flow starts again at this packet as an empty flow does and stays unconfirmed. A message still open is
-       abandoned (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in ``GAPS`` when it is
-       ahead. No hold starts and no marker is queued.
+   * - flow unconfirmed with a count of 16, First or Only, PSN neither E nor E - 1
+     - the flow starts again at this packet as an empty flow does, stays unconfirmed and clears its count. A
+       message still open is abandoned (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in
+       ``GAPS`` when it is ahead. No hold starts and no marker is queued.
    * - PSN behind E
-     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent after a timeout, or by
-       go-back-N on a confirmed flow, is never queued twice and keeps the first transmission's timestamp.
+     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent after a timeout or by
+       go-back-N is never queued twice and keeps the first transmission's timestamp.
    * - PSN ahead of E, not held
      - the flow holds at E. The open message, or the next one if none is open, gets its gap flag. A marker
        carrying E and the hold number is queued. Counted in ``GAPS``. The packet is ignored.
@@ -326,23 +327,26 @@ Only at or ahead of E. That packet abandons the open message, if there is one (`
 whose gap flag is set. A marker whose hold has already ended does nothing.
 
 An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
-Its Middles and Lasts are handled as on any other flow, so one ahead of E starts a hold, which confirms the flow. A
-request-table write empties the flow, which ends the unconfirmed state. A First or Only at E - 1 repeats the
-packet that started the flow, so it is a retransmission like any packet behind E. A go-back-N resend from further
-back that arrives before the flow is confirmed starts the flow again behind the packets that it has taken. A
-message can then be queued twice and give two records, give its record out of PSN order, or be recorded from its
-resend without the gap flag that a hold would have given it (:doc:`models`, run ``message``).
+Until its count reaches 16 it is handled as a confirmed flow, so a packet ahead of E starts a hold, which confirms
+the flow, and a packet behind E is a retransmission. A go-back-N or timeout resend repeats at most the First or
+Only packets of the messages in flight, which the flow's queue of 16 entries bounds. Resent packets are therefore
+never queued twice, however far back the resend starts, and a resend that reaches E confirms the flow. A
+request-table write empties the flow, which ends the unconfirmed state. The limit holds while the flow has at most
+16 messages in flight, the number that its queue can hold. With more in flight, a go-back-N resend that repeats 17
+or more First or Only packets before it reaches E starts the flow again at the 17th, and messages from there on
+can be queued twice.
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
-flow can start it at a PSN that need not be the flow's own. The flow's next First or Only starts it again at its
-own PSN, and its later messages give their records when they are acknowledged. After a joined start behind the
-flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at the joined E, which lasts
-until the next acknowledgement retires its marker, so the flow can lose the messages of one round trip beyond
-those in flight. A joined message queued
-ahead of the flow's own PSNs gives no record, because the acknowledgement of the flow's next message passes it over
-(see "Acknowledgements"). A joined message queued behind them is retired with the flow's next message and gives a
-record of its own, and a joined First is abandoned by the restart. On a confirmed flow a joined descriptor behind E
-counts in ``RETRANS``, and one ahead of E starts a hold that the flow's next packet at E ends.
+flow can start it at a PSN that need not be the flow's own. When that E lies ahead of the flow's own PSNs, the
+flow's next 16 First or Only packets are behind E and count as retransmissions, and the 17th starts the flow again
+at its own PSN. The messages of those 16 give no record, and every message from the 17th on gives its record when
+it is acknowledged. A joined message queued ahead of the flow's own PSNs gives no record, because the
+acknowledgement of the flow's next message passes it over (see "Acknowledgements"). When the joined E lies behind
+the flow's own PSNs, the flow's next packet is ahead of E and starts a hold at the joined E. The next
+acknowledgement retires its marker, the flow resynchronizes and starts again at its next First or Only, so it can
+lose the messages of one round trip beyond those in flight. A joined message queued behind the flow's own PSNs is
+retired with the flow's next message and gives a record of its own. On a confirmed flow a joined descriptor
+behind E counts in ``RETRANS``, and one ahead of E starts a hold that the flow's next packet at E ends.
 
 A marker names its hold by a two-bit hold number, so a flow that enters a fifth hold while the markers of four
 earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses

@@ -44,10 +44,12 @@ module mcl_assembler #(
   reg [2*FLOWS-1:0] epoch;
   reg [FLOWS-1:0]   resync;
 
-  // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E.
-  // Until then a First or Only at any other PSN but E - 1 starts it again, since the packet that set E
-  // may have been joined from two different packets.
+  // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E
+  // or a hold starts. It counts its First and Only packets behind E other than E - 1, which a go-back-N
+  // resend of the messages in flight keeps to 16. The 17th shows that E came from a packet joined from
+  // two different packets, and from then on a First or Only at any PSN but E or E - 1 starts it again.
   reg [FLOWS-1:0]   unconfirmed;
+  reg [5*FLOWS-1:0] behind_starts;
 
   // R register
   reg        r_packet;
@@ -65,6 +67,7 @@ module mcl_assembler #(
   reg [1:0]  r_epoch;
   reg        r_resync;
   reg        r_unconfirmed;
+  reg [4:0]  r_behind_starts;
   reg        r_bypass;
   reg        r_bypass_in_order;
   reg        r_bypass_behind;
@@ -78,6 +81,7 @@ module mcl_assembler #(
   reg [1:0]  w_epoch;
   reg        w_resync;
   reg        w_unconfirmed;
+  reg [4:0]  w_behind_starts;
 
   // A stage results
   wire        advance;
@@ -87,6 +91,7 @@ module mcl_assembler #(
   wire [1:0]  new_epoch;
   wire        new_resync;
   wire        new_unconfirmed;
+  wire [4:0]  new_behind_starts;
   wire [63:0] new_word;
 
   // assembler word macro
@@ -115,6 +120,7 @@ module mcl_assembler #(
   wire [1:0] flow_epoch  = match_write ? w_epoch : epoch[{t_flow, 1'b0} +: 2];
   wire       flow_resync = match_write ? w_resync_reported : resync_reported[t_flow];
   wire       flow_unconfirmed = match_write ? w_unconfirmed : unconfirmed[t_flow];
+  wire [4:0] flow_behind_starts = match_write ? w_behind_starts : behind_starts[5*t_flow +: 5];
 
   // bypass of the A stage at the same edge
   wire same_flow    = r_flow == t_flow;
@@ -156,6 +162,7 @@ module mcl_assembler #(
     r_epoch           <= match_update ? new_epoch : flow_epoch;
     r_resync          <= match_update ? new_resync : flow_resync;
     r_unconfirmed     <= match_update ? new_unconfirmed : flow_unconfirmed;
+    r_behind_starts   <= match_update ? new_behind_starts : flow_behind_starts;
     r_bypass          <= advance & same_flow;
     r_bypass_in_order <= bypass_in_order;
     r_bypass_behind   <= bypass_behind;
@@ -192,7 +199,9 @@ module mcl_assembler #(
   wire is_open   = r_valid & (count != 7'd0);
 
   // next state, where a start one PSN behind E repeats the packet that set E and stays a retransmission
-  wire restart = normal & r_unconfirmed & start & ~in_order & ~resend;
+  wire joined_e    = r_behind_starts[4];
+  wire restart     = normal & joined_e & start & ~in_order & ~resend;
+  wire start_behind = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;
   wire taken   = empty & start | resume & start & ~behind | restart;
 
   assign advance = taken | normal & in_order;
@@ -220,6 +229,7 @@ module mcl_assembler #(
   assign new_epoch  = enter_hold ? hold_epoch : r_epoch;
   assign new_resync = ~r_clear & ~advance & (release_here ? enter_hold | r_held | r_resync : ~enter_hold & resync_here);
   assign new_unconfirmed = ~r_clear & (taken | r_unconfirmed & ~(normal & in_order) & ~enter_hold);
+  assign new_behind_starts = (new_unconfirmed & ~taken) ? r_behind_starts + {4'd0, start_behind} : 5'd0;
 
   always @(posedge clk) begin
     last_word <= new_word;
@@ -236,6 +246,7 @@ module mcl_assembler #(
     w_epoch  <= new_epoch;
     w_resync <= new_resync;
     w_unconfirmed <= new_unconfirmed;
+    w_behind_starts <= new_behind_starts;
   end
 
   wire [FLOWS-1:0] write_select   = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
@@ -274,12 +285,14 @@ module mcl_assembler #(
         epoch[2*i +: 2] <= 2'd0;
         resync[i]       <= 1'b0;
         unconfirmed[i]  <= 1'b0;
+        behind_starts[5*i +: 5] <= 5'd0;
       end else if (write_select[i]) begin
         asm_valid[i]    <= w_valid;
         held[i]         <= w_held_reported;
         epoch[2*i +: 2] <= w_epoch;
         resync[i]       <= w_resync_reported;
         unconfirmed[i]  <= w_unconfirmed;
+        behind_starts[5*i +: 5] <= w_behind_starts;
       end else begin
         held[i]   <= held_reported[i];
         resync[i] <= resync_reported[i];
