@@ -280,8 +280,9 @@ Messages
 Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag) and a hold state.
 After reset, and after a request-table write that names the flow, the flow is empty: it has no E and no open
 message. A flow that takes E from a First or Only while it is empty or resynchronizing (below) is unconfirmed until
-a packet of the flow arrives exactly at E or a hold starts. An unconfirmed flow counts the First and Only packets
-that arrive behind E other than at E - 1, up to 16. Request packets are handled in arrival order, and the first
+a packet of the flow arrives exactly at E, a hold starts, or a First or Only repeats E - 1, the PSN of the packet
+that set E. An unconfirmed flow counts the First and Only packets that arrive behind E other than at E - 1, up to
+16. Request packets are handled in arrival order, and the first
 row below that applies gives the action.
 
 .. list-table::
@@ -328,13 +329,13 @@ whose gap flag is set. A marker whose hold has already ended does nothing.
 
 An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
 Until its count reaches 16 it is handled as a confirmed flow, so a packet ahead of E starts a hold, which confirms
-the flow, and a packet behind E is a retransmission. A go-back-N or timeout resend repeats at most the First or
-Only packets of the messages in flight, which the flow's queue of 16 entries bounds. Resent packets are therefore
-never queued twice, however far back the resend starts, and a resend that reaches E confirms the flow. A
-request-table write empties the flow, which ends the unconfirmed state. The limit holds while the flow has at most
-16 messages in flight, the number that its queue can hold. With more in flight, a go-back-N resend that repeats 17
-or more First or Only packets before it reaches E starts the flow again at the 17th, and messages from there on
-can be queued twice.
+the flow, and a packet behind E is a retransmission. A go-back-N or timeout resend from behind E repeats every PSN
+up to the last one sent, E - 1 included, so it confirms the flow after at most the First or Only packets of the
+messages in flight before E - 1. With 16 or fewer messages in flight, which the flow's queue can hold, a resend
+therefore never starts the flow again, and resent packets are never queued twice. A flow with more in flight, or
+one whose resends of E - 1 are all lost before the tap, can count 16 and start again at the next First or Only
+behind E, and messages from there on can be queued twice. A request-table write empties the flow, which ends the
+unconfirmed state.
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
 flow can start it at a PSN that need not be the flow's own. When that E lies ahead of the flow's own PSNs, the

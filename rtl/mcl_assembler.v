@@ -44,12 +44,13 @@ module mcl_assembler #(
   reg [2*FLOWS-1:0] epoch;
   reg [FLOWS-1:0]   resync;
 
-  // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E
-  // or a hold starts. It counts its First and Only packets behind E other than E - 1, which a go-back-N
-  // resend of the messages in flight keeps to 16. The 17th shows that E came from a packet joined from
-  // two different packets, and from then on a First or Only at any PSN but E or E - 1 starts it again.
+  // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E,
+  // a hold starts or a First or Only repeats E - 1. Until then it counts its First and Only packets behind
+  // E in the word's count field, which holds no more than the open bit while the flow is unconfirmed. A
+  // go-back-N resend reaches E - 1 after at most the messages in flight, so 16 counted starts show that E
+  // came from a packet joined from two different packets. From then on a First or Only at any PSN but E
+  // or E - 1 starts the flow again.
   reg [FLOWS-1:0]   unconfirmed;
-  reg [5*FLOWS-1:0] behind_starts;
 
   // R register
   reg        r_packet;
@@ -67,8 +68,8 @@ module mcl_assembler #(
   reg [1:0]  r_epoch;
   reg        r_resync;
   reg        r_unconfirmed;
-  reg [4:0]  r_behind_starts;
   reg        r_bypass;
+  reg        r_word_bypass;
   reg        r_bypass_in_order;
   reg        r_bypass_behind;
   reg        r_bypass_resend;
@@ -81,7 +82,6 @@ module mcl_assembler #(
   reg [1:0]  w_epoch;
   reg        w_resync;
   reg        w_unconfirmed;
-  reg [4:0]  w_behind_starts;
 
   // A stage results
   wire        advance;
@@ -91,7 +91,7 @@ module mcl_assembler #(
   wire [1:0]  new_epoch;
   wire        new_resync;
   wire        new_unconfirmed;
-  wire [4:0]  new_behind_starts;
+  wire        word_write;
   wire [63:0] new_word;
 
   // assembler word macro
@@ -102,7 +102,7 @@ module mcl_assembler #(
     .rd_en   (t_valid),
     .rd_addr (t_flow),
     .rd_data (read_word),
-    .wr_en   (advance),
+    .wr_en   (word_write),
     .wr_addr (r_flow),
     .wr_data (new_word)
   );
@@ -120,7 +120,6 @@ module mcl_assembler #(
   wire [1:0] flow_epoch  = match_write ? w_epoch : epoch[{t_flow, 1'b0} +: 2];
   wire       flow_resync = match_write ? w_resync_reported : resync_reported[t_flow];
   wire       flow_unconfirmed = match_write ? w_unconfirmed : unconfirmed[t_flow];
-  wire [4:0] flow_behind_starts = match_write ? w_behind_starts : behind_starts[5*t_flow +: 5];
 
   // bypass of the A stage at the same edge
   wire same_flow    = r_flow == t_flow;
@@ -162,16 +161,17 @@ module mcl_assembler #(
     r_epoch           <= match_update ? new_epoch : flow_epoch;
     r_resync          <= match_update ? new_resync : flow_resync;
     r_unconfirmed     <= match_update ? new_unconfirmed : flow_unconfirmed;
-    r_behind_starts   <= match_update ? new_behind_starts : flow_behind_starts;
     r_bypass          <= advance & same_flow;
+    r_word_bypass     <= word_write & same_flow;
     r_bypass_in_order <= bypass_in_order;
     r_bypass_behind   <= bypass_behind;
     r_bypass_resend   <= t_psn == r_psn;
   end
 
-  // word with bypass, because the macro returns the old word when read and written on one edge
+  // Word with bypass, because the macro returns the old word when read and written on one edge. A write
+  // that keeps E bypasses the word but not the compares, which the old word still answers.
   reg  [63:0] last_word;
-  wire [63:0] word     = r_bypass ? last_word : read_word;
+  wire [63:0] word     = r_word_bypass ? last_word : read_word;
   wire [23:0] expected = word[63:40];
   wire [31:0] first_ts = word[39:8];
   wire [6:0]  count    = word[7:1];
@@ -196,12 +196,15 @@ module mcl_assembler #(
   wire empty     = r_packet & ~r_valid;
   wire resume    = r_packet & r_valid & resyncing;
   wire normal    = r_packet & r_valid & ~resyncing;
-  wire is_open   = r_valid & (count != 7'd0);
+  // count field of an unconfirmed flow: started count in bits 6:2, open message in bit 0
+  wire [6:0] message_count = r_unconfirmed ? {6'd0, count[0]} : count;
+  wire       is_open       = r_valid & (message_count != 7'd0);
 
   // next state, where a start one PSN behind E repeats the packet that set E and stays a retransmission
-  wire joined_e    = r_behind_starts[4];
-  wire restart     = normal & joined_e & start & ~in_order & ~resend;
-  wire start_behind = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;
+  wire joined_e       = r_unconfirmed & count[6];
+  wire restart        = normal & joined_e & start & ~in_order & ~resend;
+  wire start_behind   = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;
+  wire confirm_resend = normal & r_unconfirmed & start & resend;
   wire taken   = empty & start | resume & start & ~behind | restart;
 
   assign advance = taken | normal & in_order;
@@ -212,24 +215,30 @@ module mcl_assembler #(
   // choice differs from enter_hold only for packets behind E, which enqueue nothing unless they restart.
   wire choose_marker = normal & ~r_held & ~in_order & ~restart;
 
-  // the gap flag of a hold joins the word when the hold ends, so the word is written only on advance
+  // the gap flag of a hold joins the word when the hold ends
   wire       gap_carried = normal & (gap | r_held | r_resync);
   wire [1:0] hold_epoch  = r_epoch + 2'd1;
-  wire [6:0] count_next  = (count == 7'd127) ? count : count + 7'd1;
+  wire [6:0] count_next  = (message_count == 7'd127) ? message_count : message_count + 7'd1;
 
   wire [31:0] word_ts    = start ? r_ts : first_ts;
   wire [6:0]  word_count = {6'd0, r_first} | ((r_middle & is_open) ? count_next : 7'd0);
   wire        word_gap   = ~r_only & (resume | gap_carried & (r_middle | ~is_open));
 
-  assign new_word = {r_psn_next, word_ts, word_count, word_gap};
+  // Writes that keep E count a start behind it or clear the count when the flow is confirmed. They are
+  // told from advances by the equality compares alone, as the queue entry is.
+  wire       keep_write = start_behind | enter_hold & r_unconfirmed | confirm_resend;
+  wire       keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);
+  wire [6:0] keep_count = start_behind ? {count[6:2] + 5'd1, count[1:0]} : {6'd0, count[0]};
+
+  assign word_write = advance | keep_write;
+  assign new_word   = keep_e ? {expected, first_ts, keep_count, gap} : {r_psn_next, word_ts, word_count, word_gap};
 
   assign update     = r_packet | r_clear;
   assign new_valid  = ~r_clear & (r_valid | advance);
   assign new_held   = ~r_clear & ~release_here & (enter_hold | r_held & ~advance);
   assign new_epoch  = enter_hold ? hold_epoch : r_epoch;
   assign new_resync = ~r_clear & ~advance & (release_here ? enter_hold | r_held | r_resync : ~enter_hold & resync_here);
-  assign new_unconfirmed = ~r_clear & (taken | r_unconfirmed & ~(normal & in_order) & ~enter_hold);
-  assign new_behind_starts = (new_unconfirmed & ~taken) ? r_behind_starts + {4'd0, start_behind} : 5'd0;
+  assign new_unconfirmed = ~r_clear & (taken | r_unconfirmed & ~(normal & in_order) & ~enter_hold & ~confirm_resend);
 
   always @(posedge clk) begin
     last_word <= new_word;
@@ -246,7 +255,6 @@ module mcl_assembler #(
     w_epoch  <= new_epoch;
     w_resync <= new_resync;
     w_unconfirmed <= new_unconfirmed;
-    w_behind_starts <= new_behind_starts;
   end
 
   wire [FLOWS-1:0] write_select   = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
@@ -285,14 +293,12 @@ module mcl_assembler #(
         epoch[2*i +: 2] <= 2'd0;
         resync[i]       <= 1'b0;
         unconfirmed[i]  <= 1'b0;
-        behind_starts[5*i +: 5] <= 5'd0;
       end else if (write_select[i]) begin
         asm_valid[i]    <= w_valid;
         held[i]         <= w_held_reported;
         epoch[2*i +: 2] <= w_epoch;
         resync[i]       <= w_resync_reported;
         unconfirmed[i]  <= w_unconfirmed;
-        behind_starts[5*i +: 5] <= w_behind_starts;
       end else begin
         held[i]   <= held_reported[i];
         resync[i] <= resync_reported[i];
