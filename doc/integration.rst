@@ -369,13 +369,19 @@ Limits of operation
        The engine reports nothing. Software must leave such a QP unwatched, and its packets count as misses.
    * - a flow's queue holds 16 entries
      - A further message or marker of that flow is dropped and counted in ``QFULL``.
+   * - resends before a flow's first packet at E
+     - A flow that has started since reset, a request-table write or a resynchronization, and has neither seen a
+       packet at E nor held since, takes resent packets as retransmissions until it has counted 16 First or Only
+       packets behind E - 1. A resend of more than 16 messages in flight, or a run of resends of the same messages, can pass
+       that count, and messages resent from there on can be queued twice (:doc:`interface`, "Messages").
    * - lane offset beyond 15 words
      - Follows only a stopped lane clock. Both head words are dropped every cycle until the lane reset bit
        of the direction is set and cleared.
    * - descriptor joined from two packets
      - Follows a word lost or gained on one lane, until the lanes realign, and is shown by the pairing error
-       count. The flow that it names can lose the records of messages in flight, and it records again without
-       software, as :doc:`interface` states in "Messages" and "Acknowledgements".
+       count. The flow that it names can lose the records of its next 16 messages, or of one round trip beyond
+       the messages in flight, and it records again without software, as :doc:`interface` states in "Messages"
+       and "Acknowledgements".
 
 Estimates
 ---------

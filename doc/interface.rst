@@ -157,9 +157,9 @@ direction that lost or gained a word on one lane is realigned once the windows n
 later. Until then, because each word carries a single PRBS bit, a window that holds the slip can agree with the
 other lane's by chance, and a few descriptors can be joined from two different packets. The pairing error count
 shows every such event. A joined descriptor takes its QP, and so its flow, from lane 1's packet and is handled as a
-packet of that flow. It can cost the flow the records of messages in flight, and the flow records again without
-software, as "Messages" and "Acknowledgements" state. An offset of more than 15 words follows only a stopped lane
-clock and is cleared by the lane reset bit.
+packet of that flow. It can cost the flow the records of its next 16 messages, or of one round trip beyond the
+messages in flight, and the flow records again without software, as "Messages" and "Acknowledgements" state. An
+offset of more than 15 words follows only a stopped lane clock and is cleared by the lane reset bit.
 
 Overload
 ~~~~~~~~
@@ -277,12 +277,13 @@ expected PSN is handled as behind it.
 Messages
 --------
 
-Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag) and a hold state.
-After reset, and after a request-table write that names the flow, the flow is empty: it has no E and no open
-message. A flow that takes E from a First or Only while it is empty or resynchronizing (below) is unconfirmed until
-a packet of the flow arrives exactly at E or a hold starts. An unconfirmed flow counts the First and Only packets
-that arrive behind E other than at E - 1, up to 16. Request packets are handled in arrival order, and the first
-row below that applies gives the action.
+Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag), a hold state and a
+start count. After reset, and after a request-table write that names the flow, the flow is empty: it has no E and
+no open message. A flow that takes E from a First or Only while it is empty or resynchronizing (below), or that
+starts again (third row), is unconfirmed with a start count of 0. It is confirmed, and its start count cleared, by
+the next packet of the flow exactly at E or by the start of a hold. While unconfirmed it counts in its start count
+the First and Only packets that arrive behind E other than at E - 1, up to 16. Request packets are handled in
+arrival order, and the first row below that applies gives the action.
 
 .. list-table::
    :header-rows: 1
@@ -295,23 +296,29 @@ row below that applies gives the action.
        one. An Only queues a message of one packet.
    * - flow empty, Middle or Last
      - ignored, counted in ``IGNORED``
-   * - flow unconfirmed with a count of 16, First or Only, PSN neither E nor E - 1
-     - the flow starts again at this packet as an empty flow does, stays unconfirmed and clears its count. A
-       message still open is abandoned (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in
-       ``GAPS`` when it is ahead. No hold starts and no marker is queued.
+   * - flow unconfirmed with a start count of 16, First or Only, PSN neither E nor E - 1
+     - the flow starts again at this packet as an empty flow does. A message still open is abandoned
+       (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in ``GAPS`` when it is ahead. No
+       hold starts and no marker is queued.
    * - PSN behind E
-     - a retransmission, ignored and counted in ``RETRANS``. A First or Only resent after a timeout or by
-       go-back-N is never queued twice and keeps the first transmission's timestamp.
+     - a retransmission, ignored and counted in ``RETRANS``. On an unconfirmed flow a First or Only at a PSN
+       other than E - 1 adds one to the start count.
+   * - flow resynchronizing, First or Only
+     - the flow starts again at this packet as an empty flow does, and the new message gets its gap flag. A
+       message still open is abandoned (``ABANDONED``).
+   * - flow resynchronizing, Middle or Last
+     - ignored, counted in ``IGNORED``
    * - PSN ahead of E, not held
-     - the flow holds at E. The open message, or the next one if none is open, gets its gap flag. A marker
-       carrying E and the hold number is queued. Counted in ``GAPS``. The packet is ignored.
+     - the flow holds at E, and an unconfirmed flow is confirmed. The open message, or the next one if none is
+       open, gets its gap flag. A marker carrying E and the hold number is queued. Counted in ``GAPS``. The
+       packet is ignored.
    * - PSN ahead of E, held
      - ignored, counted in ``IGNORED``
    * - PSN equal to E
      - the hold ends and an unconfirmed flow is confirmed. E becomes PSN + 1. A First opens a message, a Middle
-       adds one to the count (saturating at 127), a Last queues the message with the count plus one, an Only queues
-       a message of one packet. A First or Only while a message is open abandons that message (``ABANDONED``). A
-       Middle or Last with no open message is ignored (``IGNORED``).
+       adds one to the packet count (saturating at 127), a Last queues the message with the packet count plus
+       one, an Only queues a message of one packet. A First or Only while a message is open abandons that message
+       (``ABANDONED``). A Middle or Last with no open message is ignored (``IGNORED``).
 
 A queued message holds its last PSN, first timestamp, packet count and gap flag, and is counted in
 ``MESSAGES``. When the flow's queue already holds 16 entries, the message or marker is dropped and counted in
@@ -321,32 +328,32 @@ held.
 
 A marker is retired like a message by an acknowledgement that covers its PSN, but gives no record. If the flow is
 still held at that marker's hold, the responder has received E although the engine never saw it, so the flow
-resynchronizes. It ignores Middles and Lasts and every packet behind E (``IGNORED`` and ``RETRANS`` as above). A
-packet behind E counts in ``RETRANS`` whatever its kind. The flow starts again, unconfirmed, at the next First or
-Only at or ahead of E. That packet abandons the open message, if there is one (``ABANDONED``), and starts a message
-whose gap flag is set. A marker whose hold has already ended does nothing.
+resynchronizes. It ignores every packet behind E and every Middle and Last, and starts again at the next First or
+Only at or ahead of E, as the table gives. A marker whose hold has already ended does nothing.
 
 An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
-Until its count reaches 16 it is handled as a confirmed flow, so a packet ahead of E starts a hold, which confirms
-the flow, and a packet behind E is a retransmission. A go-back-N or timeout resend repeats at most the First or
-Only packets of the messages in flight, which the flow's queue of 16 entries bounds. Resent packets are therefore
-never queued twice, however far back the resend starts, and a resend that reaches E confirms the flow. A
-request-table write empties the flow, which ends the unconfirmed state. The limit holds while the flow has at most
-16 messages in flight, the number that its queue can hold. With more in flight, a go-back-N resend that repeats 17
-or more First or Only packets before it reaches E starts the flow again at the 17th, and messages from there on
-can be queued twice.
+Until its start count reaches 16 it is handled as a confirmed flow. A First or Only at E - 1 repeats the packet
+that set E and is never counted. A go-back-N or timeout resend repeats the First or Only packets of the messages in
+flight, so while a flow has at most 16 messages in flight, the number that its queue holds, one resend counts at
+most 15. Such a resend does not start the flow again. Its packets are retransmissions, so no message is queued
+twice or timed from its resend. The start count is cleared only when the flow is confirmed, so it adds up over
+resends of the same messages that come before the flow's next packet at E, as in a run of timeouts or RNR NAKs.
+Once 16 are counted, the next First or Only at any PSN but E and E - 1 starts the flow again, and messages resent
+from there on can be queued twice. One resend gets there only with more than 16 messages in flight, and a run of
+resends with fewer, for example the ninth resend of three messages in flight.
 
-A descriptor joined from two packets (see "Lane alignment") that reaches an empty, unconfirmed or resynchronizing
-flow can start it at a PSN that need not be the flow's own. When that E lies ahead of the flow's own PSNs, the
-flow's next 16 First or Only packets are behind E and count as retransmissions, and the 17th starts the flow again
-at its own PSN. The messages of those 16 give no record, and every message from the 17th on gives its record when
-it is acknowledged. A joined message queued ahead of the flow's own PSNs gives no record, because the
-acknowledgement of the flow's next message passes it over (see "Acknowledgements"). When the joined E lies behind
-the flow's own PSNs, the flow's next packet is ahead of E and starts a hold at the joined E. The next
-acknowledgement retires its marker, the flow resynchronizes and starts again at its next First or Only, so it can
-lose the messages of one round trip beyond those in flight. A joined message queued behind the flow's own PSNs is
-retired with the flow's next message and gives a record of its own. On a confirmed flow a joined descriptor
-behind E counts in ``RETRANS``, and one ahead of E starts a hold that the flow's next packet at E ends.
+A descriptor joined from two packets (see "Lane alignment") that reaches an empty or resynchronizing flow, or an
+unconfirmed flow with a start count of 16, can set an E that is not the flow's own. When that E lies ahead of the
+flow's own PSNs, the flow's next 16 First or Only packets are behind it, unless the flow's PSNs reach E first. They
+count as retransmissions and their messages give no record, and the 17th starts the flow again at its own PSN.
+Every message from the 17th on gives its record when it is acknowledged. A joined message queued ahead of the
+flow's own PSNs gives no record, because the acknowledgement of the first message queued after it passes it over
+(see "Acknowledgements"). When the joined E lies behind the flow's own PSNs, the flow's next packet is ahead of it
+and starts a hold at the joined E, which nothing resends. The flow's next acknowledgement retires the marker, and
+the flow resynchronizes and starts again at its next First or Only, so it can lose the messages of one round trip
+beyond those in flight. A joined message queued behind the flow's own PSNs is retired by that acknowledgement and
+gives a record of its own. On any other flow a joined descriptor behind E counts in ``RETRANS``, and one ahead of E
+starts a hold that the flow's next packet at E ends.
 
 A marker names its hold by a two-bit hold number, so a flow that enters a fifth hold while the markers of four
 earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses
@@ -382,9 +389,9 @@ is wrong, so its MSN is not checked, and later acknowledgements are judged again
 Every retired message gives one record, in retirement order, except a passed-over one, which gives none. A
 passed-over marker is retired like any other marker. A message can be queued after the acknowledgement that covers
 it has passed, when a resend completes it at the tap after that acknowledgement (a timeout resend that races the
-acknowledgement, or a resend taken by an empty, unconfirmed or resynchronizing flow). It is then retired by the
-next acknowledgement that covers it and is not stale, its record measures from the last transmission of its First
-or Only that the engine took, and that acknowledgement usually counts in ``MSN_ERR`` too.
+acknowledgement, a resend taken by an empty or resynchronizing flow, or one that starts an unconfirmed flow again).
+It is then retired by the next acknowledgement that covers it and is not stale, its record measures from the last
+transmission of its First or Only that the engine took, and that acknowledgement usually counts in ``MSN_ERR`` too.
 
 .. list-table::
    :header-rows: 1

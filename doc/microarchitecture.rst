@@ -31,7 +31,8 @@ Units
      - opcode decode, seeded hash, index table (``u_table``), tag compare, table access slot, T register
    * - ``u_asm``
      - ``mcl_assembler``
-     - assembler word macro (``u_word``), valid, hold, epoch and resync bits, enqueue register
+     - assembler word macro (``u_word``), valid, hold, epoch, resync and unconfirmed bits, start counts,
+       enqueue register
    * - ``u_queue``
      - ``mcl_queue``
      - 16 queue macros (``g_slot[s].u_ram``), head and tail pointers, enqueue stage Q
@@ -143,6 +144,15 @@ the hold has ended but its gap flag still goes to the open or next message, beca
 only when E advances. At one edge the marker reports act before the packet leaving A and the release acts after
 it. A dropped marker takes effect at the second edge after the packet that entered the hold leaves A, so a
 packet of that flow right behind it, one cycle later, is still handled as held.
+
+Confirmation state
+------------------
+
+Each flow also has an unconfirmed bit and a five-bit start count (``behind_starts``) in flops, which follow the
+rules of :doc:`interface`, "Messages". The counts take 480 flops at ``FLOWS`` = 96 and 640 at 128. Both are read at
+the T flow with the hold bits and take the same bypasses, from the W register for a write at the same edge and
+from the A stage for the same flow. They are written with the hold bits one cycle after A. Bit 4 of the count, set
+at 16, enables the new start and stops the count.
 
 Interfaces between units
 ------------------------

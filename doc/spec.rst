@@ -16,10 +16,10 @@ The block is built flat in ASAP7 at 1.0625 GHz with 24 macros. Its ports, regist
 Size
 ----
 
-``FLOWS`` sets the number of watched flows, accepted from 96 to 128. It sizes the per-flow flops (pointers,
-valid, hold and epoch bits), and the macros stay 128 words deep whatever its value. It is set to 96, the
-accepted value whose cell count comes nearest the planned 47,000: the synthesis that meets timing gives 71,309
-cells at 128 and 67,254 at 96.
+``FLOWS`` sets the number of watched flows, accepted from 96 to 128. It sizes the per-flow flops (queue pointers,
+the assembler's valid, hold, epoch, resync and unconfirmed bits and its five-bit start counts), and the macros stay
+128 words deep whatever its value. It is set to 96, the accepted value whose cell count comes nearest the planned
+47,000: the synthesis that meets timing gives 71,309 cells at 128 and 67,254 at 96.
 
 .. list-table::
    :header-rows: 1
