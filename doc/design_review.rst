@@ -320,9 +320,15 @@ apart from S-5.
 Release 2.1
 -----------
 
-Release 2.1 mends two faults of release 2.0's RTL that directed cases at the ports showed: a descriptor joined
-from two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event (:doc:`interface`, "Messages", "Acknowledgements" and "Overload"). Each row below gives
-the case, the fix and what covers it. The protocol models were run again with the new rules (:doc:`models`).
+Release 2.1 mends two faults of release 2.0's RTL that directed cases at the ports showed: a descriptor joined from
+two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
+(:doc:`interface`, "Messages", "Acknowledgements" and "Overload"). Each row below gives the case, the fix and what
+covers it. Rows U-1 to U-4 are directed cases at the ports on one flow X that J-2's first rule failed, in which an
+unconfirmed flow started again at any First or Only away from E and E - 1. They run alike at ``FLOWS`` of 96 and
+128, with the thresholds at their reset values, after the bring-up of :doc:`integration`. Each step starts 30 lane
+slots after the one before, the packets of a step go in consecutive slots of their direction, and latencies are in
+timestamp units. The message model still checks J-2's first rule (:doc:`models`), so its runs are named below only
+for the acknowledgement rules.
 
 .. list-table::
    :header-rows: 1
@@ -345,25 +351,65 @@ the case, the fix and what covers it. The protocol models were run again with th
      - A request descriptor joined from two packets reached flow X right after a request-table write emptied it.
        X took E from it, every later packet of X was behind E, and X gave none of its next 40 records.
      - serious
-     - A flow that takes E while empty or resynchronizing is unconfirmed until a packet arrives at E, and a
-       First or Only at any other PSN but E - 1 starts it again. An entry that an acknowledgement does not cover
-       is passed over, without a record, when the entry after it is covered.
-     - ``test=joined_request``; model runs ``message-joined-request``, ``message-no-restart``,
-       ``message-no-pass-over`` and ``pipeline-pass-at-tail``
+     - A flow that takes E while empty or resynchronizing is unconfirmed until a packet arrives at E or a hold
+       starts. It counts its First and Only packets behind E other than at E - 1, and once it has counted 16, a
+       First or Only at any PSN but E and E - 1 starts it again. A joined E ahead of the flow's PSNs therefore
+       costs its next 16 messages. An entry that an acknowledgement does not cover is passed over, without a
+       record, when the entry after it is covered.
+     - ``test=joined_request``; model run ``pipeline-pass-at-tail``
    * - J-3
-     - With J-2's first fix, an Only resent after a timeout before the flow was confirmed started the flow again
-       and was queued twice, which gave two records.
+     - A flow started by an Only took the Only's timeout resend, which came before any packet at E, as a new
+       start, so the Only was queued twice and gave two records.
      - serious
-     - A First or Only at E - 1 repeats the packet that set E and is a retransmission.
-     - ``test=messages`` (a resend at E - 1 before confirmation); model run ``message-restart-at-e-minus-one``
+     - A First or Only at E - 1 repeats the packet that set E. It is a retransmission and is never counted.
+     - ``test=messages`` (a resend at E - 1 before confirmation)
    * - J-4
-     - A go-back-N resend from further back than E - 1 that reaches an unconfirmed flow starts it again behind
-       the packets it has taken. A message can then give two records, a record out of PSN order, or a record
-       timed from its resend without its gap flag.
-     - minor
-     - none. The window lasts from a table write or a resynchronization to the flow's first packet at E, and
-       telling such a resend from a joined descriptor would need more state per flow.
-     - model run ``message`` (its counterexample), ``message-near-resends`` passes without such resends
+     - A go-back-N resend from further back than E - 1 that reached an unconfirmed flow started it again behind
+       the packets it had taken. A message then gave two records, a record out of PSN order, or a record timed
+       from its resend without its gap flag.
+     - serious
+     - An unconfirmed flow takes packets behind E as retransmissions until it has counted 16 starts, which a
+       resend of at most 16 messages in flight never reaches. Counts that add up over repeated resends before
+       the flow's next packet at E, or a resend of more than 16 messages in flight, still start it again, and
+       :doc:`interface` states that limit.
+     - U-1 to U-3
+   * - U-1
+     - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1, then Onlys P + 2 and P + 3, of which the responder
+       lost P + 2 after the tap. X's request-table entry is written again, as when a flow is moved, and Only
+       P + 4 follows. A NAK with PSN P + 2, a go-back-N resend of Onlys P + 2 to P + 4, and an ACK of P + 4 gave
+       eight records: P + 2, P + 3 and P + 4 each from the first transmission (2730, 2717, 1235) and again from
+       the resend (429, 416, 403), where five records are due, one for each message from its first
+       transmission.
+     - serious
+     - The resent P + 2 and P + 3 are behind E and counted, and P + 4 is at E - 1, so all three are
+       retransmissions (J-4).
+     - directed case of a request-table write before a go-back-N resend, in ``test=...``
+   * - U-2
+     - The engine's first packet of X after bring-up is Only Q, followed by a NAK with PSN Q - 2, a go-back-N
+       resend of Onlys Q - 2, Q - 1 and Q, and an ACK of Q. This gave four records, Q (1235), Q - 2 (429),
+       Q - 1 (416) and Q again (403), where one record of Q (1235) is due, because Q - 2 and Q - 1 were sent
+       before X was watched.
+     - serious
+     - As U-1. The resent Q - 2 and Q - 1 are counted behind E, and Q is at E - 1.
+     - directed case of a resend from behind the first packet seen, in ``test=...``
+   * - U-3
+     - As U-2, with the responder acknowledging Q - 2, Q - 1 and Q one by one. This gave three records of 429,
+       for Q - 2, Q - 1 and Q, since Q's first entry was passed over and its second timed from the resend, where
+       one record of Q (1261) from its first transmission is due.
+     - serious
+     - As U-1. The acknowledgements of Q - 2 and Q - 1 cover no entry.
+     - directed case of a resend from behind the first packet seen, acknowledged packet by packet, in
+       ``test=...``
+   * - U-4
+     - The engine's first packets of X after bring-up are First P, First P + 2 and Last P + 3, Last P + 1 having
+       been lost before the tap. A NAK with PSN P + 1, a go-back-N resend of Last P + 1, First P + 2 and
+       Last P + 3, and an ACK of P + 3 gave one record, for message P + 2. First P + 2 had started the
+       unconfirmed flow again and abandoned message P, whose record with its gap flag (1261, from First P) is
+       due.
+     - serious
+     - A packet ahead of E starts a hold on an unconfirmed flow as on a confirmed one, which confirms the flow
+       and gives the open message its gap flag. The resent Last P + 1 arrives at E and completes message P.
+     - directed case of a lost Last on a flow's first message, in ``test=...``
    * - O-1
      - With ``rec_ready`` low and both response FIFOs full, n more acknowledgements each lost a word on both
        lanes, and ``OVERFLOW`` read 1 on each lane for every n from 2 to 7.
