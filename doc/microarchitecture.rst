@@ -31,7 +31,7 @@ Units
      - opcode decode, seeded hash, index table (``u_table``), tag compare, table access slot, T register
    * - ``u_asm``
      - ``mcl_assembler``
-     - assembler word macro (``u_word``), valid, hold, epoch and resync bits, enqueue register
+     - assembler word macro (``u_word``), valid, hold, epoch, resync and unconfirmed bits, enqueue register
    * - ``u_queue``
      - ``mcl_queue``
      - 16 queue macros (``g_slot[s].u_ram``), head and tail pointers, enqueue stage Q
@@ -143,6 +143,20 @@ the hold has ended but its gap flag still goes to the open or next message, beca
 only when E advances. At one edge the marker reports act before the packet leaving A and the release acts after
 it. A dropped marker takes effect at the second edge after the packet that entered the hold leaves A, so a
 packet of that flow right behind it, one cycle later, is still handled as held.
+
+Confirmation state
+------------------
+
+Each flow has an unconfirmed bit in flops, read at the T flow with the hold bits, bypassed in the same way and
+written with them one cycle after A. The start count of :doc:`interface`, "Messages", needs no flops of its own.
+While a flow is unconfirmed its open message has one packet at most, so the word's packet-count field holds the
+open bit in bit 0 and the start count in bits 6:2, and the packet count is read as the open bit alone. Bit 6, set
+at 16, enables the new start and stops the count.
+
+The word is then also written without advancing E: to count a start behind E, and to clear the count when a
+hold or a First or Only at E - 1 confirms the flow. Such a write is told from an advance by the equality
+compares alone, as the queue entry is. The next packet of the flow takes the new word from the bypass register,
+but its PSN compares come from the macro's old word, which holds the same E.
 
 Interfaces between units
 ------------------------
