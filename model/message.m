@@ -1,6 +1,15 @@
 -- one watched flow: sender, tap, responder and the engine's message rules
 
 const
+  MAIN: 4;
+  PROBES: 2;
+  PSNS: 6;
+  MESSAGES: 4;
+  SLOTS: 2;
+  LOSSES: 2;
+  RNRS: 1;
+  CHANNEL: 2;
+
   -- 0 the interface rules, 1 the plan (a PSN ahead sets the gap flag and moves E),
   -- 2 before DR-8 (a First or Only behind E starts the message again)
   VARIANT: 0;
@@ -30,21 +39,29 @@ const
   -- an entry at or behind the context's covered PSN is retired without a record
   STALE_ENTRY: false;
 
-  -- an unconfirmed flow starts again at a First or Only neither at E nor at E - 1, and takes one at
-  -- E - 1 as a retransmission
+  -- An unconfirmed flow counts its First and Only packets behind E other than E - 1, and at the
+  -- limit starts again at a First or Only neither at E nor at E - 1. The limit is the queue depth,
+  -- 16 in the RTL. The requester has at most two messages in flight, so at two slots one resend
+  -- counts at most one of them.
+  LIMIT: SLOTS;
   RESTART: true;
   RESEND_AT_E_MINUS_ONE: true;
+
+  -- the rule before the count: an unconfirmed flow starts again at a First or Only ahead of E
+  -- instead of holding
+  AHEAD_RESTART: false;
+
+  -- Go-back-N and timeout resends can follow one another before any reaches E, and their counts add
+  -- up. False lets the tap miss the First or Only that would take the count of an unconfirmed flow,
+  -- whose E came from its own PSNs, to its limit. The flow's own resends then count no more than the
+  -- RTL's limit assumes, which is fewer than the messages in flight.
+  STACKED_RESENDS: true;
 
   -- an entry that is not covered is passed over when the entry queued after it is covered
   PASS_OVER: true;
 
   -- a stale acknowledgement that covers or passes over the head entry retires and replaces the context
   STALE_AT_HEAD: true;
-
-  -- A First or Only resent by go-back-N from further back than E - 1 reaches a flow that is still
-  -- unconfirmed. False lets the tap miss such a packet when E came from the flow's own PSNs, so the
-  -- engine sees resends from E - 1 at the earliest.
-  FAR_RESENDS: true;
 
   -- descriptors joined from two packets: a request of any kind at a PSN far behind or far ahead of
   -- the flow's own, and an acknowledgement with a cover far behind or far ahead; the two PSNs stand
@@ -56,15 +73,6 @@ const
 
   -- response-table writes naming the flow
   RELEASES: 0;
-
-  MAIN: 4;
-  PROBES: 2;
-  PSNS: 6;
-  MESSAGES: 4;
-  SLOTS: 2;
-  LOSSES: 2;
-  RNRS: 1;
-  CHANNEL: 2;
 
 type
   psn_t: 0..PSNS-1;
@@ -118,6 +126,7 @@ var
   -- engine, one flow
   flow_empty: boolean;
   unconfirmed: boolean;
+  behind_starts: 0..LIMIT;
   expected: wide_t;
   open: boolean;
   open_count: 0..MAIN-1;
@@ -145,6 +154,8 @@ var
   missed_at_tap: cover_t;
   started: cover_t;
   taken: array [message_t] of boolean;
+  queued: array [message_t] of boolean;
+  counted: array [message_t] of boolean;
   dropped: array [message_t] of boolean;
   skipped: array [message_t] of boolean;
   covered: array [message_t] of boolean;
@@ -251,6 +262,10 @@ begin
     e.gap := gap;
     if joined then e.late := false; else e.late := covered[m]; endif;
     push(e);
+    if !joined then
+      assert !queued[m] | disturbed[m] "a message queued twice";
+      queued[m] := true;
+    endif;
   endif;
 end;
 
@@ -303,7 +318,10 @@ end;
 procedure start_flow(p: wide_t; k: kind_t; joined: boolean; resumed: boolean);
 begin
   if !joined & started = PSNS then started := p; endif;
-  if VARIANT = 0 then unconfirmed := true; endif;
+  if VARIANT = 0 then
+    unconfirmed := true;
+    behind_starts := 0;
+  endif;
   accept(p, k, joined, true, resumed);
 end;
 
@@ -321,11 +339,17 @@ begin
   resync := true;
 end;
 
+procedure confirm();
+begin
+  unconfirmed := false;
+  undefine behind_starts;
+end;
+
 procedure enter_hold();
 var e: entry_t;
 begin
   held := true;
-  unconfirmed := false;
+  confirm();
   epoch := (epoch + 1) % 4;
   if expected >= 0 & expected < PSNS then gap_expected[message_of(expected)] := true; endif;
   if open then open_gap := true; else gap_next := true; endif;
@@ -355,6 +379,8 @@ end;
 procedure request(p: wide_t; k: kind_t; joined: boolean);
 var lagging: boolean;
     start: boolean;
+    away: boolean;
+    restart: boolean;
 begin
   if !joined then seen[p] := true; endif;
   lagging := drop_pending;
@@ -380,6 +406,9 @@ begin
     endif;
 
   elsif VARIANT = 0 then
+    away := p != expected & (p + 1 != expected | !RESEND_AT_E_MINUS_ONE);
+    restart := unconfirmed & start & away & RESTART
+               & (behind_starts = LIMIT | AHEAD_RESTART & p > expected);
     if p = expected then
       if k = FIRST | k = ONLY then
         assert !open "First or Only at E while a message is open";
@@ -387,13 +416,15 @@ begin
         assert open "Middle or Last at E with no open message";
       endif;
       held := false;
-      unconfirmed := false;
+      confirm();
       accept(p, k, joined, false, false);
-    elsif unconfirmed & start & RESTART & (p + 1 != expected | !RESEND_AT_E_MINUS_ONE) then
-      if p > expected & !joined then skip_to(p); endif;
+    elsif restart then
       start_flow(p, k, joined, false);
     elsif p > expected & !held then
       enter_hold();
+    elsif unconfirmed & start & away & behind_starts < LIMIT then
+      behind_starts := behind_starts + 1;
+      if joined_expected & !joined then counted[message_of(p)] := true; endif;
     endif;
 
     -- A flow that started again behind the responder can hold at a PSN that is never sent again.
@@ -503,8 +534,8 @@ begin
     for m: message_t do
       if !covered[m] & last_of(m) < c then
         covered[m] := true;
-        if seen_whole(m) & !dropped[m] & !skipped[m] & !disturbed[m] & missed_at_tap > last_of(m)
-           & first_of(m) >= started then
+        if seen_whole(m) & !dropped[m] & !skipped[m] & !disturbed[m] & !counted[m]
+           & missed_at_tap > last_of(m) & first_of(m) >= started then
           assert recorded[m] "an acknowledged message seen whole has no record";
         endif;
       endif;
@@ -563,6 +594,7 @@ begin
   dup_pending := false;
   flow_empty := true;
   unconfirmed := false;
+  undefine behind_starts;
   undefine expected;
   open := false;
   close_open();
@@ -584,6 +616,8 @@ begin
   started := PSNS;
   for m: message_t do
     taken[m] := false;
+    queued[m] := false;
+    counted[m] := false;
     dropped[m] := false;
     skipped[m] := false;
     covered[m] := false;
@@ -599,10 +633,10 @@ endruleset;
 
 -- requester
 
-function far_resend(p: psn_t): boolean;
+function past_limit(p: psn_t): boolean;
 begin
-  return !FAR_RESENDS & unconfirmed & !joined_expected & (kind_of(p) = FIRST | kind_of(p) = ONLY)
-         & p + 1 < expected;
+  return !STACKED_RESENDS & unconfirmed & !joined_expected & behind_starts + 1 = LIMIT
+         & (kind_of(p) = FIRST | kind_of(p) = ONLY) & p + 1 < expected;
 end;
 
 ruleset outcome: outcome_t do
@@ -620,7 +654,7 @@ begin
   send_next := send_next + 1;
   switch outcome
   case PASS:
-    if !far_resend(p) then request(p, kind_of(p), false); endif;
+    if !past_limit(p) then request(p, kind_of(p), false); endif;
     deliver(p, false);
   case LOST_BEFORE_TAP:
     losses := losses - 1;
@@ -629,7 +663,7 @@ begin
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, false);
   case PASS_RNR:
-    if !far_resend(p) then request(p, kind_of(p), false); endif;
+    if !past_limit(p) then request(p, kind_of(p), false); endif;
     deliver(p, true);
   case MISSED_RNR:
     losses := losses - 1;
@@ -763,7 +797,8 @@ invariant "queue within its slots"
   queue_count <= SLOTS;
 
 -- At rest the flow takes a new First or Only in order, so it can give a record again. A hold at the
--- next PSN to be sent ends with that packet.
+-- next PSN to be sent ends with that packet. An E taken from a joined descriptor is left after LIMIT
+-- more First or Only packets, which the model may not have left to send.
 liveness "the flow comes back into step"
   queue_count < SLOTS & send_oldest = send_next
-  & (flow_empty | resync | unconfirmed & RESTART | expected = send_next);
+  & (flow_empty | resync | unconfirmed & RESTART & joined_expected | expected = send_next);

@@ -12,30 +12,32 @@ MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
 
 model: model-message model-pipeline
 
-# message protocol of one flow: the residual of resends reaching an unconfirmed flow, the rules with
-# resends from E - 1 at the earliest, joined descriptors, then each rule switched off or back to an
+# message protocol of one flow: stacked resends reaching an unconfirmed flow, the rules with the flow's
+# own resends kept within its limit, joined descriptors, then each rule switched off or back to an
 # earlier one
 model-message:
 	$(MODEL_TRACE) message message "record timestamp is not the first accepted First or Only"
-	$(MODEL_CHECK) message-near-resends message pass FAR_RESENDS=false
-	$(MODEL_CHECK) message-full message pass SLOTS=1 FAR_RESENDS=false
-	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true FAR_RESENDS=false
-	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 FAR_RESENDS=false
-	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false
-	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 FAR_RESENDS=false
-	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false RESTART=false
-	$(MODEL_TRACE) message-restart-at-e-minus-one message "a message gave two records" FAR_RESENDS=false RESEND_AT_E_MINUS_ONE=false
-	$(MODEL_TRACE) message-no-pass-over message "an acknowledgement left an entry it covers" REQUEST_JOINS=1 RNRS=0 FAR_RESENDS=false PASS_OVER=false
-	$(MODEL_TRACE) message-no-stale-at-head message "an acknowledged message seen whole has no record" ACK_JOINS=1 RNRS=0 FAR_RESENDS=false STALE_AT_HEAD=false
-	$(MODEL_TRACE) message-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=true LATE_RECORD=false FAR_RESENDS=false
+	$(MODEL_CHECK) message-bounded message pass STACKED_RESENDS=false
+	$(MODEL_CHECK) message-full message pass SLOTS=1 STACKED_RESENDS=false
+	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true STACKED_RESENDS=false
+	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_TRACE) message-no-count message "record timestamp is not the first accepted First or Only" LIMIT=0
+	$(MODEL_TRACE) message-ahead-restart message "an acknowledged message seen whole has no record" AHEAD_RESTART=true STACKED_RESENDS=false
+	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false RESTART=false
+	$(MODEL_TRACE) message-restart-at-e-minus-one message "a message queued twice" STACKED_RESENDS=false RESEND_AT_E_MINUS_ONE=false
+	$(MODEL_TRACE) message-no-pass-over message "an acknowledgement left an entry it covers" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false PASS_OVER=false
+	$(MODEL_TRACE) message-no-stale-at-head message "an acknowledged message seen whole has no record" ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false STALE_AT_HEAD=false
+	$(MODEL_TRACE) message-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=true LATE_RECORD=false STACKED_RESENDS=false
 	$(MODEL_TRACE) message-plan message "an acknowledged message seen whole has no record" VARIANT=1
-	$(MODEL_TRACE) message-dr8 message "a message gave two records" VARIANT=2
-	$(MODEL_TRACE) message-resync-any message "a message gave two records" RESYNC_NOT_BEHIND=false FAR_RESENDS=false
-	$(MODEL_TRACE) message-resync-no-gap message "record gap flag differs from the holds of its message" RESYNC_GAP=false FAR_RESENDS=false
-	$(MODEL_TRACE) message-no-late-record message "record made by an acknowledgement after the one that completed the message" LATE_RECORD=false FAR_RESENDS=false
-	$(MODEL_TRACE) message-late-in-step message "a message queued after its acknowledgement on a flow in step" LATE_NEEDS_UNSYNCED_FLOW=true FAR_RESENDS=false
-	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true FAR_RESENDS=false
-	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false FAR_RESENDS=false
+	$(MODEL_TRACE) message-dr8 message "a message queued twice" VARIANT=2
+	$(MODEL_TRACE) message-resync-any message "a message queued twice" RESYNC_NOT_BEHIND=false STACKED_RESENDS=false
+	$(MODEL_TRACE) message-resync-no-gap message "record gap flag differs from the holds of its message" RESYNC_GAP=false STACKED_RESENDS=false
+	$(MODEL_TRACE) message-no-late-record message "record made by an acknowledgement after the one that completed the message" LATE_RECORD=false STACKED_RESENDS=false
+	$(MODEL_TRACE) message-late-in-step message "a message queued after its acknowledgement on a flow in step" LATE_NEEDS_UNSYNCED_FLOW=true STACKED_RESENDS=false
+	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true STACKED_RESENDS=false
+	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false STACKED_RESENDS=false
 
 # response and enqueue pipelines, then the rules the review replaced, two readings of the head and the
 # pass-over at the tail
