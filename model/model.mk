@@ -39,11 +39,12 @@ model-message:
 	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true STACKED_RESENDS=false
 	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false STACKED_RESENDS=false
 
-# response and enqueue pipelines, then the rules the review replaced, two readings of the head and the
-# pass-over at the tail
+# response and enqueue pipelines, stale acknowledgements, then the rules the review replaced, two
+# readings of the head, the pass-over at the tail and the stale bit without the context written in M
 model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline pass
 	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1
+	$(MODEL_CHECK) pipeline-stale pipeline pass STALE_ACKS=true ISSUE_LIMIT=3
 	$(MODEL_TRACE) pipeline-dr1 pipeline "queue holds exactly the reference entries" VARIANT=1
 	$(MODEL_TRACE) pipeline-dr2 pipeline "ACK context read is not the last written context" VARIANT=2
 	$(MODEL_TRACE) pipeline-dr3 pipeline "an ACK stayed in M longer than ceil(k/2) cycles" VARIANT=3 TABLE_WRITES=false
@@ -52,5 +53,6 @@ model-pipeline:
 	$(MODEL_TRACE) pipeline-head-in-m pipeline "retired a slot that holds no entry" VARIANT=6 TABLE_WRITES=false ISSUE_LIMIT=3 SECOND_LIMIT=1
 	$(MODEL_TRACE) pipeline-flush-head pipeline "retired a slot that holds no entry" VARIANT=7
 	$(MODEL_TRACE) pipeline-pass-at-tail pipeline "retired an entry its ACK does not cover" VARIANT=8
+	$(MODEL_TRACE) pipeline-stale-bypass pipeline "stale bit differs from the last written context" VARIANT=9 STALE_ACKS=true ISSUE_LIMIT=3
 
 .DEFAULT_GOAL := $(model_previous_goal)

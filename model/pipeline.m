@@ -12,10 +12,17 @@ const
   -- 6 the head is forwarded only in M, from the last head write
   -- 7 a flush hands an ACK behind it the flushed head instead of its own tail snapshot
   -- 8 the pass-over also looks at the slot at the tail snapshot
+  -- 9 C judges an ACK stale without the context being written in M
   VARIANT: 0;
 
   -- index-table writes for flow 0 in both directions
   TABLE_WRITES: true;
+
+  -- ACKs of flow 0 one behind the newest cover, and late entries of flow 0 two behind it for a
+  -- stale ACK to find at the head; a late entry enters only while flow 0 has no entry queued or on
+  -- its way, so entries stay in PSN order
+  STALE_ACKS: false;
+  LATE_ID: -2;
 
   FLOWS: 2;
   SLOTS: 4;
@@ -75,6 +82,7 @@ type
     covered: array [slot_t] of boolean;
     cycles: 1..SLOTS;
     retired: count_t;
+    stale: boolean;
   end;
 
   abstract_t: record
@@ -94,6 +102,7 @@ var
   word_valid: array [flow_t] of boolean;
   context_latest: array [flow_t] of boolean;
   context_valid: array [flow_t] of boolean;
+  context_cover: array [flow_t] of id_t;
 
   -- registers of the last edge's writes
   context_written: boolean;
@@ -146,6 +155,7 @@ procedure renumber(f: flow_t; d: 0..COVER_STEP);
 begin
   if d = 0 then return; endif;
   issued[f] := issued[f] - d;
+  if STALE_ACKS & !context_cleared[f] then context_cover[f] := context_cover[f] - d; endif;
   for i: slot_t do
     if slots[f][i] != STALE then slots[f][i] := slots[f][i] - d; endif;
   endfor;
@@ -267,6 +277,7 @@ begin
     word_valid[f] := false;
     context_latest[f] := false;
     context_valid[f] := false;
+    undefine context_cover[f];
     issued[f] := 0;
     undefine queued[f].ids;
     queued[f].count := 0;
@@ -290,10 +301,13 @@ end;
 -- one core cycle: rq is the descriptor entering the request R stage, rs the one entering the
 -- response R stage (none while the response direction holds)
 
-ruleset rq: 0..3; rs: 0..7 do
+ruleset rq: 0..4; rs: 0..8 do
 rule "cycle"
   (rs = 0 | !holding)
   & (TABLE_WRITES | rq != 3 & rs != 7)
+  & (STALE_ACKS | rq != 4 & rs != 8)
+  & !(rq = 4 & (queued[0].count > 0 | assembler.kind = RQ_PACKET & assembler.flow = 0
+                | enqueue.valid & enqueue.flow = 0))
   & !(rq >= 1 & rq <= 2 & issued[rq - 1] = limit(rq - 1))
   & !(rs >= 1 & rs <= 6 & (rs - 1) % 3 > issued[(rs - 1) / 3])
 ==>
@@ -321,6 +335,7 @@ var
   after: slot_t;
   effective_valid: boolean;
   effective_latest: boolean;
+  effective_cover: id_t;
   expect_cleared: boolean;
   -- R to C
   next_c: response_stage_t;
@@ -361,6 +376,10 @@ begin
       stage_m.cycles := stage_m.cycles + 1;
     else
       run := run_length(stage_m, h);
+      if STALE_ACKS & stage_m.cycles = 1 then
+        assert stage_m.stale = (!context_cleared[f] & context_cover[f] > stage_m.reach)
+          "stale bit differs from the last written context";
+      endif;
       if run > PER_CYCLE then
         take := PER_CYCLE;
         leaves := false;
@@ -399,7 +418,9 @@ begin
         assert stage_m.cycles = (stage_m.retired + PER_CYCLE - 1) / PER_CYCLE
              | stage_m.retired = 0 & stage_m.cycles = 1
           "an ACK stayed in M longer than ceil(k/2) cycles";
-        writes_context := true;
+
+        -- a stale ACK that reaches the head entry retires it and replaces the context
+        writes_context := !stage_m.stale | run > 0;
       else
         stage_m.cycles := stage_m.cycles + 1;
       endif;
@@ -449,19 +470,28 @@ begin
       next_m.cycles := 1;
       next_m.retired := 0;
 
+      undefine effective_cover;
       if writes_context & stage_m.flow = f then
         effective_valid := true;
         effective_latest := true;
+        effective_cover := stage_m.reach;
+        if VARIANT = 9 then
+          effective_valid := context_valid[f];
+          if STALE_ACKS & !context_cleared[f] then effective_cover := context_cover[f]; endif;
+        endif;
       elsif flush & flush_flow = f then
         effective_valid := false;
         effective_latest := true;
       elsif context_written & context_written_flow = f & VARIANT != 2 then
         effective_valid := true;
         effective_latest := true;
+        if STALE_ACKS then effective_cover := context_cover[f]; endif;
       else
         effective_valid := context_valid[f];
         effective_latest := context_latest[f] & !(context_written & context_written_flow = f);
+        if STALE_ACKS & !context_cleared[f] then effective_cover := context_cover[f]; endif;
       endif;
+      next_m.stale := STALE_ACKS & effective_valid & effective_cover > stage_c.reach;
       if writes_context & stage_m.flow = f then
         expect_cleared := false;
       elsif flush & flush_flow = f then
@@ -469,10 +499,12 @@ begin
       else
         expect_cleared := context_cleared[f];
       endif;
-      if effective_valid then
-        assert !expect_cleared & effective_latest "ACK context read is not the last written context";
-      else
-        assert expect_cleared "ACK context reads empty after a write";
+      if VARIANT != 9 then
+        if effective_valid then
+          assert !expect_cleared & effective_latest "ACK context read is not the last written context";
+        else
+          assert expect_cleared "ACK context reads empty after a write";
+        endif;
       endif;
 
       if VARIANT != 6 then
@@ -546,6 +578,11 @@ begin
       next_a.enqueue := true;
       next_a.id := issued[rq - 1];
       issued[rq - 1] := issued[rq - 1] + 1;
+    elsif rq = 4 then
+      next_a.kind := RQ_PACKET;
+      next_a.flow := 0;
+      next_a.enqueue := true;
+      next_a.id := LATE_ID;
     else
       next_a.kind := RQ_CLEAR;
       next_a.flow := 0;
@@ -609,12 +646,14 @@ begin
     context_latest[f] := true;
     context_valid[f] := true;
     context_cleared[f] := false;
+    if STALE_ACKS then context_cover[f] := stage_m.reach; endif;
     if VARIANT = 5 then word_valid[f] := true; endif;
   elsif flush then
     f := flush_flow;
     context_latest[f] := false;
     context_valid[f] := false;
     context_cleared[f] := true;
+    undefine context_cover[f];
     if VARIANT = 5 then word_valid[f] := false; endif;
   endif;
 
@@ -665,6 +704,10 @@ begin
     elsif rs = 7 then
       stage_r.kind := RS_CLEAR;
       stage_r.flow := 0;
+    elsif rs = 8 then
+      stage_r.kind := RS_ACK;
+      stage_r.flow := 0;
+      stage_r.reach := -1;
     endif;
   endif;
 
