@@ -28,12 +28,13 @@ The engine follows the Messages and Acknowledgements sections of :doc:`interface
 These are the rules that the default run checks:
 
 * The flow starts empty and takes its first First or Only at any PSN, which leaves it unconfirmed until a packet
-  arrives exactly at E. An unconfirmed flow starts again at a First or Only at any PSN other than E and E - 1, as
-  an empty flow does, with no hold and no gap flag. Every other packet behind E is a retransmission and is
-  ignored.
-* A packet ahead of E that does not start an unconfirmed flow again holds the flow and confirms it. The open
-  message, or the next one if none is open, gets the gap flag, and a marker carrying E and the hold number is
-  queued.
+  arrives exactly at E or a hold starts. A packet behind E is a retransmission and is ignored.
+* A packet ahead of E holds the flow and confirms it. The open message, or the next one if none is open, gets
+  the gap flag, and a marker carrying E and the hold number is queued.
+* An unconfirmed flow counts the First and Only packets that arrive behind E other than at E - 1, up to the limit
+  ``LIMIT``. Below the limit the two rules above apply to it unchanged. At the limit a First or Only at any PSN
+  other than E and E - 1 starts the flow again, as an empty flow starts, with no hold and no gap flag, and
+  clears the count.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
 * A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
@@ -46,16 +47,25 @@ These are the rules that the default run checks:
 * A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
   a record, by the next acknowledgement that covers it.
 
-In the default run the requester's go-back-N resends reach the engine from wherever they start. The other runs
-of these rules set ``FAR_RESENDS`` to false, which lets the tap miss a First or Only that is resent from further
-back than E - 1 while the flow is unconfirmed and its E came from its own PSNs. The engine then sees the resends
-of an unconfirmed flow from E - 1 on, and Results below give the reason.
+The limit is the depth of the flow's queue, two in the model and 16 in the RTL. The RTL's limit rests on the
+fact that a go-back-N or timeout resend repeats at most the First or Only packets of the messages in flight,
+which the queue bounds. The model's requester has at most two messages in flight (the probes go only when
+nothing is outstanding), so with two slots one resend counts at most one First or Only, as one resend of 16
+messages counts at most 15 in the RTL. In both, one resend stays one below the limit.
+
+In the default run resends follow one another at any moment, so two or more can reach an unconfirmed flow
+before any of them reaches E, and their counts add up. The other runs of these rules set ``STACKED_RESENDS`` to
+false, which lets the tap miss the First or Only that would take the count of an unconfirmed flow, whose E came
+from its own PSNs, to the limit. The flow's own resends then count no more than the RTL's limit assumes, and
+Results below give the reason. In the runs with one queue slot the limit is one, so the tap there misses every
+First or Only that the flow would count.
 
 Two runs add one descriptor joined from two packets (see "Lane alignment" in :doc:`interface`), which neither the
 requester nor the responder sees. In ``message-joined-request`` it is a request of any kind at PSN -2 or 7, which
-stand for PSNs behind and ahead of all the flow's own in serial order. In ``message-joined-ack`` it is an
-acknowledgement that covers every entry (cover 9) or none (cover -2). Both runs leave out the RNR NAK to stay
-within the time limit.
+stand for PSNs behind and ahead of all the flow's own in serial order. The flow has four messages, so after a join
+at 7 before the first of them it counts two, starts again at the third and must give the records of the third
+and fourth. In ``message-joined-ack`` it is an acknowledgement that covers every entry (cover 9) or none (cover
+-2). Both runs leave out the RNR NAK to stay within the time limit.
 
 In one run (``message-release``) software also writes the flow's response-table entry once, at any moment. The
 write empties the queue without records, clears the context and ends a hold or a resynchronization, and the
@@ -71,13 +81,15 @@ The checks are these.
    * - check
      - rule
    * - ownership
-     - A message gives at most one record. When the first acknowledgement that covers a message leaves the tap,
-       stale or not, the message has a record if the engine saw every packet of it and none of the following
-       applies: a packet at or before its last PSN was missed at the tap, it was dropped at a full queue or
-       emptied by a response-table write, a resynchronizing flow ignored one of its packets at or ahead of E, a
-       resynchronizing or unconfirmed flow started again past it, a hold at a PSN that the responder already
-       had ignored one of its packets, it was in flight when a request descriptor was joined, or it lies before
-       the first First or Only of its own at which the flow started.
+     - A message is queued at most once and gives at most one record. When the first acknowledgement that
+       covers a message leaves the tap, stale or not, the message has a record if the engine saw every packet
+       of it and none of the following applies: a packet at or before its last PSN was missed at the tap, it was
+       dropped at a full queue or emptied by a response-table write, a resynchronizing flow ignored one of its
+       packets at or ahead of E, a resynchronizing flow started again past it, a hold at a PSN that the
+       responder already had ignored one of its packets, it was in flight when a request descriptor was joined,
+       its First or Only was counted by a flow whose E came from a joined descriptor, or it lies before the
+       first First or Only of its own at which the flow started. A message that an unconfirmed flow abandons or
+       passes over when it starts again is not excused.
    * - data
      - A record's PSN range is the message's, its timestamp is that of the first transmission of its First or
        Only that the engine took, and it is made by the acknowledgement that completed the message. The only
@@ -87,8 +99,9 @@ The checks are these.
        resynchronizing flow started with it, or a response-table write ended a hold while it was open or next.
    * - joined
      - A message in flight when a request descriptor was joined (sent and not yet acknowledged to the
-       requester) is checked only for the PSN range of its record. A joined message ahead of the flow's PSNs
-       gives no record.
+       requester) is checked only for the PSN range of its record and may be queued twice. A joined message
+       ahead of the flow's PSNs gives no record. Every message after the ``LIMIT`` First or Only packets that a
+       joined E costs is held to the ownership check, so the flow must record again after the limit.
    * - order
      - Records leave in PSN order, and an acknowledgement that retires leaves no entry it covers.
    * - expected states
@@ -96,8 +109,10 @@ The checks are these.
        open, unless the flow is empty or resynchronizing.
    * - deadlock
      - From every state the flow can return to a state in which the requester has nothing outstanding, its
-       queue has room and the next fresh First or Only will be taken, because the flow is empty, unconfirmed
-       or resynchronizing, or E is the next PSN to be sent (liveness).
+       queue has room and the next fresh First or Only will be taken, because the flow is empty or
+       resynchronizing, or E is the next PSN to be sent (liveness). An unconfirmed flow whose E came from a
+       joined descriptor also counts, because it starts again after ``LIMIT`` more First or Only packets, which
+       the model may not have left to send. The joined check covers the records after it.
 
 A late message is one queued after an acknowledgement that covers it has passed the tap. The model marks such
 an entry when it is queued, and the data check lets only a marked entry give a record after the completing
@@ -129,6 +144,13 @@ the ACK context valid bit. A request-table write clears the assembler valid bit 
 the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an ACK that moves past a flush
 of its flow takes its own tail snapshot as head.
 
+With ``STALE_ACKS`` set, flow 0 also takes ACKs one behind its newest cover and late entries two behind it. A
+late entry enters only while flow 0 has no entry queued or in the request pipeline, so entries stay in PSN
+order. C marks an ACK stale when the context read with its bypasses is valid and ahead of the ACK's cover. In M
+an ACK writes the context, and offers it to the bypass of the ACK behind it, only when it is not stale or its
+run holds the entry at the head (``m_ack`` in the RTL). A stale ACK's run is empty unless it holds the head, so
+it retires nothing otherwise.
+
 A reference queue per flow holds the messages enqueued and not yet retired or flushed. The checks are these.
 
 .. list-table::
@@ -144,7 +166,8 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
    * - data
      - The slots between head and tail equal the reference after every cycle and the others hold no entry, so
        no entry is lost, overwritten or retired twice and the head never passes the tail. The assembler word and
-       the ACK context read are the last written for their flow, or empty after a clear.
+       the ACK context read are the last written for their flow, or empty after a clear. The stale bit that an
+       ACK brings into M agrees with the last written context and its own cover.
    * - order
      - Entries retire oldest first, and every ACK leaves M after exactly ceil(k/2) cycles.
    * - deadlock
@@ -154,9 +177,10 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
 Results
 -------
 
-These are the figures of one ``make model`` run, which took 14 min 40 s in all, compiling included. Runs that must
-pass use four threads. Counterexample searches use one thread, so that each finds the same shortest trace every
-time, except ``message-full-hold``, a liveness search over the whole space on four threads.
+These are the figures of one ``make model`` run on commit 3c5ce23, which holds the models as this text describes
+them. It took 19 min 21 s in all, compiling included. Runs that must pass use four threads. Counterexample
+searches use one thread, so that each finds the same shortest trace every time, except ``message-full-hold``, a
+liveness search over the whole space on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -169,75 +193,83 @@ time, except ``message-full-hold``, a liveness search over the whole space on fo
      - result
    * - message
      - two queue slots, two losses, one RNR NAK, every resend
-     - 21,441
-     - 0
+     - 634,443
+     - 4
      - counterexample
-   * - message-near-resends
-     - as ``message``, resends of an unconfirmed flow from E - 1 on
-     - 4,066,532
-     - 40
+   * - message-bounded
+     - as ``message``, own resends kept below the limit
+     - 4,233,891
+     - 48
      - pass
    * - message-full
      - one queue slot
-     - 4,853,193
-     - 47
+     - 5,149,453
+     - 59
      - pass
    * - message-full-lag
      - one queue slot, dropped marker reported late
-     - 4,995,203
-     - 47
+     - 5,299,556
+     - 58
      - pass
    * - message-release
      - one response-table write, no RNR NAK
-     - 2,247,456
-     - 20
+     - 2,572,583
+     - 28
      - pass
    * - message-joined-request
      - one joined request, no RNR NAK
-     - 14,599,404
-     - 143
+     - 14,519,827
+     - 160
      - pass
    * - message-joined-ack
      - one joined acknowledgement, no RNR NAK
-     - 1,520,778
-     - 18
+     - 1,660,715
+     - 24
      - pass
    * - message-full-hold
      - one queue slot, hold kept when its marker is dropped
-     - 4,746,917
-     - 47
+     - 5,046,600
+     - 51
      - counterexample
    * - pipeline
      - flow 0 up to five messages ahead of the newest ACK, flow 1 ACKs only
      - 902,840
-     - 54
+     - 55
      - pass
    * - pipeline-two
      - flow 0 up to three messages ahead, flow 1 one
      - 1,919,235
-     - 131
+     - 134
+     - pass
+   * - pipeline-stale
+     - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only
+     - 2,074,569
+     - 140
      - pass
 
-The other counterexample searches each explore fewer than 100,000 states in at most 6 s, except
-``message-no-restart`` (5,347,303 states, 55 s), ``message-stale-entry`` (3,450,354 states, 37 s) and
+The other counterexample searches each explore fewer than 100,000 states in at most 7 s, except
+``message-no-restart`` (6,797,576 states, 73 s), ``message-stale-entry`` (3,601,167 states, 35 s) and
 ``pipeline-head-in-m`` (467,105 states, 42 s).
 
-``message`` is the default run. It fails because a go-back-N resend from further back than E - 1 that reaches an
-unconfirmed flow starts the flow again behind the packets it has taken, and the shortest trace is this. With the
-first message two packets long, First 0 is taken and Last 1 is lost before the tap. First 2 is ahead of E on the
-unconfirmed flow, which starts again at 2 and abandons message 0. After a timeout the resent First 0 is three behind
-E and starts the flow again, and the resent Last 1 completes message 0 at E. The ACK of 1 records message 0 with the
-timestamp of the resend and without the gap flag that a hold would have given it. ``message-near-resends`` runs the
-same model with the tap missing those resends and passes every check, so every failure of the default run needs such
-a resend.
+``message`` is the default run. It fails because resends that follow one another before any of them reaches E
+add their counts on an unconfirmed flow, and the shortest trace is this. With the first message an Only, Only 0
+is lost before the tap and First 1 starts the empty flow at E = 2. Three timeouts each resend Only 0 before the
+requester sends anything more. The first two resends are counted up to the limit, and the third starts the flow
+again at 0, queues the Only and abandons message 1. The resent First 1 is then at E and confirms the flow, and
+the resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the timestamp of the resend.
+``message-bounded`` runs the same model with the tap missing the First or Only that would take the count of a
+flow with its own E to the limit, and passes every check. Every failure of the default run therefore needs more
+counted starts than one resend of the messages in flight gives.
 
 ``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
 packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
 model lets one more packet pass as held before the report.
 
 ``message-joined-request`` and ``message-joined-ack`` show what :doc:`interface` claims for descriptors joined
-from two packets, within the limits of the joined check. After a joined request the flow's own First or Only
-starts it again and a joined message ahead of its PSNs is passed over without a record. After a joined
+from two packets, within the limits of the joined check. After a joined request ahead of the flow's PSNs the
+flow counts its own First or Only packets up to the limit, starts again at the next one and records every
+message from there on, and a joined message ahead of its PSNs is passed over without a record. After a joined
+request behind them the flow holds at the joined E and resynchronizes at the next acknowledgement. After a joined
 acknowledgement the flow's next acknowledgement that reaches its oldest queued message restores the context.
 The messages that the join costs are those in flight and, in two cases, those of one more round trip (see
 Readings).
@@ -256,19 +288,34 @@ scaled model.
    * - run
      - rule switched
      - trace
+   * - message-no-count
+     - an unconfirmed flow starts again at once (``LIMIT`` 0, the rule before the count)
+     - First 0 is taken and Last 1 is lost before the tap. First 2 is ahead of E on the unconfirmed flow, which
+       starts again at 2 and abandons message 0. After a timeout the resent First 0 is three behind E and starts
+       the flow again, and the resent Last 1 completes message 0 at E. The ACK of 1 records message 0 with the
+       timestamp of the resend.
+   * - message-ahead-restart
+     - an unconfirmed flow below its limit starts again at a First or Only ahead of E
+     - First 0 is taken and Last 1 is lost before the tap. First 2 starts the unconfirmed flow again at 2 and
+       abandons message 0. After a timeout the resent First 0 is counted behind E and the resent Last 1 is
+       ignored. The ACK of 1 finds message 0 seen whole without a record, where a hold would have kept it open
+       with its gap flag.
    * - message-no-restart
-     - an unconfirmed flow does not start again at a First or Only away from E
-     - An Only (0) is queued, and the losses of First 1 and then of Middle 2, with the queue full, leave the flow
-       resynchronizing at E = 2. A joined First at PSN 7 starts it again at E = 8, ahead of all its PSNs. The
-       probe Only 4 is behind E and ignored, and its ACK finds it seen whole without a record.
+     - an unconfirmed flow at its limit does not start again
+     - An Only (0) is queued, First 1 is lost before the tap and Middle 2 holds the flow at E = 1. The resent
+       First ends the hold, the resent Middle 2 is lost before the tap, and Last 3 holds the flow with the queue
+       full, so the dropped marker resynchronizes it. A joined First at PSN 7 starts it at E = 8, ahead of all
+       its PSNs. After a timeout the resent Only 0 and First 1 are counted up to the limit. The probe Only 4 is
+       then still behind E and ignored, and its ACK finds it seen whole without a record.
    * - message-restart-at-e-minus-one
-     - an unconfirmed flow starts again at E - 1
-     - An Only (0) starts the empty flow, a spurious timeout resends it, and the resend starts the unconfirmed
-       flow again and is queued a second time. The ACK of 0 gives two records.
+     - an unconfirmed flow counts a First or Only at E - 1 and starts again at it
+     - An Only (0) starts the empty flow. Three spurious timeouts resend it, the first two are counted up to the
+       limit, and the third starts the flow again and is queued a second time.
    * - message-no-pass-over
      - no entry is passed over
-     - A joined Only at PSN 7 starts the empty flow and is queued. The Only 0 restarts the flow and is queued
-       behind it. The ACK of 0 covers the Only but not the joined entry at the head, so it retires nothing.
+     - A joined Only at PSN 7 starts the empty flow and is queued. Only 0 and First 1 are counted up to the
+       limit, and after a timeout the resent Only 0 starts the flow again and is queued behind the joined entry.
+       The ACK of 0 covers the Only but not the joined entry at the head, so it retires nothing.
    * - message-no-stale-at-head
      - a stale acknowledgement never retires
      - A joined acknowledgement covering PSN 8 sets the context. The Only 0 is queued, and its ACK is behind the
@@ -280,7 +327,8 @@ scaled model.
        requester before it resends Last 2, so the flow waits at E = 2 for a packet that is not sent again. The
        Only 3 is missed at the tap, its ACK passes, and the resent Only starts a hold at E = 2. The RNR NAK of 3
        is behind the context but covers the marker at the head, so it retires it and moves the context back to
-       3. The resent Only is queued late, and the duplicate ACK of 3, no longer behind the context, records it.
+       3. The Only, resent after another timeout, starts the resynchronizing flow and is queued late, and the
+       duplicate ACK of 3, no longer behind the context, records it.
    * - message-plan
      - the plan: a PSN ahead sets the gap flag and moves E (R2-5)
      - First 0 is taken and Last 1 is lost before the tap. The First of the next message (2) is seen, E moves
@@ -288,13 +336,12 @@ scaled model.
        ACK of 1 covers a message the engine saw whole, which has no record.
    * - message-dr8
      - a First or Only behind E starts the message again (DR-8)
-     - An Only (0) is queued, a spurious timeout resends it and it is queued again. The ACK of 0 gives two
-       records.
+     - An Only (0) is queued, a spurious timeout resends it and it is queued again.
    * - message-resync-any
      - resynchronization at any PSN (R3-6)
      - An Only (0) is queued, First 1 is missed at the tap and Middle 2 starts a hold at E = 1. After a timeout
        the ACK of 1 records the Only and retires the marker, and the flow resynchronizes. It takes the resent
-       Only, and the responder's duplicate ACK of 1 gives the Only a second record.
+       Only and queues it a second time.
    * - message-resync-no-gap
      - the message started at a resynchronization has no gap flag
      - First 0 is taken, Middle 1 is missed at the tap and Last 2 starts a hold at E = 1. The ACK of 1 retires
@@ -355,13 +402,18 @@ scaled model.
      - the pass-over also looks at the slot at the tail snapshot
      - A Last of flow 0 is queued in slot 0, and an ACK of flow 0 that covers nothing reads the queue. Slot 1,
        at the tail, holds no entry and reads as covered, so the entry in slot 0 is passed over and retired.
+   * - pipeline-stale-bypass
+     - C judges staleness without the context being written in M
+     - An ACK of flow 0 is followed at once by an ACK one behind it. The second reads the context in C while the
+       first writes it in M, finds it empty and is not marked stale, though it is behind the context that the
+       first leaves.
 
 Readings of the specification
 -----------------------------
 
-Apart from the resends of ``message``, the models pass with the rules of :doc:`interface` as they stand, within
-the limits of the checks above. Writing them needed the readings below, and the runs show where the text says
-less or more than the design does.
+Apart from the stacked resends of ``message``, the models pass with the rules of :doc:`interface` as they stand,
+within the limits of the checks above. Writing them needed the readings below, and the runs show where the text
+says less or more than the design does.
 
 * Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
   after a timeout that races its ACK, reaches a flow in step after the ACK has passed
@@ -382,15 +434,19 @@ less or more than the design does.
   both open. ``pipeline-head-in-m`` and ``pipeline-flush-head`` show what each prevents.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
   asserts that, so the testbench can reach them only with malformed traffic.
-* A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E and is
-  counted in ``RETRANS``. Its First or Only starts the flow again while the flow is unconfirmed, unless it lies at
-  E - 1, and is ignored without a record once the flow is confirmed.
-* A go-back-N resend from further back than E - 1 that reaches an unconfirmed flow costs more than the two
-  records of a message queued twice that :doc:`interface` names. When the flow had started again ahead of E
-  first, the resend takes the abandoned message again and its record measures from the resend, without the gap
-  flag (``message``).
-* A start ahead of E on an unconfirmed flow sets no gap flag and passes over the messages between E and the
-  packet, as the start of an empty flow does.
+* A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E, is
+  counted in ``RETRANS`` and gives no record. While the flow is unconfirmed its First or Only also adds to the
+  count, unless it lies at E - 1.
+* The count is cleared only when the flow takes a packet at E, holds or starts again, not between resends.
+  Resends that follow one another before any of them reaches E, as after a timeout or a NAK for a packet lost
+  during the first resend, add their counts. They can reach the limit with fewer messages in flight than the
+  queue holds, and the flow then starts again behind the packets it has taken. A message is then queued again
+  from its resend and its record measures from the resend (``message``). :doc:`interface` gives the bound for one
+  resend of the messages in flight. In the RTL, with ten messages in flight, two resends that each repeat the
+  nine First or Only packets behind E - 1 start the flow again at the 17th.
+* At the limit a start ahead of E abandons the open message without a gap flag, as the start of an empty flow
+  does, where a hold would have kept it. Only a joined E or stacked resends take a flow to the limit, and the
+  checks excuse such a lost message only when a join explains it.
 * After a join behind the flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at
   the joined E, which nothing resends. A flow that started again at a resend can likewise hold at a PSN that the
   responder already has and the requester does not send again. Such a hold lasts until the next acknowledgement
@@ -411,20 +467,32 @@ What the models leave out
 The message model has one flow, four request PSNs and two probes, and no PSN wrap, so neither the serial order
 edge at 2^23 nor the wrap of the 2-bit hold number is checked. It has at most two losses and one RNR NAK, so at
 most two holds. It leaves out the MSN check, packet count saturation and request-table writes, so the end of the
-unconfirmed state at a request-table write is not checked, and has at most one response-table write, in a run
-without the RNR NAK. A run has at most one joined descriptor, at one of two fixed PSNs, and none is combined with
-a response-table write.
+unconfirmed state and the clearing of the count at a request-table write are not checked, and has at most one
+response-table write, in a run without the RNR NAK. A run has at most one joined descriptor, at one of two fixed
+PSNs, and none is combined with a response-table write.
+
+The count is checked with a limit of two, the model's queue depth. This shows the rule at the RTL's ratio of
+limit to messages in flight: one resend of the messages in flight stays below the limit, so the flow's own
+resends are never queued twice, never give a record out of PSN order or from a resend, and a packet ahead of E
+keeps the open message with its gap flag (``message-bounded`` and the other runs with ``STACKED_RESENDS`` false).
+It also shows that a joined E ahead of the flow's PSNs costs exactly the messages whose First or Only it counts
+and that the flow records again after the limit (``message-joined-request``, ``message-no-restart``). It does
+not check the value 16, the 5-bit field, the boundary between the 16th and 17th start, or traffic with more
+messages in flight than the queue holds. Stacked resends reach the limit at any scale, because the count adds
+up over resends, so the default run's failure does not depend on the scaling.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
 back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
-assembler's hold logic (the message model covers them), the 64-cycle cancel of a table access, stale ACKs
-(covers never decrease) and table writes of flow 1. The stale exception and its context write are therefore
-checked only in the message model, without the pipeline's bypasses. Entries enter in PSN order, so the pass-over
-is checked only to pass nothing over, and ``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is
-left out. It runs in two sizes because one run with both flows
-queueing up to five messages took over seven minutes. The first size fills flow 0's queue and meets the full
-check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at most three messages
-ahead.
+assembler's hold, unconfirmed and count state (the message model covers their rules), the 64-cycle cancel of a
+table access and table writes of flow 1. The assembler's per-flow state flops, the count among them, are read
+with the same write and A-stage bypasses as its valid flop, which the model checks. Stale ACKs are of flow 0
+only, one behind its newest cover, and a late entry enters only an empty queue, with the ACK's MSN check and
+``STALE`` count left out. Entries enter in PSN order, so the pass-over is checked only to pass nothing over, and
+``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is left out. It runs in two sizes because one
+run with both flows queueing up to five messages took over seven minutes. The first size fills flow 0's queue
+and meets the full check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at
+most three messages ahead. ``pipeline-stale`` keeps flow 0 to three messages ahead as well, because with five
+it did not finish within five minutes.
 
 Bench cases
 -----------
@@ -491,16 +559,25 @@ Each counterexample and each reading above is proposed as a testbench case, at t
    * - ``msg_unconfirmed_only_resend``
      - On an empty flow an Only, a timeout resend of the Only before any other packet, and one ACK: one record,
        ``RETRANS`` counts the resend.
-   * - ``msg_restart_then_far_resend``
+   * - ``msg_unconfirmed_hold``
      - On an empty flow a First, its Last lost before the tap, the next First, then a go-back-N resend of both
-       messages: ``GAPS`` and then ``RETRANS`` count the two starts, and message 0's record measures from the
-       resent First and has no gap flag.
+       messages: the second First holds the flow (``GAPS``), the resent First counts in ``RETRANS``, and
+       message 0's record measures from its first transmission and has the gap flag.
+   * - ``msg_unconfirmed_count_limit``
+     - On an empty flow an Only at P is lost before the tap and First P + 1 starts the flow. The Only at P is
+       then resent 17 times before anything else: every resend counts in ``RETRANS``, the first 16 are ignored,
+       and the 17th starts the flow again, abandons the open message (``ABANDONED``) and is queued.
+   * - ``msg_unconfirmed_stacked_resends``
+     - A First starts an empty flow, and the nine Onlys sent before it were not seen at the tap. Two go-back-N
+       resends from the oldest Only follow, the second starting before the first reaches the First: the flow
+       starts again at the 17th counted Only, and the message of the First is recorded from its resend.
    * - ``msg_joined_only_ahead``
-     - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the joined
-       entry is passed over without a record, and every message after it gives its record.
+     - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the next 16
+       First or Only packets count in ``RETRANS`` without records, the joined entry is passed over without a
+       record, and every message from the 17th on gives its record.
    * - ``msg_joined_first_after_resync``
-     - A resynchronizing flow, a joined First far ahead of its PSNs, then an Only and its ACK: the Only starts
-       the flow again and gives its record.
+     - A resynchronizing flow, a joined First far ahead of its PSNs, then Onlys and their ACKs: the first 16
+       Onlys give no record, and the 17th starts the flow again and gives its record.
    * - ``msg_joined_ack_ahead``
      - A joined ACK far ahead of the flow's PSNs, then an Only and its ACK: the ACK retires the Only with its
        record, replaces the context and counts in neither ``STALE`` nor ``MSN_ERR``.
@@ -510,6 +587,10 @@ Each counterexample and each reading above is proposed as a testbench case, at t
    * - ``msg_stale_rnr_at_marker``
      - A late hold marker at the head of the queue and an RNR NAK behind the context that covers it: the marker
        is retired, the flow resynchronizes, and the context takes the RNR NAK's PSN and MSN.
+   * - ``pipe_stale_behind_ack``
+     - An ACK of flow f directly behind an ACK of f with a higher PSN, once with nothing queued and once with
+       a late entry at the head that it covers: the first counts in ``STALE`` and leaves the context, the second
+       retires the entry with its record and replaces the context.
    * - ``pipe_ack_covers_nothing``
      - An ACK of flow f that covers none of f's entries, with the slot at the tail holding a retired entry: no
        record, and every entry stays queued.
