@@ -42,20 +42,27 @@ const
   -- An unconfirmed flow counts its First and Only packets behind E other than E - 1, and at the
   -- limit starts again at a First or Only neither at E nor at E - 1. The limit is the queue depth,
   -- 16 in the RTL. The requester has at most two messages in flight, so at two slots one resend
-  -- counts at most one of them.
+  -- counts at most one of them before it repeats E - 1.
   LIMIT: SLOTS;
   RESTART: true;
   RESEND_AT_E_MINUS_ONE: true;
+
+  -- a First or Only at E - 1 repeats the start that set E and confirms the flow; false only ignores it
+  CONFIRM_AT_E_MINUS_ONE: true;
 
   -- the rule before the count: an unconfirmed flow starts again at a First or Only ahead of E
   -- instead of holding
   AHEAD_RESTART: false;
 
-  -- Go-back-N and timeout resends can follow one another before any reaches E, and their counts add
-  -- up. False lets the tap miss the First or Only that would take the count of an unconfirmed flow,
-  -- whose E came from its own PSNs, to its limit. The flow's own resends then count no more than the
-  -- RTL's limit assumes, which is fewer than the messages in flight.
+  -- A resend can be cut short by the next one, or lose its E - 1 at the tap, so the counts of several
+  -- resends add up. False lets the tap miss the First or Only that would take the count of an
+  -- unconfirmed flow, whose E came from its own PSNs, to its limit. The flow's own resends then count
+  -- no more than the RTL's limit assumes, which is fewer than the messages in flight.
   STACKED_RESENDS: true;
+
+  -- the requester starts a resend (timeout, NAK or RNR NAK) only after it has sent again every PSN it
+  -- had sent, so every resend from behind E repeats E - 1
+  WHOLE_RESENDS: false;
 
   -- an entry that is not covered is passed over when the entry queued after it is covered
   PASS_OVER: true;
@@ -425,6 +432,8 @@ begin
     elsif unconfirmed & start & away & behind_starts < LIMIT then
       behind_starts := behind_starts + 1;
       if joined_expected & !joined then counted[message_of(p)] := true; endif;
+    elsif unconfirmed & start & !away & CONFIRM_AT_E_MINUS_ONE then
+      confirm();
     endif;
 
     -- A flow that started again behind the responder can hold at a PSN that is never sent again.
@@ -670,19 +679,21 @@ begin
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, true);
   endswitch;
-  if (LATE_MEASURES_FROM_RESEND | REQUEST_JOINS > 0) & send_next > sent_high then sent_high := send_next; endif;
+  if (LATE_MEASURES_FROM_RESEND | REQUEST_JOINS > 0 | WHOLE_RESENDS) & send_next > sent_high then
+    sent_high := send_next;
+  endif;
 end;
 endruleset;
 
 rule "timeout"
-  send_oldest < send_next
+  send_oldest < send_next & (!WHOLE_RESENDS | send_next = sent_high)
 ==>
 begin
   send_next := send_oldest;
 end;
 
 rule "receive response"
-  channel_count > 0
+  channel_count > 0 & (!WHOLE_RESENDS | channel[0].kind = ACK | send_next = sent_high)
 ==>
 var r: response_t;
 begin
