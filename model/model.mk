@@ -12,18 +12,20 @@ MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
 
 model: model-message model-pipeline
 
-# message protocol of one flow: stacked resends reaching an unconfirmed flow, the rules with the flow's
-# own resends kept within its limit, joined descriptors, then each rule switched off or back to an
-# earlier one
+# message protocol of one flow: resends cut short before E - 1 reaching an unconfirmed flow, the rules
+# with the flow's own resends kept within its limit or every resend run to its end, joined descriptors,
+# then each rule switched off or back to an earlier one
 model-message:
 	$(MODEL_TRACE) message message "record timestamp is not the first accepted First or Only"
 	$(MODEL_CHECK) message-bounded message pass STACKED_RESENDS=false
+	$(MODEL_CHECK) message-whole-resends message pass WHOLE_RESENDS=true
 	$(MODEL_CHECK) message-full message pass SLOTS=1 STACKED_RESENDS=false
 	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true STACKED_RESENDS=false
 	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 STACKED_RESENDS=false
 	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false
 	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false
 	$(MODEL_TRACE) message-no-count message "record timestamp is not the first accepted First or Only" LIMIT=0
+	$(MODEL_TRACE) message-no-confirm-at-e-minus-one message "record timestamp is not the first accepted First or Only" WHOLE_RESENDS=true CONFIRM_AT_E_MINUS_ONE=false
 	$(MODEL_TRACE) message-ahead-restart message "an acknowledged message seen whole has no record" AHEAD_RESTART=true STACKED_RESENDS=false
 	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false RESTART=false
 	$(MODEL_TRACE) message-restart-at-e-minus-one message "a message queued twice" STACKED_RESENDS=false RESEND_AT_E_MINUS_ONE=false
@@ -39,12 +41,14 @@ model-message:
 	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true STACKED_RESENDS=false
 	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false STACKED_RESENDS=false
 
-# response and enqueue pipelines, stale acknowledgements, then the rules the review replaced, two
-# readings of the head, the pass-over at the tail and the stale bit without the context written in M
+# response and enqueue pipelines with word writes that keep E, stale acknowledgements, then the rules
+# the review replaced, two readings of the head, the pass-over at the tail, the stale bit without the
+# context written in M and the two bypasses of a write that keeps E
 model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline pass
-	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1
-	$(MODEL_CHECK) pipeline-stale pipeline pass STALE_ACKS=true ISSUE_LIMIT=3
+	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1 KEEP_WRITES=false
+	$(MODEL_CHECK) pipeline-keep-two pipeline pass ISSUE_LIMIT=2 SECOND_LIMIT=1
+	$(MODEL_CHECK) pipeline-stale pipeline pass STALE_ACKS=true ISSUE_LIMIT=3 KEEP_WRITES=false
 	$(MODEL_TRACE) pipeline-dr1 pipeline "queue holds exactly the reference entries" VARIANT=1
 	$(MODEL_TRACE) pipeline-dr2 pipeline "ACK context read is not the last written context" VARIANT=2
 	$(MODEL_TRACE) pipeline-dr3 pipeline "an ACK stayed in M longer than ceil(k/2) cycles" VARIANT=3 TABLE_WRITES=false
@@ -54,5 +58,7 @@ model-pipeline:
 	$(MODEL_TRACE) pipeline-flush-head pipeline "retired a slot that holds no entry" VARIANT=7
 	$(MODEL_TRACE) pipeline-pass-at-tail pipeline "retired an entry its ACK does not cover" VARIANT=8
 	$(MODEL_TRACE) pipeline-stale-bypass pipeline "stale bit differs from the last written context" VARIANT=9 STALE_ACKS=true ISSUE_LIMIT=3
+	$(MODEL_TRACE) pipeline-word-bypass pipeline "assembler word read is not the last written word" VARIANT=10
+	$(MODEL_TRACE) pipeline-compare-bypass pipeline "PSN compares are not against the last written E" VARIANT=11
 
 .DEFAULT_GOAL := $(model_previous_goal)

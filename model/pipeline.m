@@ -13,7 +13,13 @@ const
   -- 7 a flush hands an ACK behind it the flushed head instead of its own tail snapshot
   -- 8 the pass-over also looks at the slot at the tail snapshot
   -- 9 C judges an ACK stale without the context being written in M
+  -- 10 the word is bypassed only from a write that advances E
+  -- 11 the PSN compares are bypassed from every word write, as the word is
   VARIANT: 0;
+
+  -- First or Only packets of flow 0 that write the word keeping E (a start counted behind E, or the
+  -- confirmation of the flow) and queue nothing
+  KEEP_WRITES: true;
 
   -- index-table writes for flow 0 in both directions
   TABLE_WRITES: true;
@@ -54,10 +60,12 @@ type
     kind: request_kind_t;
     flow: flow_t;
     enqueue: boolean;
+    keep: boolean;
     id: id_t;
     read_valid: boolean;
     read_latest: boolean;
     bypass: boolean;
+    compare_latest: boolean;
     head: pointer_t;
     tail: pointer_t;
   end;
@@ -301,10 +309,11 @@ end;
 -- one core cycle: rq is the descriptor entering the request R stage, rs the one entering the
 -- response R stage (none while the response direction holds)
 
-ruleset rq: 0..4; rs: 0..8 do
+ruleset rq: 0..5; rs: 0..8 do
 rule "cycle"
   (rs = 0 | !holding)
   & (TABLE_WRITES | rq != 3 & rs != 7)
+  & (KEEP_WRITES | rq != 5)
   & (STALE_ACKS | rq != 4 & rs != 8)
   & !(rq = 4 & (queued[0].count > 0 | assembler.kind = RQ_PACKET & assembler.flow = 0
                 | enqueue.valid & enqueue.flow = 0))
@@ -344,6 +353,8 @@ var
   next_q: enqueue_t;
   new_word: boolean;
   new_word_valid: boolean;
+  new_word_advances: boolean;
+  compare_bypass: boolean;
   word_flow: flow_t;
   queue_we: boolean;
   queue_flow: flow_t;
@@ -552,17 +563,22 @@ begin
   new_word := false;
   undefine word_flow;
   undefine new_word_valid;
+  undefine new_word_advances;
   if assembler.kind = RQ_PACKET then
     f := assembler.flow;
     if assembler.read_valid then
       assert !word_cleared[f] & (assembler.bypass | assembler.read_latest)
         "assembler word read is not the last written word";
+      assert assembler.compare_latest "PSN compares are not against the last written E";
     else
       assert word_cleared[f] "assembler word reads empty after a write";
     endif;
     new_word := true;
     word_flow := f;
     new_word_valid := true;
+
+    -- a start on an empty flow takes E whatever its kind
+    new_word_advances := !assembler.keep | !assembler.read_valid;
   elsif assembler.kind = RQ_CLEAR then
     new_word := true;
     word_flow := assembler.flow;
@@ -583,6 +599,10 @@ begin
       next_a.flow := 0;
       next_a.enqueue := true;
       next_a.id := LATE_ID;
+    elsif rq = 5 then
+      next_a.kind := RQ_PACKET;
+      next_a.flow := 0;
+      next_a.enqueue := false;
     else
       next_a.kind := RQ_CLEAR;
       next_a.flow := 0;
@@ -590,13 +610,22 @@ begin
     endif;
     f := next_a.flow;
     if next_a.kind = RQ_PACKET then
+      next_a.keep := rq = 5;
       if new_word & word_flow = f then
         next_a.read_valid := new_word_valid;
       else
         next_a.read_valid := word_valid[f];
       endif;
-      next_a.read_latest := word_latest[f];
-      next_a.bypass := new_word & word_flow = f & new_word_valid;
+
+      -- the macro returns the word from before this edge's write
+      next_a.read_latest := word_latest[f] & !(new_word & word_flow = f);
+      next_a.bypass := new_word & word_flow = f & new_word_valid & (new_word_advances | VARIANT != 10);
+      compare_bypass := new_word & word_flow = f & new_word_valid & (new_word_advances | VARIANT = 11);
+      if compare_bypass then
+        next_a.compare_latest := new_word_advances;
+      else
+        next_a.compare_latest := word_latest[f] & !(new_word & word_flow = f & new_word_valid & new_word_advances);
+      endif;
       if VARIANT = 1 then
         next_a.head := head_now[f];
         next_a.tail := tail_now[f];
