@@ -28,13 +28,14 @@ The engine follows the Messages and Acknowledgements sections of :doc:`interface
 These are the rules that the default run checks:
 
 * The flow starts empty and takes its first First or Only at any PSN, which leaves it unconfirmed until a packet
-  arrives exactly at E or a hold starts. A packet behind E is a retransmission and is ignored.
+  arrives exactly at E, a hold starts or a First or Only arrives at E - 1. A packet behind E is a retransmission
+  and is ignored.
 * A packet ahead of E holds the flow and confirms it. The open message, or the next one if none is open, gets
   the gap flag, and a marker carrying E and the hold number is queued.
 * An unconfirmed flow counts the First and Only packets that arrive behind E other than at E - 1, up to the limit
-  ``LIMIT``. Below the limit the two rules above apply to it unchanged. At the limit a First or Only at any PSN
-  other than E and E - 1 starts the flow again, as an empty flow starts, with no hold and no gap flag, and
-  clears the count.
+  ``LIMIT``. A First or Only at E - 1 repeats the start that set E and confirms the flow. Below the limit the two
+  rules above apply to it unchanged. At the limit a First or Only at any PSN other than E and E - 1 starts the
+  flow again, as an empty flow starts, with no hold and no gap flag, and clears the count.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
 * A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
@@ -47,18 +48,23 @@ These are the rules that the default run checks:
 * A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
   a record, by the next acknowledgement that covers it.
 
-The limit is the depth of the flow's queue, two in the model and 16 in the RTL. The RTL's limit rests on the
-fact that a go-back-N or timeout resend repeats at most the First or Only packets of the messages in flight,
-which the queue bounds. The model's requester has at most two messages in flight (the probes go only when
-nothing is outstanding), so with two slots one resend counts at most one First or Only, as one resend of 16
-messages counts at most 15 in the RTL. In both, one resend stays one below the limit.
+The limit is the depth of the flow's queue, two in the model and 16 in the RTL. A go-back-N or timeout resend
+that runs to its end repeats E - 1, which confirms the flow, after at most the First or Only packets of the
+messages in flight before E - 1, and the queue bounds those. The model's requester has at most two messages in
+flight (the probes go only when nothing is outstanding), so with two slots one resend counts at most one First
+or Only before E - 1, as one resend of 16 messages counts at most 15 in the RTL. In both, one resend stays one
+below the limit, and the flow starts again only at the start after ``LIMIT`` counted ones.
 
-In the default run resends follow one another at any moment, so two or more can reach an unconfirmed flow
-before any of them reaches E, and their counts add up. The other runs of these rules set ``STACKED_RESENDS`` to
-false, which lets the tap miss the First or Only that would take the count of an unconfirmed flow, whose E came
-from its own PSNs, to the limit. The flow's own resends then count no more than the RTL's limit assumes, and
-Results below give the reason. In the runs with one queue slot the limit is one, so the tap there misses every
-First or Only that the flow would count.
+A resend can still stop before it repeats E - 1, because a timeout, NAK or RNR NAK starts the next resend
+first, and its E - 1 can be lost before the tap or missed at it. The counts of such resends add up. The default
+run's requester times out at any moment, so it makes such resends, and the run ends on their counterexample
+(Results). Two settings keep them out. ``WHOLE_RESENDS`` lets the requester start a resend only when it has
+sent again every PSN it had sent, so every resend repeats E - 1 unless a loss hides it
+(``message-whole-resends``). ``STACKED_RESENDS`` false lets the tap miss the First or Only that would take the
+count of an unconfirmed flow, whose E came from its own PSNs, to the limit, which excludes exactly the case in
+which the flow's own packets reach the limit, whatever the requester does. The other runs of these rules use
+the second. In the runs with one queue slot the limit is one, so the tap there misses every First or Only that
+the flow would count.
 
 Two runs add one descriptor joined from two packets (see "Lane alignment" in :doc:`interface`), which neither the
 requester nor the responder sees. In ``message-joined-request`` it is a request of any kind at PSN -2 or 7, which
@@ -126,9 +132,9 @@ Pipeline model
 
 The model is scaled to two flows, four queue slots a flow (16 in the design), 3-bit head and tail pointers (5
 bits) and two retirements a cycle (four), so an ACK that retires k entries must leave M after ceil(k/2) cycles.
-Each cycle one descriptor may enter the request R stage (a Last or Only of either flow, or a request-table write
-of flow 0) and, unless M holds, one may enter the response R stage (an ACK of either flow covering up to two
-more messages, or a response-table write of flow 0).
+Each cycle one descriptor may enter the request R stage (a Last or Only of either flow, a First or Only of flow 0
+that writes the word keeping E, or a request-table write of flow 0) and, unless M holds, one may enter the
+response R stage (an ACK of either flow covering up to two more messages, or a response-table write of flow 0).
 
 The stages follow :doc:`microarchitecture`. The assembler word and its valid flop are read in R, the valid with
 the write of the same edge, and the word is bypassed in A from the write of the last edge. Q takes head and tail
@@ -143,6 +149,12 @@ when it leaves. A response-table write flushes in M (head takes the tail before 
 the ACK context valid bit. A request-table write clears the assembler valid bit in A. The head is forwarded into
 the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an ACK that moves past a flush
 of its flow takes its own tail snapshot as head.
+
+A First or Only that keeps E stands for a start counted behind E or for the confirmation of an unconfirmed flow,
+and queues nothing. On an empty flow it takes E as any start does. ``KEEP_WRITES`` false leaves it out. The next
+packet of the flow takes the word from the bypass register after any write of the last edge, and its PSN compares
+from the bypass only after a write that advanced E. After a write that kept E they come from the macro, whose old
+word holds the same E.
 
 With ``STALE_ACKS`` set, flow 0 also takes ACKs one behind its newest cover and late entries two behind it. A
 late entry enters only while flow 0 has no entry queued or in the request pipeline, so entries stay in PSN
@@ -166,8 +178,9 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
    * - data
      - The slots between head and tail equal the reference after every cycle and the others hold no entry, so
        no entry is lost, overwritten or retired twice and the head never passes the tail. The assembler word and
-       the ACK context read are the last written for their flow, or empty after a clear. The stale bit that an
-       ACK brings into M agrees with the last written context and its own cover.
+       the ACK context read are the last written for their flow, or empty after a clear, and the PSN compares
+       use the E of the last written word. The stale bit that an ACK brings into M agrees with the last written
+       context and its own cover.
    * - order
      - Entries retire oldest first, and every ACK leaves M after exactly ceil(k/2) cycles.
    * - deadlock
@@ -177,8 +190,8 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
 Results
 -------
 
-These are the figures of one ``make model`` run on commit 3c5ce23, which holds the models as this text describes
-them. It took 19 min 21 s in all, compiling included. Runs that must pass use four threads. Counterexample
+These are the figures of one ``make model`` run on commit b1f5038, which holds the models as this text describes
+them. It took 26 min 27 s in all, compiling included. Runs that must pass use four threads. Counterexample
 searches use one thread, so that each finds the same shortest trace every time, except ``message-full-hold``, a
 liveness search over the whole space on four threads.
 
@@ -193,73 +206,90 @@ liveness search over the whole space on four threads.
      - result
    * - message
      - two queue slots, two losses, one RNR NAK, every resend
-     - 634,443
-     - 4
+     - 642,924
+     - 5
      - counterexample
    * - message-bounded
      - as ``message``, own resends kept below the limit
-     - 4,233,891
-     - 48
+     - 4,414,293
+     - 50
+     - pass
+   * - message-whole-resends
+     - as ``message``, every resend run to its end
+     - 3,434,683
+     - 40
      - pass
    * - message-full
      - one queue slot
-     - 5,149,453
-     - 59
+     - 5,567,197
+     - 60
      - pass
    * - message-full-lag
      - one queue slot, dropped marker reported late
-     - 5,299,556
-     - 58
+     - 5,713,829
+     - 60
      - pass
    * - message-release
      - one response-table write, no RNR NAK
-     - 2,572,583
+     - 2,697,793
      - 28
      - pass
    * - message-joined-request
      - one joined request, no RNR NAK
-     - 14,519,827
-     - 160
+     - 15,824,184
+     - 168
      - pass
    * - message-joined-ack
      - one joined acknowledgement, no RNR NAK
-     - 1,660,715
-     - 24
+     - 1,763,682
+     - 23
      - pass
    * - message-full-hold
      - one queue slot, hold kept when its marker is dropped
-     - 5,046,600
-     - 51
+     - 5,375,384
+     - 64
      - counterexample
    * - pipeline
-     - flow 0 up to five messages ahead of the newest ACK, flow 1 ACKs only
-     - 902,840
-     - 55
+     - flow 0 up to five messages ahead of the newest ACK with writes that keep E, flow 1 ACKs only
+     - 1,411,892
+     - 123
      - pass
    * - pipeline-two
-     - flow 0 up to three messages ahead, flow 1 one
-     - 1,919,235
-     - 134
+     - flow 0 up to three messages ahead, flow 1 one, no writes that keep E
+     - 1,867,468
+     - 140
+     - pass
+   * - pipeline-keep-two
+     - flow 0 up to two messages ahead with writes that keep E, flow 1 one
+     - 1,014,185
+     - 86
      - pass
    * - pipeline-stale
-     - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only
-     - 2,074,569
+     - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only, no writes that keep E
+     - 1,986,043
      - 140
      - pass
 
-The other counterexample searches each explore fewer than 100,000 states in at most 7 s, except
-``message-no-restart`` (6,797,576 states, 73 s), ``message-stale-entry`` (3,601,167 states, 35 s) and
-``pipeline-head-in-m`` (467,105 states, 42 s).
+The other counterexample searches each explore fewer than 150,000 states in at most 13 s, except
+``message-no-restart`` (7,053,607 states, 82 s), ``message-stale-entry`` (3,704,553 states, 41 s),
+``message-no-confirm-at-e-minus-one`` (1,112,467 states, 9 s) and ``pipeline-head-in-m`` (846,676 states, 112 s).
 
-``message`` is the default run. It fails because resends that follow one another before any of them reaches E
-add their counts on an unconfirmed flow, and the shortest trace is this. With the first message an Only, Only 0
-is lost before the tap and First 1 starts the empty flow at E = 2. Three timeouts each resend Only 0 before the
-requester sends anything more. The first two resends are counted up to the limit, and the third starts the flow
-again at 0, queues the Only and abandons message 1. The resent First 1 is then at E and confirms the flow, and
-the resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the timestamp of the resend.
-``message-bounded`` runs the same model with the tap missing the First or Only that would take the count of a
-flow with its own E to the limit, and passes every check. Every failure of the default run therefore needs more
-counted starts than one resend of the messages in flight gives.
+``message`` is the default run. It ends on the case that the limit of :doc:`interface` allows, resends that stop
+before E - 1 and add their counts, and the shortest trace is this. With the first message an Only, Only 0 is lost
+before the tap and First 1 starts the empty flow at E = 2. Three timeouts each resend Only 0 before the requester
+sends anything more, so E - 1 (First 1) is never repeated. The first two resends are counted up to the limit, and
+the third starts the flow again at 0, queues the Only and abandons message 1. The resent First 1 is then at E and
+confirms the flow, and the resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the
+timestamp of the resend. The trace is the one found before the E - 1 rule, because none of its resends reaches
+E - 1.
+
+Every failure of the default run needs ``LIMIT`` First or Only packets behind E - 1 that the tap sees on an
+unconfirmed flow whose E came from its own PSNs, then one more First or Only at neither E nor E - 1, with no
+packet at E, no First or Only at E - 1 and no packet ahead of E seen among them. With at most ``LIMIT`` messages
+in flight that takes two or more resends, every one of which but the last stops before E - 1 or loses it at the
+tap. ``message-bounded`` excludes exactly that and passes every check. ``message-whole-resends`` lets no resend
+stop early and passes too, and ``message-no-confirm-at-e-minus-one`` shows that without the E - 1 rule the same
+whole resends still fail.
 
 ``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
 packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
@@ -311,6 +341,12 @@ scaled model.
      - an unconfirmed flow counts a First or Only at E - 1 and starts again at it
      - An Only (0) starts the empty flow. Three spurious timeouts resend it, the first two are counted up to the
        limit, and the third starts the flow again and is queued a second time.
+   * - message-no-confirm-at-e-minus-one
+     - a First or Only at E - 1 is ignored without confirming the flow, with every resend run to its end
+     - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
+       Three timeouts each resend Only 0 and First 1 before the requester sends anything more. The first two
+       resent Onlys are counted up to the limit, and the third starts the flow again at 0. The resent First 1 is
+       then at E, and the ACK of 3 records message 1 with the timestamp of the resend.
    * - message-no-pass-over
      - no entry is passed over
      - A joined Only at PSN 7 starts the empty flow and is queued. Only 0 and First 1 are counted up to the
@@ -407,13 +443,22 @@ scaled model.
      - An ACK of flow 0 is followed at once by an ACK one behind it. The second reads the context in C while the
        first writes it in M, finds it empty and is not marked stale, though it is behind the context that the
        first leaves.
+   * - pipeline-word-bypass
+     - the word is bypassed only from a write that advances E
+     - An Only of flow 0 takes E on the empty flow, a First of flow 0 right behind it writes the word keeping E,
+       and an Only of flow 0 in the next cycle reads the macro at the edge of that write. It takes the macro's
+       old word, without the count that the First wrote.
+   * - pipeline-compare-bypass
+     - the PSN compares are bypassed from every word write
+     - As ``pipeline-word-bypass``. The second Only compares its PSN with the First's PSN plus one, which is not
+       E, because the First did not advance E.
 
 Readings of the specification
 -----------------------------
 
-Apart from the stacked resends of ``message``, the models pass with the rules of :doc:`interface` as they stand,
-within the limits of the checks above. Writing them needed the readings below, and the runs show where the text
-says less or more than the design does.
+Apart from the resends of ``message`` that stop before E - 1, the models pass with the rules of :doc:`interface`
+as they stand, within the limits of the checks above. Writing them needed the readings below, and the runs show
+where the text says less or more than the design does.
 
 * Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
   after a timeout that races its ACK, reaches a flow in step after the ACK has passed
@@ -436,17 +481,19 @@ says less or more than the design does.
   asserts that, so the testbench can reach them only with malformed traffic.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E, is
   counted in ``RETRANS`` and gives no record. While the flow is unconfirmed its First or Only also adds to the
-  count, unless it lies at E - 1.
-* The count is cleared only when the flow takes a packet at E, holds or starts again, not between resends.
-  Resends that follow one another before any of them reaches E, as after a timeout or a NAK for a packet lost
-  during the first resend, add their counts. They can reach the limit with fewer messages in flight than the
-  queue holds, and the flow then starts again behind the packets it has taken. A message is then queued again
-  from its resend and its record measures from the resend (``message``). :doc:`interface` gives the bound for one
-  resend of the messages in flight. In the RTL, with ten messages in flight, two resends that each repeat the
-  nine First or Only packets behind E - 1 start the flow again at the 17th.
+  count, unless it lies at E - 1, where it confirms the flow.
+* The count is cleared when the flow takes a packet at E, holds, takes a First or Only at E - 1 or starts
+  again. Every resend that runs to its end repeats E - 1, so whole resends of the same messages, as after
+  repeated timeouts or RNR NAKs, no longer add their counts (``message-no-confirm-at-e-minus-one`` shows them
+  adding up without the E - 1 rule). Resends that stop before E - 1, or whose E - 1 the tap does not see, still
+  add them. They can reach the limit with fewer messages in flight than the queue holds, and the flow then starts
+  again behind the packets it has taken. A message is then queued again from its resend and its record measures
+  from the resend (``message``). In the RTL, with ten messages in flight, two resends that each repeat the nine
+  First or Only packets behind E - 1 and stop before E - 1 start the flow again at the 17th.
 * At the limit a start ahead of E abandons the open message without a gap flag, as the start of an empty flow
-  does, where a hold would have kept it. Only a joined E or stacked resends take a flow to the limit, and the
-  checks excuse such a lost message only when a join explains it.
+  does, where a hold would have kept it. Only a joined E, more messages in flight than the queue holds or
+  resends that stop before E - 1 take a flow to the limit, and the checks excuse such a lost message only when a
+  join explains it.
 * After a join behind the flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at
   the joined E, which nothing resends. A flow that started again at a resend can likewise hold at a PSN that the
   responder already has and the requester does not send again. Such a hold lasts until the next acknowledgement
@@ -472,27 +519,34 @@ response-table write, in a run without the RNR NAK. A run has at most one joined
 PSNs, and none is combined with a response-table write.
 
 The count is checked with a limit of two, the model's queue depth. This shows the rule at the RTL's ratio of
-limit to messages in flight: one resend of the messages in flight stays below the limit, so the flow's own
-resends are never queued twice, never give a record out of PSN order or from a resend, and a packet ahead of E
-keeps the open message with its gap flag (``message-bounded`` and the other runs with ``STACKED_RESENDS`` false).
-It also shows that a joined E ahead of the flow's PSNs costs exactly the messages whose First or Only it counts
-and that the flow records again after the limit (``message-joined-request``, ``message-no-restart``). It does
-not check the value 16, the 5-bit field, the boundary between the 16th and 17th start, or traffic with more
-messages in flight than the queue holds. Stacked resends reach the limit at any scale, because the count adds
-up over resends, so the default run's failure does not depend on the scaling.
+limit to messages in flight: one resend of the messages in flight stays below the limit and then confirms the
+flow at E - 1, so the flow's own resends are never queued twice, never give a record out of PSN order or from a
+resend, and a packet ahead of E keeps the open message with its gap flag (``message-bounded``,
+``message-whole-resends`` and the other runs with ``STACKED_RESENDS`` false). It also shows that a joined E
+ahead of the flow's PSNs costs exactly the messages whose First or Only it counts and that the flow records
+again after the limit (``message-joined-request``, ``message-no-restart``). It does not check the value 16, the
+count's place in bits 6:2 of the word, the boundary between the 16th and 17th start, or traffic with more
+messages in flight than the queue holds. Resends that stop before E - 1 reach the limit at any scale, because
+their counts add up, so the default run's failure does not depend on the scaling. ``message-whole-resends``
+passes within two losses, one of which the model needs to leave a start behind E - 1 at all, so it does not
+reach whole resends whose repeats of E - 1 are all lost at the tap. The engine sees those as it sees resends cut
+short, which the default run covers.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
 back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
-assembler's hold, unconfirmed and count state (the message model covers their rules), the 64-cycle cancel of a
-table access and table writes of flow 1. The assembler's per-flow state flops, the count among them, are read
-with the same write and A-stage bypasses as its valid flop, which the model checks. Stale ACKs are of flow 0
-only, one behind its newest cover, and a late entry enters only an empty queue, with the ACK's MSN check and
-``STALE`` count left out. Entries enter in PSN order, so the pass-over is checked only to pass nothing over, and
-``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is left out. It runs in two sizes because one
-run with both flows queueing up to five messages took over seven minutes. The first size fills flow 0's queue
-and meets the full check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at
-most three messages ahead. ``pipeline-stale`` keeps flow 0 to three messages ahead as well, because with five
-it did not finish within five minutes.
+assembler's hold and unconfirmed state (the message model covers their rules), the 64-cycle cancel of a table
+access and table writes of flow 1. The assembler's hold, epoch, resync and unconfirmed flops are read with the same
+write and A-stage bypasses as its valid flop, which the model checks. The word is checked as a whole, for whether
+it and the E that the compares use are the last written, so its fields, the start count among them, are not. Writes
+that keep E are of flow 0 only. With them ``pipeline-two`` took 267 s, close to the time limit, so it and
+``pipeline-stale`` leave them out, and ``pipeline-keep-two`` checks them with both flows queueing and flow 0 at
+most two messages ahead. Stale ACKs are of flow 0 only, one behind its newest cover, and a late entry enters only
+an empty queue, with the ACK's MSN check and ``STALE`` count left out. Entries enter in PSN order, so the pass-over
+is checked only to pass nothing over, and ``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is left
+out. It runs in two sizes because one run with both flows queueing up to five messages took over seven minutes. The
+first size fills flow 0's queue and meets the full check while flow 1 only acknowledges, and the second lets both
+flows queue with flow 0 at most three messages ahead. ``pipeline-stale`` keeps flow 0 to three messages ahead as
+well, because with five it did not finish within five minutes.
 
 Bench cases
 -----------
@@ -571,6 +625,15 @@ Each counterexample and each reading above is proposed as a testbench case, at t
      - A First starts an empty flow, and the nine Onlys sent before it were not seen at the tap. Two go-back-N
        resends from the oldest Only follow, the second starting before the first reaches the First: the flow
        starts again at the 17th counted Only, and the message of the First is recorded from its resend.
+   * - ``msg_unconfirmed_whole_resends``
+     - On an empty flow an Only at P is lost before the tap and First P + 1 starts the flow. 17 timeout resends
+       of Only P and First P + 1 follow, each whole, then the rest of message P + 1 and its ACK: every resend
+       counts in ``RETRANS``, none starts the flow again, and message P + 1 gives one record, from its first
+       transmission.
+   * - ``pipe_count_write_then_packet``
+     - On an unconfirmed flow a First behind E and, in the next cycle, a packet of the flow at E, which is taken.
+       Then, on a flow with 15 counted starts, a First behind E and a First behind E in the next cycle: the
+       second starts the flow again.
    * - ``msg_joined_only_ahead``
      - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the next 16
        First or Only packets count in ``RETRANS`` without records, the joined entry is passed over without a
