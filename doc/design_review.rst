@@ -327,8 +327,7 @@ covers it. Rows U-1 to U-4 are directed cases at the ports on one flow X that J-
 unconfirmed flow started again at any First or Only away from E and E - 1. They run alike at ``FLOWS`` of 96 and
 128, with the thresholds at their reset values, after the bring-up of :doc:`integration`. Each step starts 30 lane
 slots after the one before, the packets of a step go in consecutive slots of their direction, and latencies are in
-timestamp units. The message model still checks J-2's first rule (:doc:`models`), so its runs are named below only
-for the acknowledgement rules.
+timestamp units. The message model checks the start count with the E - 1 confirmation (:doc:`models`).
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +355,15 @@ for the acknowledgement rules.
        First or Only at any PSN but E and E - 1 starts it again. A joined E ahead of the flow's PSNs therefore
        costs its next 16 messages. An entry that an acknowledgement does not cover is passed over, without a
        record, when the entry after it is covered.
-     - ``test=joined_request``; model run ``pipeline-pass-at-tail``
+     - ``test=joined_request``; model runs ``message-joined-request``, ``message-no-restart``,
+       ``message-no-pass-over`` and ``pipeline-pass-at-tail``
    * - J-3
      - A flow started by an Only took the Only's timeout resend, which came before any packet at E, as a new
        start, so the Only was queued twice and gave two records.
      - serious
      - A First or Only at E - 1 repeats the packet that set E. It is a retransmission and confirms the flow.
-     - ``test=messages`` (a resend at E - 1 before confirmation)
+     - ``test=messages`` (a resend at E - 1 before confirmation); model runs ``message-restart-at-e-minus-one``
+       and ``message-no-confirm-at-e-minus-one``
    * - J-4
      - A go-back-N resend from further back than E - 1 that reached an unconfirmed flow started it again behind
        the packets it had taken. A message then gave two records, a record out of PSN order, or a record timed
@@ -370,9 +371,11 @@ for the acknowledgement rules.
      - serious
      - An unconfirmed flow takes packets behind E as retransmissions until it has counted 16 starts, and a
        First or Only at E - 1, which every go-back-N resend from behind E repeats, confirms it. A resend of at
-       most 16 messages in flight therefore never starts it again. A resend of more than 16, or resends whose
-       repeats of E - 1 are all lost before the tap, still can, and :doc:`interface` states that limit.
-     - U-1 to U-3
+       most 16 messages in flight therefore never starts it again. A resend of more than 16, or resends that
+       each stop before E - 1 or whose E - 1 the tap does not see, still can, and :doc:`interface` states that
+       limit.
+     - U-1 to U-3; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
+       counterexample of resends that stop before E - 1)
    * - U-1
      - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1, then Onlys P + 2 and P + 3, of which the responder
        lost P + 2 after the tap. X's request-table entry is written again, as when a flow is moved, and Only

@@ -334,13 +334,14 @@ Only at or ahead of E, as the table gives. A marker whose hold has already ended
 
 An unconfirmed flow is not yet sure of its E, which may come from a packet that was not the flow's own (see below).
 Until its start count reaches 16 it is handled as a confirmed flow. A go-back-N or timeout resend from behind E
-repeats every PSN up to the last one sent, so it reaches E - 1, which confirms the flow, after at most the First
-or Only packets of the messages in flight before E - 1. While the flow has at most 16 messages in flight, the
-number that its queue holds, a resend counts at most 15 and never starts the flow again. Its packets are
-retransmissions, so no message is queued twice or timed from its resend. A flow can count 16 without a joined
-descriptor only with more than 16 messages in flight, or when every resend of E - 1 is lost before the tap. The
-next First or Only at any PSN but E and E - 1 then starts the flow again, and messages resent from there on can be
-queued twice.
+that runs to its end repeats every PSN up to the last one sent, so it reaches E - 1, which confirms the flow, after
+at most the First or Only packets of the messages in flight before E - 1. While the flow has at most 16 messages
+in flight, the number that its queue holds, such a resend counts at most 15 and never starts the flow again. Its
+packets are retransmissions, so no message is queued twice or timed from its resend. A flow can count 16 without
+a joined descriptor only with more than 16 messages in flight, or over two or more resends of which none shows
+E - 1 at the tap before the next begins: a timeout, NAK or RNR NAK starts the next resend before E - 1 is sent
+again, or E - 1 is lost before the tap. The next First or Only at any PSN but E and E - 1 then starts the flow
+again, and messages resent from there on can be queued twice.
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty or resynchronizing flow, or an
 unconfirmed flow with a start count of 16, can set an E that is not the flow's own. When that E lies ahead of the
