@@ -56,16 +56,42 @@ run left it.
        resynchronization, abandon, a flow moved in the specified order under traffic, a response-table write on
        a held flow.
 
-       Three cases follow on flows added to the run. A First and an Only are resent at E - 1 before the flow
+       More cases follow on flows added to the run. A First and an Only are resent at E - 1 before the flow
        is confirmed, on a fresh flow and after a request-table write, at once and after a pause, and each
        message must give one record with the first transmission's timestamp. Two flows resynchronized by a
-       marker take a First or an Only ahead of E and are started again by a resend from two behind it, and
-       the ACK of the resent messages passes over the Only taken ahead. A hold marker is passed over by the
-       ACK of an Only queued behind it after four more holds have brought the hold number round to the
-       marker's, and it must end that hold, so the flow resynchronizes and records again. Apart from the
-       model, each case holds its flows' records, with the latencies between the timestamps sent, and the
-       rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to the counts of
-       :doc:`interface`.
+       marker take an Only ahead of E. On the first, taken three ahead, a go-back-N resend from two behind
+       must count in ``RETRANS`` and give no record, and the Only must give its own, with its gap flag and
+       its first timestamp. The second takes an Only far ahead of its PSNs, as a descriptor joined from two
+       packets can carry. Its next 16 First and Only packets must count in ``RETRANS`` and give no record,
+       the First of the 17th message must start it again, and a timeout resend of the 16 Onlys before that
+       message's Last must restart nothing. That message and the next must give their records, and the far
+       Only none. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
+       have brought the hold number round to the marker's, and it must end that hold, so the flow
+       resynchronizes and records again.
+
+       Six cases then send go-back-N resends to flows that are not yet confirmed. No message may give two
+       records, and each record must be timed from the first packet of its message that the engine took.
+
+       * The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
+         the flow takes E from Only P + 4. A NAK with PSN P + 2 and the resend of P + 2 to P + 4 follow,
+         then an ACK of P + 4: five records.
+       * The engine starts to watch a flow at Only Q. A NAK with PSN Q - 2 and the resend of Q - 2 to Q
+         follow, then an ACK of Q, or ACKs of Q - 2, Q - 1 and Q one by one: one record, of Q.
+       * A flow's first packets are First P, First P + 2 and Last P + 3, after Last P + 1 was lost before
+         the tap. A NAK with PSN P + 1 and the resend from Last P + 1 follow, then an ACK of P + 3. The
+         flow must hold at E, so message P gives its record with the gap flag and its own timestamp.
+       * The bound of the count. Sixteen Onlys are queued when the request entry of a flow in step is
+         written again, and the flow takes E from the First of the 17th message. The NAK's resend repeats
+         all 16, each behind E and not at E - 1, and must restart nothing: 19 records. A timeout resend
+         of the 17th message after its Last must then count as retransmissions only.
+       * The engine starts to watch a flow at Only Q, and the resend after a NAK with PSN Q - 15 repeats
+         15 starts behind E and Q at E - 1. Q + 1 is then lost at the tap, and Only Q + 2 must hold the
+         flow, not start it again.
+
+       Apart from the model, each case holds its flows' records, with the latencies between the timestamps
+       sent, and the rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to
+       the counts of :doc:`interface`. The two resynchronized flows and the six cases also hold ``QFULL``,
+       ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
    * - ``test=acks``
      - ACK patterns f, g, f and f, f with stale and duplicate ACKs, same-flow ACKs back to back, a full queue
        with one ACK covering 8 entries and the next covering 16, NAK and RNR NAK, MSN mismatch and wrap, PSN
@@ -157,9 +183,10 @@ run left it.
      - The flows X and Y of ``test=joined_ack`` run three rounds in step. X's request-table entry is then
        written again, which empties X. A request descriptor joined from fa1's half of X's First and fa0's half
        of Y's Only takes the place of both, and it is an Only of X 29,440 to 57,088 PSNs ahead of X's own.
-       X's Last and both ACKs follow, then 40 rounds. X must give exactly one record for each of its 40
-       acknowledged messages, with its latency, and none for the joined Only. Every record and counter must
-       match the model.
+       X's Last and both ACKs follow, then 40 rounds. X's Onlys of the first 16 rounds lie behind the joined
+       E and must give no record. The 17th starts X again, and X must give exactly one record, with its
+       latency, for it and for each of the 23 after it, and none for the joined Only. Every record and
+       counter must match the model.
    * - ``test=lost_words``
      - For n from 2 to 7, retirement is held behind a full record FIFO at ``RS_THRESHOLD`` 31, and
        acknowledgements of one message each at the lane rate fill both response FIFOs until ``HIGH_WATER``

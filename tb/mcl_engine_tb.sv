@@ -1900,6 +1900,12 @@ module mcl_engine_tb;
     resend_before_confirmation();
     restart_after_resynchronization();
     passed_over_marker();
+    entry_written_in_flight();
+    watched_mid_stream(0);
+    watched_mid_stream(1);
+    first_without_last();
+    sixteen_behind();
+    fifteen_behind_then_loss();
 
     // the other flows carry generated traffic while flow 10 moves
     traffic.mode[0] = WORKLOAD;
@@ -2225,11 +2231,14 @@ module mcl_engine_tb;
     check_counters(where);
   endtask
 
-  // A resynchronizing flow takes E from its next First or Only at or ahead of E and stays
-  // unconfirmed, so a go-back-N resend from further back starts it again. Flow x loses a First to
-  // a hold, takes an Only three ahead of E, then restarts at an Only two behind it. The ACK of the
-  // resent messages passes that Only over, and its own resend is recorded later. Flow y takes a
-  // First ahead and restarts at a First two behind it, which abandons the first one.
+  // A resynchronizing flow takes E from its next First or Only at or ahead of E and is unconfirmed.
+  // Flow x loses a First to a hold and takes an Only three ahead of E. The go-back-N resend from two
+  // behind it is made of retransmissions, and the Only gives its record, with its gap flag and its
+  // first timestamp, once its own resend is acknowledged. Flow y takes an Only far ahead of its
+  // PSNs, as a descriptor joined from two packets can carry. Its next 16 starts are retransmissions
+  // and give no record, and the First of the 17th message starts it again. A timeout resend of the
+  // 16 Onlys before the Last counts them again and restarts nothing, since the restart cleared the
+  // count. The ACK of that message passes the far Only over.
   task automatic restart_after_resynchronization();
     string where = "restart after resynchronization";
     int x;
@@ -2239,16 +2248,16 @@ module mcl_engine_tb;
     bit [23:0] m;
     bit [23:0] n;
     bit [63:0] wanted [2][$];
-    longint opening [6];
-    send_item first [4];
-    send_item ack [3];
+    longint opening [11];
+    send_item first [3];
+    send_item ack [2];
     add_flow(x);
     add_flow(y);
     p = traffic.agent[x].next_psn;
     q = traffic.agent[y].next_psn;
     m = traffic.agent[x].msn;
     n = traffic.agent[y].msn;
-    read_events(opening);
+    read_moves(opening);
     record_log.delete();
     logging_records = 1;
 
@@ -2273,41 +2282,49 @@ module mcl_engine_tb;
     traffic.rs(y, ACK, q + 3, n + 2);
     settle();
 
-    // taken ahead of E, then started again behind it
-    traffic.rq(x, ONLY, p + 5);
-    first[0] = request_sent(x, ONLY, p + 2);
-    first[1] = request_sent(x, FIRST, p + 3);
-    traffic.rq(x, LAST, p + 4);
-    traffic.rq(y, FIRST, q + 4);
-    first[2] = request_sent(y, FIRST, q + 2);
-    traffic.rq(y, LAST, q + 3);
-    first[3] = request_sent(y, ONLY, q + 4);
-    settle();
-    ack[0] = ack_sent(x, p + 4, m + 3);
-    ack[1] = ack_sent(y, q + 4, n + 4);
-    settle();
-    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 0, p + 2));
-    wanted[0].push_back(record_of(x, first[1], ack[0], 2, 0, p + 4));
-    wanted[1].push_back(record_of(y, first[2], ack[1], 2, 0, q + 3));
-    wanted[1].push_back(record_of(y, first[3], ack[1], 1, 0, q + 4));
-
-    // the resend of the Only that was passed over
+    // taken ahead of E, then a resend from behind it
     first[0] = request_sent(x, ONLY, p + 5);
+    traffic.rq(x, ONLY, p + 2);
+    traffic.rq(x, FIRST, p + 3);
+    traffic.rq(x, LAST, p + 4);
+    traffic.rq(y, ONLY, q + 24'h4000);
+    settle();
+    traffic.rs(x, ACK, p + 4, m + 3);
+    settle();
+    traffic.rq(x, ONLY, p + 5);
     settle();
     ack[0] = ack_sent(x, p + 5, m + 4);
     settle();
-    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 0, p + 5));
+    wanted[0].push_back(record_of(x, first[0], ack[0], 1, 1, p + 5));
+
+    // sixteen starts behind the far E, the 17th message, and a timeout resend before its Last
+    for (int i = 4; i < 20; i++) traffic.rq(y, ONLY, q + 24'(i));
+    first[1] = request_sent(y, FIRST, q + 20);
+    settle();
+    for (int i = 4; i < 20; i++) traffic.rq(y, ONLY, q + 24'(i));
+    traffic.rq(y, FIRST, q + 20);
+    settle();
+    traffic.rq(y, LAST, q + 21);
+    settle();
+    ack[1] = ack_sent(y, q + 21, n + 20);
+    settle();
+    wanted[1].push_back(record_of(y, first[1], ack[1], 2, 0, q + 21));
+    first[2] = request_sent(y, ONLY, q + 22);
+    settle();
+    ack[1] = ack_sent(y, q + 22, n + 21);
+    settle();
+    wanted[1].push_back(record_of(y, first[2], ack[1], 1, 0, q + 22));
 
     wait_records();
     logging_records = 0;
     check_records(x, wanted[0], where);
     check_records(y, wanted[1], where);
-    check_events(opening, '{2, 2, 0, 2, 0, 0}, where);
+    check_moves(opening, '{2, 38, 0, 1, 0, 0, 2, 7, 8, 0, 6}, where);
     check_counters(where);
     traffic.agent[x].next_psn = p + 6;
     traffic.agent[x].msn = m + 4;
-    traffic.agent[y].next_psn = q + 5;
-    traffic.agent[y].msn = n + 4;
+    traffic.agent[y].next_psn = q + 23;
+    traffic.agent[y].msn = n + 21;
   endtask
 
   // A hold's marker must end a hold of its number even when it is passed over. Nothing is queued
@@ -2373,6 +2390,236 @@ module mcl_engine_tb;
     check_counters(where);
     traffic.agent[z].next_psn = p + 10;
     traffic.agent[z].msn = m + 5;
+  endtask
+
+  // counters that the cases below hold to the counts of the interface, apart from the model
+  int move_numbers [11] = '{GAPS, RETRANS, IGNORED, ABANDONED, QFULL, STALE, MSN_ERR, MESSAGES, ACKS, NAKS, RECORDS};
+
+  task automatic read_moves(output longint values [11]);
+    apb_request r [11];
+    foreach (move_numbers[i]) r[i] = post(0, 12'h040 + 12'(4 * move_numbers[i]), 0, 1);
+    apb_wait(r[10]);
+    foreach (move_numbers[i]) values[i] = r[i].rdata;
+  endtask
+
+  task automatic check_moves(longint opening [11], int wanted [11], string where);
+    longint closing [11];
+    read_moves(closing);
+    foreach (move_numbers[i])
+      if (closing[i] - opening[i] != wanted[i])
+        fail($sformatf("%s: %s rose by %0d, expected %0d", where, counter_name(move_numbers[i]), closing[i] - opening[i],
+                       wanted[i]));
+  endtask
+
+  task automatic start_case(output int f, output bit [23:0] p, output bit [23:0] m, output longint opening [11]);
+    add_flow(f);
+    p = traffic.agent[f].next_psn;
+    m = traffic.agent[f].msn;
+    read_moves(opening);
+    record_log.delete();
+    logging_records = 1;
+  endtask
+
+  task automatic end_case(int f, bit [63:0] wanted [$], longint opening [11], int moves [11], string where);
+    wait_records();
+    logging_records = 0;
+    check_records(f, wanted, where);
+    check_moves(opening, moves, where);
+    check_counters(where);
+  endtask
+
+  // two Onlys, each acknowledged on its own, so the flow is confirmed and its context set
+  task automatic in_step(int f, bit [23:0] p, bit [23:0] m, ref bit [63:0] wanted [$]);
+    for (int i = 0; i < 2; i++) begin
+      send_item first = request_sent(f, ONLY, p + 24'(i));
+      send_item ack;
+      settle();
+      ack = ack_sent(f, p + 24'(i), m + 24'(i) + 1);
+      settle();
+      wanted.push_back(record_of(f, first, ack, 1, 0, p + 24'(i)));
+    end
+  endtask
+
+  // The request entry of a flow in step is written again while Onlys P + 2 and P + 3 are in flight,
+  // and the responder lost P + 2 after the tap. The flow takes E again from Only P + 4. The NAK's
+  // go-back-N resend repeats P + 2 and P + 3 behind E and P + 4 at E - 1, all retransmissions, so
+  // each of the five messages gives one record, from its first transmission.
+  task automatic entry_written_in_flight();
+    string where = "request entry written with messages in flight";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [5];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    first[2] = request_sent(f, ONLY, p + 2);
+    first[3] = request_sent(f, ONLY, p + 3);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[4] = request_sent(f, ONLY, p + 4);
+    settle();
+    traffic.rs(f, NAK, p + 2, m + 2);
+    settle();
+    for (int i = 2; i <= 4; i++) traffic.rq(f, ONLY, p + 24'(i));
+    settle();
+    ack = ack_sent(f, p + 4, m + 5);
+    settle();
+    for (int i = 2; i <= 4; i++) wanted.push_back(record_of(f, first[i], ack, 1, 0, p + 24'(i)));
+    end_case(f, wanted, opening, '{0, 3, 0, 0, 0, 0, 0, 5, 3, 1, 5}, where);
+    traffic.agent[f].next_psn = p + 5;
+    traffic.agent[f].msn = m + 5;
+  endtask
+
+  // The engine starts to watch a flow at Only Q, after the responder lost Q - 2 and Q - 1. The NAK's
+  // go-back-N resend repeats them behind E and Q at E - 1. Only Q gives a record, from its first
+  // transmission, when the responder acknowledges Q at once or Q - 2, Q - 1 and Q one by one. Each
+  // acknowledgement that advances the MSN past the messages it retires counts in MSN_ERR.
+  task automatic watched_mid_stream(bit one_by_one);
+    string where = one_by_one ? "watched from mid-stream, ACKs one by one" : "watched from mid-stream";
+    int f;
+    bit [23:0] q;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first;
+    send_item ack;
+    start_case(f, q, m, opening);
+    q = q + 2;
+    first = request_sent(f, ONLY, q);
+    settle();
+    traffic.rs(f, NAK, q - 2, m);
+    settle();
+    for (int i = 2; i >= 0; i--) traffic.rq(f, ONLY, q - 24'(i));
+    settle();
+    if (one_by_one) begin
+      traffic.rs(f, ACK, q - 2, m + 1);
+      traffic.rs(f, ACK, q - 1, m + 2);
+    end
+    ack = ack_sent(f, q, m + 3);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 1, 0, q));
+    end_case(f, wanted, opening, '{0, 3, 0, 0, 0, 0, one_by_one ? 2 : 1, 1, one_by_one ? 3 : 1, 1, 1}, where);
+    traffic.agent[f].next_psn = q + 1;
+    traffic.agent[f].msn = m + 3;
+  endtask
+
+  // The first message of a flow lost its Last P + 1 before the tap and the responder. The flow takes
+  // E from First P and holds at First P + 2, as a confirmed flow does, so message P keeps its first
+  // timestamp and takes the gap flag. The NAK's go-back-N resend ends the hold at E. Message P + 2
+  // is timed from its resent First, because the hold ignored the first one.
+  task automatic first_without_last();
+    string where = "first message without its Last";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first;
+    send_item resent;
+    send_item ack;
+    start_case(f, p, m, opening);
+    first = request_sent(f, FIRST, p);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    settle();
+    traffic.rs(f, NAK, p + 1, m);
+    settle();
+    traffic.rq(f, LAST, p + 1);
+    resent = request_sent(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 3);
+    settle();
+    ack = ack_sent(f, p + 3, m + 2);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 2, 1, p + 1));
+    wanted.push_back(record_of(f, resent, ack, 2, 0, p + 3));
+    end_case(f, wanted, opening, '{1, 0, 1, 0, 0, 0, 0, 2, 1, 1, 2}, where);
+    traffic.agent[f].next_psn = p + 4;
+    traffic.agent[f].msn = m + 2;
+  endtask
+
+  // The bound of the count. Sixteen Onlys of a flow in step are queued when its request entry is
+  // written again, and the flow takes E from the First of the 17th message. The NAK's go-back-N
+  // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The count
+  // reaches 16 and nothing restarts the flow, so every message gives its record from its first
+  // transmission. The resend is acknowledged before the Last comes, so the queue has room for it.
+  // The Last at E confirms the flow and clears the count, so the timeout resend of the 17th
+  // message that follows is a retransmission.
+  task automatic sixteen_behind();
+    string where = "16 starts resent behind E";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [19];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    for (int i = 2; i < 18; i++) first[i] = request_sent(f, ONLY, p + 24'(i));
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[18] = request_sent(f, FIRST, p + 18);
+    settle();
+    traffic.rs(f, NAK, p + 2, m + 2);
+    settle();
+    for (int i = 2; i < 18; i++) traffic.rq(f, ONLY, p + 24'(i));
+    traffic.rq(f, FIRST, p + 18);
+    settle();
+    ack = ack_sent(f, p + 17, m + 18);
+    settle();
+    for (int i = 2; i < 18; i++) wanted.push_back(record_of(f, first[i], ack, 1, 0, p + 24'(i)));
+    traffic.rq(f, LAST, p + 19);
+    settle();
+    traffic.rq(f, FIRST, p + 18);
+    traffic.rq(f, LAST, p + 19);
+    settle();
+    ack = ack_sent(f, p + 19, m + 19);
+    settle();
+    wanted.push_back(record_of(f, first[18], ack, 2, 0, p + 19));
+    end_case(f, wanted, opening, '{0, 19, 0, 0, 0, 0, 0, 19, 4, 1, 19}, where);
+    traffic.agent[f].next_psn = p + 20;
+    traffic.agent[f].msn = m + 19;
+  endtask
+
+  // The engine starts to watch a flow at Only Q, and a NAK sends the requester back 15 messages. The
+  // resend repeats 15 starts behind E and Q at E - 1, which is not counted, so the count stays at
+  // 15. Q + 1 is then lost at the tap, and Only Q + 2 ahead of E holds the flow. The ACK retires the
+  // marker, and the resynchronized flow takes Only Q + 3 with its gap flag.
+  task automatic fifteen_behind_then_loss();
+    string where = "15 starts resent behind E, then a loss";
+    int f;
+    bit [23:0] q;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first;
+    send_item ack;
+    start_case(f, q, m, opening);
+    q = q + 15;
+    first = request_sent(f, ONLY, q);
+    settle();
+    traffic.rs(f, NAK, q - 15, m);
+    settle();
+    for (int i = 15; i >= 0; i--) traffic.rq(f, ONLY, q - 24'(i));
+    settle();
+    ack = ack_sent(f, q, m + 16);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 1, 0, q));
+    traffic.rq(f, ONLY, q + 2);
+    settle();
+    traffic.rs(f, ACK, q + 2, m + 18);
+    settle();
+    first = request_sent(f, ONLY, q + 3);
+    settle();
+    ack = ack_sent(f, q + 3, m + 19);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 1, 1, q + 3));
+    end_case(f, wanted, opening, '{1, 16, 0, 0, 0, 0, 2, 2, 3, 1, 2}, where);
+    traffic.agent[f].next_psn = q + 4;
+    traffic.agent[f].msn = m + 19;
   endtask
 
   // Flow f moves from QP A to QP B in the order the specification gives, with acknowledgements
@@ -4252,8 +4499,9 @@ module mcl_engine_tb;
   endtask
 
   // Flow x is emptied, and a request descriptor joined from fa1's half of x's First and fa0's half
-  // of y's Only takes their place. The joined Only of x lies far ahead of x's own PSNs. Flow x
-  // must record its next 40 acknowledged messages and never the joined Only.
+  // of y's Only takes their place. The joined Only of x lies far ahead of x's own PSNs, so x's next
+  // 16 Onlys are retransmissions and give no record. The 17th starts x again, and x must record it
+  // and every later acknowledged message, and never the joined Only.
   task automatic joined_request();
     string where = "joined_request";
     int x;
@@ -4291,7 +4539,8 @@ module mcl_engine_tb;
     $display("%s: flow %0d emptied, then an Only of it joined with the half of flow %0d's, PSN 0x%06x, %0d ahead of its own",
              where, x, y, mixed.descriptor[71:48], mixed.descriptor[71:48] - first.descriptor[71:48]);
 
-    rounds_in_step(x, y, 40, 1);
+    rounds_in_step(x, y, 16, 0);
+    rounds_in_step(x, y, 24, 1);
     settle();
     wait_records();
     logging_records = 0;

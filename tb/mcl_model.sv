@@ -24,6 +24,7 @@ module mcl_model;
     bit held;
     bit resync;
     bit unconfirmed;
+    int behind_starts;
     bit [1:0] epoch;
     queue_entry entries [$];
     bit context_valid;
@@ -38,6 +39,7 @@ module mcl_model;
       held = 0;
       resync = 0;
       unconfirmed = 0;
+      behind_starts = 0;
     endfunction
 
     // the queue goes with its markers, so a hold ends too
@@ -394,10 +396,10 @@ module mcl_model;
       return;
     end
 
-    // Until a packet arrives at E, a First or Only anywhere else but at E - 1, which repeats the
-    // packet that set E, starts the flow again as if it were empty. It counts as a retransmission
-    // or a gap, and starts no hold.
-    if (s.unconfirmed && distance != 0 && distance != 1 && (kind == FIRST || kind == ONLY)) begin
+    // Once an unconfirmed flow has counted 16 starts behind E, a First or Only anywhere but at E
+    // and E - 1, which repeats the packet that set E, starts it again as if it were empty. It
+    // counts as a retransmission or a gap, and starts no hold.
+    if (s.unconfirmed && s.behind_starts == 16 && distance != 0 && distance != 1 && (kind == FIRST || kind == ONLY)) begin
       if (distance <= 24'h80_0000) count(RETRANS);
       else count(GAPS);
       start_message(s, kind, psn, timestamp, 0);
@@ -407,6 +409,7 @@ module mcl_model;
     // a PSN half the serial space away counts as behind
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
+      if (s.unconfirmed && distance != 1 && (kind == FIRST || kind == ONLY)) s.behind_starts++;
       return;
     end
 
@@ -422,6 +425,7 @@ module mcl_model;
         queue_entry e = new;
         s.held = 1;
         s.unconfirmed = 0;
+        s.behind_starts = 0;
         s.epoch++;
         count(GAPS);
         if (s.open) s.open_gap = 1;
@@ -436,6 +440,7 @@ module mcl_model;
 
     s.held = 0;
     s.unconfirmed = 0;
+    s.behind_starts = 0;
     s.expected = psn + 1;
     case (kind)
       FIRST: begin
@@ -475,6 +480,7 @@ module mcl_model;
     s.held = 0;
     s.resync = 0;
     s.unconfirmed = 1;
+    s.behind_starts = 0;
     s.next_gap = 0;
     s.expected = psn + 1;
     if (kind == FIRST) begin
