@@ -217,9 +217,11 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
        the held response direction at 2
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
-sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy was
-built with the testbench and run with ``+test=messages`` or ``+test=saturated +core_ps=1250``. The real RTL
-passed both runs with seeds 1 to 4.
+sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy of
+the RTL of de80675 was built with the testbench of 97a020b and run with ``+test=messages +then=joined_request``
+or ``+test=saturated +core_ps=1250``. The real RTL passed both runs with seeds 1 to 4. Where other cases of the
+run failed too, they are named after the line. The copies of the first nine rows also passed the other eleven
+runs, so each of them is caught by ``test=messages +then=joined_request`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +229,81 @@ passed both runs with seeds 1 to 4.
 
    * - copy
      - first line of ``BENCH FAIL`` from the case
-   * - ``resend_restarts.sed``: an unconfirmed flow restarts at E - 1
-     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 480 flow 22 count 1 gap 0 kind 1
-       psn 0x65d5}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, so the resent Only was
-       queued twice
+   * - ``behind_limit_fifteen.sed``: the 16th start behind E starts the flow again
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 1 gap 0 kind 1
+       psn 0x0272}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, then 16 starts resent
+       behind E and 15 starts resent behind E
+   * - ``resend_counted.sed``: a start at E - 1 counts
+     - ``15 starts resent behind E, then a loss: record 1 of flow 32 is {latency 450 flow 32 count 1 gap 0
+       kind 1 psn 0x3783}, expected {latency 450 flow 32 count 1 gap 1 kind 1 psn 0x3784}``, the only case
+       that fails
+   * - ``middle_counted.sed``: Middles and Lasts behind E count
+     - ``joined_request: record 0 of flow 33 is {latency 310 flow 33 count 1 gap 0 kind 1 psn 0x0139},
+       expected {latency 300 flow 33 count 1 gap 0 kind 1 psn 0x013a}``, the only case that fails
+   * - ``count_kept_on_restart.sed``: a restart keeps the count at 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1050 flow 25 count 1 gap 0 kind 1
+       psn 0x0263}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``
+   * - ``count_kept_on_confirm.sed``: a flow keeps its count when it is confirmed
+     - ``16 starts resent behind E: flow 31 gave 20 records, expected 19, the first extra {latency 460 flow 31
+       count 2 gap 0 kind 1 psn 0x7af8}``, the only case that fails
+   * - ``ahead_restarts.sed``: a First or Only ahead of E starts an unconfirmed flow again at any count
+     - ``first message without its Last: record 0 of flow 30 is {latency 1370 flow 30 count 2 gap 0 kind 1
+       psn 0x2cc2}, expected {latency 1380 flow 30 count 2 gap 1 kind 1 psn 0x2cc0}``, then 15 starts resent
+       behind E
+   * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
+       psn 0x0274}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, so the message was
+       timed from its resent First, then 16 starts resent behind E
    * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
-     - ``restart after resynchronization: record 1 of flow 24 is {latency 1410 flow 24 count 1 gap 1 kind 1
-       psn 0x106e}, expected {latency 510 flow 24 count 1 gap 0 kind 1 psn 0x106b}``
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
+       2 gap 0 kind 1 psn 0x0274}``
    * - ``pass_over_lost.sed``: no entry is passed over
-     - ``passed-over marker: record 1 of flow 26 is {latency 1410 flow 26 count 1 gap 0 kind 1 psn 0x3f09},
-       expected {latency 510 flow 26 count 1 gap 0 kind 1 psn 0x3f09}``, after the older case of a PSN half
-       the serial space away and the restart after resynchronization had failed
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
+       2 gap 0 kind 1 psn 0x0274}``, then ``passed-over marker: record 1 of flow 26 is {latency 1420 flow 26
+       count 1 gap 0 kind 1 psn 0x20ed}, expected {latency 520 flow 26 count 1 gap 0 kind 1 psn 0x20ed}``
    * - ``passed_marker_silent.sed``: a passed-over marker is not reported
-     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x65ac},
-       expected {latency 460 flow 26 count 1 gap 1 kind 1 psn 0x65a9}``
+     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x0c60},
+       expected {latency 470 flow 26 count 1 gap 1 kind 1 psn 0x0c5d}``
    * - ``lost_before_ready_dropped.sed``: words lost before the lane reads ready are not counted
      - ``3 words lost before the lanes read ready: OVERFLOW.fa0 = 0 and OVERFLOW.fa1 = 0, 3 words lost on
        each``
+
+The assembler of commit ce6a0f5 started an unconfirmed flow again at any First or Only away from E and E - 1.
+With it in place of ``rtl/mcl_assembler.v``, the same run failed in every case of unconfirmed flows but the
+resend at E - 1 and the passed-over marker, with these lines. The testbench prints its first 40 failures, so
+the lines of the later cases were taken from a copy that prints them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - ``BENCH FAIL`` on the assembler of ce6a0f5
+   * - request entry written with messages in flight
+     - ``flow 27 gave 8 records, expected 5, the first extra {latency 460 flow 27 count 1 gap 0 kind 1 psn
+       0x0c66}`` and ``RETRANS rose by 1, expected 3``: P + 2 to P + 4 were queued again from the resend
+   * - watched from mid-stream
+     - ``flow 28 gave 4 records, expected 1, the first extra {latency 470 flow 28 count 1 gap 0 kind 1 psn
+       0x1ece}``
+   * - watched from mid-stream, ACKs one by one
+     - ``record 0 of flow 29 is {latency 460 flow 29 count 1 gap 0 kind 1 psn 0x5d45}, expected {latency
+       1360 flow 29 count 1 gap 0 kind 1 psn 0x5d47}``: Q's first entry was passed over
+   * - first message without its Last
+     - ``record 0 of flow 30 is {latency 1370 flow 30 count 2 gap 0 kind 1 psn 0x2cc2}, expected {latency
+       1380 flow 30 count 2 gap 1 kind 1 psn 0x2cc0}``: message P was abandoned and gave no record
+   * - 16 starts resent behind E
+     - ``record 18 of flow 31 is {latency 1790 flow 31 count 2 gap 0 kind 1 psn 0x7af8}, expected {latency
+       2830 flow 31 count 2 gap 0 kind 1 psn 0x7af8}`` and ``QFULL rose by 16, expected 0``
+   * - 15 starts resent behind E, then a loss
+     - ``record 1 of flow 32 is {latency 580 flow 32 count 1 gap 0 kind 1 psn 0x3772}, expected {latency 450
+       flow 32 count 1 gap 1 kind 1 psn 0x3784}``, of 17 records
+   * - restart after resynchronization
+     - ``record 1 of flow 24 is {latency 470 flow 24 count 1 gap 0 kind 1 psn 0x106b}, expected {latency 1370
+       flow 24 count 1 gap 1 kind 1 psn 0x106e}`` and ``record 2 of flow 25 is {latency 1650 flow 25 count 1
+       gap 0 kind 1 psn 0x0263}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, of 18
+       records
+   * - joined_request
+     - ``flow 33 gave 40 records for its 24 acknowledged messages, 0 of them right``
 
 Coverage, mutants and models
 ----------------------------

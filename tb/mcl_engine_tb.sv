@@ -1852,9 +1852,8 @@ module mcl_engine_tb;
     traffic.rs(f, ACK, p + 140, 1);
     settle();
 
-    // A PSN exactly half the serial space from the expected one is behind it. The flow is not yet
-    // confirmed, so the Only there starts it again, the First just past it is ahead, and the ACK
-    // passes over the Only without a record.
+    // A PSN exactly half the serial space from the expected one is behind it, so the Only and the
+    // Middle there are retransmissions, although the flow is not yet confirmed.
     f = 11;
     p = traffic.agent[f].next_psn;
     traffic.rq(f, ONLY, p);

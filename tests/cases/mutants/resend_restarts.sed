@@ -1,1 +1,1 @@
-s/^  wire restart = normal & r_unconfirmed & start & ~in_order & ~resend;/  wire restart = normal \& r_unconfirmed \& start \& ~in_order;/
+s/^  wire restart     = normal & joined_e & start & ~in_order & ~resend;/  wire restart     = normal \& joined_e \& start \& ~in_order;/
