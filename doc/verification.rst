@@ -61,11 +61,11 @@ run left it.
        message must give one record with the first transmission's timestamp. Two flows resynchronized by a
        marker take an Only ahead of E. On the first, taken three ahead, a go-back-N resend from two behind
        must count in ``RETRANS`` and give no record, and the Only must give its own, with its gap flag and
-       its first timestamp. The second takes an Only far ahead of its PSNs, as a descriptor joined from two
-       packets can carry. Its next 16 First and Only packets must count in ``RETRANS`` and give no record,
-       the First of the 17th message must start it again, and a timeout resend of the 16 Onlys before that
-       message's Last must restart nothing. That message and the next must give their records, and the far
-       Only none. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
+       its first timestamp. The second takes a First far ahead of its PSNs, as a descriptor joined from two
+       packets can carry. Its next 16 First and Only packets and the Last after them must count in
+       ``RETRANS`` and give no record, and the First of the 17th message must start it again. A timeout
+       resend of all 17 messages before the 17th's Last must restart nothing. That message and the next must
+       give their records. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
        have brought the hold number round to the marker's, and it must end that hold, so the flow
        resynchronizes and records again.
 
@@ -218,10 +218,14 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
 sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy of
-the RTL of de80675 was built with the testbench of 97a020b and run with ``+test=messages +then=joined_request``
-or ``+test=saturated +core_ps=1250``. The real RTL passed both runs with seeds 1 to 4. Where other cases of the
-run failed too, they are named after the line. The copies of the first nine rows also passed the other eleven
-runs, so each of them is caught by ``test=messages +then=joined_request`` alone.
+the RTL of de80675 was built with the testbench and run with ``+test=messages +then=joined_request`` or
+``+test=saturated +core_ps=1250``. The real RTL passed both runs with seeds 1 to 4. Where other cases of the run
+failed too, they are named after the line. The copies of ``restart_any_kind.sed`` and the last two rows were run
+with the testbench as it stands. The others were run with the testbench of 97a020b, whose second resynchronized
+flow took an Only far ahead and sent no Last after its 16th start. Their lines from that case are from that
+run. The copies of the nine rows from ``behind_limit_fifteen.sed`` to ``pass_over_lost.sed`` other than
+``restart_any_kind.sed`` also passed the other eleven runs, so each of them is caught by ``test=messages
++then=joined_request`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +254,11 @@ runs, so each of them is caught by ``test=messages +then=joined_request`` alone.
      - ``first message without its Last: record 0 of flow 30 is {latency 1370 flow 30 count 2 gap 0 kind 1
        psn 0x2cc2}, expected {latency 1380 flow 30 count 2 gap 1 kind 1 psn 0x2cc0}``, then 15 starts resent
        behind E
+   * - ``restart_any_kind.sed``: a Middle or Last away from E and E - 1 starts the flow again once the count
+       is 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 3440 flow 25 count 2 gap 1 kind 1
+       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the Last of the
+       16th message closed the far First
    * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
      - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
        psn 0x0274}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, so the message was
@@ -269,8 +278,8 @@ runs, so each of them is caught by ``test=messages +then=joined_request`` alone.
        each``
 
 The assembler of commit ce6a0f5 started an unconfirmed flow again at any First or Only away from E and E - 1.
-With it in place of ``rtl/mcl_assembler.v``, the same run failed in every case of unconfirmed flows but the
-resend at E - 1 and the passed-over marker, with these lines. The testbench prints its first 40 failures, so
+With it in place of ``rtl/mcl_assembler.v``, the same run with the testbench of 97a020b failed in every case of
+unconfirmed flows but the resend at E - 1 and the passed-over marker, with these lines. The testbench prints its first 40 failures, so
 the lines of the later cases were taken from a copy that prints them all.
 
 .. list-table::

@@ -2233,11 +2233,12 @@ module mcl_engine_tb;
   // A resynchronizing flow takes E from its next First or Only at or ahead of E and is unconfirmed.
   // Flow x loses a First to a hold and takes an Only three ahead of E. The go-back-N resend from two
   // behind it is made of retransmissions, and the Only gives its record, with its gap flag and its
-  // first timestamp, once its own resend is acknowledged. Flow y takes an Only far ahead of its
-  // PSNs, as a descriptor joined from two packets can carry. Its next 16 starts are retransmissions
-  // and give no record, and the First of the 17th message starts it again. A timeout resend of the
-  // 16 Onlys before the Last counts them again and restarts nothing, since the restart cleared the
-  // count. The ACK of that message passes the far Only over.
+  // first timestamp, once its own resend is acknowledged. Flow y takes a First far ahead of its PSNs,
+  // as a descriptor joined from two packets can carry. Its next 16 starts are retransmissions and
+  // give no record, and so is the Last of the 16th message, which follows them. The First of the
+  // 17th message starts y again and abandons the far First. A timeout resend of the 17 messages
+  // before the 17th's Last counts 16 starts again and restarts nothing, since the restart cleared
+  // the count.
   task automatic restart_after_resynchronization();
     string where = "restart after resynchronization";
     int x;
@@ -2286,7 +2287,7 @@ module mcl_engine_tb;
     traffic.rq(x, ONLY, p + 2);
     traffic.rq(x, FIRST, p + 3);
     traffic.rq(x, LAST, p + 4);
-    traffic.rq(y, ONLY, q + 24'h4000);
+    traffic.rq(y, FIRST, q + 24'h4000);
     settle();
     traffic.rs(x, ACK, p + 4, m + 3);
     settle();
@@ -2297,33 +2298,35 @@ module mcl_engine_tb;
     wanted[0].push_back(record_of(x, first[0], ack[0], 1, 1, p + 5));
 
     // sixteen starts behind the far E, the 17th message, and a timeout resend before its Last
-    for (int i = 4; i < 20; i++) traffic.rq(y, ONLY, q + 24'(i));
-    first[1] = request_sent(y, FIRST, q + 20);
+    for (int resend = 0; resend < 2; resend++) begin
+      for (int i = 4; i < 19; i++) traffic.rq(y, ONLY, q + 24'(i));
+      traffic.rq(y, FIRST, q + 19);
+      traffic.rq(y, LAST, q + 20);
+      if (resend) traffic.rq(y, FIRST, q + 21);
+      else first[1] = request_sent(y, FIRST, q + 21);
+      settle();
+    end
+    traffic.rq(y, LAST, q + 22);
     settle();
-    for (int i = 4; i < 20; i++) traffic.rq(y, ONLY, q + 24'(i));
-    traffic.rq(y, FIRST, q + 20);
+    ack[1] = ack_sent(y, q + 22, n + 19);
     settle();
-    traffic.rq(y, LAST, q + 21);
+    wanted[1].push_back(record_of(y, first[1], ack[1], 2, 0, q + 22));
+    first[2] = request_sent(y, ONLY, q + 23);
     settle();
-    ack[1] = ack_sent(y, q + 21, n + 20);
+    ack[1] = ack_sent(y, q + 23, n + 20);
     settle();
-    wanted[1].push_back(record_of(y, first[1], ack[1], 2, 0, q + 21));
-    first[2] = request_sent(y, ONLY, q + 22);
-    settle();
-    ack[1] = ack_sent(y, q + 22, n + 21);
-    settle();
-    wanted[1].push_back(record_of(y, first[2], ack[1], 1, 0, q + 22));
+    wanted[1].push_back(record_of(y, first[2], ack[1], 1, 0, q + 23));
 
     wait_records();
     logging_records = 0;
     check_records(x, wanted[0], where);
     check_records(y, wanted[1], where);
-    check_moves(opening, '{2, 38, 0, 1, 0, 0, 2, 7, 8, 0, 6}, where);
+    check_moves(opening, '{2, 40, 0, 2, 0, 0, 2, 6, 8, 0, 6}, where);
     check_counters(where);
     traffic.agent[x].next_psn = p + 6;
     traffic.agent[x].msn = m + 4;
-    traffic.agent[y].next_psn = q + 23;
-    traffic.agent[y].msn = n + 21;
+    traffic.agent[y].next_psn = q + 24;
+    traffic.agent[y].msn = n + 20;
   endtask
 
   // A hold's marker must end a hold of its number even when it is passed over. Nothing is queued
