@@ -318,12 +318,14 @@ Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On the RTL and testbench of commit c3188b6, with unconfirmed
-flows, passed-over entries and a count of every lost word,
-``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants`` passed every item. The same
-run on commit bf1a139 (RTL of bb910b8, whose retirement takes the head check off the M loop, and the bench with
-the checks of unconfirmed flows, passed-over markers and words lost before ready), with ``-j 6``, gave the same
-coverage and draw, with the same two survivors, and 25.6 s of simulation.
+commit they come from, are kept in the README. On commit 23f7f55 (RTL of de80675, whose unconfirmed flows count
+their starts behind E, and the bench with the go-back-N cases on unconfirmed flows),
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 6`` passed every item with
+the figures below and 25.8 s of simulation. The same run on 0a87937, one commit earlier, gave the same coverage
+and caught 29 of 30 and 18 of 20. Its third survivor, 94, was the start term of the assembler's restart stuck
+at 1, so that a Middle or Last away from E and E - 1 started a flow again once its count was 16. The second
+flow of "restart after resynchronization" now sends such a Last, and ``test=messages +then=joined_request``
+catches 94.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +334,9 @@ coverage and draw, with the same two survivors, and 25.6 s of simulation.
    * - check
      - result
    * - bench
-     - all 12 runs ``BENCH PASS``, 24.4 s of simulation together
+     - all 12 runs ``BENCH PASS``, 25.8 s of simulation together
    * - coverage
-     - lines 100% (735 of 735), branches 99.69% (325 of 326)
+     - lines 100% (741 of 741), branches 99.70% (331 of 332)
    * - mutants, all modules
      - 29 of 30 caught (bar 26), three of them by a hang
    * - mutants, control logic
@@ -348,9 +350,10 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The draw took 361 s on c3188b6 and 525 s on bf1a139, beside a layout run. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
-20, with the third survivor below. The two survivors of this draw, 18 and 103, are the two equivalent mutants
-below: no sequence at the ports tells them from the design.
+The draw took 717 s on 23f7f55, beside another job. Before the test-mode check of ``test=resets`` was added,
+run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18 and
+104, are the two mutants below that no sequence at the ports tells from the design. Survivor 104 is the reset
+of ``w_clear`` in ``rtl/mcl_retire.v``, which earlier draws numbered 103.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +400,10 @@ use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``test
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
 value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
-results below are from the RTL of the draw above.
+results below are from the RTL of bb910b8. The retirement is unchanged since, so the ``clear_reset`` proofs
+hold for this draw. The assembler has since gained the count of starts behind E, which reads and writes no hold
+number, but ``epoch_offset`` has not been run to an end on it: a run on de80675's assembler was stopped after
+ten minutes without a result.
 
 .. list-table::
    :header-rows: 1
