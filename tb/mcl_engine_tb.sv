@@ -1905,6 +1905,10 @@ module mcl_engine_tb;
     first_without_last();
     sixteen_behind();
     fifteen_behind_then_loss();
+    timeouts_to_e_minus_one();
+    resends_short_of_e_minus_one();
+    counted_then_confirmed_back_to_back();
+    counted_then_held_back_to_back();
 
     // the other flows carry generated traffic while flow 10 moves
     traffic.mode[0] = WORKLOAD;
@@ -2238,7 +2242,7 @@ module mcl_engine_tb;
   // give no record, and so is the Last of the 16th message, which follows them. The First of the
   // 17th message starts y again and abandons the far First. A timeout resend of the 17 messages
   // before the 17th's Last counts 16 starts again and restarts nothing, since the restart cleared
-  // the count.
+  // the count, and its First at E - 1 confirms y.
   task automatic restart_after_resynchronization();
     string where = "restart after resynchronization";
     int x;
@@ -2545,10 +2549,10 @@ module mcl_engine_tb;
   // The bound of the count. Sixteen Onlys of a flow in step are queued when its request entry is
   // written again, and the flow takes E from the First of the 17th message. The NAK's go-back-N
   // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The count
-  // reaches 16 and nothing restarts the flow, so every message gives its record from its first
-  // transmission. The resend is acknowledged before the Last comes, so the queue has room for it.
-  // The Last at E confirms the flow and clears the count, so the timeout resend of the 17th
-  // message that follows is a retransmission.
+  // reaches 16, and the First at E - 1 restarts nothing and confirms the flow, so every message
+  // gives its record from its first transmission. The resend is acknowledged before the Last comes,
+  // so the queue has room for it. The timeout resend of the 17th message after its Last is a
+  // retransmission.
   task automatic sixteen_behind();
     string where = "16 starts resent behind E";
     int f;
@@ -2587,9 +2591,9 @@ module mcl_engine_tb;
   endtask
 
   // The engine starts to watch a flow at Only Q, and a NAK sends the requester back 15 messages. The
-  // resend repeats 15 starts behind E and Q at E - 1, which is not counted, so the count stays at
-  // 15. Q + 1 is then lost at the tap, and Only Q + 2 ahead of E holds the flow. The ACK retires the
-  // marker, and the resynchronized flow takes Only Q + 3 with its gap flag.
+  // resend repeats 15 starts behind E and Q at E - 1, which confirms the flow. Q + 1 is then lost
+  // at the tap, and Only Q + 2 ahead of E holds the flow. The ACK retires the marker, and the
+  // resynchronized flow takes Only Q + 3 with its gap flag.
   task automatic fifteen_behind_then_loss();
     string where = "15 starts resent behind E, then a loss";
     int f;
@@ -2622,6 +2626,158 @@ module mcl_engine_tb;
     end_case(f, wanted, opening, '{1, 16, 0, 0, 0, 0, 2, 2, 3, 1, 2}, where);
     traffic.agent[f].next_psn = q + 4;
     traffic.agent[f].msn = m + 19;
+  endtask
+
+  // Nine timeout resends of three messages in flight on a flow that is not yet confirmed. The
+  // request entry of a flow in step is written again with Only P + 2 and First P + 3, Last P + 4 in
+  // flight, and the flow takes E from Only P + 5. Each resend counts two starts behind E and then
+  // repeats Only P + 5 at E - 1, which confirms the flow, so the starts never add up to 16 and
+  // nothing starts the flow again. Each message gives one record, from its first transmission, and
+  // the next message at E opens with a packet count of one.
+  task automatic timeouts_to_e_minus_one();
+    string where = "nine timeout resends to E - 1";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [3];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    first[0] = request_sent(f, ONLY, p + 2);
+    first[1] = request_sent(f, FIRST, p + 3);
+    traffic.rq(f, LAST, p + 4);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[2] = request_sent(f, ONLY, p + 5);
+    settle();
+    for (int resend = 0; resend < 9; resend++) begin
+      traffic.rq(f, ONLY, p + 2);
+      traffic.rq(f, FIRST, p + 3);
+      traffic.rq(f, LAST, p + 4);
+      traffic.rq(f, ONLY, p + 5);
+      settle();
+    end
+    ack = ack_sent(f, p + 5, m + 5);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, p + 2));
+    wanted.push_back(record_of(f, first[1], ack, 2, 0, p + 4));
+    wanted.push_back(record_of(f, first[2], ack, 1, 0, p + 5));
+    first[0] = request_sent(f, FIRST, p + 6);
+    traffic.rq(f, MIDDLE, p + 7);
+    traffic.rq(f, LAST, p + 8);
+    settle();
+    ack = ack_sent(f, p + 8, m + 6);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 3, 0, p + 8));
+    end_case(f, wanted, opening, '{0, 36, 0, 0, 0, 0, 0, 6, 4, 0, 6}, where);
+    traffic.agent[f].next_psn = p + 9;
+    traffic.agent[f].msn = m + 6;
+  endtask
+
+  // The known limit of the count. The request entry of a flow in step is written again with Onlys
+  // P + 2 and P + 3 in flight, and the flow takes E from Only P + 4. Eight timeout resends repeat
+  // P + 2 and P + 3 but lose P + 4 before the tap, so the flow counts 16 starts and stays
+  // unconfirmed. The ninth resend reaches the tap whole. Its Only P + 2 starts the flow again, and
+  // P + 2 to P + 4 are queued a second time, each timed from its resend. The ACK of P + 4 retires
+  // all six with their records, and its MSN, three ahead for six messages, counts in MSN_ERR.
+  task automatic resends_short_of_e_minus_one();
+    string where = "16 starts resent short of E - 1";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [5];
+    send_item resent [5];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    for (int i = 2; i <= 3; i++) first[i] = request_sent(f, ONLY, p + 24'(i));
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[4] = request_sent(f, ONLY, p + 4);
+    settle();
+    for (int resend = 0; resend < 8; resend++) begin
+      traffic.rq(f, ONLY, p + 2);
+      traffic.rq(f, ONLY, p + 3);
+      settle();
+    end
+    for (int i = 2; i <= 4; i++) resent[i] = request_sent(f, ONLY, p + 24'(i));
+    settle();
+    ack = ack_sent(f, p + 4, m + 5);
+    settle();
+    for (int i = 2; i <= 4; i++) wanted.push_back(record_of(f, first[i], ack, 1, 0, p + 24'(i)));
+    for (int i = 2; i <= 4; i++) wanted.push_back(record_of(f, resent[i], ack, 1, 0, p + 24'(i)));
+    end_case(f, wanted, opening, '{0, 17, 0, 0, 0, 0, 1, 8, 3, 0, 8}, where);
+    traffic.agent[f].next_psn = p + 5;
+    traffic.agent[f].msn = m + 5;
+  endtask
+
+  // A write of the word that keeps E is followed by a packet of the same flow in the next cycle,
+  // which must see the new count. The request lanes run at 0.95 ns, so packets in consecutive
+  // request slots mostly reach the assembler in consecutive core cycles. A fresh flow takes E
+  // from Only Q, and a resend repeats Q - 15 to Q - 1, 15 starts counted one after the other, then
+  // Q at E - 1, which clears the count, and goes on at once with First Q + 1 and Last Q + 2. The
+  // First must find no open message, and no start may restart the flow.
+  task automatic counted_then_confirmed_back_to_back();
+    string where = "starts counted and confirmed back to back";
+    int f;
+    bit [23:0] q;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [2];
+    send_item ack;
+    start_case(f, q, m, opening);
+    q = q + 15;
+    first[0] = request_sent(f, ONLY, q);
+    settle();
+    for (int i = 15; i >= 0; i--) traffic.rq(f, ONLY, q - 24'(i));
+    first[1] = request_sent(f, FIRST, q + 1);
+    traffic.rq(f, LAST, q + 2);
+    settle();
+    ack = ack_sent(f, q + 2, m + 18);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, q));
+    wanted.push_back(record_of(f, first[1], ack, 2, 0, q + 2));
+    end_case(f, wanted, opening, '{0, 16, 0, 0, 0, 0, 0, 2, 1, 0, 2}, where);
+    traffic.agent[f].next_psn = q + 3;
+    traffic.agent[f].msn = m + 18;
+  endtask
+
+  // As above, but the count is cleared by a hold. A fresh flow takes E from Only R. In consecutive
+  // request slots come R - 2 and R - 1, two starts counted, Only R + 2 ahead of E, which holds and
+  // confirms the flow, and Only R + 1 at E, which ends the hold with no message open and so takes
+  // the gap flag, then R + 2 again at E. The marker at R + 1 is retired after the hold has ended.
+  task automatic counted_then_held_back_to_back();
+    string where = "starts counted and held back to back";
+    int f;
+    bit [23:0] r;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [3];
+    send_item ack;
+    start_case(f, r, m, opening);
+    r = r + 2;
+    first[0] = request_sent(f, ONLY, r);
+    settle();
+    traffic.rq(f, ONLY, r - 2);
+    traffic.rq(f, ONLY, r - 1);
+    traffic.rq(f, ONLY, r + 2);
+    first[1] = request_sent(f, ONLY, r + 1);
+    first[2] = request_sent(f, ONLY, r + 2);
+    settle();
+    ack = ack_sent(f, r + 2, m + 5);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, r));
+    wanted.push_back(record_of(f, first[1], ack, 1, 1, r + 1));
+    wanted.push_back(record_of(f, first[2], ack, 1, 0, r + 2));
+    end_case(f, wanted, opening, '{1, 2, 0, 0, 0, 0, 0, 3, 1, 0, 3}, where);
+    traffic.agent[f].next_psn = r + 3;
+    traffic.agent[f].msn = m + 5;
   endtask
 
   // Flow f moves from QP A to QP B in the order the specification gives, with acknowledgements

@@ -406,10 +406,16 @@ module mcl_model;
       return;
     end
 
-    // a PSN half the serial space away counts as behind
+    // A PSN half the serial space away counts as behind. A start at E - 1 repeats the packet that
+    // set E, so it confirms an unconfirmed flow, and any other start behind E is counted.
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
-      if (s.unconfirmed && distance != 1 && (kind == FIRST || kind == ONLY)) s.behind_starts++;
+      if (s.unconfirmed && (kind == FIRST || kind == ONLY)) begin
+        if (distance == 1) begin
+          s.unconfirmed = 0;
+          s.behind_starts = 0;
+        end else s.behind_starts++;
+      end
       return;
     end
 
