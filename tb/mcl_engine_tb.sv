@@ -1909,6 +1909,7 @@ module mcl_engine_tb;
     resends_short_of_e_minus_one();
     counted_then_confirmed_back_to_back();
     counted_then_held_back_to_back();
+    for (int variant = 0; variant < 3; variant++) resync_ended_by_table_write(variant);
 
     // the other flows carry generated traffic while flow 10 moves
     traffic.mode[0] = WORKLOAD;
@@ -2778,6 +2779,78 @@ module mcl_engine_tb;
     end_case(f, wanted, opening, '{1, 2, 0, 0, 0, 0, 0, 3, 1, 0, 3}, where);
     traffic.agent[f].next_psn = r + 3;
     traffic.agent[f].msn = m + 5;
+  endtask
+
+  // A response-table write ends a resynchronization as it ends a hold. A flow in step holds at
+  // P + 3, and the ACK of its next message retires the marker, so the flow resynchronizes. The
+  // response entry is then written again.
+  //   0: First P + 2 is open. Only P + 5 ahead of E starts a new hold, whose marker the next ACK
+  //      retires, and the flow starts again at Only P + 6 with its gap flag and abandons P + 2.
+  //   1: First P + 2 is open. Middle P + 3 and Last P + 4 at E continue it, and it is queued with
+  //      three packets and the gap flag.
+  //   2: Only P + 2 was queued. Only P + 3 at E is the next message, so it takes the gap flag.
+  task automatic resync_ended_by_table_write(int variant);
+    string where = $sformatf("resynchronization ended by a response-table write (%0d)", variant);
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [2];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    if (variant < 2) begin
+      first[0] = request_sent(f, FIRST, p + 2);
+      traffic.rq(f, LAST, p + 4);
+    end else begin
+      first[0] = request_sent(f, ONLY, p + 2);
+      traffic.rq(f, ONLY, p + 4);
+    end
+    settle();
+    ack = ack_sent(f, p + 4, variant < 2 ? m + 3 : m + 5);
+    settle();
+    if (variant == 2) wanted.push_back(record_of(f, first[0], ack, 1, 0, p + 2));
+    write_register(12'h800 + 12'(4 * address_of(1, response_qps[f])), {1'b1, 7'(f), response_qps[f]});
+    case (variant)
+      0: begin
+        traffic.rq(f, ONLY, p + 5);
+        settle();
+        traffic.rs(f, ACK, p + 5, m + 4);
+        settle();
+        first[1] = request_sent(f, ONLY, p + 6);
+        settle();
+        ack = ack_sent(f, p + 6, m + 5);
+        settle();
+        wanted.push_back(record_of(f, first[1], ack, 1, 1, p + 6));
+        end_case(f, wanted, opening, '{2, 0, 0, 1, 0, 0, 1, 3, 5, 0, 3}, where);
+        traffic.agent[f].next_psn = p + 7;
+        traffic.agent[f].msn = m + 5;
+      end
+      1: begin
+        traffic.rq(f, MIDDLE, p + 3);
+        traffic.rq(f, LAST, p + 4);
+        settle();
+        ack = ack_sent(f, p + 4, m + 3);
+        settle();
+        wanted.push_back(record_of(f, first[0], ack, 3, 1, p + 4));
+        end_case(f, wanted, opening, '{1, 0, 0, 0, 0, 0, 1, 3, 4, 0, 3}, where);
+        traffic.agent[f].next_psn = p + 5;
+        traffic.agent[f].msn = m + 3;
+      end
+      default: begin
+        first[0] = request_sent(f, ONLY, p + 3);
+        first[1] = request_sent(f, ONLY, p + 4);
+        settle();
+        ack = ack_sent(f, p + 4, m + 5);
+        settle();
+        wanted.push_back(record_of(f, first[0], ack, 1, 1, p + 3));
+        wanted.push_back(record_of(f, first[1], ack, 1, 0, p + 4));
+        end_case(f, wanted, opening, '{1, 0, 0, 0, 0, 0, 1, 5, 4, 0, 5}, where);
+        traffic.agent[f].next_psn = p + 5;
+        traffic.agent[f].msn = m + 5;
+      end
+    endcase
   endtask
 
   // Flow f moves from QP A to QP B in the order the specification gives, with acknowledgements

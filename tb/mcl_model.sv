@@ -42,11 +42,12 @@ module mcl_model;
       behind_starts = 0;
     endfunction
 
-    // the queue goes with its markers, so a hold ends too
+    // the queue goes with its markers, so a hold or a resynchronization ends too
     function void clear_response_side();
       context_valid = 0;
       entries.delete();
       held = 0;
+      resync = 0;
     endfunction
   endclass
 
@@ -557,10 +558,11 @@ module mcl_model;
     expected.push_back(t);
   endfunction
 
+  // The gap flag of the hold stays for the next message, which a response-table write can let the
+  // flow take at E.
   function automatic void resynchronize(flow_state s);
     s.resync = 1;
     s.held = 0;
-    s.next_gap = 0;
   endfunction
 
   // registers
