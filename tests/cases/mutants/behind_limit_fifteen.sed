@@ -1,1 +1,1 @@
-s/^  wire joined_e    = r_behind_starts\[4\];/  wire joined_e    = r_behind_starts[4] | (\&r_behind_starts[3:0]);/
+s/^  wire joined_e       = r_unconfirmed & count\[6\];/  wire joined_e       = r_unconfirmed \& (count[6] | (\&count[5:2]));/

@@ -1,1 +1,1 @@
-s/^  wire start_behind = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;/  wire start_behind = normal \& r_unconfirmed \& ~joined_e \& start \& behind;/
+s/^  wire start_behind   = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;/  wire start_behind   = normal \& r_unconfirmed \& ~joined_e \& start \& behind;/
