@@ -69,8 +69,9 @@ run left it.
        have brought the hold number round to the marker's, and it must end that hold, so the flow
        resynchronizes and records again.
 
-       Six cases then send go-back-N resends to flows that are not yet confirmed. No message may give two
-       records, and each record must be timed from the first packet of its message that the engine took.
+       Ten cases then send go-back-N and timeout resends to flows that are not yet confirmed. Unless the
+       case says otherwise, no message may give two records, and each record must be timed from the first
+       packet of its message that the engine took.
 
        * The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
          the flow takes E from Only P + 4. A NAK with PSN P + 2 and the resend of P + 2 to P + 4 follow,
@@ -85,13 +86,38 @@ run left it.
          all 16, each behind E and not at E - 1, and must restart nothing: 19 records. A timeout resend
          of the 17th message after its Last must then count as retransmissions only.
        * The engine starts to watch a flow at Only Q, and the resend after a NAK with PSN Q - 15 repeats
-         15 starts behind E and Q at E - 1. Q + 1 is then lost at the tap, and Only Q + 2 must hold the
-         flow, not start it again.
+         15 starts behind E and Q at E - 1, which confirms the flow. Q + 1 is then lost at the tap, and Only
+         Q + 2 must hold the flow, not start it again.
+       * Repeated resends. The request entry of a flow in step is written again with Only P + 2 and the
+         message P + 3, P + 4 in flight, and the flow takes E from Only P + 5. Nine timeout resends repeat
+         all three messages. Each counts two starts behind E and reaches P + 5 at E - 1, which confirms the
+         flow, so nothing may start it again. Each message gives one record, and the next message, of three
+         packets, must give its record with a packet count of 3 and no abandoned message.
+       * The known limit. As above with Onlys P + 2 and P + 3 in flight and E taken from Only P + 4, eight
+         timeout resends repeat P + 2 and P + 3 and lose P + 4 before the tap, so the flow counts 16 starts.
+         The ninth resend reaches the tap whole. Its P + 2 must start the flow again, P + 2 to P + 4 must
+         be queued a second time, and the ACK of P + 4 must give all six records, the last three timed from
+         the resend, with one count in ``MSN_ERR``.
+       * Writes that keep E, each followed in the next cycle by a packet of the same flow. At the request
+         lane period of 0.95 ns, packets in consecutive request slots mostly reach the assembler in
+         consecutive core cycles. A fresh flow takes E from Only Q, and a resend of Q - 15 to Q is followed
+         at once by First Q + 1 and Last Q + 2. The 15 starts are counted one after the other, and Q at
+         E - 1 confirms the flow, so First Q + 1 must find no open message. A second fresh flow takes E from
+         Only R, and R - 2, R - 1, R + 2, R + 1 and R + 2 follow in consecutive slots. Two starts are
+         counted, R + 2 holds and confirms the flow, and R + 1 at E must end the hold with no message open,
+         so its record has the gap flag.
+
+       A response-table write must end a resynchronization as it ends a hold. A flow in step holds at
+       P + 3, and the ACK of its next message retires the marker. The response entry is then written again.
+       With First P + 2 open, Only P + 5 ahead of E must start a new hold, and after its marker is retired
+       Only P + 6 must start the flow again with the gap flag and abandon P + 2. With First P + 2 open,
+       Middle P + 3 and Last P + 4 at E must complete it with three packets and the gap flag. With Only
+       P + 2 queued, Only P + 3 at E is the next message and must take the gap flag.
 
        Apart from the model, each case holds its flows' records, with the latencies between the timestamps
        sent, and the rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to
-       the counts of :doc:`interface`. The two resynchronized flows and the six cases also hold ``QFULL``,
-       ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
+       the counts of :doc:`interface`. The two resynchronized flows, the ten cases and the three response-table
+       writes also hold ``QFULL``, ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
    * - ``test=acks``
      - ACK patterns f, g, f and f, f with stale and duplicate ACKs, same-flow ACKs back to back, a full queue
        with one ACK covering 8 entries and the next covering 16, NAK and RNR NAK, MSN mismatch and wrap, PSN
@@ -217,43 +243,71 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
        the held response direction at 2
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
-sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy of
-the RTL of de80675 was built with the testbench and run with ``+test=messages +then=joined_request`` or
-``+test=saturated +core_ps=1250``. The real RTL passed both runs with seeds 1 to 4. Where other cases of the run
-failed too, they are named after the line. The copies of ``restart_any_kind.sed`` and the last two rows were run
-with the testbench as it stands. The others were run with the testbench of 97a020b, whose second resynchronized
-flow took an Only far ahead and sent no Last after its 16th start. Their lines from that case are from that
-run. The copies of the nine rows from ``behind_limit_fifteen.sed`` to ``pass_over_lost.sed`` other than
-``restart_any_kind.sed`` also passed the other eleven runs, so each of them is caught by ``test=messages
-+then=joined_request`` alone.
+sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Every script
+that targets the assembler changes exactly the lines it names in the assembler of 72c36ad, as diff shows, and
+nothing else. Those 13 mutations were built together into one copy of the RTL of 72c36ad with the testbench of
+bbd77fd, each behind a run-time select, and the copy was run through all 12 runs once for each mutation and once
+with none selected. With none selected every run passes. Each mutation fails ``test=messages
++then=joined_request`` and passes the other eleven runs. The four scripts that are new to 72c36ad
+(``resend_not_confirming.sed``, ``word_bypass_on_advance.sed``, ``count_step_two.sed`` and
+``count_kept_on_hold.sed``) were also applied as sed copies, each built with the same testbench, and gave the
+same first lines and the same runs. The lines below are from a build of that testbench that
+prints every failure rather than the first 40. A line is given for the first case that fails and for each new
+case that fails on its own checks, which hold the records and counts of :doc:`interface` apart from the model. The
+last three rows target other units, which 72c36ad leaves as they were in de80675. They were run on the RTL of
+de80675 with the testbench as it then stood.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - copy
-     - first line of ``BENCH FAIL`` from the case
+     - lines of ``BENCH FAIL``
    * - ``behind_limit_fifteen.sed``: the 16th start behind E starts the flow again
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 1 gap 0 kind 1
-       psn 0x0272}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, then 16 starts resent
-       behind E and 15 starts resent behind E
-   * - ``resend_counted.sed``: a start at E - 1 counts
-     - ``15 starts resent behind E, then a loss: record 1 of flow 32 is {latency 450 flow 32 count 1 gap 0
-       kind 1 psn 0x3783}, expected {latency 450 flow 32 count 1 gap 1 kind 1 psn 0x3784}``, the only case
-       that fails
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1530 flow 25 count 2 gap 0 kind 1
+       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``16 starts resent
+       short of E - 1: record 5 of flow 34 is {latency 920 flow 34 count 1 gap 0 kind 1 psn 0x1cf9}, expected
+       {latency 470 flow 34 count 1 gap 0 kind 1 psn 0x1cf8}``
+   * - ``resend_counted.sed``: a start at E - 1 also counts
+     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 6 gap 0 kind 1
+       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, then ``ABANDONED rose by
+       1, expected 0`` in ``15 starts resent behind E, then a loss``, ``nine timeout resends to E - 1`` and
+       ``starts counted and confirmed back to back``, where the flow is confirmed with a count left in its word
+   * - ``resend_not_confirming.sed``: a start at E - 1 does not confirm the flow
+     - ``nine timeout resends to E - 1: record 5 of flow 33 is {latency 480 flow 33 count 1 gap 0 kind 1 psn
+       0x23a3}, expected {latency 470 flow 33 count 3 gap 0 kind 1 psn 0x23a9}``, the first case that fails:
+       the ninth resend started the flow again
    * - ``middle_counted.sed``: Middles and Lasts behind E count
-     - ``joined_request: record 0 of flow 33 is {latency 310 flow 33 count 1 gap 0 kind 1 psn 0x0139},
-       expected {latency 300 flow 33 count 1 gap 0 kind 1 psn 0x013a}``, the only case that fails
+     - ``joined_request: record 0 of flow 40 is {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x084f},
+       expected {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x0850}``, the only case that fails
+   * - ``count_step_two.sed``: each start behind E adds 2
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1590 flow 25 count 1 gap 0 kind 1
+       psn 0x026b}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``starts counted and
+       confirmed back to back: record 1 of flow 35 is {latency 540 flow 35 count 1 gap 0 kind 1 psn 0x2fe2},
+       expected {latency 460 flow 35 count 2 gap 0 kind 1 psn 0x2feb}``
    * - ``count_kept_on_restart.sed``: a restart keeps the count at 16
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1050 flow 25 count 1 gap 0 kind 1
-       psn 0x0263}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``
-   * - ``count_kept_on_confirm.sed``: a flow keeps its count when it is confirmed
-     - ``16 starts resent behind E: flow 31 gave 20 records, expected 19, the first extra {latency 460 flow 31
-       count 2 gap 0 kind 1 psn 0x7af8}``, the only case that fails
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1060 flow 25 count 1 gap 0 kind 1
+       psn 0x0263}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
+   * - ``count_kept_on_confirm.sed``: a start at E - 1 confirms the flow and keeps the count in the word
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 66 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, then ``nine timeout
+       resends to E - 1: ABANDONED rose by 1, expected 0`` and the same in ``starts counted and confirmed back
+       to back``
+   * - ``count_kept_on_hold.sed``: a hold confirms the flow and keeps the count in the word
+     - ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36 count 1 gap 0 kind 1
+       psn 0x7ffe}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``, the only case whose own
+       checks fail
+   * - ``word_bypass_on_advance.sed``: the word bypass is taken only after an advance
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 930 flow 25 count 1 gap 0 kind 1
+       psn 0x0271}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, since starts counted in
+       consecutive cycles are lost, then ``starts counted and confirmed back to back: ABANDONED rose by 1,
+       expected 0`` and ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36
+       count 1 gap 0 kind 1 psn 0x2e76}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x2e76}``
    * - ``ahead_restarts.sed``: a First or Only ahead of E starts an unconfirmed flow again at any count
-     - ``first message without its Last: record 0 of flow 30 is {latency 1370 flow 30 count 2 gap 0 kind 1
-       psn 0x2cc2}, expected {latency 1380 flow 30 count 2 gap 1 kind 1 psn 0x2cc0}``, then 15 starts resent
-       behind E
+     - ``first message without its Last: record 0 of flow 30 is {latency 1360 flow 30 count 2 gap 0 kind 1
+       psn 0x7fde}, expected {latency 1370 flow 30 count 2 gap 1 kind 1 psn 0x7fdc}``, and ``starts counted and
+       held back to back: record 1 of flow 36 is {latency 470 flow 36 count 1 gap 0 kind 1 psn 0x7fff},
+       expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``
    * - ``restart_any_kind.sed``: a Middle or Last away from E and E - 1 starts the flow again once the count
        is 16
      - ``restart after resynchronization: record 2 of flow 25 is {latency 3440 flow 25 count 2 gap 1 kind 1
@@ -261,11 +315,11 @@ run. The copies of the nine rows from ``behind_limit_fifteen.sed`` to ``pass_ove
        16th message closed the far First
    * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
      - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
-       psn 0x0274}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, so the message was
-       timed from its resent First, then 16 starts resent behind E
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the message was
+       timed from its resent First, then ``16 starts resent behind E``
    * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
-     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
-       2 gap 0 kind 1 psn 0x0274}``
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
+       2 gap 0 kind 1 psn 0x0275}``
    * - ``pass_over_lost.sed``: no entry is passed over
      - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
        2 gap 0 kind 1 psn 0x0274}``, then ``passed-over marker: record 1 of flow 26 is {latency 1420 flow 26
@@ -276,6 +330,11 @@ run. The copies of the nine rows from ``behind_limit_fifteen.sed`` to ``pass_ove
    * - ``lost_before_ready_dropped.sed``: words lost before the lane reads ready are not counted
      - ``3 words lost before the lanes read ready: OVERFLOW.fa0 = 0 and OVERFLOW.fa1 = 0, 3 words lost on
        each``
+
+A response-table write on a resynchronizing flow was also run with the model's earlier rule, which kept the flow
+resynchronizing. The RTL gave the records and counts of :doc:`interface` in all three variants, and the model
+disagreed with it in 17 lines, among them ``resynchronization ended by a response-table write (0): GAPS = 31,
+model 30`` and ``unexpected transfer: {latency 2090 flow 38 count 3 gap 1 kind 1 psn 0x0542}``.
 
 The assembler of commit ce6a0f5 started an unconfirmed flow again at any First or Only away from E and E - 1.
 With it in place of ``rtl/mcl_assembler.v``, the same run with the testbench of 97a020b failed in every case of
@@ -318,14 +377,11 @@ Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On commit 23f7f55 (RTL of de80675, whose unconfirmed flows count
-their starts behind E, and the bench with the go-back-N cases on unconfirmed flows),
+commit they come from, are kept in the README. On commit bbd77fd (RTL of 72c36ad, whose unconfirmed flows keep
+their start count in the assembler word and are confirmed by a First or Only at E - 1, and the bench with the
+cases of repeated resends, of writes that keep E and of a resynchronization ended by a response-table write),
 ``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 6`` passed every item with
-the figures below and 25.8 s of simulation. The same run on 0a87937, one commit earlier, gave the same coverage
-and caught 29 of 30 and 18 of 20. Its third survivor, 94, was the start term of the assembler's restart stuck
-at 1, so that a Middle or Last away from E and E - 1 started a flow again once its count was 16. The second
-flow of "restart after resynchronization" now sends such a Last, and ``test=messages +then=joined_request``
-catches 94.
+the figures below and 26.33 s of simulation. It found no ``../shared/lock`` to compare (lock not applicable).
 
 .. list-table::
    :header-rows: 1
@@ -334,14 +390,14 @@ catches 94.
    * - check
      - result
    * - bench
-     - all 12 runs ``BENCH PASS``, 25.8 s of simulation together
+     - all 12 runs ``BENCH PASS``, 26.33 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
    * - coverage
-     - lines 100% (741 of 741), branches 99.70% (331 of 332)
+     - lines 100% (739 of 739), branches 99.699% (331 of 332)
    * - mutants, all modules
-     - 29 of 30 caught (bar 26), three of them by a hang
+     - 29 of 30 caught (96.667%, bar 85%), two of them by a hang
    * - mutants, control logic
-     - 19 of 20 caught (bar 14), one of them by a hang, and one more proved equivalent and replaced (``mapped``
-       stuck at 1 in the write enable of ``mcl_regs``)
+     - 19 of 20 caught (95%, bar 70%), one of them by a hang, and one more proved equivalent and replaced
+       (``mapped`` stuck at 1 in the write enable of ``mcl_regs``)
 
 One branch is not covered: the cap of the lost-word count in ``rtl/mcl_lane_rx.v`` (line 222, the
 ``lost_behind > 5'd3`` arm of ``lost_step``), which counts at most three lost words a cycle. It is taken only
@@ -350,10 +406,11 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The draw took 717 s on 23f7f55, beside another job. Before the test-mode check of ``test=resets`` was added,
-run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18 and
-104, are the two mutants below that no sequence at the ports tells from the design. Survivor 104 is the reset
-of ``w_clear`` in ``rtl/mcl_retire.v``, which earlier draws numbered 103.
+The command took 628 s on bbd77fd, the mutants 627 s of it. Before the test-mode check of ``test=resets`` was
+added, run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18
+(``rtl/mcl_assembler.v`` line 290) and 104 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
+sequence at the ports tells from the design. Survivor 104 is the reset of ``w_clear`` in ``rtl/mcl_retire.v``,
+which earlier draws numbered 103.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +457,8 @@ use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``test
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
 value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
-results below are from the RTL of bb910b8. The retirement is unchanged since, so the ``clear_reset`` proofs
-hold for this draw. The assembler has since gained the count of starts behind E, which reads and writes no hold
-number, but ``epoch_offset`` has not been run to an end on it: a run on de80675's assembler was stopped after
-ten minutes without a result.
+results below are from the RTL of 72c36ad, whose assembler keeps the start count in its word, so both proofs
+hold for this draw.
 
 .. list-table::
    :header-rows: 1
@@ -417,21 +472,21 @@ ten minutes without a result.
        inputs, except that a valid marker or dropped-marker report of flow 50 reaches the mutant with its
        hold number 2 ahead. The enqueue valid bit and events are equal, each queue entry is equal except
        bits 9:8 of a marker of flow 50, which are 2 ahead, and the word macro is driven alike.
-     - proved, 87 s
+     - proved, 99 s
    * - ``epoch_offset_none``
      - the same with no offset
-     - refuted, 16 s
+     - refuted, 60 s
    * - ``clear_reset_two_edges``
      - The mutant's clear register, modelled beside the design's retirement, differs from ``w_clear`` only
        in the cycle after the first edge of a reset, with R, M and the ACK-context valid bits empty and hold
        low, and with the reset still asserted when every reset lasts two edges.
-     - proved, 11 s
+     - proved, 12 s
    * - ``clear_reset_any``
      - the same for resets of any length, without the last condition
-     - proved, 10 s
+     - proved, 12 s
    * - ``clear_reset_single_edge``
      - the last condition for resets of any length
-     - refuted, 11 s
+     - refuted, 12 s
 
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore
