@@ -56,16 +56,68 @@ run left it.
        resynchronization, abandon, a flow moved in the specified order under traffic, a response-table write on
        a held flow.
 
-       Three cases follow on flows added to the run. A First and an Only are resent at E - 1 before the flow
+       More cases follow on flows added to the run. A First and an Only are resent at E - 1 before the flow
        is confirmed, on a fresh flow and after a request-table write, at once and after a pause, and each
        message must give one record with the first transmission's timestamp. Two flows resynchronized by a
-       marker take a First or an Only ahead of E and are started again by a resend from two behind it, and
-       the ACK of the resent messages passes over the Only taken ahead. A hold marker is passed over by the
-       ACK of an Only queued behind it after four more holds have brought the hold number round to the
-       marker's, and it must end that hold, so the flow resynchronizes and records again. Apart from the
-       model, each case holds its flows' records, with the latencies between the timestamps sent, and the
-       rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to the counts of
-       :doc:`interface`.
+       marker take an Only ahead of E. On the first, taken three ahead, a go-back-N resend from two behind
+       must count in ``RETRANS`` and give no record, and the Only must give its own, with its gap flag and
+       its first timestamp. The second takes a First far ahead of its PSNs, as a descriptor joined from two
+       packets can carry. Its next 16 First and Only packets and the Last after them must count in
+       ``RETRANS`` and give no record, and the First of the 17th message must start it again. A timeout
+       resend of all 17 messages before the 17th's Last must restart nothing. That message and the next must
+       give their records. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
+       have brought the hold number round to the marker's, and it must end that hold, so the flow
+       resynchronizes and records again.
+
+       Ten cases then send go-back-N and timeout resends to flows that are not yet confirmed. Unless the
+       case says otherwise, no message may give two records, and each record must be timed from the first
+       packet of its message that the engine took.
+
+       * The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
+         the flow takes E from Only P + 4. A NAK with PSN P + 2 and the resend of P + 2 to P + 4 follow,
+         then an ACK of P + 4: five records.
+       * The engine starts to watch a flow at Only Q. A NAK with PSN Q - 2 and the resend of Q - 2 to Q
+         follow, then an ACK of Q, or ACKs of Q - 2, Q - 1 and Q one by one: one record, of Q.
+       * A flow's first packets are First P, First P + 2 and Last P + 3, after Last P + 1 was lost before
+         the tap. A NAK with PSN P + 1 and the resend from Last P + 1 follow, then an ACK of P + 3. The
+         flow must hold at E, so message P gives its record with the gap flag and its own timestamp.
+       * The bound of the count. Sixteen Onlys are queued when the request entry of a flow in step is
+         written again, and the flow takes E from the First of the 17th message. The NAK's resend repeats
+         all 16, each behind E and not at E - 1, and must restart nothing: 19 records. A timeout resend
+         of the 17th message after its Last must then count as retransmissions only.
+       * The engine starts to watch a flow at Only Q, and the resend after a NAK with PSN Q - 15 repeats
+         15 starts behind E and Q at E - 1, which confirms the flow. Q + 1 is then lost at the tap, and Only
+         Q + 2 must hold the flow, not start it again.
+       * Repeated resends. The request entry of a flow in step is written again with Only P + 2 and the
+         message P + 3, P + 4 in flight, and the flow takes E from Only P + 5. Nine timeout resends repeat
+         all three messages. Each counts two starts behind E and reaches P + 5 at E - 1, which confirms the
+         flow, so nothing may start it again. Each message gives one record, and the next message, of three
+         packets, must give its record with a packet count of 3 and no abandoned message.
+       * The known limit. As above with Onlys P + 2 and P + 3 in flight and E taken from Only P + 4, eight
+         timeout resends repeat P + 2 and P + 3 and lose P + 4 before the tap, so the flow counts 16 starts.
+         The ninth resend reaches the tap whole. Its P + 2 must start the flow again, P + 2 to P + 4 must
+         be queued a second time, and the ACK of P + 4 must give all six records, the last three timed from
+         the resend, with one count in ``MSN_ERR``.
+       * Writes that keep E, each followed in the next cycle by a packet of the same flow. At the request
+         lane period of 0.95 ns, packets in consecutive request slots mostly reach the assembler in
+         consecutive core cycles. A fresh flow takes E from Only Q, and a resend of Q - 15 to Q is followed
+         at once by First Q + 1 and Last Q + 2. The 15 starts are counted one after the other, and Q at
+         E - 1 confirms the flow, so First Q + 1 must find no open message. A second fresh flow takes E from
+         Only R, and R - 2, R - 1, R + 2, R + 1 and R + 2 follow in consecutive slots. Two starts are
+         counted, R + 2 holds and confirms the flow, and R + 1 at E must end the hold with no message open,
+         so its record has the gap flag.
+
+       A response-table write must end a resynchronization as it ends a hold. A flow in step holds at
+       P + 3, and the ACK of its next message retires the marker. The response entry is then written again.
+       With First P + 2 open, Only P + 5 ahead of E must start a new hold, and after its marker is retired
+       Only P + 6 must start the flow again with the gap flag and abandon P + 2. With First P + 2 open,
+       Middle P + 3 and Last P + 4 at E must complete it with three packets and the gap flag. With Only
+       P + 2 queued, Only P + 3 at E is the next message and must take the gap flag.
+
+       Apart from the model, each case holds its flows' records, with the latencies between the timestamps
+       sent, and the rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to
+       the counts of :doc:`interface`. The two resynchronized flows, the ten cases and the three response-table
+       writes also hold ``QFULL``, ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
    * - ``test=acks``
      - ACK patterns f, g, f and f, f with stale and duplicate ACKs, same-flow ACKs back to back, a full queue
        with one ACK covering 8 entries and the next covering 16, NAK and RNR NAK, MSN mismatch and wrap, PSN
@@ -157,9 +209,10 @@ run left it.
      - The flows X and Y of ``test=joined_ack`` run three rounds in step. X's request-table entry is then
        written again, which empties X. A request descriptor joined from fa1's half of X's First and fa0's half
        of Y's Only takes the place of both, and it is an Only of X 29,440 to 57,088 PSNs ahead of X's own.
-       X's Last and both ACKs follow, then 40 rounds. X must give exactly one record for each of its 40
-       acknowledged messages, with its latency, and none for the joined Only. Every record and counter must
-       match the model.
+       X's Last and both ACKs follow, then 40 rounds. X's Onlys of the first 16 rounds lie behind the joined
+       E and must give no record. The 17th starts X again, and X must give exactly one record, with its
+       latency, for it and for each of the 23 after it, and none for the joined Only. Every record and
+       counter must match the model.
    * - ``test=lost_words``
      - For n from 2 to 7, retirement is held behind a full record FIFO at ``RS_THRESHOLD`` 31, and
        acknowledgements of one message each at the lane rate fill both response FIFOs until ``HIGH_WATER``
@@ -190,44 +243,145 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
        the held response direction at 2
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
-sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Each copy was
-built with the testbench and run with ``+test=messages`` or ``+test=saturated +core_ps=1250``. The real RTL
-passed both runs with seeds 1 to 4.
+sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Every script
+that targets the assembler changes exactly the lines it names in the assembler of 72c36ad, as diff shows, and
+nothing else. Those 13 mutations were built together into one copy of the RTL of 72c36ad with the testbench of
+bbd77fd, each behind a run-time select, and the copy was run through all 12 runs once for each mutation and once
+with none selected. With none selected every run passes. Each mutation fails ``test=messages
++then=joined_request`` and passes the other eleven runs. The four scripts that are new to 72c36ad
+(``resend_not_confirming.sed``, ``word_bypass_on_advance.sed``, ``count_step_two.sed`` and
+``count_kept_on_hold.sed``) were also applied as sed copies, each built with the same testbench, and gave the
+same first lines and the same runs. The lines below are from a build of that testbench that
+prints every failure rather than the first 40. A line is given for the first case that fails and for each new
+case that fails on its own checks, which hold the records and counts of :doc:`interface` apart from the model. The
+last three rows target other units, which 72c36ad leaves as they were in de80675. They were run on the RTL of
+de80675 with the testbench as it then stood.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - copy
-     - first line of ``BENCH FAIL`` from the case
-   * - ``resend_restarts.sed``: an unconfirmed flow restarts at E - 1
-     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 480 flow 22 count 1 gap 0 kind 1
-       psn 0x65d5}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, so the resent Only was
-       queued twice
+     - lines of ``BENCH FAIL``
+   * - ``behind_limit_fifteen.sed``: the 16th start behind E starts the flow again
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1530 flow 25 count 2 gap 0 kind 1
+       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``16 starts resent
+       short of E - 1: record 5 of flow 34 is {latency 920 flow 34 count 1 gap 0 kind 1 psn 0x1cf9}, expected
+       {latency 470 flow 34 count 1 gap 0 kind 1 psn 0x1cf8}``
+   * - ``resend_counted.sed``: a start at E - 1 also counts
+     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 6 gap 0 kind 1
+       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, then ``ABANDONED rose by
+       1, expected 0`` in ``15 starts resent behind E, then a loss``, ``nine timeout resends to E - 1`` and
+       ``starts counted and confirmed back to back``, where the flow is confirmed with a count left in its word
+   * - ``resend_not_confirming.sed``: a start at E - 1 does not confirm the flow
+     - ``nine timeout resends to E - 1: record 5 of flow 33 is {latency 480 flow 33 count 1 gap 0 kind 1 psn
+       0x23a3}, expected {latency 470 flow 33 count 3 gap 0 kind 1 psn 0x23a9}``, the first case that fails:
+       the ninth resend started the flow again
+   * - ``middle_counted.sed``: Middles and Lasts behind E count
+     - ``joined_request: record 0 of flow 40 is {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x084f},
+       expected {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x0850}``, the only case that fails
+   * - ``count_step_two.sed``: each start behind E adds 2
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1590 flow 25 count 1 gap 0 kind 1
+       psn 0x026b}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``starts counted and
+       confirmed back to back: record 1 of flow 35 is {latency 540 flow 35 count 1 gap 0 kind 1 psn 0x2fe2},
+       expected {latency 460 flow 35 count 2 gap 0 kind 1 psn 0x2feb}``
+   * - ``count_kept_on_restart.sed``: a restart keeps the count at 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1060 flow 25 count 1 gap 0 kind 1
+       psn 0x0263}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
+   * - ``count_kept_on_confirm.sed``: a start at E - 1 confirms the flow and keeps the count in the word
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 66 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, then ``nine timeout
+       resends to E - 1: ABANDONED rose by 1, expected 0`` and the same in ``starts counted and confirmed back
+       to back``
+   * - ``count_kept_on_hold.sed``: a hold confirms the flow and keeps the count in the word
+     - ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36 count 1 gap 0 kind 1
+       psn 0x7ffe}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``, the only case whose own
+       checks fail
+   * - ``word_bypass_on_advance.sed``: the word bypass is taken only after an advance
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 930 flow 25 count 1 gap 0 kind 1
+       psn 0x0271}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, since starts counted in
+       consecutive cycles are lost, then ``starts counted and confirmed back to back: ABANDONED rose by 1,
+       expected 0`` and ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36
+       count 1 gap 0 kind 1 psn 0x2e76}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x2e76}``
+   * - ``ahead_restarts.sed``: a First or Only ahead of E starts an unconfirmed flow again at any count
+     - ``first message without its Last: record 0 of flow 30 is {latency 1360 flow 30 count 2 gap 0 kind 1
+       psn 0x7fde}, expected {latency 1370 flow 30 count 2 gap 1 kind 1 psn 0x7fdc}``, and ``starts counted and
+       held back to back: record 1 of flow 36 is {latency 470 flow 36 count 1 gap 0 kind 1 psn 0x7fff},
+       expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``
+   * - ``restart_any_kind.sed``: a Middle or Last away from E and E - 1 starts the flow again once the count
+       is 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 3440 flow 25 count 2 gap 1 kind 1
+       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the Last of the
+       16th message closed the far First
+   * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the message was
+       timed from its resent First, then ``16 starts resent behind E``
    * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
-     - ``restart after resynchronization: record 1 of flow 24 is {latency 1410 flow 24 count 1 gap 1 kind 1
-       psn 0x106e}, expected {latency 510 flow 24 count 1 gap 0 kind 1 psn 0x106b}``
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
+       2 gap 0 kind 1 psn 0x0275}``
    * - ``pass_over_lost.sed``: no entry is passed over
-     - ``passed-over marker: record 1 of flow 26 is {latency 1410 flow 26 count 1 gap 0 kind 1 psn 0x3f09},
-       expected {latency 510 flow 26 count 1 gap 0 kind 1 psn 0x3f09}``, after the older case of a PSN half
-       the serial space away and the restart after resynchronization had failed
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
+       2 gap 0 kind 1 psn 0x0274}``, then ``passed-over marker: record 1 of flow 26 is {latency 1420 flow 26
+       count 1 gap 0 kind 1 psn 0x20ed}, expected {latency 520 flow 26 count 1 gap 0 kind 1 psn 0x20ed}``
    * - ``passed_marker_silent.sed``: a passed-over marker is not reported
-     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x65ac},
-       expected {latency 460 flow 26 count 1 gap 1 kind 1 psn 0x65a9}``
+     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x0c60},
+       expected {latency 470 flow 26 count 1 gap 1 kind 1 psn 0x0c5d}``
    * - ``lost_before_ready_dropped.sed``: words lost before the lane reads ready are not counted
      - ``3 words lost before the lanes read ready: OVERFLOW.fa0 = 0 and OVERFLOW.fa1 = 0, 3 words lost on
        each``
+
+A response-table write on a resynchronizing flow was also run with the model's earlier rule, which kept the flow
+resynchronizing. The RTL gave the records and counts of :doc:`interface` in all three variants, and the model
+disagreed with it in 17 lines, among them ``resynchronization ended by a response-table write (0): GAPS = 31,
+model 30`` and ``unexpected transfer: {latency 2090 flow 38 count 3 gap 1 kind 1 psn 0x0542}``.
+
+The assembler of commit ce6a0f5 started an unconfirmed flow again at any First or Only away from E and E - 1.
+With it in place of ``rtl/mcl_assembler.v``, the same run with the testbench of 97a020b failed in every case of
+unconfirmed flows but the resend at E - 1 and the passed-over marker, with these lines. The testbench prints its first 40 failures, so
+the lines of the later cases were taken from a copy that prints them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - ``BENCH FAIL`` on the assembler of ce6a0f5
+   * - request entry written with messages in flight
+     - ``flow 27 gave 8 records, expected 5, the first extra {latency 460 flow 27 count 1 gap 0 kind 1 psn
+       0x0c66}`` and ``RETRANS rose by 1, expected 3``: P + 2 to P + 4 were queued again from the resend
+   * - watched from mid-stream
+     - ``flow 28 gave 4 records, expected 1, the first extra {latency 470 flow 28 count 1 gap 0 kind 1 psn
+       0x1ece}``
+   * - watched from mid-stream, ACKs one by one
+     - ``record 0 of flow 29 is {latency 460 flow 29 count 1 gap 0 kind 1 psn 0x5d45}, expected {latency
+       1360 flow 29 count 1 gap 0 kind 1 psn 0x5d47}``: Q's first entry was passed over
+   * - first message without its Last
+     - ``record 0 of flow 30 is {latency 1370 flow 30 count 2 gap 0 kind 1 psn 0x2cc2}, expected {latency
+       1380 flow 30 count 2 gap 1 kind 1 psn 0x2cc0}``: message P was abandoned and gave no record
+   * - 16 starts resent behind E
+     - ``record 18 of flow 31 is {latency 1790 flow 31 count 2 gap 0 kind 1 psn 0x7af8}, expected {latency
+       2830 flow 31 count 2 gap 0 kind 1 psn 0x7af8}`` and ``QFULL rose by 16, expected 0``
+   * - 15 starts resent behind E, then a loss
+     - ``record 1 of flow 32 is {latency 580 flow 32 count 1 gap 0 kind 1 psn 0x3772}, expected {latency 450
+       flow 32 count 1 gap 1 kind 1 psn 0x3784}``, of 17 records
+   * - restart after resynchronization
+     - ``record 1 of flow 24 is {latency 470 flow 24 count 1 gap 0 kind 1 psn 0x106b}, expected {latency 1370
+       flow 24 count 1 gap 1 kind 1 psn 0x106e}`` and ``record 2 of flow 25 is {latency 1650 flow 25 count 1
+       gap 0 kind 1 psn 0x0263}, expected {latency 1500 flow 25 count 2 gap 0 kind 1 psn 0x0274}``, of 18
+       records
+   * - joined_request
+     - ``flow 33 gave 40 records for its 24 acknowledged messages, 0 of them right``
 
 Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On the RTL and testbench of commit c3188b6, with unconfirmed
-flows, passed-over entries and a count of every lost word,
-``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants`` passed every item. The same
-run on commit bf1a139 (RTL of bb910b8, whose retirement takes the head check off the M loop, and the bench with
-the checks of unconfirmed flows, passed-over markers and words lost before ready), with ``-j 6``, gave the same
-coverage and draw, with the same two survivors, and 25.6 s of simulation.
+commit they come from, are kept in the README. On commit bbd77fd (RTL of 72c36ad, whose unconfirmed flows keep
+their start count in the assembler word and are confirmed by a First or Only at E - 1, and the bench with the
+cases of repeated resends, of writes that keep E and of a resynchronization ended by a response-table write),
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 6`` passed every item with
+the figures below and 26.33 s of simulation. It found no ``../shared/lock`` to compare (lock not applicable).
 
 .. list-table::
    :header-rows: 1
@@ -236,14 +390,14 @@ coverage and draw, with the same two survivors, and 25.6 s of simulation.
    * - check
      - result
    * - bench
-     - all 12 runs ``BENCH PASS``, 24.4 s of simulation together
+     - all 12 runs ``BENCH PASS``, 26.33 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
    * - coverage
-     - lines 100% (735 of 735), branches 99.69% (325 of 326)
+     - lines 100% (739 of 739), branches 99.699% (331 of 332)
    * - mutants, all modules
-     - 29 of 30 caught (bar 26), three of them by a hang
+     - 29 of 30 caught (96.667%, bar 85%), two of them by a hang
    * - mutants, control logic
-     - 19 of 20 caught (bar 14), one of them by a hang, and one more proved equivalent and replaced (``mapped``
-       stuck at 1 in the write enable of ``mcl_regs``)
+     - 19 of 20 caught (95%, bar 70%), one of them by a hang, and one more proved equivalent and replaced
+       (``mapped`` stuck at 1 in the write enable of ``mcl_regs``)
 
 One branch is not covered: the cap of the lost-word count in ``rtl/mcl_lane_rx.v`` (line 222, the
 ``lost_behind > 5'd3`` arm of ``lost_step``), which counts at most three lost words a cycle. It is taken only
@@ -252,9 +406,11 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The draw took 361 s on c3188b6 and 525 s on bf1a139, beside a layout run. Before the test-mode check of ``test=resets`` was added, run r07 caught 29 of 30 and 18 of
-20, with the third survivor below. The two survivors of this draw, 18 and 103, are the two equivalent mutants
-below: no sequence at the ports tells them from the design.
+The command took 628 s on bbd77fd, the mutants 627 s of it. Before the test-mode check of ``test=resets`` was
+added, run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18
+(``rtl/mcl_assembler.v`` line 290) and 104 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
+sequence at the ports tells from the design. Survivor 104 is the reset of ``w_clear`` in ``rtl/mcl_retire.v``,
+which earlier draws numbered 103.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +457,8 @@ use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``test
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
 value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
-results below are from the RTL of the draw above.
+results below are from the RTL of 72c36ad, whose assembler keeps the start count in its word, so both proofs
+hold for this draw.
 
 .. list-table::
    :header-rows: 1
@@ -315,21 +472,21 @@ results below are from the RTL of the draw above.
        inputs, except that a valid marker or dropped-marker report of flow 50 reaches the mutant with its
        hold number 2 ahead. The enqueue valid bit and events are equal, each queue entry is equal except
        bits 9:8 of a marker of flow 50, which are 2 ahead, and the word macro is driven alike.
-     - proved, 87 s
+     - proved, 99 s
    * - ``epoch_offset_none``
      - the same with no offset
-     - refuted, 16 s
+     - refuted, 60 s
    * - ``clear_reset_two_edges``
      - The mutant's clear register, modelled beside the design's retirement, differs from ``w_clear`` only
        in the cycle after the first edge of a reset, with R, M and the ACK-context valid bits empty and hold
        low, and with the reset still asserted when every reset lasts two edges.
-     - proved, 11 s
+     - proved, 12 s
    * - ``clear_reset_any``
      - the same for resets of any length, without the last condition
-     - proved, 10 s
+     - proved, 12 s
    * - ``clear_reset_single_edge``
      - the last condition for resets of any length
-     - refuted, 11 s
+     - refuted, 12 s
 
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore
