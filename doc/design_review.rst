@@ -374,7 +374,8 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        most 16 messages in flight therefore never starts it again. A resend of more than 16, or resends that
        each stop before E - 1 or whose E - 1 the tap does not see, still can, and :doc:`interface` states that
        limit.
-     - U-1 to U-3; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
+     - U-1 to U-3; ``test=messages``, cases "16 starts resent behind E", "nine timeout resends to E - 1" and
+       "16 starts resent short of E - 1"; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
        counterexample of resends that stop before E - 1)
    * - U-1
      - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1, then Onlys P + 2 and P + 3, of which the responder
@@ -386,7 +387,7 @@ timestamp units. The message model checks the start count with the E - 1 confirm
      - serious
      - The resent P + 2 and P + 3 are behind E and counted, and P + 4 at E - 1 confirms the flow, so all three
        are retransmissions (J-4).
-     - directed case of a request-table write before a go-back-N resend, in ``test=...``
+     - ``test=messages``, case "request entry written with messages in flight"
    * - U-2
      - The engine's first packet of X after bring-up is Only Q, followed by a NAK with PSN Q - 2, a go-back-N
        resend of Onlys Q - 2, Q - 1 and Q, and an ACK of Q. This gave four records, Q (1235), Q - 2 (429),
@@ -394,15 +395,14 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        before X was watched.
      - serious
      - As U-1. The resent Q - 2 and Q - 1 are counted behind E, and Q at E - 1 confirms the flow.
-     - directed case of a resend from behind the first packet seen, in ``test=...``
+     - ``test=messages``, case "watched from mid-stream"
    * - U-3
      - As U-2, with the responder acknowledging Q - 2, Q - 1 and Q one by one. This gave three records of 429,
        for Q - 2, Q - 1 and Q, since Q's first entry was passed over and its second timed from the resend, where
        one record of Q (1261) from its first transmission is due.
      - serious
      - As U-1. The acknowledgements of Q - 2 and Q - 1 cover no entry.
-     - directed case of a resend from behind the first packet seen, acknowledged packet by packet, in
-       ``test=...``
+     - ``test=messages``, case "watched from mid-stream, ACKs one by one"
    * - U-4
      - The engine's first packets of X after bring-up are First P, First P + 2 and Last P + 3, Last P + 1 having
        been lost before the tap. A NAK with PSN P + 1, a go-back-N resend of Last P + 1, First P + 2 and
@@ -412,7 +412,7 @@ timestamp units. The message model checks the start count with the E - 1 confirm
      - serious
      - A packet ahead of E starts a hold on an unconfirmed flow as on a confirmed one, which confirms the flow
        and gives the open message its gap flag. The resent Last P + 1 arrives at E and completes message P.
-     - directed case of a lost Last on a flow's first message, in ``test=...``
+     - ``test=messages``, case "first message without its Last"
    * - O-1
      - With ``rec_ready`` low and both response FIFOs full, n more acknowledgements each lost a word on both
        lanes, and ``OVERFLOW`` read 1 on each lane for every n from 2 to 7.
