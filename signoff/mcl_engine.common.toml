@@ -55,8 +55,9 @@ model = ["macros/fakeram7_256x32.v"]
 # clock domain crossings, named as synthesis names the registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_*.g_pointer_sync*.u_write_sync.d", "u_lane_*.g_pointer_sync*.u_read_sync.d", "u_lane_*.lane_ready"]
-reason = "Gray pointers of the lane FIFOs and the lane-ready level, each bit through mcl_sync2"
+from = ["u_lane_*.g_pointer_sync*.u_write_sync.d", "u_lane_*.g_pointer_sync*.u_read_sync.d",
+        "u_lane_*.g_pointer_sync*.u_lost_sync.d", "u_lane_*.lane_ready"]
+reason = "Gray pointers and Gray lost-word counts of the lane FIFOs, and the lane-ready level, each bit through mcl_sync2"
 
 [[crossing]]
 scheme = "synchroniser"
