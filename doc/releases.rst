@@ -350,16 +350,20 @@ Run r22 built release 2.0 from an empty build folder and signed it off (SIGNOFF 
 ``runs/t16_supply_pins_grt.rst``.
 
 Release 2.1 (not yet signed off)
---------------------------------
+---------------------------------
 
-Release 2.1 mends two faults of release 2.0's RTL, which directed cases at the ports showed: a descriptor joined
-from two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
-(:doc:`design_review`, "Release 2.1"). Releases 2.0 and earlier carry both. The mends add 78 um2 of synthesized
-cells, so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and M6 straps at release
-1.1's places, so that the abstract stays equal to release 1.1's. Run r23 laid out the first form of the mends and
-stopped in the first ECO round (``runs/r23_mends_first_layout.rst``). Run r24 laid out commit bb910b8, whose
-retirement keeps the head check of the stale exception off the M loop, through its second ECO round, at -8.5 ps
-(``runs/r24_mends_layout.rst``).
+Release 2.1 mends faults of release 2.0's RTL, which directed cases at the ports showed: a descriptor joined from
+two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
+(:doc:`design_review`, "Release 2.1"). Releases 2.0 and earlier carry both. The first form of the request-side
+mend started an unconfirmed flow again at any start away from E and E - 1, which queued ordinary resends twice
+(rows U-1 to U-4). The release's RTL, commit 72c36ad, handles an unconfirmed flow as a confirmed one until it has
+counted 16 starts behind E in its word's packet-count field, and confirms it at a repeat of E - 1. The mends add
+84 um2 of synthesized cells, so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and
+M6 straps at release 1.1's places, so that the abstract stays equal to release 1.1's. Runs r23 and r24 laid out
+earlier forms of the mends and were stopped in the ECO rounds (``runs/r23_mends_first_layout.rst``,
+``runs/r24_mends_layout.rst``). Run r25 laid out 72c36ad to GDS (``runs/r25_resend_mend_layout.rst``). Its whole ``signoff`` run failed
+``crossings`` alone, on the lanes' lost-word synchronizers that the configuration did not list (mended in
+39cc70a), and passed the other 26 items; the own checks, the views and the abstract comparison passed.
 
 Flow changes since r10
 ----------------------

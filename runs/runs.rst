@@ -319,3 +319,14 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - 0 (detailed route)
      - 67,913
      - 8,514
+   * - :doc:`r25_resend_mend_layout`
+     - release 2.1's RTL with the resend mend (start count in the word, confirmation at E - 1), commit 72c36ad,
+       from a clean clone and an empty build folder
+     - GDS and views; whole signoff run: SIGNOFF FAIL, crossings alone (unlisted lost-word synchronizers)
+     - +5.6 (signoff); -8.6 at global route, -12.7 after detailed route
+     - -35.1 at global route, -90.0 after detailed route
+     - +9.0 at FF (signoff)
+     - 0
+     - signoff drc passed
+     - 68,505
+     - 8,520

@@ -8,64 +8,82 @@ modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
 ![final layout](runs/layout.png)
 
-The picture is release 2.0's final database (run r22) without fill, drawn by `make picture-final`: every cell
+The picture is run r25's final database (release 2.1's candidate, RTL of 72c36ad) without fill, drawn by `make picture-final`: every cell
 and macro outline takes the colour of its unit, clock buffers are black and the keep-out for the chip's process
 monitor is hatched. Spare cells take the colour of other logic; wires and supply straps are not drawn.
 
 ## Status
 
-**Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1, which mends
-two faults of its RTL, is in the RTL and bench of the head but not yet laid out to sign-off.**
+**Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1 mends faults
+of its RTL; its RTL (commit 72c36ad) is laid out to GDS by run r25, whose figures are below, but is not signed
+off: r25's whole `signoff` run gave SIGNOFF FAIL on one item, `crossings`, whose configuration did not list the
+lanes' new lost-word synchronizers. Every other item passed (26), and so did the 13 own checks, the views'
+read-back and the abstract comparison (equal to release 1.1's). The configuration is mended in 39cc70a; the whole
+`signoff` run and `signoff run --release` are still to run on r25's database.**
 
-The two faults, shown by directed cases at the ports: a descriptor joined from two packets after a lost lane word
-silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale, and a request on an
-emptied flow moved its expected PSN out of reach), and `OVERFLOW` counted a run of lost words as one event. The
-mends and what covers them are rows J-1 to J-4, O-1 and F-1 of [doc/design_review.rst](doc/design_review.rst),
-"Release 2.1", and the rules are in [doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements",
-"Overload"). On the head (RTL of bb910b8) the `signoff` checks that need only the sources pass: lock, design,
-bench (20 of 20, with the new cases `test=joined_ack`, `test=joined_request` and `test=lost_words`), coverage and
-mutants (29 of 30 and 19 of 20), and CI passed on 3a733f8 (6 passed, 0 failed). Each new case fails on release 2.0's RTL.
+Release 2.1 mends four faults, each shown by directed cases at the ports. A descriptor joined from two packets
+after a lost lane word silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale,
+and a request on an emptied flow moved its expected PSN out of reach), and `OVERFLOW` counted a run of lost words
+as one event. The first mend of the request side, which started a flow again at any First or Only away from its
+expected PSN until a packet arrived there, broke ordinary resends: a go-back-N or timeout resend that reached a
+flow after a request-table write, or after the engine started to watch it, queued messages twice, out of PSN
+order or timed from the resend, and a start ahead of the expected PSN abandoned the open message. Now such a flow
+is handled as a confirmed one, counts the starts that arrive behind its expected PSN in its word's packet-count
+field, is confirmed by a repeat of the packet that set it, and starts again only at the 17th counted start. The
+mends and what covers them are rows J-1 to J-4, U-1 to U-4, O-1 and F-1 of
+[doc/design_review.rst](doc/design_review.rst), "Release 2.1", and the rules are in
+[doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements", "Overload").
 
-The mends add 78 um2 of synthesized cells (8,514 against 8,436 um2), so the core now lies 0.54 um inside the die
-instead of 1.08 um, with the pins and straps at release 1.1's places, for a utilization of 53.08% (the abstract
-written at the supply grid equals the old core's). Layout so far:
+On the RTL of 72c36ad with the bench of bbd77fd, `signoff run --only lock,design,bench,coverage,mutants` passed
+bench (20 of 20), coverage (100% of 739 lines, 331 of 332 branches) and mutants (29 of 30, 19 of 20 in control);
+both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL. The cases of rows U-1 to U-4
+fail on the RTL before the resend mend (ce6a0f5), and those of J-1, J-2 and O-1 on release 2.0's. The two Murphi models pass or end on their named counterexamples (`make model`, on
+b1f5038).
+
+The mends add 84 um2 of synthesized cells to release 2.0's (8,520 against 8,436 um2), so the core lies 0.54 um
+inside the die instead of 1.08 um, with the pins and straps at release 1.1's places, for a utilization of 53.11%.
+A count in flops (480 of them) had put it at 54.44%, outside the floorplan target, and was moved into the word.
+Layout runs of release 2.1:
 
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
-| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds, hold +9.4 ps (release 2.0's r22: -155.4, -141.6, -9.3 and -1.7 ps, then +5.8 ps after the core_clk pin buffer and the Vt round) |
+| r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round, stopped | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds |
+| r25 ([record](runs/r25_resend_mend_layout.rst)) | 72c36ad (the resend mend) | GDS and views; whole signoff run: SIGNOFF FAIL on `crossings` alone | -8.6 ps at global route, -12.7 ps after detailed route, -5.6 and -3.2 ps after the two ECO rounds, -3.9 ps after the core_clk pin buffer, +5.6 ps after the Vt round (signoff +5.6 ps, hold +9.0 ps at FF) |
 
-The figures below are release 2.0's (run r22); "own" marks the project's scripts, the rest is `signoff`.
+The figures below are release 2.1's candidate (run r25, RTL of 72c36ad) beside release 2.0's (run r22); "own"
+marks the project's scripts, the rest is `signoff`.
 
-| target | specification | release 2.0 (r22) |
-|---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | +5.8 ps (1.1: +0.6; 1.2: +5.1) |
-| hold, every mode and corner | 0 or more | +8.0 ps at FF, +36.9 at SS, +19.4 at TT (1.1: +1.5 at FF; 1.2: +2.0) |
-| setup in `shift`, every corner | 0 or more | +134.6 ps (SS) |
-| slew | Liberty's 320 ps | 0 pins over, worst 314.3 ps at SS |
-| buffer at each switching port | every port | met |
-| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met at every corner, core_clk 11.4 ps, lanes 24.3 to 37.7 ps at SS |
-| clock-pin slew at TT | 60 ps | 36.0 ps |
-| core clock skew, insertion | 80 ps, 350 ps | 44.2 ps, 294.0 ps at SS; 34.8 ps, 196.4 ps at FF (own) |
-| lane capture-flop clock spread | 25 ps | 5.0 to 7.7 ps at SS (own) |
-| lane pin-to-capture spread | 40 ps | 3.8 to 6.1 ps at SS, 0.8 to 2.0 ps at FF (own) |
-| lane forwarded-clock insertion | 150 ps | 111.3 to 120.0 ps at SS (own) |
-| lane setup and hold slack | 60 ps | setup 283.2 ps, hold 147.0 ps or more at SS (own) |
-| SLVT share | 25% or less | 2.6% of 75,584 cells (own) |
-| utilization (synthesized cells and macros over core less keep-out) | 53% | 53.45%; spares 122.0 um2 apart (own) |
-| die area | 29,800 to 30,710 um2 | 30,255 um2, release 1.1's outline |
-| LEF abstract | equal to release 1.1's | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) |
-| spare cells | every row point within 20 um of each kind | 93 groups, 1,395 cells, farthest 17.7 um (own) |
-| throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 |
-| ACK to first record | 9 core cycles or less | met in test=latency |
-| standard cells | about 47,000 (estimate) | 67,556 synthesized; 75,584 in the layout, fill and taps apart (1.1: 73,429) |
-| testbench | self-checking, all runs pass | 20 of 20 bench items |
-| line and branch coverage | 90% | 100% of 715 lines, 100% of 316 branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
-| scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,177 flops (own) |
-| no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist (own) |
-| timing views | safe for the chip's setup and hold | every judged arc equal or pessimistic; early margin of the outputs 1.4 ps or more (own) |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed; static drop 1.85% on both nets; 218.7 mW (TT, workload) |
+| target | specification | release 2.1 candidate (r25) | release 2.0 (r22) |
+|---|---|---|---|
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | +5.6 ps | +5.8 ps |
+| hold, every mode and corner | 0 or more | +9.0 ps at FF, +36.7 at SS, +20.4 at TT | +8.0 ps at FF, +36.9 at SS, +19.4 at TT |
+| setup in `shift`, every corner | 0 or more | +62.2 ps (SS) | +134.6 ps (SS) |
+| slew | Liberty's 320 ps | 0 pins over, worst 283.5 ps at SS | 0 pins over, worst 314.3 ps at SS |
+| buffer at each switching port | every port | met (signoff `structure`) | met |
+| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met (signoff `clocks`) | met at every corner, core_clk 11.4 ps, lanes 24.3 to 37.7 ps at SS |
+| clock-pin slew at TT | 60 ps | met (signoff `clocks`) | 36.0 ps |
+| core clock skew, insertion | 80 ps, 350 ps | 56.1 ps, 295.1 ps at SS; 43.0 ps, 194.1 ps at FF (own) | 44.2 ps, 294.0 ps at SS; 34.8 ps, 196.4 ps at FF (own) |
+| lane capture-flop clock spread | 25 ps | 4.2 to 9.3 ps at SS, 1.8 to 7.2 ps at FF (own) | 5.0 to 7.7 ps at SS (own) |
+| lane pin-to-capture spread | 40 ps | 3.8 to 6.3 ps at SS, 0.8 to 2.1 ps at FF (own) | 3.8 to 6.1 ps at SS, 0.8 to 2.0 ps at FF (own) |
+| lane forwarded-clock insertion | 150 ps | 112.4 to 122.3 ps at SS, 62.3 to 71.2 ps at FF (own) | 111.3 to 120.0 ps at SS (own) |
+| lane setup slack | 60 ps | 283.9 to 295.6 ps at SS, 278.1 to 281.8 ps at FF (own, [SS](runs/r25_lane_capture_SS.txt), [FF](runs/r25_lane_capture_FF.txt)) | 283.2 ps or more at SS (own) |
+| lane hold slack | 60 ps | 143.3 to 161.6 ps at SS, 198.0 to 209.9 ps at FF (own) | 147.0 ps or more at SS (own) |
+| SLVT share | 25% or less | 2.7% of 76,600 cells (own) | 2.6% of 75,584 cells (own) |
+| utilization (synthesized cells and macros over core less keep-out) | 53% | 53.11%; spares 122.0 um2 apart (own) | 53.45% |
+| die area | 29,800 to 30,710 um2 | 30,255 um2, release 1.1's outline | 30,255 um2 |
+| LEF abstract | equal to release 1.1's | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) |
+| spare cells | every row point within 20 um of each kind | 93 groups, 1,395 cells, farthest 17.1 um (own) | 93 groups, 1,395 cells, farthest 17.7 um (own) |
+| throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | bench_rate_pct 100 |
+| ACK to first record | 9 core cycles or less | met in test=latency | met in test=latency |
+| standard cells | about 47,000 (estimate) | 68,505 synthesized; 76,600 in the layout, fill and taps apart | 67,556 synthesized; 75,584 in the layout |
+| testbench | self-checking, all runs pass | 20 of 20 bench items | 20 of 20 bench items |
+| line and branch coverage | 90% | 100% of 739 lines, 331 of 332 branches (on bbd77fd) | 100% of 715 lines, 100% of 316 branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (whole signoff run of r25) | 29 of 30, 19 of 20 |
+| scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,345 flops (own) | 0 mismatches, 11,177 flops (own) |
+| no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist (own) | passed |
+| timing views | safe for the chip's setup and hold | all eight read-backs passed; judged arcs at most 0.2 ps optimistic (late, `rec_data` and `scan_out`), early margin of the outputs 1.4 ps or more (own) | every judged arc equal or pessimistic; early margin of the outputs 1.4 ps or more (own) |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed: equivalence, LVS, DRC, routing, IR drop, power 219.2 mW (TT, workload); crossings failed on the unlisted lost-word synchronizers (see Status) | passed; static drop 1.85% on both nets; 218.7 mW (TT, workload) |
 
 ## Building each release
 
@@ -97,7 +115,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make model` | the two Murphi protocol models (outside CI, about 15 minutes) |
+| `make model` | the two Murphi protocol models (outside CI, about 26 minutes) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan, scan and spare-cell rules on the placed database, and their failing cases |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` records the figures |
@@ -128,18 +146,22 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 2.1 is not laid out to sign-off. Run r24 (RTL of bb910b8, from a clean clone and an empty build folder)
-  was stopped after its second ECO round (-8.5 ps). The core_clk pin buffer, the Vt round, the final stage,
-  `signoff`, the own checks, the views, the per-lane capture report with the lane slack at SS and FF, and the
-  abstract comparison are still to run for release 2.1, by `make signoff THREADS=8` from a clean checkout of the
-  head (about 4.5 hours at r24's stage times). Run r23, on the first form of the mends, stopped in the first ECO
-  round at -166.4 ps on the register read (`tbl_addr` to `ack_rdata`), which its repair could not mend; that path
-  was release 1.2's worst at sign-off and is not among r24's worst, but it is long in every layout.
-- Releases 2.0 and earlier carry both faults that release 2.1 mends (J-1, J-2, O-1).
-- A go-back-N resend from further back than E - 1 that reaches a flow before its first packet at E can give a
-  message two records, a record out of PSN order, or a record timed from the resend without its gap flag (row J-4).
-  The message model's default run ends on that counterexample, and `message-near-resends` passes without such
-  resends. A joined start behind a flow's PSNs can cost the messages of one round trip beyond those in flight.
+- Release 2.1 is not signed off. Run r25 (clean clone of 72c36ad, empty build folder, `make final` and
+  `make signoff RECORD=1` at 8 threads) failed `crossings` only, on the 20 unlisted bits of the lanes' Gray
+  lost-word counts. `signoff/mcl_engine.common.toml` lists them from 39cc70a on. The whole `signoff` run, its
+  record in `runs/signoff.csv` and `signoff run --release` are to run again on r25's database from a checkout of
+  the head, by `make signoff RECORD=1 THREADS=8` (the flow stages are up to date; about 45 minutes). The
+  figures in the table above come from the failed run and the own checks beside it.
+- Releases 2.0 and earlier carry the faults of rows J-1, J-2 and O-1.
+- A flow that has taken its expected PSN E since reset, a request-table write or a resynchronization, and is not
+  yet confirmed, starts again at its 17th First or Only behind E, and messages resent from there on can be queued
+  twice. Without a joined descriptor that needs more than 16 messages in flight, or resends that each stop before
+  E - 1 is sent again or whose E - 1 the tap does not see (`test=messages` case "16 starts resent short of E - 1",
+  the message model's default run). Telling such resends apart needs the last counted PSN of each flow, 24 bits a
+  flow, for which the fixed outline has no room. A joined E ahead of a flow's PSNs costs its next 16 messages, and
+  a joined start behind them the messages of one round trip beyond those in flight.
+- The assembler's comment on the start count says that 16 counted starts show a joined descriptor; the limit
+  above is the exception. The comment was left as it is so that the head's RTL stays the laid-out one.
 - The retirement reports one retired marker a cycle, the youngest, while the bench's model resynchronizes on every
   retired marker of the held flow's number. They differ only when a marker four holds old retires in the same
   cycle as a younger one. This was found by reading and is not simulated.
@@ -147,9 +169,9 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
   23, the alignment rule gives 25`): the model's lane-alignment rule is not exact for every lane timing. The
   default seed passes.
 - One branch is not covered: the cap of the lost-word count at three a cycle (`rtl/mcl_lane_rx.v`), reached only
-  by a lane more than three times as fast as core_clk. The pipeline model has no stale acknowledgements, so the
-  stale exception is modelled in the message model only. The lost-word count is 5 bits, so more than 31 words
-  lost while core_clk stands still are miscounted.
+  by a lane more than three times as fast as core_clk. The pipeline model takes stale acknowledgements on one
+  flow only, into an empty queue. The lost-word count is 5 bits, so more than 31 words lost while core_clk stands
+  still are miscounted.
 - The run still makes four whole-die detailed routes (route, two ECO rounds, the core_clk pin buffer: 122
   minutes of stages in r22), and r23's global route took 73 minutes against r22's 43. The buffer before the
   clock tree with a reserved M6 track for the root was not tried.
@@ -177,7 +199,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
 - Two mutants of the draw survive (the bars are met). `doc/verification.rst` shows each to be
-  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on bb910b8's RTL).
+  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on 72c36ad's RTL).
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states. The engine has no rule that drops such a record.
 - The index-table hash cannot place every set of QPs. A set with many QPs in a few buckets may have no seeds.
