@@ -90,5 +90,11 @@ pointers from 39cc70a on. Its figures were written to the clone's ``runs/signoff
 since the run did not pass. The 13 own checks passed (lane capture at SS and FF, ``runs/r25_lane_capture_SS.txt``
 and ``runs/r25_lane_capture_FF.txt``; core clock 56.1 ps of skew and 295.1 ps of insertion at SS; SLVT 2.7%; scan
 shift with 0 mismatches over 11,345 flops; the reset simulation; views and their failing cases), and the abstract
-equals release 1.1's (``runs/r25_abstract.txt``). Not run in this session: the whole ``signoff`` run with the
-mended configuration, and ``signoff run --release``.
+equals release 1.1's (``runs/r25_abstract.txt``). With the mended configuration, ``signoff run
+signoff/mcl_engine.toml --only crossings -j 8`` on the same database passed::
+
+    PASS  crossings    8 of 8 items passed, 120 s
+    SIGNOFF PARTIAL mcl_engine (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Not run in this session: the whole ``signoff`` run with the mended configuration, its record, and ``signoff run
+--release``.

@@ -18,8 +18,9 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 of its RTL; its RTL (commit 72c36ad) is laid out to GDS by run r25, whose figures are below, but is not signed
 off: r25's whole `signoff` run gave SIGNOFF FAIL on one item, `crossings`, whose configuration did not list the
 lanes' new lost-word synchronizers. Every other item passed (26), and so did the 13 own checks, the views'
-read-back and the abstract comparison (equal to release 1.1's). The configuration is mended in 39cc70a; the whole
-`signoff` run and `signoff run --release` are still to run on r25's database.**
+read-back and the abstract comparison (equal to release 1.1's). The configuration is mended in 39cc70a, and
+`signoff run --only crossings` then passed on r25's database (8 of 8); the whole `signoff` run and `signoff run
+--release` are still to run on it.**
 
 Release 2.1 mends four faults, each shown by directed cases at the ports. A descriptor joined from two packets
 after a lost lane word silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale,
