@@ -45,11 +45,13 @@ module mcl_assembler #(
   reg [FLOWS-1:0]   resync;
 
   // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E,
-  // a hold starts or a First or Only repeats E - 1. Until then it counts its First and Only packets behind
-  // E in the word's count field, which holds no more than the open bit while the flow is unconfirmed. A
-  // go-back-N resend reaches E - 1 after at most the messages in flight, so 16 counted starts show that E
-  // came from a packet joined from two different packets. From then on a First or Only at any PSN but E
-  // or E - 1 starts the flow again.
+  // a hold starts or a First or Only repeats E - 1. Until then it counts in the word's count field the
+  // First and Only packets behind E, other than at E - 1, that lie ahead of every start it has counted, and
+  // keeps the last one counted in the low 24 bits of the first-timestamp field. An open message moves to the
+  // queue at the first such start, as the open word has no room for both. Resends repeat PSNs of the
+  // messages in flight before E - 1, so with at most 16 in flight they count at most 15, however often they
+  // are cut short. 16 counted starts show that E came from a descriptor joined from two packets, and from
+  // then on a First or Only at any PSN but E or E - 1 starts the flow again.
   reg [FLOWS-1:0]   unconfirmed;
 
   // R register
@@ -73,6 +75,7 @@ module mcl_assembler #(
   reg        r_bypass_in_order;
   reg        r_bypass_behind;
   reg        r_bypass_resend;
+  reg        r_bypass_beyond;
 
   // W register, which writes the flow state one cycle after A
   reg        w_update;
@@ -137,6 +140,10 @@ module mcl_assembler #(
   wire bypass_borrow   = t_psn[22:0] < r_psn_next[22:0];
   wire bypass_behind   = t_psn[23] ^ r_psn_next[23] ^ bypass_borrow;
 
+  // A write that counts a start leaves it as the last counted start, so the next packet of the flow is
+  // compared with it here: beyond means that the last counted start is behind the packet.
+  wire bypass_beyond   = r_psn[23] ^ t_psn[23] ^ (r_psn[22:0] < t_psn[22:0]);
+
   always @(posedge clk) begin
     if (reset) begin
       r_packet <= 1'b0;
@@ -166,6 +173,7 @@ module mcl_assembler #(
     r_bypass_in_order <= bypass_in_order;
     r_bypass_behind   <= bypass_behind;
     r_bypass_resend   <= t_psn == r_psn;
+    r_bypass_beyond   <= bypass_beyond;
   end
 
   // Word with bypass, because the macro returns the old word when read and written on one edge. A write
@@ -185,9 +193,14 @@ module mcl_assembler #(
 
   wire read_resend   = r_psn_next == read_expected;
 
+  // last counted start of an unconfirmed flow, in the low bits of the first-timestamp field
+  wire [23:0] read_counted = read_word[31:8];
+  wire        read_beyond  = read_counted[23] ^ r_psn[23] ^ (read_counted[22:0] < r_psn[22:0]);
+
   wire in_order = r_bypass ? r_bypass_in_order : read_in_order;
   wire resend   = r_bypass ? r_bypass_resend : read_resend;
   wire behind   = r_bypass ? r_bypass_behind : read_behind;
+  wire beyond   = r_word_bypass ? r_bypass_beyond : read_beyond;
   wire ahead    = ~behind & ~in_order;
 
   // word fields are meaningless while the flow is empty
@@ -196,7 +209,7 @@ module mcl_assembler #(
   wire empty     = r_packet & ~r_valid;
   wire resume    = r_packet & r_valid & resyncing;
   wire normal    = r_packet & r_valid & ~resyncing;
-  // count field of an unconfirmed flow: started count in bits 6:2, open message in bit 0
+  // count field of an unconfirmed flow: counted starts in bits 6:2, open message in bit 0
   wire [6:0] message_count = r_unconfirmed ? {6'd0, count[0]} : count;
   wire       is_open       = r_valid & (message_count != 7'd0);
 
@@ -204,6 +217,8 @@ module mcl_assembler #(
   wire joined_e       = r_unconfirmed & count[6];
   wire restart        = normal & joined_e & start & ~in_order & ~resend;
   wire start_behind   = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;
+  wire start_counted  = start_behind & ((count[6:2] == 5'd0) | beyond);
+  wire close_open     = start_behind & count[0];
   wire confirm_resend = normal & r_unconfirmed & start & resend;
   wire taken   = empty & start | resume & start & ~behind | restart;
 
@@ -212,7 +227,8 @@ module mcl_assembler #(
   wire enter_hold = normal & ahead & ~r_held & ~restart;
 
   // The queue entry is chosen without the serial compare, which is too late for 64 selects. The
-  // choice differs from enter_hold only for packets behind E, which enqueue nothing unless they restart.
+  // choice differs from enter_hold only for packets behind E, which enqueue nothing unless they close an
+  // open message, whose entry shares the marker's form.
   wire choose_marker = normal & ~r_held & ~in_order & ~restart;
 
   // the gap flag of a hold joins the word when the hold ends
@@ -225,13 +241,16 @@ module mcl_assembler #(
   wire        word_gap   = ~r_only & (resume | gap_carried & (r_middle | ~is_open));
 
   // Writes that keep E count a start behind it or clear the count when the flow is confirmed. They are
-  // told from advances by the equality compares alone, as the queue entry is.
-  wire       keep_write = start_behind | enter_hold & r_unconfirmed | confirm_resend;
-  wire       keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);
-  wire [6:0] keep_count = start_behind ? {count[6:2] + 5'd1, count[1:0]} : {6'd0, count[0]};
+  // told from advances by the equality compares alone, as the queue entry is. A start behind E that is not
+  // counted writes nothing.
+  wire        keep_write = start_counted | enter_hold & r_unconfirmed | confirm_resend;
+  wire        keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);
+  wire [31:0] keep_ts    = start_behind ? {first_ts[31:24], r_psn} : first_ts;
+  wire [6:0]  keep_count = start_behind ? {count[6:2] + 5'd1, 2'd0} : {6'd0, count[0]};
+  wire        keep_gap   = ~start_behind & gap;
 
   assign word_write = advance | keep_write;
-  assign new_word   = keep_e ? {expected, first_ts, keep_count, gap} : {r_psn_next, word_ts, word_count, word_gap};
+  assign new_word   = keep_e ? {expected, keep_ts, keep_count, keep_gap} : {r_psn_next, word_ts, word_count, word_gap};
 
   assign update     = r_packet | r_clear;
   assign new_valid  = ~r_clear & (r_valid | advance);
@@ -309,14 +328,16 @@ module mcl_assembler #(
   // enqueue register
   wire enqueue_message = advance & (r_only | r_last & is_open);
 
+  // A message closed by a start behind E keeps its first timestamp and carries E as its last PSN, a count of
+  // one and its gap flag. A marker ignores bits 39:10, so only the bits that differ wait for the compare.
   wire [63:0] message_entry = r_only ? {r_psn, r_ts, 7'd1, resume | gap_carried & ~is_open} : {r_psn, first_ts, count_next, gap_carried};
-  wire [63:0] marker_entry  = {expected, 30'd0, hold_epoch, 8'd0};
+  wire [63:0] marker_entry  = {expected, first_ts[31:2], close_open ? first_ts[1:0] : hold_epoch, 6'd0, close_open, close_open};
 
   always @(posedge clk) begin
     if (reset)
       enq_valid <= 1'b0;
     else
-      enq_valid <= enqueue_message | enter_hold;
+      enq_valid <= enqueue_message | enter_hold | close_open;
     w_flow    <= r_flow;
     enq_entry <= choose_marker ? marker_entry : message_entry;
   end
