@@ -41,12 +41,47 @@ foreach lane $lanes {
   dict set capture_clocks $lane $terms
 }
 
+# every sink left on the clock ports' nets, to check the builder's result
+set tree_sinks {}
+foreach port [concat core_clk apb_clk [lmap lane $lanes {string cat $lane _clk}]] {
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    lappend tree_sinks $term
+  }
+}
+
 # trees, wired on M5
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none
 repair_clock_nets
+
+# In run r26 the builder left one of lane fa0's 16 clock gates without a
+# clock net, and nothing reported it until the checks after repair. A sink
+# left so joins the net of its nearest sink of the same cell type.
+set joined {}
+foreach term $tree_sinks {
+  if {[$term getNet] ne "NULL"} continue
+  set inst [$term getInst]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach other $tree_sinks {
+    set other_inst [$other getInst]
+    if {[$other getNet] eq "NULL" || [$other_inst getMaster] ne [$inst getMaster]} continue
+    lassign [$other_inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    fail "clock sink [$inst getName]/[[$term getMTerm] getName] has no net after the tree and no sibling"
+  }
+  $term connect [$nearest getNet]
+  lappend joined "[$inst getName] to [[$nearest getNet] getName]"
+}
+puts "cts: [llength $joined] sinks left without a clock net joined their nearest sibling's: [join $joined {, }]"
 step clock_tree_synthesis
 
 # The builder put some tree buffers over a macro column, and the legalizer
