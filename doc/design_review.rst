@@ -323,9 +323,9 @@ Release 2.1
 Release 2.1 mends two faults of release 2.0's RTL that directed cases at the ports showed: a descriptor joined from
 two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
 (:doc:`interface`, "Messages", "Acknowledgements" and "Overload"). Each row below gives the case, the fix and what
-covers it. Rows U-1 to U-4 are directed cases at the ports on one flow X that J-2's first rule failed, in which an
-unconfirmed flow started again at any First or Only away from E and E - 1. They run alike at ``FLOWS`` of 96 and
-128, with the thresholds at their reset values, after the bring-up of :doc:`integration`. Each step starts 30 lane
+covers it. Rows U-1 to U-5 are directed cases at the ports on one flow X. J-2's first rule, in which an
+unconfirmed flow started again at any First or Only away from E and E - 1, failed U-1 to U-4, and its second,
+which counted every start behind E, failed U-5. They run alike at ``FLOWS`` of 96 and 128, with the thresholds at their reset values, after the bring-up of :doc:`integration`. Each step starts 30 lane
 slots after the one before, the packets of a step go in consecutive slots of their direction, and latencies are in
 timestamp units. The message model checks the start count with the E - 1 confirmation (:doc:`models`).
 
@@ -351,9 +351,10 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        X took E from it, every later packet of X was behind E, and X gave none of its next 40 records.
      - serious
      - A flow that takes E while empty or resynchronizing is unconfirmed until a packet arrives at E, a hold
-       starts or a First or Only repeats E - 1. It counts its First and Only packets behind E other than at E - 1, and once it has counted 16, a
-       First or Only at any PSN but E and E - 1 starts it again. A joined E ahead of the flow's PSNs therefore
-       costs its next 16 messages. An entry that an acknowledgement does not cover is passed over, without a
+       starts or a First or Only repeats E - 1. It counts its First and Only packets behind E other than at
+       E - 1, each only if it lies beyond the last one counted, and once it has counted 16, a First or Only at
+       any PSN but E and E - 1 starts it again. A joined E ahead of the flow's PSNs therefore costs its next 16
+       new messages. An entry that an acknowledgement does not cover is passed over, without a
        record, when the entry after it is covered.
      - ``test=joined_request``; model runs ``message-joined-request``, ``message-no-restart``,
        ``message-no-pass-over`` and ``pipeline-pass-at-tail``
@@ -369,11 +370,11 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        the packets it had taken. A message then gave two records, a record out of PSN order, or a record timed
        from its resend without its gap flag.
      - serious
-     - An unconfirmed flow takes packets behind E as retransmissions until it has counted 16 starts, and a
-       First or Only at E - 1, which every go-back-N resend from behind E repeats, confirms it. A resend of at
-       most 16 messages in flight therefore never starts it again. A resend of more than 16, or resends that
-       each stop before E - 1 or whose E - 1 the tap does not see, still can, and :doc:`interface` states that
-       limit.
+     - An unconfirmed flow takes packets behind E as retransmissions until it has counted 16 starts, each
+       beyond the one before, and a First or Only at E - 1, which every go-back-N resend from behind E that runs
+       to its end repeats, confirms it. Resends of at most 16 messages in flight count at most 15 starts, however
+       often they are cut short, and never start it again. With more than 16 in flight they still can, and
+       :doc:`interface` states that limit.
      - U-1 to U-3; ``test=messages``, cases "16 starts resent behind E", "nine timeout resends to E - 1" and
        "16 starts resent short of E - 1"; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
        counterexample of resends that stop before E - 1)
@@ -413,6 +414,21 @@ timestamp units. The message model checks the start count with the E - 1 confirm
      - A packet ahead of E starts a hold on an unconfirmed flow as on a confirmed one, which confirms the flow
        and gives the open message its gap flag. The resent Last P + 1 arrives at E and completes message P.
      - ``test=messages``, case "first message without its Last"
+   * - U-5
+     - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1. Then twelve messages M1 to M12 of a First, a Middle
+       and a Last each (P + 2 to P + 37), of which the responder lost M1's First after the tap. X's request-table
+       entry is written again and Only Q (P + 38) follows. A NAK with PSN P + 2, a resend from P + 2 cut short at
+       M12's Middle, a NAK with PSN P + 12, a resend from P + 12 to Q, and an ACK of Q gave 18 records: M9 to M12
+       and Q a second time, timed from the resend (559, 520, 481, 442 and 403 against 4407, 4368, 4329, 4290 and
+       2795), after Q's first record. 13 records are due, one for each message, in PSN order and each from its
+       first transmission. The count of every start behind E had reached 16 over the two resends with 13
+       messages in flight, and M9's First started the flow again.
+     - serious
+     - A start behind E is counted only beyond the last counted start, which the word keeps while the flow is
+       unconfirmed. The second resend's starts lie at or behind M12's and count nothing (J-4). The first
+       counted start of a flow whose open message came from a First queues that message at once, because the
+       open word has no room for the last counted start.
+     - ``test=messages``, case "resends cut short before E - 1"
    * - O-1
      - With ``rec_ready`` low and both response FIFOs full, n more acknowledgements each lost a word on both
        lanes, and ``OVERFLOW`` read 1 on each lane for every n from 2 to 7.

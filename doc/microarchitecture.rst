@@ -151,12 +151,17 @@ Each flow has an unconfirmed bit in flops, read at the T flow with the hold bits
 written with them one cycle after A. The start count of :doc:`interface`, "Messages", needs no flops of its own.
 While a flow is unconfirmed its open message has one packet at most, so the word's packet-count field holds the
 open bit in bit 0 and the start count in bits 6:2, and the packet count is read as the open bit alone. Bit 6, set
-at 16, enables the new start and stops the count.
+at 16, enables the new start and stops the count. Once a start is counted, bits 23:0 of the first-timestamp field
+hold its PSN, and the next start behind E is counted only if the serial compare finds it beyond that PSN. The
+first counted start of a flow with an open message sends the message to the queue in the marker's entry form,
+whose bits 39:10 already carry the first timestamp, so only the four low bits wait for the serial compare.
 
 The word is then also written without advancing E: to count a start behind E, and to clear the count when a
 hold or a First or Only at E - 1 confirms the flow. Such a write is told from an advance by the equality
-compares alone, as the queue entry is. The next packet of the flow takes the new word from the bypass register,
-but its PSN compares come from the macro's old word, which holds the same E.
+compares alone, as the queue entry is. A start that is not counted writes nothing. The next packet of the flow
+takes the new word from the bypass register, but its PSN compares come from the macro's old word, which holds the
+same E. Its compare with the last counted start comes from a register that compares its PSN with the PSN of the
+packet before, which a counting write leaves as the last counted start.
 
 Interfaces between units
 ------------------------

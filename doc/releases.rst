@@ -356,9 +356,11 @@ Release 2.1 mends faults of release 2.0's RTL, which directed cases at the ports
 two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
 (:doc:`design_review`, "Release 2.1"). Releases 2.0 and earlier carry both. The first form of the request-side
 mend started an unconfirmed flow again at any start away from E and E - 1, which queued ordinary resends twice
-(rows U-1 to U-4). The release's RTL, commit 72c36ad, handles an unconfirmed flow as a confirmed one until it has
-counted 16 starts behind E in its word's packet-count field, and confirms it at a repeat of E - 1. The mends add
-84 um2 of synthesized cells, so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and
+(rows U-1 to U-4). The second form, commit 72c36ad, handled an unconfirmed flow as a confirmed one until it had
+counted 16 starts behind E in its word's packet-count field, and confirmed it at a repeat of E - 1, but resends cut
+short before E - 1 added up to 16 with 13 messages in flight (row U-5). The release's RTL, commit b3ebad9, counts
+only starts beyond the last counted one, which the word keeps while the flow is unconfirmed. The mends add
+123 um2 of synthesized cells (8,559 against 8,436 um2), so the core lies one row pair (0.54 um) inside the die, with the pins and the M5 and
 M6 straps at release 1.1's places, so that the abstract stays equal to release 1.1's. Runs r23 and r24 laid out
 earlier forms of the mends and were stopped in the ECO rounds (``runs/r23_mends_first_layout.rst``,
 ``runs/r24_mends_layout.rst``). Run r25 laid out 72c36ad to GDS (``runs/r25_resend_mend_layout.rst``). Its whole ``signoff`` run failed
@@ -368,7 +370,7 @@ earlier forms of the mends and were stopped in the ECO rounds (``runs/r23_mends_
 Flow changes since r10
 ----------------------
 
-Since r10 the flow changed in six ways (commit f278cf4 unless named).
+Since r10 the flow changed in seven ways (commit f278cf4 unless named).
 
 - The clock tree's root and level-1 buffers sit between two M6 supply strap pairs, so the root's route to the west
   half runs straight. In r10 and r11 it detoured over the die's north edge and left the west half of the tree 37 to
@@ -384,6 +386,9 @@ Since r10 the flow changed in six ways (commit f278cf4 unless named).
 - After the second ECO round a BUFx12 goes in beside the core_clk pin on the routed database (c87e0a4), so that
   the pin carries one cell input and the timing models time the 69 um wire to the tree's root. Only its two nets
   lose their wires, though the detailed router moves some others, and the Vt-swap round follows.
+- The clock tree stage joins a sink that the tree builder left without a clock net to the net of its nearest
+  sink of the same cell type and names it in the log (0f5cdfb). On r26's placement the builder left one of lane
+  fa0's clock gates unconnected, and 25 FIFO entry flops had no clock.
 
 Run times
 ---------

@@ -155,14 +155,14 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
   figures in the table above come from the failed run and the own checks beside it.
 - Releases 2.0 and earlier carry the faults of rows J-1, J-2 and O-1.
 - A flow that has taken its expected PSN E since reset, a request-table write or a resynchronization, and is not
-  yet confirmed, starts again at its 17th First or Only behind E, and messages resent from there on can be queued
-  twice. Without a joined descriptor that needs more than 16 messages in flight, or resends that each stop before
-  E - 1 is sent again or whose E - 1 the tap does not see (`test=messages` case "16 starts resent short of E - 1",
-  the message model's default run). Telling such resends apart needs the last counted PSN of each flow, 24 bits a
-  flow, for which the fixed outline has no room. A joined E ahead of a flow's PSNs costs its next 16 messages, and
-  a joined start behind them the messages of one round trip beyond those in flight.
-- The assembler's comment on the start count says that 16 counted starts show a joined descriptor; the limit
-  above is the exception. The comment was left as it is so that the head's RTL stays the laid-out one.
+  yet confirmed, counts the starts behind E that lie beyond its last counted one, and starts again after 16. Resends
+  reach 16 only with more than 16 messages in flight, when the queue already drops records, and messages resent
+  from there on can then be queued twice. When such a flow took E from a First and a resend from behind E arrives
+  before that message's next packet, the message is queued at once, because the word has no room for both the
+  last counted start and the open message: its record has a packet count of one and its gap flag, its last PSN
+  field shows E, and it is timed to the first acknowledgement that covers E. A joined E ahead of a flow's PSNs
+  costs its next 16 new messages, and as many more packets as its own resends in that window, and a joined start
+  behind them the messages of one round trip beyond those in flight.
 - The retirement reports one retired marker a cycle, the youngest, while the bench's model resynchronizes on every
   retired marker of the held flow's number. They differ only when a marker four holds old retires in the same
   cycle as a younger one. This was found by reading and is not simulated.
