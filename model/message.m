@@ -39,13 +39,26 @@ const
   -- an entry at or behind the context's covered PSN is retired without a record
   STALE_ENTRY: false;
 
-  -- An unconfirmed flow counts its First and Only packets behind E other than E - 1, and at the
-  -- limit starts again at a First or Only neither at E nor at E - 1. The limit is the queue depth,
-  -- 16 in the RTL. The requester has at most two messages in flight, so at two slots one resend
-  -- counts at most one of them before it repeats E - 1.
+  -- An unconfirmed flow counts a First or Only behind E other than E - 1 when it lies beyond the last
+  -- start counted, and at the limit starts again at a First or Only neither at E nor at E - 1. The
+  -- limit is the queue depth, 16 in the RTL. The requester has at most two messages in flight, so the
+  -- flow's own resends count at most one start, however often they are cut short.
   LIMIT: SLOTS;
   RESTART: true;
   RESEND_AT_E_MINUS_ONE: true;
+
+  -- the count as it was before the flow kept its last counted start: every start behind E other than
+  -- E - 1 counts, and an open message stays open
+  COUNT_EVERY_START: false;
+
+  -- The first counted start of a flow with an open message queues that message with E as its last PSN,
+  -- a count of one and the gap flag, because the word holds either the message or the last counted
+  -- start. False clears the open message without queueing it.
+  CLOSE_OPEN: true;
+
+  -- A hold that starts inside a message closed at a counted start gives its gap flag to the next
+  -- message that the flow takes, as no message is open. True lets the checks expect it there.
+  GAP_AFTER_CLOSED: false;
 
   -- a First or Only at E - 1 repeats the start that set E and confirms the flow; false only ignores it
   CONFIRM_AT_E_MINUS_ONE: true;
@@ -54,10 +67,9 @@ const
   -- instead of holding
   AHEAD_RESTART: false;
 
-  -- A resend can be cut short by the next one, or lose its E - 1 at the tap, so the counts of several
-  -- resends add up. False lets the tap miss the First or Only that would take the count of an
-  -- unconfirmed flow, whose E came from its own PSNs, to its limit. The flow's own resends then count
-  -- no more than the RTL's limit assumes, which is fewer than the messages in flight.
+  -- A resend can be cut short by the next one, or lose its E - 1 at the tap. False lets the tap miss
+  -- the First or Only that would take the count of an unconfirmed flow, whose E came from its own
+  -- PSNs, to its limit, which keeps the flow's own packets below the limit whatever the rule.
   STACKED_RESENDS: true;
 
   -- the requester starts a resend (timeout, NAK or RNR NAK) only after it has sent again every PSN it
@@ -134,7 +146,9 @@ var
   flow_empty: boolean;
   unconfirmed: boolean;
   behind_starts: 0..LIMIT;
+  last_counted: wide_t;
   expected: wide_t;
+  closed_early: boolean;
   open: boolean;
   open_count: 0..MAIN-1;
   open_fresh: boolean;
@@ -162,7 +176,7 @@ var
   started: cover_t;
   taken: array [message_t] of boolean;
   queued: array [message_t] of boolean;
-  counted: array [message_t] of boolean;
+  behind_joined: array [message_t] of boolean;
   dropped: array [message_t] of boolean;
   skipped: array [message_t] of boolean;
   covered: array [message_t] of boolean;
@@ -170,6 +184,7 @@ var
   gap_expected: array [message_t] of boolean;
   disturbed: array [message_t] of boolean;
   joined_expected: boolean;
+  gap_after_closed: boolean;
   any_record: boolean;
   last_record: psn_t;
 
@@ -317,6 +332,11 @@ begin
     gap_next := false;
     if !joined then taken[m] := true; endif;
   endswitch;
+  if k = FIRST | k = ONLY then
+    if gap_after_closed & !joined then gap_expected[m] := true; endif;
+    gap_after_closed := false;
+    closed_early := false;
+  endif;
   expected := p + 1;
   joined_expected := joined;
 end;
@@ -328,6 +348,7 @@ begin
   if VARIANT = 0 then
     unconfirmed := true;
     behind_starts := 0;
+    undefine last_counted;
   endif;
   accept(p, k, joined, true, resumed);
 end;
@@ -350,6 +371,36 @@ procedure confirm();
 begin
   unconfirmed := false;
   undefine behind_starts;
+  undefine last_counted;
+end;
+
+-- a start behind E that an unconfirmed flow counts
+procedure count_start(p: wide_t);
+begin
+  if open & !COUNT_EVERY_START then
+    if CLOSE_OPEN then
+      enqueue_message(expected, joined_expected, 1, open_fresh, true,
+                      LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent);
+    endif;
+    close_open();
+    closed_early := true;
+  endif;
+  behind_starts := behind_starts + 1;
+  if !COUNT_EVERY_START then last_counted := p; endif;
+end;
+
+-- the message whose record must carry the gap flag of a hold at E
+procedure expect_gap();
+var m: message_t;
+begin
+  if expected >= 0 & expected < PSNS then
+    m := message_of(expected);
+    if GAP_AFTER_CLOSED & !open & first_of(m) < expected then
+      gap_after_closed := true;
+    else
+      gap_expected[m] := true;
+    endif;
+  endif;
 end;
 
 procedure enter_hold();
@@ -358,7 +409,7 @@ begin
   held := true;
   confirm();
   epoch := (epoch + 1) % 4;
-  if expected >= 0 & expected < PSNS then gap_expected[message_of(expected)] := true; endif;
+  expect_gap();
   if open then open_gap := true; else gap_next := true; endif;
   if queue_count = SLOTS then
     if DROPPED_MARKER_RESYNC then
@@ -420,7 +471,7 @@ begin
       if k = FIRST | k = ONLY then
         assert !open "First or Only at E while a message is open";
       else
-        assert open "Middle or Last at E with no open message";
+        assert open | closed_early "Middle or Last at E with no open message";
       endif;
       held := false;
       confirm();
@@ -430,8 +481,10 @@ begin
     elsif p > expected & !held then
       enter_hold();
     elsif unconfirmed & start & away & behind_starts < LIMIT then
-      behind_starts := behind_starts + 1;
-      if joined_expected & !joined then counted[message_of(p)] := true; endif;
+      if COUNT_EVERY_START | behind_starts = 0 | p > last_counted then
+        count_start(p);
+      endif;
+      if joined_expected & !joined then behind_joined[message_of(p)] := true; endif;
     elsif unconfirmed & start & !away & CONFIRM_AT_E_MINUS_ONE then
       confirm();
     endif;
@@ -457,11 +510,21 @@ end;
 
 procedure give_record(e: entry_t);
 var m: message_t;
+    closed: boolean;
 begin
-  -- the plan's records of messages with a gap carry the count seen, so only their last PSN is checked
+  -- A message closed at a counted start has a count of one and ends one past its First, which no
+  -- other record of a count of one does. The plan's records of messages with a gap carry the count
+  -- seen, so only their last PSN is checked.
+  closed := false;
   if VARIANT = 0 then
-    m := message_of(e.last + 1 - e.count);
-    assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count "record PSN range";
+    closed := e.count = 1 & kind_of(e.last) != ONLY;
+    if closed then
+      m := message_of(e.last);
+      assert first_of(m) + 1 = e.last "record PSN range";
+    else
+      m := message_of(e.last + 1 - e.count);
+      assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count "record PSN range";
+    endif;
   else
     m := message_of(e.last);
     assert last_of(m) = e.last "record PSN range";
@@ -474,7 +537,7 @@ begin
   endif;
 
   if VARIANT = 0 then
-    assert e.gap = gap_expected[m] "record gap flag differs from the holds of its message";
+    assert e.gap = (closed | gap_expected[m]) "record gap flag differs from the holds of its message";
   endif;
   assert !recorded[m] "a message gave two records";
   assert e.fresh "record timestamp is not the first accepted First or Only";
@@ -543,7 +606,7 @@ begin
     for m: message_t do
       if !covered[m] & last_of(m) < c then
         covered[m] := true;
-        if seen_whole(m) & !dropped[m] & !skipped[m] & !disturbed[m] & !counted[m]
+        if seen_whole(m) & !dropped[m] & !skipped[m] & !disturbed[m] & !behind_joined[m]
            & missed_at_tap > last_of(m) & first_of(m) >= started then
           assert recorded[m] "an acknowledged message seen whole has no record";
         endif;
@@ -604,7 +667,9 @@ begin
   flow_empty := true;
   unconfirmed := false;
   undefine behind_starts;
+  undefine last_counted;
   undefine expected;
+  closed_early := false;
   open := false;
   close_open();
   gap_next := false;
@@ -626,7 +691,7 @@ begin
   for m: message_t do
     taken[m] := false;
     queued[m] := false;
-    counted[m] := false;
+    behind_joined[m] := false;
     dropped[m] := false;
     skipped[m] := false;
     covered[m] := false;
@@ -635,6 +700,7 @@ begin
     disturbed[m] := false;
   endfor;
   joined_expected := false;
+  gap_after_closed := false;
   any_record := false;
   undefine last_record;
 end;
@@ -645,7 +711,8 @@ endruleset;
 function past_limit(p: psn_t): boolean;
 begin
   return !STACKED_RESENDS & unconfirmed & !joined_expected & behind_starts + 1 = LIMIT
-         & (kind_of(p) = FIRST | kind_of(p) = ONLY) & p + 1 < expected;
+         & (kind_of(p) = FIRST | kind_of(p) = ONLY) & p + 1 < expected
+         & (COUNT_EVERY_START | behind_starts = 0 | p > last_counted);
 end;
 
 ruleset outcome: outcome_t do
@@ -799,13 +866,19 @@ begin
     held := false;
     resync := false;
     if expected >= 0 & expected < missed_at_tap then missed_at_tap := expected; endif;
-    if expected >= 0 & expected < PSNS then gap_expected[message_of(expected)] := true; endif;
+    expect_gap();
     if open then open_gap := true; else gap_next := true; endif;
   endif;
 end;
 
 invariant "queue within its slots"
   queue_count <= SLOTS;
+
+-- Counted starts lie behind E - 1 and each beyond the last, and the requester has at most two messages
+-- in flight, so with a limit of two or more the flow's own resends never reach it.
+invariant "own starts stay below the limit"
+  COUNT_EVERY_START | !RESEND_AT_E_MINUS_ONE | LIMIT < 2 | !unconfirmed | joined_expected
+  | behind_starts < LIMIT;
 
 -- At rest the flow takes a new First or Only in order, so it can give a record again. A hold at the
 -- next PSN to be sent ends with that packet. An E taken from a joined descriptor is left after LIMIT
