@@ -32,10 +32,14 @@ These are the rules that the default run checks:
   and is ignored.
 * A packet ahead of E holds the flow and confirms it. The open message, or the next one if none is open, gets
   the gap flag, and a marker carrying E and the hold number is queued.
-* An unconfirmed flow counts the First and Only packets that arrive behind E other than at E - 1, up to the limit
+* An unconfirmed flow counts a First or Only that arrives behind E, other than at E - 1, when its count is 0 or
+  the packet lies beyond the last start it counted, which the flow keeps. The count stops at the limit
   ``LIMIT``. A First or Only at E - 1 repeats the start that set E and confirms the flow. Below the limit the two
   rules above apply to it unchanged. At the limit a First or Only at any PSN other than E and E - 1 starts the
   flow again, as an empty flow starts, with no hold and no gap flag, and clears the count.
+* The first start that an unconfirmed flow counts while a message is open queues that message at once, with E
+  as its last PSN, its first timestamp, a count of one and the gap flag, and leaves no message open. The
+  message's later Middles and Lasts at E move E on and queue nothing.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
 * A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
@@ -48,23 +52,22 @@ These are the rules that the default run checks:
 * A message that is queued from a resend after the acknowledgement that covered it has passed is retired, with
   a record, by the next acknowledgement that covers it.
 
-The limit is the depth of the flow's queue, two in the model and 16 in the RTL. A go-back-N or timeout resend
-that runs to its end repeats E - 1, which confirms the flow, after at most the First or Only packets of the
-messages in flight before E - 1, and the queue bounds those. The model's requester has at most two messages in
-flight (the probes go only when nothing is outstanding), so with two slots one resend counts at most one First
-or Only before E - 1, as one resend of 16 messages counts at most 15 in the RTL. In both, one resend stays one
-below the limit, and the flow starts again only at the start after ``LIMIT`` counted ones.
+The limit is the depth of the flow's queue, two in the model and 16 in the RTL. A go-back-N, RNR NAK or timeout
+resend repeats the PSNs of the messages in flight, and the starts that a flow counts lie behind E - 1, each beyond
+the one before. With no more messages in flight than the queue holds, the flow's own packets therefore count at
+most one start fewer than the limit, however often a resend is cut short by the next one or loses E - 1 at the
+tap. The model's requester has at most two messages in flight (the probes go only when nothing is outstanding),
+so with two slots its resends count at most one start, as 16 messages in flight count at most 15 in the RTL. The
+invariant ``own starts stay below the limit`` checks this in every run with a limit of two.
 
-A resend can still stop before it repeats E - 1, because a timeout, NAK or RNR NAK starts the next resend
-first, and its E - 1 can be lost before the tap or missed at it. The counts of such resends add up. The default
-run's requester times out at any moment, so it makes such resends, and the run ends on their counterexample
-(Results). Two settings keep them out. ``WHOLE_RESENDS`` lets the requester start a resend only when it has
-sent again every PSN it had sent, so every resend repeats E - 1 unless a loss hides it
-(``message-whole-resends``). ``STACKED_RESENDS`` false lets the tap miss the First or Only that would take the
-count of an unconfirmed flow, whose E came from its own PSNs, to the limit, which excludes exactly the case in
-which the flow's own packets reach the limit, whatever the requester does. The other runs of these rules use
-the second. In the runs with one queue slot the limit is one, so the tap there misses every First or Only that
-the flow would count.
+The default run's requester times out at any moment, so its resends are cut short and follow one another. Two
+settings keep such resends out, which the count of every start needed. ``WHOLE_RESENDS`` lets the requester
+start a resend only when it has sent again every PSN it had sent (``message-whole-resends``). ``STACKED_RESENDS``
+false lets the tap miss the First or Only that would take the count of an unconfirmed flow, whose E came from its
+own PSNs, to the limit. With two slots that never happens now, so ``message-bounded`` explores the same states as
+``message-gap-after-closed``. Some runs of single rules keep this setting. In the runs with one queue slot the
+limit is one and two messages can be in flight, so the tap there misses every First or Only that the flow would
+count, and no open message is closed.
 
 Two runs add one descriptor joined from two packets (see "Lane alignment" in :doc:`interface`), which neither the
 requester nor the responder sees. In ``message-joined-request`` it is a request of any kind at PSN -2 or 7, which
@@ -93,16 +96,20 @@ The checks are these.
        dropped at a full queue or emptied by a response-table write, a resynchronizing flow ignored one of its
        packets at or ahead of E, a resynchronizing flow started again past it, a hold at a PSN that the
        responder already had ignored one of its packets, it was in flight when a request descriptor was joined,
-       its First or Only was counted by a flow whose E came from a joined descriptor, or it lies before the
-       first First or Only of its own at which the flow started. A message that an unconfirmed flow abandons or
+       its First or Only arrived behind an E that came from a joined descriptor while the count was below the
+       limit, or it lies before the first First or Only of its own at which the flow started. A message that an unconfirmed flow abandons or
        passes over when it starts again is not excused.
    * - data
      - A record's PSN range is the message's, its timestamp is that of the first transmission of its First or
-       Only that the engine took, and it is made by the acknowledgement that completed the message. The only
-       exception is a late message, below.
+       Only that the engine took, and it is made by the acknowledgement that completed the message. A record
+       with a count of one whose last PSN is not an Only is that of a message closed at a counted start, and
+       its last PSN is then the one after the message's First. Such a record can be made by an acknowledgement
+       that covers that PSN before the message is complete. The other exception is a late message, below.
    * - gap flag
-     - A record has the gap flag exactly when a hold began while its message was open or next, a
+     - A record has the gap flag exactly when a hold began while its message was open or next (at E), a
        resynchronizing flow started with it, or a response-table write ended a hold while it was open or next.
+       The record of a message closed at a counted start always has it. With ``GAP_AFTER_CLOSED`` a hold that
+       begins inside a closed message is expected on the next message that the flow takes instead.
    * - joined
      - A message in flight when a request descriptor was joined (sent and not yet acknowledged to the
        requester) is checked only for the PSN range of its record and may be queued twice. A joined message
@@ -112,7 +119,10 @@ The checks are these.
      - Records leave in PSN order, and an acknowledgement that retires leaves no entry it covers.
    * - expected states
      - A First or Only never arrives at E with a message open, and a Middle or Last never arrives at E with none
-       open, unless the flow is empty or resynchronizing.
+       open, unless the flow is empty or resynchronizing or the message was closed at a counted start.
+   * - count
+     - With a limit of two or more, an unconfirmed flow whose E came from its own PSNs counts fewer starts than
+       the limit (invariant).
    * - deadlock
      - From every state the flow can return to a state in which the requester has nothing outstanding, its
        queue has room and the next fresh First or Only will be taken, because the flow is empty or
@@ -190,10 +200,10 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
 Results
 -------
 
-These are the figures of one ``make model`` run on commit b1f5038, which holds the models as this text describes
-them. It took 26 min 27 s in all, compiling included. Runs that must pass use four threads. Counterexample
-searches use one thread, so that each finds the same shortest trace every time, except ``message-full-hold``, a
-liveness search over the whole space on four threads.
+These are the figures of one ``make model`` run on commit 57e8ddc, which holds the models as this text describes
+them. It took 30 min 50 s in all, compiling included, and every run passed or ended on its named counterexample.
+Runs that must pass use four threads. Counterexample searches use one thread, so that each finds the same
+shortest trace every time, except ``message-full-hold``, a liveness search over the whole space on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -206,43 +216,53 @@ liveness search over the whole space on four threads.
      - result
    * - message
      - two queue slots, two losses, one RNR NAK, every resend
-     - 642,924
-     - 5
+     - 2,039,351
+     - 20
      - counterexample
+   * - message-gap-after-closed
+     - as ``message``, gap flag of a hold inside a closed message expected on the next
+     - 4,920,260
+     - 61
+     - pass
    * - message-bounded
-     - as ``message``, own resends kept below the limit
-     - 4,414,293
-     - 50
+     - as ``message-gap-after-closed``, own resends kept below the limit
+     - 4,920,260
+     - 63
      - pass
    * - message-whole-resends
-     - as ``message``, every resend run to its end
-     - 3,434,683
-     - 40
+     - as ``message-gap-after-closed``, every resend run to its end
+     - 3,702,524
+     - 50
      - pass
    * - message-full
      - one queue slot
      - 5,567,197
-     - 60
+     - 65
      - pass
    * - message-full-lag
      - one queue slot, dropped marker reported late
      - 5,713,829
-     - 60
+     - 71
      - pass
    * - message-release
      - one response-table write, no RNR NAK
-     - 2,697,793
-     - 28
+     - 3,004,175
+     - 35
      - pass
    * - message-joined-request
      - one joined request, no RNR NAK
-     - 15,824,184
-     - 168
+     - 13,632,782
+     - 169
      - pass
    * - message-joined-ack
      - one joined acknowledgement, no RNR NAK
-     - 1,763,682
-     - 23
+     - 2,025,631
+     - 30
+     - pass
+   * - message-no-confirm-at-e-minus-one
+     - as ``message-gap-after-closed``, no confirmation at E - 1
+     - 4,679,319
+     - 57
      - pass
    * - message-full-hold
      - one queue slot, hold kept when its marker is dropped
@@ -252,17 +272,17 @@ liveness search over the whole space on four threads.
    * - pipeline
      - flow 0 up to five messages ahead of the newest ACK with writes that keep E, flow 1 ACKs only
      - 1,411,892
-     - 123
+     - 125
      - pass
    * - pipeline-two
      - flow 0 up to three messages ahead, flow 1 one, no writes that keep E
      - 1,867,468
-     - 140
+     - 141
      - pass
    * - pipeline-keep-two
      - flow 0 up to two messages ahead with writes that keep E, flow 1 one
      - 1,014,185
-     - 86
+     - 85
      - pass
    * - pipeline-stale
      - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only, no writes that keep E
@@ -270,26 +290,27 @@ liveness search over the whole space on four threads.
      - 140
      - pass
 
-The other counterexample searches each explore fewer than 150,000 states in at most 13 s, except
-``message-no-restart`` (7,053,607 states, 82 s), ``message-stale-entry`` (3,704,553 states, 41 s),
-``message-no-confirm-at-e-minus-one`` (1,112,467 states, 9 s) and ``pipeline-head-in-m`` (846,676 states, 112 s).
+The other counterexample searches each explore fewer than 150,000 states in at most 14 s, except
+``message-no-restart`` (7,434,181 states, 90 s), ``message-stale-entry`` (4,028,597 states, 45 s),
+``message-count-every-start`` (642,924 states, 4 s) and ``pipeline-head-in-m`` (846,676 states, 113 s).
 
-``message`` is the default run. It ends on the case that the limit of :doc:`interface` allows, resends that stop
-before E - 1 and add their counts, and the shortest trace is this. With the first message an Only, Only 0 is lost
-before the tap and First 1 starts the empty flow at E = 2. Three timeouts each resend Only 0 before the requester
-sends anything more, so E - 1 (First 1) is never repeated. The first two resends are counted up to the limit, and
-the third starts the flow again at 0, queues the Only and abandons message 1. The resent First 1 is then at E and
-confirms the flow, and the resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the
-timestamp of the resend. The trace is the one found before the E - 1 rule, because none of its resends reaches
-E - 1.
+``message`` is the default run. Its resends are cut short and follow one another, and the count stays below
+the limit in every state (``own starts stay below the limit``), so no message is queued twice, out of PSN order
+or timed from a resend. It ends instead on the gap flag of a message after a closed one, and the shortest trace
+is this. With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at
+E = 2. A timeout resends Only 0, which is counted and queues message 1 as it stands (last PSN 2, count one, gap
+flag), and the resent First 1 at E - 1 confirms the flow. Middle 2 is lost before the tap, and Last 3 holds the
+flow at E = 2. No message is open, so the gap flag waits for the next one. The NAK of 2 brings Middle 2 and
+Last 3 again, which end the hold and move E on, and the ACK of 3 records message 1. The probe Only 4 is then
+queued with the gap flag, and its ACK records it with the flag although none of its packets was missed.
+``message-gap-after-closed`` expects the flag there and passes every check, with the same resends.
 
-Every failure of the default run needs ``LIMIT`` First or Only packets behind E - 1 that the tap sees on an
-unconfirmed flow whose E came from its own PSNs, then one more First or Only at neither E nor E - 1, with no
-packet at E, no First or Only at E - 1 and no packet ahead of E seen among them. With at most ``LIMIT`` messages
-in flight that takes two or more resends, every one of which but the last stops before E - 1 or loses it at the
-tap. ``message-bounded`` excludes exactly that and passes every check. ``message-whole-resends`` lets no resend
-stop early and passes too, and ``message-no-confirm-at-e-minus-one`` shows that without the E - 1 rule the same
-whole resends still fail.
+Every failure of the earlier count needed ``LIMIT`` First or Only packets behind E - 1 on an unconfirmed flow
+whose E came from its own PSNs. With the last counted start these must lie at ``LIMIT`` different PSNs, which
+takes more messages in flight than the queue holds. ``message-count-every-start`` shows the earlier count ending
+on resends cut short before E - 1. ``message-bounded`` and ``message-whole-resends`` pass as well, and with the
+E - 1 confirmation switched off (``message-no-confirm-at-e-minus-one``) the model also passes, because repeats of
+a start already counted no longer add to the count.
 
 ``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
 packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
@@ -297,8 +318,9 @@ model lets one more packet pass as held before the report.
 
 ``message-joined-request`` and ``message-joined-ack`` show what :doc:`interface` claims for descriptors joined
 from two packets, within the limits of the joined check. After a joined request ahead of the flow's PSNs the
-flow counts its own First or Only packets up to the limit, starts again at the next one and records every
-message from there on, and a joined message ahead of its PSNs is passed over without a record. After a joined
+flow counts its own new First or Only packets up to the limit, starts again at the next one and records every
+message from there on, and a joined message ahead of its PSNs, queued when the first of them closes it, is
+passed over without a record. After a joined
 request behind them the flow holds at the joined E and resynchronizes at the next acknowledgement. After a joined
 acknowledgement the flow's next acknowledgement that reaches its oldest queued message restores the context.
 The messages that the join costs are those in flight and, in two cases, those of one more round trip (see
@@ -309,7 +331,7 @@ Counterexamples
 
 Each run switches one rule off or back to an earlier one, or adds a check of a reading that does not hold, and
 must find its counterexample. Each trace is the shortest the checker found. PSNs and slots are those of the
-scaled model.
+scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmation at E - 1 and passes (Results).
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +340,21 @@ scaled model.
    * - run
      - rule switched
      - trace
+   * - message-count-every-start
+     - every start behind E other than E - 1 counts, and an open message stays open (the count before the last
+       counted start)
+     - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
+       Three timeouts each resend Only 0 before the requester sends anything more, so E - 1 (First 1) is never
+       repeated. The first two resends are counted up to the limit, and the third starts the flow again at 0,
+       queues the Only and abandons message 1. The resent First 1 is then at E and confirms the flow, and the
+       resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the timestamp of the
+       resend.
+   * - message-no-close
+     - the first counted start clears the open message without queueing it
+     - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
+       A timeout resends Only 0, which is counted and clears message 1. The resent First 1 at E - 1 confirms the
+       flow, and Middle 2 and Last 3 arrive at E with no message open. The ACK of 3 finds message 1 seen whole
+       without a record.
    * - message-no-count
      - an unconfirmed flow starts again at once (``LIMIT`` 0, the rule before the count)
      - First 0 is taken and Last 1 is lost before the tap. First 2 is ahead of E on the unconfirmed flow, which
@@ -327,26 +364,24 @@ scaled model.
    * - message-ahead-restart
      - an unconfirmed flow below its limit starts again at a First or Only ahead of E
      - First 0 is taken and Last 1 is lost before the tap. First 2 starts the unconfirmed flow again at 2 and
-       abandons message 0. After a timeout the resent First 0 is counted behind E and the resent Last 1 is
-       ignored. The ACK of 1 finds message 0 seen whole without a record, where a hold would have kept it open
-       with its gap flag.
+       abandons message 0. After a timeout the resent First 0 is counted behind E, which queues message 2 as it
+       stands, and the resent Last 1 is ignored. The ACK of 1 finds message 0 seen whole without a record, where
+       a hold would have kept it open with its gap flag.
    * - message-no-restart
      - an unconfirmed flow at its limit does not start again
      - An Only (0) is queued, First 1 is lost before the tap and Middle 2 holds the flow at E = 1. The resent
        First ends the hold, the resent Middle 2 is lost before the tap, and Last 3 holds the flow with the queue
        full, so the dropped marker resynchronizes it. A joined First at PSN 7 starts it at E = 8, ahead of all
-       its PSNs. After a timeout the resent Only 0 and First 1 are counted up to the limit. The probe Only 4 is
-       then still behind E and ignored, and its ACK finds it seen whole without a record.
+       its PSNs. After a timeout the resent Only 0 and First 1 are counted up to the limit, and the joined
+       message that the first of them closes is dropped at the full queue. The probe Only 4 is then still behind
+       E and ignored, and its ACK finds it seen whole without a record.
    * - message-restart-at-e-minus-one
      - an unconfirmed flow counts a First or Only at E - 1 and starts again at it
-     - An Only (0) starts the empty flow. Three spurious timeouts resend it, the first two are counted up to the
-       limit, and the third starts the flow again and is queued a second time.
-   * - message-no-confirm-at-e-minus-one
-     - a First or Only at E - 1 is ignored without confirming the flow, with every resend run to its end
      - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
-       Three timeouts each resend Only 0 and First 1 before the requester sends anything more. The first two
-       resent Onlys are counted up to the limit, and the third starts the flow again at 0. The resent First 1 is
-       then at E, and the ACK of 3 records message 1 with the timestamp of the resend.
+       After a timeout the resent Only 0 is counted and queues message 1 (last PSN 2), and the resent First 1 at
+       E - 1 is counted up to the limit. Middle 2 is missed at the tap, and after another timeout the resent
+       Only 0 starts the flow again and is queued behind message 1. The ACK of 2 records message 1 and then
+       Only 0, out of PSN order.
    * - message-no-pass-over
      - no entry is passed over
      - A joined Only at PSN 7 starts the empty flow and is queued. Only 0 and First 1 are counted up to the
@@ -456,8 +491,8 @@ scaled model.
 Readings of the specification
 -----------------------------
 
-Apart from the resends of ``message`` that stop before E - 1, the models pass with the rules of :doc:`interface`
-as they stand, within the limits of the checks above. Writing them needed the readings below, and the runs show
+Apart from the gap flag of the message after a closed one (``message``), the models pass with the rules of
+:doc:`interface` and the start count of the RTL, within the limits of the checks above. Writing them needed the readings below, and the runs show
 where the text says less or more than the design does.
 
 * Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
@@ -478,22 +513,33 @@ where the text says less or more than the design does.
   ACK that moves past a flush of its flow takes its own tail snapshot as head. :doc:`microarchitecture` leaves
   both open. ``pipeline-head-in-m`` and ``pipeline-flush-head`` show what each prevents.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
-  asserts that, so the testbench can reach them only with malformed traffic.
+  asserts that, so the testbench can reach them only with malformed traffic. The one exception is a message
+  closed at a counted start, whose Middles and Lasts arrive at E with no message open and count in ``IGNORED``.
+* The Messages section of :doc:`interface` counts every start behind E other than E - 1 and keeps the open
+  message. The RTL counts a start only when the count is 0 or the start lies beyond the last one counted, and
+  closes the open message at the first, and the model follows the RTL.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E, is
   counted in ``RETRANS`` and gives no record. While the flow is unconfirmed its First or Only also adds to the
-  count, unless it lies at E - 1, where it confirms the flow.
+  count when it lies beyond the last start counted, and at E - 1 it confirms the flow.
 * The count is cleared when the flow takes a packet at E, holds, takes a First or Only at E - 1 or starts
-  again. Every resend that runs to its end repeats E - 1, so whole resends of the same messages, as after
-  repeated timeouts or RNR NAKs, no longer add their counts (``message-no-confirm-at-e-minus-one`` shows them
-  adding up without the E - 1 rule). Resends that stop before E - 1, or whose E - 1 the tap does not see, still
-  add them. They can reach the limit with fewer messages in flight than the queue holds, and the flow then starts
-  again behind the packets it has taken. A message is then queued again from its resend and its record measures
-  from the resend (``message``). In the RTL, with ten messages in flight, two resends that each repeat the nine
-  First or Only packets behind E - 1 and stop before E - 1 start the flow again at the 17th.
-* At the limit a start ahead of E abandons the open message without a gap flag, as the start of an empty flow
-  does, where a hold would have kept it. Only a joined E, more messages in flight than the queue holds or
-  resends that stop before E - 1 take a flow to the limit, and the checks excuse such a lost message only when a
-  join explains it.
+  again. Repeats of starts already counted add nothing, so resends of the same messages, whole or cut short
+  before E - 1, as after repeated timeouts, NAKs or RNR NAKs, count each start once. Under the count of every
+  start they added up to the limit with fewer messages in flight than the queue holds, and the flow started again
+  behind the packets it had taken, queueing a message again from its resend (``message-count-every-start``). The
+  confirmation at E - 1 no longer changes any outcome in the model (``message-no-confirm-at-e-minus-one``).
+* A message closed at a counted start gives a record with a count of one, the gap flag and, as its last PSN, the
+  one after its First. The first acknowledgement that covers that PSN and is not stale makes the record, which can
+  be before the message is complete. This happens in normal traffic when the flow took E from a First and a
+  resend from behind E arrives before that message's next packet. The engine must queue the message, because
+  clearing it loses its record (``message-no-close``).
+* After a message is closed, a hold that starts inside it gives its gap flag to the next message that the flow
+  takes, because none is open, although no packet of that message was missed. The gap flag field of
+  :doc:`interface` does not allow it, and ``message`` ends on it. It needs a flow that took E from a First, a
+  resend from behind E before that message's next packet, and then a packet of the message lost before or at
+  the tap. ``message-gap-after-closed`` expects the flag on the next message and passes.
+* At the limit no message is open, because the first counted start closed it, so a start there abandons nothing.
+  Only a joined E or more messages in flight than the queue holds take a flow to the limit, and the checks excuse
+  a message lost there only when a join explains it.
 * After a join behind the flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at
   the joined E, which nothing resends. A flow that started again at a resend can likewise hold at a PSN that the
   responder already has and the requester does not send again. Such a hold lasts until the next acknowledgement
@@ -519,26 +565,25 @@ response-table write, in a run without the RNR NAK. A run has at most one joined
 PSNs, and none is combined with a response-table write.
 
 The count is checked with a limit of two, the model's queue depth. This shows the rule at the RTL's ratio of
-limit to messages in flight: one resend of the messages in flight stays below the limit and then confirms the
-flow at E - 1, so the flow's own resends are never queued twice, never give a record out of PSN order or from a
-resend, and a packet ahead of E keeps the open message with its gap flag (``message-bounded``,
-``message-whole-resends`` and the other runs with ``STACKED_RESENDS`` false). It also shows that a joined E
-ahead of the flow's PSNs costs exactly the messages whose First or Only it counts and that the flow records
-again after the limit (``message-joined-request``, ``message-no-restart``). It does not check the value 16, the
-count's place in bits 6:2 of the word, the boundary between the 16th and 17th start, or traffic with more
-messages in flight than the queue holds. Resends that stop before E - 1 reach the limit at any scale, because
-their counts add up, so the default run's failure does not depend on the scaling. ``message-whole-resends``
-passes within two losses, one of which the model needs to leave a start behind E - 1 at all, so it does not
-reach whole resends whose repeats of E - 1 are all lost at the tap. The engine sees those as it sees resends cut
-short, which the default run covers.
+limit to messages in flight: the flow's own resends, whole or cut short, count at most one start, so they never
+start the flow again, are never queued twice and never give a record out of PSN order or from a resend
+(``message``, ``message-gap-after-closed``). It also shows that a joined E ahead of the flow's PSNs costs the
+messages whose First or Only arrives behind it before the limit and that the flow records again after the limit
+(``message-joined-request``, ``message-no-restart``). It does not check the value 16, the count's place in bits
+6:2 of the word, the last counted start's place in the low 24 bits of the first-timestamp field and its serial
+compare, the boundary between the 16th and 17th start, or traffic with more messages in flight than the queue
+holds. ``message-count-every-start`` fails at any scale, because there the counts of repeated resends add up.
+A message has at most three packets, so a closed message has at most two after its First, and the trace of the
+gap flag on the next message takes both of the model's losses.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
 back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
 assembler's hold and unconfirmed state (the message model covers their rules), the 64-cycle cancel of a table
 access and table writes of flow 1. The assembler's hold, epoch, resync and unconfirmed flops are read with the same
 write and A-stage bypasses as its valid flop, which the model checks. The word is checked as a whole, for whether
-it and the E that the compares use are the last written, so its fields, the start count among them, are not. Writes
-that keep E are of flow 0 only. With them ``pipeline-two`` took 267 s, close to the time limit, so it and
+it and the E that the compares use are the last written, so its fields, the start count and the last counted
+start among them, are not. Writes that keep E are of flow 0 only, and none of them queues an entry, so the start
+that closes an open message, which keeps E and queues the message in the marker's form, is not checked. With them ``pipeline-two`` took 267 s, close to the time limit, so it and
 ``pipeline-stale`` leave them out, and ``pipeline-keep-two`` checks them with both flows queueing and flow 0 at
 most two messages ahead. Stale ACKs are of flow 0 only, one behind its newest cover, and a late entry enters only
 an empty queue, with the ACK's MSN check and ``STALE`` count left out. Entries enter in PSN order, so the pass-over
@@ -618,25 +663,38 @@ Each counterexample and each reading above is proposed as a testbench case, at t
        messages: the second First holds the flow (``GAPS``), the resent First counts in ``RETRANS``, and
        message 0's record measures from its first transmission and has the gap flag.
    * - ``msg_unconfirmed_count_limit``
-     - On an empty flow an Only at P is lost before the tap and First P + 1 starts the flow. The Only at P is
-       then resent 17 times before anything else: every resend counts in ``RETRANS``, the first 16 are ignored,
-       and the 17th starts the flow again, abandons the open message (``ABANDONED``) and is queued.
+     - On an empty flow the Onlys at P to P + 16 are lost before the tap and First P + 17 starts the flow. The
+       17 Onlys are then resent in order before anything else: each counts in ``RETRANS``, the first queues the
+       message of P + 17 with a count of one and the gap flag, the first 16 are counted, and the 17th starts the
+       flow again and is queued.
    * - ``msg_unconfirmed_stacked_resends``
      - A First starts an empty flow, and the nine Onlys sent before it were not seen at the tap. Two go-back-N
-       resends from the oldest Only follow, the second starting before the first reaches the First: the flow
-       starts again at the 17th counted Only, and the message of the First is recorded from its resend.
+       resends from the oldest Only follow, the second starting before the first reaches the First: the first
+       resent Only queues the First's message with a count of one and the gap flag, the second resend counts
+       nothing, the flow does not start again, and no message is queued twice or recorded from a resend.
    * - ``msg_unconfirmed_whole_resends``
      - On an empty flow an Only at P is lost before the tap and First P + 1 starts the flow. 17 timeout resends
        of Only P and First P + 1 follow, each whole, then the rest of message P + 1 and its ACK: every resend
-       counts in ``RETRANS``, none starts the flow again, and message P + 1 gives one record, from its first
-       transmission.
+       counts in ``RETRANS``, the first resent Only queues message P + 1 with a count of one and the gap flag,
+       none starts the flow again, the rest of the message counts in ``IGNORED``, and message P + 1 gives one
+       record, from its first transmission.
+   * - ``msg_unconfirmed_close_open``
+     - On an empty flow an Only at P is lost before the tap, First P + 1 starts the flow, and a timeout resends
+       Only P and First P + 1 before Middle P + 2 is sent: message P + 1 is queued at the resent Only (last PSN
+       P + 2, count one, gap flag), the resent First confirms the flow, its Middle and Last count in
+       ``IGNORED``, and the ACK of P + 2 or later records it from the first transmission of its First.
+   * - ``msg_closed_message_hold``
+     - As ``msg_unconfirmed_close_open``, with Middle P + 2 lost before the tap, Last P + 3, the NAK of P + 2
+       and its resend, then Only P + 4 and its ACK: the Last holds the flow, and the record of Only P + 4 has the
+       gap flag that the hold leaves for the next message.
    * - ``pipe_count_write_then_packet``
      - On an unconfirmed flow a First behind E and, in the next cycle, a packet of the flow at E, which is taken.
-       Then, on a flow with 15 counted starts, a First behind E and a First behind E in the next cycle: the
-       second starts the flow again.
+       Then, on a flow with 15 counted starts, a First behind E beyond the last counted start and, in the next
+       cycle, a First behind E beyond that one: the second starts the flow again. With the second First at the
+       PSN of the first, nothing is counted.
    * - ``msg_joined_only_ahead``
      - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the next 16
-       First or Only packets count in ``RETRANS`` without records, the joined entry is passed over without a
+       First or Only packets at new PSNs count in ``RETRANS`` without records, the joined entry is passed over without a
        record, and every message from the 17th on gives its record.
    * - ``msg_joined_first_after_resync``
      - A resynchronizing flow, a joined First far ahead of its PSNs, then Onlys and their ACKs: the first 16
