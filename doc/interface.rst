@@ -347,7 +347,8 @@ The flow keeps its last counted start in place of the open message's first times
 queues an open message as it stands. This happens to the flow's own traffic when the flow took E from a First and
 a resend from behind E arrives before that message's next packet. The message then gives one record with a packet
 count of one and its gap flag, timed from its First, and its last PSN is E, one past the First. It is retired by
-the first acknowledgement that covers E and is not stale, and its later packets are ignored (``IGNORED``).
+the first acknowledgement that covers E and is not stale, and its later packets are ignored (``IGNORED``). A
+packet of it lost before the tap starts a hold with no message open, so the gap flag goes to the next message.
 
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty or resynchronizing flow, or an
 unconfirmed flow with a start count of 16, can set an E that is not the flow's own. When that E lies ahead of the
@@ -415,7 +416,7 @@ transmission of its First or Only that the engine took, and that acknowledgement
      - packet count, saturating at 127
    * - 17
      - gap flag: a packet of the message was missed and the flow held, or the message was queued before its
-       Last (see "Messages")
+       Last or follows one whose packet was missed (see "Messages")
    * - 16:15
      - kind of the acknowledgement: 1 ACK, 2 NAK, 3 RNR NAK
    * - 14:0

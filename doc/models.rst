@@ -515,9 +515,6 @@ where the text says less or more than the design does.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
   asserts that, so the testbench can reach them only with malformed traffic. The one exception is a message
   closed at a counted start, whose Middles and Lasts arrive at E with no message open and count in ``IGNORED``.
-* The Messages section of :doc:`interface` counts every start behind E other than E - 1 and keeps the open
-  message. The RTL counts a start only when the count is 0 or the start lies beyond the last one counted, and
-  closes the open message at the first, and the model follows the RTL.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E, is
   counted in ``RETRANS`` and gives no record. While the flow is unconfirmed its First or Only also adds to the
   count when it lies beyond the last start counted, and at E - 1 it confirms the flow.
@@ -533,8 +530,8 @@ where the text says less or more than the design does.
   resend from behind E arrives before that message's next packet. The engine must queue the message, because
   clearing it loses its record (``message-no-close``).
 * After a message is closed, a hold that starts inside it gives its gap flag to the next message that the flow
-  takes, because none is open, although no packet of that message was missed. The gap flag field of
-  :doc:`interface` does not allow it, and ``message`` ends on it. It needs a flow that took E from a First, a
+  takes, because none is open, although no packet of that message was missed. :doc:`interface` states it with
+  the gap flag field, and ``message``, whose check predates that statement, ends on it. It needs a flow that took E from a First, a
   resend from behind E before that message's next packet, and then a packet of the message lost before or at
   the tap. ``message-gap-after-closed`` expects the flag on the next message and passes.
 * At the limit no message is open, because the first counted start closed it, so a start there abandons nothing.

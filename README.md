@@ -116,7 +116,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make model` | the two Murphi protocol models (outside CI, about 26 minutes) |
+| `make model` | the two Murphi protocol models (outside CI, about 31 minutes) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan, scan and spare-cell rules on the placed database, and their failing cases |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` records the figures |
@@ -160,7 +160,9 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
   from there on can then be queued twice. When such a flow took E from a First and a resend from behind E arrives
   before that message's next packet, the message is queued at once, because the word has no room for both the
   last counted start and the open message: its record has a packet count of one and its gap flag, its last PSN
-  field shows E, and it is timed to the first acknowledgement that covers E. A joined E ahead of a flow's PSNs
+  field shows E, and it is timed to the first acknowledgement that covers E. If a packet of that message is then
+  lost before the tap, the next message gets the gap flag although none of its packets was missed (the message
+  model's default run ends on this case). A joined E ahead of a flow's PSNs
   costs its next 16 new messages, and as many more packets as its own resends in that window, and a joined start
   behind them the messages of one round trip beyond those in flight.
 - The retirement reports one retired marker a cycle, the youngest, while the bench's model resynchronizes on every
