@@ -1909,6 +1909,12 @@ module mcl_engine_tb;
     resends_short_of_e_minus_one();
     counted_then_confirmed_back_to_back();
     counted_then_held_back_to_back();
+    resends_cut_short();
+    starts_out_of_order_back_to_back();
+    open_first_closed(0);
+    open_first_closed(1);
+    joined_first_on_emptied_flow();
+    open_first_confirmed();
     for (int variant = 0; variant < 3; variant++) resync_ended_by_table_write(variant);
 
     // the other flows carry generated traffic while flow 10 moves
@@ -2141,15 +2147,16 @@ module mcl_engine_tb;
     return item;
   endfunction
 
-  function automatic send_item ack_sent(int f, bit [23:0] psn, bit [23:0] msn);
-    send_item item = traffic.ack_item(traffic.agent[f], ACK, psn, msn);
+  function automatic send_item ack_sent(int f, bit [23:0] psn, bit [23:0] msn, int kind = ACK);
+    send_item item = traffic.ack_item(traffic.agent[f], kind, psn, msn);
     traffic.script[1].push_back(item);
     return item;
   endfunction
 
-  // the record of a message, from the timestamps launched with its first packet and with its ACK
-  function automatic bit [63:0] record_of(int f, send_item first, send_item ack, int count, bit gap, bit [23:0] psn);
-    return {ack.descriptor[127:96] - first.descriptor[127:96], 7'(f), 7'(count), gap, 2'(ACK), psn[14:0]};
+  // the record of a message, from the timestamps launched with its first packet and with its acknowledgement
+  function automatic bit [63:0] record_of(int f, send_item first, send_item ack, int count, bit gap, bit [23:0] psn,
+                                          int kind = ACK);
+    return {ack.descriptor[127:96] - first.descriptor[127:96], 7'(f), 7'(count), gap, 2'(kind), psn[14:0]};
   endfunction
 
   // the records of flow f since logging began, in order
@@ -2240,10 +2247,13 @@ module mcl_engine_tb;
   // behind it is made of retransmissions, and the Only gives its record, with its gap flag and its
   // first timestamp, once its own resend is acknowledged. Flow y takes a First far ahead of its PSNs,
   // as a descriptor joined from two packets can carry. Its next 16 starts are retransmissions and
-  // give no record, and so is the Last of the 16th message, which follows them. The First of the
-  // 17th message starts y again and abandons the far First. A timeout resend of the 17 messages
-  // before the 17th's Last counts 16 starts again and restarts nothing, since the restart cleared
-  // the count, and its First at E - 1 confirms y.
+  // give no record, and so is the Last of the 16th message, which follows them. The first of them
+  // closes the far First, which is queued ahead of y's PSNs and later passed over. The First of the
+  // 17th message starts y again. A timeout resend of the 17 messages before the 17th's Last counts
+  // 16 starts again and restarts nothing, since the restart cleared the count. Its first start
+  // closes the 17th message, so that message is recorded with one packet, the gap flag and E as
+  // its last PSN, and timed from its first transmission. Its First at E - 1 confirms y, and the
+  // Last that follows at E is ignored.
   task automatic restart_after_resynchronization();
     string where = "restart after resynchronization";
     int x;
@@ -2315,7 +2325,7 @@ module mcl_engine_tb;
     settle();
     ack[1] = ack_sent(y, q + 22, n + 19);
     settle();
-    wanted[1].push_back(record_of(y, first[1], ack[1], 2, 0, q + 22));
+    wanted[1].push_back(record_of(y, first[1], ack[1], 1, 1, q + 22));
     first[2] = request_sent(y, ONLY, q + 23);
     settle();
     ack[1] = ack_sent(y, q + 23, n + 20);
@@ -2326,7 +2336,7 @@ module mcl_engine_tb;
     logging_records = 0;
     check_records(x, wanted[0], where);
     check_records(y, wanted[1], where);
-    check_moves(opening, '{2, 40, 0, 2, 0, 0, 2, 6, 8, 0, 6}, where);
+    check_moves(opening, '{2, 40, 1, 1, 0, 0, 2, 7, 8, 0, 6}, where);
     check_counters(where);
     traffic.agent[x].next_psn = p + 6;
     traffic.agent[x].msn = m + 4;
@@ -2549,11 +2559,11 @@ module mcl_engine_tb;
 
   // The bound of the count. Sixteen Onlys of a flow in step are queued when its request entry is
   // written again, and the flow takes E from the First of the 17th message. The NAK's go-back-N
-  // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The count
-  // reaches 16, and the First at E - 1 restarts nothing and confirms the flow, so every message
-  // gives its record from its first transmission. The resend is acknowledged before the Last comes,
-  // so the queue has room for it. The timeout resend of the 17th message after its Last is a
-  // retransmission.
+  // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The first
+  // Only closes the open First, which meets the full queue and is dropped (QFULL). The count
+  // reaches 16, and the First at E - 1 restarts nothing and confirms the flow, so each of the 16
+  // Onlys gives one record, from its first transmission. The Last of the 17th message then finds no
+  // open message, its timeout resend is a retransmission, and its ACK retires nothing.
   task automatic sixteen_behind();
     string where = "16 starts resent behind E";
     int f;
@@ -2561,14 +2571,14 @@ module mcl_engine_tb;
     bit [23:0] m;
     bit [63:0] wanted [$];
     longint opening [11];
-    send_item first [19];
+    send_item first [18];
     send_item ack;
     start_case(f, p, m, opening);
     in_step(f, p, m, wanted);
     for (int i = 2; i < 18; i++) first[i] = request_sent(f, ONLY, p + 24'(i));
     settle();
     write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
-    first[18] = request_sent(f, FIRST, p + 18);
+    traffic.rq(f, FIRST, p + 18);
     settle();
     traffic.rs(f, NAK, p + 2, m + 2);
     settle();
@@ -2583,10 +2593,9 @@ module mcl_engine_tb;
     traffic.rq(f, FIRST, p + 18);
     traffic.rq(f, LAST, p + 19);
     settle();
-    ack = ack_sent(f, p + 19, m + 19);
+    traffic.rs(f, ACK, p + 19, m + 19);
     settle();
-    wanted.push_back(record_of(f, first[18], ack, 2, 0, p + 19));
-    end_case(f, wanted, opening, '{0, 19, 0, 0, 0, 0, 0, 19, 4, 1, 19}, where);
+    end_case(f, wanted, opening, '{0, 19, 1, 0, 1, 0, 1, 18, 4, 1, 18}, where);
     traffic.agent[f].next_psn = p + 20;
     traffic.agent[f].msn = m + 19;
   endtask
@@ -2631,10 +2640,10 @@ module mcl_engine_tb;
 
   // Nine timeout resends of three messages in flight on a flow that is not yet confirmed. The
   // request entry of a flow in step is written again with Only P + 2 and First P + 3, Last P + 4 in
-  // flight, and the flow takes E from Only P + 5. Each resend counts two starts behind E and then
-  // repeats Only P + 5 at E - 1, which confirms the flow, so the starts never add up to 16 and
-  // nothing starts the flow again. Each message gives one record, from its first transmission, and
-  // the next message at E opens with a packet count of one.
+  // flight, and the flow takes E from Only P + 5. The first resend counts two starts behind E and
+  // then repeats Only P + 5 at E - 1, which confirms the flow, so the eight after it are
+  // retransmissions of a confirmed flow and nothing starts the flow again. Each message gives one
+  // record, from its first transmission, and the next message at E opens with a packet count of one.
   task automatic timeouts_to_e_minus_one();
     string where = "nine timeout resends to E - 1";
     int f;
@@ -2677,21 +2686,19 @@ module mcl_engine_tb;
     traffic.agent[f].msn = m + 6;
   endtask
 
-  // The known limit of the count. The request entry of a flow in step is written again with Onlys
-  // P + 2 and P + 3 in flight, and the flow takes E from Only P + 4. Eight timeout resends repeat
-  // P + 2 and P + 3 but lose P + 4 before the tap, so the flow counts 16 starts and stays
-  // unconfirmed. The ninth resend reaches the tap whole. Its Only P + 2 starts the flow again, and
-  // P + 2 to P + 4 are queued a second time, each timed from its resend. The ACK of P + 4 retires
-  // all six with their records, and its MSN, three ahead for six messages, counts in MSN_ERR.
+  // The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
+  // the flow takes E from Only P + 4. Eight timeout resends repeat P + 2 and P + 3 but lose P + 4
+  // before the tap. The first counts two starts, and the other seven repeat starts already counted,
+  // so the count stays at two. The ninth resend reaches the tap whole, and P + 4 at E - 1 confirms
+  // the flow. Each message gives one record, from its first transmission.
   task automatic resends_short_of_e_minus_one();
-    string where = "16 starts resent short of E - 1";
+    string where = "eight resends short of E - 1";
     int f;
     bit [23:0] p;
     bit [23:0] m;
     bit [63:0] wanted [$];
     longint opening [11];
     send_item first [5];
-    send_item resent [5];
     send_item ack;
     start_case(f, p, m, opening);
     in_step(f, p, m, wanted);
@@ -2705,13 +2712,12 @@ module mcl_engine_tb;
       traffic.rq(f, ONLY, p + 3);
       settle();
     end
-    for (int i = 2; i <= 4; i++) resent[i] = request_sent(f, ONLY, p + 24'(i));
+    for (int i = 2; i <= 4; i++) traffic.rq(f, ONLY, p + 24'(i));
     settle();
     ack = ack_sent(f, p + 4, m + 5);
     settle();
     for (int i = 2; i <= 4; i++) wanted.push_back(record_of(f, first[i], ack, 1, 0, p + 24'(i)));
-    for (int i = 2; i <= 4; i++) wanted.push_back(record_of(f, resent[i], ack, 1, 0, p + 24'(i)));
-    end_case(f, wanted, opening, '{0, 17, 0, 0, 0, 0, 1, 8, 3, 0, 8}, where);
+    end_case(f, wanted, opening, '{0, 19, 0, 0, 0, 0, 0, 5, 3, 0, 5}, where);
     traffic.agent[f].next_psn = p + 5;
     traffic.agent[f].msn = m + 5;
   endtask
@@ -2779,6 +2785,237 @@ module mcl_engine_tb;
     end_case(f, wanted, opening, '{1, 2, 0, 0, 0, 0, 0, 3, 1, 0, 3}, where);
     traffic.agent[f].next_psn = r + 3;
     traffic.agent[f].msn = m + 5;
+  endtask
+
+  // kinds of the packets of messages of three packets from P + 2 on
+  function automatic int three_packet_kind(int offset);
+    case ((offset - 2) % 3)
+      0: return FIRST;
+      1: return MIDDLE;
+      default: return LAST;
+    endcase
+  endfunction
+
+  // Twelve messages of three packets, M1 to M12 at P + 2 to P + 37, are in flight when the request
+  // entry of a flow in step is written again, and the flow takes E from Only Q at P + 38. The
+  // responder lost M1's First after the tap. The NAK's resend is cut short after M12's Middle, and
+  // M4's Middle is lost again after the tap, so a second NAK sends the requester back to P + 12. The
+  // first resend counts the 12 Firsts. The second repeats only starts at or behind the last one
+  // counted, so none counts, and it ends with Q at E - 1, which confirms the flow. The second NAK
+  // retires M1 to M3 and the ACK of Q the other ten messages, each with one record in PSN order,
+  // timed from its first transmission.
+  task automatic resends_cut_short();
+    string where = "resends cut short before E - 1";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [13];
+    send_item nak;
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    for (int i = 2; i <= 37; i++)
+      if (three_packet_kind(i) == FIRST) first[(i - 2) / 3] = request_sent(f, FIRST, p + 24'(i));
+      else traffic.rq(f, three_packet_kind(i), p + 24'(i));
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[12] = request_sent(f, ONLY, p + 38);
+    settle();
+    traffic.rs(f, NAK, p + 2, m + 2);
+    settle();
+    for (int i = 2; i <= 36; i++) if (i != 12) traffic.rq(f, three_packet_kind(i), p + 24'(i));
+    settle();
+    nak = ack_sent(f, p + 12, m + 5, NAK);
+    settle();
+    for (int i = 12; i <= 37; i++) traffic.rq(f, three_packet_kind(i), p + 24'(i));
+    traffic.rq(f, ONLY, p + 38);
+    settle();
+    ack = ack_sent(f, p + 38, m + 15);
+    settle();
+    for (int i = 0; i < 3; i++) wanted.push_back(record_of(f, first[i], nak, 3, 0, p + 24'(3 * i + 4), NAK));
+    for (int i = 3; i < 12; i++) wanted.push_back(record_of(f, first[i], ack, 3, 0, p + 24'(3 * i + 4)));
+    wanted.push_back(record_of(f, first[12], ack, 1, 0, p + 38));
+    end_case(f, wanted, opening, '{0, 61, 0, 0, 0, 0, 0, 15, 3, 2, 15}, where);
+    traffic.agent[f].next_psn = p + 39;
+    traffic.agent[f].msn = m + 15;
+  endtask
+
+  // A count that follows the word bypass. A fresh flow takes E from Only Q, and 14 pairs of Onlys
+  // follow in consecutive request slots, Q - 29 then Q - 30, Q - 27 then Q - 28, up to Q - 3 then
+  // Q - 4. The first of each pair lies ahead of every start counted and counts. The second lies
+  // behind it and must not count, although it is ahead of the start that the macro still holds
+  // when the two reach the assembler in consecutive cycles. The count stays at 14, and Q at E - 1
+  // confirms the flow, so nothing starts it again.
+  task automatic starts_out_of_order_back_to_back();
+    string where = "starts out of order back to back";
+    int f;
+    bit [23:0] q;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [2];
+    send_item ack;
+    start_case(f, q, m, opening);
+    q = q + 30;
+    first[0] = request_sent(f, ONLY, q);
+    settle();
+    for (int i = 29; i > 2; i -= 2) begin
+      traffic.rq(f, ONLY, q - 24'(i));
+      traffic.rq(f, ONLY, q - 24'(i + 1));
+    end
+    traffic.rq(f, ONLY, q);
+    first[1] = request_sent(f, FIRST, q + 1);
+    traffic.rq(f, LAST, q + 2);
+    settle();
+    ack = ack_sent(f, q + 2, m + 33);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, q));
+    wanted.push_back(record_of(f, first[1], ack, 2, 0, q + 2));
+    end_case(f, wanted, opening, '{0, 29, 0, 0, 0, 0, 0, 2, 1, 0, 2}, where);
+    traffic.agent[f].next_psn = q + 3;
+    traffic.agent[f].msn = m + 33;
+  endtask
+
+  // The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
+  // the flow takes E from First P + 4, which opens a message. Only P + 2 comes back before any
+  // other packet of that message, after a NAK (0) or as a timeout resend in the slot after the
+  // First (1). It closes the open message, which is queued with one packet, the gap flag, E as its
+  // last PSN and the timestamp of First P + 4. P + 3 counts and P + 4 at E - 1 confirms the flow,
+  // so the Middle and Last of the resent message at E are ignored. The ACK of P + 6 gives the three
+  // records, and the next two messages give theirs as usual.
+  task automatic open_first_closed(int variant);
+    string where = $sformatf("open First closed by a resend (%0d)", variant);
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [5];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    first[2] = request_sent(f, ONLY, p + 2);
+    first[3] = request_sent(f, ONLY, p + 3);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[4] = request_sent(f, FIRST, p + 4);
+    if (variant == 0) begin
+      settle();
+      traffic.rs(f, NAK, p + 2, m + 2);
+      settle();
+    end
+    traffic.rq(f, ONLY, p + 2);
+    traffic.rq(f, ONLY, p + 3);
+    traffic.rq(f, FIRST, p + 4);
+    traffic.rq(f, MIDDLE, p + 5);
+    traffic.rq(f, LAST, p + 6);
+    settle();
+    ack = ack_sent(f, p + 6, m + 5);
+    settle();
+    wanted.push_back(record_of(f, first[2], ack, 1, 0, p + 2));
+    wanted.push_back(record_of(f, first[3], ack, 1, 0, p + 3));
+    wanted.push_back(record_of(f, first[4], ack, 1, 1, p + 5));
+    first[0] = request_sent(f, ONLY, p + 7);
+    first[1] = request_sent(f, FIRST, p + 8);
+    traffic.rq(f, LAST, p + 9);
+    settle();
+    ack = ack_sent(f, p + 9, m + 7);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, p + 7));
+    wanted.push_back(record_of(f, first[1], ack, 2, 0, p + 9));
+    end_case(f, wanted, opening, '{0, 3, 2, 0, 0, 0, 0, 7, 4, variant == 0, 7}, where);
+    traffic.agent[f].next_psn = p + 10;
+    traffic.agent[f].msn = m + 7;
+  endtask
+
+  // The request entry of a flow in step is written again, and the emptied flow takes a First far
+  // ahead of its PSNs, as a descriptor joined from two packets can carry. The flow's next 16
+  // messages, Onlys and messages of three packets in turn from P + 2 on, lie behind that E. The
+  // first Only closes the far First, which is queued ahead of the flow's PSNs, and each of the 16
+  // starts counts, so none of these messages is queued. The Only of the 17th message starts the
+  // flow again, and the 18th, at E, confirms it. Their ACK passes the far entry over and gives
+  // their two records, with one count in MSN_ERR for the 16 messages that gave none. The next
+  // message gives its record as usual.
+  task automatic joined_first_on_emptied_flow();
+    string where = "joined First on an emptied flow";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [23:0] c;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [2];
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    traffic.rq(f, FIRST, p + 24'h4000);
+    settle();
+    c = p + 2;
+    for (int i = 0; i < 18; i++) begin
+      if (i % 2 == 0) begin
+        if (i == 16) first[0] = request_sent(f, ONLY, c);
+        else traffic.rq(f, ONLY, c);
+        c++;
+      end else begin
+        if (i == 17) first[1] = request_sent(f, FIRST, c);
+        else traffic.rq(f, FIRST, c);
+        traffic.rq(f, MIDDLE, c + 1);
+        traffic.rq(f, LAST, c + 2);
+        c += 3;
+      end
+    end
+    settle();
+    ack = ack_sent(f, c - 1, m + 20);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, c - 4));
+    wanted.push_back(record_of(f, first[1], ack, 3, 0, c - 1));
+    first[0] = request_sent(f, ONLY, c);
+    settle();
+    ack = ack_sent(f, c, m + 21);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, c));
+    end_case(f, wanted, opening, '{0, 33, 0, 0, 0, 0, 1, 6, 4, 0, 5}, where);
+    traffic.agent[f].next_psn = c + 1;
+    traffic.agent[f].msn = m + 21;
+  endtask
+
+  // The engine starts to watch a flow at First P, and a timeout resend of First P at E - 1 confirms
+  // the flow. The responder had lost P - 2, so a NAK sends the requester back to it, and the resend
+  // of P - 2 to Last P + 2 follows. The flow is confirmed, so Only P - 2 is a retransmission and
+  // leaves the open message as it is. Middle P + 1 and Last P + 2 complete it with three packets,
+  // and it is timed from its first transmission.
+  task automatic open_first_confirmed();
+    string where = "open First confirmed at E - 1";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first;
+    send_item ack;
+    start_case(f, p, m, opening);
+    p = p + 2;
+    first = request_sent(f, FIRST, p);
+    settle();
+    traffic.rq(f, FIRST, p);
+    settle();
+    traffic.rs(f, NAK, p - 2, m);
+    settle();
+    traffic.rq(f, ONLY, p - 2);
+    traffic.rq(f, ONLY, p - 1);
+    traffic.rq(f, FIRST, p);
+    traffic.rq(f, MIDDLE, p + 1);
+    traffic.rq(f, LAST, p + 2);
+    settle();
+    ack = ack_sent(f, p + 2, m + 3);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 3, 0, p + 2));
+    end_case(f, wanted, opening, '{0, 4, 0, 0, 0, 0, 1, 1, 1, 1, 1}, where);
+    traffic.agent[f].next_psn = p + 3;
+    traffic.agent[f].msn = m + 3;
   endtask
 
   // A response-table write ends a resynchronization as it ends a hold. A flow in step holds at

@@ -24,7 +24,8 @@ module mcl_model;
     bit held;
     bit resync;
     bit unconfirmed;
-    int behind_starts;
+    int start_count;
+    bit [23:0] last_counted;
     bit [1:0] epoch;
     queue_entry entries [$];
     bit context_valid;
@@ -39,7 +40,7 @@ module mcl_model;
       held = 0;
       resync = 0;
       unconfirmed = 0;
-      behind_starts = 0;
+      start_count = 0;
     endfunction
 
     // the queue goes with its markers, so a hold or a resynchronization ends too
@@ -400,7 +401,7 @@ module mcl_model;
     // Once an unconfirmed flow has counted 16 starts behind E, a First or Only anywhere but at E
     // and E - 1, which repeats the packet that set E, starts it again as if it were empty. It
     // counts as a retransmission or a gap, and starts no hold.
-    if (s.unconfirmed && s.behind_starts == 16 && distance != 0 && distance != 1 && (kind == FIRST || kind == ONLY)) begin
+    if (s.unconfirmed && s.start_count == 16 && distance != 0 && distance != 1 && (kind == FIRST || kind == ONLY)) begin
       if (distance <= 24'h80_0000) count(RETRANS);
       else count(GAPS);
       start_message(s, kind, psn, timestamp, 0);
@@ -408,14 +409,24 @@ module mcl_model;
     end
 
     // A PSN half the serial space away counts as behind. A start at E - 1 repeats the packet that
-    // set E, so it confirms an unconfirmed flow, and any other start behind E is counted.
+    // set E, so it confirms an unconfirmed flow. Any other start behind E closes a message still
+    // open, which goes to the queue with E as its last PSN, one packet and the gap flag, and is
+    // counted when it is the first or lies ahead of the last start counted.
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
       if (s.unconfirmed && (kind == FIRST || kind == ONLY)) begin
         if (distance == 1) begin
           s.unconfirmed = 0;
-          s.behind_starts = 0;
-        end else s.behind_starts++;
+          s.start_count = 0;
+        end else if (s.open) begin
+          void'(enqueue(s, message(s.expected, s.open_timestamp, 1, 1)));
+          s.open = 0;
+          s.start_count = 1;
+          s.last_counted = psn;
+        end else if (s.start_count == 0 || behind(s.last_counted, psn)) begin
+          s.start_count++;
+          s.last_counted = psn;
+        end
       end
       return;
     end
@@ -432,7 +443,7 @@ module mcl_model;
         queue_entry e = new;
         s.held = 1;
         s.unconfirmed = 0;
-        s.behind_starts = 0;
+        s.start_count = 0;
         s.epoch++;
         count(GAPS);
         if (s.open) s.open_gap = 1;
@@ -447,7 +458,7 @@ module mcl_model;
 
     s.held = 0;
     s.unconfirmed = 0;
-    s.behind_starts = 0;
+    s.start_count = 0;
     s.expected = psn + 1;
     case (kind)
       FIRST: begin
@@ -487,7 +498,7 @@ module mcl_model;
     s.held = 0;
     s.resync = 0;
     s.unconfirmed = 1;
-    s.behind_starts = 0;
+    s.start_count = 0;
     s.next_gap = 0;
     s.expected = psn + 1;
     if (kind == FIRST) begin
