@@ -1,2 +1,2 @@
 s/^  wire restart        = normal & joined_e & start & ~in_order & ~resend;/  wire restart        = normal \& joined_e \& start \& ~in_order;/
-s/^  wire       keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);/  wire       keep_e     = normal \& r_unconfirmed \& ~in_order \& ~(joined_e \& start);/
+s/^  wire        keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);/  wire        keep_e     = normal \& r_unconfirmed \& ~in_order \& ~(joined_e \& start);/
