@@ -375,7 +375,7 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        each stop before E - 1 or whose E - 1 the tap does not see, still can, and :doc:`interface` states that
        limit.
      - U-1 to U-3; ``test=messages``, cases "16 starts resent behind E", "nine timeout resends to E - 1" and
-       "16 starts resent short of E - 1"; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
+       "eight resends short of E - 1"; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
        counterexample of resends that stop before E - 1)
    * - U-1
      - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1, then Onlys P + 2 and P + 3, of which the responder

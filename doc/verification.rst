@@ -63,13 +63,15 @@ run left it.
        must count in ``RETRANS`` and give no record, and the Only must give its own, with its gap flag and
        its first timestamp. The second takes a First far ahead of its PSNs, as a descriptor joined from two
        packets can carry. Its next 16 First and Only packets and the Last after them must count in
-       ``RETRANS`` and give no record, and the First of the 17th message must start it again. A timeout
-       resend of all 17 messages before the 17th's Last must restart nothing. That message and the next must
-       give their records. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
+       ``RETRANS`` and give no record. The first of them closes the far First, which must be passed over
+       without a record, and the First of the 17th message must start the flow again. A timeout resend of all
+       17 messages before the 17th's Last must restart nothing. Its first start closes the 17th message, which
+       must give its record with one packet, the gap flag and E as its last PSN, timed from its first
+       transmission, and the next message must give its own. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
        have brought the hold number round to the marker's, and it must end that hold, so the flow
        resynchronizes and records again.
 
-       Ten cases then send go-back-N and timeout resends to flows that are not yet confirmed. Unless the
+       The cases below send go-back-N and timeout resends to flows that are not yet confirmed. Unless the
        case says otherwise, no message may give two records, and each record must be timed from the first
        packet of its message that the engine took.
 
@@ -83,21 +85,45 @@ run left it.
          flow must hold at E, so message P gives its record with the gap flag and its own timestamp.
        * The bound of the count. Sixteen Onlys are queued when the request entry of a flow in step is
          written again, and the flow takes E from the First of the 17th message. The NAK's resend repeats
-         all 16, each behind E and not at E - 1, and must restart nothing: 19 records. A timeout resend
-         of the 17th message after its Last must then count as retransmissions only.
+         all 16, each behind E and not at E - 1, and must restart nothing. Its first Only closes the open
+         First, which meets the full queue and counts in ``QFULL``, so 18 records are due. The Last of the
+         17th message must then be ignored and its timeout resend count as retransmissions only.
        * The engine starts to watch a flow at Only Q, and the resend after a NAK with PSN Q - 15 repeats
          15 starts behind E and Q at E - 1, which confirms the flow. Q + 1 is then lost at the tap, and Only
          Q + 2 must hold the flow, not start it again.
        * Repeated resends. The request entry of a flow in step is written again with Only P + 2 and the
          message P + 3, P + 4 in flight, and the flow takes E from Only P + 5. Nine timeout resends repeat
-         all three messages. Each counts two starts behind E and reaches P + 5 at E - 1, which confirms the
-         flow, so nothing may start it again. Each message gives one record, and the next message, of three
+         all three messages. The first counts two starts behind E and reaches P + 5 at E - 1, which confirms
+         the flow, so nothing may start it again. Each message gives one record, and the next message, of three
          packets, must give its record with a packet count of 3 and no abandoned message.
-       * The known limit. As above with Onlys P + 2 and P + 3 in flight and E taken from Only P + 4, eight
-         timeout resends repeat P + 2 and P + 3 and lose P + 4 before the tap, so the flow counts 16 starts.
-         The ninth resend reaches the tap whole. Its P + 2 must start the flow again, P + 2 to P + 4 must
-         be queued a second time, and the ACK of P + 4 must give all six records, the last three timed from
-         the resend, with one count in ``MSN_ERR``.
+       * Resends that stop short of E - 1. As above with Onlys P + 2 and P + 3 in flight and E taken from
+         Only P + 4, eight timeout resends repeat P + 2 and P + 3 and lose P + 4 before the tap. Only the
+         first counts its two starts, since the others repeat starts already counted. The ninth resend
+         reaches the tap whole, and P + 4 at E - 1 confirms the flow: five records.
+       * Resends cut short before E - 1. Twelve messages of three packets, M1 to M12 at P + 2 to P + 37,
+         are in flight when the request entry of a flow in step is written again, and the flow takes E from
+         Only Q at P + 38. A NAK with PSN P + 2 is followed by a resend that stops after M12's Middle and
+         loses M4's Middle after the tap, then a NAK with PSN P + 12 and the resend from P + 12 to Q. The
+         first resend counts 12 starts, and the second none, so the flow must never start again. The second
+         NAK must give the records of M1 to M3 and the ACK of Q the ten others: 13 records in PSN order.
+       * Starts out of order back to back. A fresh flow takes E from Only Q, and 14 pairs of Onlys follow in
+         consecutive request slots, Q - 29 then Q - 30, up to Q - 3 then Q - 4. The second of each pair is
+         behind the start counted just before it and must not count, although it is ahead of the start that
+         the word macro still holds. Q at E - 1 then confirms the flow, which must not start again.
+       * A message open when a resend arrives. The request entry of a flow in step is written again with
+         Onlys P + 2 and P + 3 in flight, and the flow takes E from First P + 4. The resend of P + 2 to
+         P + 6 follows a NAK, or starts in the slot after the First. Only P + 2 must close the open message,
+         which gives one record with one packet, the gap flag and P + 5 as its last PSN, timed from First
+         P + 4. The resent Middle and Last at E must be ignored, and the next two messages give their
+         records as usual.
+       * A joined First on an emptied flow. The request entry of a flow in step is written again, and the
+         flow takes a First far ahead of its PSNs. Its next 16 messages, Onlys and messages of three packets
+         in turn, must give no record, the 17th must start the flow again, and it and the later messages
+         must give their records. The far First, closed by the first of them, must be passed over without a
+         record, and ``MSN_ERR`` must count once.
+       * A message open when the flow is confirmed at E - 1. The engine starts to watch a flow at First P,
+         and a timeout resend of First P confirms it. After a NAK with PSN P - 2, the resend of P - 2 to
+         Last P + 2 must leave the open message as it is, so it gives its record with three packets.
        * Writes that keep E, each followed in the next cycle by a packet of the same flow. At the request
          lane period of 0.95 ns, packets in consecutive request slots mostly reach the assembler in
          consecutive core cycles. A fresh flow takes E from Only Q, and a resend of Q - 15 to Q is followed
@@ -116,8 +142,8 @@ run left it.
 
        Apart from the model, each case holds its flows' records, with the latencies between the timestamps
        sent, and the rise of ``GAPS``, ``RETRANS``, ``IGNORED``, ``ABANDONED``, ``STALE`` and ``MSN_ERR`` to
-       the counts of :doc:`interface`. The two resynchronized flows, the ten cases and the three response-table
-       writes also hold ``QFULL``, ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
+       the counts of :doc:`interface`. The two resynchronized flows, the cases of unconfirmed flows and the three
+       response-table writes also hold ``QFULL``, ``MESSAGES``, ``ACKS``, ``NAKS`` and ``RECORDS``.
    * - ``test=acks``
      - ACK patterns f, g, f and f, f with stale and duplicate ACKs, same-flow ACKs back to back, a full queue
        with one ACK covering 8 entries and the next covering 16, NAK and RNR NAK, MSN mismatch and wrap, PSN
@@ -244,18 +270,13 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
 sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Every script
-that targets the assembler changes exactly the lines it names in the assembler of 72c36ad, as diff shows, and
-nothing else. Those 13 mutations were built together into one copy of the RTL of 72c36ad with the testbench of
-bbd77fd, each behind a run-time select, and the copy was run through all 12 runs once for each mutation and once
-with none selected. With none selected every run passes. Each mutation fails ``test=messages
-+then=joined_request`` and passes the other eleven runs. The four scripts that are new to 72c36ad
-(``resend_not_confirming.sed``, ``word_bypass_on_advance.sed``, ``count_step_two.sed`` and
-``count_kept_on_hold.sed``) were also applied as sed copies, each built with the same testbench, and gave the
-same first lines and the same runs. The lines below are from a build of that testbench that
-prints every failure rather than the first 40. A line is given for the first case that fails and for each new
-case that fails on its own checks, which hold the records and counts of :doc:`interface` apart from the model. The
-last three rows target other units, which 72c36ad leaves as they were in de80675. They were run on the RTL of
-de80675 with the testbench as it then stood.
+changes exactly the lines it names in the RTL of b3ebad9, as diff shows, and nothing else. The 25 mutations were
+built together into one copy of that RTL with the testbench of 9c9447a, each behind a run-time select, and the copy
+was run through all 12 runs once for each mutation and once with none selected. With none selected every run
+passes. The mutations of ``mcl_lane_rx`` and ``mcl_pair`` fail ``test=saturated`` and ``test=thresholds +then=lost_words``
+respectively, and every other mutation fails ``test=messages +then=joined_request``. Each passes the other runs.
+A line is given for the first case whose own checks, which hold the records and counts of :doc:`interface` apart
+from the model, fail, and for later cases where they show the rule better.
 
 .. list-table::
    :header-rows: 1
@@ -263,73 +284,115 @@ de80675 with the testbench as it then stood.
 
    * - copy
      - lines of ``BENCH FAIL``
+   * - ``beyond_ignored.sed``: every start behind E counts, not only one beyond the last counted
+     - ``eight resends short of E - 1: flow 34 gave 8 records, expected 5, the first extra {latency 470 flow 34
+       count 1 gap 0 kind 1 psn 0x1cf8}``, then ``resends cut short before E - 1`` and ``starts out of order
+       back to back``
+   * - ``beyond_from_macro.sed``: the compare with the last counted start is taken from the macro alone
+     - ``starts out of order back to back: record 1 of flow 38 is {latency 570 flow 38 count 1 gap 0 kind 1
+       psn 0x4371}, expected {latency 460 flow 38 count 2 gap 0 kind 1 psn 0x4381}``, the first case that
+       fails: the second start of a pair was counted and the flow started again
+   * - ``counted_psn_lost.sed``: a counted start is not kept as the last counted
+     - ``joined First on an emptied flow: record 2 of flow 41 is missing, expected {latency 470 flow 41 count 1
+       gap 0 kind 1 psn 0x001f}``, the first case that fails: the 17th start did not start the flow again
+   * - ``closed_not_queued.sed``: a message closed by a start behind E is not queued
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 440 flow 25 count 1 gap 0 kind 1
+       psn 0x0276}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}`` and ``MESSAGES rose by
+       5, expected 7``
+   * - ``closed_count_zero.sed``: the closed message is queued with a count of 0, as a marker
+     - the same first lines, then ``open First closed by a resend (0)``
+   * - ``closed_gap_lost.sed``: the closed message has no gap flag
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 1 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, and the same in both
+       ``open First closed by a resend`` cases
+   * - ``closed_timestamp_epoch.sed``: the closed message takes the hold number in timestamp bits 1:0
+     - ``open First closed by a resend (0): record 4 of flow 39 is {latency 1381 flow 39 count 1 gap 1 kind 1
+       psn 0x7ffa}, expected {latency 1380 flow 39 count 1 gap 1 kind 1 psn 0x7ffa}``, and the same in
+       ``open First closed by a resend (1)``, the only cases that fail
    * - ``behind_limit_fifteen.sed``: the 16th start behind E starts the flow again
      - ``restart after resynchronization: record 2 of flow 25 is {latency 1530 flow 25 count 2 gap 0 kind 1
-       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``16 starts resent
-       short of E - 1: record 5 of flow 34 is {latency 920 flow 34 count 1 gap 0 kind 1 psn 0x1cf9}, expected
-       {latency 470 flow 34 count 1 gap 0 kind 1 psn 0x1cf8}``
+       psn 0x0273}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, then ``16 starts
+       resent behind E``
    * - ``resend_counted.sed``: a start at E - 1 also counts
-     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 6 gap 0 kind 1
-       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``, then ``ABANDONED rose by
-       1, expected 0`` in ``15 starts resent behind E, then a loss``, ``nine timeout resends to E - 1`` and
-       ``starts counted and confirmed back to back``, where the flow is confirmed with a count left in its word
+     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 1 gap 1 kind 1
+       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``: the repeated First
+       closed its own message
    * - ``resend_not_confirming.sed``: a start at E - 1 does not confirm the flow
-     - ``nine timeout resends to E - 1: record 5 of flow 33 is {latency 480 flow 33 count 1 gap 0 kind 1 psn
-       0x23a3}, expected {latency 470 flow 33 count 3 gap 0 kind 1 psn 0x23a9}``, the first case that fails:
-       the ninth resend started the flow again
+     - ``open First confirmed at E - 1: record 0 of flow 42 is {latency 1820 flow 42 count 1 gap 1 kind 1 psn
+       0x7ff2}, expected {latency 1820 flow 42 count 3 gap 0 kind 1 psn 0x7ff3}`` and ``IGNORED rose by 2,
+       expected 0``, the only case that fails: the resend from behind E closed the open message
    * - ``middle_counted.sed``: Middles and Lasts behind E count
-     - ``joined_request: record 0 of flow 40 is {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x084f},
-       expected {latency 300 flow 40 count 1 gap 0 kind 1 psn 0x0850}``, the only case that fails
+     - ``resends cut short before E - 1: flow 37 gave 20 records, expected 15, the first extra {latency 1730
+       flow 37 count 3 gap 0 kind 1 psn 0x7fff}``, then ``joined First on an emptied flow``
    * - ``count_step_two.sed``: each start behind E adds 2
      - ``restart after resynchronization: record 2 of flow 25 is {latency 1590 flow 25 count 1 gap 0 kind 1
-       psn 0x026b}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, and ``starts counted and
-       confirmed back to back: record 1 of flow 35 is {latency 540 flow 35 count 1 gap 0 kind 1 psn 0x2fe2},
-       expected {latency 460 flow 35 count 2 gap 0 kind 1 psn 0x2feb}``
+       psn 0x026b}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``
    * - ``count_kept_on_restart.sed``: a restart keeps the count at 16
      - ``restart after resynchronization: record 2 of flow 25 is {latency 1060 flow 25 count 1 gap 0 kind 1
-       psn 0x0263}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
+       psn 0x0263}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``
    * - ``count_kept_on_confirm.sed``: a start at E - 1 confirms the flow and keeps the count in the word
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 66 gap 0 kind 1
-       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, then ``nine timeout
-       resends to E - 1: ABANDONED rose by 1, expected 0`` and the same in ``starts counted and confirmed back
-       to back``
+     - ``restart after resynchronization: record 3 of flow 25 is {latency 4289948038 flow 25 count 65 gap 0
+       kind 1 psn 0x0275}, expected {latency 440 flow 25 count 1 gap 0 kind 1 psn 0x0276}``
    * - ``count_kept_on_hold.sed``: a hold confirms the flow and keeps the count in the word
      - ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36 count 1 gap 0 kind 1
-       psn 0x7ffe}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``, the only case whose own
-       checks fail
+       psn 0x7ffe}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``, the first case whose
+       own checks fail
    * - ``word_bypass_on_advance.sed``: the word bypass is taken only after an advance
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 930 flow 25 count 1 gap 0 kind 1
-       psn 0x0271}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, since starts counted in
-       consecutive cycles are lost, then ``starts counted and confirmed back to back: ABANDONED rose by 1,
-       expected 0`` and ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36
-       count 1 gap 0 kind 1 psn 0x2e76}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x2e76}``
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
+       1 gap 1 kind 1 psn 0x0275}``
    * - ``ahead_restarts.sed``: a First or Only ahead of E starts an unconfirmed flow again at any count
      - ``first message without its Last: record 0 of flow 30 is {latency 1360 flow 30 count 2 gap 0 kind 1
-       psn 0x7fde}, expected {latency 1370 flow 30 count 2 gap 1 kind 1 psn 0x7fdc}``, and ``starts counted and
-       held back to back: record 1 of flow 36 is {latency 470 flow 36 count 1 gap 0 kind 1 psn 0x7fff},
-       expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``
+       psn 0x7fde}, expected {latency 1370 flow 30 count 2 gap 1 kind 1 psn 0x7fdc}``
    * - ``restart_any_kind.sed``: a Middle or Last away from E and E - 1 starts the flow again once the count
        is 16
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 3440 flow 25 count 2 gap 1 kind 1
-       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the Last of the
-       16th message closed the far First
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 2 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, so the Last of the
+       16th message started the flow again, then ``joined First on an emptied flow``
    * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
-       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the message was
-       timed from its resent First, then ``16 starts resent behind E``
+     - ``restart after resynchronization: record 3 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
+       psn 0x0275}, expected {latency 440 flow 25 count 1 gap 0 kind 1 psn 0x0276}``, so the message was
+       queued again from its resent First
    * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
      - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
-       2 gap 0 kind 1 psn 0x0275}``
+       1 gap 1 kind 1 psn 0x0275}``
    * - ``pass_over_lost.sed``: no entry is passed over
-     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1500 flow 25 count
-       2 gap 0 kind 1 psn 0x0274}``, then ``passed-over marker: record 1 of flow 26 is {latency 1420 flow 26
-       count 1 gap 0 kind 1 psn 0x20ed}, expected {latency 520 flow 26 count 1 gap 0 kind 1 psn 0x20ed}``
+     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
+       1 gap 1 kind 1 psn 0x0275}`` and ``RECORDS rose by 4, expected 6``
    * - ``passed_marker_silent.sed``: a passed-over marker is not reported
-     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x0c60},
-       expected {latency 470 flow 26 count 1 gap 1 kind 1 psn 0x0c5d}``
+     - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x42a3},
+       expected {latency 460 flow 26 count 1 gap 1 kind 1 psn 0x42a0}``
    * - ``lost_before_ready_dropped.sed``: words lost before the lane reads ready are not counted
      - ``3 words lost before the lanes read ready: OVERFLOW.fa0 = 0 and OVERFLOW.fa1 = 0, 3 words lost on
        each``
+   * - ``threshold_three_as_two.sed``: 3 acts as 2 in the compare of ``mcl_pair``
+     - ``fa0 alone, request threshold 3: DROPS.fa0 = 19, the interface gives 18 of 20`` and ``high-water marks
+       2 0 0 0, the interface gives 3 for lane 0``
+   * - ``threshold_two_as_three.sed``: 2 acts as 3 in the compare of ``mcl_pair``
+     - ``fa0 alone, request threshold 2: DROPS.fa0 = 18, the interface gives 19 of 20`` and ``high-water marks
+       3 0 0 0, the interface gives 2 for lane 0``
+
+With ``rtl/mcl_assembler.v`` of 72c36ad in place of the assembler, which counts every start behind E other than
+at E - 1, the testbench of 9c9447a fails ``test=messages +then=joined_request`` at ``FLOWS`` 96 and at 128 with the
+same lines. On a build that prints every failure, the case of resends cut short gives M9 to M12 and Q a second
+time, timed from the second resend, after Q's first record:
+
+.. code-block:: text
+
+   transfer mismatch: seen {latency 4000 flow 37 count 3 gap 0 kind 1 psn 0x000e} {latency 2780 flow 37 count 1
+   gap 0 kind 1 psn 0x000f} {latency 570 flow 37 count 3 gap 0 kind 1 psn 0x0005} {latency 540 flow 37 count 3
+   gap 0 kind 1 psn 0x0008}, model expects {latency 4000 flow 37 count 3 gap 0 kind 1 psn 0x000e} {latency 2780
+   flow 37 count 1 gap 0 kind 1 psn 0x000f}
+   unexpected transfer: {latency 510 flow 37 count 3 gap 0 kind 1 psn 0x000b} {latency 480 flow 37 count 3 gap 0
+   kind 1 psn 0x000e} {latency 450 flow 37 count 1 gap 0 kind 1 psn 0x000f}
+   resends cut short before E - 1: flow 37 gave 20 records, expected 15, the first extra {latency 570 flow 37
+   count 3 gap 0 kind 1 psn 0x0005}
+   resends cut short before E - 1: RETRANS rose by 49, expected 61
+   resends cut short before E - 1: MSN_ERR rose by 1, expected 0
+
+The same build fails ``eight resends short of E - 1`` (8 records for 5), ``starts out of order back to back``, both
+``open First closed by a resend`` cases (``record 4 of flow 39 is {latency 1380 flow 39 count 3 gap 0 kind 1 psn
+0x7ffb}, expected {latency 1380 flow 39 count 1 gap 1 kind 1 psn 0x7ffa}``) and ``joined First on an emptied
+flow`` (``ABANDONED rose by 1, expected 0``). With the RTL of b3ebad9 every run passes at both sizes.
 
 A response-table write on a resynchronizing flow was also run with the model's earlier rule, which kept the flow
 resynchronizing. The RTL gave the records and counts of :doc:`interface` in all three variants, and the model
@@ -377,11 +440,12 @@ Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On commit bbd77fd (RTL of 72c36ad, whose unconfirmed flows keep
-their start count in the assembler word and are confirmed by a First or Only at E - 1, and the bench with the
-cases of repeated resends, of writes that keep E and of a resynchronization ended by a response-table write),
-``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 6`` passed every item with
-the figures below and 26.33 s of simulation. It found no ``../shared/lock`` to compare (lock not applicable).
+commit they come from, are kept in the README. On commit 61cf8ab (RTL of b3ebad9, whose unconfirmed flows count
+only starts beyond the last one counted and close an open message at the first, and the bench of 9c9447a with the
+cases of resends cut short, starts out of order, open messages closed or confirmed and a joined First on an
+emptied flow), ``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 4`` passed
+every item with the figures below and 28.16 s of simulation. The lock check had no lock folder to compare with
+and was not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +454,11 @@ the figures below and 26.33 s of simulation. It found no ``../shared/lock`` to c
    * - check
      - result
    * - bench
-     - all 12 runs ``BENCH PASS``, 26.33 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
+     - all 12 runs ``BENCH PASS``, 28.16 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
    * - coverage
-     - lines 100% (739 of 739), branches 99.699% (331 of 332)
+     - lines 100% (742 of 742), branches 99.702% (335 of 336)
    * - mutants, all modules
-     - 29 of 30 caught (96.667%, bar 85%), two of them by a hang
+     - 29 of 30 caught (96.667%, bar 85%), three of them by a hang
    * - mutants, control logic
      - 19 of 20 caught (95%, bar 70%), one of them by a hang, and one more proved equivalent and replaced
        (``mapped`` stuck at 1 in the write enable of ``mcl_regs``)
@@ -406,9 +470,9 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The command took 628 s on bbd77fd, the mutants 627 s of it. Before the test-mode check of ``test=resets`` was
+The command took 1089 s on 61cf8ab, the mutants 1088 s of it. Before the test-mode check of ``test=resets`` was
 added, run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18
-(``rtl/mcl_assembler.v`` line 290) and 104 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
+(``rtl/mcl_assembler.v`` line 309) and 104 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
 sequence at the ports tells from the design. Survivor 104 is the reset of ``w_clear`` in ``rtl/mcl_retire.v``,
 which earlier draws numbered 103.
 
@@ -457,8 +521,8 @@ use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``test
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
 value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
-results below are from the RTL of 72c36ad, whose assembler keeps the start count in its word, so both proofs
-hold for this draw.
+results below are from the RTL of b3ebad9, whose assembler also queues a message closed by a start behind E in
+the form of a marker with a count of one, so both proofs hold for this draw.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +536,10 @@ hold for this draw.
        inputs, except that a valid marker or dropped-marker report of flow 50 reaches the mutant with its
        hold number 2 ahead. The enqueue valid bit and events are equal, each queue entry is equal except
        bits 9:8 of a marker of flow 50, which are 2 ahead, and the word macro is driven alike.
-     - proved, 99 s
+     - proved, 140 s
    * - ``epoch_offset_none``
      - the same with no offset
-     - refuted, 60 s
+     - refuted, 40 s
    * - ``clear_reset_two_edges``
      - The mutant's clear register, modelled beside the design's retirement, differs from ``w_clear`` only
        in the cycle after the first edge of a reset, with R, M and the ACK-context valid bits empty and hold
@@ -483,10 +547,10 @@ hold for this draw.
      - proved, 12 s
    * - ``clear_reset_any``
      - the same for resets of any length, without the last condition
-     - proved, 12 s
+     - proved, 13 s
    * - ``clear_reset_single_edge``
      - the last condition for resets of any length
-     - refuted, 12 s
+     - refuted, 13 s
 
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore
