@@ -330,3 +330,14 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - signoff drc passed
      - 68,505
      - 8,520
+   * - :doc:`r26_counted_start_layout`
+     - release 2.1's RTL with the counted-start mend, commit b3ebad9, flow of 0f5cdfb, from a clean clone and an
+       empty build folder
+     - running (global route)
+     - +2.0 after the clock tree
+     - 0.0 after the clock tree
+     - +7.5 after the clock tree
+     - running
+     - running
+     - 68,839
+     - 8,559

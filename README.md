@@ -15,12 +15,12 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 ## Status
 
 **Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1 mends faults
-of its RTL; its RTL (commit 72c36ad) is laid out to GDS by run r25, whose figures are below, but is not signed
-off: r25's whole `signoff` run gave SIGNOFF FAIL on one item, `crossings`, whose configuration did not list the
-lanes' new lost-word synchronizers. Every other item passed (26), and so did the 13 own checks, the views'
-read-back and the abstract comparison (equal to release 1.1's). The configuration is mended in 39cc70a, and
-`signoff run --only crossings` then passed on r25's database (8 of 8); the whole `signoff` run and `signoff run
---release` are still to run on it.**
+of its RTL. Its RTL is now commit b3ebad9, which mends resends cut short before E - 1 that 72c36ad still queued
+twice (row U-5). Run r26 lays b3ebad9 out from a clean clone and had reached global route when this was written
+(record in [runs/r26_counted_start_layout.rst](runs/r26_counted_start_layout.rst)), so release 2.1 is not laid
+out or signed off. The figures below are run r25's, of 72c36ad, whose whole `signoff` run gave SIGNOFF FAIL on
+`crossings` alone (the lanes' lost-word synchronizers, listed in the configuration from 39cc70a on); they are not
+release 2.1's.**
 
 Release 2.1 mends four faults, each shown by directed cases at the ports. A descriptor joined from two packets
 after a lost lane word silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale,
@@ -29,20 +29,25 @@ as one event. The first mend of the request side, which started a flow again at 
 expected PSN until a packet arrived there, broke ordinary resends: a go-back-N or timeout resend that reached a
 flow after a request-table write, or after the engine started to watch it, queued messages twice, out of PSN
 order or timed from the resend, and a start ahead of the expected PSN abandoned the open message. Now such a flow
-is handled as a confirmed one, counts the starts that arrive behind its expected PSN in its word's packet-count
-field, is confirmed by a repeat of the packet that set it, and starts again only at the 17th counted start. The
-mends and what covers them are rows J-1 to J-4, U-1 to U-4, O-1 and F-1 of
+is handled as a confirmed one and is confirmed by a repeat of the packet that set its expected PSN. It counts a
+start behind that PSN only when the start lies beyond the last one counted, which its word keeps, so resends of
+the messages in flight count each start once however often they are cut short, and it starts again only after
+16 counted starts. The mends and what covers them are rows J-1 to J-4, U-1 to U-5, O-1 and F-1 of
 [doc/design_review.rst](doc/design_review.rst), "Release 2.1", and the rules are in
 [doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements", "Overload").
 
-On the RTL of 72c36ad with the bench of bbd77fd, `signoff run --only lock,design,bench,coverage,mutants` passed
-bench (20 of 20), coverage (100% of 739 lines, 331 of 332 branches) and mutants (29 of 30, 19 of 20 in control);
-both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL. The cases of rows U-1 to U-4
-fail on the RTL before the resend mend (ce6a0f5), and those of J-1, J-2 and O-1 on release 2.0's. The two Murphi models pass or end on their named counterexamples (`make model`, on
-b1f5038).
+On the RTL of b3ebad9 with the bench of 9c9447a and the mutant scripts of 61cf8ab, `signoff run --only
+lock,design,bench,coverage,mutants` passed design (14 of 14), bench (12 of 12 runs), coverage (100% of 742 lines,
+335 of 336 branches) and mutants (29 of 30, 19 of 20 in control), in a worktree without the locked limits, so
+`lock` compared nothing there. Both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL,
+and each of the 25 sed mutants fails the bench. The case of row U-5 fails on 72c36ad, the cases of rows U-1 to
+U-4 on the RTL before the resend mend (ce6a0f5), and those of J-1, J-2 and O-1 on release 2.0's. The two Murphi
+models pass or end on their named counterexamples (`make model`, on 57e8ddc); the message model's default run
+ends on the gap flag after a closed message, listed under open items.
 
-The mends add 84 um2 of synthesized cells to release 2.0's (8,520 against 8,436 um2), so the core lies 0.54 um
-inside the die instead of 1.08 um, with the pins and straps at release 1.1's places, for a utilization of 53.11%.
+The mends of b3ebad9 add 123 um2 of synthesized cells to release 2.0's (8,559 against 8,436 um2, run r26), so the
+core lies 0.54 um inside the die instead of 1.08 um, with the pins and straps at release 1.1's places, for a
+utilization of 53.24% (72c36ad: 8,520 um2, 53.11%).
 A count in flops (480 of them) had put it at 54.44%, outside the floorplan target, and was moved into the word.
 Layout runs of release 2.1:
 
@@ -51,6 +56,7 @@ Layout runs of release 2.1:
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
 | r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round, stopped | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds |
 | r25 ([record](runs/r25_resend_mend_layout.rst)) | 72c36ad (the resend mend) | GDS and views; whole signoff run: SIGNOFF FAIL on `crossings` alone | -8.6 ps at global route, -12.7 ps after detailed route, -5.6 and -3.2 ps after the two ECO rounds, -3.9 ps after the core_clk pin buffer, +5.6 ps after the Vt round (signoff +5.6 ps, hold +9.0 ps at FF) |
+| r26 ([record](runs/r26_counted_start_layout.rst)) | b3ebad9 (the counted-start mend), flow of 0f5cdfb | global route, running | +2.5 ps after placement, +2.0 ps after the clock tree |
 
 The figures below are release 2.1's candidate (run r25, RTL of 72c36ad) beside release 2.0's (run r22); "own"
 marks the project's scripts, the rest is `signoff`.
@@ -147,12 +153,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 2.1 is not signed off. Run r25 (clean clone of 72c36ad, empty build folder, `make final` and
-  `make signoff RECORD=1` at 8 threads) failed `crossings` only, on the 20 unlisted bits of the lanes' Gray
-  lost-word counts. `signoff/mcl_engine.common.toml` lists them from 39cc70a on. The whole `signoff` run, its
-  record in `runs/signoff.csv` and `signoff run --release` are to run again on r25's database from a checkout of
-  the head, by `make signoff RECORD=1 THREADS=8` (the flow stages are up to date; about 45 minutes). The
-  figures in the table above come from the failed run and the own checks beside it.
+- Release 2.1 is not laid out or signed off. Run r26 lays out its RTL (b3ebad9) from a clean clone with an
+  empty build folder (`make final THREADS=8`, then `make signoff RECORD=1 THREADS=8`). Run r25, of 72c36ad,
+  failed `crossings` only, on the 20 unlisted bits of the lanes' Gray lost-word counts, which
+  `signoff/mcl_engine.common.toml` lists from 39cc70a on. Its figures stand in the table above until r26's.
 - Releases 2.0 and earlier carry the faults of rows J-1, J-2 and O-1.
 - A flow that has taken its expected PSN E since reset, a request-table write or a resynchronization, and is not
   yet confirmed, counts the starts behind E that lie beyond its last counted one, and starts again after 16. Resends
