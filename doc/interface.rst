@@ -277,8 +277,8 @@ expected PSN is handled as behind it.
 Messages
 --------
 
-Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag), a hold state and a
-start count. After reset, and after a request-table write that names the flow, the flow is empty: it has no E and
+Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag), a hold state, a
+start count and the last start counted. After reset, and after a request-table write that names the flow, the flow is empty: it has no E and
 no open message. A flow that takes E from a First or Only while it is empty or resynchronizing (below), or that
 starts again (third row), is unconfirmed with a start count of 0. It is confirmed, and its start count cleared, by
 the next packet of the flow exactly at E, by the start of a hold, or by a First or Only at E - 1, which repeats the

@@ -206,7 +206,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
 - Two mutants of the draw survive (the bars are met). `doc/verification.rst` shows each to be
-  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on 72c36ad's RTL).
+  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on b3ebad9's RTL).
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states. The engine has no rule that drops such a record.
 - The index-table hash cannot place every set of QPs. A set with many QPs in a few buckets may have no seeds.
