@@ -31,11 +31,47 @@ builder runs and joins any that is left without a net to the net of the nearest 
    * - synthesis
      - 68,839 cells, 8,559.0 um2, utilization 53.24%
      - 68,529 cells, 8,520.3 um2, 53.11%
-   * - placement, setup WNS
-     - +2.5 ps
-     - +0.7 ps
+   * - placement, setup WNS; HPWL after the clock tree
+     - +2.5 ps; 565,041 um
+     - +0.7 ps; 541,748 um
    * - clock tree, setup WNS
      - +2.0 ps, hold +7.5 ps
      - -3.8 ps
+   * - global route overflow, wire
+     - 12 edges (10 on M6), 849,902 um (3,299 s)
+     - 0, 787,350 um (1,454 s)
+   * - global route, WNS before ``repair_timing``
+     - -438.4 ps, 1,195 endpoints (``u_retire.w_msn_left[3]``)
+     - -312.7 ps, 610 endpoints
+   * - global route, WNS after ``repair_timing``
+     - -115.2 ps, 200 endpoints (RSZ-0062, 4,987 s)
+     - +0.1 ps
+   * - global route, after the reroute of moved nets
+     - -190.2 ps, TNS -54,005 ps, hold -0.2 ps
+     - -8.6 ps, TNS -35.1 ps, hold +10.0 ps
 
-The run continues.
+The same flow placed the new netlist 4.3% longer than r25's, and global routing left single-track overflows
+along the west edges of the queue macro columns (x = 119 to 126 um), among the macros' read-data nets. Its
+runtime more than doubled, and so did that of each incremental reroute during repair (``repair_design`` 1,481 s
+against 245 s). The worst path after the reroute runs from the output FIFO's level at the east edge through the
+retirement's level compare to a queue macro's read address, with three wires of 173, 134 and 121 ps::
+
+    Startpoint: u_outq.fifo_level[2]$_SDFF_PP0_
+    Endpoint: u_queue.g_slot[13].u_ram.u_macro
+         1    1.5   28.4  172.8  731.1 v rebuffer22525/Y (BUFx2_ASAP7_75t_SL)
+         3   11.5   27.5  133.6  985.4 v place13396/Y (BUFx12f_ASAP7_75t_SL)
+         2   14.3   27.6  120.8 1252.3 v rebuffer22494/Y (BUFx12f_ASAP7_75t_SL)
+                                1316.3 v u_queue.g_slot[13].u_ram.u_macro/raddr_in[5] (fakeregfile_128x64)
+                                -190.2   slack (VIOLATED)
+
+r25's worst path after its first ECO round started at the same register (to queue slot 9's write side,
+-5.6 ps). Between the two placements the retirement's
+level register ``u_retire.w_level[3]`` moved from x = 163.7 um to 104.7 um, while ``u_outq.fifo_level[2]``
+stayed at the east edge (198.6 and 199.6 um), so the path crosses most of the die before it fans out to the 16
+queue macros. The placement picture is ``runs/r26_place.png`` (``make picture`` on r26's placed database). The
+mend of the assembler did not touch this path, and the change of placement follows from a different netlist
+under the same settings. No placement setting was tried against it.
+
+The run was stopped at the start of detailed routing: with 12 overflowing edges and -190.2 ps it was not near
+enough to closure for a detailed route. Not run: detailed route, the ECO rounds, the final stage, the views,
+``signoff`` and the own checks on this RTL. The layout of b3ebad9 is still to be made.

@@ -333,11 +333,11 @@ of the synthesized netlist, macros apart. A record of each run that decided some
    * - :doc:`r26_counted_start_layout`
      - release 2.1's RTL with the counted-start mend, commit b3ebad9, flow of 0f5cdfb, from a clean clone and an
        empty build folder
-     - running (global route)
-     - +2.0 after the clock tree
-     - 0.0 after the clock tree
-     - +7.5 after the clock tree
-     - running
-     - running
+     - global route, stopped before detailed route
+     - -190.2 at global route after the reroute of moved nets; -115.2 after its repair, +2.0 after the clock tree
+     - -54,005 at global route
+     - -0.2 at global route
+     - 12 edges
+     - not run
      - 68,839
      - 8,559

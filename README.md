@@ -16,9 +16,11 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 
 **Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1 mends faults
 of its RTL. Its RTL is now commit b3ebad9, which mends resends cut short before E - 1 that 72c36ad still queued
-twice (row U-5). Run r26 lays b3ebad9 out from a clean clone and had reached global route when this was written
-(record in [runs/r26_counted_start_layout.rst](runs/r26_counted_start_layout.rst)), so release 2.1 is not laid
-out or signed off. The figures below are run r25's, of 72c36ad, whose whole `signoff` run gave SIGNOFF FAIL on
+twice (row U-5). Run r26 laid b3ebad9 out from a clean clone as far as global route, where it was stopped at
+-190.2 ps with 12 overflowing edges: the new netlist placed 4.3% longer than r25's, and the output FIFO's level to
+the queue macros' read address crossed the die (record in
+[runs/r26_counted_start_layout.rst](runs/r26_counted_start_layout.rst)). Release 2.1 is not laid out or signed
+off. The figures below are run r25's, of 72c36ad, whose whole `signoff` run gave SIGNOFF FAIL on
 `crossings` alone (the lanes' lost-word synchronizers, listed in the configuration from 39cc70a on); they are not
 release 2.1's.**
 
@@ -56,7 +58,7 @@ Layout runs of release 2.1:
 | r23 ([record](runs/r23_mends_first_layout.rst)) | d8e815e | first ECO round, stopped | -196.1 ps at global route, -172.1 ps after detailed route, -166.4 ps after the ECO repair (register read `tbl_addr` to `ack_rdata`) |
 | r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round, stopped | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds |
 | r25 ([record](runs/r25_resend_mend_layout.rst)) | 72c36ad (the resend mend) | GDS and views; whole signoff run: SIGNOFF FAIL on `crossings` alone | -8.6 ps at global route, -12.7 ps after detailed route, -5.6 and -3.2 ps after the two ECO rounds, -3.9 ps after the core_clk pin buffer, +5.6 ps after the Vt round (signoff +5.6 ps, hold +9.0 ps at FF) |
-| r26 ([record](runs/r26_counted_start_layout.rst)) | b3ebad9 (the counted-start mend), flow of 0f5cdfb | global route, running | +2.5 ps after placement, +2.0 ps after the clock tree |
+| r26 ([record](runs/r26_counted_start_layout.rst)) | b3ebad9 (the counted-start mend), flow of 0f5cdfb | global route, stopped (12 overflowing edges) | +2.5 ps after placement, +2.0 ps after the clock tree, -438.4 ps at global route, -115.2 ps after its repair, -190.2 ps after the reroute of moved nets (`u_outq.fifo_level[2]` to a queue macro's read address) |
 
 The figures below are release 2.1's candidate (run r25, RTL of 72c36ad) beside release 2.0's (run r22); "own"
 marks the project's scripts, the rest is `signoff`.
@@ -153,10 +155,17 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 2.1 is not laid out or signed off. Run r26 lays out its RTL (b3ebad9) from a clean clone with an
-  empty build folder (`make final THREADS=8`, then `make signoff RECORD=1 THREADS=8`). Run r25, of 72c36ad,
-  failed `crossings` only, on the 20 unlisted bits of the lanes' Gray lost-word counts, which
-  `signoff/mcl_engine.common.toml` lists from 39cc70a on. Its figures stand in the table above until r26's.
+- Release 2.1 is not laid out or signed off. Run r26 (clean clone, empty build folder, `make final THREADS=8`)
+  was stopped at global route: its placement of b3ebad9's netlist, under r25's settings, is 4.3% longer, global
+  route left 12 overflowing edges along the queue macro columns, and the path from the output FIFO's level
+  (`u_outq.fifo_level`, east edge) through the retirement's level register, which moved 59 um west, to the queue
+  macros' read address was -190.2 ps after repair. The next layout needs a placement that keeps that path short;
+  none was tried. Run r25, of 72c36ad, failed `crossings` only, on the 20 unlisted bits of the lanes' Gray
+  lost-word counts, which `signoff/mcl_engine.common.toml` lists from 39cc70a on. Its figures stand in the table
+  above as 72c36ad's.
+- The clock tree builder left one clock gate of lane fa0 without a clock net on r26's placement, without a
+  message. The clock tree stage now joins such a sink to its nearest sibling's net (0f5cdfb); the cause inside
+  the builder was not studied.
 - Releases 2.0 and earlier carry the faults of rows J-1, J-2 and O-1.
 - A flow that has taken its expected PSN E since reset, a request-table write or a resynchronization, and is not
   yet confirmed, counts the starts behind E that lie beyond its last counted one, and starts again after 16. Resends
