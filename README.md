@@ -41,7 +41,7 @@ the messages in flight count each start once however often they are cut short, a
 On the RTL of b3ebad9 with the bench of 9c9447a and the mutant scripts of 61cf8ab, `signoff run --only
 lock,design,bench,coverage,mutants` passed design (14 of 14), bench (12 of 12 runs), coverage (100% of 742 lines,
 335 of 336 branches) and mutants (29 of 30, 19 of 20 in control), in a worktree without the locked limits, so
-`lock` compared nothing there. Both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL,
+`lock` compared nothing there. CI's function step passed the same items on a clean clone of 1426194. Both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL,
 and each of the 25 sed mutants fails the bench. The case of row U-5 fails on 72c36ad, the cases of rows U-1 to
 U-4 on the RTL before the resend mend (ce6a0f5), and those of J-1, J-2 and O-1 on release 2.0's. The two Murphi
 models pass or end on their named counterexamples (`make model`, on 57e8ddc); the message model's default run
