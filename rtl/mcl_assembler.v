@@ -47,12 +47,12 @@ module mcl_assembler #(
   // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E,
   // a hold starts or a First or Only repeats E - 1. Until then it counts in the word's count field the
   // First and Only packets behind E, other than at E - 1, that lie ahead of every start it has counted, and
-  // keeps the last one counted in the low 24 bits of the first-timestamp field. An open message moves to the
-  // queue at the first such start, as the open word has no room for both. Resends repeat PSNs of the
-  // messages in flight before E - 1, so with at most 16 in flight they count at most 15, however often they
-  // are cut short. 16 counted starts show that E came from a descriptor joined from two packets, and from
-  // then on a First or Only at any PSN but E or E - 1 starts the flow again.
-  reg [FLOWS-1:0]   unconfirmed;
+  // keeps the last one counted in flops beside the word, so the open message stays as it is. Resends repeat
+  // PSNs of the messages in flight before E - 1, so with at most 16 in flight they count at most 15, however
+  // often they are cut short. 16 counted starts show that E came from a descriptor joined from two packets,
+  // and from then on a First or Only at any PSN but E or E - 1 starts the flow again.
+  reg [FLOWS-1:0]    unconfirmed;
+  reg [24*FLOWS-1:0] counted;
 
   // R register
   reg        r_packet;
@@ -70,6 +70,7 @@ module mcl_assembler #(
   reg [1:0]  r_epoch;
   reg        r_resync;
   reg        r_unconfirmed;
+  reg [23:0] r_counted;
   reg        r_bypass;
   reg        r_word_bypass;
   reg        r_bypass_in_order;
@@ -85,6 +86,8 @@ module mcl_assembler #(
   reg [1:0]  w_epoch;
   reg        w_resync;
   reg        w_unconfirmed;
+  reg        w_count;
+  reg [23:0] w_counted;
 
   // A stage results
   wire        advance;
@@ -123,6 +126,7 @@ module mcl_assembler #(
   wire [1:0] flow_epoch  = match_write ? w_epoch : epoch[{t_flow, 1'b0} +: 2];
   wire       flow_resync = match_write ? w_resync_reported : resync_reported[t_flow];
   wire       flow_unconfirmed = match_write ? w_unconfirmed : unconfirmed[t_flow];
+  wire [23:0] flow_counted    = (w_count & (w_flow == t_flow)) ? w_counted : counted[24*t_flow +: 24];
 
   // bypass of the A stage at the same edge
   wire same_flow    = r_flow == t_flow;
@@ -140,8 +144,8 @@ module mcl_assembler #(
   wire bypass_borrow   = t_psn[22:0] < r_psn_next[22:0];
   wire bypass_behind   = t_psn[23] ^ r_psn_next[23] ^ bypass_borrow;
 
-  // A write that counts a start leaves it as the last counted start, so the next packet of the flow is
-  // compared with it here: beyond means that the last counted start is behind the packet.
+  // A start counted at this edge is the next packet's last counted start, so the two are compared here.
+  // Beyond means that the last counted start is behind the packet.
   wire bypass_beyond   = r_psn[23] ^ t_psn[23] ^ (r_psn[22:0] < t_psn[22:0]);
 
   always @(posedge clk) begin
@@ -168,6 +172,7 @@ module mcl_assembler #(
     r_epoch           <= match_update ? new_epoch : flow_epoch;
     r_resync          <= match_update ? new_resync : flow_resync;
     r_unconfirmed     <= match_update ? new_unconfirmed : flow_unconfirmed;
+    r_counted         <= flow_counted;
     r_bypass          <= advance & same_flow;
     r_word_bypass     <= word_write & same_flow;
     r_bypass_in_order <= bypass_in_order;
@@ -193,9 +198,8 @@ module mcl_assembler #(
 
   wire read_resend   = r_psn_next == read_expected;
 
-  // last counted start of an unconfirmed flow, in the low bits of the first-timestamp field
-  wire [23:0] read_counted = read_word[31:8];
-  wire        read_beyond  = read_counted[23] ^ r_psn[23] ^ (read_counted[22:0] < r_psn[22:0]);
+  // last counted start of an unconfirmed flow
+  wire read_beyond = r_counted[23] ^ r_psn[23] ^ (r_counted[22:0] < r_psn[22:0]);
 
   wire in_order = r_bypass ? r_bypass_in_order : read_in_order;
   wire resend   = r_bypass ? r_bypass_resend : read_resend;
@@ -218,7 +222,6 @@ module mcl_assembler #(
   wire restart        = normal & joined_e & start & ~in_order & ~resend;
   wire start_behind   = normal & r_unconfirmed & ~joined_e & start & behind & ~resend;
   wire start_counted  = start_behind & ((count[6:2] == 5'd0) | beyond);
-  wire close_open     = start_behind & count[0];
   wire confirm_resend = normal & r_unconfirmed & start & resend;
   wire taken   = empty & start | resume & start & ~behind | restart;
 
@@ -227,8 +230,7 @@ module mcl_assembler #(
   wire enter_hold = normal & ahead & ~r_held & ~restart;
 
   // The queue entry is chosen without the serial compare, which is too late for 64 selects. The
-  // choice differs from enter_hold only for packets behind E, which enqueue nothing unless they close an
-  // open message, whose entry shares the marker's form.
+  // choice differs from enter_hold only for packets behind E, which enqueue nothing.
   wire choose_marker = normal & ~r_held & ~in_order & ~restart;
 
   // the gap flag of a hold joins the word when the hold ends
@@ -240,17 +242,15 @@ module mcl_assembler #(
   wire [6:0]  word_count = {6'd0, r_first} | ((r_middle & is_open) ? count_next : 7'd0);
   wire        word_gap   = ~r_only & (resume | gap_carried & (r_middle | ~is_open));
 
-  // Writes that keep E count a start behind it or clear the count when the flow is confirmed. They are
-  // told from advances by the equality compares alone, as the queue entry is. A start behind E that is not
-  // counted writes nothing.
+  // Writes that keep E count a start behind it or clear the count when the flow is confirmed, and leave
+  // the open message as it is. They are told from advances by the equality compares alone, as the queue
+  // entry is. A start behind E that is not counted writes nothing.
   wire        keep_write = start_counted | enter_hold & r_unconfirmed | confirm_resend;
   wire        keep_e     = normal & r_unconfirmed & ~in_order & ~(joined_e & start & ~resend);
-  wire [31:0] keep_ts    = start_behind ? {first_ts[31:24], r_psn} : first_ts;
-  wire [6:0]  keep_count = start_behind ? {count[6:2] + 5'd1, 2'd0} : {6'd0, count[0]};
-  wire        keep_gap   = ~start_behind & gap;
+  wire [6:0]  keep_count = start_behind ? {count[6:2] + 5'd1, 1'b0, count[0]} : {6'd0, count[0]};
 
   assign word_write = advance | keep_write;
-  assign new_word   = keep_e ? {expected, keep_ts, keep_count, keep_gap} : {r_psn_next, word_ts, word_count, word_gap};
+  assign new_word   = keep_e ? {expected, first_ts, keep_count, gap} : {r_psn_next, word_ts, word_count, word_gap};
 
   assign update     = r_packet | r_clear;
   assign new_valid  = ~r_clear & (r_valid | advance);
@@ -274,12 +274,15 @@ module mcl_assembler #(
     w_epoch  <= new_epoch;
     w_resync <= new_resync;
     w_unconfirmed <= new_unconfirmed;
+    w_count       <= start_counted;
+    w_counted     <= r_psn;
   end
 
   wire [FLOWS-1:0] write_select   = {{(FLOWS-1){1'b0}}, w_update} << w_flow;
   wire [FLOWS-1:0] retired_select = {{(FLOWS-1){1'b0}}, marker_valid} << marker_flow;
   wire [FLOWS-1:0] dropped_select = {{(FLOWS-1){1'b0}}, dropped_valid} << dropped_flow;
   wire [FLOWS-1:0] release_select = {{(FLOWS-1){1'b0}}, release_valid} << release_flow;
+  wire [FLOWS-1:0] count_select   = {{(FLOWS-1){1'b0}}, w_count} << w_flow;
 
   // Markers, then releases, act on the state that this edge leaves, so they are applied both to the
   // flops and to the W register that overwrites them. Neither copy waits for the W decode.
@@ -325,19 +328,27 @@ module mcl_assembler #(
     end
   end
 
+  // last counted starts
+  generate
+    for (j = 0; j < FLOWS; j = j + 1) begin : g_counted
+      always @(posedge clk) begin
+        if (count_select[j])
+          counted[24*j +: 24] <= w_counted;
+      end
+    end
+  endgenerate
+
   // enqueue register
   wire enqueue_message = advance & (r_only | r_last & is_open);
 
-  // A message closed by a start behind E keeps its first timestamp and carries E as its last PSN, a count of
-  // one and its gap flag. A marker ignores bits 39:10, so only the bits that differ wait for the compare.
   wire [63:0] message_entry = r_only ? {r_psn, r_ts, 7'd1, resume | gap_carried & ~is_open} : {r_psn, first_ts, count_next, gap_carried};
-  wire [63:0] marker_entry  = {expected, first_ts[31:2], close_open ? first_ts[1:0] : hold_epoch, 6'd0, close_open, close_open};
+  wire [63:0] marker_entry  = {expected, 30'd0, hold_epoch, 8'd0};
 
   always @(posedge clk) begin
     if (reset)
       enq_valid <= 1'b0;
     else
-      enq_valid <= enqueue_message | enter_hold | close_open;
+      enq_valid <= enqueue_message | enter_hold;
     w_flow    <= r_flow;
     enq_entry <= choose_marker ? marker_entry : message_entry;
   end
