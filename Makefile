@@ -54,7 +54,7 @@ endef
 
 SYNTH_INPUTS := $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/settings/synth.tcl $(FLOW_DIR)/mcl_icg_cell.v $(PLATFORM) $(RTL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan.tcl $(OPEN) $(SDC_FILES) $(OUT)/1_synth.v
-PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pdn.tcl $(FLOW_DIR)/settings/pins.tcl $(FLOW_DIR)/settings/supply_pins.tcl $(OPEN) $(OUT)/2_1_floorplan.odb
+PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/settings/pdn.tcl $(FLOW_DIR)/settings/pins.tcl $(OPEN) $(OUT)/2_1_floorplan.odb
 PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/settings/spares.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan.tcl $(OPEN) $(SDC_FILES) $(OUT)/2_2_pdn.odb
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/3_place.odb
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/settings/route.tcl $(FLOW_DIR)/settings/cts.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/floorplan.tcl $(OPEN) $(SDC_FILES) $(OUT)/4_cts.odb

@@ -31,15 +31,20 @@ proc free_core_area {height} {
   return [expr {$core - $keepout}]
 }
 
-# The outline is release 1.1's, so that the block drops into the places that
-# the chip holds for it. The utilization it gives is printed for the record.
+# outline sized for the utilization, on whole row pairs
 foreach lib [[ord::get_db] getLibs] {
   if {[set site_master [$lib findSite $site]] ne "NULL"} break
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set width $die_width
-set height $die_height
+set step [expr {2 * $row_height}]
+set height [expr {sqrt(($cell_area + $macro_area) / $utilization / $width_over_height)}]
+for {set i 0} {$i < 40} {incr i} {
+  set free [free_core_area $height]
+  set height [expr {$height * sqrt(($cell_area + $macro_area) / $utilization / $free)}]
+}
+set height [expr {round($height / $step) * $step}]
+set width [expr {$width_over_height * $height}]
 puts [format "utilization %.4f of the free core at %.3f x %.3f um" \
   [expr {($cell_area + $macro_area) / [free_core_area $height]}] $width $height]
 initialize_floorplan -site $site \
@@ -125,8 +130,7 @@ proc bus {name high low} {
   return $bits
 }
 
-# Pins keep release 1.1's places, which were spread between the edges of its
-# core. The core now reaches closer to the die edge.
+# pins spread between the die edges less the pin margin
 set pin_y0 $pin_margin
 set pin_y1 [expr {$height - $pin_margin}]
 set pin_x1 [expr {$width - $pin_margin}]

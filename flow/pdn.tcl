@@ -14,8 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
-# Straps keep release 1.1's places, counted from the die origin, since the M7
-# supply pins lie on its M6 straps and the core edge has moved since.
+# straps counted from the die origin
 set core [[ord::get_db_block] getCoreArea]
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing 0.072 -pitch $core_strap_pitch \
   -offset [expr {$strap_origin_m5 - [um [$core xMin]]}]
@@ -47,7 +46,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pins -voltage_domains CORE
 add_supply_pin_stripes pins
 pdngen
-cut_supply_pin_straps
+make_supply_pins
 check_supplies
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {

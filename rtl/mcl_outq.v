@@ -20,6 +20,7 @@ module mcl_outq (
   reg  [5:0]  fifo_write;
   reg  [5:0]  fifo_read;
   reg  [6:0]  fifo_level;
+  reg         fifo_full;
   reg         fifo_out_valid;
 
   // Two prefetch registers are needed for the FIFO to drain one transfer per cycle, because a
@@ -37,7 +38,9 @@ module mcl_outq (
   wire        prefetch_full = prefetch_valid == 2'b11;
   wire        fifo_empty = fifo_level == 7'd0;
 
-  assign rr_ready = fifo_level != 7'd64;
+  // The full flag is a register of its own, placed near the retirement that it stalls, and the
+  // level stays by the output port that its empty flag drives.
+  assign rr_ready = ~fifo_full;
 
   // A transfer comes from the macros, or straight from the records register while nothing older
   // waits. Both decisions use registered state only.
@@ -46,6 +49,7 @@ module mcl_outq (
   wire [2:0]  held = {2'd0, rec_valid} + {2'd0, prefetch_valid[0]} + {2'd0, prefetch_valid[1]} +
                      {2'd0, fifo_out_valid};
   wire        fifo_pop = ~fifo_empty & (held < 3'd3);
+  wire [6:0]  fifo_level_next = fifo_level + {6'd0, fifo_push} - {6'd0, fifo_pop};
 
   wire         arrive_valid = fifo_out_valid | bypass;
   wire [3:0]   arrive_mask = fifo_out_valid ? fifo_mask : rr_mask;
@@ -104,13 +108,15 @@ module mcl_outq (
       fifo_write <= 6'd0;
       fifo_read <= 6'd0;
       fifo_level <= 7'd0;
+      fifo_full <= 1'b0;
       fifo_out_valid <= 1'b0;
     end else begin
       if (fifo_push)
         fifo_write <= fifo_write + 6'd1;
       if (fifo_pop)
         fifo_read <= fifo_read + 6'd1;
-      fifo_level <= fifo_level + {6'd0, fifo_push} - {6'd0, fifo_pop};
+      fifo_level <= fifo_level_next;
+      fifo_full <= fifo_level_next == 7'd64;
       fifo_out_valid <= fifo_pop;
     end
   end

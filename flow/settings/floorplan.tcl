@@ -1,13 +1,8 @@
-# release 1.1's outline, on whole row pairs; the check holds it to 3:2 and to
-# the utilization target
-set die_width 213.03
-set die_height 142.02
+# The outline is sized for the utilization target on whole row pairs, and the
+# check holds it to 3:2 and to that target. The core reaches to a row pair from
+# the die edge, and the pins are spread from 1.08 um inside the die.
 set utilization 0.53
 set width_over_height 1.5
-# The core reaches to a row pair from the die edge, half the margin of
-# release 1.1's, which keeps the utilization at its target with the cells
-# added since. The pins keep release 1.1's places, spread between the edges of
-# its core, 1.08 um inside the die.
 set core_margin 0.54
 set pin_margin 1.08
 set keepout_width_fraction [expr {1.0 / 6}]
