@@ -278,13 +278,13 @@ Messages
 --------
 
 Each flow keeps an expected PSN E, an open message (first timestamp, packet count, gap flag), a hold state, a
-start count and the last start counted. After reset, and after a request-table write that names the flow, the flow is empty: it has no E and
-no open message. A flow that takes E from a First or Only while it is empty or resynchronizing (below), or that
-starts again (third row), is unconfirmed with a start count of 0. It is confirmed, and its start count cleared, by
-the next packet of the flow exactly at E, by the start of a hold, or by a First or Only at E - 1, which repeats the
-packet that set E. While unconfirmed it counts a First or Only that arrives behind E, other than at E - 1, when it
-is the first or its PSN lies beyond the last start counted, up to 16. Request packets are handled in arrival
-order, and the first row below that applies gives the action.
+start count and the last start counted. After reset, and after a request-table write that names the flow, the
+flow is empty: it has no E and no open message. A flow that takes E from a First or Only while it is empty or
+resynchronizing (below), or that starts again (third row), is unconfirmed with a start count of 0. It is
+confirmed, and its start count cleared, by the next packet of the flow exactly at E, by the start of a hold, or by
+a First or Only at E - 1, which repeats the packet that set E. While unconfirmed it counts a First or Only that
+arrives behind E, other than at E - 1, when it is the first or its PSN lies beyond the last start counted, up
+to 16. Request packets are handled in arrival order, and the first row below that applies gives the action.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +298,13 @@ order, and the first row below that applies gives the action.
    * - flow empty, Middle or Last
      - ignored, counted in ``IGNORED``
    * - flow unconfirmed with a start count of 16, First or Only, PSN neither E nor E - 1
-     - the flow starts again at this packet as an empty flow does. Counted in ``RETRANS`` when the PSN is
-       behind E and in ``GAPS`` when it is ahead. No hold starts and no marker is queued.
+     - the flow starts again at this packet as an empty flow does. A message still open is abandoned
+       (``ABANDONED``). Counted in ``RETRANS`` when the PSN is behind E and in ``GAPS`` when it is ahead. No
+       hold starts and no marker is queued.
    * - PSN behind E
      - a retransmission, ignored and counted in ``RETRANS``. On an unconfirmed flow a First or Only at E - 1
-       confirms the flow. One at any other PSN that is counted becomes the last counted start. If a message is
-       open, the first one queues it with E as its last PSN, a packet count of one and its gap flag, and the flow
-       has no open message after it.
+       confirms the flow, and one at any other PSN that is counted becomes the last counted start. Neither
+       changes the open message, which is queued at its Last or abandoned as the other rows give.
    * - flow resynchronizing, First or Only
      - the flow starts again at this packet as an empty flow does, and the new message gets its gap flag. A
        message still open is abandoned (``ABANDONED``).
@@ -343,27 +343,20 @@ recorded out of PSN order or timed from its resend. With more than 16 messages i
 the next First or Only at any PSN but E and E - 1 then starts the flow again, so messages resent from there on can
 be queued twice.
 
-The flow keeps its last counted start in place of the open message's first timestamp, so the first counted start
-queues an open message as it stands. This happens to the flow's own traffic when the flow took E from a First and
-a resend from behind E arrives before that message's next packet. The message then gives one record with a packet
-count of one and its gap flag, timed from its First, and its last PSN is E, one past the First. It is retired by
-the first acknowledgement that covers E and is not stale, and its later packets are ignored (``IGNORED``). A
-packet of it lost before the tap starts a hold with no message open, so the gap flag goes to the next message.
-
 A descriptor joined from two packets (see "Lane alignment") that reaches an empty or resynchronizing flow, or an
 unconfirmed flow with a start count of 16, can set an E that is not the flow's own. When that E lies ahead of the
 flow's own PSNs, the flow's next First and Only packets are behind it, unless the flow's PSNs reach E first. Each
 that lies beyond the ones before it is counted, so the flow's next 16 new messages count as retransmissions and
 give no record, and the next First or Only after them starts the flow again at its own PSN. That message and every
 later one gives its record when it is acknowledged. The flow's own resends in that window count nothing and delay
-the new start by as many packets. A joined First that opened a message is queued at the first counted start, with
-E as its last PSN. A joined message queued ahead of the flow's own PSNs gives no record, because the
-acknowledgement of the first message queued after it passes it over (see "Acknowledgements"). When the joined E lies behind the flow's own PSNs, the flow's next packet is ahead of it
-and starts a hold at the joined E, which nothing resends. The flow's next acknowledgement retires the marker, and
-the flow resynchronizes and starts again at its next First or Only, so it can lose the messages of one round trip
-beyond those in flight. A joined message queued behind the flow's own PSNs is retired by that acknowledgement and
-gives a record of its own. On any other flow a joined descriptor behind E counts in ``RETRANS``, and one ahead of E
-starts a hold that the flow's next packet at E ends.
+the new start by as many packets. A message that a joined First opened stays open and is abandoned at that new
+start. A joined message queued ahead of the flow's own PSNs gives no record, because the acknowledgement of the
+first message queued after it passes it over (see "Acknowledgements"). When the joined E lies behind the flow's
+own PSNs, the flow's next packet is ahead of it and starts a hold at the joined E, which nothing resends. The
+flow's next acknowledgement retires the marker, and the flow resynchronizes and starts again at its next First or
+Only, so it can lose the messages of one round trip beyond those in flight. A joined message queued behind the
+flow's own PSNs is retired by that acknowledgement and gives a record of its own. On any other flow a joined
+descriptor behind E counts in ``RETRANS``, and one ahead of E starts a hold that the flow's next packet at E ends.
 
 A marker names its hold by a two-bit hold number, so a flow that enters a fifth hold while the markers of four
 earlier holds are still queued can take an old marker for its own and resynchronize early. That needs four losses
@@ -415,8 +408,7 @@ transmission of its First or Only that the engine took, and that acknowledgement
    * - 24:18
      - packet count, saturating at 127
    * - 17
-     - gap flag: a packet of the message was missed and the flow held, or the message was queued before its
-       Last or follows one whose packet was missed (see "Messages")
+     - gap flag: a packet of the message was missed and the flow held
    * - 16:15
      - kind of the acknowledgement: 1 ACK, 2 NAK, 3 RNR NAK
    * - 14:0
