@@ -373,9 +373,9 @@ Limits of operation
      - A flow that has started since reset, a request-table write or a resynchronization, and has not been
        confirmed since, takes resent packets as retransmissions until it has counted 16 First or Only packets
        behind E - 1, each beyond the one before. Resends reach that count only with more than 16 messages in
-       flight, and messages resent from there on can then be queued twice. If such a flow took E from a First,
-       a resend that arrives before that message's next packet queues the message at once, and its record has
-       a packet count of one and its gap flag (:doc:`interface`, "Messages").
+       flight. The next First or Only at any PSN but E and E - 1 then starts the flow again and abandons a
+       message still open, and messages resent from there on can be queued twice (:doc:`interface`,
+       "Messages").
    * - lane offset beyond 15 words
      - Follows only a stopped lane clock. Both head words are dropped every cycle until the lane reset bit
        of the direction is set and cleared.
