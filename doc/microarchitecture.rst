@@ -31,7 +31,8 @@ Units
      - opcode decode, seeded hash, index table (``u_table``), tag compare, table access slot, T register
    * - ``u_asm``
      - ``mcl_assembler``
-     - assembler word macro (``u_word``), valid, hold, epoch, resync and unconfirmed bits, enqueue register
+     - assembler word macro (``u_word``), valid, hold, epoch, resync and unconfirmed bits, last counted starts,
+       enqueue register
    * - ``u_queue``
      - ``mcl_queue``
      - 16 queue macros (``g_slot[s].u_ram``), head and tail pointers, enqueue stage Q
@@ -125,7 +126,7 @@ have these fields.
      - first timestamp
    * - 7:1
      - packet count (zero for a marker)
-     - packet count, zero when no message is open
+     - packet count, zero when no message is open (an unconfirmed flow's use is given below)
    * - 0
      - gap flag
      - gap flag
@@ -148,20 +149,25 @@ Confirmation state
 ------------------
 
 Each flow has an unconfirmed bit in flops, read at the T flow with the hold bits, bypassed in the same way and
-written with them one cycle after A. The start count of :doc:`interface`, "Messages", needs no flops of its own.
-While a flow is unconfirmed its open message has one packet at most, so the word's packet-count field holds the
-open bit in bit 0 and the start count in bits 6:2, and the packet count is read as the open bit alone. Bit 6, set
-at 16, enables the new start and stops the count. Once a start is counted, bits 23:0 of the first-timestamp field
-hold its PSN, and the next start behind E is counted only if the serial compare finds it beyond that PSN. The
-first counted start of a flow with an open message sends the message to the queue in the marker's entry form,
-whose bits 39:10 already carry the first timestamp, so only the four low bits wait for the serial compare.
+written with them one cycle after A. While a flow is unconfirmed its open message has one packet at most, because
+any packet at E confirms the flow, so the word's packet-count field holds the open bit in bit 0 and the start
+count of :doc:`interface`, "Messages", in bits 6:2, and the packet count is read as the open bit alone. Bit 6,
+set at 16, enables the new start and stops the count.
 
-The word is then also written without advancing E: to count a start behind E, and to clear the count when a
-hold or a First or Only at E - 1 confirms the flow. Such a write is told from an advance by the equality
+The last counted start of each flow is kept in 24 flops beside the word (``counted``, 2,304 flops at
+``FLOWS`` of 96). The first start behind E is counted without them, and each later one only if the serial compare
+finds it beyond their PSN, so they need no reset. A counted start is written to them from the W register one
+cycle after A. They are read at the T flow, and a start still in the W register is taken from there. The packet
+right behind the counting one reads too early for either, so its PSN is compared with that of the packet in A at
+the same edge (``r_bypass_beyond``). That result is used whenever the packet ahead wrote the word, since every
+other write confirms the flow or clears the start count.
+
+The word is also written without advancing E: to count a start behind E, which changes bits 6:2 alone, and to
+clear the count when a hold or a First or Only at E - 1 confirms the flow. Both keep the first timestamp, the open
+bit and the gap flag, so the open message is left as it is. Such a write is told from an advance by the equality
 compares alone, as the queue entry is. A start that is not counted writes nothing. The next packet of the flow
 takes the new word from the bypass register, but its PSN compares come from the macro's old word, which holds the
-same E. Its compare with the last counted start comes from a register that compares its PSN with the PSN of the
-packet before, which a counting write leaves as the last counted start.
+same E.
 
 Interfaces between units
 ------------------------
