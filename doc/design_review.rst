@@ -323,11 +323,13 @@ Release 2.1
 Release 2.1 mends two faults of release 2.0's RTL that directed cases at the ports showed: a descriptor joined from
 two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of lost words as one event
 (:doc:`interface`, "Messages", "Acknowledgements" and "Overload"). Each row below gives the case, the fix and what
-covers it. Rows U-1 to U-5 are directed cases at the ports on one flow X. J-2's first rule, in which an
-unconfirmed flow started again at any First or Only away from E and E - 1, failed U-1 to U-4, and its second,
-which counted every start behind E, failed U-5. They run alike at ``FLOWS`` of 96 and 128, with the thresholds at their reset values, after the bring-up of :doc:`integration`. Each step starts 30 lane
-slots after the one before, the packets of a step go in consecutive slots of their direction, and latencies are in
-timestamp units. The message model checks the start count with the E - 1 confirmation (:doc:`models`).
+covers it. Rows U-1 to U-6 are directed cases at the ports on one flow X. J-2's first rule, in which an
+unconfirmed flow started again at any First or Only away from E and E - 1, failed U-1 to U-4, its second, which
+counted every start behind E, failed U-5, and its third, which kept the last counted start in the word, failed
+U-6. They run alike at ``FLOWS`` of 96 and 128, with the thresholds at their reset values, after the bring-up of
+:doc:`integration`. Each step starts 30 lane slots after the one before, the packets of a step go in consecutive
+slots of their direction, and latencies are in timestamp units. The message model checks the start count with the
+E - 1 confirmation (:doc:`models`).
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +354,11 @@ timestamp units. The message model checks the start count with the E - 1 confirm
      - serious
      - A flow that takes E while empty or resynchronizing is unconfirmed until a packet arrives at E, a hold
        starts or a First or Only repeats E - 1. It counts its First and Only packets behind E other than at
-       E - 1, each only if it lies beyond the last one counted, and once it has counted 16, a First or Only at
-       any PSN but E and E - 1 starts it again. A joined E ahead of the flow's PSNs therefore costs its next 16
-       new messages. An entry that an acknowledgement does not cover is passed over, without a
-       record, when the entry after it is covered.
+       E - 1, each only if it lies beyond the last one counted, which it keeps in flops beside its word without
+       touching the open message. Once it has counted 16, a First or Only at any PSN but E and E - 1 starts it
+       again and abandons a message still open. A joined E ahead of the flow's PSNs therefore costs its next 16
+       new messages. An entry that an acknowledgement does not cover is passed over, without a record, when the
+       entry after it is covered.
      - ``test=joined_request``; model runs ``message-joined-request``, ``message-no-restart``,
        ``message-no-pass-over`` and ``pipeline-pass-at-tail``
    * - J-3
@@ -373,11 +376,12 @@ timestamp units. The message model checks the start count with the E - 1 confirm
      - An unconfirmed flow takes packets behind E as retransmissions until it has counted 16 starts, each
        beyond the one before, and a First or Only at E - 1, which every go-back-N resend from behind E that runs
        to its end repeats, confirms it. Resends of at most 16 messages in flight count at most 15 starts, however
-       often they are cut short, and never start it again. With more than 16 in flight they still can, and
-       :doc:`interface` states that limit.
-     - U-1 to U-3; ``test=messages``, cases "16 starts resent behind E", "nine timeout resends to E - 1" and
-       "eight resends short of E - 1"; model runs ``message-bounded`` and ``message-whole-resends`` (pass), ``message`` (the
-       counterexample of resends that stop before E - 1)
+       often they are cut short, and never start it again. A counted start leaves the open message as it is, so
+       the message is queued at its Last. With more than 16 in flight resends can still start the flow again,
+       and :doc:`interface` states that limit.
+     - U-1 to U-3, U-5 and U-6; ``test=messages``, cases "16 starts resent behind E", "nine timeout resends to
+       E - 1" and "eight resends short of E - 1"; model runs ``message``, ``message-bounded`` and
+       ``message-whole-resends``, and ``message-count-every-start`` for resends that stop before E - 1
    * - U-1
      - X in step: Only P, ACK of P, Only P + 1, ACK of P + 1, then Onlys P + 2 and P + 3, of which the responder
        lost P + 2 after the tap. X's request-table entry is written again, as when a flow is moved, and Only
@@ -424,11 +428,18 @@ timestamp units. The message model checks the start count with the E - 1 confirm
        first transmission. The count of every start behind E had reached 16 over the two resends with 13
        messages in flight, and M9's First started the flow again.
      - serious
-     - A start behind E is counted only beyond the last counted start, which the word keeps while the flow is
-       unconfirmed. The second resend's starts lie at or behind M12's and count nothing (J-4). The first
-       counted start of a flow whose open message came from a First queues that message at once, because the
-       open word has no room for the last counted start.
+     - A start behind E is counted only beyond the last counted start, which the flow keeps in flops beside its
+       word while it is unconfirmed. The second resend's starts lie at or behind M12's and count nothing (J-4).
      - ``test=messages``, case "resends cut short before E - 1"
+   * - U-6
+     - Go-back-N after a table write: a resent Only behind E, counted while First B was open, queued B at once
+       with a packet count of 1, last PSN E and the gap flag, where one record of B with a count of 3 and no gap
+       flag is due.
+     - serious
+     - The last counted start is kept in flops beside the word, and a counted start leaves the open message as
+       it is, so B is queued at its Last (J-4).
+     - ``test=messages``, cases "go-back-N after a table write", "go-back-N after a table write, Middle
+       acknowledged" and "go-back-N after a table write, Middle lost"; model run ``message``
    * - O-1
      - With ``rec_ready`` low and both response FIFOs full, n more acknowledgements each lost a word on both
        lanes, and ``OVERFLOW`` read 1 on each lane for every n from 2 to 7.
