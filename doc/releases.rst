@@ -358,16 +358,19 @@ two packets silenced the flow that it named, and ``OVERFLOW`` counted a run of l
 started an unconfirmed flow again at any start away from E and E - 1, which queued ordinary resends twice (rows U-1
 to U-4). The second form, commit 72c36ad, handled an unconfirmed flow as a confirmed one until it had counted 16
 starts behind E in its word's packet-count field, and confirmed it at a repeat of E - 1, but resends cut short
-before E - 1 added up to 16 with 13 messages in flight (row U-5). The release's RTL, commit b3ebad9, counts only
-starts beyond the last counted one, which the word keeps while the flow is unconfirmed. The mends add 123 um2 of
-synthesized cells (8,559 against 8,436 um2), so the core lies one row pair (0.54 um) inside the die, with the pins
-and the M5 and M6 straps at release 1.1's places, so that the abstract stays equal to release 1.1's. Runs r23 and
-r24 laid out earlier forms of the mends and were stopped in the ECO rounds (``runs/r23_mends_first_layout.rst``,
-``runs/r24_mends_layout.rst``). Run r25 laid out 72c36ad to GDS (``runs/r25_resend_mend_layout.rst``). Its whole
-``signoff`` run failed ``crossings`` alone, on the lanes' lost-word synchronizers that the configuration did not
-list (mended in 39cc70a), and passed the other 26 items; the own checks, the views and the abstract comparison
-passed. Run r26 laid out b3ebad9 as far as global route and was stopped there at -190.2 ps with 12 overflowing
-edges (``runs/r26_counted_start_layout.rst``).
+before E - 1 added up to 16 with 13 messages in flight (row U-5). The third form, commit b3ebad9, counted only
+starts beyond the last counted one but kept that start in the word in place of the open message (row U-6). The
+release's RTL, commit b404edd, counts the same starts and keeps the last one in 24 flops per flow beside the word,
+and a counted start leaves the open message as it is, so the message is queued at its Last as on a confirmed flow.
+The flops number 2,304 at ``FLOWS`` of 96, and b404edd's synthesized area and the outline that follows from it are
+not yet measured. The mends of b3ebad9 added 123 um2 of synthesized cells (8,559 against 8,436 um2, run r26), which
+put the core one row pair (0.54 um) inside release 1.1's die, with the pins and the M5 and M6 straps at release
+1.1's places and the abstract equal to release 1.1's. Runs r23 and r24 laid out earlier forms of the mends and were
+stopped in the ECO rounds (``runs/r23_mends_first_layout.rst``, ``runs/r24_mends_layout.rst``). Run r25 laid out
+72c36ad to GDS (``runs/r25_resend_mend_layout.rst``). Its whole ``signoff`` run failed ``crossings`` alone, on the
+lanes' lost-word synchronizers that the configuration did not list (mended in 39cc70a), and passed the other 26
+items; the own checks, the views and the abstract comparison passed. Run r26 laid out b3ebad9 as far as global
+route and was stopped there at -190.2 ps with 12 overflowing edges (``runs/r26_counted_start_layout.rst``).
 
 Flow changes since r10
 ----------------------
