@@ -45,12 +45,10 @@ module mcl_assembler #(
   reg [FLOWS-1:0]   resync;
 
   // A flow that took E from an empty or resynchronizing state is unconfirmed until a packet arrives at E,
-  // a hold starts or a First or Only repeats E - 1. Until then it counts in the word's count field the
-  // First and Only packets behind E, other than at E - 1, that lie ahead of every start it has counted, and
-  // keeps the last one counted in flops beside the word, so the open message stays as it is. Resends repeat
-  // PSNs of the messages in flight before E - 1, so with at most 16 in flight they count at most 15, however
-  // often they are cut short. 16 counted starts show that E came from a descriptor joined from two packets,
-  // and from then on a First or Only at any PSN but E or E - 1 starts the flow again.
+  // a hold starts or a First or Only repeats E - 1. Until then it counts the First and Only packets behind E,
+  // other than at E - 1, that lie beyond the last one counted, which is kept here rather than in the word so
+  // that the open message stays whole. 16 counted starts show that E came from a descriptor joined from two
+  // packets, and from then on a First or Only at any PSN but E or E - 1 starts the flow again.
   reg [FLOWS-1:0]    unconfirmed;
   reg [24*FLOWS-1:0] counted;
 
@@ -144,8 +142,8 @@ module mcl_assembler #(
   wire bypass_borrow   = t_psn[22:0] < r_psn_next[22:0];
   wire bypass_behind   = t_psn[23] ^ r_psn_next[23] ^ bypass_borrow;
 
-  // A start counted at this edge is the next packet's last counted start, so the two are compared here.
-  // Beyond means that the last counted start is behind the packet.
+  // A start counted in A at this edge reaches neither the flops nor the W bypass in time for the next packet
+  // of the flow, so the two PSNs are compared here. Beyond means that the counted start is behind the packet.
   wire bypass_beyond   = r_psn[23] ^ t_psn[23] ^ (r_psn[22:0] < t_psn[22:0]);
 
   always @(posedge clk) begin
@@ -213,7 +211,7 @@ module mcl_assembler #(
   wire empty     = r_packet & ~r_valid;
   wire resume    = r_packet & r_valid & resyncing;
   wire normal    = r_packet & r_valid & ~resyncing;
-  // count field of an unconfirmed flow: counted starts in bits 6:2, open message in bit 0
+  // an unconfirmed flow counts starts in bits 6:2 and keeps the open bit in bit 0
   wire [6:0] message_count = r_unconfirmed ? {6'd0, count[0]} : count;
   wire       is_open       = r_valid & (message_count != 7'd0);
 
@@ -328,7 +326,7 @@ module mcl_assembler #(
     end
   end
 
-  // last counted starts
+  // No reset, because a flow's start count is zero until its first counted start is written here.
   generate
     for (j = 0; j < FLOWS; j = j + 1) begin : g_counted
       always @(posedge clk) begin
