@@ -452,6 +452,7 @@ E - 1 confirmation (:doc:`models`).
        release 2.0's core, 1.08 um inside the die, the utilization came to 53.81%, off the floorplan check's 53%
        +- 0.5 points.
      - serious
-     - The core lies one row pair (0.54 um) inside the die. Pins and straps keep release 1.1's places, so the
-       abstract is unchanged.
-     - floorplan check, abstract comparison
+     - The floorplan sizes the outline for the 53% target on whole row pairs, so the die grows with the mended
+       RTL (223.56 by 149.04 um), and the core lies one row pair (0.54 um) inside it. Pins keep release 1.1's
+       edges and order, and the keep-out its share of the edges.
+     - floorplan check, abstract comparison apart from the outline

@@ -6,23 +6,21 @@ eight copies, one per link, each placed as a hard macro. A copy is delivered as 
 timing models at SS, TT and FF, the scan netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Ports
 and registers are specified in :doc:`interface`, and the block's own constraints in :doc:`constraints`.
 
-This page describes release 2.0, a new base that replaces releases 1.1 and 1.2 in the eight places that the chip
-holds for the block. Its RTL holds release 1.2's overload thresholds and high-water marks (:doc:`interface`),
-and it carries spare cells for metal-only fixes (:doc:`spec`, "Spare cells"). Its outline, keep-out, signal
-pins and their order, routing obstructions and M7 supply pins are release 1.1's, and its LEF abstract is equal
-to release 1.1's (``make abstract-check``), so the chip's floorplan, pin connections and grid stay as they are.
-Its timing views are new, and the chip times it again with them. Release 2.0's own figures are given where a run
-is named r22; figures of earlier runs (r07 to r21) describe releases 1.0 to 1.2, which had the same outline and
-signal pins, and are kept where release 2.0 did not change them. The history of each release is in
-:doc:`releases`.
+This page describes release 2.1, which replaces release 2.0 in the eight places that the chip holds for the
+block. Its RTL mends release 2.0's handling of joined descriptors, resends on unconfirmed flows and the
+``OVERFLOW`` count (:doc:`releases`). The mends add logic, and the outline grows with it to 223.56 by 149.04 um
+from release 2.0's 213.03 by 142.02 um, so the chip's places for the block must grow by the same amount. The
+signal pins keep their edges and their order along each edge, the keep-out keeps its share of the edges, and the
+M7 supply pins keep their width, pitch and pairing. ``make abstract-check`` holds the abstract to release 1.1's
+in all of this, apart from the outline. Its timing views are new, and the chip times it again with them. Figures
+of earlier runs (r07 to r22) are kept where release 2.1 did not change what they describe, and say so.
 
 Outline and pins
 ----------------
 
-The abstract of run r07 is 213.03 by 142.02 um, with the west and east edges short and the origin at the
-south-west corner. Signal pins are 0.024 by 0.192 um at the die edge, on the block's routing tracks: M4 on the
-west and east edges, M5 on the north and south edges. Positions below are pin centres in um, read from the
-abstract of r07. Along the west and east edges the listed order runs from north to south, along the north and
+The abstract is 223.56 by 149.04 um, with the west and east edges short and the origin at the south-west corner.
+Signal pins are 0.024 by 0.192 um at the die edge, on the block's routing tracks: M4 on the west and east edges,
+M5 on the north and south edges. Positions below are pin centres in um, read from the floorplan of run r27. Along the west and east edges the listed order runs from north to south, along the north and
 south edges from west to east.
 
 .. list-table::
@@ -37,38 +35,38 @@ south edges from west to east.
    * - ``fa0_data[31:16]``, ``fa0_clk``, ``fa0_data[15:0]``, ``fa0_frame``
      - in
      - west, M4
-     - y 140.56 to 115.02, clock at 128.17
+     - y 147.56 to 120.68, clock at 134.51
      - 281 to 344 after either edge of the lane's clock at its pin
    * - the same for ``fa1``
      - in
      - west, M4
-     - y 114.20 to 88.67, clock at 101.82
+     - y 119.87 to 93.04, clock at 106.86
      - as fa0
    * - the same for ``fb0``
      - in
      - west, M4
-     - y 87.90 to 62.36, clock at 75.52
+     - y 92.22 to 65.34, clock at 79.16
      - as fa0
    * - the same for ``fb1``
      - in
      - west, M4
-     - y 61.60 to 36.01, clock at 49.21
+     - y 64.52 to 37.64, clock at 51.52
      - as fa0
    * - ``rec_data[255:128]``, ``rec_valid``, ``rec_ready``, ``rec_mask[3:0]``, ``rec_data[127:0]``
      - out, ``rec_ready`` in
      - east, M4
-     - y 140.65 to 1.36, controls at 72.35 to 69.66
+     - y 147.66 to 1.36, controls at 75.90 to 73.12
      - outputs 0 to 400, ``rec_ready`` 0 to 470, from the mean core_clk arrival
    * - ``apb_paddr[11:0]``, ``apb_pwdata[31:16]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_clk``, ``apb_rst_n``, ``apb_pready``, ``apb_pslverr``, ``apb_pwdata[15:0]``, ``apb_prdata[31:0]``
      - in, out
      - north, M5
-     - x 35.72 to 70.81, ``apb_clk`` at 48.97
+     - x 37.50 to 74.32, ``apb_clk`` at 51.42
      - 0 to 4500 in and out, from the mean apb_clk arrival
    * - ``scan_in[12:0]``, ``rst_n``, ``scan_en``, ``core_clk``, ``test_mode``, ``scan_out[12:0]``
      - in, out
      - south, M5
-     - x 38.46 to 209.00, ``core_clk`` at 126.68
+     - x 40.38 to 219.37, ``core_clk`` at 132.97
      - scan ports half a period of their chain's clock, ``scan_en`` and ``test_mode`` half a core_clk
        period, resets asynchronous
 
@@ -83,14 +81,14 @@ unit (descriptor bits that no unit of that direction uses, and the byte offset o
 Keep-out
 --------
 
-The south-west corner of the block is left for the chip's process monitor beside the lane PHY. In run r07 it
-is 35.532 by 35.640 um from the origin, a sixth of the south edge by a quarter of the west edge rounded up to the
-site and row grid. Inside the block it holds a placement blockage and routing obstructions on M1 to M4, and
+The south-west corner of the block is left for the chip's process monitor beside the lane PHY. It is 37.314 by
+37.260 um from the origin (35.532 by 35.640 um in releases 1.1 to 2.0), a sixth of the south edge by a quarter of
+the west edge rounded up to the site and row grid. Inside the block it holds a placement blockage and routing obstructions on M1 to M4, and
 no cell or M1 to M4 wire lies there. The lane pins start above it and the south pins east of it.
 
 The block does use M5 and M6 over the keep-out. The layout of r07 has its power straps there (the core's
 vertical M5 and horizontal M6 straps run across it) and two signal nets that enter it by at most 0.62 um along
-its north edge on M5 and M6. Since run r14, three of the block's M7 supply pin pairs cross it too (see `Power`_);
+its north edge on M5 and M6. Three of the block's M7 supply pin pairs cross it too (see `Power`_);
 M7 carries no signal of the block there, and nothing of the block lies above M7.
 
 The LEF abstract obstructs M1 to M7, the cut layers V1 to V6 and the Vt layers over the whole outline except the
@@ -100,7 +98,7 @@ on V4 could only land on the block's M5 and the monitor has no use for it. The m
 therefore stay on M1 to M4, and it can leave the keep-out across the block's west or south edge.
 
 The kit's technology LEF defines no OVERLAP layer, so the abstract cannot describe an L-shaped outline. It stays
-a 213.03 by 142.02 um rectangle, and the keep-out lies inside the block's bounding box. Placement tools see the
+a 223.56 by 149.04 um rectangle, and the keep-out lies inside the block's bounding box. Placement tools see the
 whole rectangle as taken by the block, so the monitor can't be placed there by a placer. It must be placed by
 hand as a fixed instance within the keep-out coordinates above. Checks that compare instance outlines will
 report the monitor as overlapping the block, and that overlap must be checked against the keep-out coordinates.
@@ -238,27 +236,20 @@ cycles is cancelled. To move a flow to another QP at run time, software follows 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Since run r14 their pins are on M7, the block's top
-layer, for the chip's grid on M8 and above. There are 14 pairs of 0.288 um straps, VDD west of VSS with 0.096 um
-between them, about 16 um apart (the VDD straps' west edges at x 2.304, 18.304, 34.304, 50.304, 66.304, 82.304,
-97.152, 113.728, 132.864, 148.160, 162.304, 175.808, 196.544 and 210.112 um in r15). Each runs the core's height (y 1.08
-to 140.94 um) except where one of the block's few M7 signal wires lies in its column: the strap keeps 0.2 um from
-every such wire and is cut there, so that r15 has 15 VDD pieces and 15 VSS pieces of 1,889.5 um each, 96.6%
-of the full length. The abstract shows every piece as pin metal cut out of the M7 obstruction, and V7 is open
-above the whole block. The chip's M8 straps drop V7 vias onto the pieces they cross: in the LEF read-back, a grid
-of 0.48 um M8 straps every 10.8 um across the instance landed 182 vias on each net's pins. Under the pins the
-block has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, extra M5 straps on a 2.16 um pitch over the macro
-columns, and V6 arrays from each M7 piece onto every M6 strap of its net that it crosses. The grid was sized for
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are on M7, the block's top layer, for the
+chip's grid on M8 and above. There are 14 pairs of 0.288 um straps, VDD west of VSS with 0.096 um between them,
+16 um apart: the VDD straps' west edges lie at x = 2.304 + 16 k um for k from 0 to 13, each strap centred on an
+M7 track. Each runs the core's height (VDD y 1.833 to 147.921 um, VSS y 1.449 to 147.537 um) without a break,
+and each is one pin. The abstract shows every strap as pin metal cut out of the M7 obstruction, and V7 is open
+above the whole block, so the chip's M8 straps drop V7 vias onto the straps they cross. Under the pins the block
+has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, extra M5 straps on a 2.16 um pitch over the macro
+columns, and V6 arrays from each M7 strap onto every M6 strap of its net that it crosses. The grid was sized for
 the specification's macro power of 3 mW per 128x64 and 2 mW per 64x64 or 256x32 macro, 66 mW for the 24 macros.
 
-The pins are added after routing (``flow/pdn_top.tcl``), and each pair was moved by up to 4 um from its nominal
-place to a column with few M7 signal wires. In trials, straps built before placement or before global routing
-left the setup slack at global route 44 ps or more behind that of r13 (``runs/t14_supply_pins.rst``).
-
-Because the pins follow the routing, they moved between runs: four pairs moved from r14 to r15, and the gap over
-the queue's middle macro column, where the worst static drop lies, grew from 17.1 to 19.1 um. From release 1.1 on,
-the supply pins are fixed where r15 put them. Later changes are ECOs on release 1.1's final database, which keep
-its M7 straps and pins as they are and route around them, so the chip's M8 grid and vias need not change.
+The straps are built with the grid, before placement (``flow/pdn_top.tcl``), so the routers keep clear of them.
+Releases 1.1 to 2.0 had 15 pairs at places that release 1.1's routing had chosen, some cut around its M7 signal
+wires. Release 2.1's larger outline moves every pair, so the chip's M8 grid must be checked against the new
+places.
 
 The specification limits the static drop to 3% of the supply on each rail for the chip as a whole, and the
 drops of the chip's grid and of the block add. ``signoff`` analysed the final database of run r15 at 0.7 V (TT)

@@ -17,7 +17,7 @@ Size
 ----
 
 ``FLOWS`` sets the number of watched flows, accepted from 96 to 128. It sizes the per-flow flops (queue pointers,
-the assembler's valid, hold, epoch, resync and unconfirmed bits), and the macros stay 128 words deep whatever its
+the assembler's valid, hold, epoch, resync and unconfirmed bits and its last counted starts), and the macros stay 128 words deep whatever its
 value. It is set to 96, the accepted value whose cell count comes nearest the planned
 47,000: the synthesis that meets timing gives 71,309 cells at 128 and 67,254 at 96.
 
@@ -227,15 +227,15 @@ project's floorplan check measures it at the floorplan and on the final layout. 
 to 29,920 um2, so about 212 by 141 um. The RTL was frozen at commit 9d64e56 with a die of 213.84 by 142.56 um
 and a core of 211.68 by 140.40 um.
 
-From release 1.1 on the die is 213.03 by 142.02 um, and from release 2.0 on this outline is an input of the
-floorplan rather than a result of the cell area, so that each release drops into the eight places that the chip
-holds for the block. The outline, the keep-out, the signal pins and their order, the routing obstructions and
-the M7 supply pins stay exactly as in release 1.1, so the LEF abstract is equal to release 1.1's. The core lies
-0.54 um inside the die on every side, a row pair, and gives 211.95 by 140.94 um. The pins keep the places that
-release 1.1 spread between the edges of its core 1.08 um inside the die, and the M5 and M6 straps keep their
-places counted from the die origin, so that the M7 supply pins stay on their M6 straps. Synthesis gives 8,514 um2
-of cells, and the utilization is 53.08%, within the floorplan check's tolerance of 0.5 points. Spare cells, like
-the clock tree and the repair buffers, are not counted in it, and their area is reported beside it.
+The floorplan sizes the outline from the synthesized cells and macros for the 53% target, on whole row pairs, so
+a release that adds logic grows the die rather than the utilization. The core lies 0.54 um inside the die on
+every side, a row pair. The signal pins keep release 1.1's edges and order, spread along each edge between points
+1.08 um inside the die, and the M5 and M6 straps are counted from the die origin. For release 2.1, synthesis gives
+10,018.8 um2 of cells and 6,558.7 um2 of macros, and the floorplan makes a die of 223.56 by 149.04 um
+(33,319 um2) with a core of 222.48 by 147.96 um, at a utilization of 52.94%, within the floorplan check's
+tolerance of 0.5 points. Releases 1.1 to 2.0 had a die of 213.03 by 142.02 um. Spare cells, like the clock tree
+and the repair buffers, are not counted in the utilization, and their area is reported beside it. The
+specification's limits hold the placed cells and macros to 0.550 to 0.580 of the die area.
 
 The keep-out lies in the south-west corner, a quarter of the west edge tall and a sixth of the south edge wide. It
 holds the chip's process monitor next to the lane PHY, so it has a placement blockage and routing blockages on M1
@@ -246,24 +246,24 @@ to M4.
 
    * - region (x from the west, um)
      - contents
-   * - 0 to 38.5, above the keep-out
+   * - 0 to 40, above the keep-out
      - the four lane captures and lane FIFOs with their read multiplexers, 26.5 um of edge each, fa0 at the
        north, then fa1, fb0, fb1
-   * - 38.5 to 72
+   * - 40 to 76
      - pairing, classifiers, index tables (request north, response south), assembler macro (north), ACK context
        macro (south), APB bridge and registers near the north edge
-   * - 72 to 150
+   * - 76 to 157
      - queue banks as four columns of four macros, their pins facing channels that hold the bank reads, window
        register and compare units
-   * - 150 to 212
+   * - 157 to 223
      - latency selection and records register, record FIFO column, output register at the east edge
 
 Each lane's clock pin sits in the middle of its own data and frame pins. APB is on the north edge, records on the
 east, core_clk, rst_n and scan on the south. Macro pins are on one long edge (M4), so each column is placed, on the
 grid, in the orientation that turns its pins toward its logic. Signals are routed on M1 to M7.
 
-The west edge above the keep-out is about 106 um for 4 x 34 lane pins, one pin every 0.78 um, which the M4 and M6
-tracks of that edge take easily. The queue columns are 4 x 33.6 = 134.4 um tall and fit the 141 um core.
+The west edge above the keep-out is about 111 um for 4 x 34 lane pins, one pin every 0.82 um, which the M4 and M6
+tracks of that edge take easily. The queue columns are 4 x 33.6 = 134.4 um tall and fit the 148 um core.
 
 Power
 -----
@@ -271,9 +271,9 @@ Power
 The macros dominate the static current: 18 x 3 mW and 6 x 2 mW, 66 mW in all, by the figures the specification
 gives for the drop analysis. The grid has M1 and M2 rails under the rows, M5 and M6 straps that are denser over
 the macro columns, and block power pins on M7, the top layer, as pairs of straps about 16 um apart. Release 1.1
-added them after routing and cut them around its few M7 signal wires. From release 2.0 on they are built with the
-grid, before placement, at release 1.1's places and cut where release 1.1 cut them (30 pieces, listed in
-``flow/settings/supply_pins.tcl``), so the routers keep clear of them and the abstract keeps release 1.1's pins. The static drop is held to 3% of the supply on
+added them after routing and cut them around its few M7 signal wires. They are now built with the grid, before
+placement, a VDD and VSS pair every 16 um from the core's west edge with each strap on an M7 track, so the routers
+keep clear of them. Each strap is a pin over the whole core height. The static drop is held to 3% of the supply on
 each rail. This block is one level of the chip, so its share is what its own analysis shows and the chip adds its
 own grid's drop on top.
 

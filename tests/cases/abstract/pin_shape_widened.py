@@ -1,4 +1,4 @@
-# moves the first RECT of the first signal pin by one grid step
+# widens the first RECT of the first signal pin by one grid step
 import sys
 
 lines = open(sys.argv[1]).read().splitlines()
@@ -11,7 +11,6 @@ for index, line in enumerate(lines):
         inside = False
     elif inside and words[:1] == ["RECT"]:
         values = [float(word) for word in words[1:5]]
-        values[0] += 0.001
         values[2] += 0.001
         lines[index] = line[:len(line) - len(line.lstrip())] + "RECT " + " ".join(f"{value:.3f}" for value in values) + " ;"
         break
