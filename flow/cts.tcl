@@ -207,8 +207,10 @@ step tree_placement
 
 # Each macro clock pin gets a buffer beside it, fed from the output of the
 # nearest tree buffer of one level. A leaf's input came 25 to 40 ps after the
-# flop median with the buffer's 55 ps, a level-4 output within 20 ps of it, and
-# picking each tap by its measured arrival did not settle in four passes (run r08).
+# flop median with the buffer's 55 ps, the output of the level above within
+# 20 ps of it, and picking each tap by its measured arrival did not settle in
+# four passes (run r08). The builder numbers its levels by their branch count
+# and can skip numbers, so the tap level is counted up from the leaves.
 proc rise_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -216,15 +218,25 @@ proc rise_arrival {pin} {
   }
   return $value
 }
+set levels {}
+foreach entry $tree {
+  if {[lindex $entry 0] != 99} {
+    lappend levels [lindex $entry 0]
+  }
+}
+set levels [lsort -integer -unique $levels]
+if {[llength $levels] < $macro_clock_tap_height} {
+  fail "the core_clk tree has [llength $levels] levels above the leaves from level 2 ([join $levels {, }]),\
+    fewer than $macro_clock_tap_height"
+}
+set tap_level [lindex $levels end-[expr {$macro_clock_tap_height - 1}]]
 set taps {}
 foreach entry $tree {
-  if {[lindex $entry 0] == $macro_clock_tap_level} {
+  if {[lindex $entry 0] == $tap_level} {
     lappend taps [lindex $entry 1]
   }
 }
-if {![llength $taps]} {
-  fail "the core_clk tree has no buffer of level $macro_clock_tap_level"
-}
+puts "cts: macro clock taps on level $tap_level of [join $levels {, }] ([llength $taps] buffers)"
 set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
 set count 0
 foreach term $macro_clocks {
