@@ -56,7 +56,7 @@ if [ "$expect" = pass ]; then
     echo "model $name: pass, $explored, ${seconds} s"
     exit 0
   fi
-  echo "model $name: FAIL, $(grep -m1 -E 'Assertion failed|invariant .* failed|violated|runtime error|read of undefined|out of range' "$build/$name.out" | sed 's/^[[:space:]]*//')"
+  echo "model $name: FAIL, $(grep -m1 -E 'Assertion failed|invariant .* failed|violated|runtime error|read of undefined|out of range|not hit' "$build/$name.out" | sed 's/^[[:space:]]*//')"
   echo "  trace in $build/$name.out"
   exit 1
 fi
@@ -66,5 +66,5 @@ if [ $status -ne 0 ] && grep -qF -- "$expect" "$build/$name.out"; then
   exit 0
 fi
 echo "model $name: FAIL, expected the counterexample \"$expect\""
-grep -m1 -E 'Assertion failed|invariant .* failed|violated|runtime error|read of undefined|out of range' "$build/$name.out" | sed 's/^[[:space:]]*/  found: /'
+grep -m1 -E 'Assertion failed|invariant .* failed|violated|runtime error|read of undefined|out of range|not hit' "$build/$name.out" | sed 's/^[[:space:]]*/  found: /'
 exit 1

@@ -40,9 +40,10 @@ const
   STALE_ENTRY: false;
 
   -- An unconfirmed flow counts a First or Only behind E other than E - 1 when it lies beyond the last
-  -- start counted, and at the limit starts again at a First or Only neither at E nor at E - 1. The
-  -- limit is the queue depth, 16 in the RTL. The requester has at most two messages in flight, so the
-  -- flow's own resends count at most one start, however often they are cut short.
+  -- start counted, which it keeps beside the open message, and at the limit starts again at a First or
+  -- Only neither at E nor at E - 1. The limit is the queue depth, 16 in the RTL. The requester has at
+  -- most two messages in flight, so the flow's own resends count at most one start, however often they
+  -- are cut short.
   LIMIT: SLOTS;
   RESTART: true;
   RESEND_AT_E_MINUS_ONE: true;
@@ -51,14 +52,13 @@ const
   -- E - 1 counts, and an open message stays open
   COUNT_EVERY_START: false;
 
-  -- The first counted start of a flow with an open message queues that message with E as its last PSN,
-  -- a count of one and the gap flag, because the word holds either the message or the last counted
-  -- start. False clears the open message without queueing it.
-  CLOSE_OPEN: true;
+  -- the rule of a word that holds either the open message or the last counted start: the first
+  -- counted start queues the open message with E as its last PSN, a count of one and the gap flag
+  CLOSE_OPEN: false;
 
-  -- A hold that starts inside a message closed at a counted start gives its gap flag to the next
-  -- message that the flow takes, as no message is open. True lets the checks expect it there.
-  GAP_AFTER_CLOSED: false;
+  -- The record of a message inside which a start was counted must be reached. With one slot the
+  -- flow's own starts are never counted, so those runs leave it out.
+  COUNTED_INSIDE: SLOTS > 1;
 
   -- a First or Only at E - 1 repeats the start that set E and confirms the flow; false only ignores it
   CONFIRM_AT_E_MINUS_ONE: true;
@@ -71,10 +71,6 @@ const
   -- the First or Only that would take the count of an unconfirmed flow, whose E came from its own
   -- PSNs, to its limit, which keeps the flow's own packets below the limit whatever the rule.
   STACKED_RESENDS: true;
-
-  -- the requester starts a resend (timeout, NAK or RNR NAK) only after it has sent again every PSN it
-  -- had sent, so every resend from behind E repeats E - 1
-  WHOLE_RESENDS: false;
 
   -- an entry that is not covered is passed over when the entry queued after it is covered
   PASS_OVER: true;
@@ -90,8 +86,9 @@ const
   JOIN_BEHIND: -2;
   JOIN_AHEAD: 7;
 
-  -- response-table writes naming the flow
+  -- response-table and request-table writes naming the flow
   RELEASES: 0;
+  REQUEST_WRITES: 0;
 
 type
   psn_t: 0..PSNS-1;
@@ -117,6 +114,7 @@ type
     fresh: boolean;
     gap: boolean;
     late: boolean;
+    counted: boolean;
   end;
 
 var
@@ -155,12 +153,14 @@ var
   open_gap: boolean;
   open_unsynced: boolean;
   open_resent: boolean;
+  open_counted: boolean;
   gap_next: boolean;
   held: boolean;
   epoch: 0..3;
   resync: boolean;
   drop_pending: boolean;
   releases: 0..RELEASES;
+  request_writes: 0..REQUEST_WRITES;
 
   queue: array [0..SLOTS-1] of entry_t;
   queue_count: 0..SLOTS;
@@ -184,7 +184,6 @@ var
   gap_expected: array [message_t] of boolean;
   disturbed: array [message_t] of boolean;
   joined_expected: boolean;
-  gap_after_closed: boolean;
   any_record: boolean;
   last_record: psn_t;
 
@@ -257,11 +256,37 @@ begin
   undefine open_gap;
   undefine open_unsynced;
   undefine open_resent;
+  undefine open_counted;
 end;
 
--- unsynced: the message started on an empty, unconfirmed or resynchronizing flow; resent: at a resend
+-- the flow state after reset and after a request-table write, which keeps the queue and hold number
+procedure empty_flow();
+begin
+  flow_empty := true;
+  unconfirmed := false;
+  undefine behind_starts;
+  undefine last_counted;
+  undefine expected;
+  closed_early := false;
+  close_open();
+  gap_next := false;
+  held := false;
+  resync := false;
+  joined_expected := false;
+end;
+
+-- messages sent and not yet acknowledged to the requester
+procedure disturb_in_flight();
+begin
+  for m: message_t do
+    if first_of(m) < sent_high & last_of(m) >= send_oldest then disturbed[m] := true; endif;
+  endfor;
+end;
+
+-- unsynced: the message started on an empty, unconfirmed or resynchronizing flow; resent: at a resend;
+-- counted: a start was counted while it was open
 procedure enqueue_message(p: wide_t; joined: boolean; count: 0..MAIN-1; fresh: boolean; gap: boolean;
-                          unsynced: boolean; resent: boolean);
+                          unsynced: boolean; resent: boolean; counted: boolean);
 var e: entry_t;
     m: message_t;
 begin
@@ -283,6 +308,7 @@ begin
     e.fresh := fresh;
     e.gap := gap;
     if joined then e.late := false; else e.late := covered[m]; endif;
+    e.counted := counted;
     push(e);
     if !joined then
       assert !queued[m] | disturbed[m] "a message queued twice";
@@ -312,6 +338,7 @@ begin
     open_count := 1;
     open_fresh := fresh;
     open_gap := gap;
+    open_counted := false;
     if LATE_NEEDS_UNSYNCED_FLOW then open_unsynced := unsynced; endif;
     if LATE_MEASURES_FROM_RESEND then open_resent := !joined & p < sent_high; endif;
     gap_next := false;
@@ -323,20 +350,17 @@ begin
   case LAST:
     if open then
       enqueue_message(p, joined, open_count + 1, open_fresh, open_gap,
-                      LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent);
+                      LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent,
+                      open_counted);
       close_open();
     endif;
   case ONLY:
     if open then close_open(); endif;
-    enqueue_message(p, joined, 1, fresh, gap, unsynced, !joined & p < sent_high);
+    enqueue_message(p, joined, 1, fresh, gap, unsynced, !joined & p < sent_high, false);
     gap_next := false;
     if !joined then taken[m] := true; endif;
   endswitch;
-  if k = FIRST | k = ONLY then
-    if gap_after_closed & !joined then gap_expected[m] := true; endif;
-    gap_after_closed := false;
-    closed_early := false;
-  endif;
+  if k = FIRST | k = ONLY then closed_early := false; endif;
   expected := p + 1;
   joined_expected := joined;
 end;
@@ -374,16 +398,16 @@ begin
   undefine last_counted;
 end;
 
--- a start behind E that an unconfirmed flow counts
+-- a start behind E that an unconfirmed flow counts, which leaves the open message as it is
 procedure count_start(p: wide_t);
 begin
-  if open & !COUNT_EVERY_START then
-    if CLOSE_OPEN then
-      enqueue_message(expected, joined_expected, 1, open_fresh, true,
-                      LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent);
-    endif;
+  if open & CLOSE_OPEN then
+    enqueue_message(expected, joined_expected, 1, open_fresh, true,
+                    LATE_NEEDS_UNSYNCED_FLOW & open_unsynced, LATE_MEASURES_FROM_RESEND & open_resent, false);
     close_open();
     closed_early := true;
+  elsif open then
+    open_counted := true;
   endif;
   behind_starts := behind_starts + 1;
   if !COUNT_EVERY_START then last_counted := p; endif;
@@ -395,11 +419,7 @@ var m: message_t;
 begin
   if expected >= 0 & expected < PSNS then
     m := message_of(expected);
-    if GAP_AFTER_CLOSED & !open & first_of(m) < expected then
-      gap_after_closed := true;
-    else
-      gap_expected[m] := true;
-    endif;
+    gap_expected[m] := true;
   endif;
 end;
 
@@ -424,6 +444,7 @@ begin
     undefine e.fresh;
     undefine e.gap;
     undefine e.late;
+    undefine e.counted;
     push(e);
   endif;
 end;
@@ -471,7 +492,7 @@ begin
       if k = FIRST | k = ONLY then
         assert !open "First or Only at E while a message is open";
       else
-        assert open | closed_early "Middle or Last at E with no open message";
+        assert open | CLOSE_OPEN & closed_early "Middle or Last at E with no open message";
       endif;
       held := false;
       confirm();
@@ -510,24 +531,14 @@ end;
 
 procedure give_record(e: entry_t);
 var m: message_t;
-    closed: boolean;
 begin
-  -- A message closed at a counted start has a count of one and ends one past its First, which no
-  -- other record of a count of one does. The plan's records of messages with a gap carry the count
-  -- seen, so only their last PSN is checked.
-  closed := false;
+  -- the plan's records of messages with a gap carry the count seen, so only their last PSN is checked
+  m := message_of(e.last);
   if VARIANT = 0 then
-    closed := e.count = 1 & kind_of(e.last) != ONLY;
-    if closed then
-      m := message_of(e.last);
-      assert first_of(m) + 1 = e.last "record PSN range";
-    else
-      m := message_of(e.last + 1 - e.count);
-      assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count "record PSN range";
-    endif;
+    assert last_of(m) = e.last & first_of(m) = e.last + 1 - e.count
+      "record count or last PSN differs from its message";
   else
-    m := message_of(e.last);
-    assert last_of(m) = e.last "record PSN range";
+    assert last_of(m) = e.last "record count or last PSN differs from its message";
   endif;
 
   -- a message in flight when a request descriptor was joined is not checked further
@@ -537,7 +548,7 @@ begin
   endif;
 
   if VARIANT = 0 then
-    assert e.gap = (closed | gap_expected[m]) "record gap flag differs from the holds of its message";
+    assert e.gap = gap_expected[m] "record gap flag differs from the holds of its message";
   endif;
   assert !recorded[m] "a message gave two records";
   assert e.fresh "record timestamp is not the first accepted First or Only";
@@ -549,6 +560,7 @@ begin
     "record made by an acknowledgement after the one that completed the message";
 
   assert !any_record | last_record < e.last "records out of PSN order";
+  cover "the record of a message inside which a start was counted" !COUNTED_INSIDE | e.counted;
   recorded[m] := true;
   any_record := true;
   last_record := e.last;
@@ -664,20 +676,11 @@ begin
   rnr_pending := false;
   undefine rnr_c;
   dup_pending := false;
-  flow_empty := true;
-  unconfirmed := false;
-  undefine behind_starts;
-  undefine last_counted;
-  undefine expected;
-  closed_early := false;
-  open := false;
-  close_open();
-  gap_next := false;
-  held := false;
+  empty_flow();
   epoch := 0;
-  resync := false;
   drop_pending := false;
   releases := RELEASES;
+  request_writes := REQUEST_WRITES;
   undefine queue;
   queue_count := 0;
   context_empty := true;
@@ -699,8 +702,6 @@ begin
     gap_expected[m] := false;
     disturbed[m] := false;
   endfor;
-  joined_expected := false;
-  gap_after_closed := false;
   any_record := false;
   undefine last_record;
 end;
@@ -746,21 +747,21 @@ begin
     if p < missed_at_tap then missed_at_tap := p; endif;
     deliver(p, true);
   endswitch;
-  if (LATE_MEASURES_FROM_RESEND | REQUEST_JOINS > 0 | WHOLE_RESENDS) & send_next > sent_high then
+  if (LATE_MEASURES_FROM_RESEND | REQUEST_JOINS > 0 | REQUEST_WRITES > 0) & send_next > sent_high then
     sent_high := send_next;
   endif;
 end;
 endruleset;
 
 rule "timeout"
-  send_oldest < send_next & (!WHOLE_RESENDS | send_next = sent_high)
+  send_oldest < send_next
 ==>
 begin
   send_next := send_oldest;
 end;
 
 rule "receive response"
-  channel_count > 0 & (!WHOLE_RESENDS | channel[0].kind = ACK | send_next = sent_high)
+  channel_count > 0
 ==>
 var r: response_t;
 begin
@@ -819,9 +820,7 @@ rule "joined request"
 ==>
 begin
   request_joins := request_joins - 1;
-  for m: message_t do
-    if first_of(m) < sent_high & last_of(m) >= send_oldest then disturbed[m] := true; endif;
-  endfor;
+  disturb_in_flight();
   if ahead then request(JOIN_AHEAD, k, true); else request(JOIN_BEHIND, k, true); endif;
 end;
 endruleset;
@@ -869,6 +868,17 @@ begin
     expect_gap();
     if open then open_gap := true; else gap_next := true; endif;
   endif;
+end;
+
+-- A request-table write empties the flow and leaves its queue, context and hold number. The messages
+-- in flight then are checked only for the PSN range of their records and may be queued twice.
+rule "request-table write"
+  request_writes > 0
+==>
+begin
+  request_writes := request_writes - 1;
+  disturb_in_flight();
+  empty_flow();
 end;
 
 invariant "queue within its slots"

@@ -12,30 +12,26 @@ MODEL_TRACE := MODEL_THREADS=1 $(MODEL_CHECK)
 
 model: model-message model-pipeline
 
-# message protocol of one flow: resends cut short before E - 1 reaching an unconfirmed flow, with the gap
-# flag of every record held to its message, then with the gap flag of a hold inside a closed message
-# expected on the next, the rules with the flow's own resends kept within its limit or every resend run to
-# its end, joined descriptors, then each rule switched off or back to an earlier one
+# message protocol of one flow: resends cut short before E - 1 reaching an unconfirmed flow, with a start
+# counted inside an open message, then one queue slot, table writes and joined descriptors, then each rule
+# switched off or back to an earlier one
 model-message:
-	$(MODEL_TRACE) message message "record gap flag differs from the holds of its message"
-	$(MODEL_CHECK) message-gap-after-closed message pass GAP_AFTER_CLOSED=true
-	$(MODEL_CHECK) message-bounded message pass STACKED_RESENDS=false GAP_AFTER_CLOSED=true
-	$(MODEL_CHECK) message-whole-resends message pass WHOLE_RESENDS=true GAP_AFTER_CLOSED=true
+	$(MODEL_CHECK) message message pass
 	$(MODEL_CHECK) message-full message pass SLOTS=1 STACKED_RESENDS=false
 	$(MODEL_CHECK) message-full-lag message pass SLOTS=1 DROP_LAG=true STACKED_RESENDS=false
-	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 STACKED_RESENDS=false GAP_AFTER_CLOSED=true
-	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false GAP_AFTER_CLOSED=true
-	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false GAP_AFTER_CLOSED=true
+	$(MODEL_CHECK) message-release message pass RELEASES=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_CHECK) message-request-write message pass REQUEST_WRITES=1 RNRS=0
+	$(MODEL_CHECK) message-joined-request message pass REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_CHECK) message-joined-ack message pass ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false
+	$(MODEL_TRACE) message-close-open message "record count or last PSN differs from its message" CLOSE_OPEN=true
 	$(MODEL_TRACE) message-count-every-start message "record timestamp is not the first accepted First or Only" COUNT_EVERY_START=true
-	$(MODEL_TRACE) message-no-close message "an acknowledged message seen whole has no record" CLOSE_OPEN=false GAP_AFTER_CLOSED=true
 	$(MODEL_TRACE) message-no-count message "record timestamp is not the first accepted First or Only" LIMIT=0
-	$(MODEL_CHECK) message-no-confirm-at-e-minus-one message pass CONFIRM_AT_E_MINUS_ONE=false GAP_AFTER_CLOSED=true
 	$(MODEL_TRACE) message-ahead-restart message "an acknowledged message seen whole has no record" AHEAD_RESTART=true STACKED_RESENDS=false
-	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false RESTART=false GAP_AFTER_CLOSED=true
-	$(MODEL_TRACE) message-restart-at-e-minus-one message "records out of PSN order" STACKED_RESENDS=false RESEND_AT_E_MINUS_ONE=false
+	$(MODEL_TRACE) message-no-restart message "an acknowledged message seen whole has no record" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false RESTART=false
+	$(MODEL_TRACE) message-restart-at-e-minus-one message "record timestamp is not the first accepted First or Only" STACKED_RESENDS=false RESEND_AT_E_MINUS_ONE=false
 	$(MODEL_TRACE) message-no-pass-over message "an acknowledgement left an entry it covers" REQUEST_JOINS=1 RNRS=0 STACKED_RESENDS=false PASS_OVER=false
 	$(MODEL_TRACE) message-no-stale-at-head message "an acknowledged message seen whole has no record" ACK_JOINS=1 RNRS=0 STACKED_RESENDS=false STALE_AT_HEAD=false
-	$(MODEL_TRACE) message-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=true LATE_RECORD=false STACKED_RESENDS=false GAP_AFTER_CLOSED=true
+	$(MODEL_TRACE) message-stale-entry message "record made by an acknowledgement after the one that completed the message" STALE_ENTRY=true LATE_RECORD=false STACKED_RESENDS=false
 	$(MODEL_TRACE) message-plan message "an acknowledged message seen whole has no record" VARIANT=1
 	$(MODEL_TRACE) message-dr8 message "a message queued twice" VARIANT=2
 	$(MODEL_TRACE) message-resync-any message "a message queued twice" RESYNC_NOT_BEHIND=false STACKED_RESENDS=false
