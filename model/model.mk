@@ -41,9 +41,9 @@ model-message:
 	$(MODEL_TRACE) message-late-first-sent message "a late record measures from the first transmission of its First" LATE_MEASURES_FROM_RESEND=true STACKED_RESENDS=false
 	$(MODEL_CHECK) message-full-hold message "the flow comes back into step" SLOTS=1 DROPPED_MARKER_RESYNC=false STACKED_RESENDS=false
 
-# response and enqueue pipelines with word writes that keep E, stale acknowledgements, then the rules
-# the review replaced, two readings of the head, the pass-over at the tail, the stale bit without the
-# context written in M and the two bypasses of a write that keeps E
+# response and enqueue pipelines with counted starts, stale acknowledgements, then the rules the review
+# replaced, two readings of the head, the pass-over at the tail, the stale bit without the context written
+# in M, the two bypasses of a write that keeps E and the two sources of the last counted start
 model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline pass
 	$(MODEL_CHECK) pipeline-two pipeline pass ISSUE_LIMIT=3 SECOND_LIMIT=1 KEEP_WRITES=false
@@ -60,5 +60,7 @@ model-pipeline:
 	$(MODEL_TRACE) pipeline-stale-bypass pipeline "stale bit differs from the last written context" VARIANT=9 STALE_ACKS=true ISSUE_LIMIT=3
 	$(MODEL_TRACE) pipeline-word-bypass pipeline "assembler word read is not the last written word" VARIANT=10
 	$(MODEL_TRACE) pipeline-compare-bypass pipeline "PSN compares are not against the last written E" VARIANT=11
+	$(MODEL_TRACE) pipeline-counted-w-bypass pipeline "last counted start compared is not the last counted" VARIANT=12
+	$(MODEL_TRACE) pipeline-counted-compare pipeline "last counted start compared is not the last counted" VARIANT=13
 
 .DEFAULT_GOAL := $(model_previous_goal)

@@ -15,10 +15,12 @@ const
   -- 9 C judges an ACK stale without the context being written in M
   -- 10 the word is bypassed only from a write that advances E
   -- 11 the PSN compares are bypassed from every word write, as the word is
+  -- 12 the last counted start is read at T from its flops alone, without the W bypass
+  -- 13 the last counted start is taken from the T read alone, without the same-edge compare from A
   VARIANT: 0;
 
-  -- First or Only packets of flow 0 that write the word keeping E (a start counted behind E, or the
-  -- confirmation of the flow) and queue nothing
+  -- First or Only packets of flow 0 counted behind E, which write the word keeping E and, one cycle
+  -- later from W, the last counted start, and queue nothing
   KEEP_WRITES: true;
 
   -- index-table writes for flow 0 in both directions
@@ -66,6 +68,7 @@ type
     read_latest: boolean;
     bypass: boolean;
     compare_latest: boolean;
+    beyond_latest: boolean;
     head: pointer_t;
     tail: pointer_t;
   end;
@@ -112,6 +115,11 @@ var
   context_valid: array [flow_t] of boolean;
   context_cover: array [flow_t] of id_t;
 
+  -- last counted start of flow 0: whether its flops hold the newest, and the W register that
+  -- writes them
+  counted_latest: boolean;
+  counting: boolean;
+
   -- registers of the last edge's writes
   context_written: boolean;
   context_written_flow: flow_t;
@@ -134,6 +142,10 @@ var
   queued: array [flow_t] of abstract_t;
   word_cleared: array [flow_t] of boolean;
   context_cleared: array [flow_t] of boolean;
+
+  -- flow 0 has counted a start since it last took E or was cleared, so its next start compares
+  -- with the last counted one
+  starts_counted: boolean;
 
 function limit(f: flow_t): 0..ISSUE_LIMIT;
 begin
@@ -292,6 +304,9 @@ begin
     word_cleared[f] := true;
     context_cleared[f] := true;
   endfor;
+  counted_latest := false;
+  counting := false;
+  starts_counted := false;
   context_written := false;
   undefine context_written_flow;
   head_written := false;
@@ -354,6 +369,7 @@ var
   new_word: boolean;
   new_word_valid: boolean;
   new_word_advances: boolean;
+  new_count: boolean;
   compare_bypass: boolean;
   word_flow: flow_t;
   queue_we: boolean;
@@ -561,6 +577,7 @@ begin
 
   -- request A stage: word with bypass, then its write
   new_word := false;
+  new_count := false;
   undefine word_flow;
   undefine new_word_valid;
   undefine new_word_advances;
@@ -579,6 +596,11 @@ begin
 
     -- a start on an empty flow takes E whatever its kind
     new_word_advances := !assembler.keep | !assembler.read_valid;
+
+    if assembler.keep & assembler.read_valid then
+      assert !starts_counted | assembler.beyond_latest "last counted start compared is not the last counted";
+      new_count := true;
+    endif;
   elsif assembler.kind = RQ_CLEAR then
     new_word := true;
     word_flow := assembler.flow;
@@ -620,6 +642,16 @@ begin
       -- the macro returns the word from before this edge's write
       next_a.read_latest := word_latest[f] & !(new_word & word_flow = f);
       next_a.bypass := new_word & word_flow = f & new_word_valid & (new_word_advances | VARIANT != 10);
+
+      -- A start behind E compares its PSN with the last counted start, in A's compare when the packet
+      -- ahead writes the word at this edge and otherwise from the flops or W.
+      if next_a.keep then
+        if new_word & word_flow = f & new_word_valid & VARIANT != 13 then
+          next_a.beyond_latest := new_count;
+        else
+          next_a.beyond_latest := (counting & VARIANT != 12 | counted_latest) & !new_count;
+        endif;
+      endif;
       compare_bypass := new_word & word_flow = f & new_word_valid & (new_word_advances | VARIANT = 11);
       if compare_bypass then
         next_a.compare_latest := new_word_advances;
@@ -701,6 +733,14 @@ begin
     endif;
   endif;
 
+  -- edge: last counted start, written from W one cycle after A
+  if counting then counted_latest := true; endif;
+  if new_count then counted_latest := false; endif;
+  counting := new_count;
+  if new_word & word_flow = 0 then
+    starts_counted := new_count;
+  endif;
+
   -- edge: write registers
   context_written := writes_context;
   if writes_context then context_written_flow := stage_m.flow; else undefine context_written_flow; endif;
@@ -719,6 +759,14 @@ begin
   -- edge: pipeline registers
   assembler := next_a;
   enqueue := next_q;
+
+  -- the last counted start matters only once flow 0 has counted, so it is not tracked before
+  if !starts_counted then
+    counted_latest := false;
+    if assembler.kind = RQ_PACKET & assembler.keep then
+      undefine assembler.beyond_latest;
+    endif;
+  endif;
   if leaves then
     stage_m := next_m;
     stage_c := next_c;
