@@ -33,13 +33,12 @@ These are the rules that the default run checks:
 * A packet ahead of E holds the flow and confirms it. The open message, or the next one if none is open, gets
   the gap flag, and a marker carrying E and the hold number is queued.
 * An unconfirmed flow counts a First or Only that arrives behind E, other than at E - 1, when its count is 0 or
-  the packet lies beyond the last start it counted, which the flow keeps. The count stops at the limit
-  ``LIMIT``. A First or Only at E - 1 repeats the start that set E and confirms the flow. Below the limit the two
-  rules above apply to it unchanged. At the limit a First or Only at any PSN other than E and E - 1 starts the
-  flow again, as an empty flow starts, with no hold and no gap flag, and clears the count.
-* The first start that an unconfirmed flow counts while a message is open queues that message at once, with E
-  as its last PSN, its first timestamp, a count of one and the gap flag, and leaves no message open. The
-  message's later Middles and Lasts at E move E on and queue nothing.
+  the packet lies beyond the last start it counted. The flow keeps that start beside its open message, and a
+  counted start leaves the open message (first timestamp, packet count and gap flag) as it is, so the message
+  is queued at its Last as on a confirmed flow. The count stops at the limit ``LIMIT``. A First or Only at
+  E - 1 repeats the start that set E and confirms the flow. Below the limit the two rules above apply to it
+  unchanged. At the limit a First or Only at any PSN other than E and E - 1 starts the flow again, as an empty
+  flow starts, with no hold and no gap flag. It abandons the open message and clears the count.
 * A marker retired while its hold lasts resynchronizes the flow. A marker dropped at a full queue
   resynchronizes it at once. A marker whose hold has ended does nothing.
 * A resynchronizing flow ignores Middles, Lasts and every packet behind E. It starts again, unconfirmed, at the
@@ -60,14 +59,11 @@ tap. The model's requester has at most two messages in flight (the probes go onl
 so with two slots its resends count at most one start, as 16 messages in flight count at most 15 in the RTL. The
 invariant ``own starts stay below the limit`` checks this in every run with a limit of two.
 
-The default run's requester times out at any moment, so its resends are cut short and follow one another. Two
-settings keep such resends out, which the count of every start needed. ``WHOLE_RESENDS`` lets the requester
-start a resend only when it has sent again every PSN it had sent (``message-whole-resends``). ``STACKED_RESENDS``
-false lets the tap miss the First or Only that would take the count of an unconfirmed flow, whose E came from its
-own PSNs, to the limit. With two slots that never happens now, so ``message-bounded`` explores the same states as
-``message-gap-after-closed``. Some runs of single rules keep this setting. In the runs with one queue slot the
-limit is one and two messages can be in flight, so the tap there misses every First or Only that the flow would
-count, and no open message is closed.
+The default run's requester times out at any moment, so its resends are cut short and follow one another.
+``STACKED_RESENDS`` false lets the tap miss the First or Only that would take the count of an unconfirmed flow,
+whose E came from its own PSNs, to the limit. With two slots the invariant shows that this never happens, so the
+setting changes nothing there, and some runs of single rules keep it. In the runs with one queue slot the limit is one and two messages can be in flight, so the tap there misses every First or Only that
+the flow would count.
 
 Two runs add one descriptor joined from two packets (see "Lane alignment" in :doc:`interface`), which neither the
 requester nor the responder sees. In ``message-joined-request`` it is a request of any kind at PSN -2 or 7, which
@@ -80,6 +76,14 @@ In one run (``message-release``) software also writes the flow's response-table 
 write empties the queue without records, clears the context and ends a hold or a resynchronization, and the
 gap flag then goes to the open or next message, as in the RTL. The flow waits at an E that the responder may
 already have taken, so from then on the checks treat E as missed at the tap.
+
+In another run (``message-request-write``) software writes the flow's request-table entry once, at any moment.
+The write empties the flow, so E, the open message, a hold or resynchronization and the count are gone, and it
+leaves the queue, the context and the hold number, as in the RTL. The flow then takes its next First or Only
+at any PSN, which can be a resend of a message already queued. The messages in flight at the write (sent and
+not yet acknowledged to the requester) are therefore checked only for the PSN range of their records and may be
+queued twice. A message that is sent after the write is checked in full. This run and ``message-release`` leave
+out the RNR NAK to stay within the time limit.
 
 The checks are these.
 
@@ -95,31 +99,33 @@ The checks are these.
        of it and none of the following applies: a packet at or before its last PSN was missed at the tap, it was
        dropped at a full queue or emptied by a response-table write, a resynchronizing flow ignored one of its
        packets at or ahead of E, a resynchronizing flow started again past it, a hold at a PSN that the
-       responder already had ignored one of its packets, it was in flight when a request descriptor was joined,
-       its First or Only arrived behind an E that came from a joined descriptor while the count was below the
-       limit, or it lies before the first First or Only of its own at which the flow started. A message that an unconfirmed flow abandons or
-       passes over when it starts again is not excused.
+       responder already had ignored one of its packets, it was in flight when a request descriptor was joined
+       or a request-table write was made, its First or Only arrived behind an E that came from a joined
+       descriptor while the count was below the limit, or it lies before the first First or Only of its own at
+       which the flow started. A message that an unconfirmed flow abandons or passes over when it starts again
+       is not excused.
    * - data
-     - A record's PSN range is the message's, its timestamp is that of the first transmission of its First or
-       Only that the engine took, and it is made by the acknowledgement that completed the message. A record
-       with a count of one whose last PSN is not an Only is that of a message closed at a counted start, and
-       its last PSN is then the one after the message's First. Such a record can be made by an acknowledgement
-       that covers that PSN before the message is complete. The other exception is a late message, below.
+     - A record's last PSN is that of its message's Last or Only, and its packet count is the number of the
+       message's packets. Its timestamp is that of the first transmission of its First or Only that the engine
+       took, and it is made by the acknowledgement that completed the message, except for a late message
+       (below).
    * - gap flag
      - A record has the gap flag exactly when a hold began while its message was open or next (at E), a
        resynchronizing flow started with it, or a response-table write ended a hold while it was open or next.
-       The record of a message closed at a counted start always has it. With ``GAP_AFTER_CLOSED`` a hold that
-       begins inside a closed message is expected on the next message that the flow takes instead.
-   * - joined
-     - A message in flight when a request descriptor was joined (sent and not yet acknowledged to the
-       requester) is checked only for the PSN range of its record and may be queued twice. A joined message
-       ahead of the flow's PSNs gives no record. Every message after the ``LIMIT`` First or Only packets that a
+   * - counted start
+     - In every run with two slots that must pass, some record is that of a message inside which the flow counted a start, a
+       First or Only behind E that arrived while the message was open (cover). Such a record must pass the
+       data and gap flag checks like any other. rumur reports a cover that is never reached as an error.
+   * - disturbed
+     - A message in flight when a request descriptor was joined or the request-table entry was written is
+       checked only for the PSN range of its record and may be queued twice. A joined message ahead of the
+       flow's PSNs gives no record. Every message after the ``LIMIT`` First or Only packets that a
        joined E costs is held to the ownership check, so the flow must record again after the limit.
    * - order
      - Records leave in PSN order, and an acknowledgement that retires leaves no entry it covers.
    * - expected states
      - A First or Only never arrives at E with a message open, and a Middle or Last never arrives at E with none
-       open, unless the flow is empty or resynchronizing or the message was closed at a counted start.
+       open, unless the flow is empty or resynchronizing.
    * - count
      - With a limit of two or more, an unconfirmed flow whose E came from its own PSNs counts fewer starts than
        the limit (invariant).
@@ -128,7 +134,7 @@ The checks are these.
        queue has room and the next fresh First or Only will be taken, because the flow is empty or
        resynchronizing, or E is the next PSN to be sent (liveness). An unconfirmed flow whose E came from a
        joined descriptor also counts, because it starts again after ``LIMIT`` more First or Only packets, which
-       the model may not have left to send. The joined check covers the records after it.
+       the model may not have left to send. The disturbed check covers the records after it.
 
 A late message is one queued after an acknowledgement that covers it has passed the tap. The model marks such
 an entry when it is queued, and the data check lets only a marked entry give a record after the completing
@@ -143,8 +149,8 @@ Pipeline model
 The model is scaled to two flows, four queue slots a flow (16 in the design), 3-bit head and tail pointers (5
 bits) and two retirements a cycle (four), so an ACK that retires k entries must leave M after ceil(k/2) cycles.
 Each cycle one descriptor may enter the request R stage (a Last or Only of either flow, a First or Only of flow 0
-that writes the word keeping E, or a request-table write of flow 0) and, unless M holds, one may enter the
-response R stage (an ACK of either flow covering up to two more messages, or a response-table write of flow 0).
+counted behind E, or a request-table write of flow 0) and, unless M holds, one may enter the response R stage
+(an ACK of either flow covering up to two more messages, or a response-table write of flow 0).
 
 The stages follow :doc:`microarchitecture`. The assembler word and its valid flop are read in R, the valid with
 the write of the same edge, and the word is bypassed in A from the write of the last edge. Q takes head and tail
@@ -160,11 +166,18 @@ the ACK context valid bit. A request-table write clears the assembler valid bit 
 the R-to-C and C-to-M registers whenever M writes the head of the same flow, and an ACK that moves past a flush
 of its flow takes its own tail snapshot as head.
 
-A First or Only that keeps E stands for a start counted behind E or for the confirmation of an unconfirmed flow,
-and queues nothing. On an empty flow it takes E as any start does. ``KEEP_WRITES`` false leaves it out. The next
-packet of the flow takes the word from the bypass register after any write of the last edge, and its PSN compares
-from the bypass only after a write that advanced E. After a write that kept E they come from the macro, whose old
-word holds the same E.
+A First or Only counted behind E writes the word keeping E and queues nothing. One cycle later the W register
+writes it into the flops that hold the flow's last counted start (``counted``). On an empty flow it takes E as
+any start does. ``KEEP_WRITES`` false leaves it out. The next packet of the flow takes the word from the bypass
+register after any write of the last edge, and its PSN compares from the bypass only after a write that advanced
+E. After a write that kept E they come from the macro, whose old word holds the same E.
+
+A start behind E on a flow that has counted compares its PSN with the last counted start. When the packet ahead
+of it wrote the word at the edge of its read, the compare is the one made against that packet's PSN in the same
+cycle (``r_bypass_beyond``). Otherwise it uses the flops read in R, or the W register when that holds a count of
+the flow (``flow_counted`` into ``r_counted``). A word write that counts nothing leaves the flow confirmed or with
+a count of zero, and then the compare is not used, so the model checks it only once the flow has counted since it
+last took E or was cleared.
 
 With ``STALE_ACKS`` set, flow 0 also takes ACKs one behind its newest cover and late entries two behind it. A
 late entry enters only while flow 0 has no entry queued or in the request pipeline, so entries stay in PSN
@@ -188,8 +201,8 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
    * - data
      - The slots between head and tail equal the reference after every cycle and the others hold no entry, so
        no entry is lost, overwritten or retired twice and the head never passes the tail. The assembler word and
-       the ACK context read are the last written for their flow, or empty after a clear, and the PSN compares
-       use the E of the last written word. The stale bit that an ACK brings into M agrees with the last written
+       the ACK context read are the last written for their flow, or empty after a clear, the PSN compares use the
+       E of the last written word, and a start behind E is compared with the flow's last counted start. The stale bit that an ACK brings into M agrees with the last written
        context and its own cover.
    * - order
      - Entries retire oldest first, and every ACK leaves M after exactly ceil(k/2) cycles.
@@ -200,8 +213,8 @@ A reference queue per flow holds the messages enqueued and not yet retired or fl
 Results
 -------
 
-These are the figures of one ``make model`` run on commit 57e8ddc, which holds the models as this text describes
-them. It took 30 min 50 s in all, compiling included, and every run passed or ended on its named counterexample.
+These are the figures of one ``make model`` run on commit e0437ef, which holds the models as this text describes
+them. It took 38 min 19 s in all, compiling included, and every run passed or ended on its named counterexample.
 Runs that must pass use four threads. Counterexample searches use one thread, so that each finds the same
 shortest trace every time, except ``message-full-hold``, a liveness search over the whole space on four threads.
 
@@ -216,122 +229,108 @@ shortest trace every time, except ``message-full-hold``, a liveness search over 
      - result
    * - message
      - two queue slots, two losses, one RNR NAK, every resend
-     - 2,039,351
-     - 20
-     - counterexample
-   * - message-gap-after-closed
-     - as ``message``, gap flag of a hold inside a closed message expected on the next
-     - 4,920,260
+     - 4,784,804
      - 61
-     - pass
-   * - message-bounded
-     - as ``message-gap-after-closed``, own resends kept below the limit
-     - 4,920,260
-     - 63
-     - pass
-   * - message-whole-resends
-     - as ``message-gap-after-closed``, every resend run to its end
-     - 3,702,524
-     - 50
      - pass
    * - message-full
      - one queue slot
      - 5,567,197
-     - 65
+     - 72
      - pass
    * - message-full-lag
      - one queue slot, dropped marker reported late
      - 5,713,829
-     - 71
+     - 73
      - pass
    * - message-release
      - one response-table write, no RNR NAK
-     - 3,004,175
-     - 35
+     - 2,827,692
+     - 38
+     - pass
+   * - message-request-write
+     - one request-table write, no RNR NAK
+     - 14,063,896
+     - 180
      - pass
    * - message-joined-request
      - one joined request, no RNR NAK
-     - 13,632,782
-     - 169
+     - 13,018,926
+     - 176
      - pass
    * - message-joined-ack
      - one joined acknowledgement, no RNR NAK
-     - 2,025,631
-     - 30
-     - pass
-   * - message-no-confirm-at-e-minus-one
-     - as ``message-gap-after-closed``, no confirmation at E - 1
-     - 4,679,319
-     - 57
+     - 1,920,772
+     - 34
      - pass
    * - message-full-hold
      - one queue slot, hold kept when its marker is dropped
      - 5,375,384
-     - 64
+     - 70
      - counterexample
    * - pipeline
-     - flow 0 up to five messages ahead of the newest ACK with writes that keep E, flow 1 ACKs only
-     - 1,411,892
-     - 125
+     - flow 0 up to five messages ahead of the newest ACK with counted starts, flow 1 ACKs only
+     - 2,033,858
+     - 233
      - pass
    * - pipeline-two
-     - flow 0 up to three messages ahead, flow 1 one, no writes that keep E
+     - flow 0 up to three messages ahead, flow 1 one, no counted starts
      - 1,867,468
-     - 141
+     - 182
      - pass
    * - pipeline-keep-two
-     - flow 0 up to two messages ahead with writes that keep E, flow 1 one
-     - 1,014,185
-     - 85
+     - flow 0 up to two messages ahead with counted starts, flow 1 one
+     - 1,513,526
+     - 170
      - pass
    * - pipeline-stale
-     - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only, no writes that keep E
+     - flow 0 up to three messages ahead with stale ACKs and late entries, flow 1 ACKs only, no counted starts
      - 1,986,043
-     - 140
+     - 175
      - pass
 
-The other counterexample searches each explore fewer than 150,000 states in at most 14 s, except
-``message-no-restart`` (7,434,181 states, 90 s), ``message-stale-entry`` (4,028,597 states, 45 s),
-``message-count-every-start`` (642,924 states, 4 s) and ``pipeline-head-in-m`` (846,676 states, 113 s).
+The other counterexample searches each explore fewer than 140,000 states in at most 19 s, except
+``message-count-every-start`` (662,346 states, 6 s), ``message-no-restart`` (7,182,655 states, 99 s),
+``message-restart-at-e-minus-one`` (420,955 states, 3 s), ``message-stale-entry`` (3,978,447 states, 50 s),
+``pipeline-head-in-m`` (1,222,028 states, 187 s) and ``pipeline-pass-at-tail`` (193,940 states, 20 s).
 
 ``message`` is the default run. Its resends are cut short and follow one another, and the count stays below
 the limit in every state (``own starts stay below the limit``), so no message is queued twice, out of PSN order
-or timed from a resend. It ends instead on the gap flag of a message after a closed one, and the shortest trace
-is this. With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at
-E = 2. A timeout resends Only 0, which is counted and queues message 1 as it stands (last PSN 2, count one, gap
-flag), and the resent First 1 at E - 1 confirms the flow. Middle 2 is lost before the tap, and Last 3 holds the
-flow at E = 2. No message is open, so the gap flag waits for the next one. The NAK of 2 brings Middle 2 and
-Last 3 again, which end the hold and move E on, and the ACK of 3 records message 1. The probe Only 4 is then
-queued with the gap flag, and its ACK records it with the flag although none of its packets was missed.
-``message-gap-after-closed`` expects the flag there and passes every check, with the same resends.
+or timed from a resend. A counted start leaves the open message as it is, so a go-back-N or timeout resend that
+reaches a flow which took E from a First leaves that message to be queued at its Last. Its record then has the
+message's last PSN, its full packet count, and the gap flag only when a hold began while it was open. The data
+and gap flag checks hold every record to this, and the cover shows that such records are reached.
+``message-close-open`` runs the same traffic under the rule of a word that holds either the open message or the
+last counted start, and ends on its record (Counterexamples).
 
-Every failure of the earlier count needed ``LIMIT`` First or Only packets behind E - 1 on an unconfirmed flow
-whose E came from its own PSNs. With the last counted start these must lie at ``LIMIT`` different PSNs, which
-takes more messages in flight than the queue holds. ``message-count-every-start`` shows the earlier count ending
-on resends cut short before E - 1. ``message-bounded`` and ``message-whole-resends`` pass as well, and with the
-E - 1 confirmation switched off (``message-no-confirm-at-e-minus-one``) the model also passes, because repeats of
-a start already counted no longer add to the count.
+Every failure of the count of every start needs ``LIMIT`` First or Only packets behind E - 1 on an unconfirmed
+flow whose E came from its own PSNs. With the last counted start these must lie at ``LIMIT`` different PSNs,
+which takes more messages in flight than the queue holds. ``message-count-every-start`` shows that count ending
+on resends cut short before E - 1.
 
 ``message-full-lag`` follows the RTL, which reports a dropped marker to the hold state two edges after the
 packet that entered the hold leaves A, so a packet of the flow in the next cycle is still handled as held. The
 model lets one more packet pass as held before the report.
 
 ``message-joined-request`` and ``message-joined-ack`` show what :doc:`interface` claims for descriptors joined
-from two packets, within the limits of the joined check. After a joined request ahead of the flow's PSNs the
+from two packets, within the limits of the disturbed check. After a joined request ahead of the flow's PSNs the
 flow counts its own new First or Only packets up to the limit, starts again at the next one and records every
-message from there on, and a joined message ahead of its PSNs, queued when the first of them closes it, is
-passed over without a record. After a joined
-request behind them the flow holds at the joined E and resynchronizes at the next acknowledgement. After a joined
-acknowledgement the flow's next acknowledgement that reaches its oldest queued message restores the context.
-The messages that the join costs are those in flight and, in two cases, those of one more round trip (see
-Readings).
+message from there on. A joined Only ahead of its PSNs is passed over without a record, and a joined First is
+abandoned when the flow starts again. After a joined request behind them the flow holds at the joined E and
+resynchronizes at the next acknowledgement. After a joined acknowledgement the flow's next acknowledgement that
+reaches its oldest queued message restores the context. The messages that the join costs are those in flight
+and, in two cases, those of one more round trip (see Readings).
+
+``pipeline`` checks the last counted start with the stages of the RTL. A start that follows a counted start of
+its flow at once takes A's same-edge compare, one that follows it a cycle later takes the W register, and a later
+one takes the flops. ``pipeline-counted-w-bypass`` and ``pipeline-counted-compare`` show that each of the two
+bypasses is needed.
 
 Counterexamples
 ---------------
 
 Each run switches one rule off or back to an earlier one, or adds a check of a reading that does not hold, and
 must find its counterexample. Each trace is the shortest the checker found. PSNs and slots are those of the
-scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmation at E - 1 and passes (Results).
+scaled model.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +339,13 @@ scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmatio
    * - run
      - rule switched
      - trace
+   * - message-close-open
+     - the first counted start queues the open message with E as its last PSN, a count of one and the gap
+       flag, because the word holds either the message or the last counted start
+     - With the first message an Only, Only 0 is missed at the tap and First 1 starts the empty flow at E = 2.
+       Middle 2 is missed at the tap too, and a timeout resends Only 0, which is counted and queues message 1
+       as it stands. The ACK of 2 records message 1 with last PSN 2, a count of one and the gap flag, where the
+       message ends at 3 with three packets.
    * - message-count-every-start
      - every start behind E other than E - 1 counts, and an open message stays open (the count before the last
        counted start)
@@ -349,12 +355,6 @@ scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmatio
        queues the Only and abandons message 1. The resent First 1 is then at E and confirms the flow, and the
        resent Middle 2 and Last 3 complete message 1, so the ACK of 3 records it with the timestamp of the
        resend.
-   * - message-no-close
-     - the first counted start clears the open message without queueing it
-     - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
-       A timeout resends Only 0, which is counted and clears message 1. The resent First 1 at E - 1 confirms the
-       flow, and Middle 2 and Last 3 arrive at E with no message open. The ACK of 3 finds message 1 seen whole
-       without a record.
    * - message-no-count
      - an unconfirmed flow starts again at once (``LIMIT`` 0, the rule before the count)
      - First 0 is taken and Last 1 is lost before the tap. First 2 is ahead of E on the unconfirmed flow, which
@@ -364,24 +364,24 @@ scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmatio
    * - message-ahead-restart
      - an unconfirmed flow below its limit starts again at a First or Only ahead of E
      - First 0 is taken and Last 1 is lost before the tap. First 2 starts the unconfirmed flow again at 2 and
-       abandons message 0. After a timeout the resent First 0 is counted behind E, which queues message 2 as it
-       stands, and the resent Last 1 is ignored. The ACK of 1 finds message 0 seen whole without a record, where
-       a hold would have kept it open with its gap flag.
+       abandons message 0. After a timeout the resent First 0 is counted behind E, and the resent Last 1 is
+       ignored. The ACK of 1 finds message 0 seen whole without a record, where a hold would have kept it open
+       with its gap flag.
    * - message-no-restart
      - an unconfirmed flow at its limit does not start again
      - An Only (0) is queued, First 1 is lost before the tap and Middle 2 holds the flow at E = 1. The resent
        First ends the hold, the resent Middle 2 is lost before the tap, and Last 3 holds the flow with the queue
        full, so the dropped marker resynchronizes it. A joined First at PSN 7 starts it at E = 8, ahead of all
-       its PSNs. After a timeout the resent Only 0 and First 1 are counted up to the limit, and the joined
-       message that the first of them closes is dropped at the full queue. The probe Only 4 is then still behind
-       E and ignored, and its ACK finds it seen whole without a record.
+       its PSNs, and opens a message. After a timeout the resent Only 0 and First 1 are counted up to the limit,
+       and the resent Middle 2 and Last 3 are ignored. The probe Only 4 is then still behind E and ignored, and
+       its ACK finds it seen whole without a record.
    * - message-restart-at-e-minus-one
      - an unconfirmed flow counts a First or Only at E - 1 and starts again at it
      - With the first message an Only, Only 0 is lost before the tap and First 1 starts the empty flow at E = 2.
-       After a timeout the resent Only 0 is counted and queues message 1 (last PSN 2), and the resent First 1 at
-       E - 1 is counted up to the limit. Middle 2 is missed at the tap, and after another timeout the resent
-       Only 0 starts the flow again and is queued behind message 1. The ACK of 2 records message 1 and then
-       Only 0, out of PSN order.
+       After a timeout the resent Only 0 is counted, and the resent First 1 at E - 1 is counted up to the limit.
+       After another timeout the resent Only 0 starts the flow again, is queued and abandons message 1. The
+       resent First 1 is then at E and opens message 1 again, and Middle 2 and Last 3 queue it. The ACK of 3
+       records it with the timestamp of the resend.
    * - message-no-pass-over
      - no entry is passed over
      - A joined Only at PSN 7 starts the empty flow and is queued. Only 0 and First 1 are counted up to the
@@ -487,13 +487,22 @@ scaled model. ``message-no-confirm-at-e-minus-one`` switches off the confirmatio
      - the PSN compares are bypassed from every word write
      - As ``pipeline-word-bypass``. The second Only compares its PSN with the First's PSN plus one, which is not
        E, because the First did not advance E.
+   * - pipeline-counted-w-bypass
+     - the last counted start is read from its flops alone, without the W bypass
+     - An Only of flow 0 takes E on the empty flow and a counted First follows at once. After one empty cycle a
+       second counted First reads the flops at the edge at which W writes them, so it compares with their old
+       value.
+   * - pipeline-counted-compare
+     - the last counted start is taken from the R read alone, without the same-edge compare in A
+     - An Only of flow 0 takes E on the empty flow, and two counted Firsts follow it in consecutive cycles.
+       The second reads the flops while the first is still in A, so it compares with their old value.
 
 Readings of the specification
 -----------------------------
 
-Apart from the gap flag of the message after a closed one (``message``), the models pass with the rules of
-:doc:`interface` and the start count of the RTL, within the limits of the checks above. Writing them needed the readings below, and the runs show
-where the text says less or more than the design does.
+The models pass with the message rules and the start count of the RTL, within the limits of the checks above.
+Writing them needed the readings below, and the runs show where :doc:`interface` says less or more than the
+design does.
 
 * Late messages are not limited to empty or resynchronizing flows. A Last that only the tap missed, resent
   after a timeout that races its ACK, reaches a flow in step after the ACK has passed
@@ -513,30 +522,26 @@ where the text says less or more than the design does.
   ACK that moves past a flush of its flow takes its own tail snapshot as head. :doc:`microarchitecture` leaves
   both open. ``pipeline-head-in-m`` and ``pipeline-flush-head`` show what each prevents.
 * The abandon and ignore cases at E cannot arise from a correct requester on a flow in step, and the model
-  asserts that, so the testbench can reach them only with malformed traffic. The one exception is a message
-  closed at a counted start, whose Middles and Lasts arrive at E with no message open and count in ``IGNORED``.
+  asserts that, so the testbench can reach them only with malformed traffic.
 * A message sent before the First or Only at which an empty flow starts, and resent after it, is behind E, is
   counted in ``RETRANS`` and gives no record. While the flow is unconfirmed its First or Only also adds to the
   count when it lies beyond the last start counted, and at E - 1 it confirms the flow.
 * The count is cleared when the flow takes a packet at E, holds, takes a First or Only at E - 1 or starts
   again. Repeats of starts already counted add nothing, so resends of the same messages, whole or cut short
   before E - 1, as after repeated timeouts, NAKs or RNR NAKs, count each start once. Under the count of every
-  start they added up to the limit with fewer messages in flight than the queue holds, and the flow started again
-  behind the packets it had taken, queueing a message again from its resend (``message-count-every-start``). The
-  confirmation at E - 1 no longer changes any outcome in the model (``message-no-confirm-at-e-minus-one``).
-* A message closed at a counted start gives a record with a count of one, the gap flag and, as its last PSN, the
-  one after its First. The first acknowledgement that covers that PSN and is not stale makes the record, which can
-  be before the message is complete. This happens in normal traffic when the flow took E from a First and a
-  resend from behind E arrives before that message's next packet. The engine must queue the message, because
-  clearing it loses its record (``message-no-close``).
-* After a message is closed, a hold that starts inside it gives its gap flag to the next message that the flow
-  takes, because none is open, although no packet of that message was missed. :doc:`interface` states it with
-  the gap flag field, and ``message``, whose check predates that statement, ends on it. It needs a flow that took E from a First, a
-  resend from behind E before that message's next packet, and then a packet of the message lost before or at
-  the tap. ``message-gap-after-closed`` expects the flag on the next message and passes.
-* At the limit no message is open, because the first counted start closed it, so a start there abandons nothing.
-  Only a joined E or more messages in flight than the queue holds take a flow to the limit, and the checks excuse
-  a message lost there only when a join explains it.
+  start they add up to the limit with fewer messages in flight than the queue holds, and the flow starts again
+  behind the packets it has taken, queueing a message again from its resend (``message-count-every-start``).
+* A flow that took E from a First and then counts a resend from behind E, as after a go-back-N resend, keeps
+  that First's message open. Its next packets at E complete it, and it gives one record with its own last PSN,
+  count and gap flag, timed from its First and made by the acknowledgement of its Last. An acknowledgement of one
+  of its Middles records nothing.
+* At the limit a First or Only abandons the open message (``ABANDONED``), as a start at E does. Only a joined E
+  or more messages in flight than the queue holds take a flow to the limit. With a joined E the open message is
+  the joined one, and the checks excuse a message lost there only when a join explains it.
+* A request-table write empties the flow and leaves its queue, so a message that was queued before the write and
+  is resent after it can be taken again by the empty flow and queued a second time. The model checks the
+  messages in flight at the write only for the PSN range of their records, and every message sent after the
+  write in full.
 * After a join behind the flow's PSNs, a Middle or Last of a message in flight is ahead of E and starts a hold at
   the joined E, which nothing resends. A flow that started again at a resend can likewise hold at a PSN that the
   responder already has and the requester does not send again. Such a hold lasts until the next acknowledgement
@@ -556,39 +561,41 @@ What the models leave out
 
 The message model has one flow, four request PSNs and two probes, and no PSN wrap, so neither the serial order
 edge at 2^23 nor the wrap of the 2-bit hold number is checked. It has at most two losses and one RNR NAK, so at
-most two holds. It leaves out the MSN check, packet count saturation and request-table writes, so the end of the
-unconfirmed state and the clearing of the count at a request-table write are not checked, and has at most one
-response-table write, in a run without the RNR NAK. A run has at most one joined descriptor, at one of two fixed
-PSNs, and none is combined with a response-table write.
+most two holds. A packet that only the responder misses is left out, because the engine sees it as a packet
+followed by its resend, as after a spurious timeout. The model leaves out the MSN check and packet count
+saturation. A run has at most one response-table write, one request-table write or one joined descriptor, at
+one of two fixed PSNs, and such a run leaves out the RNR NAK.
 
 The count is checked with a limit of two, the model's queue depth. This shows the rule at the RTL's ratio of
 limit to messages in flight: the flow's own resends, whole or cut short, count at most one start, so they never
 start the flow again, are never queued twice and never give a record out of PSN order or from a resend
-(``message``, ``message-gap-after-closed``). It also shows that a joined E ahead of the flow's PSNs costs the
-messages whose First or Only arrives behind it before the limit and that the flow records again after the limit
-(``message-joined-request``, ``message-no-restart``). It does not check the value 16, the count's place in bits
-6:2 of the word, the last counted start's place in the low 24 bits of the first-timestamp field and its serial
-compare, the boundary between the 16th and 17th start, or traffic with more messages in flight than the queue
-holds. ``message-count-every-start`` fails at any scale, because there the counts of repeated resends add up.
-A message has at most three packets, so a closed message has at most two after its First, and the trace of the
-gap flag on the next message takes both of the model's losses.
+(``message``). It also shows that a joined E ahead of the flow's PSNs costs the messages whose First or Only
+arrives behind it before the limit and that the flow records again after the limit (``message-joined-request``,
+``message-no-restart``). It does not check the value 16, the count's place in bits 6:2 of the word, the values
+held in the flops of the last counted start and their serial compare, the boundary between the 16th and 17th
+start, or traffic with more messages in flight than the queue holds, in which a flow's own message can be open
+at the limit. ``message-count-every-start`` fails at any scale, because there the counts of repeated resends add
+up. A message has at most three packets, so a message inside which a start is counted has at most two packets
+after its First.
 
 The pipeline model leaves out the D and T stages and the lanes (a descriptor enters R directly), output
 back-pressure and the records register, the marker, dropped-marker and release reports to the assembler and the
 assembler's hold and unconfirmed state (the message model covers their rules), the 64-cycle cancel of a table
-access and table writes of flow 1. The assembler's hold, epoch, resync and unconfirmed flops are read with the same
-write and A-stage bypasses as its valid flop, which the model checks. The word is checked as a whole, for whether
-it and the E that the compares use are the last written, so its fields, the start count and the last counted
-start among them, are not. Writes that keep E are of flow 0 only, and none of them queues an entry, so the start
-that closes an open message, which keeps E and queues the message in the marker's form, is not checked. With them ``pipeline-two`` took 267 s, close to the time limit, so it and
-``pipeline-stale`` leave them out, and ``pipeline-keep-two`` checks them with both flows queueing and flow 0 at
-most two messages ahead. Stale ACKs are of flow 0 only, one behind its newest cover, and a late entry enters only
-an empty queue, with the ACK's MSN check and ``STALE`` count left out. Entries enter in PSN order, so the pass-over
-is checked only to pass nothing over, and ``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is left
-out. It runs in two sizes because one run with both flows queueing up to five messages took over seven minutes. The
-first size fills flow 0's queue and meets the full check while flow 1 only acknowledges, and the second lets both
-flows queue with flow 0 at most three messages ahead. ``pipeline-stale`` keeps flow 0 to three messages ahead as
-well, because with five it did not finish within five minutes.
+access and table writes of flow 1. The valid flop is written at the edge after A, which stands for the RTL's W
+register with its bypass into the read, and the hold, epoch, resync and unconfirmed flops are read in the same
+way. Only the last counted start has its own W register in the model. The word is checked as a whole, for
+whether it and the E that the compares use are the last written, and the last counted start for whether the
+compared start is the flow's last counted one, so neither their fields nor the PSN values are checked. Counted
+starts are of flow 0 only and queue nothing. A start behind E that is not counted writes nothing and compares as
+a counted one does, and the confirmation of an unconfirmed flow writes the word as a counted start does without
+the flops, so the model leaves both out. ``pipeline-two`` and ``pipeline-stale`` also leave out counted starts to
+stay within the time limit, and ``pipeline-keep-two`` checks them with both flows queueing and flow 0 at most two
+messages ahead. Stale ACKs are of flow 0 only, one behind its newest cover, and a late entry enters only an empty
+queue, with the ACK's MSN check and ``STALE`` count left out. Entries enter in PSN order, so the pass-over is
+checked only to pass nothing over, and ``pipeline-pass-at-tail`` shows why the slot at the tail snapshot is left
+out. The model runs in two sizes to stay within the time limit. The first size fills flow 0's queue and meets
+the full check while flow 1 only acknowledges, and the second lets both flows queue with flow 0 at most three
+messages ahead. ``pipeline-stale`` keeps flow 0 to three messages ahead as well.
 
 Bench cases
 -----------
@@ -661,34 +668,39 @@ Each counterexample and each reading above is proposed as a testbench case, at t
        message 0's record measures from its first transmission and has the gap flag.
    * - ``msg_unconfirmed_count_limit``
      - On an empty flow the Onlys at P to P + 16 are lost before the tap and First P + 17 starts the flow. The
-       17 Onlys are then resent in order before anything else: each counts in ``RETRANS``, the first queues the
-       message of P + 17 with a count of one and the gap flag, the first 16 are counted, and the 17th starts the
-       flow again and is queued.
+       17 Onlys are then resent in order before anything else: each counts in ``RETRANS``, the first 16 are
+       counted and leave the message of P + 17 open, and the 17th starts the flow again, abandons that message
+       (``ABANDONED``) and is queued. No record has the PSN of P + 17.
    * - ``msg_unconfirmed_stacked_resends``
      - A First starts an empty flow, and the nine Onlys sent before it were not seen at the tap. Two go-back-N
        resends from the oldest Only follow, the second starting before the first reaches the First: the first
-       resent Only queues the First's message with a count of one and the gap flag, the second resend counts
-       nothing, the flow does not start again, and no message is queued twice or recorded from a resend.
+       resent Only is counted and leaves the First's message open, the second resend counts nothing, the flow
+       does not start again, and no message is queued twice or recorded from a resend.
    * - ``msg_unconfirmed_whole_resends``
      - On an empty flow an Only at P is lost before the tap and First P + 1 starts the flow. 17 timeout resends
        of Only P and First P + 1 follow, each whole, then the rest of message P + 1 and its ACK: every resend
-       counts in ``RETRANS``, the first resent Only queues message P + 1 with a count of one and the gap flag,
-       none starts the flow again, the rest of the message counts in ``IGNORED``, and message P + 1 gives one
-       record, from its first transmission.
-   * - ``msg_unconfirmed_close_open``
+       counts in ``RETRANS``, none starts the flow again, and message P + 1 gives one record with its full
+       packet count and no gap flag, from its first transmission.
+   * - ``msg_unconfirmed_counted_open``
      - On an empty flow an Only at P is lost before the tap, First P + 1 starts the flow, and a timeout resends
-       Only P and First P + 1 before Middle P + 2 is sent: message P + 1 is queued at the resent Only (last PSN
-       P + 2, count one, gap flag), the resent First confirms the flow, its Middle and Last count in
-       ``IGNORED``, and the ACK of P + 2 or later records it from the first transmission of its First.
-   * - ``msg_closed_message_hold``
-     - As ``msg_unconfirmed_close_open``, with Middle P + 2 lost before the tap, Last P + 3, the NAK of P + 2
-       and its resend, then Only P + 4 and its ACK: the Last holds the flow, and the record of Only P + 4 has the
-       gap flag that the hold leaves for the next message.
+       Only P and First P + 1 before Middle P + 2 is sent: the resent Only is counted and message P + 1 stays
+       open, the resent First confirms the flow, and Middle P + 2 and Last P + 3 complete it. An ACK of P + 2
+       records nothing, and the ACK of P + 3 records message P + 1 with last PSN P + 3, a count of three and no
+       gap flag, from the first transmission of its First.
+   * - ``msg_counted_open_hold``
+     - As ``msg_unconfirmed_counted_open``, with Middle P + 2 lost before the tap, Last P + 3, the NAK of P + 2
+       and its resend, then Only P + 4 and its ACK: the Last holds the flow, message P + 1's record has a count
+       of three and the gap flag, and the record of Only P + 4 has no gap flag.
+   * - ``msg_table_write_go_back_n``
+     - Only P and its ACK, then Only P + 1, which only the responder misses, a request-table write of the flow,
+       First P + 2, the NAK of P + 1, the resend of Only P + 1, First P + 2 and Middle P + 3, then Last P + 4
+       and its ACK: Only P + 1 gives its record, and message P + 2 gives one record with last PSN P + 4, a count
+       of three and no gap flag, made by the ACK of its Last and timed from its first transmission.
    * - ``pipe_count_write_then_packet``
      - On an unconfirmed flow a First behind E and, in the next cycle, a packet of the flow at E, which is taken.
        Then, on a flow with 15 counted starts, a First behind E beyond the last counted start and, in the next
        cycle, a First behind E beyond that one: the second starts the flow again. With the second First at the
-       PSN of the first, nothing is counted.
+       PSN of the first, nothing is counted. The same with one and with two empty cycles between the two Firsts.
    * - ``msg_joined_only_ahead``
      - A joined Only far ahead of the flow's PSNs on an empty flow, then messages and their ACKs: the next 16
        First or Only packets at new PSNs count in ``RETRANS`` without records, the joined entry is passed over without a
