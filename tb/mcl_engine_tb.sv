@@ -1911,10 +1911,11 @@ module mcl_engine_tb;
     counted_then_held_back_to_back();
     resends_cut_short();
     starts_out_of_order_back_to_back();
-    open_first_closed(0);
-    open_first_closed(1);
+    open_first_left_open(0);
+    open_first_left_open(1);
     joined_first_on_emptied_flow();
     open_first_confirmed();
+    for (int variant = 0; variant < 3; variant++) go_back_n_after_table_write(variant);
     for (int variant = 0; variant < 3; variant++) resync_ended_by_table_write(variant);
 
     // the other flows carry generated traffic while flow 10 moves
@@ -2247,13 +2248,12 @@ module mcl_engine_tb;
   // behind it is made of retransmissions, and the Only gives its record, with its gap flag and its
   // first timestamp, once its own resend is acknowledged. Flow y takes a First far ahead of its PSNs,
   // as a descriptor joined from two packets can carry. Its next 16 starts are retransmissions and
-  // give no record, and so is the Last of the 16th message, which follows them. The first of them
-  // closes the far First, which is queued ahead of y's PSNs and later passed over. The First of the
-  // 17th message starts y again. A timeout resend of the 17 messages before the 17th's Last counts
-  // 16 starts again and restarts nothing, since the restart cleared the count. Its first start
-  // closes the 17th message, so that message is recorded with one packet, the gap flag and E as
-  // its last PSN, and timed from its first transmission. Its First at E - 1 confirms y, and the
-  // Last that follows at E is ignored.
+  // give no record, and so is the Last of the 16th message, which follows them. The far First stays
+  // open through them, and the First of the 17th message starts y again and abandons it. A timeout
+  // resend of the 17 messages before the 17th's Last counts 16 starts again and restarts nothing,
+  // since the restart cleared the count, and leaves the 17th message open. Its First at E - 1
+  // confirms y, and the Last that follows at E completes the message with two packets, timed from
+  // its first transmission.
   task automatic restart_after_resynchronization();
     string where = "restart after resynchronization";
     int x;
@@ -2325,7 +2325,7 @@ module mcl_engine_tb;
     settle();
     ack[1] = ack_sent(y, q + 22, n + 19);
     settle();
-    wanted[1].push_back(record_of(y, first[1], ack[1], 1, 1, q + 22));
+    wanted[1].push_back(record_of(y, first[1], ack[1], 2, 0, q + 22));
     first[2] = request_sent(y, ONLY, q + 23);
     settle();
     ack[1] = ack_sent(y, q + 23, n + 20);
@@ -2336,7 +2336,7 @@ module mcl_engine_tb;
     logging_records = 0;
     check_records(x, wanted[0], where);
     check_records(y, wanted[1], where);
-    check_moves(opening, '{2, 40, 1, 1, 0, 0, 2, 7, 8, 0, 6}, where);
+    check_moves(opening, '{2, 40, 0, 2, 0, 0, 2, 6, 8, 0, 6}, where);
     check_counters(where);
     traffic.agent[x].next_psn = p + 6;
     traffic.agent[x].msn = m + 4;
@@ -2559,11 +2559,12 @@ module mcl_engine_tb;
 
   // The bound of the count. Sixteen Onlys of a flow in step are queued when its request entry is
   // written again, and the flow takes E from the First of the 17th message. The NAK's go-back-N
-  // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The first
-  // Only closes the open First, which meets the full queue and is dropped (QFULL). The count
-  // reaches 16, and the First at E - 1 restarts nothing and confirms the flow, so each of the 16
-  // Onlys gives one record, from its first transmission. The Last of the 17th message then finds no
-  // open message, its timeout resend is a retransmission, and its ACK retires nothing.
+  // resend repeats the 16 Onlys, each behind E and not at E - 1, and the First at E - 1. The count
+  // reaches 16 with the First still open, and the First at E - 1 restarts nothing and confirms the
+  // flow, so each of the 16 Onlys gives one record, from its first transmission. The resend is
+  // acknowledged before the Last comes, so the queue has room for the 17th message, which gives
+  // its record with two packets. The timeout resend of that message after its Last is a
+  // retransmission.
   task automatic sixteen_behind();
     string where = "16 starts resent behind E";
     int f;
@@ -2571,14 +2572,14 @@ module mcl_engine_tb;
     bit [23:0] m;
     bit [63:0] wanted [$];
     longint opening [11];
-    send_item first [18];
+    send_item first [19];
     send_item ack;
     start_case(f, p, m, opening);
     in_step(f, p, m, wanted);
     for (int i = 2; i < 18; i++) first[i] = request_sent(f, ONLY, p + 24'(i));
     settle();
     write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
-    traffic.rq(f, FIRST, p + 18);
+    first[18] = request_sent(f, FIRST, p + 18);
     settle();
     traffic.rs(f, NAK, p + 2, m + 2);
     settle();
@@ -2593,9 +2594,10 @@ module mcl_engine_tb;
     traffic.rq(f, FIRST, p + 18);
     traffic.rq(f, LAST, p + 19);
     settle();
-    traffic.rs(f, ACK, p + 19, m + 19);
+    ack = ack_sent(f, p + 19, m + 19);
     settle();
-    end_case(f, wanted, opening, '{0, 19, 1, 0, 1, 0, 1, 18, 4, 1, 18}, where);
+    wanted.push_back(record_of(f, first[18], ack, 2, 0, p + 19));
+    end_case(f, wanted, opening, '{0, 19, 0, 0, 0, 0, 0, 19, 4, 1, 19}, where);
     traffic.agent[f].next_psn = p + 20;
     traffic.agent[f].msn = m + 19;
   endtask
@@ -2881,12 +2883,12 @@ module mcl_engine_tb;
   // The request entry of a flow in step is written again with Onlys P + 2 and P + 3 in flight, and
   // the flow takes E from First P + 4, which opens a message. Only P + 2 comes back before any
   // other packet of that message, after a NAK (0) or as a timeout resend in the slot after the
-  // First (1). It closes the open message, which is queued with one packet, the gap flag, E as its
-  // last PSN and the timestamp of First P + 4. P + 3 counts and P + 4 at E - 1 confirms the flow,
-  // so the Middle and Last of the resent message at E are ignored. The ACK of P + 6 gives the three
-  // records, and the next two messages give theirs as usual.
-  task automatic open_first_closed(int variant);
-    string where = $sformatf("open First closed by a resend (%0d)", variant);
+  // First (1). P + 2 and P + 3 count and leave the message open, and P + 4 at E - 1 confirms the
+  // flow, so the Middle and Last of the resent message at E complete it with three packets, timed
+  // from First P + 4. The ACK of P + 6 gives the three records, and the next two messages give
+  // theirs as usual.
+  task automatic open_first_left_open(int variant);
+    string where = $sformatf("open First left open by a resend (%0d)", variant);
     int f;
     bit [23:0] p;
     bit [23:0] m;
@@ -2916,7 +2918,7 @@ module mcl_engine_tb;
     settle();
     wanted.push_back(record_of(f, first[2], ack, 1, 0, p + 2));
     wanted.push_back(record_of(f, first[3], ack, 1, 0, p + 3));
-    wanted.push_back(record_of(f, first[4], ack, 1, 1, p + 5));
+    wanted.push_back(record_of(f, first[4], ack, 3, 0, p + 6));
     first[0] = request_sent(f, ONLY, p + 7);
     first[1] = request_sent(f, FIRST, p + 8);
     traffic.rq(f, LAST, p + 9);
@@ -2925,19 +2927,18 @@ module mcl_engine_tb;
     settle();
     wanted.push_back(record_of(f, first[0], ack, 1, 0, p + 7));
     wanted.push_back(record_of(f, first[1], ack, 2, 0, p + 9));
-    end_case(f, wanted, opening, '{0, 3, 2, 0, 0, 0, 0, 7, 4, variant == 0, 7}, where);
+    end_case(f, wanted, opening, '{0, 3, 0, 0, 0, 0, 0, 7, 4, variant == 0, 7}, where);
     traffic.agent[f].next_psn = p + 10;
     traffic.agent[f].msn = m + 7;
   endtask
 
   // The request entry of a flow in step is written again, and the emptied flow takes a First far
   // ahead of its PSNs, as a descriptor joined from two packets can carry. The flow's next 16
-  // messages, Onlys and messages of three packets in turn from P + 2 on, lie behind that E. The
-  // first Only closes the far First, which is queued ahead of the flow's PSNs, and each of the 16
-  // starts counts, so none of these messages is queued. The Only of the 17th message starts the
-  // flow again, and the 18th, at E, confirms it. Their ACK passes the far entry over and gives
-  // their two records, with one count in MSN_ERR for the 16 messages that gave none. The next
-  // message gives its record as usual.
+  // messages, Onlys and messages of three packets in turn from P + 2 on, lie behind that E. Each
+  // of the 16 starts counts and leaves the far First open, so none of these messages is queued.
+  // The Only of the 17th message starts the flow again and abandons the far First, and the 18th,
+  // at E, confirms the flow. Their ACK gives their two records, with one count in MSN_ERR for the
+  // 16 messages that gave none. The next message gives its record as usual.
   task automatic joined_first_on_emptied_flow();
     string where = "joined First on an emptied flow";
     int f;
@@ -2977,7 +2978,7 @@ module mcl_engine_tb;
     ack = ack_sent(f, c, m + 21);
     settle();
     wanted.push_back(record_of(f, first[0], ack, 1, 0, c));
-    end_case(f, wanted, opening, '{0, 33, 0, 0, 0, 0, 1, 6, 4, 0, 5}, where);
+    end_case(f, wanted, opening, '{0, 33, 0, 1, 0, 0, 1, 5, 4, 0, 5}, where);
     traffic.agent[f].next_psn = c + 1;
     traffic.agent[f].msn = m + 21;
   endtask
@@ -3016,6 +3017,73 @@ module mcl_engine_tb;
     end_case(f, wanted, opening, '{0, 4, 0, 0, 0, 0, 1, 1, 1, 1, 1}, where);
     traffic.agent[f].next_psn = p + 3;
     traffic.agent[f].msn = m + 3;
+  endtask
+
+  // A go-back-N resend after a request-table write. The flow is in step at P, and the responder
+  // loses Only A at P + 1 after the tap. The request entry is written again, and the emptied flow
+  // takes E from First B at P + 2, which opens B. A NAK with PSN P + 1 sends the requester back to
+  // A. The resent Only A is a counted start and leaves B open, First B at E - 1 confirms the flow,
+  // and Middle P + 3 and Last P + 4 complete B, which gives one record with three packets, timed
+  // from its first transmission, when the ACK of its Last comes.
+  //   1: the responder also acknowledges B's Middle, which retires A alone.
+  //   2: B's resent Middle is lost before the tap, so Last B holds the flow and B takes the gap
+  //      flag. A NAK with PSN P + 3 brings the Middle and Last again, and the next message, Only C
+  //      at P + 5, has no gap flag.
+  task automatic go_back_n_after_table_write(int variant);
+    string names [3] = '{"go-back-N after a table write", "go-back-N after a table write, Middle acknowledged",
+                         "go-back-N after a table write, Middle lost"};
+    string where = names[variant];
+    int moves [3][11] = '{'{0, 2, 0, 0, 0, 0, 0, 3, 2, 1, 3}, '{0, 2, 0, 0, 0, 0, 0, 3, 3, 1, 3}, '{1, 2, 0, 0, 0, 0, 0, 4, 3, 2, 4}};
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first [3];
+    send_item ack;
+    start_case(f, p, m, opening);
+    first[0] = request_sent(f, ONLY, p);
+    settle();
+    ack = ack_sent(f, p, m + 1);
+    settle();
+    wanted.push_back(record_of(f, first[0], ack, 1, 0, p));
+    first[1] = request_sent(f, ONLY, p + 1);
+    settle();
+    write_register(12'h400 + 12'(4 * address_of(0, request_qps[f])), {1'b1, 7'(f), request_qps[f]});
+    first[2] = request_sent(f, FIRST, p + 2);
+    settle();
+    traffic.rs(f, NAK, p + 1, m + 1);
+    settle();
+
+    // the resend, and the acknowledgement of B's Middle or the NAK of its loss
+    traffic.rq(f, ONLY, p + 1);
+    traffic.rq(f, FIRST, p + 2);
+    if (variant < 2) traffic.rq(f, MIDDLE, p + 3);
+    else traffic.rq(f, LAST, p + 4);
+    settle();
+    if (variant > 0) begin
+      int kind = variant == 1 ? ACK : NAK;
+      ack = ack_sent(f, p + 3, m + 2, kind);
+      settle();
+      wanted.push_back(record_of(f, first[1], ack, 1, 0, p + 1, kind));
+      if (variant == 2) traffic.rq(f, MIDDLE, p + 3);
+    end
+    traffic.rq(f, LAST, p + 4);
+    settle();
+    ack = ack_sent(f, p + 4, m + 3);
+    settle();
+    if (variant == 0) wanted.push_back(record_of(f, first[1], ack, 1, 0, p + 1));
+    wanted.push_back(record_of(f, first[2], ack, 3, variant == 2, p + 4));
+    if (variant == 2) begin
+      first[0] = request_sent(f, ONLY, p + 5);
+      settle();
+      ack = ack_sent(f, p + 5, m + 4);
+      settle();
+      wanted.push_back(record_of(f, first[0], ack, 1, 0, p + 5));
+    end
+    end_case(f, wanted, opening, moves[variant], where);
+    traffic.agent[f].next_psn = variant == 2 ? p + 6 : p + 5;
+    traffic.agent[f].msn = variant == 2 ? m + 4 : m + 3;
   endtask
 
   // A response-table write ends a resynchronization as it ends a hold. A flow in step holds at

@@ -409,20 +409,14 @@ module mcl_model;
     end
 
     // A PSN half the serial space away counts as behind. A start at E - 1 repeats the packet that
-    // set E, so it confirms an unconfirmed flow. Any other start behind E closes a message still
-    // open, which goes to the queue with E as its last PSN, one packet and the gap flag, and is
-    // counted when it is the first or lies ahead of the last start counted.
+    // set E, so it confirms an unconfirmed flow. Any other start behind E is counted when it is the
+    // first or lies ahead of the last start counted, and leaves the open message as it is.
     if (distance != 0 && distance <= 24'h80_0000) begin
       count(RETRANS);
       if (s.unconfirmed && (kind == FIRST || kind == ONLY)) begin
         if (distance == 1) begin
           s.unconfirmed = 0;
           s.start_count = 0;
-        end else if (s.open) begin
-          void'(enqueue(s, message(s.expected, s.open_timestamp, 1, 1)));
-          s.open = 0;
-          s.start_count = 1;
-          s.last_counted = psn;
         end else if (s.start_count == 0 || behind(s.last_counted, psn)) begin
           s.start_count++;
           s.last_counted = psn;
