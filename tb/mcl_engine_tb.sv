@@ -1903,18 +1903,22 @@ module mcl_engine_tb;
     watched_mid_stream(0);
     watched_mid_stream(1);
     first_without_last();
-    sixteen_behind();
+    sixteen_behind(0);
+    sixteen_behind(1);
     fifteen_behind_then_loss();
     timeouts_to_e_minus_one();
     resends_short_of_e_minus_one();
     counted_then_confirmed_back_to_back();
     counted_then_held_back_to_back();
     resends_cut_short();
-    starts_out_of_order_back_to_back();
+    starts_out_of_order(0, 0);
+    starts_out_of_order(1, 0);
+    starts_out_of_order(1, 1);
     open_first_left_open(0);
     open_first_left_open(1);
     joined_first_on_emptied_flow();
     open_first_confirmed();
+    gap_kept_through_counted_start();
     for (int variant = 0; variant < 3; variant++) go_back_n_after_table_write(variant);
     for (int variant = 0; variant < 3; variant++) resync_ended_by_table_write(variant);
 
@@ -2564,9 +2568,11 @@ module mcl_engine_tb;
   // flow, so each of the 16 Onlys gives one record, from its first transmission. The resend is
   // acknowledged before the Last comes, so the queue has room for the 17th message, which gives
   // its record with two packets. The timeout resend of that message after its Last is a
-  // retransmission.
-  task automatic sixteen_behind();
-    string where = "16 starts resent behind E";
+  // retransmission. In the second variant a late copy of Only P + 17 follows the resend, as a
+  // timeout resend that races it, and must count as a retransmission only, because the First at
+  // E - 1 has confirmed the flow.
+  task automatic sixteen_behind(bit late);
+    string where = late ? "16 starts resent behind E, then a late Only" : "16 starts resent behind E";
     int f;
     bit [23:0] p;
     bit [23:0] m;
@@ -2586,6 +2592,10 @@ module mcl_engine_tb;
     for (int i = 2; i < 18; i++) traffic.rq(f, ONLY, p + 24'(i));
     traffic.rq(f, FIRST, p + 18);
     settle();
+    if (late) begin
+      traffic.rq(f, ONLY, p + 17);
+      settle();
+    end
     ack = ack_sent(f, p + 17, m + 18);
     settle();
     for (int i = 2; i < 18; i++) wanted.push_back(record_of(f, first[i], ack, 1, 0, p + 24'(i)));
@@ -2597,7 +2607,7 @@ module mcl_engine_tb;
     ack = ack_sent(f, p + 19, m + 19);
     settle();
     wanted.push_back(record_of(f, first[18], ack, 2, 0, p + 19));
-    end_case(f, wanted, opening, '{0, 19, 0, 0, 0, 0, 0, 19, 4, 1, 19}, where);
+    end_case(f, wanted, opening, '{0, late ? 20 : 19, 0, 0, 0, 0, 0, 19, 4, 1, 19}, where);
     traffic.agent[f].next_psn = p + 20;
     traffic.agent[f].msn = m + 19;
   endtask
@@ -2849,9 +2859,13 @@ module mcl_engine_tb;
   // Q - 4. The first of each pair lies ahead of every start counted and counts. The second lies
   // behind it and must not count, although it is ahead of the start that the macro still holds
   // when the two reach the assembler in consecutive cycles. The count stays at 14, and Q at E - 1
-  // confirms the flow, so nothing starts it again.
-  task automatic starts_out_of_order_back_to_back();
-    string where = "starts out of order back to back";
+  // confirms the flow, so nothing starts it again. With a slot between the two of each pair, the
+  // second mostly reaches the table stage while the first is in the write register, so it must take
+  // the last counted start from that register. That runs on two fresh flows, with their PSNs in the
+  // lower and the upper half of the serial space, so that a compare with a start that was never
+  // written fails on one of them.
+  task automatic starts_out_of_order(int slots, bit upper);
+    string where = slots ? $sformatf("starts out of order a slot apart (%0d)", upper) : "starts out of order back to back";
     int f;
     bit [23:0] q;
     bit [23:0] m;
@@ -2860,11 +2874,13 @@ module mcl_engine_tb;
     send_item first [2];
     send_item ack;
     start_case(f, q, m, opening);
+    if (slots) q = {upper, 1'b0, q[21:0]} + 24'h100;
     q = q + 30;
     first[0] = request_sent(f, ONLY, q);
     settle();
     for (int i = 29; i > 2; i -= 2) begin
       traffic.rq(f, ONLY, q - 24'(i));
+      traffic.pause(0, slots);
       traffic.rq(f, ONLY, q - 24'(i + 1));
     end
     traffic.rq(f, ONLY, q);
@@ -2981,6 +2997,42 @@ module mcl_engine_tb;
     end_case(f, wanted, opening, '{0, 33, 0, 1, 0, 0, 1, 5, 4, 0, 5}, where);
     traffic.agent[f].next_psn = c + 1;
     traffic.agent[f].msn = m + 21;
+  endtask
+
+  // The engine alone misses Middle P + 3 of a flow in step, so the flow holds at P + 3, and the ACK
+  // of P + 4 retires the marker. The resynchronizing flow abandons First P + 2 and takes First
+  // P + 5 with the gap flag. A timeout resend of message P + 2, which raced the ACK, then arrives
+  // behind E. Its First is a counted start and must leave the open message and its gap flag as
+  // they are, so Middle P + 6 and Last P + 7 complete it with three packets and the gap flag.
+  task automatic gap_kept_through_counted_start();
+    string where = "gap flag kept through a counted start";
+    int f;
+    bit [23:0] p;
+    bit [23:0] m;
+    bit [63:0] wanted [$];
+    longint opening [11];
+    send_item first;
+    send_item ack;
+    start_case(f, p, m, opening);
+    in_step(f, p, m, wanted);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, LAST, p + 4);
+    settle();
+    traffic.rs(f, ACK, p + 4, m + 3);
+    settle();
+    first = request_sent(f, FIRST, p + 5);
+    traffic.rq(f, FIRST, p + 2);
+    traffic.rq(f, MIDDLE, p + 3);
+    traffic.rq(f, LAST, p + 4);
+    traffic.rq(f, MIDDLE, p + 6);
+    traffic.rq(f, LAST, p + 7);
+    settle();
+    ack = ack_sent(f, p + 7, m + 4);
+    settle();
+    wanted.push_back(record_of(f, first, ack, 3, 1, p + 7));
+    end_case(f, wanted, opening, '{1, 3, 0, 1, 0, 0, 1, 3, 4, 0, 3}, where);
+    traffic.agent[f].next_psn = p + 8;
+    traffic.agent[f].msn = m + 4;
   endtask
 
   // The engine starts to watch a flow at First P, and a timeout resend of First P at E - 1 confirms
