@@ -1,1 +1,1 @@
-s/^  wire \[6:0\]  keep_count = start_behind ? {count\[6:2\] + 5'd1, 2'd0} : {6'd0, count\[0\]};/  wire [6:0]  keep_count = start_behind ? {count[6:2] + 5'd1, 2'd0} : confirm_resend ? count : {6'd0, count[0]};/
+s/^  wire \[6:0\]  keep_count = start_behind ? {count\[6:2\] + 5'd1, 1'b0, count\[0\]} : {6'd0, count\[0\]};/  wire [6:0]  keep_count = start_behind ? {count[6:2] + 5'd1, 1'b0, count[0]} : confirm_resend ? count : {6'd0, count[0]};/

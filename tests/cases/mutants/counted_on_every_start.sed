@@ -1,0 +1,1 @@
+s/^    w_count       <= start_counted;/    w_count       <= start_behind;/
