@@ -3712,12 +3712,57 @@ module mcl_engine_tb;
 
   // -- races
 
+  // Counted starts on every flow, with the last counted start read from the flow's own flops. Each
+  // fresh flow takes E from Only Q and gets 16 pairs of starts out of order, L then L - 1 for L from
+  // Q - 33 to Q - 3, so that exactly the 16 first starts count. Only Q + 5 then starts the flow
+  // again. The flows take their turns packet by packet, so every compare reads the flops. The last
+  // counted starts lie just below 0x800000 on even flows and just below 0x1000000 on odd ones,
+  // where they have bits 5 to 22 and in turn bits 1 to 4 set, so a flop bit that is lost or set, or
+  // a flow's flops never written, moves the restart.
+  task automatic counted_on_every_flow();
+    string where = "starts out of order on every flow";
+    int flows = u_model.flows;
+    bit [23:0] q [$];
+    send_item first [2][$];
+    send_item ack [$];
+    longint opening [11];
+    read_moves(opening);
+    record_log.delete();
+    logging_records = 1;
+    for (int f = 0; f < flows; f++) begin
+      q.push_back(f % 2 ? 24'h000001 : 24'h800001);
+      first[0].push_back(request_sent(f, ONLY, q[f]));
+    end
+    settle();
+    for (int k = 0; k < 16; k++) begin
+      for (int f = 0; f < flows; f++) traffic.rq(f, ONLY, q[f] - 24'(33 - 2 * k));
+      for (int f = 0; f < flows; f++) traffic.rq(f, ONLY, q[f] - 24'(34 - 2 * k));
+    end
+    for (int f = 0; f < flows; f++) first[1].push_back(request_sent(f, ONLY, q[f] + 5));
+    settle();
+    for (int f = 0; f < flows; f++) ack.push_back(ack_sent(f, q[f] + 5, traffic.agent[f].msn + 2));
+    settle();
+    wait_records();
+    logging_records = 0;
+    for (int f = 0; f < flows; f++) begin
+      bit [63:0] wanted [$];
+      wanted.push_back(record_of(f, first[0][f], ack[f], 1, 0, q[f]));
+      wanted.push_back(record_of(f, first[1][f], ack[f], 1, 0, q[f] + 5));
+      check_records(f, wanted, where);
+      traffic.agent[f].next_psn = q[f] + 6;
+      traffic.agent[f].msn += 2;
+    end
+    check_moves(opening, '{flows, 32 * flows, 0, 0, 0, 0, 0, 2 * flows, flows, 0, 2 * flows}, where);
+    check_counters(where);
+  endtask
+
   task automatic run_races();
     int single [3] = '{85, 19, 90};
     int paired [4] = '{33, 46, 61, 78};
     bring_up(1250);
     setup(u_model.flows);
     warm_up();
+    counted_on_every_flow();
 
     // two Onlys confirm every flow, so that a later packet ahead of E holds it
     for (int f = 0; f < u_model.flows; f++) begin
