@@ -3713,9 +3713,9 @@ module mcl_engine_tb;
   // -- races
 
   // Counted starts on every flow, with the last counted start read from the flow's own flops. Each
-  // fresh flow takes E from Only Q and gets 16 pairs of starts out of order, L then L - 1 for L from
-  // Q - 33 to Q - 3, so that exactly the 16 first starts count. Only Q + 5 then starts the flow
-  // again. The flows take their turns packet by packet, so every compare reads the flops. The last
+  // fresh flow takes E from Only Q and gets 15 pairs of starts out of order, L then L - 1 for L from
+  // Q - 33 to Q - 5, and then Q - 3. Only the 16 L count, and the start after the 16th, Only Q + 5,
+  // starts the flow again. The flows take their turns packet by packet, so every compare reads the flops. The last
   // counted starts lie just below 0x800000 on even flows and just below 0x1000000 on odd ones,
   // where they have bits 5 to 22 and in turn bits 1 to 4 set, so a flop bit that is lost or set, or
   // a flow's flops never written, moves the restart.
@@ -3736,7 +3736,7 @@ module mcl_engine_tb;
     settle();
     for (int k = 0; k < 16; k++) begin
       for (int f = 0; f < flows; f++) traffic.rq(f, ONLY, q[f] - 24'(33 - 2 * k));
-      for (int f = 0; f < flows; f++) traffic.rq(f, ONLY, q[f] - 24'(34 - 2 * k));
+      if (k < 15) for (int f = 0; f < flows; f++) traffic.rq(f, ONLY, q[f] - 24'(34 - 2 * k));
     end
     for (int f = 0; f < flows; f++) first[1].push_back(request_sent(f, ONLY, q[f] + 5));
     settle();
@@ -3752,7 +3752,7 @@ module mcl_engine_tb;
       traffic.agent[f].next_psn = q[f] + 6;
       traffic.agent[f].msn += 2;
     end
-    check_moves(opening, '{flows, 32 * flows, 0, 0, 0, 0, 0, 2 * flows, flows, 0, 2 * flows}, where);
+    check_moves(opening, '{flows, 31 * flows, 0, 0, 0, 0, 0, 2 * flows, flows, 0, 2 * flows}, where);
     check_counters(where);
   endtask
 
