@@ -63,13 +63,13 @@ run left it.
        must count in ``RETRANS`` and give no record, and the Only must give its own, with its gap flag and
        its first timestamp. The second takes a First far ahead of its PSNs, as a descriptor joined from two
        packets can carry. Its next 16 First and Only packets and the Last after them must count in
-       ``RETRANS`` and give no record. The first of them closes the far First, which must be passed over
-       without a record, and the First of the 17th message must start the flow again. A timeout resend of all
-       17 messages before the 17th's Last must restart nothing. Its first start closes the 17th message, which
-       must give its record with one packet, the gap flag and E as its last PSN, timed from its first
-       transmission, and the next message must give its own. A hold marker is passed over by the ACK of an Only queued behind it after four more holds
-       have brought the hold number round to the marker's, and it must end that hold, so the flow
-       resynchronizes and records again.
+       ``RETRANS`` and give no record. The far First must stay open through them, and the First of the 17th
+       message must start the flow again and abandon it. A timeout resend of all 17 messages before the
+       17th's Last must restart nothing and leave the 17th message open, so its Last completes it with two
+       packets, timed from its first transmission, and the next message must give its own record. A hold
+       marker is passed over by the ACK of an Only queued behind it after four more holds have brought the
+       hold number round to the marker's, and it must end that hold, so the flow resynchronizes and records
+       again.
 
        The cases below send go-back-N and timeout resends to flows that are not yet confirmed. Unless the
        case says otherwise, no message may give two records, and each record must be timed from the first
@@ -85,9 +85,11 @@ run left it.
          flow must hold at E, so message P gives its record with the gap flag and its own timestamp.
        * The bound of the count. Sixteen Onlys are queued when the request entry of a flow in step is
          written again, and the flow takes E from the First of the 17th message. The NAK's resend repeats
-         all 16, each behind E and not at E - 1, and must restart nothing. Its first Only closes the open
-         First, which meets the full queue and counts in ``QFULL``, so 18 records are due. The Last of the
-         17th message must then be ignored and its timeout resend count as retransmissions only.
+         all 16, each behind E and not at E - 1, and must restart nothing, and the open First must stay
+         open. The ACK of the resend retires the 16 Onlys, so the Last of the 17th message finds room and
+         its message gives its record with two packets: 19 records. Its timeout resend must count as
+         retransmissions only. A second flow repeats the case with a late copy of the 16th Only after the
+         resend, which must count in ``RETRANS`` only, because the First at E - 1 has confirmed the flow.
        * The engine starts to watch a flow at Only Q, and the resend after a NAK with PSN Q - 15 repeats
          15 starts behind E and Q at E - 1, which confirms the flow. Q + 1 is then lost at the tap, and Only
          Q + 2 must hold the flow, not start it again.
@@ -109,21 +111,40 @@ run left it.
        * Starts out of order back to back. A fresh flow takes E from Only Q, and 14 pairs of Onlys follow in
          consecutive request slots, Q - 29 then Q - 30, up to Q - 3 then Q - 4. The second of each pair is
          behind the start counted just before it and must not count, although it is ahead of the start that
-         the word macro still holds. Q at E - 1 then confirms the flow, which must not start again.
+         the flops still hold. Q at E - 1 then confirms the flow, which must not start again. Two more fresh
+         flows repeat the case with an idle request slot between the two starts of each pair, so the second
+         mostly meets the first in the write register. One has its PSNs in the lower half of the serial
+         space and the other in the upper half, so a compare with a start that was never written fails on
+         one of them.
        * A message open when a resend arrives. The request entry of a flow in step is written again with
          Onlys P + 2 and P + 3 in flight, and the flow takes E from First P + 4. The resend of P + 2 to
-         P + 6 follows a NAK, or starts in the slot after the First. Only P + 2 must close the open message,
-         which gives one record with one packet, the gap flag and P + 5 as its last PSN, timed from First
-         P + 4. The resent Middle and Last at E must be ignored, and the next two messages give their
-         records as usual.
+         P + 6 follows a NAK, or starts in the slot after the First. P + 2 and P + 3 are counted and must
+         leave the message open, P + 4 at E - 1 confirms the flow, and the resent Middle and Last at E
+         complete it: one record with three packets, no gap flag and P + 6 as its last PSN, timed from First
+         P + 4. The next two messages give their records as usual.
        * A joined First on an emptied flow. The request entry of a flow in step is written again, and the
          flow takes a First far ahead of its PSNs. Its next 16 messages, Onlys and messages of three packets
          in turn, must give no record, the 17th must start the flow again, and it and the later messages
-         must give their records. The far First, closed by the first of them, must be passed over without a
-         record, and ``MSN_ERR`` must count once.
+         must give their records. The far First must stay open until the 17th abandons it, so
+         ``ABANDONED`` counts once, and ``MSN_ERR`` must count once.
        * A message open when the flow is confirmed at E - 1. The engine starts to watch a flow at First P,
          and a timeout resend of First P confirms it. After a NAK with PSN P - 2, the resend of P - 2 to
          Last P + 2 must leave the open message as it is, so it gives its record with three packets.
+       * The gap flag through a counted start. The engine alone misses Middle P + 3 of a flow in step, the
+         flow holds at P + 3, and the ACK of P + 4 retires the marker. The flow takes First P + 5 with the
+         gap flag, and a timeout resend of P + 2 to P + 4 that raced the ACK follows. Its First is counted
+         and must leave the open message and its gap flag as they are, so Middle P + 6 and Last P + 7
+         complete it with three packets and the gap flag.
+       * Go-back-N after a table write. A flow in step at P sends Only A at P + 1, which the responder
+         loses after the tap. The request entry is written again, and the flow takes E from First B at
+         P + 2. A NAK with PSN P + 1 is followed by the resend of Only A, First B and Middle B, and 30 lane
+         slots later Last B, then an ACK of P + 4. The resent A is counted and must leave B open, so B gives
+         one record with P + 4 as its last PSN, three packets and no gap flag, timed from its first
+         transmission and made by the ACK of its Last. In a second variant an ACK of P + 3 between Middle
+         and Last retires A alone. In a third, the resent Middle is lost before the tap, so Last B holds
+         the flow, and a NAK with PSN P + 3, Middle and Last B again and the ACK of P + 4 follow, then Only C
+         at P + 5 and its ACK. B must then give its record with three packets and the gap flag, and C must
+         give its own without it.
        * Writes that keep E, each followed in the next cycle by a packet of the same flow. At the request
          lane period of 0.95 ns, packets in consecutive request slots mostly reach the assembler in
          consecutive core cycles. A fresh flow takes E from Only Q, and a resend of Q - 15 to Q is followed
@@ -156,11 +177,16 @@ run left it.
      - core_clk slowed to 2.5 ns with rec_ready low, so that lane FIFOs overflow. OVERFLOW and DROPS are held to
        bounds, then the lane reset bits realign the lanes and exact checking resumes.
    * - ``test=races``
-     - Response-table writes that end a hold while a stream of the flow's packets ahead of E arrives, of the
-       flow alone or alternating with a second held flow, six rounds of a hold and resynchronization on every
-       flow, and a response-table write with rec_ready high while acknowledgements of five entries and
-       duplicates keep the response descriptor register busy in every cycle, which must force its own slot
-       and complete.
+     - Every fresh flow first takes E from an Only and 15 pairs of starts out of order behind it, L then
+       L - 1, and a 16th L, the flows in turn, so that each compare reads the last counted start from the
+       flow's own flops. Only the 16 L may count, and the next start, ahead of E, must start the flow again.
+       The starts lie where bits 1 to 22 of the last counted start are set, below 0x800000 on even flows and
+       below 0x1000000 on odd ones, so a flop bit lost or set, or a flow whose flops are never written, moves
+       the restart. Then response-table writes that end a hold while a stream of the flow's packets ahead of
+       E arrives, of the flow alone or alternating with a second held flow, six rounds of a hold and
+       resynchronization on every flow, and a response-table write with rec_ready high while
+       acknowledgements of five entries and duplicates keep the response descriptor register busy in every
+       cycle, which must force its own slot and complete.
    * - ``test=saturated``
      - core_clk slowed to the lane period (1.25 ns), so that the request lanes fill the descriptor register in
        every cycle except one idle slot in 15. A request-table write must take effect exactly at an idle slot,
@@ -270,13 +296,14 @@ and ``threshold_two_as_three.sed`` (2 acts as 3) in ``tests/cases/mutants/``. Ea
 
 The cases added to ``test=messages`` and ``test=saturated`` were seen to fail on copies of the RTL made by the
 sed scripts below, in ``tests/cases/mutants/``, each of which removes one rule of :doc:`interface`. Every script
-changes exactly the lines it names in the RTL of b3ebad9, as diff shows, and nothing else. The 25 mutations were
-built together into one copy of that RTL with the testbench of 9c9447a, each behind a run-time select, and the copy
-was run through all 12 runs once for each mutation and once with none selected. With none selected every run
-passes. The mutations of ``mcl_lane_rx`` and ``mcl_pair`` fail ``test=saturated`` and ``test=thresholds +then=lost_words``
-respectively, and every other mutation fails ``test=messages +then=joined_request``. Each passes the other runs.
-A line is given for the first case whose own checks, which hold the records and counts of :doc:`interface` apart
-from the model, fail, and for later cases where they show the rule better.
+changes exactly the lines it names in the RTL of b404edd, as diff shows, and nothing else. The 27 mutations were
+built together into one copy of that RTL with the testbench of 7fa26af, each behind a run-time select, and the
+copy was run through all 12 runs at ``FLOWS`` 96 once for each mutation and once with none selected. With none
+selected every run passes. The mutations of ``mcl_lane_rx`` and ``mcl_pair`` fail ``test=saturated`` and
+``test=thresholds +then=lost_words`` respectively, and every other mutation fails ``test=messages
++then=joined_request``. Each passes the other runs. A line is given for the first case whose own checks, which
+hold the records and counts of :doc:`interface` apart from the model, fail, and for later cases where they show
+the rule better.
 
 .. list-table::
    :header-rows: 1
@@ -285,79 +312,83 @@ from the model, fail, and for later cases where they show the rule better.
    * - copy
      - lines of ``BENCH FAIL``
    * - ``beyond_ignored.sed``: every start behind E counts, not only one beyond the last counted
-     - ``eight resends short of E - 1: flow 34 gave 8 records, expected 5, the first extra {latency 470 flow 34
-       count 1 gap 0 kind 1 psn 0x1cf8}``, then ``resends cut short before E - 1`` and ``starts out of order
-       back to back``
-   * - ``beyond_from_macro.sed``: the compare with the last counted start is taken from the macro alone
-     - ``starts out of order back to back: record 1 of flow 38 is {latency 570 flow 38 count 1 gap 0 kind 1
-       psn 0x4371}, expected {latency 460 flow 38 count 2 gap 0 kind 1 psn 0x4381}``, the first case that
-       fails: the second start of a pair was counted and the flow started again
-   * - ``counted_psn_lost.sed``: a counted start is not kept as the last counted
-     - ``joined First on an emptied flow: record 2 of flow 41 is missing, expected {latency 470 flow 41 count 1
-       gap 0 kind 1 psn 0x001f}``, the first case that fails: the 17th start did not start the flow again
-   * - ``closed_not_queued.sed``: a message closed by a start behind E is not queued
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 440 flow 25 count 1 gap 0 kind 1
-       psn 0x0276}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}`` and ``MESSAGES rose by
-       5, expected 7``
-   * - ``closed_count_zero.sed``: the closed message is queued with a count of 0, as a marker
-     - the same first lines, then ``open First closed by a resend (0)``
-   * - ``closed_gap_lost.sed``: the closed message has no gap flag
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 1 gap 0 kind 1
-       psn 0x0275}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, and the same in both
-       ``open First closed by a resend`` cases
-   * - ``closed_timestamp_epoch.sed``: the closed message takes the hold number in timestamp bits 1:0
-     - ``open First closed by a resend (0): record 4 of flow 39 is {latency 1381 flow 39 count 1 gap 1 kind 1
-       psn 0x7ffa}, expected {latency 1380 flow 39 count 1 gap 1 kind 1 psn 0x7ffa}``, and the same in
-       ``open First closed by a resend (1)``, the only cases that fail
+     - ``eight resends short of E - 1: flow 35 gave 8 records, expected 5, the first extra {latency 470 flow 35
+       count 1 gap 0 kind 1 psn 0x7ff0}``
+   * - ``beyond_from_flops.sed``: the compare with the last counted start is taken from the flops alone, without
+       the compare with the start leaving A
+     - ``starts out of order back to back: record 1 of flow 39 is {latency 570 flow 39 count 1 gap 0 kind 1 psn
+       0x7ffd}, expected {latency 460 flow 39 count 2 gap 0 kind 1 psn 0x000d}``: the second start of a pair was
+       counted and the flow started again
+   * - ``same_edge_beyond_ignored.sed``: the compare with the start leaving A always finds the packet beyond it
+     - ``starts out of order back to back: record 1 of flow 39 is {latency 580 flow 39 count 1 gap 0 kind 1 psn
+       0x7ffe}, expected {latency 460 flow 39 count 2 gap 0 kind 1 psn 0x000d}``
+   * - ``counted_bypass_lost.sed``: the table stage reads the last counted start from the flops, without the
+       bypass from the write register
+     - ``starts out of order a slot apart (0): record 1 of flow 40 is {latency 640 flow 40 count 1 gap 0 kind 1
+       psn 0x4d18}, expected {latency 460 flow 40 count 2 gap 0 kind 1 psn 0x4d27}``, the only case that fails
+   * - ``counted_psn_lost.sed``: the last counted start is never written
+     - ``resends cut short before E - 1: flow 38 gave 20 records, expected 15, the first extra {latency 570 flow
+       38 count 3 gap 0 kind 1 psn 0x4211}``
+   * - ``counted_on_every_start.sed``: every start behind E is written as the last counted, counted or not
+     - ``resends cut short before E - 1: flow 38 gave 19 records, expected 15, the first extra {latency 540 flow
+       38 count 3 gap 0 kind 1 psn 0x4214}``
+   * - ``open_cleared_by_count.sed``: a counted start clears the open bit
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 440 flow 25 count 1 gap 1 kind 1 psn
+       0x0276}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, then both ``open First left
+       open by a resend`` cases and the three ``go-back-N after a table write`` cases
+   * - ``gap_cleared_by_count.sed``: a counted start clears the gap flag
+     - ``gap flag kept through a counted start: record 2 of flow 46 is {latency 490 flow 46 count 3 gap 0 kind 1
+       psn 0x17a2}, expected {latency 490 flow 46 count 3 gap 1 kind 1 psn 0x17a2}``, the only case that fails
+   * - ``timestamp_from_count.sed``: a counted start writes its own timestamp as the first timestamp
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 920 flow 25 count 2 gap 0 kind 1 psn
+       0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, then ``16 starts resent
+       behind E``: the open message is timed from the resend
    * - ``behind_limit_fifteen.sed``: the 16th start behind E starts the flow again
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1530 flow 25 count 2 gap 0 kind 1
-       psn 0x0273}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, then ``16 starts
-       resent behind E``
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1530 flow 25 count 2 gap 0 kind 1 psn
+       0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
    * - ``resend_counted.sed``: a start at E - 1 also counts
-     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 1 gap 1 kind 1
-       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``: the repeated First
-       closed its own message
+     - ``resend at E - 1 before confirmation: record 1 of flow 22 is {latency 1360 flow 22 count 6 gap 0 kind 1
+       psn 0x65d7}, expected {latency 1360 flow 22 count 2 gap 0 kind 1 psn 0x65d7}``
    * - ``resend_not_confirming.sed``: a start at E - 1 does not confirm the flow
-     - ``open First confirmed at E - 1: record 0 of flow 42 is {latency 1820 flow 42 count 1 gap 1 kind 1 psn
-       0x7ff2}, expected {latency 1820 flow 42 count 3 gap 0 kind 1 psn 0x7ff3}`` and ``IGNORED rose by 2,
-       expected 0``, the only case that fails: the resend from behind E closed the open message
+     - ``16 starts resent behind E, then a late Only: record 18 of flow 32 is {latency 450 flow 32 count 2 gap 1
+       kind 1 psn 0x735c}, expected {latency 3270 flow 32 count 2 gap 0 kind 1 psn 0x735c}``, the only case that
+       fails: the late Only started the flow again
    * - ``middle_counted.sed``: Middles and Lasts behind E count
-     - ``resends cut short before E - 1: flow 37 gave 20 records, expected 15, the first extra {latency 1730
-       flow 37 count 3 gap 0 kind 1 psn 0x7fff}``, then ``joined First on an emptied flow``
+     - ``resends cut short before E - 1: flow 38 gave 20 records, expected 15, the first extra {latency 1730
+       flow 38 count 3 gap 0 kind 1 psn 0x420b}``
    * - ``count_step_two.sed``: each start behind E adds 2
      - ``restart after resynchronization: record 2 of flow 25 is {latency 1590 flow 25 count 1 gap 0 kind 1
-       psn 0x026b}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``
+       psn 0x026b}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
    * - ``count_kept_on_restart.sed``: a restart keeps the count at 16
      - ``restart after resynchronization: record 2 of flow 25 is {latency 1060 flow 25 count 1 gap 0 kind 1
-       psn 0x0263}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``
+       psn 0x0263}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
    * - ``count_kept_on_confirm.sed``: a start at E - 1 confirms the flow and keeps the count in the word
-     - ``restart after resynchronization: record 3 of flow 25 is {latency 4289948038 flow 25 count 65 gap 0
-       kind 1 psn 0x0275}, expected {latency 440 flow 25 count 1 gap 0 kind 1 psn 0x0276}``
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 66 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``
    * - ``count_kept_on_hold.sed``: a hold confirms the flow and keeps the count in the word
-     - ``starts counted and held back to back: record 1 of flow 36 is {latency 460 flow 36 count 1 gap 0 kind 1
-       psn 0x7ffe}, expected {latency 460 flow 36 count 1 gap 1 kind 1 psn 0x7ffe}``, the first case whose
-       own checks fail
+     - ``starts counted and held back to back: record 1 of flow 37 is {latency 460 flow 37 count 1 gap 0 kind 1
+       psn 0x3c91}, expected {latency 460 flow 37 count 1 gap 1 kind 1 psn 0x3c91}``, the only case that fails
    * - ``word_bypass_on_advance.sed``: the word bypass is taken only after an advance
      - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
-       1 gap 1 kind 1 psn 0x0275}``
+       2 gap 0 kind 1 psn 0x0275}``
    * - ``ahead_restarts.sed``: a First or Only ahead of E starts an unconfirmed flow again at any count
      - ``first message without its Last: record 0 of flow 30 is {latency 1360 flow 30 count 2 gap 0 kind 1
        psn 0x7fde}, expected {latency 1370 flow 30 count 2 gap 1 kind 1 psn 0x7fdc}``
    * - ``restart_any_kind.sed``: a Middle or Last away from E and E - 1 starts the flow again once the count
        is 16
-     - ``restart after resynchronization: record 2 of flow 25 is {latency 1510 flow 25 count 2 gap 0 kind 1
-       psn 0x0275}, expected {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}``, so the Last of the
-       16th message started the flow again, then ``joined First on an emptied flow``
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 3440 flow 25 count 2 gap 1 kind 1
+       psn 0x0273}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the Last of the 16th
+       message started the flow again
    * - ``resend_restarts.sed``: a start at E - 1 starts the flow again once the count is 16
-     - ``restart after resynchronization: record 3 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
-       psn 0x0275}, expected {latency 440 flow 25 count 1 gap 0 kind 1 psn 0x0276}``, so the message was
+     - ``restart after resynchronization: record 2 of flow 25 is {latency 900 flow 25 count 2 gap 0 kind 1
+       psn 0x0275}, expected {latency 1510 flow 25 count 2 gap 0 kind 1 psn 0x0275}``, so the message was
        queued again from its resent First
    * - ``resync_confirmed.sed``: a flow that resynchronizes is confirmed by the packet it takes
      - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
-       1 gap 1 kind 1 psn 0x0275}``
+       2 gap 0 kind 1 psn 0x0275}``
    * - ``pass_over_lost.sed``: no entry is passed over
-     - ``restart after resynchronization: record 2 of flow 25 is missing, expected {latency 1510 flow 25 count
-       1 gap 1 kind 1 psn 0x0275}`` and ``RECORDS rose by 4, expected 6``
+     - ``passed-over marker: record 1 of flow 26 is {latency 1410 flow 26 count 1 gap 0 kind 1 psn 0x429b},
+       expected {latency 510 flow 26 count 1 gap 0 kind 1 psn 0x429b}``
    * - ``passed_marker_silent.sed``: a passed-over marker is not reported
      - ``passed-over marker: record 2 of flow 26 is {latency 450 flow 26 count 1 gap 1 kind 1 psn 0x42a3},
        expected {latency 460 flow 26 count 1 gap 1 kind 1 psn 0x42a0}``
@@ -370,6 +401,47 @@ from the model, fail, and for later cases where they show the rule better.
    * - ``threshold_two_as_three.sed``: 2 acts as 3 in the compare of ``mcl_pair``
      - ``fa0 alone, request threshold 2: DROPS.fa0 = 18, the interface gives 19 of 20`` and ``high-water marks
        3 0 0 0, the interface gives 2 for lane 0``
+
+With ``rtl/mcl_assembler.v`` of b3ebad9 in place of the assembler, which queued an open message at the first
+start counted behind E with E as its last PSN, a count of one and the gap flag, the same copy fails
+``test=messages +then=joined_request`` alone, at ``FLOWS`` 96, in the ten cases below, and passes the other 11
+runs. The lines come from a copy of the testbench that prints every failure. Its other cases pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - ``BENCH FAIL`` on the assembler of b3ebad9
+   * - go-back-N after a table write
+     - ``record 2 of flow 47 is {latency 1800 flow 47 count 1 gap 1 kind 1 psn 0x45b4}, expected {latency 1800
+       flow 47 count 3 gap 0 kind 1 psn 0x45b5}`` and ``IGNORED rose by 2, expected 0``: B was queued at the
+       resent Only A with P + 3 as its last PSN, and its Middle and Last were ignored
+   * - go-back-N after a table write, Middle acknowledged
+     - ``record 2 of flow 48 is {latency 1360 flow 48 count 1 gap 1 kind 1 psn 0x5327}, expected {latency 2240
+       flow 48 count 3 gap 0 kind 1 psn 0x5328}``, ``IGNORED rose by 2, expected 0`` and ``MSN_ERR rose by 2,
+       expected 0``: the ACK of B's Middle made B's record, and the ACK of its Last none
+   * - go-back-N after a table write, Middle lost
+     - ``record 2 of flow 49 is {latency 2250 flow 49 count 1 gap 1 kind 1 psn 0x78b9}, expected {latency 2250
+       flow 49 count 3 gap 1 kind 1 psn 0x78ba}``, ``IGNORED rose by 2, expected 0``, and against the model
+       ``seen {latency 450 flow 49 count 1 gap 1 kind 1 psn 0x78bb}, model expects {latency 450 flow 49 count 1
+       gap 0 kind 1 psn 0x78bb}``: C took the gap flag
+   * - open First left open by a resend (0) and (1)
+     - ``record 4 of flow 42 is {latency 1370 flow 42 count 1 gap 1 kind 1 psn 0x4f7a}, expected {latency 1370
+       flow 42 count 3 gap 0 kind 1 psn 0x4f7b}`` and ``IGNORED rose by 2, expected 0``, and the same for flow 43
+   * - gap flag kept through a counted start
+     - ``record 2 of flow 46 is {latency 500 flow 46 count 1 gap 1 kind 1 psn 0x7fdd}, expected {latency 500
+       flow 46 count 3 gap 1 kind 1 psn 0x7fde}`` and ``IGNORED rose by 2, expected 0``
+   * - restart after resynchronization
+     - ``record 2 of flow 25 is {latency 1510 flow 25 count 1 gap 1 kind 1 psn 0x0275}, expected {latency 1510
+       flow 25 count 2 gap 0 kind 1 psn 0x0275}``, ``ABANDONED rose by 1, expected 2`` and ``MESSAGES rose by
+       7, expected 6``
+   * - 16 starts resent behind E, and its variant with a late Only
+     - ``record 18 of flow 31 is missing, expected {latency 2830 flow 31 count 2 gap 0 kind 1 psn 0x4823}``,
+       ``QFULL rose by 1, expected 0`` and ``MSN_ERR rose by 1, expected 0``, and the same for flow 32
+   * - joined First on an emptied flow
+     - ``ABANDONED rose by 0, expected 1`` and ``MESSAGES rose by 6, expected 5``: the far First was queued
+       and passed over instead of abandoned
 
 With ``rtl/mcl_assembler.v`` of 72c36ad in place of the assembler, which counts every start behind E other than
 at E - 1, the testbench of 9c9447a fails ``test=messages +then=joined_request`` at ``FLOWS`` 96 and at 128 with the
@@ -389,10 +461,7 @@ time, timed from the second resend, after Q's first record:
    resends cut short before E - 1: RETRANS rose by 49, expected 61
    resends cut short before E - 1: MSN_ERR rose by 1, expected 0
 
-The same build fails ``eight resends short of E - 1`` (8 records for 5), ``starts out of order back to back``, both
-``open First closed by a resend`` cases (``record 4 of flow 39 is {latency 1380 flow 39 count 3 gap 0 kind 1 psn
-0x7ffb}, expected {latency 1380 flow 39 count 1 gap 1 kind 1 psn 0x7ffa}``) and ``joined First on an emptied
-flow`` (``ABANDONED rose by 1, expected 0``). With the RTL of b3ebad9 every run passes at both sizes.
+The same build fails ``eight resends short of E - 1`` (8 records for 5) and ``starts out of order back to back``.
 
 A response-table write on a resynchronizing flow was also run with the model's earlier rule, which kept the flow
 resynchronizing. The RTL gave the records and counts of :doc:`interface` in all three variants, and the model
@@ -440,12 +509,12 @@ Coverage, mutants and models
 ----------------------------
 
 Coverage and mutants are measured by the ``signoff`` command, and the figures of the latest full run, with the
-commit they come from, are kept in the README. On commit 61cf8ab (RTL of b3ebad9, whose unconfirmed flows count
-only starts beyond the last one counted and close an open message at the first, and the bench of 9c9447a with the
-cases of resends cut short, starts out of order, open messages closed or confirmed and a joined First on an
-emptied flow), ``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 4`` passed
-every item with the figures below and 28.16 s of simulation. The lock check had no lock folder to compare with
-and was not applicable.
+commit they come from, are kept in the README. On commit 65dc7d0 (RTL of b404edd, whose unconfirmed flows keep
+the last counted start in flops beside the word and leave the open message as it is, and the bench of 65dc7d0),
+``signoff run signoff/mcl_engine.toml --only lock,design,bench,coverage,mutants -j 4`` passed every item with the
+figures below. The runs took 48.6 s of simulation together, above the 40 s that the command asks for, on a
+machine shared with other jobs. ``test=thresholds +then=lost_words`` (12.9 s) and ``test=messages
++then=joined_request`` (11.4 s) are the longest.
 
 .. list-table::
    :header-rows: 1
@@ -453,12 +522,14 @@ and was not applicable.
 
    * - check
      - result
+   * - design
+     - 14 of 14 items
    * - bench
-     - all 12 runs ``BENCH PASS``, 28.16 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
+     - all 12 runs ``BENCH PASS``, 48.6 s of simulation together, ``bench_cycles=24783 bench_rate_pct=100``
    * - coverage
-     - lines 100% (742 of 742), branches 99.702% (335 of 336)
+     - lines 100% (748 of 748), branches 99.704% (337 of 338)
    * - mutants, all modules
-     - 29 of 30 caught (96.667%, bar 85%), three of them by a hang
+     - 29 of 30 caught (96.667%, bar 85%), five of them by a hang
    * - mutants, control logic
      - 19 of 20 caught (95%, bar 70%), one of them by a hang, and one more proved equivalent and replaced
        (``mapped`` stuck at 1 in the write enable of ``mcl_regs``)
@@ -470,11 +541,12 @@ runs more than three times as fast as core_clk. The widest ratio in the runs is 
 (core_clk at 2.5 ns, lanes at 1.25 ns), and at the specified clocks the lanes are slower than core_clk. No
 run takes the branch, and no test is written for it.
 
-The command took 1089 s on 61cf8ab, the mutants 1088 s of it. Before the test-mode check of ``test=resets`` was
-added, run r07 caught 29 of 30 and 18 of 20, with the third survivor below. The two survivors of this draw, 18
-(``rtl/mcl_assembler.v`` line 309) and 104 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
-sequence at the ports tells from the design. Survivor 104 is the reset of ``w_clear`` in ``rtl/mcl_retire.v``,
-which earlier draws numbered 103.
+The command took 1389 s on 65dc7d0, the mutants 1388 s of it. The two survivors of this draw, 19
+(``rtl/mcl_assembler.v`` line 312) and 106 (``rtl/mcl_retire.v`` line 280), are the two mutants below that no
+sequence at the ports tells from the design, which earlier draws numbered 18 and 104. The same command on the
+bench of 7fa26af caught 28 of 30 and 17 of 20. Its three other survivors were in the last counted starts of
+flows that no case of an unconfirmed flow used (bit 8 of flow 74's flops stuck at 0, flow 10's write select
+stuck at 0 and flow 83's inverted), and the every-flow case of ``test=races`` catches all three.
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +592,15 @@ The proofs are run from the repository root with ``tests/cases/mutants/prove.sh 
 use sby with the ABC ``pdr`` engine. Each pairs the RTL with a wrapper in ``tests/cases/mutants/``, which cuts
 out the word or context macro and gives its read data as a free input. In ``epoch_offset`` both copies share
 that input, so the wrapper also checks that they drive the macro's ports alike. Every register starts at any
-value and the first edge is a reset. A case that must fail shows that each wrapper can find a difference. The
-results below are from the RTL of b3ebad9, whose assembler also queues a message closed by a start behind E in
-the form of a marker with a count of one, so both proofs hold for this draw.
+value and the first edge is a reset, except that in ``epoch_offset`` both copies start with the same last
+counted starts, with no packet in A and no counted start in the write register. Those registers have no
+reset, and a start counted at the reset edge would leave a value that the cut-out word can expose, so without
+that assumption the proof is refuted within nine steps by copies that start apart. A case that must fail shows that
+each wrapper can find a difference. The ``clear_reset`` results and ``epoch_offset_none`` are from the RTL of
+b404edd. ``epoch_offset`` on b404edd gave no result: one attempt reached the 1800 s limit of ``prove.sh`` while
+it was held stopped, after 57 s of process time, and is not a proof. The ``epoch_offset`` result in the table is
+from the RTL of b3ebad9, whose last counted start lay in the word and whose wrapper had no such assumption, so
+survivor 19 stands on b404edd on the argument above and not on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -536,21 +614,21 @@ the form of a marker with a count of one, so both proofs hold for this draw.
        inputs, except that a valid marker or dropped-marker report of flow 50 reaches the mutant with its
        hold number 2 ahead. The enqueue valid bit and events are equal, each queue entry is equal except
        bits 9:8 of a marker of flow 50, which are 2 ahead, and the word macro is driven alike.
-     - proved, 140 s
+     - proved on b3ebad9, 140 s; no result on b404edd
    * - ``epoch_offset_none``
      - the same with no offset
-     - refuted, 40 s
+     - refuted, 362 s
    * - ``clear_reset_two_edges``
      - The mutant's clear register, modelled beside the design's retirement, differs from ``w_clear`` only
        in the cycle after the first edge of a reset, with R, M and the ACK-context valid bits empty and hold
        low, and with the reset still asserted when every reset lasts two edges.
-     - proved, 12 s
+     - proved, 16 s
    * - ``clear_reset_any``
      - the same for resets of any length, without the last condition
-     - proved, 13 s
+     - proved, 16 s
    * - ``clear_reset_single_edge``
      - the last condition for resets of any length
-     - refuted, 13 s
+     - refuted, 15 s
 
 A proof of two whole copies of the retirement, design and mutant, gave no result: ABC ``pdr`` and ``dprove``
 none within 10 minutes, and k-induction with yices none within 30 minutes. The clear register was therefore

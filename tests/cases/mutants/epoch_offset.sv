@@ -24,10 +24,15 @@ module epoch_offset (
   localparam [6:0] MOVED = 7'd50;
   localparam [1:0] OFFSET = 2'd`EPOCH_OFFSET;
 
-  // the first edge resets both copies, whose registers start apart
+  // The first edge resets both copies, whose registers start apart. The last counted starts have no
+  // reset, and neither has the write register that loads them, so a start counted at the reset edge
+  // would leave a value that the cut-out word can expose. Both copies therefore start with the same
+  // last counted starts, with no packet in A and no counted start in the write register.
   reg started = 1'b0;
   always @(posedge clk) if (reset) started <= 1'b1;
   always @* if (!started) assume (reset);
+  always @* if (!started) assume (u_mutant.counted == u_design.counted);
+  always @* if (!started) assume (!u_design.r_packet && !u_mutant.r_packet && !u_design.w_count && !u_mutant.w_count);
 
   // markers of flow 50 reach the mutant 2 ahead, and a report names its hold number only while valid
   wire [1:0] marker_shift = marker_flow == MOVED ? OFFSET : 2'd0;
