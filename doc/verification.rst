@@ -598,7 +598,8 @@ reset, and a start counted at the reset edge would leave a value that the cut-ou
 that assumption the proof is refuted within nine steps by copies that start apart. A case that must fail shows that
 each wrapper can find a difference. The ``clear_reset`` results and ``epoch_offset_none`` are from the RTL of
 b404edd. ``epoch_offset`` on b404edd gave no result: one attempt reached the 1800 s limit of ``prove.sh`` while
-it was held stopped, after 57 s of process time, and is not a proof. The ``epoch_offset`` result in the table is
+it was held stopped, after 57 s of process time, and a second was stopped after 322 s of ABC ``pdr`` at frame
+6. Neither is a proof. The ``epoch_offset`` result in the table is
 from the RTL of b3ebad9, whose last counted start lay in the word and whose wrapper had no such assumption, so
 survivor 19 stands on b404edd on the argument above and not on a proof.
 
