@@ -231,7 +231,7 @@ The floorplan sizes the outline from the synthesized cells and macros for the 53
 a release that adds logic grows the die rather than the utilization. The core lies 0.54 um inside the die on
 every side, a row pair. The signal pins keep release 1.1's edges and order, spread along each edge between points
 1.08 um inside the die, and the M5 and M6 straps are counted from the die origin. For release 2.1, synthesis gives
-10,018.8 um2 of cells and 6,558.7 um2 of macros, and the floorplan makes a die of 223.56 by 149.04 um
+10,018.8 um2 of cells and 6,694.7 um2 of macros, and the floorplan makes a die of 223.56 by 149.04 um
 (33,319 um2) with a core of 222.48 by 147.96 um, at a utilization of 52.94%, within the floorplan check's
 tolerance of 0.5 points. Releases 1.1 to 2.0 had a die of 213.03 by 142.02 um. Spare cells, like the clock tree
 and the repair buffers, are not counted in the utilization, and their area is reported beside it. The

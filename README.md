@@ -15,14 +15,11 @@ monitor is hatched. Spare cells take the colour of other logic; wires and supply
 ## Status
 
 **Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1 mends faults
-of its RTL. Its RTL is now commit b3ebad9, which mends resends cut short before E - 1 that 72c36ad still queued
-twice (row U-5). Run r26 laid b3ebad9 out from a clean clone as far as global route, where it was stopped at
--190.2 ps with 12 overflowing edges: the new netlist placed 4.3% longer than r25's, and the output FIFO's level to
-the queue macros' read address crossed the die (record in
-[runs/r26_counted_start_layout.rst](runs/r26_counted_start_layout.rst)). Release 2.1 is not laid out or signed
-off. The figures below are run r25's, of 72c36ad, whose whole `signoff` run gave SIGNOFF FAIL on
-`crossings` alone (the lanes' lost-word synchronizers, listed in the configuration from 39cc70a on); they are not
-release 2.1's.**
+of its RTL, and its RTL is that of commit b98e47e (assembler of b404edd, the record FIFO's full register of
+26d8be1). Run r27 lays it out from a clean clone of b98e47e: it reached detailed route with no violation and
+setup -15.1 ps, and its ECO rounds are running. Release 2.1 is not yet signed off. The last layout that finished
+is run r25's (RTL of 72c36ad, whole `signoff` run SIGNOFF FAIL on `crossings` alone), whose figures stand in
+the table below; they are not release 2.1's.**
 
 Release 2.1 mends four faults, each shown by directed cases at the ports. A descriptor joined from two packets
 after a lost lane word silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale,
@@ -32,26 +29,25 @@ expected PSN until a packet arrived there, broke ordinary resends: a go-back-N o
 flow after a request-table write, or after the engine started to watch it, queued messages twice, out of PSN
 order or timed from the resend, and a start ahead of the expected PSN abandoned the open message. Now such a flow
 is handled as a confirmed one and is confirmed by a repeat of the packet that set its expected PSN. It counts a
-start behind that PSN only when the start lies beyond the last one counted, which its word keeps, so resends of
-the messages in flight count each start once however often they are cut short, and it starts again only after
-16 counted starts. The mends and what covers them are rows J-1 to J-4, U-1 to U-5, O-1 and F-1 of
+start behind that PSN only when the start lies beyond the last one counted, which 24 flops per flow keep beside
+the assembler word, so resends of the messages in flight count each start once however often they are cut
+short, a counted start leaves the open message as it is, and the flow starts again only after 16 counted starts.
+The mends and what covers them are rows J-1 to J-4, U-1 to U-6, O-1 and F-1 of
 [doc/design_review.rst](doc/design_review.rst), "Release 2.1", and the rules are in
 [doc/interface.rst](doc/interface.rst) ("Messages", "Acknowledgements", "Overload").
 
-On the RTL of b3ebad9 with the bench of 9c9447a and the mutant scripts of 61cf8ab, `signoff run --only
-lock,design,bench,coverage,mutants` passed design (14 of 14), bench (12 of 12 runs), coverage (100% of 742 lines,
-335 of 336 branches) and mutants (29 of 30, 19 of 20 in control), in a worktree without the locked limits, so
-`lock` compared nothing there. CI's function step passed the same items on a clean clone of 1426194. Both survivors are proved equivalent by `tests/cases/mutants/prove.sh` on that RTL,
-and each of the 25 sed mutants fails the bench. The case of row U-5 fails on 72c36ad, the cases of rows U-1 to
-U-4 on the RTL before the resend mend (ce6a0f5), and those of J-1, J-2 and O-1 on release 2.0's. The two Murphi
-models pass or end on their named counterexamples (`make model`, on 57e8ddc); the message model's default run
-ends on the gap flag after a closed message, listed under open items.
+On a clean clone of f762a5a (RTL of b98e47e), `signoff run --only lock,design,bench,coverage,mutants -j 4`
+passed design (14 of 14), bench (12 of 12 runs), coverage (100% of 750 lines, 337 of 338 branches) and mutants
+(29 of 30, 19 of 20 in control); `lock` compared nothing there, as the locked limits lie outside the clone.
+Survivor 106 is proved equivalent by `tests/cases/mutants/prove.sh`; survivor 19's proof gave no result within
+its 1,800 s limit on this RTL (proved on b3ebad9), so it stands on the argument in
+[doc/verification.rst](doc/verification.rst). The go-back-N cases of row U-6 fail on b3ebad9 and pass on
+b404edd. The two Murphi models pass or end on their named counterexamples (`make model`, on e0437ef, 38 minutes).
 
-The mends of b3ebad9 add 123 um2 of synthesized cells to release 2.0's (8,559 against 8,436 um2, run r26), so the
-core lies 0.54 um inside the die instead of 1.08 um, with the pins and straps at release 1.1's places, for a
-utilization of 53.24% (72c36ad: 8,520 um2, 53.11%).
-A count in flops (480 of them) had put it at 54.44%, outside the floorplan target, and was moved into the word.
-Layout runs of release 2.1:
+The mends add 1,583 um2 of synthesized cells to release 2.0's (10,018.8 against 8,436 um2), most of it the last
+counted starts. The floorplan sizes the outline for the 53% target, so the die grows from release 2.0's 213.03 by
+142.02 um to 223.56 by 149.04 um, at a utilization of 52.94% (`doc/spec.rst`, "Floorplan"). Pins keep their edges
+and order, and the M7 supply pins are 14 regular strap pairs. Layout runs of release 2.1:
 
 | run | RTL | reached | setup WNS at SS (flow) |
 |---|---|---|---|
@@ -59,6 +55,7 @@ Layout runs of release 2.1:
 | r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round, stopped | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds |
 | r25 ([record](runs/r25_resend_mend_layout.rst)) | 72c36ad (the resend mend) | GDS and views; whole signoff run: SIGNOFF FAIL on `crossings` alone | -8.6 ps at global route, -12.7 ps after detailed route, -5.6 and -3.2 ps after the two ECO rounds, -3.9 ps after the core_clk pin buffer, +5.6 ps after the Vt round (signoff +5.6 ps, hold +9.0 ps at FF) |
 | r26 ([record](runs/r26_counted_start_layout.rst)) | b3ebad9 (the counted-start mend), flow of 0f5cdfb | global route, stopped (12 overflowing edges) | +2.5 ps after placement, +2.0 ps after the clock tree, -438.4 ps at global route, -115.2 ps after its repair, -190.2 ps after the reroute of moved nets (`u_outq.fifo_level[2]` to a queue macro's read address) |
+| r27 ([record](runs/r27_release_2_1_layout.rst)) | b98e47e (last counted starts in flops, outline sized for 53%) | ECO rounds, running | +0.6 ps after placement, +2.0 ps after the clock tree, -224.3 ps at global route, -30.5 ps after its repair, -15.1 ps after detailed route (0 violations) |
 
 The figures below are release 2.1's candidate (run r25, RTL of 72c36ad) beside release 2.0's (run r22); "own"
 marks the project's scripts, the rest is `signoff`.
