@@ -362,20 +362,25 @@ before E - 1 added up to 16 with 13 messages in flight (row U-5). The third form
 starts beyond the last counted one but kept that start in the word in place of the open message (row U-6). The
 release's RTL, commit b404edd, counts the same starts and keeps the last one in 24 flops per flow beside the word,
 and a counted start leaves the open message as it is, so the message is queued at its Last as on a confirmed flow.
-The flops number 2,304 at ``FLOWS`` of 96, and b404edd's synthesized area and the outline that follows from it are
-not yet measured. The mends of b3ebad9 added 123 um2 of synthesized cells (8,559 against 8,436 um2, run r26), which
-put the core one row pair (0.54 um) inside release 1.1's die, with the pins and the M5 and M6 straps at release
-1.1's places and the abstract equal to release 1.1's. Runs r23 and r24 laid out earlier forms of the mends and were
+The flops number 2,304 at ``FLOWS`` of 96. With them the mends add 1,583 um2 of synthesized cells to release
+2.0's (10,018.8 against 8,436 um2, 80,089 cells, run r27), which release 1.1's die would hold only at 58%
+utilization. The floorplan therefore sizes the outline for the 53% target again (223.56 by 149.04 um, 52.94%), the
+core lies one row pair inside the die, the pins keep their edges and order, and the M7 supply pins are 14 regular
+strap pairs 16 um apart. The abstract equals release 1.1's apart from the outline. The record FIFO's full flag is
+a register of its own (26d8be1), with the same behaviour, so that the placer can put it beside the retirement that
+it stalls. The mends of b3ebad9 had added 123 um2 of synthesized cells (8,559 against 8,436 um2, run r26), which
+put the core one row pair (0.54 um) inside release 1.1's die. Runs r23 and r24 laid out earlier forms of the mends and were
 stopped in the ECO rounds (``runs/r23_mends_first_layout.rst``, ``runs/r24_mends_layout.rst``). Run r25 laid out
 72c36ad to GDS (``runs/r25_resend_mend_layout.rst``). Its whole ``signoff`` run failed ``crossings`` alone, on the
 lanes' lost-word synchronizers that the configuration did not list (mended in 39cc70a), and passed the other 26
 items; the own checks, the views and the abstract comparison passed. Run r26 laid out b3ebad9 as far as global
-route and was stopped there at -190.2 ps with 12 overflowing edges (``runs/r26_counted_start_layout.rst``).
+route and was stopped there at -190.2 ps with 12 overflowing edges (``runs/r26_counted_start_layout.rst``). Run r27
+lays out the release's RTL (``runs/r27_release_2_1_layout.rst``).
 
 Flow changes since r10
 ----------------------
 
-Since r10 the flow changed in seven ways (commit f278cf4 unless named).
+Since r10 the flow changed in nine ways (commit f278cf4 unless named).
 
 - The clock tree's root and level-1 buffers sit between two M6 supply strap pairs, so the root's route to the west
   half runs straight. In r10 and r11 it detoured over the die's north edge and left the west half of the tree 37 to
@@ -394,6 +399,10 @@ Since r10 the flow changed in seven ways (commit f278cf4 unless named).
 - The clock tree stage joins a sink that the tree builder left without a clock net to the net of its nearest
   sink of the same cell type and names it in the log (0f5cdfb). On r26's placement the builder left one of lane
   fa0's clock gates unconnected, and 25 FIFO entry flops had no clock.
+- The outline is sized for the utilization target again, and the M7 supply pins are built with the grid as
+  regular strap pairs every 16 um (26d8be1), in place of release 1.1's listed pieces.
+- The macro clock pins are tapped on the second tree level above the leaves, counted from the leaves (b98e47e),
+  since the tree builder names its levels by their branch count and skipped levels 4 and 5 on r27's placement.
 
 Run times
 ---------
