@@ -331,7 +331,9 @@ The kit's scan flops have only an inverted output, and each chain inverts once p
 therefore delivers its pattern inverted, which in r07 is every chain except chain 12. The chains of r07 hold
 11,034 flops, and the 16 flops with asynchronous resets (reset synchronizers and lane-ready flops) are on none.
 A shift simulation of the final netlist of r07 through all 13 chains gave no mismatch, and ``shift`` met setup
-by 36.8 ps at SS.
+by 36.8 ps at SS. Release 2.1's chains, on the placed database of run r27, hold 1,237 or 1,238 flops each on
+core_clk, 457 on fa0_clk, 1,172 on fa1_clk, 925 on fb0_clk, 1,172 on fb1_clk and 84 on apb_clk. The shift
+simulation has not run on them.
 
 Limits of operation
 -------------------

@@ -4,7 +4,7 @@ r27: layout of release 2.1
 Run r27 lays out release 2.1's RTL, in which an unconfirmed flow keeps its last counted start in 24 flops per
 flow beside the assembler word, so that a counted start leaves the open message as it is. It runs from a clean
 clone with an empty build folder, ``make global_route`` and then ``make final``, both with ``THREADS=8``, on a
-new 15-core machine, beside the bench, model and CI runs of the same RTL.
+new 15-core machine, beside the bench, model, mutant-proof and CI runs of the same RTL.
 
 Outline
 -------
@@ -85,3 +85,51 @@ and to the records register ``rr_data``, and from a spare flop that ends a scan 
                                  -30.5   slack (VIOLATED)
 
 With no overflow and 30 ps to recover, the detailed route was started.
+
+Detailed route and ECO rounds
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r27
+     - r25
+   * - detailed route, setup WNS, TNS, hold (extracted)
+     - -15.1 ps, -157.4 ps, +3.7 ps; 0 violations after 64 minutes
+     - -12.7 ps
+   * - first ECO round
+     - 15 cells resized, 3 tree buffers upsized, 18 slew buffers, 225 hold buffers; -8.6 ps, TNS -18.2 ps,
+       hold +6.1 ps, 0 violations
+     - -5.6 ps
+   * - second ECO round
+     - 6 cells swapped in Vt, 64 hold buffers, 311 nets to route again (repair estimate +0.5 ps); its detailed
+       route was running when this record was written
+     - -3.2 ps
+
+The detailed router reroutes the whole die in every round that changes a net, and each pass took as long as the
+first detailed route (the first round's reached 32,095 violations after its first iteration, against 32,353),
+so a round costs about 65 minutes on this netlist against about 35 on release 1.1's. After the first round the
+worst paths were::
+
+    Startpoint: enq_flow[1]$_DFF_P_                 Endpoint: u_queue.g_slot[15].u_ram.u_macro   -8.6 ps
+    Startpoint: rs_desc[80]$_DFFE_PN_               Endpoint: u_class_rs.u_table.u_macro         -3.5 ps
+    Startpoint: u_retire.w_head_select[11]$_DFF_P_  Endpoint: u_retire.w_candidate[9][24]        -3.4 ps
+
+The project's own checks ran on the first round's database and its SPEF (``make lane-capture core-clock
+cell-mix ODB=build/mcl_engine/5_3_eco.odb SPEF=build/mcl_engine/5_3_eco.spef``), and every lane figure passed at
+SS and FF (``runs/r27_lane_capture_SS.txt``, ``runs/r27_lane_capture_FF.txt``)::
+
+    lane fa0: setup slack 281.3  hold slack 163.9   (SS)    277.3  210.9   (FF)
+    lane fa1: setup slack 294.4  hold slack 145.6   (SS)    281.9  199.7   (FF)
+    lane fb0: setup slack 292.8  hold slack 146.8   (SS)    281.0  201.1   (FF)
+    lane fb1: setup slack 292.3  hold slack 148.9   (SS)    281.1  201.5   (FF)
+    core_clk skew 43.3 ps, insertion delay 316.8 ps (SS); 39.2 ps, 198.3 ps (FF)
+    SLVT share 1.7% of the cells; placed standard cells 12,249.1 um2
+
+The floorplan check and its failing cases passed on the placed database, and ``signoff run --early`` on it gave
+PARTIAL with placement, constrained, exceptions and sdc passed.
+
+Not reached in this session: the end of the second ECO round, the buffer at the core_clk pin, the Vt round, the
+final stage, the views and their read-back, the abstract comparison, ``signoff`` in both modes and the scan
+shift. Release 2.1 has no final database from this run.

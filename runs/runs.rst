@@ -341,3 +341,15 @@ of the synthesized netlist, macros apart. A record of each run that decided some
      - not run
      - 68,839
      - 8,559
+   * - :doc:`r27_release_2_1_layout`
+     - release 2.1's RTL (last counted starts in flops), commit b98e47e, outline sized for 53%, from a clean clone
+       and an empty build folder
+     - second ECO round, running when recorded; no final database
+     - +0.6 placed, +2.0 after the tree, -30.5 at global route after repair, -15.1 routed, -8.6 after the first
+       ECO round
+     - -18.2 after the first ECO round
+     - +6.1 after the first ECO round
+     - 0
+     - 0 after detailed route and the first ECO round
+     - 80,089
+     - 10,019

@@ -6,20 +6,23 @@ of one 400G RoCEv2 link from a parser chiplet on four source-synchronous DDR lan
 acknowledgement completes. The block is implemented flat in ASAP7 at 1.0625 GHz with 24 SRAM macros, in two
 modes (`func` and `shift`). The specification is in [doc/](doc/spec.rst).
 
-![final layout](runs/layout.png)
+![placed layout](runs/r27_place.png)
 
-The picture is run r25's final database (release 2.1's candidate, RTL of 72c36ad) without fill, drawn by `make picture-final`: every cell
+The picture is run r27's placed database (release 2.1's RTL, commit b98e47e), drawn by `make picture`: every cell
 and macro outline takes the colour of its unit, clock buffers are black and the keep-out for the chip's process
-monitor is hatched. Spare cells take the colour of other logic; wires and supply straps are not drawn.
+monitor is hatched. Spare cells take the colour of other logic; wires and supply straps are not drawn. Run r25's
+final database of the earlier candidate is drawn in `runs/layout.png`.
 
 ## Status
 
 **Release 2.0 (commit e401c2a, run r22) is the last release signed off (SIGNOFF PASS). Release 2.1 mends faults
 of its RTL, and its RTL is that of commit b98e47e (assembler of b404edd, the record FIFO's full register of
-26d8be1). Run r27 lays it out from a clean clone of b98e47e: it reached detailed route with no violation and
-setup -15.1 ps, and its ECO rounds are running. Release 2.1 is not yet signed off. The last layout that finished
-is run r25's (RTL of 72c36ad, whole `signoff` run SIGNOFF FAIL on `crossings` alone), whose figures stand in
-the table below; they are not release 2.1's.**
+26d8be1). Run r27 laid it out from a clean clone of b98e47e through detailed route and the first ECO round (setup
+-8.6 ps, hold +6.1 ps, no routing violation), and was still in the second ECO round when this was written, with
+the buffer at the core_clk pin, the Vt round and the final stage to follow. Release 2.1 has no final database, no
+views, no abstract and no `signoff` run, and it is not signed off. The last layout that finished is run r25's (RTL
+of 72c36ad, whole `signoff` run SIGNOFF FAIL on `crossings` alone). The release 2.1 figures in the table below are
+r27's after its first ECO round, by the flow's timing and the project's own checks on that database.**
 
 Release 2.1 mends four faults, each shown by directed cases at the ports. A descriptor joined from two packets
 after a lost lane word silenced the flow that it named (an ACK with a cover far ahead made every later ACK stale,
@@ -55,48 +58,50 @@ and order, and the M7 supply pins are 14 regular strap pairs. Layout runs of rel
 | r24 ([record](runs/r24_mends_layout.rst)) | bb910b8 (M loop of the retirement shortened) | second ECO round, stopped | -119.1 ps at global route, -85.4 ps after detailed route, -34.6 and -8.5 ps after the two ECO rounds |
 | r25 ([record](runs/r25_resend_mend_layout.rst)) | 72c36ad (the resend mend) | GDS and views; whole signoff run: SIGNOFF FAIL on `crossings` alone | -8.6 ps at global route, -12.7 ps after detailed route, -5.6 and -3.2 ps after the two ECO rounds, -3.9 ps after the core_clk pin buffer, +5.6 ps after the Vt round (signoff +5.6 ps, hold +9.0 ps at FF) |
 | r26 ([record](runs/r26_counted_start_layout.rst)) | b3ebad9 (the counted-start mend), flow of 0f5cdfb | global route, stopped (12 overflowing edges) | +2.5 ps after placement, +2.0 ps after the clock tree, -438.4 ps at global route, -115.2 ps after its repair, -190.2 ps after the reroute of moved nets (`u_outq.fifo_level[2]` to a queue macro's read address) |
-| r27 ([record](runs/r27_release_2_1_layout.rst)) | b98e47e (last counted starts in flops, outline sized for 53%) | ECO rounds, running | +0.6 ps after placement, +2.0 ps after the clock tree, -224.3 ps at global route, -30.5 ps after its repair, -15.1 ps after detailed route (0 violations) |
+| r27 ([record](runs/r27_release_2_1_layout.rst)) | b98e47e (last counted starts in flops, outline sized for 53%) | second ECO round, running (no final database) | +0.6 ps after placement, +2.0 ps after the clock tree, -224.3 ps at global route, -30.5 ps after its repair, -15.1 ps after detailed route (0 violations), -8.6 ps after the first ECO round (hold +6.1 ps, 0 violations) |
 
-The figures below are release 2.1's candidate (run r25, RTL of 72c36ad) beside release 2.0's (run r22); "own"
-marks the project's scripts, the rest is `signoff`.
+The figures below are release 2.1's (run r27 after its first ECO round, RTL of b98e47e, function checks on
+f762a5a) beside release 2.0's (run r22, signed off); "own" marks the project's scripts, "flow" the flow's timing
+report on the extracted database, the rest is `signoff`. The lane and clock figures of r27 are from
+`make lane-capture core-clock cell-mix ODB=build/mcl_engine/5_3_eco.odb SPEF=build/mcl_engine/5_3_eco.spef`.
 
-| target | specification | release 2.1 candidate (r25) | release 2.0 (r22) |
+| target | specification | release 2.1 (r27, first ECO round) | release 2.0 (r22) |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, extracted | 0 or more | +5.6 ps | +5.8 ps |
-| hold, every mode and corner | 0 or more | +9.0 ps at FF, +36.7 at SS, +20.4 at TT | +8.0 ps at FF, +36.9 at SS, +19.4 at TT |
-| setup in `shift`, every corner | 0 or more | +62.2 ps (SS) | +134.6 ps (SS) |
-| slew | Liberty's 320 ps | 0 pins over, worst 283.5 ps at SS | 0 pins over, worst 314.3 ps at SS |
-| buffer at each switching port | every port | met (signoff `structure`) | met |
-| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | met (signoff `clocks`) | met at every corner, core_clk 11.4 ps, lanes 24.3 to 37.7 ps at SS |
-| clock-pin slew at TT | 60 ps | met (signoff `clocks`) | 36.0 ps |
-| core clock skew, insertion | 80 ps, 350 ps | 56.1 ps, 295.1 ps at SS; 43.0 ps, 194.1 ps at FF (own) | 44.2 ps, 294.0 ps at SS; 34.8 ps, 196.4 ps at FF (own) |
-| lane capture-flop clock spread | 25 ps | 4.2 to 9.3 ps at SS, 1.8 to 7.2 ps at FF (own) | 5.0 to 7.7 ps at SS (own) |
-| lane pin-to-capture spread | 40 ps | 3.8 to 6.3 ps at SS, 0.8 to 2.1 ps at FF (own) | 3.8 to 6.1 ps at SS, 0.8 to 2.0 ps at FF (own) |
-| lane forwarded-clock insertion | 150 ps | 112.4 to 122.3 ps at SS, 62.3 to 71.2 ps at FF (own) | 111.3 to 120.0 ps at SS (own) |
-| lane setup slack | 60 ps | 283.9 to 295.6 ps at SS, 278.1 to 281.8 ps at FF (own, [SS](runs/r25_lane_capture_SS.txt), [FF](runs/r25_lane_capture_FF.txt)) | 283.2 ps or more at SS (own) |
-| lane hold slack | 60 ps | 143.3 to 161.6 ps at SS, 198.0 to 209.9 ps at FF (own) | 147.0 ps or more at SS (own) |
-| SLVT share | 25% or less | 2.7% of 76,600 cells (own) | 2.6% of 75,584 cells (own) |
-| utilization (synthesized cells and macros over core less keep-out) | 53% | 53.11%; spares 122.0 um2 apart (own) | 53.45% |
-| die area | 29,800 to 30,710 um2 | 30,255 um2, release 1.1's outline | 30,255 um2 |
-| LEF abstract | equal to release 1.1's | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) | equal: 511 signal pins, 30 supply pin shapes, 115 obstructions (own) |
-| spare cells | every row point within 20 um of each kind | 93 groups, 1,395 cells, farthest 17.1 um (own) | 93 groups, 1,395 cells, farthest 17.7 um (own) |
+| core_clk setup, SS, 5% OCV, extracted | 0 or more | -8.6 ps, TNS -18.2 ps (flow); not met yet | +5.8 ps |
+| hold, every mode and corner | 0 or more | +6.1 ps (flow, `func`); signoff not run | +8.0 ps at FF, +36.9 at SS, +19.4 at TT |
+| setup in `shift`, every corner | 0 or more | not run | +134.6 ps (SS) |
+| slew | Liberty's 320 ps | not run | 0 pins over, worst 314.3 ps at SS |
+| buffer at each switching port | every port | not run (the core_clk pin buffer is a later stage) | met |
+| port registers within 5% of the period of their clock's mean arrival | 62.5 ps (lanes), 47.05 ps (core_clk) | not run | met at every corner, core_clk 11.4 ps, lanes 24.3 to 37.7 ps at SS |
+| clock-pin slew at TT | 60 ps | not run | 36.0 ps |
+| core clock skew, insertion | 80 ps, 350 ps | 43.3 ps, 316.8 ps at SS; 39.2 ps, 198.3 ps at FF (own) | 44.2 ps, 294.0 ps at SS; 34.8 ps, 196.4 ps at FF (own) |
+| lane capture-flop clock spread | 25 ps | 6.0 to 7.3 ps at SS, 1.9 to 4.4 ps at FF (own) | 5.0 to 7.7 ps at SS (own) |
+| lane pin-to-capture spread | 40 ps | 3.7 to 6.0 ps at SS, 0.8 to 2.0 ps at FF (own) | 3.8 to 6.1 ps at SS, 0.8 to 2.0 ps at FF (own) |
+| lane forwarded-clock insertion | 150 ps | 109.6 to 121.1 ps at SS, 61.1 to 69.2 ps at FF (own) | 111.3 to 120.0 ps at SS (own) |
+| lane setup slack | 60 ps | 281.3 to 294.4 ps at SS, 277.3 to 281.9 ps at FF (own, [SS](runs/r27_lane_capture_SS.txt), [FF](runs/r27_lane_capture_FF.txt)) | 283.2 ps or more at SS (own) |
+| lane hold slack | 60 ps | 145.6 to 163.9 ps at SS, 199.7 to 210.9 ps at FF (own) | 147.0 ps or more at SS (own) |
+| SLVT share | 25% or less | 1.7% of 88,378 cells (own) | 2.6% of 75,584 cells (own) |
+| utilization (synthesized cells and macros over core less keep-out) | 53% | 52.94%; spares 135.2 um2 apart (own) | 53.45% |
+| placed cells and macros over the die | 0.550 to 0.580 | 0.569: 12,249.1 um2 of cells, fill and taps apart, and 6,694.7 um2 of macros on 33,319 um2 (own figures); signoff not run | 0.557 to 0.564 over releases 1.1 to 2.1's candidate (specification) |
+| LEF abstract | release 1.1's pins, order and obstructions, apart from the outline | not made yet | equal to release 1.1's |
+| spare cells | every row point within 20 um of each kind | 103 groups, 1,545 cells, farthest 18.3 um (own) | 93 groups, 1,395 cells, farthest 17.7 um (own) |
 | throughput | one request and one response descriptor per core cycle | bench_rate_pct 100 | bench_rate_pct 100 |
 | ACK to first record | 9 core cycles or less | met in test=latency | met in test=latency |
-| standard cells | about 47,000 (estimate) | 68,505 synthesized; 76,600 in the layout, fill and taps apart | 67,556 synthesized; 75,584 in the layout |
+| standard cells | about 47,000 (estimate) | 80,089 synthesized; 88,378 in the layout, fill and taps apart | 67,556 synthesized; 75,584 in the layout |
 | testbench | self-checking, all runs pass | 20 of 20 bench items | 20 of 20 bench items |
-| line and branch coverage | 90% | 100% of 739 lines, 331 of 332 branches (on bbd77fd) | 100% of 715 lines, 100% of 316 branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (whole signoff run of r25) | 29 of 30, 19 of 20 |
-| scan shift through all 13 chains | pattern out as shifted in | 0 mismatches, 11,345 flops (own) | 0 mismatches, 11,177 flops (own) |
-| no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist (own) | passed |
-| timing views | safe for the chip's setup and hold | all eight read-backs passed; judged arcs at most 0.2 ps optimistic (late, `rec_data` and `scan_out`), early margin of the outputs 1.4 ps or more (own) | every judged arc equal or pessimistic; early margin of the outputs 1.4 ps or more (own) |
-| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | passed: equivalence, LVS, DRC, routing, IR drop, power 219.2 mW (TT, workload); crossings failed on the unlisted lost-word synchronizers (see Status) | passed; static drop 1.85% on both nets; 218.7 mW (TT, workload) |
+| line and branch coverage | 90% | 100% of 750 lines, 337 of 338 branches | 100% of 715 lines, 100% of 316 branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| scan shift through all 13 chains | pattern out as shifted in | not run | 0 mismatches, 11,177 flops (own) |
+| no control output unknown after reset | Icarus, four-state | passed on RTL and synthesized netlist (own, CI on 6559ff6) | passed |
+| timing views | safe for the chip's setup and hold | not made yet | every judged arc equal or pessimistic; early margin of the outputs 1.4 ps or more (own) |
+| equivalence, crossings, LVS, DRC, routing, IR drop (3%), power | clean | not run; detailed route and the first ECO round ended with 0 violations | passed; static drop 1.85% on both nets; 218.7 mW (TT, workload) |
 
 ## Building each release
 
 Release 2.0 is commit e401c2a, the one that adds the release run's output (`runs/r22_release.txt`). It is built
 from a clean checkout by `make signoff THREADS=8`: the flow to GDS, then `signoff` beside the project's own checks,
-the views' read-back and the abstract comparison. `make final` stops at the views. The head builds release 2.1's
-candidate the same way.
+the views' read-back and the abstract comparison. `make final` stops at the views. The head builds release 2.1 the
+same way; no such build has finished yet.
 
 Release 1.1 is built from commit bd7e7ba, and release 1.2 from commit 25cec9c, each by `make signoff THREADS=8` in
 a clean checkout of that commit, with the locked limits beside it unchanged. At 25cec9c this builds release 1.1
@@ -121,13 +126,13 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco` (two ECO rounds, the buffer at the core_clk pin and the Vt-swap round), `final` | one flow stage each, saving a database under `build/mcl_engine/`; a stage reruns when the content of its inputs changes |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make model` | the two Murphi protocol models (outside CI, about 31 minutes) |
+| `make model` | the two Murphi protocol models (outside CI, about 38 minutes) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan, scan and spare-cell rules on the placed database, and their failing cases |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` records the figures |
 | `make lane-capture`, `core-clock`, `cell-mix`, `scan-shift`, `reset-xprop` | one of the project's own checks; each has a selftest target (`reports-selftest`, `scan-shift-selftest`, `reset-xprop-selftest`) that runs its failing cases |
 | `make views`, `views-selftest` | the hand-off views of the final database in `build/mcl_engine/views/`, each read back, and their failing cases |
-| `make abstract-check`, `abstract-selftest` | the LEF abstract against release 1.1's (`tests/cases/abstract/release_1_1.lef`), and its failing cases |
+| `make abstract-check`, `abstract-selftest` | the LEF abstract against release 1.1's (`tests/cases/abstract/release_1_1.lef`) apart from the outline, and its failing cases |
 | `make eco-patch`, `eco-patch-selftest` | the patch generator kept for a later metal-only fix, on `ECO_START_NETLIST` (the routed netlist) and `ECO_SYNTH` (the changed RTL's synthesis), and its failing cases; not run by CI |
 | `make picture`, `picture-final` | the layout pictures in `runs/` (placed, final) |
 
@@ -152,29 +157,25 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 2.1 is not laid out or signed off. Run r26 (clean clone, empty build folder, `make final THREADS=8`)
-  was stopped at global route: its placement of b3ebad9's netlist, under r25's settings, is 4.3% longer, global
-  route left 12 overflowing edges along the queue macro columns, and the path from the output FIFO's level
-  (`u_outq.fifo_level`, east edge) through the retirement's level register, which moved 59 um west, to the queue
-  macros' read address was -190.2 ps after repair. The next layout needs a placement that keeps that path short;
-  none was tried. Run r25, of 72c36ad, failed `crossings` only, on the 20 unlisted bits of the lanes' Gray
-  lost-word counts, which `signoff/mcl_engine.common.toml` lists from 39cc70a on. Its figures stand in the table
-  above as 72c36ad's.
+- Release 2.1 is not signed off. Run r27 (clean clone of b98e47e, empty build folder, `THREADS=8`) reached the
+  second ECO round. Each ECO round's detailed route runs over the whole die again (about 65 minutes on this
+  netlist, against 64 for the first detailed route), so the rounds, the core_clk pin buffer, the Vt round, the
+  final stage, the views, the abstract comparison, `signoff` in both modes and the scan shift were not reached.
+  After the first ECO round the flow read -8.6 ps from `enq_flow[1]` (the assembler's enqueue flow register) to
+  queue slot 15's macro, -3.5 ps from `rs_desc[80]` to the response index table and -3.4 ps inside the
+  retirement. The lane and core clock figures above are on that database, not on a final one.
 - The clock tree builder left one clock gate of lane fa0 without a clock net on r26's placement, without a
-  message. The clock tree stage now joins such a sink to its nearest sibling's net (0f5cdfb); the cause inside
-  the builder was not studied.
+  message. The clock tree stage joins such a sink to its nearest sibling's net (0f5cdfb); the cause inside
+  the builder was not studied. On r27's placement it joined none.
+- The M7 supply pins moved with the outline, so the chip's M8 grid and places for the block must follow release
+  2.1's abstract (`doc/integration.rst`, "Power").
 - Releases 2.0 and earlier carry the faults of rows J-1, J-2 and O-1.
 - A flow that has taken its expected PSN E since reset, a request-table write or a resynchronization, and is not
   yet confirmed, counts the starts behind E that lie beyond its last counted one, and starts again after 16. Resends
   reach 16 only with more than 16 messages in flight, when the queue already drops records, and messages resent
-  from there on can then be queued twice. When such a flow took E from a First and a resend from behind E arrives
-  before that message's next packet, the message is queued at once, because the word has no room for both the
-  last counted start and the open message: its record has a packet count of one and its gap flag, its last PSN
-  field shows E, and it is timed to the first acknowledgement that covers E. If a packet of that message is then
-  lost before the tap, the next message gets the gap flag although none of its packets was missed (the message
-  model's default run ends on this case). A joined E ahead of a flow's PSNs
-  costs its next 16 new messages, and as many more packets as its own resends in that window, and a joined start
-  behind them the messages of one round trip beyond those in flight.
+  from there on can then be queued twice. A joined E ahead of a flow's PSNs costs its next 16 new messages, and as
+  many more packets as its own resends in that window, and a joined start behind them the messages of one round
+  trip beyond those in flight. The bench ran at `FLOWS` = 96 only.
 - The retirement reports one retired marker a cycle, the youngest, while the bench's model resynchronizes on every
   retired marker of the held flow's number. They differ only when a marker four holds old retires in the same
   cycle as a younger one. This was found by reading and is not simulated.
@@ -206,13 +207,17 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 - The runs of record used 8 threads. Other thread counts were not tried and need not repeat the databases.
 - The LEF abstract obstructs M1 to M7 over the outline, except the M7 supply pins and M1 to M4 over the keep-out.
   With no OVERLAP layer in the kit it stays a rectangle, so the monitor is placed by hand inside it (`doc/integration.rst`).
+  The abstract comparison holds release 2.1's abstract to release 1.1's apart from the outline; it has not yet run
+  on a release 2.1 abstract.
 - The own utilization figures leave out the spares, the tree and repair buffers.
 - The Vt counts in the flow's stage timing reports count fillers and taps after routing. The cell mix script
   leaves them out.
 - The lane budgets in the `shift` mode are counted from the mean clock arrival, because the limits allow
   pin timing in `func` only.
-- Two mutants of the draw survive (the bars are met). `doc/verification.rst` shows each to be
-  equivalent (`tests/cases/mutants/prove.sh`, run outside CI, passing on b3ebad9's RTL).
+- Two mutants of the draw survive (the bars are met). Survivor 106 is proved equivalent by
+  `tests/cases/mutants/prove.sh` (run outside CI); the proof of survivor 19 gave no result within its 1,800 s on
+  b404edd's RTL (it passed on b3ebad9's), so that survivor stands on the argument in `doc/verification.rst`.
+- The bench's runs take 50 s in all, over the 40 s at which `signoff` notes that gatesim and the mutants slow down.
 - A message queued from a resend after the acknowledgement that covers it is measured by a later
   acknowledgement, as `doc/interface.rst` states. The engine has no rule that drops such a record.
 - The index-table hash cannot place every set of QPs. A set with many QPs in a few buckets may have no seeds.
