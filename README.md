@@ -201,7 +201,8 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 - The floorplan check passes a queue macro whose mirrored pin nets would be under 5% shorter: slot 6 of bank 2
   mirrored saved only 4.8% on r22's placement, so the check's failing case mirrors slot 10.
 - CI takes about 27 to 31 minutes against the aim of 20: the flow through placement alone takes about 22, and
-  runs beside the function checks.
+  runs beside the function checks. On 6559ff6, with release 2.1's larger netlist and beside run r27's detailed
+  route, `.ci/run` on a clean clone passed all six steps in 57 minutes.
 - The patch generator's choices of new drivers and corrections rest on random words, so only `signoff`'s
   equivalence check proves a patch for every input.
 - The runs of record used 8 threads. Other thread counts were not tried and need not repeat the databases.
