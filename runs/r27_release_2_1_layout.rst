@@ -130,6 +130,10 @@ SS and FF (``runs/r27_lane_capture_SS.txt``, ``runs/r27_lane_capture_FF.txt``)::
 The floorplan check and its failing cases passed on the placed database, and ``signoff run --early`` on it gave
 PARTIAL with placement, constrained, exceptions and sdc passed.
 
+Stage times on 8 threads, beside the other runs: synthesis to the power grid about 10 minutes, placement 34,
+clock tree 14, global route 17, detailed route 64, first ECO round 89 (extraction 5, repair 3, pin access 9, and
+the detailed route over the whole die the rest).
+
 Not reached in this session: the end of the second ECO round, the buffer at the core_clk pin, the Vt round, the
 final stage, the views and their read-back, the abstract comparison, ``signoff`` in both modes and the scan
 shift. Release 2.1 has no final database from this run.
